@@ -45,14 +45,14 @@ it resets, so that it both asserts and releases synchronously there.
      - What it resets
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - every ``core_clk`` flop, the eight partitions, the register hub, the
-       read side of both AUX FIFOs
+     - every ``core_clk`` flop, the eight partitions, the register hub, both
+       pointers of both AUX FIFOs
    * - ``axi_rst_n``
      - 32 ``axi_clk`` cycles (64 ns)
      - the AXI4-Lite slave
    * - ``aux_rst_n``
      - 12 ``aux_clk`` cycles (120 ns)
-     - both AUX decoders and the write side of both AUX FIFOs
+     - both AUX decoders and both pointers of both AUX FIFOs
 
 The minimum lengths are derived in the specification.
 A shorter pulse may leave part of the design unreset.
@@ -67,8 +67,10 @@ Reset of one domain alone:
   ``s_axi_awready`` and ``s_axi_arready`` low, and it ends a transfer that it
   had already accepted with SLVERR (read data 0).
   Both AUX FIFOs are emptied, and AUX records that arrive during the reset
-  are dropped and counted in ``AUX_A_DROPS`` or ``AUX_B_DROPS`` of the top.
-  ``rec_valid`` and ``trig_out`` are low from the second ``core_clk`` edge
+  are lost.
+  They are not counted, because ``AUX_A_DROPS`` and ``AUX_B_DROPS`` are core
+  registers and restart at zero.
+  ``rec_valid`` and ``trig_out`` are low from the eighth ``core_clk`` edge
   after ``core_rst_n`` falls until the reset has been released.
 * ``axi_rst_n`` alone.
   The AXI slave returns to idle with all ready and valid outputs low.
@@ -473,8 +475,8 @@ Comparator c hits on a block received in lock when
 ``((payload ^ CMP_VALUE) & CMP_MASK) == 0`` with
 ``CMP_CTRL.enable`` set, on the descrambled payload, or on the raw one with
 ``CMP_CTRL.raw`` set.
-``hit[c]`` is high for one cycle, 6 edges after the edge that captured the
-block's last word (edge 1).
+``hit[c]`` is high for one cycle, from edge 6, counting the edge that
+captured the block's last word as edge 1.
 A block with any hit writes a 0x05 record.
 
 Records of a lane.
@@ -487,12 +489,15 @@ They are written in the order lock, class change, pattern error, hit,
 block, one per cycle, with the same timestamp.
 
 Trace FIFO and overflow.
-The FIFO holds 512 records.
+The FIFO holds 512 records in its SRAMs, and up to four more in its output
+queue and output register.
 A record that finds the FIFO full is dropped and counted in ``DROPS``.
 After a drop, the FIFO keeps dropping, and counting, every record until 64
 entries are free.
 It then writes one 0x0F record whose timestamp is that of the first dropped
 record and whose data is the number dropped, saturated at 0xFFF.
+A record that arrives in the cycle in which the loss record is written is
+also dropped, and counted in that loss record.
 Recording then resumes.
 So a lane in sustained overload delivers runs of real records separated by
 loss records, and its output stays in timestamp order.
@@ -550,11 +555,15 @@ Triggers
 --------
 
 Trigger output n (0 to 3) fires in a cycle when any hit selected by
-``TRIG_MASK_n`` arrives and ``TRIG_CTRL.enable[n]`` is set.
-``TRIG_MASK_n`` bit ``4 * lane + c`` selects comparator c of lane 0 to 7
-(A0 to A3 are lanes 0 to 3).
-``trig_out[n]`` is a one-cycle pulse, 9 edges after the edge that captured
-the last word of the block (edge 1), so the trigger latency is 9 cycles.
+``TRIG_MASK_n`` or ``TRIG_MASK_HI_n`` arrives and ``TRIG_CTRL.enable[n]`` is
+set.
+``TRIG_MASK_n`` bit ``4 * lane + c`` selects comparator c (0 to 3) of lane 0
+to 7 (A0 to A3 are lanes 0 to 3).
+``TRIG_MASK_HI_n`` bit ``2 * lane + c - 4`` selects comparator c (4 or 5),
+where the partition has that many comparators.
+``trig_out[n]`` is a one-cycle pulse from edge 9, counting the edge that
+captured the last word of the block as edge 1, so the trigger latency is 9
+cycles.
 A fired trigger with ``TRIG_CTRL.freeze[n]`` set raises ``freeze`` to all
 eight partitions, and ``FREEZE.frozen`` reads 1.
 ``freeze`` stays high until a write of 1 to ``FREEZE.rearm``.
@@ -580,7 +589,8 @@ hunts for the next preamble.
 Each channel's crossing into ``core_clk`` is an 8-entry asynchronous FIFO.
 A record that finds it full, or arrives while either side is in reset or a
 timestamp start is busy, is lost and counted in ``AUX_n_DROPS``; the next
-record delivered is then preceded by a 0x0F record.
+record delivered is then preceded by a 0x0F record with that record's
+timestamp.
 
 DPCD correlation
 ----------------
@@ -680,6 +690,11 @@ Top registers
      - RW
      - 0
      - bit 4 x lane + c selects comparator c of that lane
+   * - 0x0030 + 4n
+     - ``TRIG_MASK_HI_n`` (n = 0 to 3)
+     - RW
+     - 0
+     - bit 2 x lane + c - 4 selects comparator c (4 or 5) of that lane
    * - 0x0040
      - ``AUX_CFG``
      - RW
