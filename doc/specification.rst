@@ -1,0 +1,1020 @@
+Colmar-LTM specification
+========================
+
+Colmar-LTM watches two UHBR20 DisplayPort links in pass-through, four lanes
+each, and turns what it sees into one stream of 64-bit records in timestamp
+order and four trigger outputs.
+It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as
+two levels: eight instances of one hardened lane partition, ``ltm_lane``, and
+the top level ``ltm_top``, whose shared logic forms a spine between the two
+rows of partitions.
+The ports and registers, and the behaviour seen at them, are given in the
+interface document, and this document uses the same names.
+
+Sizes, delays and power figures below rest on the plan's cell estimates and
+on the abstract, typical-only SRAM models.
+They are estimates, and the figures of the first synthesis and of the placed
+design replace them.
+
+Data flow
+---------
+
+Each receive PHY delivers a 20-bit word with a valid bit in every
+``core_clk`` cycle.
+A word with ``phy_valid`` low carries nothing, which is how the PHY absorbs
+the spread-spectrum downspread of the line.
+
+In a partition the word is captured in the input register at the PHY edge.
+That capture edge is edge 1 of every latency in this document.
+The gearbox assembles 132-bit blocks in five phases (660 bits are 33 words
+and 5 blocks), and the lock unit hunts for the sync header and asks the PHY
+to slip.
+Blocks received in lock are descrambled, classified against the four
+training patterns and compared with the trigger comparators.
+Events become records in a short event queue, pass through the trace FIFO
+and leave the partition from its output register at the spine edge.
+The payload of every block received in lock is also written to the ring.
+
+.. list-table:: Lane partition units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``lane_rx``
+     - input register for ``phy_data`` and ``phy_valid``, output register
+       for ``phy_slip``
+   * - ``lane_gearbox``
+     - 132-bit blocks from 20-bit words, invalid words skipped
+   * - ``lane_block_lock``
+     - header hunt, lock and loss of lock, slip requests
+   * - ``lane_descrambler``
+     - 128-bit additive descrambler, key stream prepared one block ahead
+   * - ``lane_classifier``
+     - pattern classes, bit-error counts, class counters
+   * - ``lane_comparator``
+     - ``NUM_COMPARATORS`` masked 128-bit comparators and the hit register
+   * - ``lane_event``
+     - record generation and the event queue
+   * - ``lane_trace_fifo``
+     - 512-record FIFO over two 256x64 SRAMs
+   * - ``lane_ring``
+     - last 256 payloads in the 256x128 SRAM, frozen by ``freeze``
+   * - ``lane_regs``
+     - register slave on the ``reg_*`` bus
+   * - ``lane_timestamp``
+     - 40-bit count, cleared by the timestamp start, and the lagged stamp
+
+``NUM_COMPARATORS`` (planned 4, accepted 2 to 6) is the sizing parameter.
+It is set after the first synthesis to come nearest 22,000 cells per
+partition.
+
+Records move east along the spine.
+The west node at the spine's west end merges AUX A, AUX B and the
+correlator.
+The node of each column takes the chain from the west and the records of the
+column's two partitions, and the node of column 3 also takes the trigger
+unit's records.
+``stream_out`` at the east end drives ``rec_*``.
+Hits go into their column's spine register, which combines the column's two
+lanes, and from there in one hop to the trigger unit at the east end.
+``freeze`` and ``ts_start`` go back to all eight partitions.
+Register requests go east from ``reg_hub`` through the column registers, and
+each column ORs the read data of its two partitions onto one bus that runs
+back west.
+The ``status`` of every lane goes west to the correlator.
+
+.. list-table:: Top-level units
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Unit
+     - Place
+     - Function
+   * - ``axi_lite_slave``, ``reg_hub``
+     - spine west
+     - AXI4-Lite slave on ``axi_clk``, top registers and the lane requests on
+       ``core_clk``, joined by a four-phase request and acknowledge
+   * - ``aux_decoder`` x2
+     - spine west
+     - Manchester decoding and transaction parsing on ``aux_clk``
+   * - ``aux_cdc_fifo`` x2
+     - spine west
+     - 8-entry ``aux_clk`` to ``core_clk`` record FIFOs with Gray pointers
+   * - ``dpcd_correlator``
+     - spine west
+     - training writes and status reads against the lanes' ``status``
+   * - ``spine_column`` x4
+     - under each column
+     - registers for requests, read data, ``ts_start``, ``freeze``,
+       ``status``, hits and reset
+   * - ``merge_node`` x5
+     - west end, then one per column
+     - timestamp merge
+   * - ``stream_out``
+     - east end
+     - output stage of ``rec_*``
+   * - ``trigger_unit``
+     - east end
+     - ``trig_out[3:0]``, ``freeze`` and the trigger records
+   * - ``top_clocks``
+     - spine west
+     - divider, scan clock mux, reset synchronizers
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Name
+     - Meaning
+   * - ``ltm_lane``
+     - hardened partition, one netlist and one set of constraints for eight
+       instances, ``u_lane_a0`` to ``u_lane_a3`` (lane ids 0 to 3) and
+       ``u_lane_b0`` to ``u_lane_b3`` (lane ids 4 to 7)
+   * - ``ltm_top``
+     - top level with the spine logic and the eight partitions as macros
+   * - ``core_clk``
+     - 1.0 GHz, pin on the south edge between A1 and A2, and the only clock
+       inside a partition
+   * - ``axi_clk``
+     - 500 MHz, ``core_clk`` divided by two in ``top_clocks``, generated on
+       the cell after the divider flop and forwarded on ``axi_clk_out``
+   * - ``aux_clk``
+     - 100 MHz, asynchronous to both, west edge
+   * - ``func``
+     - functional mode
+   * - ``shift``
+     - scan shift with every clock at 100 MHz, ``scan_mode`` bypasses the
+       divider so that the ``axi_clk`` flops shift on ``core_clk``, and the
+       ``aux_clk`` flops form a chain of their own
+   * - ``core_rst_n``, ``axi_rst_n``, ``aux_rst_n``
+     - active low, asynchronous at the pins, synchronized in every domain
+       that they reset (see Resets)
+
+Paths between ``axi_clk`` and ``core_clk`` are synchronous and timed at one
+core period.
+Signals between the two are levels with a handshake, never one-cycle
+pulses, because an ``axi_clk`` flop sees only every second ``core_clk`` edge.
+Every ``aux_clk`` crossing uses ``ltm_sync`` or an asynchronous FIFO with
+Gray pointers.
+Datapath flops use synchronous reset, because ASAP7 has no scan flop with an
+asynchronous one.
+SRAMs, clock gates, the clock mux and synchronizers are used only through
+``ltm_sram_256x64``, ``ltm_sram_256x128``, ``ltm_clock_gate``,
+``ltm_clock_mux`` and ``ltm_sync``.
+
+Lane contract
+-------------
+
+The top relies on the following properties of every partition.
+
+* A lane record's stamp is the partition's count at edge 1, the edge that
+  captured the last word of the block in the input register.
+* ``LANE_IDLE_LAG`` is 16.
+  If ``rec_idle`` is high at the partition's output in cycle t, every record
+  that the partition presents later has a stamp of at least count(t) - 16,
+  modulo 2^40 and with the clamp near zero (see Merge).
+  The capture-to-queue pipeline must be short enough for this.
+* The eight partition counters and the top's copy hold the same value in
+  every cycle, because ``ts_start`` passes the same number of flops from the
+  sequencer to each.
+* ``rec_valid``, ``rec_data`` and ``rec_idle`` leave the output register.
+  ``rec_ready`` comes from the receiver's flop and drives the output
+  register's enable through two or three gates at most.
+  The register loads when ``rec_ready`` is high or the register is empty, and
+  a record is transferred in a cycle with ``rec_valid`` and ``rec_ready``
+  high.
+* ``hit[c]`` is a one-cycle pulse from the hit register at edge 6.
+* ``reg_req`` is a one-cycle pulse to the addressed partition only, and
+  ``reg_we``, ``reg_addr`` and ``reg_wdata`` are broadcast and valid with it.
+  The partition answers with a one-cycle ``reg_ack`` 2 to 8 cycles later,
+  for writes too, and ``reg_rdata`` is zero outside the ``reg_ack`` cycle.
+
+Records
+-------
+
+You find the record format, the source numbers and the event codes in the
+interface document, section Records.
+Timestamps count ``core_clk`` cycles since the last timestamp start and are
+compared modulo 2^40 (see Merge).
+An AUX record is stamped on arrival in the core domain with the count less
+the fixed decode and crossing latency, which is centred so that the stamp
+lies within one ``aux_clk`` period of the line event.
+
+Trigger latency
+---------------
+
+A trigger must leave within 11 cycles of the block that causes it.
+Edges are numbered from the edge that captures the block's last word, which
+is edge 1, and the latency is the number of the edge that loads
+``trig_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register
+   * - 1
+     - input register
+   * - 2
+     - block register
+   * - 3
+     - descrambled payload
+   * - 4
+     - comparator, masked XOR and partial AND
+   * - 5
+     - comparator, final AND
+   * - 6
+     - ``hit`` output register of the partition
+   * - 7
+     - spine column register, which also combines the column's two lanes
+   * - 8
+     - trigger combine at the east end, one hop of up to 430 um from
+       column 0
+   * - 9
+     - ``trig_out`` register at the east edge
+
+The latency is 9.
+Hits do not step through the other columns' registers, and the two spare
+cycles are left for a spine stage that the layout may need.
+``ts_start`` and ``freeze`` reach all eight partitions through the same
+number of flops.
+
+Merge
+-----
+
+The merge releases a record only when no input can still deliver an earlier
+one.
+It is a chain of five ``merge_node`` instances, and every link into a node,
+from a partition, a source in the spine or the previous node, works as
+follows.
+
+Links
+~~~~~
+
+Every merge input has a two-entry skid buffer at the receiver.
+The receiver's ready is a flop that is set for the next cycle when the buffer
+holds at most one entry after the cycle's push and pop.
+It drives the sender's output-register enable directly, and the sender loads
+when ready is high or its register is empty.
+Valid, data and idle leave the sender's output register and enter the skid
+buffer.
+A link therefore carries one record per cycle, and no combinational path
+crosses a port.
+A second flop on ready would halve the rate unless the buffer held four
+entries.
+
+Selection
+~~~~~~~~~
+
+The head of input i, with stamp s, is eligible when every other input j
+allows it:
+
+* j holds a head with stamp s_j, and s < s_j, or s = s_j and i precedes j
+  in the tie order, or
+* j is empty and idle with horizon h_j, and s < h_j, or s = h_j and i
+  precedes j.
+
+An input that is empty and not idle blocks every selection.
+The selected head moves into the node's output register when that register
+can load, and the output register (valid, data, idle) is the sender of the
+next link.
+The node's idle is set when every input is empty and idle, nothing is
+selected in the cycle and the output register is empty after it.
+It is registered in the same stage as the data, so it cannot overtake a
+record.
+
+Tie order.
+Records with equal stamps go in the order AUX A, AUX B, correlator, then
+column by column the chain input, lane A and lane B, and at column 3 the
+trigger unit last.
+Across the design this is the source order given in the interface
+document, section Merged stream.
+
+Comparison.
+Stamps and horizons are compared modulo 2^40.
+Stamp a precedes stamp b when bit 39 of the 40-bit difference a - b is set.
+The result is correct while the two lie within 2^39 cycles of each other
+(see Operating limits).
+
+Horizons
+~~~~~~~~
+
+The horizon of an idle input is the top's count less that input's lag.
+The lag of an input is the largest difference, over everything upstream,
+between the count when an idle flag arrives at this skid buffer and the
+stamp of a record that follows it.
+
+* A lane's lag at its column node is 17, which is ``LANE_IDLE_LAG`` and one
+  link stage.
+* A chain input's lag is the largest lag among the previous node's inputs
+  plus 2, one for that node's output register and one for the link.
+* The lags of the AUX, correlator and trigger inputs follow in the same way
+  from their stamping latencies and are parameters of the RTL.
+
+Near zero and across the wrap (D3).
+A stamp or horizon of the form count less L is clamped at zero only until the
+count first passes L after a timestamp start or reset.
+After that it is computed modulo 2^40, across the counter's natural wrap as
+well.
+The lagged counter that does this is held at zero for L cycles after the
+clear and then counts.
+Clamping at every wrap would misorder the records around each wrap, which
+comes every 2^40 cycles.
+No bench run reaches the wrap, and the bench does not reach inside the
+design, so the wrap is covered by the reference model's own test with
+counters preset just below 2^40, and by an assertion in the counter module
+(once warm, the lagged value equals the count less L, modulo 2^40) that SBY
+proves on that module with smtbmc and z3.
+
+Timestamp start
+~~~~~~~~~~~~~~~
+
+A write of 1 to ``TS_CTRL.start`` raises ``ts_start``.
+While it is high, the lanes, the AUX path, the correlator and the trigger
+unit generate no records, and AUX records that arrive are dropped and
+counted.
+An idle flag promises only that later records are not earlier than the
+horizon, not that none will come.
+The sequencer therefore ignores idle flags that left their sources before
+``ts_start`` reached them.
+It first waits for the ``ts_start`` pipeline and for the link and node
+stages back to it, then until every merge input, every node and
+``stream_out`` are empty and idle, and then lowers ``ts_start``.
+The eight partition counters and the top's copy see the fall through the
+same number of flops, are zero in the same cycle, and records resume with
+the clamp of D3.
+A stalled sink holds the sequence until ``stream_out`` has drained.
+
+The merge is model-checked in Murphi before its RTL is written
+(``make model``).
+``merge_messages`` covers the messages between nodes, with a stalled sink
+and the start sequence, and ``merge_link_cycle`` covers one link and node
+cycle by cycle.
+
+Trace FIFO
+----------
+
+The SRAM part holds 512 records.
+Entry i is in bank i[0], at address i[8:1], and each bank is an
+``ltm_sram_256x64`` with one port and read data one cycle after the read.
+The write pointer ``wp`` and the read pointer ``rp`` have 9 bits and a wrap
+bit.
+
+An output queue of three registers sits in front of the partition's output
+register.
+A read is issued only while the queue's entries and the reads in flight are
+fewer than three.
+A record pushed while the SRAM part is empty, no read is in flight and the
+queue has room goes straight into the queue, and otherwise it is written to
+the SRAM part.
+At most one record is pushed per cycle.
+A write takes its bank, and a read of the same bank in that cycle waits one
+cycle, because a record cannot be held back.
+The SRAM part is full when it holds 512 records.
+
+Overflow (D1)
+~~~~~~~~~~~~~
+
+A record that finds the SRAM part full is dropped and counted in ``DROPS``.
+From then on, every new record is dropped and counted until at least 64 of
+the 512 entries are free.
+In the first cycle in which 64 are free, the FIFO writes the loss record:
+code 0x0F, the stamp of the first dropped record, and the number dropped,
+saturated at 0xFFF, as data.
+A record pushed in that same cycle is dropped and counted in that loss
+record.
+Recording then resumes.
+
+Without the hysteresis, a lane in sustained overload would deliver nothing
+but loss records once its old entries had drained.
+Sustained overload is an ordinary case here, since eight lanes in per-block
+mode offer 1.21 records per cycle.
+The loss record keeps the lane's order, because no record after it is
+earlier.
+``rec_idle`` stays low while the FIFO holds entries, so the loss record's old
+stamp does not break the lane's idle bound.
+
+``trace_fifo_cycle`` models the FIFO cycle by cycle in Murphi, with its
+banks, bypass, output queue and the overflow rule.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The cell area of a partition is known only after the first synthesis.
+With the plan's estimate of 3,300 um2 of cells, the outline for a starting
+utilization of 53%, counted as cells and SRAMs over the outline, is derived
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - 2 x ``fakeram_256x64``, 16.72 x 42.0 um each
+     - 1,404.5
+   * - 1 x ``fakeram_256x128``, 16.72 x 84.0 um
+     - 1,404.5
+   * - standard cells (estimate)
+     - 3,300
+   * - total
+     - 6,109
+   * - outline at 53%
+     - 11,526
+
+The ring SRAM stands 84.0 um tall at the west edge, and the two trace SRAMs
+stack to the same height at the east edge.
+Both columns stand against the spine edge, and a height of 100 um leaves
+16 um below them along the PHY edge for the PHY band and the front end.
+The area then gives a width of 115.3 um, rounded up to 116 um.
+The outline is 116 x 100 um, with a utilization of 52.7%, and the cells get
+the 8,791 um2 left beside the SRAMs, 37.5% of it.
+When the first synthesis gives the cell area, you recompute the width at the
+same height, and the die keeps its height.
+
+The ring SRAM is placed in MY at the west edge and the trace SRAMs in R0 at
+the east edge, each flush with its side edge and with the spine edge, so
+that their M4 pins face the logic between them.
+The front end (input flops, gearbox, lock, descrambler) sits at the PHY
+edge, the comparators and the classifier in the middle, and the record path
+and the register slave at the spine edge.
+The PHY input and slip flops are placed at their pins.
+
+Die and spine
+~~~~~~~~~~~~~
+
+A0 to A3 sit west to east along the south edge in R0, and B0 to B3 along the
+north edge in MX, so that every partition's PHY pins face its own die edge
+and its spine pins face the spine.
+Column c holds A(c) and B(c), and its partitions start at x = 6 + 124c um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Size
+     - Derivation
+     - um
+   * - die height
+     - 5 + 100 + 30 + 100 + 5
+     - 240
+   * - die width
+     - 6 + 4 x 116 + 3 x 8 + 6
+     - 500
+   * - PHY margins, south and north
+     - port buffers only, 18 placement rows
+     - 5
+   * - end margins, west and east
+     - width rounded to 500 um
+     - 6
+   * - channels between partitions
+     - limit 12 um
+     - 8
+   * - spine
+     - see below
+     - 30
+
+The die is 500 x 240 um, 2.08 to 1.
+The channel between A1 and A2 carries the ``core_clk`` trunk from the pin to
+the spine, and the other channels carry only the top's straps.
+
+The spine height follows from its east-west routing.
+At the busiest cut, between the west end and column 0, about 260 signals
+pass: the record link (67), the register request with a line per partition
+(53), the read data and acknowledge (33), the lanes' status (48, since bits
+7:6 are zero), the count for the horizons (40), ``ts_start``, ``freeze`` and
+reset (3), and the scan paths (about 16).
+A 30 um spine has 625 tracks on M4 and 468 on M6, about 1,000 after the
+straps, so the through-routes take about a quarter of them and leave the rest
+to the local nets of the merge nodes and the spine columns.
+The spine's cells, about 2,100 um2 at the partition's 0.15 um2 per cell, fill
+14% of its area, so area does not set the height.
+
+Pins
+~~~~
+
+.. list-table:: Partition pins
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - PHY edge (south in R0)
+     - ``phy_data[19:0]``, ``phy_valid``, ``phy_slip``
+     - 22
+   * - spine edge (north in R0)
+     - ``rec_data[63:0]``, ``rec_valid``, ``rec_idle``, ``rec_ready`` (67),
+       ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_rdata[31:0]``, ``reg_ack`` (79), ``hit`` (4), ``freeze``,
+       ``ts_start`` (2), ``status[7:0]`` (8), ``lane_id[2:0]`` (3),
+       ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` (5), ``core_clk``,
+       ``rst_n`` (2)
+     - 170
+
+With ``NUM_COMPARATORS`` from 2 to 6, the spine edge holds 168 to 172 pins.
+Every partition pin is on a north or south edge, so the pins are on M5, the
+vertical layer.
+The spine pins use the 79 um between the SRAM columns and their halos, one
+about every 10 M5 tracks, and the PHY pins sit in 24 um at the middle of
+their edge, opposite their top pins across the margin.
+``core_clk`` and ``rst_n`` are on the spine edge, where the column's clock
+tap and reset register are.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 12 73 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - south
+     - ``phy_a0_*`` to ``phy_a3_*`` (22 each, in front of their partition),
+       ``core_clk`` at x = 250 um between A1 and A2
+     - 89
+   * - north
+     - ``phy_b0_*`` to ``phy_b3_*`` (22 each, in front of their partition)
+     - 88
+   * - west
+     - ``s_axi_*`` (122), ``axi_clk_out``, ``aux_a_rx``, ``aux_b_rx``,
+       ``aux_clk``, ``core_rst_n``, ``axi_rst_n``, ``aux_rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[9:0]``
+     - 141
+   * - east
+     - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``, ``trig_out[3:0]``,
+       ``scan_out[9:0]``
+     - 80
+
+The west and east pins sit on M4 and M6 within the spine's 30 um, the west
+ones about 0.4 um apart on each layer.
+The south and north pins are on M5.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - cell rails
+     - rails in the spine and margins
+   * - M3, M4
+     - signals
+     - signals in the spine and margins
+   * - M5, M6
+     - signals, power straps, pins on M5, M5 straps over the SRAMs' M4 supply
+       pins
+     - signals, spine straps
+   * - M7
+     - not used
+     - signals over the spine and the partitions, power vias
+   * - M8, M9
+     - not used
+     - power mesh, fed from bumps on a 50 um pitch per rail
+
+Clock tree
+----------
+
+``core_clk`` enters at the south pin between A1 and A2, runs up that channel
+to the spine centre and spreads as a buffered H-tree west and east to one tap
+per column.
+Each tap feeds the ``core_clk`` pins of its column's two partitions and,
+through a delay matched to the partitions' internal insertion from their
+timing views, the column's spine flops.
+SRAM clock pins join the register tree of their partition.
+The divider sits at the west tap.
+
+.. list-table:: Insertion budget at the slow corner (estimates)
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Segment
+     - Wire
+     - Budget
+   * - pin, port buffer and trunk to the spine centre
+     - 120 um
+     - 60 ps
+   * - H-tree from the centre to each column tap
+     - 186 um
+     - 70 ps
+   * - tap to the partition ``core_clk`` pins
+     - 15 um
+     - 20 ps
+   * - arrival at the partition pins
+     -
+     - 150 ps
+   * - early branch to the PHY input and slip flops
+     - 100 um
+     - 50 ps, 200 ps in all
+   * - partition tree to every other flop and SRAM
+     -
+     - 400 ps, 550 ps in all
+   * - limit for any ``core_clk`` flop
+     -
+     - 595 ps
+
+The budget assumes SLVT clock buffers of ``BUFx12f`` size on M6 and M7,
+about 35 ps per 100 um stage at the slow corner.
+Skew across partitions must stay under 100 ps.
+The H-tree is balanced, so the four taps differ only by placement and
+variation (30 ps).
+Each partition's tree is balanced to 50 ps, apart from the early branch, and
+the spine flops of a column are matched to its partitions to within the
+100 ps limit.
+
+The divider flop at the west tap toggles on every rising edge of
+``core_clk``.
+``ltm_clock_mux`` after it passes ``core_clk`` instead while ``scan_mode`` is
+high, and ``axi_clk`` is the generated clock on the mux output.
+The ``axi_clk`` tree is balanced to the ``core_clk`` flops at the spine's
+west end to within 50 ps.
+Its insertion is then about 550 ps, inside the limit of 714 ps, since the
+divider's clock-to-output and the mux (about 100 ps) take the place of part
+of the matching delay.
+``axi_clk_out`` leaves from a leaf of the ``axi_clk`` tree, so that its edge
+at the pin lines up with the ``axi_clk`` flops.
+``aux_clk`` has its own small tree at the west end, and its insertion is not
+limited.
+
+PHY timing reference (D2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the port budgets from the mean clock arrival at the port
+registers.
+The receive PHY, however, is clocked in phase with ``core_clk`` at the top's
+pin.
+Any clock arrival at the PHY flops therefore comes off the slip's output
+budget, and it must be added to the inputs' hold delay.
+The PHY input and slip flops are clocked from the early branch, with an
+arrival of at most 250 ps at the slow corner.
+After clock tree synthesis, a project check times them against a clock at
+the pin, at both corners, and requires the following:
+
+* the slip meets its output delay of 650 ps,
+* every PHY input meets hold with the minimum input delay of 0 ps, padded
+  where needed between the partition pin and the input flop,
+* with those pads, every PHY input still meets its sign-off setup budget.
+
+You should build the early branch for about 200 ps, because at the
+estimates 250 ps meets neither of the first two checks.
+The slip flop's clock-to-output and the port buffer take about 75 ps with
+SLVT cells, so with the 5% derate the arrival can be at most about 230 ps.
+A hold pad for 250 ps of arrival also uses up the whole sign-off input budget
+that is left after the port buffer.
+The check is part of the test plan and is not built until there is a clock
+tree.
+
+Port budgets
+------------
+
+The top's own port budgets are listed in the integration notes, section Port
+timing.
+The partition's budgets below are derived from the top floorplan.
+Delays are counted from the mean clock arrival at the partition's port
+registers, as sign-off counts them, and the setup uncertainty is 30 ps.
+
+PHY ports.
+A PHY word is valid 650 ps after the clock edge, which leaves 350 ps, less the
+uncertainty, for the path to the input flop.
+The top's share is its port buffer in the 5 um margin, a ``BUFx4`` with
+about 3 fF of load, 30 ps at the slow corner with the derate.
+The partition gets the remaining 290 ps, including the flop's setup, and its
+input delay is 680 ps.
+The slip output is the mirror image, with an output delay of 680 ps.
+
+Spine ports.
+Every spine-side port joins a flop in the partition with a flop in the spine
+under the same column, so each path is one cycle that the two levels share.
+From a partition pin to its column register is at most about 75 um, up to
+60 um along the spine and 15 um to its centre line, routed on M4 and M5 with
+one ``BUFx4``.
+The minimum delays are zero.
+The top pads the hold at the boundary, because the skew there comes from its
+own matching of the column flops.
+
+.. list-table:: Top's share of a spine path at the slow corner (ps, estimates)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Partition input
+     - Partition output
+   * - spine flop clock-to-output
+     - 70
+     -
+   * - ``BUFx4`` and 75 um of wire
+     - 55
+     - 55
+   * - receiving logic (skid buffer entry, column OR, hit combine) and setup
+     -
+     - 85
+   * - 5% derate
+     - 6
+     - 7
+   * - skew between the column flops and the partition, or the hold pads
+       that the opposite skew needs
+     - 100
+     - 100
+   * - top's share
+     - 231
+     - 247
+   * - budget given to the top
+     - 400
+     - 450
+   * - left to the partition after the uncertainty
+     - 570
+     - 520
+
+The top keeps about 170 ps beyond its estimate on inputs and 200 ps on
+outputs, because its wire lengths and the matching of the column flops are
+the least certain part before placement.
+Outputs get 50 ps more, since the receiving logic in the spine is the part of
+these paths most likely to grow.
+The partition's longest spine paths are ``rec_ready``, which drives the
+66-flop output-register enable through two or three gates and a buffer tree
+(about 200 ps of its 570 ps), and the output register to its pins (about
+130 ps of 520 ps).
+
+.. list-table:: Partition port delays (ps)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Ports
+     - In max
+     - In min
+     - Out max
+     - Out min
+   * - ``phy_data``, ``phy_valid``
+     - 680
+     - 0
+     -
+     -
+   * - ``phy_slip``
+     -
+     -
+     - 680
+     - 0
+   * - ``rec_ready``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+       ``freeze``, ``ts_start``, ``rst_n``, ``lane_id``
+     - 400
+     - 0
+     -
+     -
+   * - ``rec_data``, ``rec_valid``, ``rec_idle``, ``reg_rdata``,
+       ``reg_ack``, ``hit``, ``status``
+     -
+     -
+     - 450
+     - 0
+   * - every port but ``scan_en`` in ``shift`` (10 ns period)
+     - 2,000
+     - 0
+     - 2,000
+     - 0
+
+``scan_en`` is held by case analysis, at 1 in ``shift`` and 0 in ``func``.
+The ``shift`` budget of 2,000 ps covers a scan path along the whole spine
+(about 500 um) with room to spare.
+
+Power and IR drop
+-----------------
+
+Static IR drop is limited to 3% per rail across both levels, and it is
+shared out as 1.0% inside a partition and 2.0% in the top, because the
+drops add.
+The partition's share runs from its M6 straps, which are its supply pins and
+where the top's M7 vias land, to its cells and SRAMs.
+The top's share runs from the bump pads to those vias and to the spine's
+cells.
+
+The top's M8 and M9 mesh is fed from bumps on a 50 um pitch per rail.
+Sign-off feeds each rail at the M9 straps under every bump pad, not along
+whole straps, so the drop it reports is the one a package gives.
+The top's 2.0% holds only under that feed.
+
+The SRAMs count 4 mW per 256x64 and 7 mW per 256x128 (estimates), which is
+15 mW per partition and 120 mW for all eight.
+The logic's power comes from the activity of the sustained workload run and
+is not known yet.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``).
+A partition has two chains of equal length, from ``scan_in[0]`` to
+``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``.
+The top has ten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Top chain
+     - Contents
+   * - 0 to 7
+     - partitions A0 to A3, then B0 to B3, each partition's chain 0 joined in
+       the spine to its chain 1
+   * - 8
+     - the spine's ``core_clk`` and ``axi_clk`` flops
+   * - 9
+     - the ``aux_clk`` flops
+
+``scan_in`` enters at the west edge and ``scan_out`` leaves at the east edge.
+In ``shift`` every clock runs at 100 MHz, ``scan_en`` enables every clock
+gate, and ``scan_mode`` sets the divider's mux, so that the ``axi_clk``
+flops shift on ``core_clk``.
+Chain 8 passes from the ``core_clk`` flops to the ``axi_clk`` flops through a
+lockup latch, because the two branches are not balanced to each other in
+``shift``.
+At about 4,000 flops per partition (estimate), chains 0 to 7 are the longest,
+and a full load takes about 40 us.
+A shift simulation through every chain checks the stitching.
+
+Resets
+------
+
+Each reset pin passes through a two-flop synchronizer (``ltm_sync``) in
+every clock domain whose flops it resets, so it asserts and releases
+synchronously there (D4).
+A reset that reaches another domain is synchronized again in that domain,
+from the raw pin or from the other domain's synchronized reset, and the
+lengths below hold for either.
+An asynchronously asserted reset into the synchronous-reset flops of a
+running domain would change their inputs at any point of the cycle and could
+leave pointer and valid flops inconsistent.
+
+The synchronized core reset reaches every ``core_clk`` flop through three
+flops: one at the west end, one in the spine column or at the east end, and a
+third next to the flops that it resets, which in a partition is its own
+register on ``rst_n``.
+The whole core domain therefore enters and leaves reset in one cycle, and the
+eight partitions and the top's counters with it.
+``rec_valid`` and ``trig_out`` are low from the seventh ``core_clk`` edge
+after ``core_rst_n`` falls at the latest (synchronizer 3, pipeline 3, output
+register 1).
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` alone.
+Every ``core_clk`` flop is reset, in the partitions and in the top, and the
+lanes lose lock.
+Both pointers of each AUX FIFO are cleared, the write pointer through a
+synchronizer in ``aux_clk``, and AUX records are dropped and counted while
+either side is in reset.
+The AXI slave sees the core reset through a synchronizer in ``axi_clk``.
+It then holds ``s_axi_awready`` and ``s_axi_arready`` low and ends an
+accepted transfer with SLVERR, and it lowers its request to ``reg_hub``.
+The divider keeps running, so ``axi_clk`` and ``axi_clk_out`` do too.
+
+``axi_rst_n`` alone.
+The AXI slave returns to idle.
+``reg_hub`` is reset only by the core reset, so it finishes an access that it
+has started, and its answer is discarded because the slave is still in reset
+when it arrives.
+The slave raises a new request only after the acknowledge has fallen.
+Records, triggers and AUX decoding go on.
+
+``aux_rst_n`` alone.
+The AUX decoders return to hunting for a preamble.
+Both pointers of each AUX FIFO are cleared, the read pointer through a
+synchronizer in ``core_clk``, and the lost AUX records are counted.
+Records already in the merge are delivered, and lane records go on.
+
+``core_rst_n`` and ``axi_rst_n`` together (D5).
+The divider is held only during the first 8 ``core_clk`` cycles after both
+resets are seen asserted, each synchronized into ``core_clk``, and then runs.
+The AXI flops are then reset by a running ``axi_clk`` during the rest of the
+joint reset, and at power-on the divider starts in a known phase.
+Holding the divider for the whole joint reset would leave the synchronous
+AXI flops without a clock edge, so they would never be reset.
+A core reset alone or an AXI reset alone never holds the divider.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be long enough for every synchronizer, pipeline and
+handshake that it has to clear.
+A synchronizer takes up to 3 cycles of its clock to assert, counting the
+cycle in which the first flop misses the edge.
+It holds the reset for at least 1 cycle after the pin rises, plus the
+pipeline behind it.
+The interface document, section Clocks and resets, gives the specified
+lengths that the tables check.
+
+Core reset.
+The longest chain is the AUX FIFO's write side, which must be cleared in
+``aux_clk`` and seen by the read side while the read side is still in reset.
+The AXI slave's request (about 15 ns) and the lane's capture pipeline (16
+cycles) are shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ``core_clk`` cycles
+   * - core synchronizer and the reset pipeline
+     - 6
+   * - ``aux_clk`` synchronizer, then one ``aux_clk`` edge to clear the write
+       pointer
+     - 40
+   * - write pointer through the pointer synchronizer, then the read side's
+       empty flag
+     - 4
+   * - less the read side's reset hold after the pin rises
+     - -4
+   * - required, against 64 specified
+     - 46
+
+AXI reset.
+The slave must still be in reset when ``reg_hub`` lowers the acknowledge of
+the last access that the slave could start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ``axi_clk`` cycles
+   * - synchronizer, during which the slave can still accept an access
+     - 3
+   * - that access in ``reg_hub``: at most 40 ``core_clk`` cycles to the
+       partition (interface bound), 8 to ``reg_ack``, 5 back through the
+       column registers and the hub, 2 to raise and lower the acknowledge
+     - 27.5
+   * - less the earliest new request after the pin rises
+     - -2
+   * - required, against 32 specified
+     - 29
+
+In a joint reset the AXI reset needs only 3 ``core_clk`` cycles to be seen, 8
+of divider hold and 4 ``axi_clk`` cycles to act, about 19 ns.
+
+AUX reset.
+Each side must see the other's cleared pointer before it leaves reset.
+The longer case is the write side waiting for the read pointer, when the
+core side's reset is taken from the ``aux_clk`` synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - ``aux_clk`` cycles
+   * - ``aux_clk`` synchronizer, ``core_clk`` synchronizer behind it, one
+       ``core_clk`` edge to clear the read pointer
+     - 3.4
+   * - read pointer through the pointer synchronizer, then the write side's
+       full flag
+     - 4
+   * - less the write side's reset hold after the pin rises
+     - -1
+   * - required, against 12 specified
+     - 7
+
+All three specified lengths are enough.
+The AXI reset has the least margin, 3 cycles, and it depends on ``reg_hub``
+keeping to the interface's bound of 40 cycles from the handshake to the
+partition.
+The core and AUX lengths assume that ``aux_clk`` runs at 100 MHz during the
+reset.
+
+Operating limits
+----------------
+
+Long sink stalls (D6).
+The counter wraps every 2^40 cycles, about 1,100 s.
+The modulo compare is correct while the stamps and horizons that it compares
+lie within 2^39 cycles (about 550 s) of each other.
+A sink stall longer than that (``rec_ready`` low for minutes) can block or
+misorder the stream.
+This is an open weakness of the design and is stated here as a limit.
+You must keep every ``rec_ready`` stall well under 550 s.
+
+PHY clock (D2).
+The receive PHYs must be clocked in phase with ``core_clk`` at the top's pin,
+and the PHY ports are checked against that clock as given in Clock tree.
+
+Clocks during reset.
+All three clocks must run during every reset, ``aux_clk`` at its 100 MHz,
+because the minimum lengths count their edges.
+
+Sink stalls.
+While ``rec_ready`` is low, the lanes keep recording.
+Their FIFOs fill and shed records under D1, and a timestamp start cannot
+finish until the stream drains.
+The stream carries one record per cycle only while the offered load is below
+that, or for a window shorter than the time in which the lane FIFOs fill.
