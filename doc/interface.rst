@@ -431,10 +431,20 @@ boundary.
 A header equal to ``SYNC_HDR.data`` or ``SYNC_HDR.control`` is good.
 In the hunting state a bad header causes a slip.
 ``LOCK_CFG.lock_count`` good headers in a row give lock.
-In lock, a window of ``LOCK_CFG.window`` blocks that holds
-``LOCK_CFG.loss_count`` or more bad headers loses lock, and the hunt starts
-again.
+In lock, the blocks are counted in consecutive windows of
+``LOCK_CFG.window`` blocks, the first starting with the block after the one
+that gave lock.
+A window that holds ``LOCK_CFG.loss_count`` bad headers loses lock at the
+block that completes that count, and the hunt starts again.
+A burst of bad headers split across two windows therefore may not lose lock.
 Lock and loss each write a record.
+A block received in lock is one whose header is judged while the partition
+is in lock: the block that gives lock is not, and the block that loses it
+is.
+A ``lock_count`` of 0 acts as 1, a ``loss_count`` of 0 loses lock at the
+first bad header, and a ``window`` of 0 means 256.
+A bad header seen within 16 cycles of the last slip request is skipped
+without a new slip.
 
 Descrambling.
 The descrambler is an additive scrambler: a 23-bit Fibonacci LFSR whose
@@ -443,9 +453,16 @@ Each data block (header ``SYNC_HDR.data``) is XORed with the next 128 key
 bits, key bit 0 to payload bit 0, and the LFSR advances 128 steps.
 A control block (header ``SYNC_HDR.control``) is not descrambled and does
 not advance the LFSR.
-A control block whose payload byte 0 equals ``SCR_CTRL.reset_code``
-reloads the seed, so the next data block uses the key from the seed.
+A control block received in lock whose payload byte 0 equals
+``SCR_CTRL.reset_code`` reloads the seed, so the next data block uses the
+key from the seed.
 The LFSR is also loaded with the seed when lock is acquired.
+A block with a bad header passes raw and does not advance the LFSR.
+A write of ``SCR_SEED`` is used at every seed load after it.
+A write of ``SCR_POLY`` rebuilds the key tables within 35 cycles, and the
+new taps apply from the next seed load; a data block whose last word is
+captured 38 or more cycles after the write, and after a seed load, is
+descrambled with the new taps.
 One LFSR step: the output bit is state bit 0, the new bit is the XOR of
 the state bits selected by ``SCR_POLY``, and the state shifts right with
 the new bit entering at bit 22.
@@ -460,7 +477,8 @@ Each payload after descrambling, or before it for a class with its
 The block belongs to the lowest class k (1 to 4) for which the number of
 bits that differ from pattern k is at most ``CLASS_CFG.threshold``, and to
 class 0 otherwise.
-That number is the block's bit-error count.
+That number is the block's bit-error count, and a class 0 block counts 0
+errors.
 Only blocks received in lock are classified.
 The current pattern class is the class of the last 4 blocks if they agree,
 and it is unchanged otherwise.
@@ -505,6 +523,8 @@ loss records, and its output stays in timestamp order.
 Payload ring.
 The payload of every block received in lock is written to the next of 256
 entries, while ``freeze`` is low.
+A data block is stored descrambled, and a control block or a block with a
+bad header as received.
 ``RING_PTR`` gives the entry that will be written next.
 While ``freeze`` is high, the ring is not written and its pointer holds.
 
