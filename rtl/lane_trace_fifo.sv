@@ -1,0 +1,221 @@
+// Trace FIFO with output queue and record output register
+
+module lane_trace_fifo (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        push_valid,
+  input  logic [63:0] push_data,
+  input  logic        source_holding,
+  input  logic [3:0]  source,
+  input  logic        clear_drops,
+  input  logic        rec_ready,
+  output logic        rec_valid,
+  output logic [63:0] rec_data,
+  output logic        rec_idle,
+  output logic [31:0] drops
+);
+
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic [9:0]  stored;
+  logic        stored_empty;
+  logic        stored_full;
+  logic        room_for_loss;
+  logic        read_pending;
+  logic        read_bank;
+
+  logic        dropping;
+  logic [11:0] lost;
+  logic [39:0] lost_stamp;
+  logic [11:0] loss_count;
+  logic [63:0] loss_record;
+
+  logic        bypass;
+  logic        loss_write;
+  logic        push_write;
+  logic        push_drop;
+  logic        write;
+  logic [63:0] write_data;
+  logic        read_allowed;
+  logic        read;
+
+  logic [1:0]  bank_enable;
+  logic [1:0]  bank_write;
+  logic [7:0]  bank_address [2];
+  logic [63:0] bank_data [2];
+
+  logic [63:0] queue [3];
+  logic [1:0]  queue_in;
+  logic [1:0]  queue_out;
+  logic [1:0]  queue_count;
+  logic        queue_empty;
+  logic        enqueue;
+  logic [63:0] enqueue_data;
+  logic        load;
+  logic        pop;
+  logic        upstream_empty;
+
+  assign queue_empty = queue_count == 2'd0;
+
+  // Send a record around the SRAMs when they are empty and nothing is in flight
+  assign bypass = push_valid && stored_empty && !read_pending && queue_count != 2'd3;
+
+  // Drop after an overflow until 64 entries are free, then write the loss record
+  assign loss_write = dropping && room_for_loss;
+  assign push_write = push_valid && !bypass && !dropping && !stored_full;
+  assign push_drop = push_valid && (dropping || stored_full);
+  assign write = loss_write || push_write;
+
+  // Count a record pushed in the loss cycle in the loss record itself
+  assign loss_count = (push_valid && lost != 12'hFFF) ? lost + 12'd1 : lost;
+  assign loss_record = {lost_stamp, source, 8'h0F, loss_count};
+  assign write_data = loss_write ? loss_record : push_data;
+
+  // Read ahead while queue and reads in flight leave room, a write wins its bank
+  assign read_allowed = queue_count == 2'd0 || queue_count == 2'd1 || (queue_count == 2'd2 && !read_pending);
+  assign read = !stored_empty && read_allowed && !(write && write_pointer[0] == read_pointer[0]);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = write && write_pointer[0] == 1'(b);
+      bank_enable[b] = bank_write[b] || (read && read_pointer[0] == 1'(b));
+      bank_address[b] = bank_write[b] ? write_pointer[8:1] : read_pointer[8:1];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    ltm_sram_256x64 u_sram (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (write_data),
+      .read_data  (bank_data[b])
+    );
+  end
+
+  // Move the pointers and the fill level. The level flags are kept in
+  // flops, chosen from compares on the old level, so that the write and
+  // read decisions start from flops.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+      stored_empty <= 1'b1;
+      stored_full <= 1'b0;
+      room_for_loss <= 1'b1;
+      read_pending <= 1'b0;
+      read_bank <= 1'b0;
+    end else begin
+      if (write && !read) begin
+        stored <= stored + 10'd1;
+        stored_empty <= 1'b0;
+        stored_full <= stored == 10'd511;
+        room_for_loss <= stored <= 10'd447;
+      end else if (read && !write) begin
+        stored <= stored - 10'd1;
+        stored_empty <= stored == 10'd1;
+        stored_full <= 1'b0;
+        room_for_loss <= stored <= 10'd449;
+      end
+      if (write) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      read_pending <= read;
+      read_bank <= read_pointer[0];
+    end
+  end
+
+  // Count drops and keep the stamp of the first one
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropping <= 1'b0;
+      lost <= '0;
+    end else if (loss_write) begin
+      dropping <= 1'b0;
+      lost <= '0;
+    end else if (push_drop) begin
+      dropping <= 1'b1;
+      if (!dropping) begin
+        lost <= 12'd1;
+      end else if (lost != 12'hFFF) begin
+        lost <= lost + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_drop && !dropping) begin
+      lost_stamp <= push_data[63:24];
+    end
+  end
+
+  lane_sat_counter #(
+    .WIDTH (32)
+  ) u_drops (
+    .clk       (clk),
+    .reset     (reset),
+    .clear     (clear_drops),
+    .increment (push_drop),
+    .step      (1'b1),
+    .value     (drops)
+  );
+
+  // Fill the output queue from the bypass or from the SRAM read
+  assign enqueue = bypass || read_pending;
+  assign enqueue_data = read_pending ? bank_data[read_bank] : push_data;
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      queue[queue_in] <= enqueue_data;
+    end
+  end
+
+  // Load the output register whenever the sink is ready or the register is empty
+  assign load = rec_ready || !rec_valid;
+  assign pop = load && !queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_in <= '0;
+      queue_out <= '0;
+      queue_count <= '0;
+    end else begin
+      if (enqueue) begin
+        queue_in <= (queue_in == 2'd2) ? 2'd0 : queue_in + 2'd1;
+      end
+      if (pop) begin
+        queue_out <= (queue_out == 2'd2) ? 2'd0 : queue_out + 2'd1;
+      end
+      if (enqueue && !pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (pop && !enqueue) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  // Drive the record output register
+  assign upstream_empty = stored_empty && !read_pending && !dropping && !push_valid && !source_holding;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rec_valid <= 1'b0;
+      rec_idle <= 1'b0;
+    end else if (load) begin
+      rec_valid <= !queue_empty;
+      rec_idle <= queue_empty && upstream_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rec_data <= queue[queue_out];
+    end
+  end
+
+endmodule

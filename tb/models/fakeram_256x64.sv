@@ -1,0 +1,27 @@
+// SRAM macro model, 256 x 64
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // Write the whole word, read the word held before the edge
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      // The macro keeps no read data after an idle cycle
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
