@@ -1,0 +1,58 @@
+include = "signoff/ltm_lane.limits.toml"
+design = "designs/ltm_lane.json"
+
+[files]
+synth = "build/ltm_lane/1_synth.v"
+odb = "build/ltm_lane/6_final.odb"
+gds = "build/ltm_lane/6_final.gds"
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ltm_lane.sdc"]
+
+# port budgets from the top floorplan (specification, section Port budgets)
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location"
