@@ -1,0 +1,291 @@
+// DPCD correlator
+
+module dpcd_correlator (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  input  logic [1:0]            arrival_valid,
+  input  logic [1:0][7:0]       arrival_code,
+  input  logic [1:0][11:0]      arrival_data,
+  input  logic [1:0]            event_seen,
+  input  logic [7:0][7:0]       lane_status,
+
+  input  logic [3:0]            write_cmd,
+  input  logic [3:0]            read_cmd,
+  input  logic [2:0]            lock_bit,
+  input  logic [19:0]           tps_addr,
+  input  logic [19:0]           status_addr,
+  input  logic [14:0]           class_map,
+  input  logic [15:0]           window,
+  input  logic                  ts_busy,
+  input  logic [39:0]           count,
+
+  output logic                  rec_valid,
+  output logic [63:0]           rec_data,
+  output logic                  rec_idle,
+  input  logic                  rec_ready
+);
+
+  localparam logic [3:0] SOURCE = 4'd10;
+  localparam logic [7:0] REQUEST_CODE = 8'h20;
+  localparam logic [7:0] REPLY_CODE = 8'h21;
+  localparam logic [7:0] WRITE_SEEN_CODE = 8'h40;
+  localparam logic [7:0] CLASS_CODE = 8'h41;
+  localparam logic [7:0] LOCK_CODE = 8'h42;
+  localparam int QUEUE_DEPTH = 2;
+
+  logic [7:0][7:0]        status_seen;
+  logic [25:0]            window_cycles;
+  logic                   lock_bit_unused;
+  logic [17:0]            class_table;
+
+  logic [1:0][2:0]        byte_index;
+  logic [1:0][3:0]        command;
+  logic [1:0][19:0]       address;
+  logic [1:0]             status_armed;
+  logic [1:0][7:0]        status_low;
+  logic [1:0][7:0]        status_high;
+  logic [1:0][3:0]        lock_snapshot;
+  logic [1:0]             compare_pending;
+  logic [1:0][2:0]        compare_class;
+  logic [1:0][25:0]       compare_wait;
+  // Pending records: even index from AUX bytes, odd index from the timed compare
+  logic [3:0]             pending;
+  logic [3:0][19:0]       pending_record;
+  logic [3:0]             generate_record;
+  logic [3:0][19:0]       generated;
+
+  logic [QUEUE_DEPTH-1:0][59:0] queue;
+  logic [59:0]            queue_head;
+  logic                   queue_in;
+  logic                   queue_out;
+  logic [1:0]             queue_count;
+  logic [3:0]             take;
+  logic                   push;
+  logic [19:0]            push_record;
+  logic                   load;
+  logic                   pop;
+  logic                   local_reset;
+
+  // Register the reset next to the logic it resets, to keep its fanout local
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
+  // Register the lane status that comes along the spine
+  always_ff @(posedge clk) begin
+    status_seen <= lane_status;
+  end
+
+  // Convert the window from microseconds to cycles
+  always_ff @(posedge clk) begin
+    window_cycles <= {window, 10'd0} - {6'd0, window, 4'd0} - {7'd0, window, 3'd0};
+  end
+
+  assign class_table = {3'd0, class_map};
+
+  // A lane's nibble has four bits, so the top bit of the lock bit number is not used
+  assign lock_bit_unused = lock_bit[2];
+
+  // Parse each link's transactions
+  for (genvar l = 0; l < 2; l++) begin : g_link
+    logic [7:0]  value;
+    logic [2:0]  index;
+    logic        request;
+    logic        reply;
+    logic        last;
+    logic [3:0]  reported;
+    logic [3:0]  lock_differs;
+    logic [3:0]  class_differs;
+    logic [2:0]  expected;
+    logic [3:0]  lock_now;
+
+    assign value = arrival_data[l][7:0];
+    assign last = arrival_data[l][10];
+    assign index = arrival_data[l][11] ? 3'd0 : byte_index[l];
+    assign request = arrival_code[l] == REQUEST_CODE;
+    assign reply = arrival_code[l] == REPLY_CODE;
+    assign expected = class_table[3 * value[2:0] +: 3];
+
+    // Compare the reported lock bits with the lock seen at the last byte's line event.
+    // The second status byte may be the byte that arrives now.
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      logic [7:0] status_byte;
+      assign status_byte = (k < 2) ? status_low[l] : ((index == 3'd2) ? value : status_high[l]);
+      assign reported[k] = status_byte[4 * (k % 2) + 32'(lock_bit[1:0])];
+      assign lock_differs[k] = reported[k] != lock_snapshot[l][k];
+      logic [3:0] lane;
+      assign lane = status_seen[4 * l + k][3:0];
+      assign lock_now[k] = lane[0];
+      assign class_differs[k] = lane[3:1] != compare_class[l];
+    end
+
+    always_ff @(posedge clk) begin
+      if (event_seen[l]) begin
+        lock_snapshot[l] <= lock_now;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_reset) begin
+        byte_index[l] <= '0;
+        status_armed[l] <= 1'b0;
+      end else if (arrival_valid[l]) begin
+        if (index != 3'd7) begin
+          byte_index[l] <= index + 3'd1;
+        end
+        if (request) begin
+          case (index)
+            3'd0: begin
+              command[l] <= value[7:4];
+              address[l][19:16] <= value[3:0];
+              status_armed[l] <= 1'b0;
+            end
+            3'd1: address[l][15:8] <= value;
+            3'd2: address[l][7:0] <= value;
+            default: begin
+            end
+          endcase
+          if (last) begin
+            status_armed[l] <= index >= 3'd3 && command[l] == read_cmd && address[l] == status_addr;
+          end
+        end else if (reply) begin
+          if (index == 3'd1) begin
+            status_low[l] <= value;
+          end
+          if (index == 3'd2) begin
+            status_high[l] <= value;
+          end
+          if (last) begin
+            status_armed[l] <= 1'b0;
+          end
+        end else begin
+          status_armed[l] <= 1'b0;
+          byte_index[l] <= 3'd7;
+        end
+      end
+    end
+
+    // Report a training pattern write and time its class comparison
+    assign generate_record[2 * l] = arrival_valid[l] && !ts_busy &&
+                                    ((request && index == 3'd4 && command[l] == write_cmd && address[l] == tps_addr) ||
+                                     (reply && last && index >= 3'd2 && status_armed[l] && |lock_differs));
+    assign generated[2 * l] = request ? {WRITE_SEEN_CODE, 1'(l), 3'd0, value}
+                                      : {LOCK_CODE, 1'(l), 3'd0, lock_differs, lock_snapshot[l]};
+
+    always_ff @(posedge clk) begin
+      if (local_reset || ts_busy) begin
+        compare_pending[l] <= 1'b0;
+      end else if (arrival_valid[l] && request && index == 3'd4 && command[l] == write_cmd && address[l] == tps_addr) begin
+        compare_pending[l] <= 1'b1;
+        compare_class[l] <= expected;
+        compare_wait[l] <= (window_cycles == 26'd0) ? 26'd0 : window_cycles - 26'd1;
+      end else if (compare_pending[l]) begin
+        if (compare_wait[l] == 26'd0) begin
+          compare_pending[l] <= 1'b0;
+        end else begin
+          compare_wait[l] <= compare_wait[l] - 26'd1;
+        end
+      end
+    end
+
+    assign generate_record[2 * l + 1] = compare_pending[l] && compare_wait[l] == 26'd0 && !ts_busy && |class_differs;
+    assign generated[2 * l + 1] = {CLASS_CODE, 1'(l), 3'd0, class_differs, 1'b0, compare_class[l]};
+  end
+
+  // Hold generated records until the queue takes them; a record that finds its
+  // holding register still full is lost
+  always_comb begin
+    take = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (pending[p]) begin
+        take = 4'b0001 << p;
+      end
+    end
+  end
+
+  assign push = |pending && queue_count != 2'(QUEUE_DEPTH);
+
+  always_comb begin
+    push_record = '0;
+    for (int p = 0; p < 4; p++) begin
+      push_record = push_record | (pending_record[p] & {20{take[p]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      pending <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (generate_record[p] && !(pending[p] && !(push && take[p]))) begin
+          pending[p] <= 1'b1;
+        end else if (push && take[p]) begin
+          pending[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (generate_record[p] && !(pending[p] && !(push && take[p]))) begin
+        pending_record[p] <= generated[p];
+      end
+    end
+  end
+
+  // Stamp each record as it enters the queue, so the queue stays in order
+  assign load = rec_ready || !rec_valid;
+  assign pop = load && queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (push && queue_in == 1'(e)) begin
+        queue[e] <= {count, push_record};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      queue_in <= '0;
+      queue_out <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_in <= !queue_in;
+      end
+      if (pop) begin
+        queue_out <= !queue_out;
+      end
+      if (push && !pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (pop && !push) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  // Send the records to the west merge node
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      rec_valid <= 1'b0;
+      rec_idle <= 1'b0;
+    end else begin
+      if (load) begin
+        rec_valid <= queue_count != 2'd0;
+      end
+      rec_idle <= pending == 4'd0 && generate_record == 4'd0 && queue_count == 2'd0 && !(rec_valid && !rec_ready);
+    end
+  end
+
+  assign queue_head = queue[queue_out];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rec_data <= {queue_head[59:20], SOURCE, queue_head[19:0]};
+    end
+  end
+
+endmodule

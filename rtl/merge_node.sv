@@ -1,0 +1,220 @@
+// Timestamp merge node
+
+module merge_node #(
+  parameter int INPUTS = 3,
+  parameter int GROUPS = 2,
+  // horizon group of each input in two bits, input 0 lowest; inputs are in tie order
+  parameter logic [2*INPUTS-1:0] GROUP_OF = 6'b01_01_00,
+  // lag of each group in 13 bits, group 0 lowest
+  parameter logic [13*GROUPS-1:0] GROUP_LAG = {13'd17, 13'd2}
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic [INPUTS-1:0]        in_valid,
+  input  logic [INPUTS-1:0][63:0]  in_data,
+  input  logic [INPUTS-1:0]        in_idle,
+  output logic [INPUTS-1:0]        in_ready,
+  input  logic [39:0]              count_early,
+  input  logic [12:0]              since_early,
+
+  output logic                     out_valid,
+  output logic [63:0]              out_data,
+  output logic                     out_idle,
+  input  logic                     out_ready
+);
+
+  logic [INPUTS-1:0][63:0] head;
+  logic [INPUTS-1:0][63:0] second;
+  logic [INPUTS-1:0][1:0]  occupancy;
+  logic [INPUTS-1:0][1:0]  occupancy_next;
+  logic [INPUTS-1:0]       idle_seen;
+  logic [GROUPS-1:0][39:0] horizon;
+  logic [INPUTS-1:0][GROUPS-1:0][1:0] group_order;
+  logic [INPUTS-1:0]       has_head;
+  logic [INPUTS-1:0]       empty_idle;
+  logic [INPUTS-1:0][INPUTS-1:0] before_head;
+  logic [INPUTS-1:0][INPUTS-1:0] before_horizon;
+  logic [INPUTS-1:0]       eligible;
+  logic [INPUTS-1:0]       select;
+  logic [INPUTS-1:0]       push;
+  logic                    out_load;
+  logic                    any_select;
+  logic                    all_empty_idle;
+  logic                    out_valid_next;
+  logic [INPUTS-1:0][63:0] offered;
+  logic [63:0]             selected;
+  logic                    local_reset;
+
+  // Register the reset next to the logic it resets, to keep its fanout local
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
+  // Order two stamps modulo 2^40: bit 1 says the low 39 bits are equal, a tie (or
+  // exactly 2^39 apart, outside the operating limit, which is then also taken as a
+  // tie so that one input is still chosen); bit 0 says the first is earlier. The low
+  // bits are compared in 4-bit groups and a four-level tree, so the order is ready
+  // in about ten gate levels whatever adder synthesis would pick.
+  function automatic logic [1:0] order(input logic [39:0] stamp, input logic [39:0] other);
+    logic [39:0] low;
+    logic [39:0] other_low;
+    logic [9:0]  below;
+    logic [9:0]  same;
+    logic [4:0]  below_pair;
+    logic [4:0]  same_pair;
+    logic [2:0]  below_quad;
+    logic [2:0]  same_quad;
+    logic        below_half;
+    logic        same_half;
+    logic        below_all;
+    logic        same_all;
+    low = {1'b0, stamp[38:0]};
+    other_low = {1'b0, other[38:0]};
+    for (int g = 0; g < 10; g++) begin
+      below[g] = low[4 * g +: 4] < other_low[4 * g +: 4];
+      same[g] = low[4 * g +: 4] == other_low[4 * g +: 4];
+    end
+    for (int p = 0; p < 5; p++) begin
+      below_pair[p] = below[2 * p + 1] || (same[2 * p + 1] && below[2 * p]);
+      same_pair[p] = same[2 * p + 1] && same[2 * p];
+    end
+    below_quad[0] = below_pair[1] || (same_pair[1] && below_pair[0]);
+    same_quad[0] = same_pair[1] && same_pair[0];
+    below_quad[1] = below_pair[3] || (same_pair[3] && below_pair[2]);
+    same_quad[1] = same_pair[3] && same_pair[2];
+    below_quad[2] = below_pair[4];
+    same_quad[2] = same_pair[4];
+    below_half = below_quad[1] || (same_quad[1] && below_quad[0]);
+    same_half = same_quad[1] && same_quad[0];
+    below_all = below_quad[2] || (same_quad[2] && below_half);
+    same_all = same_quad[2] && same_half;
+    return {same_all, below_all ^ stamp[39] ^ other[39]};
+  endfunction
+
+  // Register each group's horizon: the count less the group's lag, held at zero until
+  // the count passes the lag. The count arrives one cycle late, so one less is taken off.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_horizon
+    always_ff @(posedge clk) begin
+      if (since_early >= GROUP_LAG[13 * g +: 13] - 13'd1) begin
+        horizon[g] <= count_early - 40'(GROUP_LAG[13 * g +: 13] - 13'd1);
+      end else begin
+        horizon[g] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      idle_seen <= '0;
+    end else begin
+      idle_seen <= in_idle;
+    end
+  end
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_state
+    assign has_head[i] = occupancy[i] != 2'd0;
+    assign empty_idle[i] = occupancy[i] == 2'd0 && idle_seen[i];
+  end
+
+  // Compare every head with every later input's head, and with every group's horizon;
+  // a tie goes to the earlier input
+  for (genvar i = 0; i < INPUTS; i++) begin : g_row
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_order[i][g] = order(head[i][63:24], horizon[g]);
+    end
+    for (genvar j = 0; j < INPUTS; j++) begin : g_column
+      if (i < j) begin : g_upper
+        logic [1:0] pair;
+        assign pair = order(head[i][63:24], head[j][63:24]);
+        assign before_head[i][j] = pair[1] || pair[0];
+      end else if (i > j) begin : g_lower
+        assign before_head[i][j] = !before_head[j][i];
+      end else begin : g_diagonal
+        assign before_head[i][j] = 1'b1;
+      end
+      if (i != j) begin : g_other
+        assign before_horizon[i][j] = group_order[i][GROUP_OF[2 * j +: 2]][1] ? (i < j) : group_order[i][GROUP_OF[2 * j +: 2]][0];
+      end else begin : g_self
+        assign before_horizon[i][j] = 1'b1;
+      end
+    end
+  end
+
+  // An input is eligible when it goes before every other head and every idle
+  // horizon; an empty input that is not idle blocks every selection
+  for (genvar i = 0; i < INPUTS; i++) begin : g_eligible
+    logic [INPUTS-1:0] allow;
+    for (genvar j = 0; j < INPUTS; j++) begin : g_other_input
+      if (i == j) begin : g_self
+        assign allow[j] = has_head[i];
+      end else begin : g_other
+        assign allow[j] = has_head[j] ? before_head[i][j] : (idle_seen[j] && before_horizon[i][j]);
+      end
+    end
+    assign eligible[i] = &allow;
+  end
+
+  assign out_load = !out_valid || out_ready;
+  assign select = eligible & {INPUTS{out_load}};
+  assign any_select = |select;
+  assign push = in_valid & in_ready;
+
+  // Keep each input's two-entry skid buffer, head in a fixed register
+  for (genvar i = 0; i < INPUTS; i++) begin : g_skid
+    assign occupancy_next[i] = (push[i] && !select[i]) ? occupancy[i] + 2'd1
+                             : (select[i] && !push[i]) ? occupancy[i] - 2'd1
+                             : occupancy[i];
+
+    always_ff @(posedge clk) begin
+      if (local_reset) begin
+        occupancy[i] <= '0;
+        in_ready[i] <= 1'b0;
+      end else begin
+        occupancy[i] <= occupancy_next[i];
+        in_ready[i] <= occupancy_next[i] <= 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select[i]) begin
+        head[i] <= (occupancy[i] == 2'd2) ? second[i] : in_data[i];
+      end else if (occupancy[i] == 2'd0) begin
+        head[i] <= in_data[i];
+      end
+      if (push[i]) begin
+        second[i] <= in_data[i];
+      end
+    end
+
+    assign offered[i] = head[i] & {64{select[i]}};
+  end
+
+  // Move the selected head to the output register
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      selected = selected | offered[i];
+    end
+  end
+
+  assign all_empty_idle = &empty_idle;
+  assign out_valid_next = any_select || (out_valid && !out_ready);
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      out_valid <= 1'b0;
+      out_idle <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      out_idle <= all_empty_idle && !any_select && !out_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_select) begin
+      out_data <= selected;
+    end
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// Trigger unit
+
+module trigger_unit (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic [3:0][7:0] hit_terms,
+  input  logic [3:0]      trig_enable,
+  input  logic [3:0]      trig_freeze,
+  input  logic            rearm,
+  input  logic            clear_count,
+  input  logic            ts_busy,
+  input  logic [39:0]     stamp_early,
+
+  output logic [3:0]      trig_out,
+  output logic            frozen,
+  output logic [31:0]     trig_count,
+
+  output logic            rec_valid,
+  output logic [63:0]     rec_data,
+  output logic            rec_idle,
+  input  logic            rec_ready
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic            rearm_seen;
+  logic            clear_seen;
+  logic            busy_seen;
+  logic [39:0]     stamp;
+  logic [3:0]      any_hit;
+  logic [3:0]      fired;
+  logic [3:0][7:0] terms;
+  logic [7:0]      lanes;
+  logic            record;
+
+  logic [QUEUE_DEPTH-1:0][51:0] queue;
+  logic [51:0]     queue_head;
+  logic [1:0]      queue_in;
+  logic [1:0]      queue_out;
+  logic [2:0]      queue_count;
+  logic            push;
+  logic            load;
+  logic            pop;
+  logic            local_reset;
+
+  // Register the reset next to the logic it resets, to keep its fanout local
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
+  // Register the commands and levels that cross the spine
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      rearm_seen <= 1'b0;
+      clear_seen <= 1'b0;
+      busy_seen <= 1'b0;
+    end else begin
+      rearm_seen <= rearm;
+      clear_seen <= clear_count;
+      busy_seen <= ts_busy;
+    end
+  end
+
+  // Keep the capture count of the block that reaches edge 8 in this cycle
+  always_ff @(posedge clk) begin
+    stamp <= stamp_early;
+  end
+
+  // Combine the columns at edge 8
+  for (genvar n = 0; n < 4; n++) begin : g_combine
+    assign any_hit[n] = |{hit_terms[3][2 * n +: 2], hit_terms[2][2 * n +: 2], hit_terms[1][2 * n +: 2], hit_terms[0][2 * n +: 2]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      fired <= '0;
+      terms <= '0;
+    end else begin
+      fired <= any_hit & trig_enable;
+      terms <= hit_terms;
+    end
+  end
+
+  // Drive the outputs and the freeze level at edge 9
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      trig_out <= '0;
+      frozen <= 1'b0;
+    end else begin
+      trig_out <= fired;
+      frozen <= (frozen && !rearm_seen) || (|(fired & trig_freeze));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset || clear_seen) begin
+      trig_count <= '0;
+    end else if (|fired && trig_count != 32'hFFFFFFFF) begin
+      trig_count <= trig_count + 32'd1;
+    end
+  end
+
+  // Name the lanes whose hits took part, bit 2c for lane A and 2c + 1 for lane B of column c
+  for (genvar c = 0; c < 4; c++) begin : g_lanes
+    logic [7:0] column_terms;
+    assign column_terms = terms[c];
+    assign lanes[2 * c] = |({column_terms[6], column_terms[4], column_terms[2], column_terms[0]} & fired);
+    assign lanes[2 * c + 1] = |({column_terms[7], column_terms[5], column_terms[3], column_terms[1]} & fired);
+  end
+
+  // Queue one record per cycle with a trigger, none while a timestamp start is busy.
+  // A record that finds the queue full is lost.
+  assign record = |fired && !busy_seen;
+  assign push = record && queue_count != 3'(QUEUE_DEPTH);
+  assign load = rec_ready || !rec_valid;
+  assign pop = load && queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (push && queue_in == 2'(e)) begin
+        queue[e] <= {stamp, fired, lanes};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      queue_in <= '0;
+      queue_out <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_in <= queue_in + 2'd1;
+      end
+      if (pop) begin
+        queue_out <= queue_out + 2'd1;
+      end
+      if (push && !pop) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (pop && !push) begin
+        queue_count <= queue_count - 3'd1;
+      end
+    end
+  end
+
+  // Send the records to the column 3 merge node
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      rec_valid <= 1'b0;
+      rec_idle <= 1'b0;
+    end else begin
+      if (load) begin
+        rec_valid <= queue_count != 3'd0;
+      end
+      rec_idle <= !(|fired) && queue_count == 3'd0 && !(rec_valid && !rec_ready);
+    end
+  end
+
+  assign queue_head = queue[queue_out];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rec_data <= {queue_head[51:12], 4'hF, 8'h60, queue_head[11:0]};
+    end
+  end
+
+endmodule
