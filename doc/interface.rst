@@ -223,7 +223,9 @@ Lane partition ports
 --------------------
 
 ``ltm_lane`` has one parameter, ``NUM_COMPARATORS``, whose default value is
-the one built.
+the one built, 2.
+The registers of comparators that are not built read 0 and ignore writes,
+and the trigger mask bits that would select them have no effect.
 All ports are on ``core_clk``.
 
 .. list-table::
@@ -400,6 +402,10 @@ Event codes
      - lane status read disagrees with the observed lock
      - 11 link, 7:4 lanes whose reported lock differs from the observed one,
        3:0 observed lock of lanes 0 to 3
+   * - correlator, trigger
+     - 0x0F
+     - records lost in the unit's queue
+     - number lost, saturated at 0xFFF
    * - trigger
      - 0x60
      - trigger fired
@@ -589,6 +595,12 @@ eight partitions, and ``FREEZE.frozen`` reads 1.
 ``freeze`` stays high until a write of 1 to ``FREEZE.rearm``.
 Each cycle with any trigger output fired writes a 0x60 record, stamped with
 the capture count of the block.
+Trigger outputs keep firing during a timestamp start, but no trigger
+records are written then.
+The trigger unit queues up to four records.
+A record that finds the queue full is lost and counted in ``TRIG_DROPS``,
+and the next record delivered is preceded by a 0x0F record of the trigger
+unit with that record's timestamp and the number lost as its data.
 
 AUX channels
 ------------
@@ -629,6 +641,9 @@ For each lane, the bit ``CORR_CFG.lock_bit`` of the lane's nibble
 (bits 3:0 lane 0 or 2, bits 7:4 lane 1 or 3) is compared with that lane's
 observed block lock at the time of the reply's last byte, and a 0x42 record
 is written if any lane differs.
+
+The correlator queues up to two records, and loses and counts records in
+``CORR_DROPS`` in the same way, with a 0x0F record of the correlator.
 
 Register access
 ---------------
@@ -705,6 +720,11 @@ Top registers
      - RO
      - 0
      - number of cycles with any trigger fired, saturating; a write clears
+   * - 0x001C
+     - ``TRIG_DROPS``
+     - RO
+     - 0
+     - trigger records lost, saturating; a write clears
    * - 0x0020 + 4n
      - ``TRIG_MASK_n`` (n = 0 to 3)
      - RW
@@ -756,6 +776,11 @@ Top registers
      - RW
      - 100
      - 15:0 microseconds between a training write and its comparison
+   * - 0x0064
+     - ``CORR_DROPS``
+     - RO
+     - 0
+     - correlator records lost, saturating; a write clears
    * - 0x0070
      - ``STREAM_COUNT``
      - RO
