@@ -562,7 +562,7 @@ Records leave in timestamp order.
 Records with equal timestamps leave in the order of their sources: AUX A,
 AUX B, correlator, lanes A0, B0, A1, B1, A2, B2, A3, B3, trigger unit.
 No record is lost or repeated, apart from those dropped and counted by a
-full lane FIFO or an AUX FIFO.
+full lane FIFO, an AUX FIFO, or the correlator's or trigger unit's queue.
 A record is held back only while some source could still deliver an earlier
 one.
 
@@ -606,7 +606,8 @@ AUX channels
 ------------
 
 Each AUX line is sampled on ``aux_clk`` after a two-flop synchronizer.
-The decoder measures the bit period from the preamble.
+The decoder measures the bit period from the preamble, and accepts bit
+periods from 0.5 to 1.2 us (half-bits of 24 to 63 ``aux_clk`` samples).
 It expects Manchester-II coding with a falling mid-bit transition for a 1
 (``AUX_CFG.invert`` swaps this), a preamble of at least 8 zeros, the
 sync-end pattern of two bit periods high and two low, data bytes with the
