@@ -64,7 +64,7 @@
       "+test=aux_correlator",
       "+test=registers",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=ts_start"
     ],
     "timescale": "1ns/1ps",
