@@ -597,7 +597,7 @@ Each cycle with any trigger output fired writes a 0x60 record, stamped with
 the capture count of the block.
 Trigger outputs keep firing during a timestamp start, but no trigger
 records are written then.
-The trigger unit queues up to four records.
+The trigger unit queues up to eight records.
 A record that finds the queue full is lost and counted in ``TRIG_DROPS``,
 and the next record delivered is preceded by a 0x0F record of the trigger
 unit with that record's timestamp and the number lost as its data.
@@ -643,7 +643,9 @@ For each lane, the bit ``CORR_CFG.lock_bit`` of the lane's nibble
 observed block lock at the time of the reply's last byte, and a 0x42 record
 is written if any lane differs.
 
-The correlator queues up to two records, and loses and counts records in
+The correlator holds one record of each kind (0x40, 0x41, 0x42) ahead of a
+two-record queue.
+A record that finds its holding place still full is lost and counted in
 ``CORR_DROPS`` in the same way, with a 0x0F record of the correlator.
 
 Register access

@@ -7,6 +7,7 @@ module aux_cdc_fifo #(
   input  logic        aux_reset,
   input  logic        aux_core_reset,
   input  logic        event_pulse,
+  input  logic        line_busy,
   input  logic        record_valid,
   input  logic [7:0]  record_code,
   input  logic [11:0] record_data,
@@ -65,6 +66,7 @@ module aux_cdc_fifo #(
   logic [3:0]        read_pointer;
   logic [3:0]        read_gray;
   logic              event_synced;
+  logic              busy_synced;
   logic              event_last;
   logic [39:0]       event_stamp;
   logic [7:0][39:0]  slot_stamp;
@@ -182,13 +184,13 @@ module aux_cdc_fifo #(
     end
   end
 
-  // Bring the write pointer and the event toggle into core_clk
+  // Bring the decoder's busy level, the event toggle and the write pointer into core_clk
   ltm_sync #(
-    .WIDTH (5)
+    .WIDTH (6)
   ) u_write_sync (
     .clk      (core_clk),
-    .data_in  ({event_toggle, write_gray}),
-    .data_out ({event_synced, write_gray_synced})
+    .data_in  ({line_busy, event_toggle, write_gray}),
+    .data_out ({busy_synced, event_synced, write_gray_synced})
   );
 
   assign write_visible = from_gray(write_gray_synced);
@@ -359,7 +361,8 @@ module aux_cdc_fifo #(
     end
   end
 
-  // Drive the link to the west merge node
+  // Drive the link to the west merge node. Idle is withheld while the decoder is busy,
+  // because a byte whose line event has passed may not have reached the FIFO yet.
   assign rec_valid_next = emit_loss || emit_record || (rec_valid && !rec_ready);
 
   always_ff @(posedge core_clk) begin
@@ -368,7 +371,7 @@ module aux_cdc_fifo #(
       rec_idle <= 1'b0;
     end else begin
       rec_valid <= rec_valid_next;
-      rec_idle <= !rec_valid_next && (mode != NORMAL || read_pointer_next == arrive_pointer_next);
+      rec_idle <= !rec_valid_next && !busy_synced && (mode != NORMAL || read_pointer_next == arrive_pointer_next);
     end
   end
 

@@ -7,6 +7,7 @@ module aux_decoder (
   input  logic        invert,
   input  logic [11:0] reply_timeout,
   output logic        event_pulse,
+  output logic        busy,
   output logic        record_valid,
   output logic [7:0]  record_code,
   output logic [11:0] record_data
@@ -73,6 +74,7 @@ module aux_decoder (
   logic        mid_bit;
   logic        missing;
   logic        fault;
+  logic        byte_done;
 
   // Sample the line on aux_clk and find its transitions
   ltm_sync #(
@@ -165,6 +167,20 @@ module aux_decoder (
       default: begin
       end
     endcase
+  end
+
+  // A byte is complete at the mid-bit transition of its last bit
+  assign byte_done = mid_bit && !fault && bit_count == 3'd7;
+
+  // Hold busy from a line event until one cycle after its record, so that it falls only
+  // after the record is in the crossing FIFO. It rises with the event pulse, one aux_clk
+  // period ahead of the event toggle that gives the record its stamp.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= fault || byte_done || byte_pending || error_step != 2'd0 || record_valid;
+    end
   end
 
   // Track the transaction

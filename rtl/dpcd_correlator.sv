@@ -15,10 +15,12 @@ module dpcd_correlator (
   input  logic [2:0]            lock_bit,
   input  logic [19:0]           tps_addr,
   input  logic [19:0]           status_addr,
-  input  logic [14:0]           class_map,
+  input  logic [23:0]           class_map,
   input  logic [15:0]           window,
   input  logic                  ts_busy,
   input  logic [39:0]           count,
+  input  logic                  clear_drops,
+  output logic [31:0]           drops,
 
   output logic                  rec_valid,
   output logic [63:0]           rec_data,
@@ -32,12 +34,13 @@ module dpcd_correlator (
   localparam logic [7:0] WRITE_SEEN_CODE = 8'h40;
   localparam logic [7:0] CLASS_CODE = 8'h41;
   localparam logic [7:0] LOCK_CODE = 8'h42;
+  localparam logic [7:0] LOSS_CODE = 8'h0F;
   localparam int QUEUE_DEPTH = 2;
 
   logic [7:0][7:0]        status_seen;
   logic [25:0]            window_cycles;
   logic                   lock_bit_unused;
-  logic [17:0]            class_table;
+  logic [23:0]            class_table;
 
   logic [1:0][2:0]        byte_index;
   logic [1:0][3:0]        command;
@@ -63,7 +66,16 @@ module dpcd_correlator (
   logic [3:0]             take;
   logic                   push;
   logic [19:0]            push_record;
+  logic [3:0]             lost;
+  logic [2:0]             lost_now;
+  logic [2:0]             lost_pending;
+  logic [12:0]            lost_sum;
+  logic [11:0]            lost_count;
+  logic                   prefix_done;
+  logic                   clear_drops_seen;
+  logic [32:0]            drops_sum;
   logic                   load;
+  logic                   emit_loss;
   logic                   pop;
   logic                   local_reset;
 
@@ -82,7 +94,7 @@ module dpcd_correlator (
     window_cycles <= {window, 10'd0} - {6'd0, window, 4'd0} - {7'd0, window, 3'd0};
   end
 
-  assign class_table = {3'd0, class_map};
+  assign class_table = class_map;
 
   // A lane's nibble has four bits, so the top bit of the lock bit number is not used
   assign lock_bit_unused = lock_bit[2];
@@ -213,12 +225,17 @@ module dpcd_correlator (
     end
   end
 
+  // A record whose holding register is still full is lost
+  for (genvar p = 0; p < 4; p++) begin : g_lost
+    assign lost[p] = generate_record[p] && pending[p] && !(push && take[p]);
+  end
+
   always_ff @(posedge clk) begin
     if (local_reset) begin
       pending <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (generate_record[p] && !(pending[p] && !(push && take[p]))) begin
+        if (generate_record[p] && !lost[p]) begin
           pending[p] <= 1'b1;
         end else if (push && take[p]) begin
           pending[p] <= 1'b0;
@@ -229,15 +246,18 @@ module dpcd_correlator (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (generate_record[p] && !(pending[p] && !(push && take[p]))) begin
+      if (generate_record[p] && !lost[p]) begin
         pending_record[p] <= generated[p];
       end
     end
   end
 
-  // Stamp each record as it enters the queue, so the queue stays in order
+  // Stamp each record as it enters the queue, so the queue stays in order. A loss
+  // record with the head's stamp goes out ahead of the head, and the head always
+  // follows it, so losses that go on meanwhile cannot hold the head back.
   assign load = rec_ready || !rec_valid;
-  assign pop = load && queue_count != 2'd0;
+  assign emit_loss = load && queue_count != 2'd0 && lost_count != 12'd0 && !prefix_done;
+  assign pop = load && queue_count != 2'd0 && !emit_loss;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -283,8 +303,48 @@ module dpcd_correlator (
   assign queue_head = queue[queue_out];
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (emit_loss) begin
+      rec_data <= {queue_head[59:20], SOURCE, LOSS_CODE, lost_count};
+    end else if (pop) begin
       rec_data <= {queue_head[59:20], SOURCE, queue_head[19:0]};
+    end
+  end
+
+  // Count the lost records for the loss record and for CORR_DROPS. The losses of a
+  // cycle are added one cycle later, to keep the adders off the compare path.
+  assign lost_now = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
+  assign lost_sum = (emit_loss ? 13'd0 : {1'b0, lost_count}) + 13'(lost_pending);
+  assign drops_sum = {1'b0, drops} + 33'(lost_pending);
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      lost_pending <= '0;
+    end else begin
+      lost_pending <= lost_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      lost_count <= '0;
+      prefix_done <= 1'b0;
+      clear_drops_seen <= 1'b0;
+    end else begin
+      lost_count <= lost_sum[12] ? 12'hFFF : lost_sum[11:0];
+      if (emit_loss) begin
+        prefix_done <= 1'b1;
+      end else if (pop) begin
+        prefix_done <= 1'b0;
+      end
+      clear_drops_seen <= clear_drops;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset || clear_drops_seen) begin
+      drops <= '0;
+    end else begin
+      drops <= drops_sum[32] ? 32'hFFFFFFFF : drops_sum[31:0];
     end
   end
 

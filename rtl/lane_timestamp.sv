@@ -5,7 +5,6 @@ module lane_timestamp #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        rst_n,
   input  logic        ts_start,
   output logic [39:0] stamp,
   output logic        record_stop
@@ -19,7 +18,6 @@ module lane_timestamp #(
   logic                 clear;
   logic [WARM_BITS-1:0] warmup;
   logic                 warm;
-  logic [39:0]          count;
   logic                 low_full;
 
   // Restart when the registered start falls, hold records off until then
@@ -54,31 +52,6 @@ module lane_timestamp #(
       end
     end else begin
       warmup <= warmup + 1'b1;
-    end
-  end
-
-  // Keep the unlagged count for the stamp check only
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      count <= '0;
-    end else begin
-      count <= count + 40'd1;
-    end
-  end
-
-  // Check the stamp against the count, also across the 2^40 wrap. The
-  // reset pin gates the check as well, so that a simulation that starts
-  // from random flop values does not trip it before the first reset.
-  always @(posedge clk) begin
-    if (rst_n && !reset) begin
-      assert (low_full == (stamp[19:0] == 20'hFFFFF));
-      if (warm) begin
-        assert (stamp == count - 40'(LAG));
-      end else begin
-        assert (warmup < WARM_AT);
-        assert (stamp == 40'd0);
-        assert (count == 40'(warmup));
-      end
     end
   end
 

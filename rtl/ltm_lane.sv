@@ -1,7 +1,7 @@
 // Lane partition
 
 module ltm_lane #(
-  parameter int NUM_COMPARATORS = 4
+  parameter int NUM_COMPARATORS = 2
 ) (
   input  logic                       core_clk,
   input  logic                       rst_n,
@@ -239,7 +239,6 @@ module ltm_lane #(
   ) u_timestamp (
     .clk         (core_clk),
     .reset       (reset),
-    .rst_n       (rst_n),
     .ts_start    (ts_start),
     .stamp       (stamp),
     .record_stop (record_stop)

@@ -65,6 +65,14 @@ module ltm_top (
   output logic [9:0]  scan_out
 );
 
+  // Built comparators per partition. The partition is instantiated without a
+  // parameter override, so this must equal the default of its NUM_COMPARATORS.
+  localparam int COMPARATORS = 2;
+
+  // Comparators that the trigger masks can select, four in TRIG_MASK_n and two in
+  // TRIG_MASK_HI_n. Hits of comparators that are not built are tied to zero.
+  localparam int MASK_COMPARATORS = 6;
+
   // Fixed latencies in core_clk cycles, each the lag of a stamp or a horizon behind
   // the top's copy of the count.
   //
@@ -75,11 +83,15 @@ module ltm_top (
   // synchronizer flop, and one more core_clk edge to the stamp flop: 36.5 ns on average.
   // The stamp is then within 6.5 ns of the line event.
   //
-  // AUX_HORIZON_LAG bounds how old an AUX record's stamp can be when it reaches its
-  // FIFO read side: a byte is written at most 158 aux_clk cycles after its line event
-  // is stamped (2.5 half bits of the longest accepted half bit, 63 samples), taken as
-  // 10.5 ns each to cover aux_clk tolerance, plus the stamp lag and four core_clk
-  // cycles of synchronizer and pipeline.
+  // AUX_HORIZON_LAG covers the time until the decoder's busy level reaches the west
+  // node. Busy rises with a byte's event pulse and falls only after the byte's record
+  // has been written to the FIFO, and the FIFO withholds idle while busy is seen. If
+  // the node sees the AUX input idle in cycle t, busy was still low at its
+  // synchronizer output in cycle t - 2 (FIFO idle flop, node idle flop). The event
+  // toggle leaves the aux domain no earlier than busy, so it reaches the stamp flop
+  // in cycle t - 2 or later (one cycle for a synchronizer that resolves differently),
+  // and the stamp is at least count(t) - 2 - AUX_EVENT_LAG. The toggle in fact leaves
+  // one aux_clk period after busy, which leaves about nine cycles to spare.
   //
   // The other horizons follow from the links: a lane's idle flag bounds its later
   // stamps by 16 cycles and reaches the node one cycle later; a node's output idle
@@ -88,11 +100,21 @@ module ltm_top (
   // cycles later; a correlator record is stamped when it is queued, after its idle
   // flag has reached the node.
   localparam int AUX_EVENT_LAG = 37;
-  localparam int AUX_HORIZON_LAG = 1704;
+  localparam int AUX_HORIZON_LAG = AUX_EVENT_LAG + 2;
   localparam int CORRELATOR_HORIZON_LAG = 2;
   localparam int LANE_HORIZON_LAG = 17;
   localparam int TRIGGER_HORIZON_LAG = 8;
   localparam int TRIGGER_STAMP_LAG = 6;
+
+  // Lag of the chain input of column c's node
+  function automatic int chain_lag(input int column);
+    int lag;
+    lag = ((AUX_HORIZON_LAG > CORRELATOR_HORIZON_LAG) ? AUX_HORIZON_LAG : CORRELATOR_HORIZON_LAG) + 2;
+    for (int k = 0; k < column; k++) begin
+      lag = ((lag > LANE_HORIZON_LAG) ? lag : LANE_HORIZON_LAG) + 2;
+    end
+    return lag;
+  endfunction
 
   // Stamps taken from lagged counts: the AUX event stamp, and the trigger record's
   // capture count, registered once at the east end so taken one cycle early
@@ -144,6 +166,11 @@ module ltm_top (
   logic [3:0]            trig_enable;
   logic [3:0]            trig_freeze;
   logic [3:0][31:0]      trig_mask;
+  logic [3:0][15:0]      trig_mask_high;
+  logic                  clear_trig_drops;
+  logic                  clear_corr_drops;
+  logic [31:0]           trig_drops;
+  logic [31:0]           corr_drops;
   logic                  aux_invert;
   logic [11:0]           aux_timeout;
   logic                  aux_invert_synced;
@@ -153,7 +180,7 @@ module ltm_top (
   logic [2:0]            corr_lock_bit;
   logic [19:0]           corr_tps_addr;
   logic [19:0]           corr_status_addr;
-  logic [14:0]           corr_class_map;
+  logic [23:0]           corr_class_map;
   logic [15:0]           corr_window;
 
   // Partitions, by lane number: A0 to A3 are 0 to 3, B0 to B3 are 4 to 7
@@ -164,7 +191,7 @@ module ltm_top (
   logic [7:0]            lane_reg_req;
   logic [7:0][31:0]      lane_reg_rdata;
   logic [7:0]            lane_reg_ack;
-  logic [7:0][3:0]       lane_hit;
+  logic [7:0][COMPARATORS-1:0] lane_hit;
   logic [7:0][7:0]       lane_status;
   logic [7:0]            lane_scan_link;
 
@@ -180,6 +207,7 @@ module ltm_top (
 
   // AUX
   logic [1:0]            aux_event;
+  logic [1:0]            aux_busy;
   logic [1:0]            aux_record_valid;
   logic [1:0][7:0]       aux_record_code;
   logic [1:0][11:0]      aux_record_data;
@@ -306,18 +334,23 @@ module ltm_top (
     .ts_count           (ts_count),
     .frozen             (frozen),
     .trig_count         (trig_count),
+    .trig_drops         (trig_drops),
+    .corr_drops         (corr_drops),
     .aux_a_drops        (aux_drops[0]),
     .aux_b_drops        (aux_drops[1]),
     .stream_count       (stream_count),
     .start_request      (start_request),
     .rearm              (rearm),
     .clear_trig_count   (clear_trig_count),
+    .clear_trig_drops   (clear_trig_drops),
+    .clear_corr_drops   (clear_corr_drops),
     .clear_aux_a_drops  (clear_aux_a_drops),
     .clear_aux_b_drops  (clear_aux_b_drops),
     .clear_stream_count (clear_stream_count),
     .trig_enable        (trig_enable),
     .trig_freeze        (trig_freeze),
     .trig_mask          (trig_mask),
+    .trig_mask_high     (trig_mask_high),
     .aux_invert         (aux_invert),
     .aux_timeout        (aux_timeout),
     .corr_write_cmd     (corr_write_cmd),
@@ -345,6 +378,7 @@ module ltm_top (
     .invert        (aux_invert_synced),
     .reply_timeout (aux_timeout_synced),
     .event_pulse   (aux_event[0]),
+    .busy          (aux_busy[0]),
     .record_valid  (aux_record_valid[0]),
     .record_code   (aux_record_code[0]),
     .record_data   (aux_record_data[0])
@@ -357,6 +391,7 @@ module ltm_top (
     .invert        (aux_invert_synced),
     .reply_timeout (aux_timeout_synced),
     .event_pulse   (aux_event[1]),
+    .busy          (aux_busy[1]),
     .record_valid  (aux_record_valid[1]),
     .record_code   (aux_record_code[1]),
     .record_data   (aux_record_data[1])
@@ -369,6 +404,7 @@ module ltm_top (
     .aux_reset      (aux_reset),
     .aux_core_reset (aux_core_reset),
     .event_pulse    (aux_event[0]),
+    .line_busy      (aux_busy[0]),
     .record_valid   (aux_record_valid[0]),
     .record_code    (aux_record_code[0]),
     .record_data    (aux_record_data[0]),
@@ -397,6 +433,7 @@ module ltm_top (
     .aux_reset      (aux_reset),
     .aux_core_reset (aux_core_reset),
     .event_pulse    (aux_event[1]),
+    .line_busy      (aux_busy[1]),
     .record_valid   (aux_record_valid[1]),
     .record_code    (aux_record_code[1]),
     .record_data    (aux_record_data[1]),
@@ -436,6 +473,8 @@ module ltm_top (
     .window        (corr_window),
     .ts_busy       (ts_busy),
     .count         (ts_count),
+    .clear_drops   (clear_corr_drops),
+    .drops         (corr_drops),
     .rec_valid     (corr_rec_valid),
     .rec_data      (corr_rec_data),
     .rec_idle      (corr_rec_idle),
@@ -468,14 +507,15 @@ module ltm_top (
   assign rdata_chain[4] = '0;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    localparam int CHAIN_HORIZON_LAG = AUX_HORIZON_LAG + 2 * (c + 1);
+    localparam int CHAIN_HORIZON_LAG = chain_lag(c);
 
-    logic [3:0][3:0] mask_a;
-    logic [3:0][3:0] mask_b;
+    logic [3:0][MASK_COMPARATORS-1:0] mask_a;
+    logic [3:0][MASK_COMPARATORS-1:0] mask_b;
 
+    // Gather each lane's mask bits: comparators 0 to 3 from TRIG_MASK_n, 4 and 5 from TRIG_MASK_HI_n
     for (genvar n = 0; n < 4; n++) begin : g_mask
-      assign mask_a[n] = trig_mask[n][4 * c +: 4];
-      assign mask_b[n] = trig_mask[n][4 * (c + 4) +: 4];
+      assign mask_a[n] = {trig_mask_high[n][2 * c +: 2], trig_mask[n][4 * c +: 4]};
+      assign mask_b[n] = {trig_mask_high[n][2 * (c + 4) +: 2], trig_mask[n][4 * (c + 4) +: 4]};
     end
 
     spine_column u_column (
@@ -507,8 +547,8 @@ module ltm_top (
       .status_a          (lane_status[c]),
       .status_b          (lane_status[c + 4]),
       .status_out        (column_status[c]),
-      .hit_a             (lane_hit[c]),
-      .hit_b             (lane_hit[c + 4]),
+      .hit_a             (MASK_COMPARATORS'(lane_hit[c])),
+      .hit_b             (MASK_COMPARATORS'(lane_hit[c + 4])),
       .mask_a            (mask_a),
       .mask_b            (mask_b),
       .hit_terms         (hit_terms[c])
@@ -779,11 +819,13 @@ module ltm_top (
     .trig_freeze (trig_freeze),
     .rearm       (rearm),
     .clear_count (clear_trig_count),
+    .clear_drops (clear_trig_drops),
     .ts_busy     (ts_busy),
     .stamp_early (lagged[1]),
     .trig_out    (trig_out),
     .frozen      (frozen),
     .trig_count  (trig_count),
+    .drops       (trig_drops),
     .rec_valid   (trig_rec_valid),
     .rec_data    (trig_rec_data),
     .rec_idle    (trig_rec_idle),

@@ -23,6 +23,8 @@ module reg_hub (
   input  logic [39:0]      ts_count,
   input  logic             frozen,
   input  logic [31:0]      trig_count,
+  input  logic [31:0]      trig_drops,
+  input  logic [31:0]      corr_drops,
   input  logic [31:0]      aux_a_drops,
   input  logic [31:0]      aux_b_drops,
   input  logic [31:0]      stream_count,
@@ -30,12 +32,15 @@ module reg_hub (
   output logic             start_request,
   output logic             rearm,
   output logic             clear_trig_count,
+  output logic             clear_trig_drops,
+  output logic             clear_corr_drops,
   output logic             clear_aux_a_drops,
   output logic             clear_aux_b_drops,
   output logic             clear_stream_count,
   output logic [3:0]       trig_enable,
   output logic [3:0]       trig_freeze,
   output logic [3:0][31:0] trig_mask,
+  output logic [3:0][15:0] trig_mask_high,
   output logic             aux_invert,
   output logic [11:0]      aux_timeout,
   output logic [3:0]       corr_write_cmd,
@@ -43,7 +48,7 @@ module reg_hub (
   output logic [2:0]       corr_lock_bit,
   output logic [19:0]      corr_tps_addr,
   output logic [19:0]      corr_status_addr,
-  output logic [14:0]      corr_class_map,
+  output logic [23:0]      corr_class_map,
   output logic [15:0]      corr_window
 );
 
@@ -71,6 +76,8 @@ module reg_hub (
   logic [7:0]  ts_high;
   logic        frozen_seen;
   logic [31:0] trig_count_seen;
+  logic [31:0] trig_drops_seen;
+  logic [31:0] corr_drops_seen;
   logic [31:0] stream_count_seen;
   logic [31:0] top_rdata;
   logic        local_reset;
@@ -101,6 +108,8 @@ module reg_hub (
   always_ff @(posedge clk) begin
     frozen_seen <= frozen;
     trig_count_seen <= trig_count;
+    trig_drops_seen <= trig_drops;
+    corr_drops_seen <= corr_drops;
     stream_count_seen <= stream_count;
   end
 
@@ -188,18 +197,24 @@ module reg_hub (
         5'd4: top_rdata = {31'd0, frozen_seen};
         5'd5: top_rdata = {24'd0, trig_freeze, trig_enable};
         5'd6: top_rdata = trig_count_seen;
+        5'd7: top_rdata = trig_drops_seen;
         5'd8: top_rdata = trig_mask[0];
         5'd9: top_rdata = trig_mask[1];
         5'd10: top_rdata = trig_mask[2];
         5'd11: top_rdata = trig_mask[3];
+        5'd12: top_rdata = {16'd0, trig_mask_high[0]};
+        5'd13: top_rdata = {16'd0, trig_mask_high[1]};
+        5'd14: top_rdata = {16'd0, trig_mask_high[2]};
+        5'd15: top_rdata = {16'd0, trig_mask_high[3]};
         5'd16: top_rdata = {16'd0, aux_timeout, 3'd0, aux_invert};
         5'd17: top_rdata = aux_a_drops;
         5'd18: top_rdata = aux_b_drops;
         5'd20: top_rdata = {21'd0, corr_lock_bit, corr_read_cmd, corr_write_cmd};
         5'd21: top_rdata = {12'd0, corr_tps_addr};
         5'd22: top_rdata = {12'd0, corr_status_addr};
-        5'd23: top_rdata = {17'd0, corr_class_map};
+        5'd23: top_rdata = {8'd0, corr_class_map};
         5'd24: top_rdata = {16'd0, corr_window};
+        5'd25: top_rdata = corr_drops_seen;
         5'd28: top_rdata = stream_count_seen;
         default: top_rdata = '0;
       endcase
@@ -223,12 +238,15 @@ module reg_hub (
       start_request <= 1'b0;
       rearm <= 1'b0;
       clear_trig_count <= 1'b0;
+      clear_trig_drops <= 1'b0;
+      clear_corr_drops <= 1'b0;
       clear_aux_a_drops <= 1'b0;
       clear_aux_b_drops <= 1'b0;
       clear_stream_count <= 1'b0;
       trig_enable <= '0;
       trig_freeze <= '0;
       trig_mask <= '0;
+      trig_mask_high <= '0;
       aux_invert <= 1'b0;
       aux_timeout <= 12'd25;
       corr_write_cmd <= 4'h8;
@@ -236,12 +254,14 @@ module reg_hub (
       corr_lock_bit <= 3'd2;
       corr_tps_addr <= 20'h00102;
       corr_status_addr <= 20'h00202;
-      corr_class_map <= 15'h4688;
+      corr_class_map <= 24'h004688;
       corr_window <= 16'd100;
     end else begin
       start_request <= top_write && word == 5'd1 && wdata_seen[0];
       rearm <= top_write && word == 5'd4 && wdata_seen[1];
       clear_trig_count <= top_write && word == 5'd6;
+      clear_trig_drops <= top_write && word == 5'd7;
+      clear_corr_drops <= top_write && word == 5'd25;
       clear_aux_a_drops <= top_write && word == 5'd17;
       clear_aux_b_drops <= top_write && word == 5'd18;
       clear_stream_count <= top_write && word == 5'd28;
@@ -255,6 +275,10 @@ module reg_hub (
           5'd9: trig_mask[1] <= wdata_seen;
           5'd10: trig_mask[2] <= wdata_seen;
           5'd11: trig_mask[3] <= wdata_seen;
+          5'd12: trig_mask_high[0] <= wdata_seen[15:0];
+          5'd13: trig_mask_high[1] <= wdata_seen[15:0];
+          5'd14: trig_mask_high[2] <= wdata_seen[15:0];
+          5'd15: trig_mask_high[3] <= wdata_seen[15:0];
           5'd16: begin
             aux_invert <= wdata_seen[0];
             aux_timeout <= wdata_seen[15:4];
@@ -266,7 +290,7 @@ module reg_hub (
           end
           5'd21: corr_tps_addr <= wdata_seen[19:0];
           5'd22: corr_status_addr <= wdata_seen[19:0];
-          5'd23: corr_class_map <= wdata_seen[14:0];
+          5'd23: corr_class_map <= wdata_seen[23:0];
           5'd24: corr_window <= wdata_seen[15:0];
           default: begin
           end

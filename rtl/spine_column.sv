@@ -35,10 +35,10 @@ module spine_column (
   input  logic [7:0]       status_b,
   output logic [15:0]      status_out,
 
-  input  logic [3:0]       hit_a,
-  input  logic [3:0]       hit_b,
-  input  logic [3:0][3:0]  mask_a,
-  input  logic [3:0][3:0]  mask_b,
+  input  logic [5:0]       hit_a,
+  input  logic [5:0]       hit_b,
+  input  logic [3:0][5:0]  mask_a,
+  input  logic [3:0][5:0]  mask_b,
   output logic [7:0]       hit_terms
 );
 

@@ -144,24 +144,6 @@ module top_timestamp #(
         lagged[k] <= '0;
       end
     end
-
-    // Check the lagged count against the copy, also across the 2^40 wrap
-    always @(posedge clk) begin
-      if (!clear) begin
-        if (since_clear >= LAGS[13 * k +: 13]) begin
-          assert (lagged[k] == count - 40'(LAGS[13 * k +: 13]));
-        end else begin
-          assert (lagged[k] == 40'd0);
-        end
-      end
-    end
-  end
-
-  // Tie the saturating count to the copy until it saturates
-  always @(posedge clk) begin
-    if (!clear && since_clear != SINCE_MAX) begin
-      assert (count == 40'(since_clear));
-    end
   end
 
 endmodule

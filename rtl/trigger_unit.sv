@@ -9,12 +9,14 @@ module trigger_unit (
   input  logic [3:0]      trig_freeze,
   input  logic            rearm,
   input  logic            clear_count,
+  input  logic            clear_drops,
   input  logic            ts_busy,
   input  logic [39:0]     stamp_early,
 
   output logic [3:0]      trig_out,
   output logic            frozen,
   output logic [31:0]     trig_count,
+  output logic [31:0]     drops,
 
   output logic            rec_valid,
   output logic [63:0]     rec_data,
@@ -22,10 +24,14 @@ module trigger_unit (
   input  logic            rec_ready
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam logic [3:0] SOURCE = 4'hF;
+  localparam logic [7:0] TRIGGER_CODE = 8'h60;
+  localparam logic [7:0] LOSS_CODE = 8'h0F;
 
   logic            rearm_seen;
   logic            clear_seen;
+  logic            clear_drops_seen;
   logic            busy_seen;
   logic [39:0]     stamp;
   logic [3:0]      any_hit;
@@ -36,11 +42,15 @@ module trigger_unit (
 
   logic [QUEUE_DEPTH-1:0][51:0] queue;
   logic [51:0]     queue_head;
-  logic [1:0]      queue_in;
-  logic [1:0]      queue_out;
-  logic [2:0]      queue_count;
+  logic [2:0]      queue_in;
+  logic [2:0]      queue_out;
+  logic [3:0]      queue_count;
   logic            push;
+  logic            lost;
+  logic [11:0]     lost_count;
+  logic            prefix_done;
   logic            load;
+  logic            emit_loss;
   logic            pop;
   logic            local_reset;
 
@@ -54,10 +64,12 @@ module trigger_unit (
     if (local_reset) begin
       rearm_seen <= 1'b0;
       clear_seen <= 1'b0;
+      clear_drops_seen <= 1'b0;
       busy_seen <= 1'b0;
     end else begin
       rearm_seen <= rearm;
       clear_seen <= clear_count;
+      clear_drops_seen <= clear_drops;
       busy_seen <= ts_busy;
     end
   end
@@ -112,13 +124,18 @@ module trigger_unit (
   // Queue one record per cycle with a trigger, none while a timestamp start is busy.
   // A record that finds the queue full is lost.
   assign record = |fired && !busy_seen;
-  assign push = record && queue_count != 3'(QUEUE_DEPTH);
+  assign push = record && queue_count != 4'(QUEUE_DEPTH);
+  assign lost = record && queue_count == 4'(QUEUE_DEPTH);
+
+  // Send a loss record with the head's stamp ahead of the head. The head always
+  // follows its loss record, so losses that go on meanwhile cannot hold it back.
   assign load = rec_ready || !rec_valid;
-  assign pop = load && queue_count != 3'd0;
+  assign emit_loss = load && queue_count != 4'd0 && lost_count != 12'd0 && !prefix_done;
+  assign pop = load && queue_count != 4'd0 && !emit_loss;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push && queue_in == 2'(e)) begin
+      if (push && queue_in == 3'(e)) begin
         queue[e] <= {stamp, fired, lanes};
       end
     end
@@ -131,16 +148,42 @@ module trigger_unit (
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue_in <= queue_in + 2'd1;
+        queue_in <= queue_in + 3'd1;
       end
       if (pop) begin
-        queue_out <= queue_out + 2'd1;
+        queue_out <= queue_out + 3'd1;
       end
       if (push && !pop) begin
-        queue_count <= queue_count + 3'd1;
+        queue_count <= queue_count + 4'd1;
       end else if (pop && !push) begin
-        queue_count <= queue_count - 3'd1;
+        queue_count <= queue_count - 4'd1;
       end
+    end
+  end
+
+  // Count the lost records for the loss record and for TRIG_DROPS
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      lost_count <= '0;
+      prefix_done <= 1'b0;
+    end else begin
+      if (emit_loss) begin
+        lost_count <= 12'(lost);
+        prefix_done <= 1'b1;
+      end else if (lost && lost_count != 12'hFFF) begin
+        lost_count <= lost_count + 12'd1;
+      end
+      if (pop) begin
+        prefix_done <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset || clear_drops_seen) begin
+      drops <= '0;
+    end else if (lost && drops != 32'hFFFFFFFF) begin
+      drops <= drops + 32'd1;
     end
   end
 
@@ -151,17 +194,19 @@ module trigger_unit (
       rec_idle <= 1'b0;
     end else begin
       if (load) begin
-        rec_valid <= queue_count != 3'd0;
+        rec_valid <= queue_count != 4'd0;
       end
-      rec_idle <= !(|fired) && queue_count == 3'd0 && !(rec_valid && !rec_ready);
+      rec_idle <= !(|fired) && queue_count == 4'd0 && !(rec_valid && !rec_ready);
     end
   end
 
   assign queue_head = queue[queue_out];
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      rec_data <= {queue_head[51:12], 4'hF, 8'h60, queue_head[11:0]};
+    if (emit_loss) begin
+      rec_data <= {queue_head[51:12], SOURCE, LOSS_CODE, lost_count};
+    end else if (pop) begin
+      rec_data <= {queue_head[51:12], SOURCE, TRIGGER_CODE, queue_head[11:0]};
     end
   end
 
