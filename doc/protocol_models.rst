@@ -1,0 +1,357 @@
+Protocol models
+===============
+
+The record merge and the lane trace FIFO are checked in three Murphi models
+before their RTL is written.
+Each model holds the rules of the specification for its block at the
+smallest size at which requests collide, and the Rumur model checker
+explores every reachable state.
+A run either visits all states without a violation or stops with the
+shortest trace that leads to one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Kind
+     - Covers
+   * - ``merge_messages.m``
+     - messages
+     - AUX, lanes A and B, two chained merge nodes, the sink, lane overflow,
+       the timestamp start
+   * - ``merge_link_cycle.m``
+     - cycle by cycle
+     - two links into one merge node, its output register and the sink
+   * - ``trace_fifo_cycle.m``
+     - cycle by cycle
+     - the trace FIFO of one lane, from the push to ``rec_valid``
+
+Running the models
+------------------
+
+``make model`` runs ``model/murphi/run.sh``.
+The script installs the Debian package ``rumur`` if the command is
+missing, translates each model to C, compiles it with ``cc -O2 -mcx16``,
+and runs it on two threads with a limit of 300 s.
+It prints its progress every 15 s and a summary line per model.
+It exits with 1 on any violation, time-out or run that ends without a
+verdict, and with 0 only when every model passes.
+Generated files and logs go to ``build/murphi/``.
+You can name models on the command line to run only those.
+
+``run.sh --fault`` runs every planted fault instead.
+Each model has a constant ``FAULT`` that is 0 in the checked-in file.
+The script sets it in a copy, and a fault counts as caught only when the
+run stops with the violation listed for it below.
+The script exits with 0 only if every fault is caught.
+
+Every idle field is set undefined with Murphi's ``undefine`` statement:
+empty FIFO entries, skid buffer slots, empty registers, and the drop state
+outside a drop episode.
+An empty slot then has one value only, which keeps the state count down.
+Rumur stops with an error when a model reads an undefined value, so a read
+of an empty slot is also caught.
+Each model lists ``cover`` cases that the run must reach (a full SRAM part,
+a tie at a horizon, a loss record in the merge and so on).
+A case that is never reached fails the run.
+
+Time in the models
+------------------
+
+A stamp is held as its age, which is the count less the stamp.
+That is what the modular signed comparison of the design computes while
+the stamps compared lie within 2^39 cycles of each other, so the operating
+limit on sink stalls is assumed and not checked.
+Ages past the largest horizon are renumbered densely at each step, because
+there only their order matters.
+Sink stalls of any length then keep the state space finite.
+The merge message model also keeps a one-bit count, so that both the clamp
+of stamps and horizons after a start and the natural wrap of the count
+occur in the run.
+
+Record merge, message model
+---------------------------
+
+AUX and lane A feed the first node, whose output and lane B feed the
+second node, in that tie order.
+Every link is a queue of messages in order: a record, or a change of the
+sender's idle flag.
+A message that the receiver does not expect in its state stops the run (a
+record on an input shown idle, a record into a full skid buffer, idle twice
+or busy twice).
+All actions inside a cycle happen in any order, which covers a node
+deciding on an idle flag while the busy flag that replaces it is still on
+its way.
+Everything that must happen in a cycle has happened before the next cycle
+starts, except the sink, which may stall for any number of cycles.
+
+Lane B has three FIFO entries and resumes after an overflow when two are
+free.
+Lane A has one entry and writes its loss record as soon as that entry is
+free.
+Lane records are stamped zero or one cycle before they are offered, AUX
+records one cycle before.
+AUX records are dropped and counted while a start is busy, and while the
+AUX FIFO is full.
+A start stops lane records, waits until the second node is idle, then
+clears the count.
+
+The run checks the following:
+
+* Records leave in timestamp order, and equal stamps in the tie order.
+* Between cycles, every record offered is delivered, held, or counted in a
+  drop counter, so a loss record must account for exactly its drops.
+* No record is still held when the count clears.
+* While records are held, the second node never goes more than four
+  cycles in a row without a record that it may release.
+
+What the model leaves out:
+
+* At most one source offers a record per cycle, and no source offers while
+  five records are held anywhere in the model.
+* Skid buffers hold one record and links deliver within the cycle, so the
+  timing of ready and of the registered idle flags is left to the link
+  model.
+* Drop counts saturate at 2.
+* Sources see ``ts_start`` and the top sees the idle flags in the same
+  cycle, so the delay of ``ts_start`` through the spine and of the idle
+  flags back to the top is not covered.
+* The correlator, the trigger unit and the columns beyond the second node
+  are not modelled.
+
+Merge link and node, cycle by cycle
+-----------------------------------
+
+Each step of this model is one clock cycle.
+Each of two sources feeds a sender whose output register holds valid, data
+and idle.
+The sender loads its register when ready is high or the register is empty.
+Ready leaves a flop at the receiver and is high in a cycle when the skid
+buffer held at most one record after the previous cycle.
+The receiver keeps a two-entry skid buffer and registers the idle flag.
+The node selects between the two skid buffer heads and loads its output
+register when the sink is ready or the register is empty.
+The sink is ready or not in every cycle at random.
+
+The first input carries records that are already old, as a chain input
+does, and the second stamps its records three cycles before it offers
+them, as a lane does.
+Its horizon lag is its own latency plus one for the idle flop at the
+receiver.
+
+The run checks the following:
+
+* Records leave in timestamp order, and equal stamps in the tie order.
+* Every record of an input leaves exactly once and in its order.
+* A sender never shows valid and idle together.
+* Once the node's output idle flag is high, no record older than the
+  largest input lag plus one leaves the node.
+* With the sink ready, the node never spends more than five cycles without
+  a transfer while it holds records.
+* In three further start states the sink is always ready and the sources
+  drain a backlog (both sources, the first only, or the second only).
+  After eight cycles a record must leave in every cycle.
+
+What the model leaves out: the timestamp start, the clamp after it, equal
+stamps from one source, and more than one record queued behind each
+sender.
+
+Lane trace FIFO, cycle by cycle
+-------------------------------
+
+The SRAM part holds 4 entries in two single-port banks, entry i in bank
+i mod 2.
+Read data reach the output queue at the end of the cycle after the read.
+A read is issued when the output queue and the read in flight hold fewer
+than 3 records and the bank is not written in the same cycle.
+A push goes straight to the output queue when the SRAM part is empty, no
+read is in flight and the queue holds fewer than 3 records.
+After an overflow the FIFO drops and counts every push until 2 entries are
+free, then writes the loss record.
+The output register loads from the queue when ``rec_ready`` is high or the
+register is empty, and ``rec_ready`` takes any value in any cycle.
+
+The run checks the following:
+
+* Records leave in push order, and nothing is lost apart from counted drops.
+* A loss record stands exactly where the first dropped record would have
+  been and carries its stamp.
+* Between two loss records at least one record is delivered, so a lane in
+  sustained overload still delivers records.
+* No read finds an entry that was not written, and no write overwrites an
+  entry not yet read.
+* ``rec_idle`` is high only when the FIFO, the queue, the read in flight,
+  the output register and the drop state are all empty.
+* With ``rec_ready`` high, the output register is never empty for two
+  cycles in a row while the FIFO holds records.
+
+What the model leaves out:
+
+* The 512-entry size, since the hysteresis is scaled to 2 of 4 entries.
+* Drop counts above 3. After a saturated loss record the checker takes the
+  next record as its new reference.
+* The wrap of the pointers. Both pointers move back by one SRAM row after
+  each cycle while the read pointer allows, so they stay below their wrap.
+* The event queue in front of the FIFO, which is one push or none per
+  cycle.
+
+Results
+-------
+
+These are the figures of the last run of ``model/murphi/run.sh`` on two threads.
+The times vary by about 10% from run to run on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (s)
+     - Peak memory (MB)
+     - Result
+   * - ``merge_messages``
+     - 6,563,364
+     - 101
+     - 700
+     - no violation
+   * - ``merge_link_cycle``
+     - 211,220
+     - 15
+     - 21
+     - no violation
+   * - ``trace_fifo_cycle``
+     - 5,413,524
+     - 60
+     - 284
+     - no violation
+
+Planted faults
+--------------
+
+Each fault below was caught by ``run.sh --fault`` with the violation shown.
+Each one is also a case for the testbench, given in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model, fault
+     - Change
+     - Violation
+     - Testbench case
+   * - messages 1
+     - the last node breaks ties against its chain input
+     - equal stamps out of tie order
+     - equal stamps from A0 and B0, and from AUX and a lane
+   * - messages 2
+     - an empty input that is not idle counts as idle
+     - equal stamps out of tie order
+     - a record held upstream while the other input of the next node has
+       a record of the same stamp
+   * - messages 3
+     - chain horizon one cycle short of its slowest source
+     - equal stamps out of tie order
+     - AUX record arriving after a lane record of the same stamp, with the
+       chain idle
+   * - messages 4
+     - horizon clamped at zero at every wrap of the count
+     - equal stamps out of tie order
+     - counters preset just below the wrap in the reference model test
+   * - messages 5
+     - the top clears the count once the sources are idle
+     - record in flight when the count clears
+     - timestamp start during capture with records in every merge node
+   * - messages 6
+     - a lane drops its idle flag after its record
+     - record on an input shown idle
+     - SVA on every sender: idle low from the cycle a record enters
+   * - link 1
+     - ready high only when the skid buffer is empty
+     - stream below one record per cycle
+     - throughput workload (``stream_records_per_kcycle``)
+   * - link 2
+     - ready passes through a second flop at the sender
+     - record into a full skid buffer
+     - long and short ``rec_ready`` stalls with full skid buffers
+   * - link 3
+     - lane horizon without the idle flop at the receiver
+     - records out of timestamp order
+     - record from a slow input that ties with the horizon of a fast one
+   * - link 4
+     - node output idle ignores the output register
+     - record older than the bound of the node's idle flag
+     - sink stall with one record in the node's output register and idle
+       inputs
+   * - link 5
+     - sender idle ignores its output register
+     - valid and idle together at a sender
+     - SVA on every sender: never valid and idle together
+   * - FIFO 1
+     - loss record written as soon as one entry is free
+     - loss records with no record between them
+     - overflow run with eight lanes in per-block mode
+   * - FIFO 2
+     - a read wins a bank conflict and the write is lost
+     - record lost, repeated or out of order
+     - push and read to the same bank in one cycle
+   * - FIFO 3
+     - read issued while queue and read in flight hold 3
+     - output queue overflow
+     - ``rec_ready`` toggling with the queue full
+   * - FIFO 4
+     - loss record stamped with the last dropped record
+     - loss record not stamped with the first dropped record
+     - overflow run, stamp of each 0x0F record
+   * - FIFO 5
+     - a full SRAM part accepts a push when a read is due in the same cycle
+     - write over an entry not yet read
+     - push into a full FIFO in the cycle of a read
+
+Rules fixed by the models
+-------------------------
+
+The models needed the following rules, which the specification states for
+the RTL.
+
+* An input whose head stamp equals the horizon of an idle input is
+  eligible only if it precedes that input in the tie order.
+* An input that is empty and not idle blocks every selection of its node.
+* A lane's idle flag is high only when its output register, output queue,
+  read in flight and SRAM part are empty and no drop episode is open, and
+  it leaves the same register as valid.
+* The output idle flag of a node must include its own output register.
+  The lag of a chain input is then the largest lag among the upstream
+  node's inputs plus one for that node's output register, plus one for the
+  receiver's idle flop, plus one per spine register between them.
+  A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
+  flop plus its spine registers.
+  Both are exact, since one cycle less fails.
+* The trace FIFO is full when its SRAM part holds all entries at the start
+  of the cycle.
+  A read in the same cycle does not make room, because the write would go
+  to the entry being read, in the same bank, and win the conflict.
+* The loss record is written through the normal write path in the first
+  cycle in which the resume level of free entries is reached.
+  That level is reached exactly, since free entries rise by at most one per
+  cycle, and a push in that cycle is dropped and counted in the loss
+  record.
+  At full size this leaves at least 63 delivered records between two loss
+  records.
+* The bypass and the read issue both count the output queue at the start of
+  the cycle, without the pop of that cycle, which keeps ``rec_ready`` off
+  the push and read paths.
+  The FIFO still delivers one record per cycle.
+* An AUX loss record takes the stamp of the record it precedes and is
+  written only together with it.
+  A stamp kept from the first drop could lie before a timestamp start.
+  An AUX source with drops counted but no record held is idle.
+* A record that becomes eligible at the last node during a sink stall can
+  be held back again when a busy flag arrives from upstream.
+  It then waits for the upstream record.
+  The bench must therefore allow a few cycles of delay after a stall, up to
+  four cycles without a releasable record in the message model and five
+  ready cycles without a transfer in the link model.
+
+The start sequence has one more rule that the models do not check: the top
+may judge that every source, node and the output stage are empty and idle
+only once ``ts_start`` has been high for its delay to the furthest source
+plus the delay of that source's idle flag back to the top.
