@@ -23,8 +23,8 @@ module lane_descrambler (
   // dot products with the extra rows, and leaves the state given by the
   // advance matrix. The engine builds both from the taps in 32 cycles
   // after reset or a tap write, by running the register on vectors.
-  logic [22:0]  advance [23];
-  logic [22:0]  extra [9];
+  logic [22:0][22:0] advance;
+  logic [8:0][22:0]  extra;
   logic [22:0]  feedback;
   logic         engine_busy;
   logic [4:0]   engine_step;
@@ -139,7 +139,12 @@ module lane_descrambler (
 
   always_ff @(posedge clk) begin
     if (key_step) begin
-      key[32 * chunk_index +: 32] <= chunk;
+      case (chunk_index)
+        2'd0: key[31:0] <= chunk;
+        2'd1: key[63:32] <= chunk;
+        2'd2: key[95:64] <= chunk;
+        default: key[127:96] <= chunk;
+      endcase
     end
   end
 

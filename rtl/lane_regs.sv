@@ -183,16 +183,20 @@ module lane_regs #(
           end
         endcase
       end
-      if (row == ROW_PATTERN) begin
-        class_patterns[32 * word +: 32] <= write_data;
+      for (int w = 0; w < 16; w++) begin
+        if (row == ROW_PATTERN && word == 4'(w)) begin
+          class_patterns[32 * w +: 32] <= write_data;
+        end
       end
       for (int c = 0; c < NUM_COMPARATORS; c++) begin
         if (row == ROW_CMP + 4'(c)) begin
-          if (word[3:2] == 2'b00) begin
-            cmp_value[128 * c + 32 * word[1:0] +: 32] <= write_data;
-          end
-          if (word[3:2] == 2'b01) begin
-            cmp_mask[128 * c + 32 * word[1:0] +: 32] <= write_data;
+          for (int w = 0; w < 4; w++) begin
+            if (word == 4'(w)) begin
+              cmp_value[128 * c + 32 * w +: 32] <= write_data;
+            end
+            if (word == 4'(w + 4)) begin
+              cmp_mask[128 * c + 32 * w +: 32] <= write_data;
+            end
           end
           if (word == 4'h8) begin
             cmp_enable[c] <= write_data[0];
