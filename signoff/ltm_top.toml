@@ -42,3 +42,30 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 scheme = "synchroniser"
 from = ["aux_a_rx", "aux_b_rx"]
 reason = "asynchronous AUX lines, sampled on aux_clk after a two-flop synchronizer"
+
+# clocks that the SDC derives from core_clk
+[[timing.clock]]
+name = "axi_clk_mux"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+# scan ports, held in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

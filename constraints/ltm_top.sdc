@@ -1,0 +1,219 @@
+# Top level constraints (ps, fF)
+
+# mode
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} else {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "ltm_top.sdc: unknown mode $mode"
+}
+
+# core_clk
+set core_period [dict get {func 1000 shift 10000} $mode]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# aux_clk
+create_clock -name aux_clk -period 10000 [get_ports aux_clk]
+
+# axi_clk, divided from core_clk in functional mode
+# Walk back from the forwarded clock port to the divider flop. The cell on the
+# way that also takes core_clk alone is the scan clock mux. The clock is
+# defined on the first cell after the flop that is not part of the flop's own
+# next-state logic.
+set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
+set clock_pin [get_pins -of_objects [get_nets axi_clk_out] -filter "direction == output"]
+set clock_path {}
+set mux_pin ""
+set divider ""
+while {$divider eq ""} {
+    lappend clock_path $clock_pin
+    set toward_divider ""
+    set core_only 0
+    foreach input [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+        set from_core 0
+        set from_divider 0
+        foreach start [get_fanin -to $input -flat -startpoints_only] {
+            if {[get_full_name $start] eq "core_clk"} {
+                set from_core 1
+            }
+        }
+        foreach cell [get_fanin -to $input -flat -only_cells] {
+            if {[get_full_name $cell] in $registers} {
+                set from_divider 1
+                set toward_divider $input
+            }
+        }
+        if {$from_core && !$from_divider} {
+            set core_only 1
+        }
+    }
+    if {$toward_divider eq ""} {
+        error "ltm_top.sdc: no divider flop behind axi_clk_out"
+    }
+    if {$core_only && $mux_pin eq ""} {
+        set mux_pin $clock_pin
+    }
+    set clock_pin [get_pins -of_objects [get_nets -of_objects $toward_divider] -filter "direction == output"]
+    if {[get_full_name [get_cells -of_objects $clock_pin]] in $registers} {
+        set divider [get_cells -of_objects $clock_pin]
+    }
+}
+if {$mux_pin eq ""} {
+    error "ltm_top.sdc: no clock mux behind axi_clk_out"
+}
+set next_state [lmap cell [get_fanin -to [get_pins -of_objects $divider -filter "direction == input"] -flat -only_cells] {
+    get_full_name $cell
+}]
+set divided_pin ""
+foreach pin [lreverse $clock_path] {
+    if {$divided_pin eq "" && [get_full_name [get_cells -of_objects $pin]] ni $next_state} {
+        set divided_pin $pin
+    }
+}
+if {$mode eq "func"} {
+    create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 $divided_pin
+}
+
+# AXI registers' clock behind the scan clock mux
+# A combinational clock on the mux output is the registers' master. Without it
+# the timer traces core_clk on through the divider into the registers and
+# finds two clocks on each of them.
+if {$mode eq "func"} {
+    create_generated_clock -name axi_clk_mux -combinational -source $divided_pin -master_clock axi_clk $mux_pin
+}
+
+# forwarded AXI clock
+set forwarded_master [dict get {func axi_clk_mux shift core_clk} $mode]
+set forwarded_source [dict get [list func $mux_pin shift [get_ports core_clk]] $mode]
+create_generated_clock -name axi_clk_out -source $forwarded_source -master_clock $forwarded_master \
+    -divide_by 1 [get_ports axi_clk_out]
+
+# uncertainty, 3% of each period for setup
+set periods [dict create core_clk $core_period aux_clk 10000 axi_clk 2000 axi_clk_mux 2000 \
+    axi_clk_out [dict get {func 2000 shift 10000} $mode]]
+foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {0.03 * [dict get $periods [get_full_name $clock]]}] $clock
+    set_clock_uncertainty -hold 8 $clock
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test mode
+# scan_mode selects core_clk for the AXI flops and scan_en shifts every chain.
+# Both are held low in functional operation and high for the whole shift mode.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_mode]
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival axi_clk_out]
+set aux_outside [at_mean_arrival aux_clk]
+
+if {$mode eq "func"} {
+    # PHY words and slip requests
+    set phy_in [get_ports {phy_*_data[*] phy_*_valid}]
+    set_input_delay {*}$core_outside -max 650 $phy_in
+    set_input_delay {*}$core_outside -min 0 $phy_in
+    set_output_delay {*}$core_outside -max 650 [get_ports phy_*_slip]
+    set_output_delay {*}$core_outside -min 0 [get_ports phy_*_slip]
+
+    # merged record stream and triggers
+    set_input_delay {*}$core_outside -max 400 [get_ports rec_ready]
+    set_input_delay {*}$core_outside -min 0 [get_ports rec_ready]
+    set stream_out [get_ports {rec_data[*] rec_valid trig_out[*]}]
+    set_output_delay {*}$core_outside -max 400 $stream_out
+    set_output_delay {*}$core_outside -min 0 $stream_out
+
+    # AXI4-Lite against the forwarded clock
+    set axi_in [get_ports -filter "direction == input" s_axi_*]
+    set axi_out [get_ports -filter "direction == output" s_axi_*]
+    set_input_delay {*}$axi_outside -max 1000 $axi_in
+    set_input_delay {*}$axi_outside -min 0 $axi_in
+    set_output_delay {*}$axi_outside -max 1000 $axi_out
+    set_output_delay {*}$axi_outside -min 0 $axi_out
+
+    # scan ports, which carry no functional data
+    set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+} else {
+    # every port in scan shift; chain 9 and the AUX side on aux_clk
+    set aux_side [get_ports {aux_*_rx aux_rst_n scan_in[9]}]
+    set core_side {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en scan_mode aux_a_rx aux_b_rx aux_rst_n scan_in[9]}} {
+            lappend core_side $port
+        }
+    }
+    set_input_delay {*}$core_outside -max 2000 $core_side
+    set_input_delay {*}$core_outside -min 0 $core_side
+    set_input_delay {*}$aux_outside -max 2000 $aux_side
+    set_input_delay {*}$aux_outside -min 0 $aux_side
+    set core_side {}
+    foreach port [all_outputs] {
+        if {[get_full_name $port] ni {axi_clk_out scan_out[9]}} {
+            lappend core_side $port
+        }
+    }
+    set_output_delay {*}$core_outside -max 2000 $core_side
+    set_output_delay {*}$core_outside -min 0 $core_side
+    set_output_delay {*}$aux_outside -max 2000 [get_ports {scan_out[9]}]
+    set_output_delay {*}$aux_outside -min 0 [get_ports {scan_out[9]}]
+}
+
+# forwarded clock at its port
+# Here the forwarded clock is itself the data. Its edges must leave within
+# 300 ps of the AXI registers' mean clock arrival, each edge held against the
+# same edge one period later for setup and against itself for hold.
+set forwarded_period [get_property [get_clocks $forwarded_master] period]
+set forwarded_outside [at_mean_arrival $forwarded_master]
+set_output_delay {*}$forwarded_outside -rise -max [expr {$forwarded_period - 300}] [get_ports axi_clk_out]
+set_output_delay {*}$forwarded_outside -rise -min 300 [get_ports axi_clk_out]
+set_output_delay {*}$forwarded_outside -clock_fall -fall -max [expr {$forwarded_period - 300}] -add_delay \
+    [get_ports axi_clk_out]
+set_output_delay {*}$forwarded_outside -clock_fall -fall -min 300 -add_delay [get_ports axi_clk_out]
+
+# AUX lines
+if {$mode eq "func"} {
+    set_input_delay {*}$aux_outside -max 4500 [get_ports aux_*_rx]
+    set_input_delay {*}$aux_outside -min 0 [get_ports aux_*_rx]
+}
+
+# The AUX lines are asynchronous and enter a two-flop synchronizer. Bound the
+# wire to the first flop and drop the meaningless hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports aux_*_rx]
+set_false_path -hold -from [get_ports aux_*_rx]
+
+# resets
+if {$mode eq "func"} {
+    set_input_delay {*}$core_outside 0 [get_ports {core_rst_n axi_rst_n}]
+    set_input_delay {*}$aux_outside 0 [get_ports aux_rst_n]
+}
+
+# The reset pins are asserted asynchronously and enter a synchronizer in every
+# domain that they reset. Bound the wire to each first flop and drop the hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n aux_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n aux_rst_n}]
+
+# clock crossings
+# aux_clk is asynchronous to core_clk. Crossings pass Gray pointers and
+# synchronizers, whose bits must arrive within one core_clk period of each
+# other, so the delay is bounded to that period and the hold check dropped.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks aux_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks aux_clk] -to [get_clocks core_clk]
+
+# The same bound holds the core side's pointers and resets into aux_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks aux_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks aux_clk]

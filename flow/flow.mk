@@ -1,0 +1,166 @@
+# Implementation flow through placement, for both levels
+
+FLOW_THREADS ?= 6
+FLOW_BUILD := build
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export FLOW_BUILD FLOW_THREADS
+
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: flow-kit synth-ltm_lane place-ltm_lane views-ltm_lane synth-ltm_top place-ltm_top \
+	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-flow-bad FORCE
+FORCE:
+
+# Rewrite a stage's input hash only when it changes, so that make redoes a
+# stage when the content of its inputs changes, not their dates.
+define flow_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $@) changed"; fi
+endef
+
+# Run one openroad stage script of a level, with its log
+define flow_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "flow: $(1) $(2)"
+	FLOW_LEVEL=$(1) $(3) $(OPENROAD) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }
+endef
+
+# kit Liberty, unzipped where the tools need it
+KIT_LIBS = $(KIT_NLDM)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_{SS,FF,TT}_nldm_2*.lib*
+flow-kit: $(FLOW_BUILD)/kit/.done
+$(FLOW_BUILD)/kit/libs.sha: FORCE
+	@mkdir -p $(dir $@)
+	@ls $(KIT_LIBS) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_BUILD)/kit/.done: $(FLOW_BUILD)/kit/libs.sha
+	@for lib in $(KIT_LIBS); do \
+		name=$$(basename $$lib .gz); \
+		if [[ $$lib == *.gz ]]; then gzip -dc $$lib > $(dir $@)$$name; else cp $$lib $(dir $@)$$name; fi; \
+	done
+	@touch $@
+
+# Stages of one level: $(1) level, $(2) the level's extra inputs.
+# Synthesis reads only the one-line synthesis settings of the level's setup,
+# so that a change of a later stage's setting does not redo it.
+define flow_level
+$(FLOW_BUILD)/$(1)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $$(filter-out FORCE,$$^); grep -E '^set (design|synth_)' flow/$(1)/setup.tcl; } \
+		| sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $$(basename $$@) changed"; fi
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sha | $(FLOW_BUILD)/kit/.done
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "flow: $(1) synth"
+	FLOW_LEVEL=$(1) TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@grep "Chip area for top" $(FLOW_BUILD)/$(1)/1_synth.stat.txt
+
+$(FLOW_BUILD)/$(1)/2_1_floorplan.sha: $(FLOW_BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl \
+		flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $(2) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(FLOW_BUILD)/$(1)/2_1_floorplan.sha
+	$$(call flow_stage,$(1),floorplan)
+
+$(FLOW_BUILD)/$(1)/2_2_scan.sha: $(FLOW_BUILD)/$(1)/2_1_floorplan.odb flow/scan.tcl flow/$(1)/setup.tcl \
+		constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/2_2_scan.odb: $(FLOW_BUILD)/$(1)/2_2_scan.sha
+	$$(call flow_stage,$(1),scan)
+
+$(FLOW_BUILD)/$(1)/2_3_tapcell.sha: $(FLOW_BUILD)/$(1)/2_2_scan.odb flow/tapcell.tcl flow/$(1)/setup.tcl $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/2_3_tapcell.odb: $(FLOW_BUILD)/$(1)/2_3_tapcell.sha
+	$$(call flow_stage,$(1),tapcell)
+
+$(FLOW_BUILD)/$(1)/2_floorplan.sha: $(FLOW_BUILD)/$(1)/2_3_tapcell.odb flow/pdn.tcl flow/$(1)/setup.tcl $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.sha
+	$$(call flow_stage,$(1),pdn)
+
+$(FLOW_BUILD)/$(1)/3_place.sha: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/global_place.tcl flow/$(1)/setup.tcl \
+		constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/3_place.sha
+	$$(call flow_stage,$(1),global_place)
+
+$(FLOW_BUILD)/$(1)/4_detail.sha: $(FLOW_BUILD)/$(1)/3_place.odb flow/detail_place.tcl flow/$(1)/setup.tcl \
+		constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/4_detail.odb: $(FLOW_BUILD)/$(1)/4_detail.sha
+	$$(call flow_stage,$(1),detail_place)
+
+$(FLOW_BUILD)/$(1)/reports/4_detail.sha: $(FLOW_BUILD)/$(1)/4_detail.odb flow/report.tcl flow/$(1)/setup.tcl \
+		constraints/$(1).sdc $(FLOW_LIB) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/reports/4_detail.figures: $(FLOW_BUILD)/$(1)/reports/4_detail.sha
+	$$(call flow_stage,$(1),report,FLOW_STAGE=4_detail)
+	@cat $(FLOW_BUILD)/$(1)/reports/4_detail.figures
+endef
+
+$(eval $(call flow_level,ltm_lane,))
+$(eval $(call flow_level,ltm_top,$(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef \
+	$(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib $(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib))
+
+# Partition abstract and timing views, one openroad run for each corner
+$(FLOW_BUILD)/ltm_lane/views/views.sha: $(FLOW_BUILD)/ltm_lane/4_detail.odb flow/abstract.tcl \
+		flow/ltm_lane/setup.tcl constraints/ltm_lane.sdc $(FLOW_LIB) FORCE
+	$(flow_hash)
+$(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef $(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib &: \
+		$(FLOW_BUILD)/ltm_lane/views/views.sha
+	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=slow,_slow)
+$(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib: $(FLOW_BUILD)/ltm_lane/views/views.sha
+	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=fast,_fast)
+$(FLOW_BUILD)/ltm_lane/views/ltm_lane_typical.lib: $(FLOW_BUILD)/ltm_lane/views/views.sha
+	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=typical,_typical)
+
+synth-ltm_lane: $(FLOW_BUILD)/ltm_lane/1_synth.v
+place-ltm_lane: $(FLOW_BUILD)/ltm_lane/reports/4_detail.figures check-floorplan-ltm_lane
+views-ltm_lane: $(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef $(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib \
+	$(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib $(FLOW_BUILD)/ltm_lane/views/ltm_lane_typical.lib
+synth-ltm_top: $(FLOW_BUILD)/ltm_top/1_synth.v
+place-ltm_top: $(FLOW_BUILD)/ltm_top/reports/4_detail.figures check-floorplan-ltm_top
+
+# Floorplan targets of each level
+check-floorplan-ltm_lane: $(FLOW_BUILD)/ltm_lane/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ltm_lane $<
+check-floorplan-ltm_top: $(FLOW_BUILD)/ltm_top/3_place.odb $(FLOW_BUILD)/ltm_lane/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ltm_top $< --partition $(FLOW_BUILD)/ltm_lane/3_place.odb
+
+# Show that the floorplan check catches a bad floorplan
+check-floorplan-bad: $(FLOW_BUILD)/ltm_lane/3_place.odb
+	$(OPENROAD) -python -exit tests/cases/floorplan_bad.py $< $(FLOW_BUILD)/ltm_lane/checks/bad.odb
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py ltm_lane $(FLOW_BUILD)/ltm_lane/checks/bad.odb \
+		> $(FLOW_BUILD)/ltm_lane/checks/bad.log 2>&1; then \
+		echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	@grep -E "^FAIL" $(FLOW_BUILD)/ltm_lane/checks/bad.log
+	@for item in "ring SRAM orientation" "pin side"; do \
+		grep -q "^FAIL $$item" $(FLOW_BUILD)/ltm_lane/checks/bad.log \
+			|| { echo "check-floorplan-bad: no failure for $$item"; exit 1; }; done
+	@echo "check-floorplan-bad: the bad floorplan was caught"
+
+# Show that the flow's own checks catch bad constraints, macros and supplies
+FLOW_CASES := unmatched:matches.nothing unconstrained:check_setup macro:overlap supply:unconnected
+check-flow-bad: $(FLOW_BUILD)/ltm_lane/2_floorplan.odb
+	@mkdir -p $(FLOW_BUILD)/ltm_lane/checks
+	@passed=0; failed=0; \
+	for entry in $(FLOW_CASES); do \
+		case=$${entry%%:*}; expected=$${entry#*:}; log=$(FLOW_BUILD)/ltm_lane/checks/flow_$$case.log; \
+		if FLOW_LEVEL=ltm_lane FLOW_CASE=$$case $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $$log 2>&1; then \
+			echo "check-flow-bad: $$case was not caught"; failed=$$((failed + 1)); \
+		elif grep -E "FLOW ERROR.*$$expected" $$log; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "check-flow-bad: $$case failed without the expected finding"; tail -5 $$log; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Synthesis, floorplan and global placement of the partition, with every check
+ci-flow: FLOW_THREADS = 4
+ci-flow: $(FLOW_BUILD)/ltm_lane/3_place.odb check-floorplan-ltm_lane check-floorplan-bad check-flow-bad

@@ -1,0 +1,59 @@
+# Lane partition settings
+
+set design ltm_lane
+
+# synthesis
+set synth_blackboxes {}
+set synth_args {}
+set synth_clock_gate_min 8
+set synth_abc_script speed
+set synth_period 1000
+
+# views of hardened blocks inside this level
+set flow_views {}
+
+# constraints
+# No check_setup finding is accepted in the partition.
+set check_setup_waived {}
+
+# floorplan
+# The outline gives the synthesized cells 53% of the free area, with the
+# aspect of the plan's 116 x 100 um outline.
+set floorplan_utilization 0.53
+set floorplan_aspect 1.16
+set floorplan_margin 1.08
+set floorplan_halo 2.0
+set floorplan_phy_band 5.0
+
+# Pins sit on the north and south edges, which only a vertical layer crosses.
+# M5 is the highest vertical layer of the partition, and the top reaches it
+# from its own M5 and M7. M6 runs parallel to those edges, so an M6 pin there
+# could be reached only from above.
+set floorplan_pin_layer M5
+
+# M1 carries only cell pins and rails, so signals route on M2 to M6.
+set route_signal_layers M2-M6
+set route_clock_layers M4-M6
+
+# tap cells
+set tap_distance 25
+set tap_row_min_width 0
+
+# power grid
+# The M6 straps are the partition's supply pins. The M5 straps cross the
+# SRAMs' M4 supply pins.
+set pdn_pin_layers M6
+set pdn_rails {M1 M2}
+set pdn_straps {
+    {M5 0.12 0.072 5.4 0.3}
+    {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_grids {{sram {fakeram_256x64 fakeram_256x128} M4 M5}}
+
+# placement
+# The target density is raised by the placer itself once scan, ties and
+# padding fill more of the free area.
+set place_density 0.65
+set place_padding 1
+set detail_padding 0

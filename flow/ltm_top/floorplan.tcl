@@ -1,0 +1,121 @@
+# Top level floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the partitions by master
+set lanes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ltm_lane"} {
+        dict set lanes [$inst getName] $inst
+    }
+}
+foreach link {a b} {
+    foreach index {0 1 2 3} {
+        if {![dict exists $lanes u_lane_$link$index]} {
+            flow_fail "partition u_lane_$link$index is missing"
+        }
+    }
+}
+set lane_master [[dict get $lanes u_lane_a0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+
+# Measure the spine logic
+set cell_area [flow_cell_area]
+odb::dbDoubleProperty_create $block synth_cell_area $cell_area
+
+# Size the die from the partitions: two rows of four, channels between them
+# and the spine between the rows. Horizontal steps stay on a 0.432 um grid,
+# which holds both the site and the M5 tracks, so that every partition's pins
+# fall on the top's tracks. Vertical steps stay on the row grid.
+proc grid_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+set side [grid_up $floorplan_side_margin 0.432]
+set channel [expr {round($floorplan_channel / 0.432) * 0.432}]
+set phy_margin [grid_up $floorplan_phy_margin 0.27]
+set spine [grid_up $floorplan_spine 0.27]
+set pitch [expr {$lane_width + $channel}]
+set die_width [expr {2 * $side + 4 * $lane_width + 3 * $channel}]
+set die_height [expr {2 * $phy_margin + 2 * $lane_height + $spine}]
+puts "FLOW partition [format %.3f $lane_width] x [format %.3f $lane_height] um, channel [format %.3f $channel] um,\
+    spine [format %.2f $spine] um"
+puts "FLOW die [format %.3f $die_width] x [format %.3f $die_height] um, spine logic [format %.1f $cell_area] um2"
+
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $floorplan_margin $floorplan_margin \
+        [expr {$die_width - $floorplan_margin}] [expr {$die_height - $floorplan_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Place link A along the south edge and link B mirrored along the north edge,
+# so that every PHY edge faces its die edge
+foreach index {0 1 2 3} {
+    set x [expr {$side + $index * $pitch}]
+    place_macro -macro_name u_lane_a$index -location [list $x $phy_margin] -orientation R0
+    place_macro -macro_name u_lane_b$index -location [list $x [expr {$die_height - $phy_margin - $lane_height}]] \
+        -orientation MX
+}
+foreach inst [dict values $lanes] {
+    $inst setPlacementStatus FIRM
+}
+
+# Place each PHY port straight across the margin from its partition pin
+foreach link {a b} {
+    set edge [dict get {a south b north} $link]
+    foreach index {0 1 2 3} {
+        set lane [dict get $lanes u_lane_$link$index]
+        foreach port [flow_port_names [list phy_$link${index}_*]] {
+            regsub "^phy_$link$index" $port phy pin
+            set box [[$lane findITerm $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            flow_place_pins [list $port] $edge [expr {$x - 0.05}] [expr {$x + 0.05}] $floorplan_pin_layer
+        }
+    }
+}
+
+# Bring core_clk in on the south edge, in the channel between A1 and A2
+set a1 [[dict get $lanes u_lane_a1] getBBox]
+set a2 [[dict get $lanes u_lane_a2] getBBox]
+set middle [expr {([$a1 xMax] + [$a2 xMin]) / 2.0 / $dbu}]
+flow_place_pins {core_clk} south [expr {$middle - 0.5}] [expr {$middle + 0.5}] $floorplan_pin_layer
+
+# Place AXI, AUX, clocks, resets and scan inputs on the west edge and the
+# stream, triggers and scan outputs on the east edge, centred on the spine
+set spine_middle [expr {$die_height / 2.0}]
+set west [flow_port_names {
+    aux_clk aux_a_rx aux_b_rx aux_rst_n core_rst_n axi_rst_n scan_mode scan_en scan_in[*]
+    axi_clk_out s_axi_awaddr[*] s_axi_awvalid s_axi_awready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+    s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_rready
+}]
+set east [flow_port_names {rec_ready rec_valid rec_data[*] trig_out[*] scan_out[*]}]
+foreach {edge ports} [list west $west east $east] {
+    set span [expr {[llength $ports] * 0.192 / 2}]
+    flow_place_pins $ports $edge [expr {$spine_middle - $span}] [expr {$spine_middle + $span}] \
+        $floorplan_side_pin_layer
+}
+
+# Buffer the ports. scan_en and scan_mode are held by case analysis, which
+# buffer_ports skips.
+buffer_ports
+foreach port {scan_en scan_mode} {
+    insert_buffer -net [get_nets $port] -buffer_cell $kit_port_driver \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Keep the PHY port buffers alone in the margins along the south and north edges
+set core [$block getCoreArea]
+set margin [expr {round(($phy_margin - $floorplan_halo) * $dbu)}]
+set band [odb::dbRegion_create $block phy_margins]
+$band setRegionType EXCLUSIVE
+odb::dbBox_create $band [$core xMin] [$core yMin] [$core xMax] $margin
+odb::dbBox_create $band [$core xMin] [expr {round($die_height * $dbu) - $margin}] [$core xMax] [$core yMax]
+foreach port [flow_port_names {phy_*}] {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {![[$iterm getInst] isBlock]} {
+            $band addInst [$iterm getInst]
+        }
+    }
+}

@@ -1,0 +1,15 @@
+run,date,commit,level,stage,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,note
+lane-synth-1,2026-12-25,dba5078,ltm_lane,synth,36264,4538.6,,,,,,first synthesis; 36261 cells and 3 SRAMs; lane RTL from the working tree before it was committed
+top-synth-1,2026-12-25,dba5078,ltm_top,synth,35716,4957.7,,,,,,first synthesis; 35708 cells and 8 ltm_lane black boxes; the netlist kept the black boxes' parameters and could not be read
+lane-place-1,2026-12-25,dba5078,ltm_lane,4_detail,37183,4806.5,0.000,0.000,0.011,,,worst setup slack +0.171 ns; fast-corner hold -0.015 ns; ideal clocks; see lane-place-1.rst
+top-place-1,2026-12-25,821c1a8,ltm_top,3_place,,,-0.041,-0.676,0.012,,,detailed placement stopped on DPL-0033; top RTL from the working tree; see top-place-1.rst
+lane-synth-2,2026-12-25,821c1a8,ltm_lane,synth,36539,4606.4,,,,,,lane RTL as committed
+lane-place-2,2026-12-25,821c1a8,ltm_lane,4_detail,37380,4850.7,0.000,0.000,0.011,,,worst setup slack +0.189 ns; fast-corner hold -0.005 ns; ideal clocks
+top-synth-2,2026-12-25,821c1a8,ltm_top,synth,34759,4712.7,,,,,,34751 cells and 8 ltm_lane black boxes; top RTL from the working tree
+top-place-2,2026-12-25,821c1a8,ltm_top,4_detail,40670,5446.7,0.000,0.000,0.013,,,worst setup slack +0.011 ns; axi_clk_mux had no setup uncertainty in this run; partitions by their placed views
+lane-synth-noabc,2026-12-25,821c1a8,ltm_lane,synth,38368,4608.0,,,,,,-noabc and the ABC area script; see lane-synth-noabc.rst
+lane-place-noabc,2026-12-25,821c1a8,ltm_lane,4_detail,41027,4966.5,0.000,0.000,0.011,,,worst setup slack +0.188 ns; fast-corner hold -0.006 ns; settings not kept
+lane-synth-3,2026-12-25,c765233,ltm_lane,synth,30147,3882.7,,,,,,30144 cells and 3 SRAMs; two comparators; lane RTL from the working tree
+lane-place-3,2026-12-25,c765233,ltm_lane,4_detail,31974,4179.7,0.000,0.000,0.011,,,worst setup slack +0.191 ns (phy_slip output); fast-corner hold -0.014 ns; core 109.728 x 96.120 um; ideal clocks
+top-synth-3,2026-12-25,c765233,ltm_top,synth,35755,4874.1,,,,,,35747 cells and 8 ltm_lane black boxes; top RTL from the working tree
+top-place-3,2026-12-25,c765233,ltm_top,4_detail,41937,5629.6,0.000,0.000,0.011,,,worst setup slack +0.006 ns (rec_ready to stream_count); fast-corner hold 0.000 ns; die 484.272 x 237.060 um; see top-place-3.rst

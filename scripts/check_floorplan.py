@@ -1,0 +1,271 @@
+# Floorplan check of a placed level
+#
+# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DB [--partition LANE_DB]
+
+import argparse
+import re
+import sys
+
+import odb
+
+TARGETS = {
+    "ltm_lane": {"utilization": 0.53, "top_layer": "M6", "halo_um": 2.0},
+    "ltm_top": {"top_layer": "M7", "halo_um": 2.0, "channel_um": 12.0, "srams": 24},
+}
+UTILIZATION_TOLERANCE = 0.01
+
+results = []
+
+
+def report(item, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
+
+
+def read_settings(level):
+    """One-line 'set name value' settings of the level's setup file."""
+    settings = {}
+    with open(f"flow/{level}/setup.tcl") as setup:
+        for line in setup:
+            match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, shape):
+    return tuple(microns(block, v) for v in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def clip(rect, frame):
+    x0, y0 = max(rect[0], frame[0]), max(rect[1], frame[1])
+    x1, y1 = min(rect[2], frame[2]), min(rect[3], frame[3])
+    return (x0, y0, x1, y1) if x0 < x1 and y0 < y1 else None
+
+
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
+
+
+def macros(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def pin_edge(block, bterm):
+    die = box(block, block.getDieArea())
+    pins = bterm.getBPins()
+    if not pins:
+        return None, None
+    rect = box(block, pins[0].getBBox())
+    edges = {"west": rect[0] <= die[0], "east": rect[2] >= die[2], "south": rect[1] <= die[1], "north": rect[3] >= die[3]}
+    edge = next((name for name, on in edges.items() if on), "inside")
+    return edge, rect
+
+
+def pin_layer(bterm):
+    pins = bterm.getBPins()
+    return pins[0].getBoxes()[0].getTechLayer().getName() if pins and pins[0].getBoxes() else None
+
+
+def check_routing_layers(block, level):
+    top = block.getMaxRoutingLayer()
+    tech = block.getTech()
+    name = tech.findRoutingLayer(top).getName() if top > 0 else "unset"
+    report("routing layers", name == TARGETS[level]["top_layer"],
+           f"signals up to {name}, target {TARGETS[level]['top_layer']}")
+
+
+def check_halos(block, level, settings):
+    halo = float(settings.get("floorplan_halo", "nan"))
+    target = TARGETS[level]["halo_um"]
+    report("halo setting", halo >= target, f"{halo} um, target at least {target} um")
+    core = box(block, block.getCoreArea())
+    keepouts = [grow(box(block, inst.getBBox()), halo - 1e-3) for inst in macros(block)]
+    rows = [box(block, row.getBBox()) for row in block.getRows()]
+    crossing = [row for row in rows for keepout in keepouts if overlap(row, keepout)]
+    report("row keep-out", not crossing, f"{len(crossing)} rows inside a macro halo of {halo} um")
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getPlacementStatus() not in ("NONE", "UNPLACED")]
+    row_bottoms = {row.getBBox().yMin() for row in block.getRows()}
+    if any(inst.getBBox().yMin() not in row_bottoms for inst in cells):
+        print("NOTE cell keep-out: not judged before detailed placement, the rows keep the halos clear")
+    else:
+        inside = [inst.getName() for inst in cells
+                  for keepout in keepouts if overlap(box(block, inst.getBBox()), keepout)]
+        report("cell keep-out", not inside, f"{len(inside)} cells inside a macro halo" +
+               (f", first {inside[0]}" if inside else ""))
+    return core
+
+
+def check_scan(block):
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
+    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    report("scan flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops" +
+           (f", first {plain[0]}" if plain else ""))
+
+
+def check_lane(block, settings):
+    target = TARGETS["ltm_lane"]
+    core = check_halos(block, "ltm_lane", settings)
+    halo = float(settings["floorplan_halo"])
+
+    # utilization of the free area by the synthesized cells
+    setting = float(settings.get("floorplan_utilization", "nan"))
+    report("utilization setting", abs(setting - target["utilization"]) < 1e-9,
+           f"{setting}, target {target['utilization']}")
+    cell_area = odb.dbDoubleProperty_find(block, "synth_cell_area")
+    if cell_area is None:
+        report("utilization", False, "the floorplan recorded no synthesized cell area")
+    else:
+        kept = sum(area(clip(grow(box(block, inst.getBBox()), halo), core)) for inst in macros(block))
+        free = area(core) - kept
+        utilization = cell_area.getValue() / free
+        report("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
+               f"{utilization:.3f} of {free:.0f} um2 free area, target {target['utilization']}")
+
+    # SRAM columns
+    rings = [inst for inst in macros(block) if inst.getMaster().getName() == "fakeram_256x128"]
+    traces = [inst for inst in macros(block) if inst.getMaster().getName() == "fakeram_256x64"]
+    report("SRAM count", len(rings) == 1 and len(traces) == 2, f"{len(rings)} ring and {len(traces)} trace SRAMs")
+    for ring in rings:
+        rect = box(block, ring.getBBox())
+        report("ring SRAM orientation", ring.getOrient() == "MY", f"{ring.getName()} is {ring.getOrient()}, target MY")
+        report("ring SRAM position", abs(rect[0] - core[0]) < 1e-3,
+               f"{ring.getName()} west side at {rect[0]:.3f} um, core edge at {core[0]:.3f} um")
+    for trace in traces:
+        rect = box(block, trace.getBBox())
+        report("trace SRAM orientation", trace.getOrient() == "R0",
+               f"{trace.getName()} is {trace.getOrient()}, target R0")
+        report("trace SRAM position", abs(rect[2] - core[2]) < 1e-3,
+               f"{trace.getName()} east side at {rect[2]:.3f} um, core edge at {core[2]:.3f} um")
+    if len(traces) == 2:
+        low, high = sorted((box(block, trace.getBBox()) for trace in traces), key=lambda rect: rect[1])
+        report("trace SRAM stack", abs(low[3] - high[1]) < 1e-3 and abs(low[0] - high[0]) < 1e-3,
+               f"lower top at {low[3]:.3f} um, upper bottom at {high[1]:.3f} um")
+
+    # pins: PHY on the south edge, the rest on the north edge
+    layer = settings.get("floorplan_pin_layer")
+    wrong_side = []
+    wrong_layer = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, _ = pin_edge(block, bterm)
+        expected = "south" if name.startswith("phy_") else "north"
+        if edge != expected:
+            wrong_side.append(f"{name} on {edge}")
+        if pin_layer(bterm) != layer:
+            wrong_layer.append(name)
+    report("pin side", not wrong_side, f"{len(wrong_side)} pins off their edge" +
+           (f", first {wrong_side[0]}" if wrong_side else ""))
+    report("pin layer", not wrong_layer, f"{len(wrong_layer)} pins off {layer}")
+    check_routing_layers(block, "ltm_lane")
+    check_scan(block)
+
+
+def check_top(block, settings, partition):
+    target = TARGETS["ltm_top"]
+    check_halos(block, "ltm_top", settings)
+    lanes = {inst.getName(): inst for inst in macros(block) if inst.getMaster().getName() == "ltm_lane"}
+    names = [f"u_lane_{link}{index}" for link in "ab" for index in range(4)]
+    report("partitions", sorted(lanes) == sorted(names), f"{len(lanes)} partitions: {' '.join(sorted(lanes))}")
+    if sorted(lanes) != sorted(names):
+        return
+    rects = {name: box(block, lanes[name].getBBox()) for name in names}
+
+    # rows, orientations and channels
+    for link, orient in (("a", "R0"), ("b", "MX")):
+        row = [f"u_lane_{link}{index}" for index in range(4)]
+        report(f"link {link.upper()} orientation", all(lanes[name].getOrient() == orient for name in row),
+               " ".join(f"{name} {lanes[name].getOrient()}" for name in row) + f", target {orient}")
+        ordered = all(rects[row[i]][2] <= rects[row[i + 1]][0] for i in range(3))
+        report(f"link {link.upper()} order", ordered, "west to east" if ordered else "out of order")
+        channels = [rects[row[i + 1]][0] - rects[row[i]][2] for i in range(3)]
+        report(f"link {link.upper()} channels", all(0 <= gap <= target["channel_um"] for gap in channels),
+               " ".join(f"{gap:.2f}" for gap in channels) + f" um, limit {target['channel_um']} um")
+    south = all(rects[f"u_lane_a{i}"][3] <= rects[f"u_lane_b{i}"][1] for i in range(4))
+    report("link sides", south, "link A along the south edge, link B along the north edge")
+
+    # pins
+    die = box(block, block.getDieArea())
+    west = re.compile(r"(s_axi_|axi_clk_out|aux_|core_rst_n|axi_rst_n|scan_en|scan_mode|scan_in)")
+    east = re.compile(r"(rec_|trig_|scan_out)")
+    wrong = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, rect = pin_edge(block, bterm)
+        phy = re.match(r"phy_([ab])(\d)_", name)
+        if phy:
+            lane = rects[f"u_lane_{phy.group(1)}{phy.group(2)}"]
+            expected = "south" if phy.group(1) == "a" else "north"
+            if edge != expected or not lane[0] <= rect[0] <= lane[2]:
+                wrong.append(f"{name} on {edge}")
+        elif name == "core_clk":
+            between = rects["u_lane_a1"][2] <= rect[0] <= rects["u_lane_a2"][0]
+            if edge != "south" or not between:
+                wrong.append(f"{name} on {edge}")
+        elif east.match(name):
+            if edge != "east":
+                wrong.append(f"{name} on {edge}")
+        elif west.match(name) or name == "aux_clk":
+            if edge != "west":
+                wrong.append(f"{name} on {edge}")
+        else:
+            wrong.append(f"{name} has no side")
+    report("pin side", not wrong, f"{len(wrong)} pins off their edge" + (f", first {wrong[0]}" if wrong else ""))
+
+    # SRAMs in the placed partitions
+    if partition:
+        _, lane_block = load(partition)
+        per_lane = len([inst for inst in macros(lane_block) if inst.getMaster().getName().startswith("fakeram")])
+        report("SRAMs", per_lane * len(lanes) == target["srams"],
+               f"{len(lanes)} partitions of {per_lane} SRAMs, target {target['srams']}")
+    else:
+        report("SRAMs", False, "no partition database given")
+    report("die", True, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    check_routing_layers(block, "ltm_top")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("db")
+    parser.add_argument("--partition")
+    args = parser.parse_args()
+
+    print(f"check_floorplan: {args.level} from {args.db}", flush=True)
+    settings = read_settings(args.level)
+    _, block = load(args.db)
+    if args.level == "ltm_lane":
+        check_lane(block, settings)
+    else:
+        check_top(block, settings, args.partition)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed or not results else 0)
+
+
+main()
