@@ -1,13 +1,16 @@
 Colmar-LTM integration notes
 ============================
 
-You integrate Colmar-LTM as one hard block, ``ltm_top``, of 500 x 240 um in
-ASAP7, with its eight lane partitions inside.
+You integrate Colmar-LTM as one hard block, ``ltm_top``, of 484.272 x
+237.060 um in ASAP7, with its eight lane partitions inside.
 It takes the words of eight receive PHYs, both AUX lines and an AXI4-Lite
 master, and it delivers one merged stream of records and four trigger
 outputs.
 The ports, registers and behaviour are given in the interface document, and
 the floorplan, clocking and budgets in the specification.
+Both levels are built through detailed placement, with ideal clocks.
+They have no clock tree and no routing yet, and they are not signed off, so
+every figure below that depends on the layout is an estimate.
 
 Clocks
 ------
@@ -21,7 +24,7 @@ Clocks
      - Frequency
      - Relation
    * - ``core_clk``
-     - south edge, x = 250 um
+     - south edge, x = 242.136 um
      - 1.0 GHz
      - also the clock of the eight receive PHYs, in phase at the block's pin
    * - ``aux_clk``
@@ -114,6 +117,7 @@ The flight times of ``axi_clk_out`` to the master and of the signals back
 count in these figures, so place the master near the west edge.
 The block serves one access at a time, ignores ``s_axi_wstrb`` and has no
 PROT signals (interface document, section Register access).
+The specification, section Register access, gives the response latency.
 
 AUX lines.
 ``aux_a_rx`` and ``aux_b_rx`` come from the AUX receivers and need no timing
@@ -128,6 +132,11 @@ The stream carries one record per cycle while ``rec_ready`` is high.
 Drive ``rec_ready`` from a flop in the sink.
 ``rec_valid`` stays high with ``rec_data`` unchanged until the record is
 taken.
+A record reaches the stream some tens of cycles after its stamp, and lane
+records are held back for up to about one AUX bit period around each AUX
+byte, until the byte's own record can go first (specification, section
+Merge).
+Size the sink's buffering for these bursts.
 
 Timestamps are 40 bits wide and wrap every 2^40 cycles, about 1,100 s.
 The stream is in timestamp order, so a record whose stamp is smaller than
@@ -166,7 +175,7 @@ and ``aux_clk`` at 100 MHz.
    * - Chain
      - Contents
    * - 0 to 7
-     - partitions A0 to A3, then B0 to B3, about 4,000 flops each (estimate)
+     - partitions A0 to A3, then B0 to B3
    * - 8
      - the spine's ``core_clk`` and ``axi_clk`` flops
    * - 9
@@ -174,13 +183,15 @@ and ``aux_clk`` at 100 MHz.
 
 ``scan_in[9:0]`` are on the west edge and ``scan_out[9:0]`` on the east
 edge.
-The hand-off constraints time the shift mode only.
+The chains are not stitched yet, so the block cannot be shifted until the
+flow does that.
 
 Pins by edge
 ------------
 
-Column c of the block holds the partitions A(c) and B(c), from x = 6 + 124c
-to x = 122 + 124c um.
+Column c of the block holds the partitions A(c) and B(c), from
+x = 6.048 + 120.096c to x = 117.936 + 120.096c um.
+The spine runs from y = 103.41 to 133.65 um.
 The exact pin positions are in the block's LEF.
 
 .. list-table::
@@ -192,7 +203,7 @@ The exact pin positions are in the block's LEF.
      - Pins
    * - south
      - ``phy_a0_*`` to ``phy_a3_*``, each lane's 22 pins at the middle of its
-       column, ``core_clk`` at x = 250 um between A1 and A2
+       column, ``core_clk`` between A1 and A2
      - 89
    * - north
      - ``phy_b0_*`` to ``phy_b3_*``, each lane's 22 pins at the middle of its
@@ -201,15 +212,14 @@ The exact pin positions are in the block's LEF.
    * - west
      - ``s_axi_*``, ``axi_clk_out``, ``aux_a_rx``, ``aux_b_rx``,
        ``aux_clk``, ``core_rst_n``, ``axi_rst_n``, ``aux_rst_n``,
-       ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, within y = 105 to
-       135 um
+       ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, centred on the spine
      - 141
    * - east
      - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``, ``trig_out[3:0]``,
-       ``scan_out[9:0]``, within y = 105 to 135 um
+       ``scan_out[9:0]``, centred on the spine
      - 80
 
-The south and north pins are on M5, and the west and east pins on M4 and M6.
+The south and north pins are on M5, and the west and east pins on M4.
 
 Power
 -----
@@ -224,30 +234,16 @@ The block uses every layer up to M9, so no chip routing can cross it.
 Hand-off
 --------
 
-``make`` builds the hand-off views of both levels (target ``views``).
-The top's views are for the chip, and the partition's views are the ones that
-the top is built and timed with.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - layout of ``ltm_lane`` and ``ltm_top``
-   * - LEF
-     - abstracts with pins, blockages and supply straps
-   * - Liberty
-     - timing views of the ports at the slow and fast corners
-   * - Verilog
-     - netlists
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of the modes ``func`` and ``shift``
-
+The hand-off views of both levels are GDS, LEF, Liberty at the slow and fast
+corners, Verilog netlists, SPEF and the SDC of the modes ``func`` and
+``shift``.
 With them come the specification, which holds the port budgets and their
 derivation, and the flat timing reports of the top.
+They need a routed block, so they are not built yet.
+
+``make place-ltm_lane place-ltm_top`` builds both levels through
+detailed placement, and ``make views-ltm_lane`` writes the partition's LEF
+and Liberty views from its placed database, which the top is built and
+timed with.
 The SRAMs have only abstract and typical-corner models, so every figure that
 passes through an SRAM is an estimate.

@@ -66,10 +66,11 @@ Reset of one domain alone:
   While the synchronized core reset is asserted, the AXI slave holds
   ``s_axi_awready`` and ``s_axi_arready`` low, and it ends a transfer that it
   had already accepted with SLVERR (read data 0).
-  Both AUX FIFOs are emptied, and AUX records that arrive during the reset
-  are lost.
-  They are not counted, because ``AUX_A_DROPS`` and ``AUX_B_DROPS`` are core
-  registers and restart at zero.
+  Both AUX FIFOs are emptied, and the records in them are lost without a
+  count.
+  AUX records that arrive during the reset are dropped and counted on the
+  AUX side, and after the reset the count reaches ``AUX_A_DROPS`` or
+  ``AUX_B_DROPS`` with a 0x0F record.
   ``rec_valid`` and ``trig_out`` are low from the eighth ``core_clk`` edge
   after ``core_rst_n`` falls until the reset has been released.
 * ``axi_rst_n`` alone.

@@ -11,10 +11,10 @@ rows of partitions.
 The ports and registers, and the behaviour seen at them, are given in the
 interface document, and this document uses the same names.
 
-Sizes, delays and power figures below rest on the plan's cell estimates and
-on the abstract, typical-only SRAM models.
-They are estimates, and the figures of the first synthesis and of the placed
-design replace them.
+Sizes come from synthesis, and delays from detailed placement with ideal
+clocks.
+The SRAMs have only a typical-corner view, so every timing figure that passes
+through them, and every power figure, is an estimate.
 
 Data flow
 ---------
@@ -65,9 +65,8 @@ The payload of every block received in lock is also written to the ring.
    * - ``lane_timestamp``
      - 40-bit count, cleared by the timestamp start, and the lagged stamp
 
-``NUM_COMPARATORS`` (planned 4, accepted 2 to 6) is the sizing parameter.
-It is set after the first synthesis to come nearest 22,000 cells per
-partition.
+Two comparators are built (``NUM_COMPARATORS`` = 2).
+The section Size gives the reason.
 
 Records move east along the spine.
 The west node at the spine's west end merges AUX A, AUX B and the
@@ -100,7 +99,8 @@ The ``status`` of every lane goes west to the correlator.
      - Manchester decoding and transaction parsing on ``aux_clk``
    * - ``aux_cdc_fifo`` x2
      - spine west
-     - 8-entry ``aux_clk`` to ``core_clk`` record FIFOs with Gray pointers
+     - 8-entry ``aux_clk`` to ``core_clk`` record FIFOs with Gray pointers,
+       and the AUX stamps
    * - ``dpcd_correlator``
      - spine west
      - training writes and status reads against the lanes' ``status``
@@ -160,11 +160,24 @@ Signals between the two are levels with a handshake, never one-cycle
 pulses, because an ``axi_clk`` flop sees only every second ``core_clk`` edge.
 Every ``aux_clk`` crossing uses ``ltm_sync`` or an asynchronous FIFO with
 Gray pointers.
+
+RTL rules
+~~~~~~~~~
+
 Datapath flops use synchronous reset, because ASAP7 has no scan flop with an
 asynchronous one.
-SRAMs, clock gates, the clock mux and synchronizers are used only through
-``ltm_sram_256x64``, ``ltm_sram_256x128``, ``ltm_clock_gate``,
-``ltm_clock_mux`` and ``ltm_sync``.
+SRAMs, the clock mux and synchronizers are used only through
+``ltm_sram_256x64``, ``ltm_sram_256x128``, ``ltm_clock_mux`` and
+``ltm_sync``.
+The RTL instantiates no clock gate.
+Synthesis inserts them (Yosys ``clockgate``, ``ICGx1_ASAP7_75t_L``) on every
+enable that drives 8 or more flops, and the scan stage connects their test
+enables to ``scan_en``.
+
+Yosys with ``read_slang`` reads a variable indexed part-select on the left of
+a non-blocking assignment wrongly (``key[32 * chunk_index +: 32] <= chunk``
+loses every chunk after the first).
+Write such slices in a loop over constant indices instead.
 
 Lane contract
 -------------
@@ -179,8 +192,8 @@ The top relies on the following properties of every partition.
   modulo 2^40 and with the clamp near zero (see Merge).
   The capture-to-queue pipeline must be short enough for this.
 * The eight partition counters and the top's copy hold the same value in
-  every cycle, because ``ts_start`` passes the same number of flops from the
-  sequencer to each.
+  every cycle, because ``ts_start`` and the reset pass the same number of
+  flops from the top to each.
 * ``rec_valid``, ``rec_data`` and ``rec_idle`` leave the output register.
   ``rec_ready`` comes from the receiver's flop and drives the output
   register's enable through two or three gates at most.
@@ -200,9 +213,37 @@ You find the record format, the source numbers and the event codes in the
 interface document, section Records.
 Timestamps count ``core_clk`` cycles since the last timestamp start and are
 compared modulo 2^40 (see Merge).
-An AUX record is stamped on arrival in the core domain with the count less
-the fixed decode and crossing latency, which is centred so that the stamp
-lies within one ``aux_clk`` period of the line event.
+
+AUX stamps
+~~~~~~~~~~
+
+The AUX decoder toggles a flag at the line event of each byte.
+The crossing FIFO's core side stamps the toggle when it arrives, with the
+top's count less ``AUX_EVENT_LAG`` (37 cycles), and gives that stamp to the
+byte's record when the record follows through the FIFO.
+The lag is the mean delay from the line transition to the stamp flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Delay (ns)
+   * - line transition to the first synchronizer flop on ``aux_clk``
+     - 0 to 10, 5 on average
+   * - second synchronizer flop, decoder and toggle flop, three ``aux_clk``
+       edges
+     - 30
+   * - toggle to the first ``core_clk`` synchronizer flop
+     - 0 to 1
+   * - one more ``core_clk`` edge to the stamp flop
+     - 1
+   * - mean
+     - 36.5
+
+A stamp therefore lies within 6.5 ns of its line event, inside the 10 ns (one
+``aux_clk`` period) that the ordering target allows.
+The bench measured a worst error of 4.5 ns.
 
 Trigger latency
 ---------------
@@ -233,8 +274,8 @@ is edge 1, and the latency is the number of the edge that loads
    * - 7
      - spine column register, which also combines the column's two lanes
    * - 8
-     - trigger combine at the east end, one hop of up to 430 um from
-       column 0
+     - trigger combine at the east end, one hop along the spine of up to
+       about 420 um from column 0
    * - 9
      - ``trig_out`` register at the east edge
 
@@ -279,14 +320,16 @@ allows it:
 * j is empty and idle with horizon h_j, and s < h_j, or s = h_j and i
   precedes j.
 
+A head whose stamp equals the horizon of an idle input is therefore eligible
+only if it precedes that input in the tie order.
 An input that is empty and not idle blocks every selection.
 The selected head moves into the node's output register when that register
 can load, and the output register (valid, data, idle) is the sender of the
 next link.
 The node's idle is set when every input is empty and idle, nothing is
 selected in the cycle and the output register is empty after it.
-It is registered in the same stage as the data, so it cannot overtake a
-record.
+It must include the output register, and it is registered in the same stage
+as the data, so it cannot overtake a record.
 
 Tie order.
 Records with equal stamps go in the order AUX A, AUX B, correlator, then
@@ -309,12 +352,48 @@ The lag of an input is the largest difference, over everything upstream,
 between the count when an idle flag arrives at this skid buffer and the
 stamp of a record that follows it.
 
-* A lane's lag at its column node is 17, which is ``LANE_IDLE_LAG`` and one
-  link stage.
-* A chain input's lag is the largest lag among the previous node's inputs
-  plus 2, one for that node's output register and one for the link.
-* The lags of the AUX, correlator and trigger inputs follow in the same way
-  from their stamping latencies and are parameters of the RTL.
+* A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
+  flop, plus one per spine register on its link.
+* A chain input's lag is the largest lag among the previous node's inputs,
+  plus one for that node's output register, plus one for the receiver's
+  idle flop, plus one per spine register between them.
+
+Both sums are exact, because one cycle less lets a record pass a later one.
+
+.. list-table:: Horizon lags as built (``core_clk`` cycles)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Input
+     - Lag
+   * - AUX A, AUX B, at the west node
+     - 39
+   * - correlator, at the west node
+     - 2
+   * - lane A and lane B, at their column's node
+     - 17
+   * - trigger unit, at the column 3 node
+     - 8
+   * - chain input of columns 0, 1, 2 and 3
+     - 41, 43, 45, 47
+
+The AUX lag is ``AUX_EVENT_LAG`` plus 2.
+A completed AUX byte is held in the decoder until the next bit period shows
+whether it was the last, because its record carries the last-byte flag.
+The pending byte keeps the decoder busy, and the crossing FIFO withholds the
+AUX input's idle flag while busy is seen, from the byte's line event until
+its record is in the FIFO.
+An idle AUX input then bounds later stamps by the stamp lag and the two
+flops of the idle flag.
+The correlator stamps a record when it is queued, after its idle flag has
+reached the node.
+The trigger unit's record carries the capture count of its block.
+
+With no AUX traffic, a lane record waits on average 54 cycles from its stamp
+to the stream, most of it the chain lag of column 3.
+Around each AUX byte, lane records are held for up to about 1,330 cycles.
+The byte's record is made one bit period after its line event, and the
+order rule keeps every later lane record behind it until then.
 
 Near zero and across the wrap (D3).
 A stamp or horizon of the form count less L is clamped at zero only until the
@@ -327,9 +406,35 @@ Clamping at every wrap would misorder the records around each wrap, which
 comes every 2^40 cycles.
 No bench run reaches the wrap, and the bench does not reach inside the
 design, so the wrap is covered by the reference model's own test with
-counters preset just below 2^40, and by an assertion in the counter module
+counters preset just below 2^40, and by assertions on the lagged counts
 (once warm, the lagged value equals the count less L, modulo 2^40) that SBY
-proves on that module with smtbmc and z3.
+proves on ``lane_timestamp`` and ``top_timestamp`` with smtbmc and z3.
+
+Sources in the spine
+~~~~~~~~~~~~~~~~~~~~
+
+The trigger unit queues up to 8 records, so that a trigger on every block
+loses none.
+The correlator holds one record of each kind ahead of a 2-record queue.
+A record that finds no room is lost and counted in ``TRIG_DROPS`` or
+``CORR_DROPS``, and the next record delivered is preceded by a loss record.
+
+An AUX loss record takes the stamp of the record that it precedes and is
+written only together with it.
+A stamp kept from the first drop could lie before a timestamp start.
+An AUX input with drops counted but no record held is idle.
+
+Stalls
+~~~~~~
+
+A record that becomes eligible at the last node during a sink stall can be
+held back again when a busy flag arrives from upstream, and it then waits for
+the upstream record.
+After a stall the stream can therefore pause for a few cycles while records
+are held.
+The protocol models bound this at 4 cycles without a releasable record and 5
+ready cycles without a transfer, and a check of the stream's progress must
+allow that delay.
 
 Timestamp start
 ~~~~~~~~~~~~~~~
@@ -339,22 +444,25 @@ While it is high, the lanes, the AUX path, the correlator and the trigger
 unit generate no records, and AUX records that arrive are dropped and
 counted.
 An idle flag promises only that later records are not earlier than the
-horizon, not that none will come.
-The sequencer therefore ignores idle flags that left their sources before
-``ts_start`` reached them.
-It first waits for the ``ts_start`` pipeline and for the link and node
-stages back to it, then until every merge input, every node and
-``stream_out`` are empty and idle, and then lowers ``ts_start``.
+horizon, not that none will come, so an idle flag that left its source before
+``ts_start`` reached it proves nothing.
+``ts_start`` needs two flops to reach a partition, and the idle flags need
+about 12 cycles to come back along the merge chain.
+The sequencer therefore holds ``ts_start`` high for at least 48 cycles, and
+until the stream has been drained (``stream_out`` empty with an idle input)
+for 16 cycles in a row, and then lowers it.
 The eight partition counters and the top's copy see the fall through the
 same number of flops, are zero in the same cycle, and records resume with
 the clamp of D3.
 A stalled sink holds the sequence until ``stream_out`` has drained.
 
-The merge is model-checked in Murphi before its RTL is written
+The protocol models document describes the Murphi models of the merge
 (``make model``).
-``merge_messages`` covers the messages between nodes, with a stalled sink
-and the start sequence, and ``merge_link_cycle`` covers one link and node
-cycle by cycle.
+The message model covers the messages between nodes, with a stalled sink
+and the start sequence, and the link model covers one link and node cycle by
+cycle.
+Neither found a fault against the design, and the rules of this section
+include those that the models needed.
 
 Trace FIFO
 ----------
@@ -372,10 +480,23 @@ fewer than three.
 A record pushed while the SRAM part is empty, no read is in flight and the
 queue has room goes straight into the queue, and otherwise it is written to
 the SRAM part.
+The bypass and the read issue both count the queue at the start of the
+cycle, without that cycle's pop, which keeps ``rec_ready`` off the push and
+read paths.
+The FIFO still delivers one record per cycle.
 At most one record is pushed per cycle.
 A write takes its bank, and a read of the same bank in that cycle waits one
 cycle, because a record cannot be held back.
-The SRAM part is full when it holds 512 records.
+
+The FIFO is full when its SRAM part holds 512 records at the start of the
+cycle.
+A read in the same cycle does not make room, because the write would go to
+the entry being read, in the same bank, and win the conflict.
+
+The lane's ``rec_idle`` is high only when the output register, the output
+queue, the read in flight and the SRAM part are empty and no drop episode is
+open.
+It leaves the same register as ``rec_valid``.
 
 Overflow (D1)
 ~~~~~~~~~~~~~
@@ -383,12 +504,14 @@ Overflow (D1)
 A record that finds the SRAM part full is dropped and counted in ``DROPS``.
 From then on, every new record is dropped and counted until at least 64 of
 the 512 entries are free.
-In the first cycle in which 64 are free, the FIFO writes the loss record:
-code 0x0F, the stamp of the first dropped record, and the number dropped,
-saturated at 0xFFF, as data.
+In the first cycle in which 64 are free, the FIFO writes the loss record
+through its normal write path: code 0x0F, the stamp of the first dropped
+record, and the number dropped, saturated at 0xFFF, as data.
+Free entries rise by at most one per cycle, so that level is reached exactly.
 A record pushed in that same cycle is dropped and counted in that loss
 record.
-Recording then resumes.
+Recording then resumes, and at least 63 records are delivered between two
+loss records.
 
 Without the hysteresis, a lane in sustained overload would deliver nothing
 but loss records once its old entries had drained.
@@ -396,11 +519,74 @@ Sustained overload is an ordinary case here, since eight lanes in per-block
 mode offer 1.21 records per cycle.
 The loss record keeps the lane's order, because no record after it is
 earlier.
-``rec_idle`` stays low while the FIFO holds entries, so the loss record's old
-stamp does not break the lane's idle bound.
+``rec_idle`` stays low during a drop episode, so the loss record's old stamp
+does not break the lane's idle bound.
 
-``trace_fifo_cycle`` models the FIFO cycle by cycle in Murphi, with its
-banks, bypass, output queue and the overflow rule.
+The trace FIFO model of the protocol models document checks the FIFO cycle
+by cycle, with its banks, bypass, output queue and the overflow rule.
+
+Register access
+---------------
+
+``reg_hub`` serves one access at a time.
+The AXI slave raises a request to the hub only while the hub's busy and
+acknowledge are both low, so an answer is never paired with the wrong
+request.
+
+.. list-table:: Register access as built (``core_clk`` cycles after the AXI handshake)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycles
+   * - ``reg_req`` at the partition
+     - 10
+   * - AXI response, top register
+     - 11
+   * - AXI response, partition register, with the ring wait and the
+       partition's ``reg_ack`` delay
+     - 18 to 26
+
+Size
+----
+
+``NUM_COMPARATORS`` is the sizing parameter, and 2 is the value that comes
+nearest the requirements' estimate of 22,000 cells per partition.
+Even so, both levels are far above the estimates, which give the top 14,000.
+
+.. list-table:: Synthesized size (cells include the partition's three SRAMs
+   and the top's eight partition instances)
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Level
+     - Build
+     - Cells
+     - Cell area (um2)
+   * - ``ltm_lane``
+     - four comparators, first synthesis
+     - 36,264
+     - 4,538.6
+   * - ``ltm_lane``
+     - two comparators, as built
+     - 30,147
+     - 3,882.7
+   * - ``ltm_top``
+     - first synthesis
+     - 35,716
+     - 4,957.7
+   * - ``ltm_top``
+     - two comparators, as built
+     - 35,755
+     - 4,874.1
+
+In the partition the register slave is the largest unit (about 8,900 cells in
+an early count), followed by the classifier and the descrambler.
+In the top, more than half of the cells are in the five merge nodes, mostly
+in their 64-bit two-entry skid buffers.
+The locked limits size the levels at 44,000 and 28,000 cells, and sign-off
+accepts up to 1.5 times that.
+Both levels are within it, the top at 1.28 times.
 
 Floorplan
 ---------
@@ -408,45 +594,56 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The cell area of a partition is known only after the first synthesis.
-With the plan's estimate of 3,300 um2 of cells, the outline for a starting
-utilization of 53%, counted as cells and SRAMs over the outline, is derived
-below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - Area (um2)
-   * - 2 x ``fakeram_256x64``, 16.72 x 42.0 um each
-     - 1,404.5
-   * - 1 x ``fakeram_256x128``, 16.72 x 84.0 um
-     - 1,404.5
-   * - standard cells (estimate)
-     - 3,300
-   * - total
-     - 6,109
-   * - outline at 53%
-     - 11,526
-
-The ring SRAM stands 84.0 um tall at the west edge, and the two trace SRAMs
-stack to the same height at the east edge.
-Both columns stand against the spine edge, and a height of 100 um leaves
-16 um below them along the PHY edge for the PHY band and the front end.
-The area then gives a width of 115.3 um, rounded up to 116 um.
-The outline is 116 x 100 um, with a utilization of 52.7%, and the cells get
-the 8,791 um2 left beside the SRAMs, 37.5% of it.
-When the first synthesis gives the cell area, you recompute the width at the
-same height, and the die keeps its height.
-
-The ring SRAM is placed in MY at the west edge and the trace SRAMs in R0 at
-the east edge, each flush with its side edge and with the spine edge, so
-that their M4 pins face the logic between them.
+The SRAMs are two ``fakeram_256x64`` (16.72 x 42.0 um each) and one
+``fakeram_256x128`` (16.72 x 84.0 um).
+The ring SRAM stands at the west edge in MY and the two trace SRAMs are
+stacked in R0 at the east edge, each flush with its side edge and with the
+spine edge, so that their M4 pins face the logic between them.
 The front end (input flops, gearbox, lock, descrambler) sits at the PHY
 edge, the comparators and the classifier in the middle, and the record path
 and the register slave at the spine edge.
-The PHY input and slip flops are placed at their pins.
+The PHY port buffers are kept alone in a 5 um band along the PHY edge.
+
+The outline gives the synthesized cells 53% of the free area, which is the
+core less the two SRAM columns with their 2 um halos.
+The 53% is held to the free area, not to the whole core, because the SRAMs
+are fixed and the 53% governs the routability of the logic between them.
+The core height must hold an SRAM column, its halo, the PHY band and 5 um of
+rows, which is more than the first estimate's aspect of 1.16 would give
+(95.3 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Size
+     - Derivation
+     - Value
+   * - SRAM columns with halos
+     - 2 x (16.72 + 2) x (84 + 2)
+     - 3,220 um2
+   * - core area
+     - 3,882.7 / 0.53 + 3,220
+     - 10,546 um2
+   * - core height
+     - 84 + 2 + 5 + 5, rounded up to 1.08 um steps
+     - 96.120 um
+   * - core width
+     - 10,546 / 96.120, rounded up to 0.432 um steps, which makes the
+       core 10,547 um2
+     - 109.728 um
+   * - partition
+     - core and a 1.08 um margin on each side
+     - 111.888 x 98.280 um
+   * - cells over the free area
+     - 3,882.7 / (10,547 - 3,220)
+     - 53%
+   * - cells and SRAMs over the core
+     - (3,882.7 + 2,809.0) / 10,547
+     - 63%
+
+When the cell area changes, the flow recomputes the width at the same
+height.
 
 Die and spine
 ~~~~~~~~~~~~~
@@ -454,7 +651,9 @@ Die and spine
 A0 to A3 sit west to east along the south edge in R0, and B0 to B3 along the
 north edge in MX, so that every partition's PHY pins face its own die edge
 and its spine pins face the spine.
-Column c holds A(c) and B(c), and its partitions start at x = 6 + 124c um.
+Horizontal sizes are on a 0.432 um grid, which holds both the placement
+site and the M5 tracks, so every partition pin falls on a top track.
+Vertical sizes are on the 0.27 um row grid.
 
 .. list-table::
    :header-rows: 1
@@ -463,28 +662,32 @@ Column c holds A(c) and B(c), and its partitions start at x = 6 + 124c um.
    * - Size
      - Derivation
      - um
-   * - die height
-     - 5 + 100 + 30 + 100 + 5
-     - 240
    * - die width
-     - 6 + 4 x 116 + 3 x 8 + 6
-     - 500
+     - 2 x 6.048 + 4 x 111.888 + 3 x 8.208
+     - 484.272
+   * - die height
+     - 2 x 5.13 + 2 x 98.28 + 30.24
+     - 237.060
    * - PHY margins, south and north
-     - port buffers only, 18 placement rows
-     - 5
+     - port buffers only
+     - 5.130
    * - end margins, west and east
-     - width rounded to 500 um
-     - 6
+     -
+     - 6.048
    * - channels between partitions
      - limit 12 um
-     - 8
+     - 8.208
    * - spine
      - see below
-     - 30
+     - 30.240
 
-The die is 500 x 240 um, 2.08 to 1.
+The die is 2.04 to 1.
+Column c holds A(c) and B(c), and its partitions start at
+x = 6.048 + 120.096c um.
 The channel between A1 and A2 carries the ``core_clk`` trunk from the pin to
 the spine, and the other channels carry only the top's straps.
+Rows narrower than 5 um are dropped, so the channels and the side margins
+beside the partitions hold no cells.
 
 The spine height follows from its east-west routing.
 At the busiest cut, between the west end and column 0, about 260 signals
@@ -492,11 +695,11 @@ pass: the record link (67), the register request with a line per partition
 (53), the read data and acknowledge (33), the lanes' status (48, since bits
 7:6 are zero), the count for the horizons (40), ``ts_start``, ``freeze`` and
 reset (3), and the scan paths (about 16).
-A 30 um spine has 625 tracks on M4 and 468 on M6, about 1,000 after the
-straps, so the through-routes take about a quarter of them and leave the rest
-to the local nets of the merge nodes and the spine columns.
-The spine's cells, about 2,100 um2 at the partition's 0.15 um2 per cell, fill
-14% of its area, so area does not set the height.
+The spine has 630 tracks on M4 and 472 on M6, about 1,000 after the straps,
+so the through-routes take about a quarter of them and leave the rest to the
+local nets of the merge nodes and the spine columns.
+The top's cells fill about 39% of the 12,650 um2 of rows between the
+partitions' halos, so area does not set the spine's height.
 
 Pins
 ~~~~
@@ -514,18 +717,21 @@ Pins
    * - spine edge (north in R0)
      - ``rec_data[63:0]``, ``rec_valid``, ``rec_idle``, ``rec_ready`` (67),
        ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
-       ``reg_rdata[31:0]``, ``reg_ack`` (79), ``hit`` (4), ``freeze``,
+       ``reg_rdata[31:0]``, ``reg_ack`` (79), ``hit[1:0]`` (2), ``freeze``,
        ``ts_start`` (2), ``status[7:0]`` (8), ``lane_id[2:0]`` (3),
        ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` (5), ``core_clk``,
        ``rst_n`` (2)
-     - 170
+     - 168
 
-With ``NUM_COMPARATORS`` from 2 to 6, the spine edge holds 168 to 172 pins.
-Every partition pin is on a north or south edge, so the pins are on M5, the
-vertical layer.
-The spine pins use the 79 um between the SRAM columns and their halos, one
-about every 10 M5 tracks, and the PHY pins sit in 24 um at the middle of
-their edge, opposite their top pins across the margin.
+Every partition pin is on the north or south edge, which only a vertical
+layer can cross, so the pins are on M5, the highest vertical layer of the
+partition.
+The top reaches them from its own M5 and M7.
+M6, on which the pins were first planned, runs parallel to those edges, and
+a pin there could be reached only from above.
+The spine pins spread over the 72.3 um between the SRAM halos, about one
+every 9 M5 tracks, and the PHY pins sit within 24 um at the middle of their
+edge, opposite their top pins across the margin.
 ``core_clk`` and ``rst_n`` are on the spine edge, where the column's clock
 tap and reset register are.
 
@@ -538,7 +744,7 @@ tap and reset register are.
      - Pins
    * - south
      - ``phy_a0_*`` to ``phy_a3_*`` (22 each, in front of their partition),
-       ``core_clk`` at x = 250 um between A1 and A2
+       ``core_clk`` at x = 242.136 um between A1 and A2
      - 89
    * - north
      - ``phy_b0_*`` to ``phy_b3_*`` (22 each, in front of their partition)
@@ -553,9 +759,8 @@ tap and reset register are.
        ``scan_out[9:0]``
      - 80
 
-The west and east pins sit on M4 and M6 within the spine's 30 um, the west
-ones about 0.4 um apart on each layer.
 The south and north pins are on M5.
+The west and east pins are on M4, 0.192 um apart and centred on the spine.
 
 Layers
 ~~~~~~
@@ -568,18 +773,19 @@ Layers
      - Partition
      - Top
    * - M1, M2
-     - cell rails
-     - rails in the spine and margins
+     - cell rails, and signals on M2
+     - rails in the spine and margins, and signals on M2
    * - M3, M4
      - signals
-     - signals in the spine and margins
+     - signals, west and east pins on M4
    * - M5, M6
      - signals, power straps, pins on M5, M5 straps over the SRAMs' M4 supply
-       pins
-     - signals, spine straps
+       pins, M6 straps as supply pins
+     - signals, PHY and clock pins on M5, spine straps
    * - M7
      - not used
-     - signals over the spine and the partitions, power vias
+     - signals over the spine and the partitions, straps that join the
+       partitions' M6 supply pins
    * - M8, M9
      - not used
      - power mesh, fed from bumps on a 50 um pitch per rail
@@ -595,6 +801,8 @@ through a delay matched to the partitions' internal insertion from their
 timing views, the column's spine flops.
 SRAM clock pins join the register tree of their partition.
 The divider sits at the west tap.
+No clock tree is built yet, so the figures below are the budget that the
+clock stage must meet.
 
 .. list-table:: Insertion budget at the slow corner (estimates)
    :header-rows: 1
@@ -607,7 +815,7 @@ The divider sits at the west tap.
      - 120 um
      - 60 ps
    * - H-tree from the centre to each column tap
-     - 186 um
+     - 180 um
      - 70 ps
    * - tap to the partition ``core_clk`` pins
      - 15 um
@@ -637,7 +845,8 @@ the spine flops of a column are matched to its partitions to within the
 The divider flop at the west tap toggles on every rising edge of
 ``core_clk``.
 ``ltm_clock_mux`` after it passes ``core_clk`` instead while ``scan_mode`` is
-high, and ``axi_clk`` is the generated clock on the mux output.
+high, and ``axi_clk`` is the generated clock on the buffer between the
+divider and the mux.
 The ``axi_clk`` tree is balanced to the ``core_clk`` flops at the spine's
 west end to within 50 ps.
 Its insertion is then about 550 ps, inside the limit of 714 ps, since the
@@ -673,8 +882,8 @@ The slip flop's clock-to-output and the port buffer take about 75 ps with
 SLVT cells, so with the 5% derate the arrival can be at most about 230 ps.
 A hold pad for 250 ps of arrival also uses up the whole sign-off input budget
 that is left after the port buffer.
-The check is part of the test plan and is not built until there is a clock
-tree.
+The check needs the clock tree, which is the next stage of the flow, and it
+has not been run.
 
 Port budgets
 ------------
@@ -688,18 +897,18 @@ registers, as sign-off counts them, and the setup uncertainty is 30 ps.
 PHY ports.
 A PHY word is valid 650 ps after the clock edge, which leaves 350 ps, less the
 uncertainty, for the path to the input flop.
-The top's share is its port buffer in the 5 um margin, a ``BUFx4`` with
-about 3 fF of load, 30 ps at the slow corner with the derate.
+The top's share is its port buffer in the margin and the wire to the
+partition pin, estimated at 30 ps at the slow corner with the derate.
 The partition gets the remaining 290 ps, including the flop's setup, and its
 input delay is 680 ps.
 The slip output is the mirror image, with an output delay of 680 ps.
+After placement the top's share of a PHY input measured 24 ps.
 
 Spine ports.
 Every spine-side port joins a flop in the partition with a flop in the spine
 under the same column, so each path is one cycle that the two levels share.
-From a partition pin to its column register is at most about 75 um, up to
-60 um along the spine and 15 um to its centre line, routed on M4 and M5 with
-one ``BUFx4``.
+From a partition pin to its column register is less than 75 um, routed on M4
+and M5 with one ``BUFx4``.
 The minimum delays are zero.
 The top pads the hold at the boundary, because the skew there comes from its
 own matching of the column flops.
@@ -739,13 +948,13 @@ own matching of the column flops.
 
 The top keeps about 170 ps beyond its estimate on inputs and 200 ps on
 outputs, because its wire lengths and the matching of the column flops are
-the least certain part before placement.
+the least certain part before the clock tree.
 Outputs get 50 ps more, since the receiving logic in the spine is the part of
 these paths most likely to grow.
-The partition's longest spine paths are ``rec_ready``, which drives the
-66-flop output-register enable through two or three gates and a buffer tree
-(about 200 ps of its 570 ps), and the output register to its pins (about
-130 ps of 520 ps).
+``rec_ready`` has the output budget of 450 ps, so 520 ps are left to the
+partition, where it drives the 66-flop output-register enable through two or
+three gates and a buffer tree.
+After placement it reaches the partition pin 175 ps after the clock.
 
 .. list-table:: Partition port delays (ps)
    :header-rows: 1
@@ -766,14 +975,19 @@ The partition's longest spine paths are ``rec_ready``, which drives the
      -
      - 680
      - 0
-   * - ``rec_ready``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
-       ``freeze``, ``ts_start``, ``rst_n``, ``lane_id``
+   * - ``rec_ready``
+     - 450
+     - 0
+     -
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``freeze``,
+       ``ts_start``, ``rst_n``, ``lane_id``, ``scan_in``
      - 400
      - 0
      -
      -
    * - ``rec_data``, ``rec_valid``, ``rec_idle``, ``reg_rdata``,
-       ``reg_ack``, ``hit``, ``status``
+       ``reg_ack``, ``hit``, ``status``, ``scan_out``
      -
      -
      - 450
@@ -786,7 +1000,34 @@ The partition's longest spine paths are ``rec_ready``, which drives the
 
 ``scan_en`` is held by case analysis, at 1 in ``shift`` and 0 in ``func``.
 The ``shift`` budget of 2,000 ps covers a scan path along the whole spine
-(about 500 um) with room to spare.
+with room to spare.
+
+Timing after placement
+----------------------
+
+Both levels close setup after detailed placement at the slow corner, with
+ideal clocks, the 5% derate, 3% setup uncertainty and the scan flops in
+place.
+The top times the partitions by the timing views of their placed database.
+The SRAMs have only a typical-corner view, so these figures are estimates.
+Hold is not repaired before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Level
+     - Worst setup slack
+     - Worst path
+     - Worst hold slack, fast corner
+   * - ``ltm_lane``
+     - +191 ps
+     - ``phy_slip`` output
+     - -14 ps
+   * - ``ltm_top``
+     - +6 ps
+     - ``rec_ready`` to ``STREAM_COUNT``
+     - 0 ps
 
 Power and IR drop
 -----------------
@@ -795,7 +1036,7 @@ Static IR drop is limited to 3% per rail across both levels, and it is
 shared out as 1.0% inside a partition and 2.0% in the top, because the
 drops add.
 The partition's share runs from its M6 straps, which are its supply pins and
-where the top's M7 vias land, to its cells and SRAMs.
+where the top's M7 straps land, to its cells and SRAMs.
 The top's share runs from the bump pads to those vias and to the spine's
 cells.
 
@@ -807,7 +1048,7 @@ The top's 2.0% holds only under that feed.
 The SRAMs count 4 mW per 256x64 and 7 mW per 256x128 (estimates), which is
 15 mW per partition and 120 mW for all eight.
 The logic's power comes from the activity of the sustained workload run and
-is not known yet.
+has not been computed yet.
 
 Scan
 ----
@@ -838,9 +1079,15 @@ flops shift on ``core_clk``.
 Chain 8 passes from the ``core_clk`` flops to the ``axi_clk`` flops through a
 lockup latch, because the two branches are not balanced to each other in
 ``shift``.
-At about 4,000 flops per partition (estimate), chains 0 to 7 are the longest,
-and a full load takes about 40 us.
-A shift simulation through every chain checks the stitching.
+After synthesis a partition holds about 4,200 flops and the top about
+7,500, of which about 6,700 are on ``core_clk`` and ``axi_clk``.
+Chain 8 is therefore the longest, and a full load takes about 70 us.
+
+The flow swaps the flops for scan flops after the floorplan and connects the
+clock gates' test enables, but it does not stitch the chains yet.
+Until it does, the scan inputs of the flops are tied low and the partitions'
+``scan_out`` ports are tied low.
+A shift simulation through every chain will check the stitching.
 
 Resets
 ------
@@ -849,21 +1096,22 @@ Each reset pin passes through a two-flop synchronizer (``ltm_sync``) in
 every clock domain whose flops it resets, so it asserts and releases
 synchronously there (D4).
 A reset that reaches another domain is synchronized again in that domain,
-from the raw pin or from the other domain's synchronized reset, and the
-lengths below hold for either.
+from the raw pin or from the other domain's synchronized reset.
 An asynchronously asserted reset into the synchronous-reset flops of a
 running domain would change their inputs at any point of the cycle and could
 leave pointer and valid flops inconsistent.
 
-The synchronized core reset reaches every ``core_clk`` flop through three
-flops: one at the west end, one in the spine column or at the east end, and a
-third next to the flops that it resets, which in a partition is its own
-register on ``rst_n``.
-The whole core domain therefore enters and leaves reset in one cycle, and the
-eight partitions and the top's counters with it.
-``rec_valid`` and ``trig_out`` are low from the seventh ``core_clk`` edge
-after ``core_rst_n`` falls at the latest (synchronizer 3, pipeline 3, output
-register 1).
+The synchronized core reset reaches the top's units through one flop next to
+each unit.
+It reaches a partition through three flops: one in ``top_clocks``, one in the
+spine column and the partition's own register on ``rst_n``.
+The top's logic therefore leaves reset two cycles before the partitions.
+The top's timestamp copy follows the partitions' path, so the nine counters
+still clear in the same cycle.
+``rec_valid`` and ``trig_out`` are low from the fourth ``core_clk`` edge after
+``core_rst_n`` falls (synchronizer 2, unit reset flop 1, output register 1),
+or the fifth when the fall comes too close to an edge for the first
+synchronizer flop.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -871,9 +1119,10 @@ Reset of one domain alone
 ``core_rst_n`` alone.
 Every ``core_clk`` flop is reset, in the partitions and in the top, and the
 lanes lose lock.
-Both pointers of each AUX FIFO are cleared, the write pointer through a
-synchronizer in ``aux_clk``, and AUX records are dropped and counted while
-either side is in reset.
+The core side of each AUX FIFO is reset, and the write side is held in reset
+through a synchronizer in ``aux_clk``.
+An AUX record that the write side finds held in reset is dropped and counted
+there, and it is reported with a loss record after the reset.
 The AXI slave sees the core reset through a synchronizer in ``axi_clk``.
 It then holds ``s_axi_awready`` and ``s_axi_arready`` low and ends an
 accepted transfer with SLVERR, and it lowers its request to ``reg_hub``.
@@ -882,15 +1131,20 @@ The divider keeps running, so ``axi_clk`` and ``axi_clk_out`` do too.
 ``axi_rst_n`` alone.
 The AXI slave returns to idle.
 ``reg_hub`` is reset only by the core reset, so it finishes an access that it
-has started, and its answer is discarded because the slave is still in reset
-when it arrives.
-The slave raises a new request only after the acknowledge has fallen.
+has started, and its answer is discarded.
+The slave raises a new request only once the hub's busy and acknowledge have
+fallen.
 Records, triggers and AUX decoding go on.
 
 ``aux_rst_n`` alone.
-The AUX decoders return to hunting for a preamble.
-Both pointers of each AUX FIFO are cleared, the read pointer through a
-synchronizer in ``core_clk``, and the lost AUX records are counted.
+The AUX decoders return to hunting for a preamble, and the write side of
+each AUX FIFO clears its pointer.
+The core side sees the reset through a second synchronizer behind the
+``aux_clk`` one.
+For three more cycles it keeps taking arrivals and counts them as lost, so
+that the last write before the reset is surely seen.
+It then discards and counts every unread entry, and holds both its pointers
+at zero until the reset ends.
 Records already in the merge are delivered, and lane records go on.
 
 ``core_rst_n`` and ``axi_rst_n`` together (D5).
@@ -910,15 +1164,14 @@ handshake that it has to clear.
 A synchronizer takes up to 3 cycles of its clock to assert, counting the
 cycle in which the first flop misses the edge.
 It holds the reset for at least 1 cycle after the pin rises, plus the
-pipeline behind it.
+flops behind it.
 The interface document, section Clocks and resets, gives the specified
 lengths that the tables check.
 
 Core reset.
 The longest chain is the AUX FIFO's write side, which must be cleared in
-``aux_clk`` and seen by the read side while the read side is still in reset.
-The AXI slave's request (about 15 ns) and the lane's capture pipeline (16
-cycles) are shorter.
+``aux_clk`` and seen by the core side while the core side is still in reset.
+The partitions see the reset for as long as the pin is low, only later.
 
 .. list-table::
    :header-rows: 1
@@ -926,22 +1179,21 @@ cycles) are shorter.
 
    * - Step
      - ``core_clk`` cycles
-   * - core synchronizer and the reset pipeline
-     - 6
    * - ``aux_clk`` synchronizer, then one ``aux_clk`` edge to clear the write
        pointer
      - 40
-   * - write pointer through the pointer synchronizer, then the read side's
-       empty flag
-     - 4
-   * - less the read side's reset hold after the pin rises
-     - -4
+   * - write pointer through its ``core_clk`` synchronizer
+     - 3
+   * - less the core side's reset hold after the pin rises (synchronizer 1,
+       reset flop 1)
+     - -2
    * - required, against 64 specified
-     - 46
+     - 41
 
 AXI reset.
-The slave must still be in reset when ``reg_hub`` lowers the acknowledge of
-the last access that the slave could start.
+Because the slave waits for the hub's busy and acknowledge, the AXI reset
+need not cover an access in the hub.
+It must only reach the slave's flops.
 
 .. list-table::
    :header-rows: 1
@@ -949,24 +1201,19 @@ the last access that the slave could start.
 
    * - Step
      - ``axi_clk`` cycles
-   * - synchronizer, during which the slave can still accept an access
+   * - synchronizer
      - 3
-   * - that access in ``reg_hub``: at most 40 ``core_clk`` cycles to the
-       partition (interface bound), 8 to ``reg_ack``, 5 back through the
-       column registers and the hub, 2 to raise and lower the acknowledge
-     - 27.5
-   * - less the earliest new request after the pin rises
-     - -2
+   * - the slave's reset flop, and one edge to reset the slave
+     - 2
    * - required, against 32 specified
-     - 29
+     - 5
 
-In a joint reset the AXI reset needs only 3 ``core_clk`` cycles to be seen, 8
-of divider hold and 4 ``axi_clk`` cycles to act, about 19 ns.
+In a joint reset the AXI reset needs 3 ``core_clk`` cycles to be seen, 8 of
+divider hold and those 5 ``axi_clk`` cycles, 21 ns in all.
 
 AUX reset.
 Each side must see the other's cleared pointer before it leaves reset.
-The longer case is the write side waiting for the read pointer, when the
-core side's reset is taken from the ``aux_clk`` synchronizer.
+The longer case is the write side waiting for the core side's read pointer.
 
 .. list-table::
    :header-rows: 1
@@ -974,23 +1221,23 @@ core side's reset is taken from the ``aux_clk`` synchronizer.
 
    * - Step
      - ``aux_clk`` cycles
-   * - ``aux_clk`` synchronizer, ``core_clk`` synchronizer behind it, one
-       ``core_clk`` edge to clear the read pointer
-     - 3.4
-   * - read pointer through the pointer synchronizer, then the write side's
-       full flag
-     - 4
+   * - ``aux_clk`` synchronizer
+     - 3
+   * - ``core_clk`` synchronizer behind it (3), three cycles of arrivals,
+       discarding up to 8 entries at two cycles each, and one edge to clear
+       the read pointer, 24 ``core_clk`` cycles
+     - 2.4
+   * - read pointer through its ``aux_clk`` synchronizer
+     - 3
    * - less the write side's reset hold after the pin rises
      - -1
    * - required, against 12 specified
-     - 7
+     - 7.4
 
 All three specified lengths are enough.
-The AXI reset has the least margin, 3 cycles, and it depends on ``reg_hub``
-keeping to the interface's bound of 40 cycles from the handshake to the
-partition.
 The core and AUX lengths assume that ``aux_clk`` runs at 100 MHz during the
 reset.
+The bench run ``reset_min`` applies each reset at its specified length.
 
 Operating limits
 ----------------
