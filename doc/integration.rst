@@ -1,8 +1,8 @@
 Colmar-LTM integration notes
 ============================
 
-You integrate Colmar-LTM as one hard block, ``ltm_top``, of 484.272 x
-237.060 um in ASAP7, with its eight lane partitions inside.
+You integrate Colmar-LTM as one hard block, ``ltm_top``, of 489.456 x
+239.220 um in ASAP7, with its eight lane partitions inside.
 It takes the words of eight receive PHYs, both AUX lines and an AXI4-Lite
 master, and it delivers one merged stream of records and four trigger
 outputs.
@@ -24,7 +24,7 @@ Clocks
      - Frequency
      - Relation
    * - ``core_clk``
-     - south edge, x = 242.136 um
+     - south edge, x = 244.72 um
      - 1.0 GHz
      - also the clock of the eight receive PHYs, in phase at the block's pin
    * - ``aux_clk``

@@ -554,8 +554,9 @@ Size
 nearest the requirements' estimate of 22,000 cells per partition.
 Even so, both levels are far above the estimates, which give the top 14,000.
 
-.. list-table:: Synthesized size (cells include the partition's three SRAMs
-   and the top's eight partition instances)
+.. list-table:: Synthesized size, runs lane-synth-1, top-synth-1, lane-synth-4
+   and top-synth-4 (cells include the partition's three SRAMs and the top's
+   eight partition instances)
    :header-rows: 1
    :widths: 16 40 22 22
 
@@ -569,16 +570,16 @@ Even so, both levels are far above the estimates, which give the top 14,000.
      - 4,538.6
    * - ``ltm_lane``
      - two comparators, as built
-     - 30,147
-     - 3,882.7
+     - 31,157
+     - 4,012.8
    * - ``ltm_top``
      - first synthesis
      - 35,716
      - 4,957.7
    * - ``ltm_top``
      - two comparators, as built
-     - 35,755
-     - 4,874.1
+     - 36,726
+     - 5,006.0
 
 In the partition the register slave is the largest unit (about 8,900 cells in
 an early count), followed by the classifier and the descrambler.
@@ -586,7 +587,7 @@ In the top, more than half of the cells are in the five merge nodes, mostly
 in their 64-bit two-entry skid buffers.
 The locked limits size the levels at 44,000 and 28,000 cells, and sign-off
 accepts up to 1.5 times that.
-Both levels are within it, the top at 1.28 times.
+Both levels are within it, the top at 1.31 times.
 
 Floorplan
 ---------
@@ -608,9 +609,9 @@ The outline gives the synthesized cells 53% of the free area, which is the
 core less the two SRAM columns with their 2 um halos.
 The 53% is held to the free area, not to the whole core, because the SRAMs
 are fixed and the 53% governs the routability of the logic between them.
-The core height must hold an SRAM column, its halo, the PHY band and 5 um of
-rows, which is more than the first estimate's aspect of 1.16 would give
-(95.3 um).
+The core height is the larger of the height for the plan's aspect of 1.16
+and the height that holds an SRAM column, its halo, the PHY band and 5 um of
+rows (96 um).
 
 .. list-table::
    :header-rows: 1
@@ -623,23 +624,23 @@ rows, which is more than the first estimate's aspect of 1.16 would give
      - 2 x (16.72 + 2) x (84 + 2)
      - 3,220 um2
    * - core area
-     - 3,882.7 / 0.53 + 3,220
-     - 10,546 um2
+     - 4,012.8 / 0.53 + 3,220
+     - 10,791 um2
    * - core height
-     - 84 + 2 + 5 + 5, rounded up to 1.08 um steps
-     - 96.120 um
+     - square root of 10,791 / 1.16 (96.45 um), rounded up to 1.08 um steps
+     - 97.200 um
    * - core width
-     - 10,546 / 96.120, rounded up to 0.432 um steps, which makes the
-       core 10,547 um2
-     - 109.728 um
+     - 10,791 / 97.200, rounded up to 0.432 um steps, which makes the
+       core 10,792 um2
+     - 111.024 um
    * - partition
      - core and a 1.08 um margin on each side
-     - 111.888 x 98.280 um
+     - 113.184 x 99.360 um
    * - cells over the free area
-     - 3,882.7 / (10,547 - 3,220)
+     - 4,012.8 / (10,792 - 3,220)
      - 53%
    * - cells and SRAMs over the core
-     - (3,882.7 + 2,809.0) / 10,547
+     - (4,012.8 + 2,809.0) / 10,792
      - 63%
 
 When the cell area changes, the flow recomputes the width at the same
@@ -663,11 +664,11 @@ Vertical sizes are on the 0.27 um row grid.
      - Derivation
      - um
    * - die width
-     - 2 x 6.048 + 4 x 111.888 + 3 x 8.208
-     - 484.272
+     - 2 x 6.048 + 4 x 113.184 + 3 x 8.208
+     - 489.456
    * - die height
-     - 2 x 5.13 + 2 x 98.28 + 30.24
-     - 237.060
+     - 2 x 5.13 + 2 x 99.36 + 30.24
+     - 239.220
    * - PHY margins, south and north
      - port buffers only
      - 5.130
@@ -681,9 +682,9 @@ Vertical sizes are on the 0.27 um row grid.
      - see below
      - 30.240
 
-The die is 2.04 to 1.
+The die is 2.05 to 1.
 Column c holds A(c) and B(c), and its partitions start at
-x = 6.048 + 120.096c um.
+x = 6.048 + 121.392c um.
 The channel between A1 and A2 carries the ``core_clk`` trunk from the pin to
 the spine, and the other channels carry only the top's straps.
 Rows narrower than 5 um are dropped, so the channels and the side margins
@@ -744,7 +745,7 @@ tap and reset register are.
      - Pins
    * - south
      - ``phy_a0_*`` to ``phy_a3_*`` (22 each, in front of their partition),
-       ``core_clk`` at x = 242.136 um between A1 and A2
+       ``core_clk`` at x = 244.72 um between A1 and A2
      - 89
    * - north
      - ``phy_b0_*`` to ``phy_b3_*`` (22 each, in front of their partition)
@@ -1011,6 +1012,8 @@ place.
 The top times the partitions by the timing views of their placed database.
 The SRAMs have only a typical-corner view, so these figures are estimates.
 Hold is not repaired before the clock tree.
+The figures are from runs lane-place-4 and top-place-4, on the RTL of commit
+ade7231.
 
 .. list-table::
    :header-rows: 1
@@ -1021,11 +1024,11 @@ Hold is not repaired before the clock tree.
      - Worst path
      - Worst hold slack, fast corner
    * - ``ltm_lane``
-     - +191 ps
+     - +190 ps
      - ``phy_slip`` output
-     - -14 ps
+     - -11 ps
    * - ``ltm_top``
-     - +6 ps
+     - +7 ps
      - ``rec_ready`` to ``STREAM_COUNT``
      - 0 ps
 

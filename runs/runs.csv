@@ -13,3 +13,7 @@ lane-synth-3,2026-12-25,c765233,ltm_lane,synth,30147,3882.7,,,,,,30144 cells and
 lane-place-3,2026-12-25,c765233,ltm_lane,4_detail,31974,4179.7,0.000,0.000,0.011,,,worst setup slack +0.191 ns (phy_slip output); fast-corner hold -0.014 ns; core 109.728 x 96.120 um; ideal clocks
 top-synth-3,2026-12-25,c765233,ltm_top,synth,35755,4874.1,,,,,,35747 cells and 8 ltm_lane black boxes; top RTL from the working tree
 top-place-3,2026-12-25,c765233,ltm_top,4_detail,41937,5629.6,0.000,0.000,0.011,,,worst setup slack +0.006 ns (rec_ready to stream_count); fast-corner hold 0.000 ns; die 484.272 x 237.060 um; see top-place-3.rst
+lane-synth-4,2026-12-25,ade7231,ltm_lane,synth,31157,4012.8,,,,,,31154 cells and 3 SRAMs; two comparators; RTL as committed
+lane-place-4,2026-12-25,ade7231,ltm_lane,4_detail,32329,4259.2,0.000,0.000,0.011,,,worst setup slack +0.190 ns; fast-corner hold -0.011 ns; core 111.024 x 97.200 um; ideal clocks
+top-synth-4,2026-12-25,ade7231,ltm_top,synth,36726,5006.0,,,,,,36718 cells and 8 ltm_lane black boxes; RTL as committed
+top-place-4,2026-12-25,ade7231,ltm_top,4_detail,43226,5794.0,0.000,0.000,0.011,,,worst setup slack +0.007 ns; fast-corner hold 0.000 ns; die 489.456 x 239.220 um; ideal clocks
