@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench vector generator
 
+import dataclasses
 import os
 import random
 import sys
@@ -26,6 +27,12 @@ PREAMBLE_BITS = 8
 # Segment numbers inside each lane's block file
 SEG_MAIN = 0
 SEG_STEADY = 1          # 1 to 4: steady class k, 5: steady class 0
+SEG_HEAVY = 6
+
+# Heavy segment: class 1 blocks with up to 128 bit errors under a raised threshold,
+# so that a lane's error counter passes 2^12 within two passes of the segment
+HEAVY_BLOCKS = 80
+HEAVY_THRESHOLD = 128
 
 THRESHOLDS = [8, 6, 4, 12, 8, 0, 16, 10]
 RAW_CLASSES = [0x0, 0x0, 0x4, 0x0, 0x0, 0x9, 0x0, 0xF]
@@ -140,6 +147,16 @@ def build_steady(cfg, rng, k):
     return builder.blocks
 
 
+def build_heavy(cfg, lane):
+    """Reseed, then class 1 blocks with 20 to 128 bit errors, for a threshold of HEAVY_THRESHOLD."""
+    rng = random.Random(7919 + lane)
+    builder = StreamBuilder(cfg, rng)
+    builder.reseed()
+    while len(builder.blocks) < HEAVY_BLOCKS:
+        builder.class_block(1, rng.randrange(20, 129))
+    return builder.blocks
+
+
 def comparators_for(cfg, main, rng):
     """Six comparators per lane, ordered so that the first two already hit often and once.
 
@@ -222,6 +239,10 @@ def lanes(rng):
     return configs, streams
 
 
+def heavy_config(cfg):
+    return dataclasses.replace(cfg, threshold=HEAVY_THRESHOLD)
+
+
 def aux_transactions():
     """Transactions the bench plays: (bytes, bit period, invert, error bit)."""
     return [
@@ -245,7 +266,8 @@ def aux_transactions():
         ([0x00, 0x40, 0x04], AUX_BIT_NS, False, None),                  # 16 status, lanes 0 and 3 unlocked
         ([0x10], AUX_BIT_NS, False, None),                              # 17 NACK reply
     ] + [([0x30 + k], SWEEP_BIT_NS, False, None) for k in range(10)] \
-      + [([0x50 + k], SWEEP_BIT_NS, False, None) for k in range(6)]    # 18 to 33 reset sweeps
+      + [([0x50 + k], SWEEP_BIT_NS, False, None) for k in range(6)] \
+      + [([0x00, 0x40, 0x44], AUX_BIT_NS, False, None)]                 # 18 to 33 reset sweeps, 34 status, lane 0 unlocked
 
 
 def aux_lines():
@@ -302,10 +324,12 @@ def main():
     for lane, segments in enumerate(streams):
         entries = []
         start = 0
+        heavy = heavy_config(configs[lane])
+        segments = segments + [build_heavy(heavy, lane)]
         for seg in range(SEGMENTS):
             blocks = segments[seg] if seg < len(segments) else []
             index_lines.append("%08x" % ((start << 16) | len(blocks)))
-            entries += block_entries(configs[lane], blocks)
+            entries += block_entries(heavy if seg == SEG_HEAVY else configs[lane], blocks)
             start += len(blocks)
         write_file("lane%d_blocks.hex" % lane, entries)
     write_file("lane_segments.hex", index_lines)

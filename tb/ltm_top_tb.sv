@@ -5,7 +5,7 @@
 module ltm_top_tb;
 
   localparam int LANES = 8;
-  localparam int BLOCKS_PER_LANE = 1104;
+  localparam int BLOCKS_PER_LANE = 1184;
   localparam int SEGMENTS = 8;
   localparam int MAXB = 65536;
   localparam int CYC_MAP = 262144;
@@ -503,8 +503,25 @@ module ltm_top_tb;
     end
   endfunction
 
+  // Bad headers planned at given blocks: kind 0 stays in lock, kind 1 loses it
+  int bad_plan_seq [LANES][$];
+  int bad_plan_kind [LANES][$];
+
   function automatic void refill(int lane);
     while (pb_cnt[lane] < 200) begin
+      if (bad_plan_seq[lane].size() > 0 && bad_plan_seq[lane][0] == nblk[lane] && ph_bad_pending[lane] == 0) begin
+        void'(bad_plan_seq[lane].pop_front());
+        if (bad_plan_kind[lane].pop_front() == 0) begin
+          push_block(lane, BAD_HEADER, HUNT_PAYLOAD, ENTRY_HUNT);
+          continue;
+        end
+        ph_bad_pending[lane] = 1;
+        ph_insert_pending[lane] = 0;
+        ph_locked[lane] = 1'b0;
+        ph_since_align[lane] = -1000;
+        lock_hist_cyc[lane].push_back(cyc);
+        lock_hist_val[lane].push_back(0);
+      end
       if (ph_bad_pending[lane] > 0) begin
         int seq;
         seq = nblk[lane];
@@ -2698,6 +2715,48 @@ module ltm_top_tb;
     end
   endtask
 
+  // Forwarded AXI clock: it toggles every core cycle, except in the first cycles of a joint reset
+  int joint_start = -1;
+  int axi_hold;
+  int axi_hold_max;
+  bit axi_prev;
+  bit axi_prev_known;
+
+  function automatic void axi_clock_monitor();
+    bit joint;
+    joint = core_rst_n === 1'b0 && axi_rst_n === 1'b0;
+    if (joint && joint_start < 0) begin
+      joint_start = cyc;
+      axi_hold_max = 0;
+    end
+    if (!judging || $isunknown(axi_clk_out)) begin
+      axi_prev_known = 1'b0;
+      axi_hold = 0;
+      if (!joint)
+        joint_start = -1;
+      return;
+    end
+    if (axi_prev_known && axi_clk_out === axi_prev) begin
+      axi_hold++;
+      if (joint_start < 0 || cyc > joint_start + 16)
+        fail($sformatf("axi_clk_out held at cycle %0d outside the first cycles of a joint reset", cyc));
+    end else
+      axi_hold = 0;
+    if (axi_hold > axi_hold_max)
+      axi_hold_max = axi_hold;
+    if (joint_start >= 0 && cyc == joint_start + 17) begin
+      if (axi_hold_max < 6 || axi_hold_max > 10)
+        fail($sformatf("axi_clk_out held for %0d core cycles at the start of a joint reset, expected 8",
+                       axi_hold_max));
+      else
+        progress($sformatf("axi_clk_out held for %0d core cycles in a joint reset", axi_hold_max));
+    end
+    if (!joint && (joint_start < 0 || cyc > joint_start + 17))
+      joint_start = -1;
+    axi_prev = axi_clk_out;
+    axi_prev_known = 1'b1;
+  endfunction
+
   // All three resets from time zero; the first release starts the checks
   task automatic power_on(int core_cycles, real axi_ns, real aux_ns);
     core_rst_n = 1'b0;
@@ -3112,6 +3171,102 @@ module ltm_top_tb;
                  $sformatf("lane %0d LOCK_EVENTS", lane));
       expect_reg(lane_addr(lane, 'h002), {12'h0, 12'(slips), 8'h01}, 32'h000FFF21, $sformatf("lane %0d STATUS", lane));
     end
+
+    // clear the lock event counters by a write
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_addr(lane, 'h009), $urandom);
+      expect_reg(lane_addr(lane, 'h009), 32'h0, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_EVENTS after a write", lane));
+    end
+
+    run_loss_windows();
+  endtask
+
+  // Bursts of bad headers against loss windows of several sizes
+  task automatic run_loss_windows();
+    int bad_seq [LANES];
+    int locks_before [LANES];
+    int window [LANES];
+    int loss [LANES];
+    int start;
+    bit all;
+    progress("loss windows: relock under the new settings");
+
+    // lose lock once with the old settings, and write the new ones while hunting
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_run[lane] = 1'b0;
+      window[lane] = 6 + 2 * lane;
+      loss[lane] = 4 + lane % 3;
+      locks_before[lane] = sb_locks[lane];
+      bad_seq[lane] = nblk[lane];
+      bad_plan_seq[lane].delete();
+      bad_plan_kind[lane].delete();
+      bad_plan_seq[lane].push_back(nblk[lane]);
+      bad_plan_kind[lane].push_back(1);
+    end
+    resume_lanes(8'hFF);
+    start = cyc;
+    do begin
+      @(negedge core_clk);
+      all = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!ph_pause[lane] && blk_entry[lane][bad_seq[lane] % MAXB] == ENTRY_BAD && blk_cap[lane][bad_seq[lane] % MAXB] >= 0)
+          ph_pause[lane] = 1'b1;
+        if (!ph_pause[lane])
+          all = 1'b0;
+      end
+    end while (!all && cyc - start < 2000);
+    if (!all)
+      fail("loss windows: the bad blocks were not sent");
+    for (int lane = 0; lane < LANES; lane++)
+      lane_write(lane, 3, {4'h0, 4'd2, 8'(window[lane]), 8'(loss[lane]), 8'd5});
+    resume_lanes(8'hFF);
+    start = cyc;
+    do begin
+      @(negedge core_clk);
+      all = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (sb_locks[lane] <= locks_before[lane] || !ph_locked[lane])
+          all = 1'b0;
+    end while (!all && cyc - start < 5000);
+    if (!all)
+      fail("loss windows: lanes did not lock again");
+
+    // a burst split across two windows keeps lock, one inside a window loses it
+    for (int lane = 0; lane < LANES; lane++) begin
+      int w;
+      int l;
+      int first;
+      int split;
+      w = window[lane];
+      l = loss[lane];
+      first = nblk[lane] + 3 + l;
+      split = sb_lock_blk[lane] + 1 + w * ((first - sb_lock_blk[lane] - 1 + w - 1) / w);
+      for (int b = split - (l - 1); b < split + l - 1; b++) begin
+        bad_plan_seq[lane].push_back(b);
+        bad_plan_kind[lane].push_back(0);
+      end
+      for (int b = split + 3 * w + 1; b <= split + 3 * w + l; b++) begin
+        bad_plan_seq[lane].push_back(b);
+        bad_plan_kind[lane].push_back(b == split + 3 * w + l);
+      end
+      locks_before[lane] = sb_locks[lane];
+      if (lane == 4)
+        progress($sformatf("lane 4: window %0d, loss count %0d, lock at block %0d, split burst at block %0d",
+                           w, l, sb_lock_blk[lane], split));
+    end
+    start = cyc;
+    do begin
+      @(negedge core_clk);
+      all = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (sb_locks[lane] <= locks_before[lane] || !ph_locked[lane] || bad_plan_seq[lane].size() > 0)
+          all = 1'b0;
+    end while (!all && cyc - start < 8000);
+    if (!all)
+      fail("loss windows: a burst inside a window did not cost lock");
+    pause_lanes(8'hFF, 300);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(lane_addr(lane, 'h009), {16'd2, 16'd2}, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_EVENTS after the loss windows", lane));
   endtask
 
   // Every class, its error counts and records, counters read back
@@ -3144,6 +3299,65 @@ module ltm_top_tb;
       expect_reg(lane_addr(lane, 'h002), {24'h0, 4'h0, 3'(tk_current[lane]), 1'b1}, 32'h0000002F,
                  $sformatf("lane %0d STATUS class", lane));
     end
+
+    // clear one block counter alone
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cnt_class_blocks[lane][0] == 0 || cnt_class_blocks[lane][4] == 0)
+        fail($sformatf("lane %0d saw no blocks of class 0 or 4", lane));
+      reg_write(lane_addr(lane, 'h024), $urandom);
+      cnt_class_blocks[lane][4] = 0;
+      check_lane_counters(lane);
+    end
+    progress("CLASS_BLOCKS_4 cleared alone");
+
+    run_heavy_errors();
+  endtask
+
+  // Class 1 blocks with many bit errors under a raised threshold
+  task automatic run_heavy_errors();
+    int start;
+    bit all;
+    progress("heavy errors: steady class 1 first");
+    for (int lane = 0; lane < LANES; lane++)
+      start_data(lane, 1);
+    resume_lanes(8'hFF);
+
+    // stop each lane inside its steady run, so that the block in flight is class 1 at either threshold
+    start = cyc;
+    do begin
+      @(negedge core_clk);
+      all = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!ph_pause[lane] && cyc - start > 150 && ph_mode[lane] == MODE_DATA && ph_seg[lane] == 1 &&
+            ph_pos[lane] >= 5 && ph_pos[lane] <= 12)
+          ph_pause[lane] = 1'b1;
+        if (!ph_pause[lane])
+          all = 1'b0;
+      end
+    end while (!all && cyc - start < 5000);
+    if (!all)
+      fail("lanes did not stop inside their steady class 1 runs");
+    repeat (200) @(negedge core_clk);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] class_cfg;
+      class_cfg = 32'h8;
+      for (int i = 0; i < 1024 && config_mem[i][63:56] != 8'hFF; i++)
+        if (config_mem[i][63:56] == 8'h01 && int'(config_mem[i][55:48]) == lane && config_mem[i][47:32] == 16'h8)
+          class_cfg = config_mem[i][31:0];
+      lane_write(lane, 8, {class_cfg[31:8], 8'd128});
+      clear_lane_counters(lane);
+      start_data(lane, 6);
+    end
+    resume_lanes(8'hFF);
+    repeat (900) @(negedge core_clk);
+    pause_lanes(8'hFF, 2000);
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_counters(lane);
+    progress($sformatf("heavy errors: lane 6 counted %0d bit errors in class 1, lane 0 %0d",
+                       cnt_class_errors[6][1], cnt_class_errors[0][1]));
+    if (cnt_class_errors[6][1] < 4096)
+      fail("heavy error segment too short to pass 2^12 errors");
   endtask
 
   // Comparators, triggers, freeze and ring readout
@@ -3251,6 +3465,27 @@ module ltm_top_tb;
     aux_background_stop = 1'b1;
     rr_random_permille = 0;
     repeat (4000) @(negedge core_clk);
+
+    // AUX B bytes queued in the crossing behind a long stall filled by lane records
+    progress("AUX B bytes behind a long sink stall");
+    aux_idle_wait();
+    repeat (1000) @(negedge core_clk);
+    resume_lanes(8'hFF);
+    fork
+      aux_play(1, 14);
+      begin
+        #1000;
+        fork
+          stall(42000);
+          begin
+            repeat (800) @(negedge core_clk);
+            pause_lanes(8'hFF, 0);
+          end
+        join
+        resume_lanes(8'hFF);
+      end
+    join
+    repeat (3000) @(negedge core_clk);
   endtask
 
   task automatic stall(int cycles);
@@ -3291,7 +3526,8 @@ module ltm_top_tb;
   // Both AUX channels and the correlator
   task automatic run_aux_correlator();
     power_on(100, 200.0, 200.0);
-    for (int lane = 0; lane < LANES; lane++)
+    // lane A0 stays without lock, so that link A's status replies meet an unlocked lane 0
+    for (int lane = 1; lane < LANES; lane++)
       phy_start(lane, 5);
     configure_lanes(8'hFF, 1);
     for (int lane = 0; lane < LANES; lane++)
@@ -3299,13 +3535,13 @@ module ltm_top_tb;
     top_write('h40, 32'h40);
     top_write('h60, 32'd2);
     top_write('h5C, 32'h0045C688);
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 1; lane < 4; lane++)
       start_data(lane, 1);
     start_data(4, 2);
     start_data(5, 2);
     start_data(6, 2);
     start_data(7, 3);
-    wait_data(8'hFF, 20000);
+    wait_data(8'hFE, 20000);
     repeat (1000) @(negedge core_clk);
     progress("AUX transactions on both lines");
     fork
@@ -3317,6 +3553,10 @@ module ltm_top_tb;
         aux_play(0, 4);
         #1500;
         aux_play(0, 6);
+        #1500;
+        aux_play(0, 4);
+        #1500;
+        aux_play(0, 34);
         #1500;
         aux_play(0, 9);
         #8000;
@@ -3423,6 +3663,24 @@ module ltm_top_tb;
     end
     progress("reset values and fields checked");
 
+    // lock settings: every field bit, and no write from another row's word 3
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] value;
+      expect_reg(lane_addr(lane, 'h003), 32'h04401040, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_CFG restored", lane));
+      value = ($urandom & 32'h0FFFFFFF) | 32'h00808080;
+      reg_write(lane_addr(lane, 'h003), value);
+      expect_reg(lane_addr(lane, 'h003), value, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_CFG high bits", lane));
+      foreach (row_word3[i]) begin
+        reg_write(lane_addr(lane, row_word3[i]), ~value);
+        expect_reg(lane_addr(lane, 'h003), value, 32'hFFFFFFFF,
+                   $sformatf("lane %0d LOCK_CFG after a write of word %03h", lane, row_word3[i]));
+      end
+      reg_write(lane_addr(lane, 'h003), 32'h04401040);
+      for (int i = 1; i < 4; i++)
+        reg_write(lane_addr(lane, row_word3[i]), 32'h0);
+    end
+    progress("lock settings checked");
+
     // words that name no register
     foreach (unmapped_lane_words[i]) begin
       int lane;
@@ -3483,6 +3741,7 @@ module ltm_top_tb;
 
   int unmapped_lane_words [] = '{'h00C, 'h00F, 'h025, 'h028, 'h02D, 'h030, 'h03F, 'h04A, 'h7FF, 'hC00, 'hFFF,
                                  'h0A0, 'h013 + 'h100};
+  int row_word3 [] = '{'h103, 'h013, 'h043, 'h053, 'h023};
   int unmapped_top [] = '{'h004C, 'h0068, 'h006C, 'h0074, 'h0100, 'hFFFC};
   logic [19:0] decerr_addresses [] = '{20'h14000, 20'h1FFFC, 20'h2A000, 20'h84000, 20'h90000, 20'hA0000,
                                        20'hFFFFC};
@@ -3824,6 +4083,7 @@ module ltm_top_tb;
       trigger_monitor();
       if (judging && core_in_reset && cyc >= core_fall_cycle + 8 && trig_out !== 4'b0)
         fail($sformatf("trig_out high after edge %0d of the core reset", cyc - core_fall_cycle));
+      axi_clock_monitor();
       drive_ready();
       stream_monitor();
       cap_any = 1'b0;
