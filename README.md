@@ -20,7 +20,7 @@ The picture is made by `make picture` (`scripts/layout_boxes.py` and
 
 The design is **not signed off**.
 Both levels are synthesized and placed at 1.0 GHz, and the testbench, its
-coverage and the partition's mutants check pass.
+coverage and the mutants checks pass at both levels.
 Clock trees, scan stitching, routing, GDS and the full sign-off run are the
 next stage of work and have not been started, so every check of `signoff`
 that needs a routed layout (parasitics, slack with a built tree, power, IR
@@ -52,9 +52,10 @@ Closed at this stage:
   planned 22,000 cells.
 - The self-checking testbench and its Python reference model: all eleven runs
   pass on the RTL, 22 s of CPU together.
-- `signoff run --only lock,design,bench` at both levels, coverage (90% of
-  lines and branches) and the partition's mutants check (26 of 30 and 16 of
-  20 caught).
+- `signoff run --only lock,design,bench` at both levels, coverage (98.5% of
+  lines and 97.0% of branches at the top, 99.4% and 98.3% in the partition)
+  and the mutants check at both levels (27 of 30 at each, 18 and 17 of 20 in
+  control logic), runs/function-2.rst.
 - `signoff run --early` on the placed partition and the placed top.
 - Constraints by mode, and the flow through detailed placement for both
   levels, with a floorplan check and flow checks that are each seen to fail
@@ -62,9 +63,9 @@ Closed at this stage:
 
 Open:
 
-- The top's mutants check caught 24 of 30 mutants against a bar of 26 (16 of
-  20 in control logic pass); the survivors are listed in `signoff/pending`
-  and get better tests.
+- Nine mutants survive the bench at the two levels; runs/function-2.rst
+  lists them and why, and each that a short run can reach still wants a
+  sharper check.
 - Both levels are far above the cell estimates (31,154 and 36,718 against
   22,000 and 14,000).
   The partition's register slave, classifier and descrambler and the top's
