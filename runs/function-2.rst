@@ -4,7 +4,7 @@ Mutants after the survivor checks
 The first complete mutants runs (commit ade7231, bench of commit 069ccf1)
 caught 24 of 30 mutants over all modules at the top, under the bar of 26, and
 passed at the partition. The bench then gained a check for each survivor
-that a short run can reach (commit of the bench change), and both levels were
+that a short run can reach (commit c6f4eaf), and both levels were
 run again with the same draw::
 
     ltm_top   PASS  mutants  2 of 2 items passed, 688 s

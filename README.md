@@ -63,7 +63,7 @@ Closed at this stage:
 
 Open:
 
-- Nine mutants survive the bench at the two levels; runs/function-2.rst
+- Eleven mutants survive the bench at the two levels; runs/function-2.rst
   lists them and why, and each that a short run can reach still wants a
   sharper check.
 - Both levels are far above the cell estimates (31,154 and 36,718 against
