@@ -11,9 +11,10 @@ LEVELS := ltm_lane ltm_top
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/kit_cells.sv
 
-.PHONY: all lint model model-test formal bench mutants early ci signoff picture clean
+.PHONY: all lint model model-test formal bench mutants early ci signoff flat check-targets \
+	check-targets-bad gate-sim picture clean
 
-all: place-ltm_lane place-ltm_top
+all: gds-ltm_lane views-ltm_lane gds-ltm_top
 
 # lint both levels
 lint:
@@ -58,10 +59,45 @@ ci:
 clean:
 	rm -rf build/*
 
-# full sign-off of both levels; the levels are not routed yet, so the layout checks cannot pass
-signoff: place-ltm_top views-ltm_lane
-	$(SIGNOFF) run signoff/ltm_lane.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/ltm_top.toml -j $(THREADS)
+# flat timing of the top with its eight partitions, from the sign-off runs' netlists and parasitics
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat-%:
+	@mkdir -p build/flat
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_THREADS=$(THREADS) \
+		sta -no_init -exit scripts/flat_sta.tcl > build/flat/$*.log 2>&1 || { tail -20 build/flat/$*.log; exit 1; }
+	@grep "^FLAT" build/flat/$*.log
+flat: $(addprefix flat-,$(FLAT_RUNS))
+
+# targets that sign-off does not measure
+check-targets:
+	openroad -python -exit scripts/check_targets.py --flat build/flat \
+		--lane-db build/ltm_lane/6_final.odb --top-db build/ltm_top/6_final.odb
+
+# show that flat timing and the target check catch bad inputs
+check-targets-bad:
+	@mkdir -p build/flat/bad
+	@if FLAT_LANE_SPEF=tests/cases/flat_unmatched.spef FLAT_OUT=build/flat/bad \
+		sta -no_init -exit scripts/flat_sta.tcl > build/flat/bad/flat.log 2>&1; then \
+		echo "check-targets-bad: flat timing passed an unmatched SPEF"; exit 1; fi
+	@grep -m1 "annotates no net" build/flat/bad/flat.log
+	@if openroad -python -exit scripts/check_targets.py --arrivals tests/cases/flat_clock_pins_late.tsv \
+		--flat build/flat --lane-db build/ltm_lane/6_final.odb --top-db build/ltm_top/6_final.odb \
+		> build/flat/bad/targets.log 2>&1; then \
+		echo "check-targets-bad: a late clock pin passed"; exit 1; fi
+	@grep "FAIL" build/flat/bad/targets.log
+	@echo "check-targets-bad: both bad inputs were caught"
+
+# gate-level scan shift and four-state reset on the final netlists
+gate-sim: build/ltm_lane/6_final.odb build/ltm_top/6_final.odb
+	bash scripts/gate_sim.sh ltm_lane scan build/ltm_lane/6_final.v
+	bash scripts/gate_sim.sh ltm_lane reset build/ltm_lane/6_final.v
+	bash scripts/gate_sim.sh ltm_top scan build/ltm_top/6_final.v build/ltm_lane/6_final.v
+	bash scripts/gate_sim.sh ltm_top reset build/ltm_top/6_final.v build/ltm_lane/6_final.v
+
+# full sign-off of both levels and the project's own checks; every step runs
+# and the summary lists each
+signoff:
+	bash scripts/signoff.sh
 
 # layout picture of the placed top, with the partitions drawn from their own placement
 picture: build/ltm_top/4_detail.odb build/ltm_lane/4_detail.odb

@@ -2,7 +2,7 @@
 source flow/lib/flow.tcl
 
 flow_read_kit
-flow_read_db 3_place
+flow_read_db 3_scan
 flow_read_sdc
 
 # Legalize the global placement

@@ -1,4 +1,4 @@
-# Implementation flow through placement, for both levels
+# Implementation flow of both levels
 
 FLOW_THREADS ?= 6
 FLOW_BUILD := build
@@ -11,8 +11,10 @@ KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: flow-kit synth-ltm_lane place-ltm_lane views-ltm_lane synth-ltm_top place-ltm_top \
-	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-flow-bad FORCE
+.PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane \
+	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top \
+	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-flow-bad \
+	check-scan-ltm_lane check-scan-ltm_top check-scan-bad FORCE
 FORCE:
 
 # Rewrite a stage's input hash only when it changes, so that make redoes a
@@ -45,9 +47,20 @@ $(FLOW_BUILD)/kit/.done: $(FLOW_BUILD)/kit/libs.sha
 	done
 	@touch $@
 
-# Stages of one level: $(1) level, $(2) the level's extra inputs.
-# Synthesis reads only the one-line synthesis settings of the level's setup,
-# so that a change of a later stage's setting does not redo it.
+# One openroad stage: $(1) level, $(2) output, $(3) input, $(4) script,
+# $(5) other inputs, $(6) environment
+define flow_step
+$(FLOW_BUILD)/$(1)/$(2).sha: $(FLOW_BUILD)/$(1)/$(3).odb flow/$(4).tcl flow/$(1)/setup.tcl \
+		constraints/$(1).sdc $(FLOW_LIB) $(5) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sha
+	$$(call flow_stage,$(1),$(4),$(6))
+endef
+
+# Stages of one level: $(1) level, $(2) partition views for placement,
+# $(3) partition views for the clock tree and later, $(4) GDS of the
+# partitions. Synthesis reads only the one-line synthesis settings of the
+# level's setup, so that a change of a later stage's setting does not redo it.
 define flow_level
 $(FLOW_BUILD)/$(1)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl FORCE
 	@mkdir -p $$(dir $$@)
@@ -65,72 +78,90 @@ $(FLOW_BUILD)/$(1)/2_1_floorplan.sha: $(FLOW_BUILD)/$(1)/1_synth.v flow/floorpla
 		flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $(2) FORCE
 	$$(flow_hash)
 $(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(FLOW_BUILD)/$(1)/2_1_floorplan.sha
-	$$(call flow_stage,$(1),floorplan)
+	$$(call flow_stage,$(1),floorplan,FLOW_VIEWS=views_early)
 
-$(FLOW_BUILD)/$(1)/2_2_scan.sha: $(FLOW_BUILD)/$(1)/2_1_floorplan.odb flow/scan.tcl flow/$(1)/setup.tcl \
-		constraints/$(1).sdc $(FLOW_LIB) FORCE
-	$$(flow_hash)
-$(FLOW_BUILD)/$(1)/2_2_scan.odb: $(FLOW_BUILD)/$(1)/2_2_scan.sha
-	$$(call flow_stage,$(1),scan)
-
-$(FLOW_BUILD)/$(1)/2_3_tapcell.sha: $(FLOW_BUILD)/$(1)/2_2_scan.odb flow/tapcell.tcl flow/$(1)/setup.tcl $(FLOW_LIB) FORCE
-	$$(flow_hash)
-$(FLOW_BUILD)/$(1)/2_3_tapcell.odb: $(FLOW_BUILD)/$(1)/2_3_tapcell.sha
-	$$(call flow_stage,$(1),tapcell)
-
-$(FLOW_BUILD)/$(1)/2_floorplan.sha: $(FLOW_BUILD)/$(1)/2_3_tapcell.odb flow/pdn.tcl flow/$(1)/setup.tcl $(FLOW_LIB) FORCE
-	$$(flow_hash)
-$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.sha
-	$$(call flow_stage,$(1),pdn)
-
-$(FLOW_BUILD)/$(1)/3_place.sha: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/global_place.tcl flow/$(1)/setup.tcl \
-		constraints/$(1).sdc $(FLOW_LIB) FORCE
-	$$(flow_hash)
-$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/3_place.sha
-	$$(call flow_stage,$(1),global_place)
-
-$(FLOW_BUILD)/$(1)/4_detail.sha: $(FLOW_BUILD)/$(1)/3_place.odb flow/detail_place.tcl flow/$(1)/setup.tcl \
-		constraints/$(1).sdc $(FLOW_LIB) FORCE
-	$$(flow_hash)
-$(FLOW_BUILD)/$(1)/4_detail.odb: $(FLOW_BUILD)/$(1)/4_detail.sha
-	$$(call flow_stage,$(1),detail_place)
+$(call flow_step,$(1),2_2_scan,2_1_floorplan,scan,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),2_3_tapcell,2_2_scan,tapcell,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),2_floorplan,2_3_tapcell,pdn,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),3_place,2_floorplan,global_place,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),3_scan,3_place,scan_chain,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),4_detail,3_scan,detail_place,$(2),FLOW_VIEWS=views_early)
+$(call flow_step,$(1),5_1_tree,4_detail,clock_tree,flow/$(1)/clock.tcl $(3),)
+$(call flow_step,$(1),5_cts,5_1_tree,clock_repair,$(3),)
+$(call flow_step,$(1),6_1_groute,5_cts,global_route,$(3),)
+$(call flow_step,$(1),6_2_route,6_1_groute,detail_route,$(3),)
+$(call flow_step,$(1),6_final,6_2_route,final,$(3),)
 
 $(FLOW_BUILD)/$(1)/reports/4_detail.sha: $(FLOW_BUILD)/$(1)/4_detail.odb flow/report.tcl flow/$(1)/setup.tcl \
 		constraints/$(1).sdc $(FLOW_LIB) FORCE
 	$$(flow_hash)
 $(FLOW_BUILD)/$(1)/reports/4_detail.figures: $(FLOW_BUILD)/$(1)/reports/4_detail.sha
-	$$(call flow_stage,$(1),report,FLOW_STAGE=4_detail)
+	$$(call flow_stage,$(1),report,FLOW_STAGE=4_detail FLOW_VIEWS=views_early)
 	@cat $(FLOW_BUILD)/$(1)/reports/4_detail.figures
+
+# GDS from the routed DEF, the kit's cell layouts and the partitions' GDS.
+# The SRAMs have no layout in the kit and stay empty cells.
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb flow/gds.sh $(4)
+	FLOW_LEVEL=$(1) bash flow/gds.sh $(FLOW_BUILD)/$(1) $(1) "$(4)" > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
-$(eval $(call flow_level,ltm_lane,))
-$(eval $(call flow_level,ltm_top,$(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef \
-	$(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib $(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib))
+LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
+LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
+$(eval $(call flow_level,ltm_lane,,,))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds))
 
-# Partition abstract and timing views, one openroad run for each corner
-$(FLOW_BUILD)/ltm_lane/views/views.sha: $(FLOW_BUILD)/ltm_lane/4_detail.odb flow/abstract.tcl \
+# Partition abstract and timing views, one openroad run for each corner: from
+# the clock tree stage for the top's placement, and from the routed partition
+# with its extracted parasitics for the rest
+define flow_views
+$(FLOW_BUILD)/ltm_lane/$(1)/views.sha: $(FLOW_BUILD)/ltm_lane/$(2).odb flow/abstract.tcl \
 		flow/ltm_lane/setup.tcl constraints/ltm_lane.sdc $(FLOW_LIB) FORCE
-	$(flow_hash)
-$(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef $(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib &: \
-		$(FLOW_BUILD)/ltm_lane/views/views.sha
-	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=slow,_slow)
-$(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib: $(FLOW_BUILD)/ltm_lane/views/views.sha
-	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=fast,_fast)
-$(FLOW_BUILD)/ltm_lane/views/ltm_lane_typical.lib: $(FLOW_BUILD)/ltm_lane/views/views.sha
-	$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=typical,_typical)
+	$$(flow_hash)
+$(FLOW_BUILD)/ltm_lane/$(1)/ltm_lane.lef $(FLOW_BUILD)/ltm_lane/$(1)/ltm_lane_slow.lib &: \
+		$(FLOW_BUILD)/ltm_lane/$(1)/views.sha
+	$$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=slow FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$(1),_$(1)_slow)
+$(FLOW_BUILD)/ltm_lane/$(1)/ltm_lane_fast.lib: $(FLOW_BUILD)/ltm_lane/$(1)/views.sha
+	$$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=fast FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$(1),_$(1)_fast)
+$(FLOW_BUILD)/ltm_lane/$(1)/ltm_lane_typical.lib: $(FLOW_BUILD)/ltm_lane/$(1)/views.sha
+	$$(call flow_stage,ltm_lane,abstract,FLOW_CORNER=typical FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$(1),_$(1)_typical)
+endef
+$(eval $(call flow_views,views_early,5_cts))
+$(eval $(call flow_views,views,6_final))
 
 synth-ltm_lane: $(FLOW_BUILD)/ltm_lane/1_synth.v
 place-ltm_lane: $(FLOW_BUILD)/ltm_lane/reports/4_detail.figures check-floorplan-ltm_lane
-views-ltm_lane: $(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef $(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib \
-	$(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib $(FLOW_BUILD)/ltm_lane/views/ltm_lane_typical.lib
+route-ltm_lane: $(FLOW_BUILD)/ltm_lane/6_final.odb
+gds-ltm_lane: $(FLOW_BUILD)/ltm_lane/6_final.gds
+views-ltm_lane: $(LANE_VIEWS)
 synth-ltm_top: $(FLOW_BUILD)/ltm_top/1_synth.v
 place-ltm_top: $(FLOW_BUILD)/ltm_top/reports/4_detail.figures check-floorplan-ltm_top
+route-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.odb
+gds-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.gds
 
 # Floorplan targets of each level
 check-floorplan-ltm_lane: $(FLOW_BUILD)/ltm_lane/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py ltm_lane $<
 check-floorplan-ltm_top: $(FLOW_BUILD)/ltm_top/3_place.odb $(FLOW_BUILD)/ltm_lane/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py ltm_top $< --partition $(FLOW_BUILD)/ltm_lane/3_place.odb
+
+# Scan chain check of each level
+check-scan-ltm_lane: $(FLOW_BUILD)/ltm_lane/3_scan.odb
+	$(OPENROAD) -python -exit scripts/check_scan_chains.py $< $(FLOW_BUILD)/ltm_lane/reports
+check-scan-ltm_top: $(FLOW_BUILD)/ltm_top/3_scan.odb
+	$(OPENROAD) -python -exit scripts/check_scan_chains.py $< $(FLOW_BUILD)/ltm_top/reports
+
+# Show that the scan chain check catches an open chain
+check-scan-bad: $(FLOW_BUILD)/ltm_lane/3_scan.odb
+	@mkdir -p $(FLOW_BUILD)/ltm_lane/checks
+	$(OPENROAD) -python -exit tests/cases/scan_bad.py $< $(FLOW_BUILD)/ltm_lane/reports $(FLOW_BUILD)/ltm_lane/checks/scan_bad.odb
+	@if $(OPENROAD) -python -exit scripts/check_scan_chains.py $(FLOW_BUILD)/ltm_lane/checks/scan_bad.odb \
+		$(FLOW_BUILD)/ltm_lane/reports > $(FLOW_BUILD)/ltm_lane/checks/scan_bad.log 2>&1; then \
+		echo "check-scan-bad: the bad chains passed"; exit 1; fi
+	@grep -E "^FAIL" $(FLOW_BUILD)/ltm_lane/checks/scan_bad.log
+	@grep -q "^FAIL chain 0: broken" $(FLOW_BUILD)/ltm_lane/checks/scan_bad.log \
+		|| { echo "check-scan-bad: no broken chain reported"; exit 1; }
+	@echo "check-scan-bad: the bad chains were caught"
 
 # Show that the floorplan check catches a bad floorplan
 check-floorplan-bad: $(FLOW_BUILD)/ltm_lane/3_place.odb
@@ -163,4 +194,5 @@ check-flow-bad: $(FLOW_BUILD)/ltm_lane/2_floorplan.odb
 
 # Synthesis, floorplan and global placement of the partition, with every check
 ci-flow: FLOW_THREADS = 4
-ci-flow: $(FLOW_BUILD)/ltm_lane/3_place.odb check-floorplan-ltm_lane check-floorplan-bad check-flow-bad
+ci-flow: $(FLOW_BUILD)/ltm_lane/3_scan.odb check-floorplan-ltm_lane check-floorplan-bad check-flow-bad \
+	check-scan-ltm_lane check-scan-bad

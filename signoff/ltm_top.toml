@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location"
 
+# lockup latch of chain 8
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where chain 8 passes from the AXI registers behind the clock mux to the core_clk registers"
+
 # AUX lines
 [[crossing]]
 scheme = "synchroniser"

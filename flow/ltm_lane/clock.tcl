@@ -1,7 +1,138 @@
 # Lane clock tree
 
-# The partition's clock tree is not built yet, and no stage sources this file.
-# It will hold the tree from core_clk to the registers, with the SRAM clock pins
-# hung on the register tree, the PHY input and slip flops on an early branch,
-# and the constraints read again once the tree is built.
-error "flow/ltm_lane/clock.tcl: the clock tree is not built yet"
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the SRAM clock pins off the tree builder's macro tree
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+puts "FLOW [llength $sram_clocks] SRAM clock pins held back"
+
+# Build the register tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+repair_clock_nets
+
+# Hang each SRAM on the nearest leaf of the register tree
+foreach entry $sram_clocks {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![string match clkbuf* [[$driver getInst] getName]]} continue
+        set leaf 1
+        foreach load [$net getITerms] {
+            if {$load eq $driver} continue
+            if {![string match *DF* [[[$load getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} continue
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no leaf of the register tree for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    puts "FLOW [[$pin getInst] getName] clocked from [$best getName]"
+}
+
+# Find the PHY input flops behind the port buffers, and the slip flop
+proc lane_flops_after {net} {
+    set flops {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend flops {*}[lane_flops_after [[[$load getInst] findITerm Y] getNet]]
+        } elseif {[string match *DF* [$master getName]]} {
+            lappend flops [$load getInst]
+        }
+    }
+    return $flops
+}
+set phy_flops {}
+foreach port [$block getBTerms] {
+    if {[regexp {^phy_(data|valid)} [$port getName]]} {
+        lappend phy_flops {*}[lane_flops_after [$port getNet]]
+    }
+}
+set driver [[[$block findBTerm phy_slip] getNet] getFirstOutput]
+while {[string match {BUF*} [[[$driver getInst] getMaster] getName]] ||
+       [string match {INV*} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+}
+if {![string match *DF* [[[$driver getInst] getMaster] getName]]} {
+    flow_fail "phy_slip is not driven from a flop"
+}
+lappend phy_flops [$driver getInst]
+set phy_flops [lsort -unique $phy_flops]
+puts "FLOW [llength $phy_flops] PHY flops"
+
+# Clock the PHY flops from an early branch, tapped off the second level of
+# the tree nearest to them. The PHY is clocked in phase with core_clk at the
+# top, so every picosecond of arrival at these flops comes off the PHY
+# budgets, and the specification asks for about 200 ps.
+set sum_x 0
+set sum_y 0
+foreach flop $phy_flops {
+    lassign [$flop getLocation] fx fy
+    incr sum_x $fx
+    incr sum_y $fy
+}
+set early_x [expr {$sum_x / [llength $phy_flops]}]
+set early_y [expr {$sum_y / [llength $phy_flops]}]
+set early_net [odb::dbNet_create $block clock_phy_early]
+$early_net setSigType CLOCK
+set early_buffer [odb::dbInst_create $block [$db findMaster $clock_early_buffer] clock_phy_early_buffer]
+$early_buffer setLocation $early_x $early_y
+$early_buffer setPlacementStatus PLACED
+set tap ""
+set tap_distance 1e18
+foreach net [$block getNets] {
+    if {![string match $clock_early_taps [$net getName]]} continue
+    lassign [[$net getFirstOutput] getAvgXY] found tx ty
+    set distance [expr {abs($tx - $early_x) + abs($ty - $early_y)}]
+    if {$distance < $tap_distance} {
+        set tap $net
+        set tap_distance $distance
+    }
+}
+if {$tap eq ""} {
+    flow_fail "no clock net matches $clock_early_taps for the early branch"
+}
+puts "FLOW early branch taps [$tap getName]"
+[$early_buffer findITerm A] connect $tap
+[$early_buffer findITerm Y] connect $early_net
+foreach flop $phy_flops {
+    set pin [$flop findITerm CLK]
+    $pin disconnect
+    $pin connect $early_net
+}
+
+# Remove the leaf buffers that the move left without loads
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}

@@ -48,20 +48,28 @@ initialize_floorplan -site $kit_site \
         [expr {$floorplan_margin + $core_width}] [expr {$floorplan_margin + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
+# Place the SRAMs with place_macro, which puts their pins on the routing
+# tracks. Placed off the tracks, their M4 pins cannot be reached by the
+# detailed router. The SRAM is lowered by one M4 pitch first, so that the
+# snap cannot lift it out of the core.
+proc lane_place_sram {sram x y orientation} {
+    global dbu
+    set y [expr {$y / double($dbu) - 0.048}]
+    place_macro -macro_name [$sram getName] -location [list [expr {$x / double($dbu)}] $y] \
+        -orientation $orientation
+    $sram setPlacementStatus FIRM
+}
+
 # Place the ring SRAM at the west edge, mirrored so that its pins face the logic
 set core [$block getCoreArea]
-$ring setOrient MY
-$ring setLocation [$core xMin] [expr {[$core yMax] - [[$ring getMaster] getHeight]}]
-$ring setPlacementStatus FIRM
+lane_place_sram $ring [$core xMin] [expr {[$core yMax] - [[$ring getMaster] getHeight]}] MY
 
 # Stack the trace SRAMs at the east edge, pins toward the logic
 set top [$core yMax]
 foreach sram $trace {
     set master [$sram getMaster]
-    $sram setOrient R0
     set top [expr {$top - [$master getHeight]}]
-    $sram setLocation [expr {[$core xMax] - [$master getWidth]}] $top
-    $sram setPlacementStatus FIRM
+    lane_place_sram $sram [expr {[$core xMax] - [$master getWidth]}] $top R0
 }
 
 # Place PHY pins on the south edge and spine pins on the north edge, over the

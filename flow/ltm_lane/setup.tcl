@@ -51,9 +51,34 @@ set pdn_straps {
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
 set pdn_macro_grids {{sram {fakeram_256x64 fakeram_256x128} M4 M5}}
 
+# scan chains
+# A chain is {number clock_port}. Chains on one clock share its flops, split
+# by location.
+set scan_chains {{0 core_clk} {1 core_clk}}
+
 # placement
 # The target density is raised by the placer itself once scan, ties and
 # padding fill more of the free area.
 set place_density 0.65
 set place_padding 1
 set detail_padding 0
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_early_buffer BUFx12f_ASAP7_75t_L
+set clock_early_taps clknet_2_*_core_clk_regs
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# repair after the tree, in ps
+# The hold margin covers the few picoseconds that flat timing loses against
+# the partition alone.
+set repair_setup_margin 20
+set repair_hold_margin 15
+set repair_hold_buffers 20
+
+# routing
+# Lower layers keep more room for pin access, since the lane is dense.
+set route_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,7 +1,272 @@
 # Top clock tree
 
-# The top's clock tree is not built yet, and no stage sources this file. It
-# will hold the trunk from the core_clk pin up the channel between A1 and A2,
-# the H-tree to one tap for each column, and the delay of the spine's own flops
-# to match the partitions' internal insertion that their timing views give.
-error "flow/ltm_top/clock.tcl: the clock tree is not built yet"
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Place a clock buffer at x, y (um) between two nets
+proc top_clock_buffer {name master x y input output} {
+    global block db dbu
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc top_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Find the partitions of each column and the spine's centre line
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+    set south [$block findInst u_lane_a$column]
+    set north [$block findInst u_lane_b$column]
+    set x [expr {([[$south getBBox] xMin] + [[$south getBBox] xMax]) / 2.0 / $dbu}]
+    lappend columns [list $x $south $north]
+}
+set spine_y [expr {([[[lindex $columns 0 2] getBBox] yMin] + [[[lindex $columns 0 1] getBBox] yMax]) / 2.0 / $dbu}]
+set centre_x [expr {([lindex $columns 1 0] + [lindex $columns 2 0]) / 2.0}]
+set west_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2.0}]
+set east_x [expr {([lindex $columns 2 0] + [lindex $columns 3 0]) / 2.0}]
+
+# Hold the sinks of core_clk back from the port
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+foreach sink $sinks {
+    $sink disconnect
+}
+puts "FLOW core_clk has [llength $sinks] sinks"
+
+# Trunk from the south pin up the channel to the spine centre, then the
+# H-tree west and east to one tap per column
+lassign [[[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] xMin] pin_x
+set pin_x [expr {$pin_x / double($dbu)}]
+set trunk_net [top_clock_net clock_trunk]
+set centre_net [top_clock_net clock_centre]
+set west_net [top_clock_net clock_west]
+set east_net [top_clock_net clock_east]
+top_clock_buffer clock_trunk_buffer $clock_trunk_buffer $pin_x [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}] $port_net $trunk_net
+top_clock_buffer clock_centre_buffer $clock_trunk_buffer $centre_x $spine_y $trunk_net $centre_net
+top_clock_buffer clock_west_buffer $clock_trunk_buffer $west_x $spine_y $centre_net $west_net
+top_clock_buffer clock_east_buffer $clock_trunk_buffer $east_x $spine_y $centre_net $east_net
+
+# Each tap feeds its column's partition pins. The column's spine flops hang
+# on a buffer beside the tap, fed one level earlier, since their own tree is
+# deeper than a partition's pin path and they are delayed to match it below.
+set tap_nets {}
+set column_nets {}
+set column_buffers {}
+for {set column 0} {$column < 4} {incr column} {
+    lassign [lindex $columns $column] x south north
+    set tap_net [top_clock_net clock_tap_$column]
+    set column_net [top_clock_net clock_column_$column]
+    top_clock_buffer clock_tap_buffer_$column $clock_trunk_buffer $x $spine_y \
+        [expr {$column < 2 ? $west_net : $east_net}] $tap_net
+    lappend column_buffers [top_clock_buffer clock_column_buffer_$column $clock_column_buffer $x $spine_y \
+        [expr {$column < 2 ? $west_net : $east_net}] $column_net]
+    lappend tap_nets $tap_net
+    lappend column_nets $column_net
+}
+
+# Find the AXI clock divider behind its buffer and the scan mux. It runs off
+# the west tap, at the largest drive, with its buffer and the mux beside it
+# at the centre of the AXI registers, where the tree builder puts the mux
+# anyway. The AXI tree then starts early enough to meet the core_clk flops.
+set axi_mux [$block findInst u_clocks/u_axi_clk_mux/u_mux]
+set axi_buffer [$block findInst u_clocks/u_axi_clk_buffer]
+if {$axi_mux eq "NULL" || $axi_buffer eq "NULL"} {
+    flow_fail "no AXI clock mux or buffer"
+}
+set divider [[[$axi_buffer findITerm A] getNet] getFirstOutput]
+set divider_path {}
+while {$divider ne "NULL" && [regexp {^(BUF|INV)} [[[$divider getInst] getMaster] getName]]} {
+    lappend divider_path [$divider getInst]
+    set divider [[[[$divider getInst] findITerm A] getNet] getFirstOutput]
+}
+if {$divider eq "NULL" || ![string match SDFH* [[[$divider getInst] getMaster] getName]]} {
+    flow_fail "no divider flop behind [$axi_buffer getName]"
+}
+set divider [$divider getInst]
+$divider swapMaster [$db findMaster $clock_divider_flop]
+foreach inst $divider_path {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $clock_divider_inverter]
+    }
+}
+set axi_x 0
+set axi_y 0
+set axi_sinks [[[$axi_mux findITerm Y] getNet] getITerms]
+foreach sink $axi_sinks {
+    lassign [[$sink getInst] getLocation] x y
+    incr axi_x $x
+    incr axi_y $y
+}
+set axi_x [expr {$axi_x / [llength $axi_sinks]}]
+set axi_y [expr {$axi_y / [llength $axi_sinks]}]
+foreach inst [list $divider {*}$divider_path $axi_buffer $axi_mux [$block findInst u_clocks/u_axi_clk_mux/u_select_inverter]] {
+    $inst setLocation $axi_x $axi_y
+}
+puts "FLOW divider [$divider getName], AXI clock cells at [$axi_mux getLocation]"
+
+# Hang every sink on its column by position. The partitions and the divider
+# take the tap.
+foreach sink $sinks {
+    set inst [$sink getInst]
+    set name [$inst getName]
+    lassign [$sink getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set nearest 0
+    for {set column 1} {$column < 4} {incr column} {
+        if {abs($x - [lindex $columns $column 0]) < abs($x - [lindex $columns $nearest 0])} {
+            set nearest $column
+        }
+    }
+    if {[string match u_lane_* $name]} {
+        set column [string index $name end]
+        $sink connect [lindex $tap_nets $column]
+    } elseif {$inst eq $divider} {
+        $sink connect [lindex $tap_nets 0]
+    } else {
+        $sink connect [lindex $column_nets $nearest]
+    }
+}
+
+# Find the gated nets, the AXI clock behind the scan mux and aux_clk, which
+# the tree builder must each be given by name
+# Their synthesized names hold escaped brackets, which the tree builder cannot
+# look up, so they are renamed.
+set tree_nets $column_nets
+set gated 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        $net rename clock_gated_$gated
+        lappend tree_nets $net
+        incr gated
+    }
+}
+set axi_net [[$axi_mux findITerm Y] getNet]
+$axi_net rename clock_axi
+lappend tree_nets $axi_net [[$block findBTerm aux_clk] getNet]
+puts "FLOW [llength $tree_nets] clock nets get a tree"
+
+# Build the trees below the taps
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Clock pins of the registers below a clock net, through buffers and gates
+proc top_clock_leaves {net} {
+    set leaves {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+            # Dummy loads of the tree builder drive nothing
+            set next [[$inst findITerm $output] getNet]
+            if {$next ne "NULL"} {
+                lappend leaves {*}[top_clock_leaves $next]
+            }
+        } elseif {[regexp {^(SDF|DFF|DLL|DHL|ASYNC)} $master]} {
+            lappend leaves "[$inst getName]/[[$load getMTerm] getName]"
+        }
+    }
+    return $leaves
+}
+
+proc top_mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Insert a chain of delay buffers after a clock driver
+proc top_clock_delay {driver count name} {
+    global clock_delay_buffer
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] found x y
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+    $driver disconnect
+    set input [top_clock_net ${name}_0]
+    $driver connect $input
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set output [expr {$stage == $count ? $net : [top_clock_net ${name}_$stage]}]
+        top_clock_buffer ${name}_buffer_$stage $clock_delay_buffer $x $y $input $output
+        set input $output
+    }
+}
+
+# Time the tree at the slow corner
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Internal insertion of the partitions, from their slow timing view
+set channel [open [dict get [lindex $flow_views 0] slow]]
+set view [read $channel]
+close $channel
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $view -> partition_insertion]} {
+    flow_fail "the partition's slow view gives no clock tree path"
+}
+puts "FLOW partition insertion [format %.1f $partition_insertion] ps"
+
+# Delay each column's spine flops to its partitions' registers, in two
+# rounds: the first with an assumed stage delay, the second with the
+# measured one
+set column_leaves {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_leaves [top_clock_leaves [lindex $column_nets $column]]
+}
+set stage_delay $clock_delay_stage
+for {set round 1} {$round <= 2} {incr round} {
+    set measured {}
+    for {set column 0} {$column < 4} {incr column} {
+        lassign [lindex $columns $column] x south north
+        set target [expr {([get_property [get_pins [$south getName]/core_clk] arrival_max_rise] +
+            [get_property [get_pins [$north getName]/core_clk] arrival_max_rise]) / 2.0 + $partition_insertion}]
+        set actual [top_mean_arrival [lindex $column_leaves $column]]
+        set count [expr {int(round(($target - $actual) / $stage_delay))}]
+        puts "FLOW round $round column $column: partitions [format %.1f $target] ps,\
+            spine flops [format %.1f $actual] ps, [llength [lindex $column_leaves $column]] flops, $count delay stages"
+        lappend measured [list $column $actual $count]
+        if {$count > 0} {
+            top_clock_delay [[lindex $column_buffers $column] findITerm Y] $count clock_column_${column}_delay_$round
+        }
+    }
+    estimate_parasitics -placement
+    set gains {}
+    foreach entry $measured {
+        lassign $entry column before count
+        if {$count > 0} {
+            lappend gains [expr {([top_mean_arrival [lindex $column_leaves $column]] - $before) / $count}]
+        }
+    }
+    if {[llength $gains]} {
+        set stage_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+        puts "FLOW measured delay stage [format %.1f $stage_delay] ps"
+    }
+}
+
+# Delay the AXI tree to the spine flops of the west column
+set axi_leaves [top_clock_leaves $axi_net]
+set west_mean [top_mean_arrival [lindex $column_leaves 0]]
+set axi_mean [top_mean_arrival $axi_leaves]
+set count [expr {int(round(($west_mean - $axi_mean) / $stage_delay))}]
+puts "FLOW AXI flops [format %.1f $axi_mean] ps against [format %.1f $west_mean] ps, $count delay stages"
+if {$count > 0} {
+    top_clock_delay [$axi_mux findITerm Y] $count clock_axi_delay
+    estimate_parasitics -placement
+    puts "FLOW AXI flops now [format %.1f [top_mean_arrival $axi_leaves]] ps"
+}

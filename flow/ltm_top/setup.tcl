@@ -10,16 +10,19 @@ set synth_abc_script speed
 set synth_period 1000
 
 # views of hardened blocks inside this level
+# Placement reads the views of the partition after its clock tree, so that it
+# can start while the partition is routed. The clock tree and later stages
+# read the views of the routed partition.
+set view_dir $::env(FLOW_BUILD)/ltm_lane/[expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : "views"}]
 set flow_views [list [dict create \
-    lef $::env(FLOW_BUILD)/ltm_lane/views/ltm_lane.lef \
-    slow $::env(FLOW_BUILD)/ltm_lane/views/ltm_lane_slow.lib \
-    fast $::env(FLOW_BUILD)/ltm_lane/views/ltm_lane_fast.lib \
-    typical $::env(FLOW_BUILD)/ltm_lane/views/ltm_lane_typical.lib]]
+    lef $view_dir/ltm_lane.lef \
+    slow $view_dir/ltm_lane_slow.lib \
+    fast $view_dir/ltm_lane_fast.lib \
+    typical $view_dir/ltm_lane_typical.lib]]
 
 # constraints
-# The partitions tie their scan outputs low until the chains are stitched, so
-# their timing views give these ports no arrival.
-set check_setup_waived {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+# No check_setup finding is accepted at the top.
+set check_setup_waived {}
 
 # floorplan
 set floorplan_margin 1.08
@@ -61,7 +64,39 @@ set pdn_straps {
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_grids {{partition ltm_lane M6 M7 0.078}}
 
+# scan chains
+# A chain is {number clock_port}. Chains 0 to 7 run through the partitions. In
+# shift mode the AXI flops take core_clk through the clock mux, so they join
+# chain 8 behind a lockup latch.
+set scan_chains {{8 core_clk} {9 aux_clk}}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+
 # placement
 set place_density 0.60
 set place_padding 1
 set detail_padding 0
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# The trunk, H-tree and taps are placed by the level's clock file. Each column
+# is delayed by chains of delay buffers to its partitions' insertion, starting
+# from an assumed stage delay.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_column_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_stage 35.0
+set clock_divider_flop SDFHx4_ASAP7_75t_L
+set clock_divider_inverter INVx4_ASAP7_75t_L
+
+# repair after the tree, in ps
+set repair_setup_margin 20
+set repair_hold_margin 15
+set repair_hold_buffers 20
+
+# routing
+set route_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

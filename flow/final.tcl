@@ -1,0 +1,38 @@
+# Final stage: fill, netlist, parasitics and timing report
+source flow/lib/flow.tcl
+
+flow_read_kit
+flow_read_db 6_2_route
+
+# Fill the rows and check the result
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal: $message"
+}
+flow_check_supply placed
+
+# Write the layout before extraction, which drops the router's patches
+flow_write_db 6_final
+write_def $flow_out/6_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL*] $flow_out/6_final.v
+
+# Extract once; ASAP7 has a single set of rules
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow_out/6_final.spef
+read_spef $flow_out/6_final.spef
+
+set ::clock_tree_built 1
+flow_read_sdc
+set_propagated_clock [all_clocks]
+set figures [flow_timing_summary 6_final]
+report_checks -path_delay max -group_path_count 5 -digits 1 -scene slow > $flow_out/reports/6_final.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -scene fast >> $flow_out/reports/6_final.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_out/reports/6_final.timing.rpt
+report_clock_latency -include_internal_latency >> $flow_out/reports/6_final.timing.rpt
+set channel [open $flow_out/reports/6_final.figures w]
+dict for {key value} $figures {
+    puts $channel "$key $value"
+}
+close $channel

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels to GDS, the sign-off command at each level, and
+# the project's own checks
+set -u
+mkdir -p build/signoff
+threads=${THREADS:-4}
+passed=0
+failed=0
+steps=""
+
+# Run one step, and carry on whatever it gives
+step() {
+    local name=$1
+    shift
+    echo "signoff: $name"
+    local started=$(date +%s)
+    if "$@" > build/signoff/step_$name.log 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    local seconds=$(( $(date +%s) - started ))
+    tail -3 build/signoff/step_$name.log
+    steps="$steps$result $name (${seconds} s)\n"
+    echo "signoff: $result $name in ${seconds} s"
+}
+
+# Build both levels
+step build make gds-ltm_lane views-ltm_lane gds-ltm_top FLOW_THREADS=8
+
+# Sign off the partition, then the top, which reads the partition's run
+step signoff-ltm_lane signoff run signoff/ltm_lane.toml -j $threads
+step signoff-ltm_top signoff run signoff/ltm_top.toml -j $threads
+
+# Flat timing and the targets that sign-off does not measure
+step flat make -k flat THREADS=$threads
+step targets make check-targets
+step targets-bad make check-targets-bad
+step gate-sim make gate-sim
+
+printf "%b" "$steps"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
