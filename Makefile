@@ -12,7 +12,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/kit_cells.sv
 
 .PHONY: all lint model model-test formal bench mutants early ci signoff flat check-targets \
-	check-targets-bad gate-sim picture clean
+	check-targets-bad gate-sim gate-sim-bad bump-sources picture clean
 
 all: gds-ltm_lane views-ltm_lane gds-ltm_top
 
@@ -94,6 +94,19 @@ gate-sim: build/ltm_lane/6_final.odb build/ltm_top/6_final.odb
 	bash scripts/gate_sim.sh ltm_top scan build/ltm_top/6_final.v build/ltm_lane/6_final.v
 	bash scripts/gate_sim.sh ltm_top reset build/ltm_top/6_final.v build/ltm_lane/6_final.v
 
+# show that the gate-level checks catch a broken chain and an unknown output
+gate-sim-bad: build/ltm_lane/6_final.odb
+	@mkdir -p build/gate_work/bad
+	$(PYTHON) tests/cases/gate_bad_netlist.py scan build/ltm_lane/6_final.v build/gate_work/bad/scan.v
+	@if GATE_WORK=build/gate_work/bad/scan bash scripts/gate_sim.sh ltm_lane scan build/gate_work/bad/scan.v \
+		> build/gate_work/bad/scan.log 2>&1; then echo "gate-sim-bad: a broken chain passed"; exit 1; fi
+	@grep "^FAIL scan" build/gate_work/bad/scan.log
+	$(PYTHON) tests/cases/gate_bad_netlist.py reset build/ltm_lane/6_final.v build/gate_work/bad/reset.v --port rec_valid
+	@if GATE_WORK=build/gate_work/bad/reset bash scripts/gate_sim.sh ltm_lane reset build/gate_work/bad/reset.v \
+		> build/gate_work/bad/reset.log 2>&1; then echo "gate-sim-bad: an unknown output passed"; exit 1; fi
+	@grep "^FAIL reset" build/gate_work/bad/reset.log
+	@echo "gate-sim-bad: both bad netlists were caught"
+
 # full sign-off of both levels and the project's own checks; every step runs
 # and the summary lists each
 signoff:
@@ -103,3 +116,7 @@ signoff:
 picture: build/ltm_top/4_detail.odb build/ltm_lane/4_detail.odb
 	openroad -python -exit scripts/layout_boxes.py build/ltm_top/4_detail.odb build/picture_boxes.txt build/ltm_lane/4_detail.odb
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt doc/images/ltm_top_placed.png 1000
+
+# bump feed points for the top's [power] table, printed for signoff/ltm_top.toml
+bump-sources: build/ltm_top/2_floorplan.odb
+	openroad -python -exit scripts/bump_sources.py $< | sed -n '/^# generated/,$$p'

@@ -499,7 +499,8 @@ foreach chain $scan_chains {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $previous
             [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
-            set previous [odb::dbNet_create $block $name]
+            # A net named as its instance breaks Verilog readers
+            set previous [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $previous
             lappend elements $name
             incr latches

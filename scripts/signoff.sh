@@ -38,7 +38,8 @@ step signoff-ltm_top signoff run signoff/ltm_top.toml -j $threads
 step flat make -k flat THREADS=$threads
 step targets make check-targets
 step targets-bad make check-targets-bad
-step gate-sim make gate-sim
+step gate-sim make -k gate-sim
+step gate-sim-bad make gate-sim-bad
 
 printf "%b" "$steps"
 echo "$passed passed, $failed failed"

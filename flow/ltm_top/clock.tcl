@@ -213,6 +213,35 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the ungated registers of each tree to its gated ones. The tree
+# builder gives every gated net its own tree, which it does not balance
+# against the registers on the root, so the gated ones come later.
+foreach root [concat [lmap net $column_nets { $net getName }] clock_axi aux_clk] {
+    set regs [$block findNet ${root}_regs]
+    if {$regs eq "NULL"} continue
+    set ungated [top_clock_leaves $regs]
+    set known [dict create]
+    foreach pin $ungated {
+        dict set known $pin 1
+    }
+    set gated {}
+    foreach pin [top_clock_leaves [$block findNet $root]] {
+        if {![dict exists $known $pin]} {
+            lappend gated $pin
+        }
+    }
+    if {![llength $gated] || ![llength $ungated]} continue
+    set gated_mean [top_mean_arrival $gated]
+    set ungated_mean [top_mean_arrival $ungated]
+    set count [expr {int(floor(($gated_mean - $ungated_mean) / $clock_delay_stage + 0.25))}]
+    puts "FLOW $root: [llength $gated] gated registers at [format %.1f $gated_mean] ps,\
+        [llength $ungated] others at [format %.1f $ungated_mean] ps, $count delay stages"
+    if {$count > 0} {
+        top_clock_delay [$regs getFirstOutput] $count ${root}_regs_delay
+    }
+}
+estimate_parasitics -placement
+
 # Internal insertion of the partitions, from their slow timing view
 set channel [open [dict get [lindex $flow_views 0] slow]]
 set view [read $channel]
@@ -224,7 +253,8 @@ puts "FLOW partition insertion [format %.1f $partition_insertion] ps"
 
 # Delay each column's spine flops to its partitions' registers, in two
 # rounds: the first with an assumed stage delay, the second with the
-# measured one
+# measured one. A stage is added only where it lands closer than a quarter
+# stage past the target, since late spine flops cost more than early ones.
 set column_leaves {}
 for {set column 0} {$column < 4} {incr column} {
     lappend column_leaves [top_clock_leaves [lindex $column_nets $column]]
@@ -237,7 +267,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set target [expr {([get_property [get_pins [$south getName]/core_clk] arrival_max_rise] +
             [get_property [get_pins [$north getName]/core_clk] arrival_max_rise]) / 2.0 + $partition_insertion}]
         set actual [top_mean_arrival [lindex $column_leaves $column]]
-        set count [expr {int(round(($target - $actual) / $stage_delay))}]
+        set count [expr {int(floor(($target - $actual) / $stage_delay + 0.25))}]
         puts "FLOW round $round column $column: partitions [format %.1f $target] ps,\
             spine flops [format %.1f $actual] ps, [llength [lindex $column_leaves $column]] flops, $count delay stages"
         lappend measured [list $column $actual $count]
