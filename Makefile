@@ -112,10 +112,10 @@ gate-sim-bad: build/ltm_lane/6_final.odb
 signoff:
 	bash scripts/signoff.sh
 
-# layout picture of the placed top, with the partitions drawn from their own placement
-picture: build/ltm_top/4_detail.odb build/ltm_lane/4_detail.odb
-	openroad -python -exit scripts/layout_boxes.py build/ltm_top/4_detail.odb build/picture_boxes.txt build/ltm_lane/4_detail.odb
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt doc/images/ltm_top_placed.png 1000
+# layout pictures of both routed levels
+picture: build/ltm_lane/6_final.gds build/ltm_top/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py build/ltm_lane/6_final.gds ltm_lane doc/images/ltm_lane_routed.png 800
+	$(PYTHON_EXE) scripts/gds_picture.py build/ltm_top/6_final.gds ltm_top doc/images/ltm_top_routed.png 1400
 
 # bump feed points for the top's [power] table, printed for signoff/ltm_top.toml
 bump-sources: build/ltm_top/2_floorplan.odb

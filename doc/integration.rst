@@ -239,11 +239,23 @@ corners, Verilog netlists, SPEF and the SDC of the modes ``func`` and
 ``shift``.
 With them come the specification, which holds the port budgets and their
 derivation, and the flat timing reports of the top.
-They need a routed block, so they are not built yet.
-
-``make place-ltm_lane place-ltm_top`` builds both levels through
-detailed placement, and ``make views-ltm_lane`` writes the partition's LEF
-and Liberty views from its placed database, which the top is built and
-timed with.
+``make gds-ltm_lane views-ltm_lane gds-ltm_top`` builds both levels to GDS.
+The partition's LEF abstract and its Liberty views at the slow, fast and
+typical corners are written from its routed database with its extracted
+parasitics, one session for each corner, from its SDC without the port
+driver, because the top adds its own driver and would otherwise count it
+twice.
+The top is placed with the views of the partition after its clock tree,
+so that it can start while the partition is routed, and is built from its
+clock tree on with the routed partition's views.
+Each level's netlist is ``build/<level>/6_final.v`` and its parasitics
+``build/<level>/6_final.spef``; the sign-off runs write their own netlists
+and parasitics under ``build/signoff/<level>``, which the flat timing reads.
 The SRAMs have only abstract and typical-corner models, so every figure that
 passes through an SRAM is an estimate.
+
+The feed points of the top's supply in sign-off are the M9 straps under each
+bump pad, three points along the strap under a 16 um pad, with each rail's
+bumps on a 50 um pitch.
+``make bump-sources`` prints them from the top's floorplan for the
+configuration.

@@ -794,16 +794,38 @@ Layers
 Clock tree
 ----------
 
-``core_clk`` enters at the south pin between A1 and A2, runs up that channel
-to the spine centre and spreads as a buffered H-tree west and east to one tap
-per column.
-Each tap feeds the ``core_clk`` pins of its column's two partitions and,
-through a delay matched to the partitions' internal insertion from their
-timing views, the column's spine flops.
-SRAM clock pins join the register tree of their partition.
-The divider sits at the west tap.
-No clock tree is built yet, so the figures below are the budget that the
-clock stage must meet.
+``core_clk`` enters at the south pin between A1 and A2.
+A BUFx12f beside the pin drives the trunk up that channel to a second one at
+the spine centre, which drives one buffer for each half of the spine, and
+each half drives the taps of its two columns.
+Each tap feeds the ``core_clk`` pins of its column's two partitions.
+The column's spine flops hang on a column buffer beside the tap, fed from
+the half-spine net, because their own tree, with the clock gates, is deeper
+than the path from a tap to a partition pin.
+The tree builder builds only the trees below the column buffers, the gated
+nets, the ``axi_clk`` tree and the ``aux_clk`` tree, each by name.
+
+Two corrections follow at the slow corner with estimated wires.
+First, the ungated registers of every tree are delayed by a chain of BUFx4
+on their root net to the mean arrival of the gated registers, because the
+tree builder does not balance a gated net's tree against the registers on
+its root.
+Second, each column's spine flops are delayed by a chain on the column
+buffer to the mean arrival of its partitions' registers, which is the pin
+arrival plus the clock tree path of the partition's timing view.
+The chains are sized in two rounds, first with an assumed stage delay and
+then with the measured one.
+
+Inside a partition the tree builder builds the register tree from the
+``core_clk`` pin.
+The SRAM clock pins are held back while it runs and are then connected to
+the nearest leaf of the register tree, so that the SRAMs are clocked with
+their flops.
+The 22 PHY input and slip flops are clocked from the early branch, a BUFx12f
+beside them that is fed from the second level of the register tree nearest
+to them, which gives them an arrival of about 175 ps at the slow corner.
+The flow's clock file (``flow/<level>/clock.tcl``) holds both trees, and
+the run records in ``runs/`` give the figures of each trial.
 
 .. list-table:: Insertion budget at the slow corner (estimates)
    :header-rows: 1
@@ -836,6 +858,9 @@ clock stage must meet.
 
 The budget assumes SLVT clock buffers of ``BUFx12f`` size on M6 and M7,
 about 35 ps per 100 um stage at the slow corner.
+The trees are built with LVT buffers, and the trunk and H-tree take about
+220 ps to the taps instead of 150 ps, so the partitions' registers arrive at
+about 470 ps.
 Skew across partitions must stay under 100 ps.
 The H-tree is balanced, so the four taps differ only by placement and
 variation (30 ps).
@@ -843,18 +868,18 @@ Each partition's tree is balanced to 50 ps, apart from the early branch, and
 the spine flops of a column are matched to its partitions to within the
 100 ps limit.
 
-The divider flop at the west tap toggles on every rising edge of
-``core_clk``.
-``ltm_clock_mux`` after it passes ``core_clk`` instead while ``scan_mode`` is
-high, and ``axi_clk`` is the generated clock on the buffer between the
-divider and the mux.
-The ``axi_clk`` tree is balanced to the ``core_clk`` flops at the spine's
-west end to within 50 ps.
-Its insertion is then about 550 ps, inside the limit of 714 ps, since the
-divider's clock-to-output and the mux (about 100 ps) take the place of part
-of the matching delay.
-``axi_clk_out`` leaves from a leaf of the ``axi_clk`` tree, so that its edge
-at the pin lines up with the ``axi_clk`` flops.
+The divider flop toggles on every rising edge of ``core_clk``.
+It is clocked from the west tap, and it sits with its output buffer and
+``ltm_clock_mux`` at the centre of the AXI registers, where the tree builder
+would move the mux in any case.
+The flow sizes it to ``SDFHx4`` and its output inverter to ``INVx4``.
+``ltm_clock_mux`` passes ``core_clk`` instead while ``scan_mode`` is high,
+and ``axi_clk`` is the generated clock on the buffer between the divider and
+the mux.
+The ``axi_clk`` registers then arrive about 100 ps after the ``core_clk``
+registers of the west column, inside the limit of 714 ps.
+``axi_clk_out`` is taken from the mux output, so that its edge at the pin
+follows the ``axi_clk`` tree's root.
 ``aux_clk`` has its own small tree at the west end, and its insertion is not
 limited.
 
@@ -883,8 +908,10 @@ The slip flop's clock-to-output and the port buffer take about 75 ps with
 SLVT cells, so with the 5% derate the arrival can be at most about 230 ps.
 A hold pad for 250 ps of arrival also uses up the whole sign-off input budget
 that is left after the port buffer.
-The check needs the clock tree, which is the next stage of the flow, and it
-has not been run.
+The arrival limit of the PHY flops is one of the project's own target checks
+(``scripts/check_targets.py``), and flat timing can time the ports against
+the clock at the pin (``FLAT_PORT_REFERENCE=pin`` for
+``scripts/flat_sta.tcl``); the README lists what these gave.
 
 Port budgets
 ------------
@@ -1079,7 +1106,7 @@ The top has ten.
 In ``shift`` every clock runs at 100 MHz, ``scan_en`` enables every clock
 gate, and ``scan_mode`` sets the divider's mux, so that the ``axi_clk``
 flops shift on ``core_clk``.
-Chain 8 passes from the ``core_clk`` flops to the ``axi_clk`` flops through a
+Chain 8 passes from the ``axi_clk`` flops to the ``core_clk`` flops through a
 lockup latch, because the two branches are not balanced to each other in
 ``shift``.
 After synthesis a partition holds about 4,200 flops and the top about
@@ -1087,10 +1114,18 @@ After synthesis a partition holds about 4,200 flops and the top about
 Chain 8 is therefore the longest, and a full load takes about 70 us.
 
 The flow swaps the flops for scan flops after the floorplan and connects the
-clock gates' test enables, but it does not stitch the chains yet.
-Until it does, the scan inputs of the flops are tied low and the partitions'
-``scan_out`` ports are tied low.
-A shift simulation through every chain will check the stitching.
+clock gates' test enables to ``scan_en``.
+After global placement it stitches the partition's two chains and the top's
+chains 8 and 9 by location, in stripes across the core, and puts a lockup
+latch (``DLLx1``) where chain 8 passes from the ``axi_clk`` flops to the
+``core_clk`` flops.
+No chain ends on the first stage of a synchronizer.
+``SDFH`` has only an inverted output, so every flop inverts the bit it
+shifts.
+The stage writes each chain's ports, length, latches and polarity to
+``reports/scan_chains.tsv`` and the order of its flops to
+``reports/scan_chains.order``, which the chain check and the scan shift
+simulation read.
 
 Resets
 ------

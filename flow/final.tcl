@@ -4,8 +4,13 @@ source flow/lib/flow.tcl
 flow_read_kit
 flow_read_db 6_2_route
 
-# Fill the rows and check the result
-filler_placement $fill_cells
+# Fill the rows with the fillers of both flavours, since an SLVT cell needs
+# an SLVT filler beside it, and check the result
+set fillers {}
+foreach cell $fill_cells {
+    lappend fillers $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fillers
 global_connect
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement is not legal: $message"
@@ -15,7 +20,7 @@ flow_check_supply placed
 # Write the layout before extraction, which drops the router's patches
 flow_write_db 6_final
 write_def $flow_out/6_final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL*] $flow_out/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL*] $flow_out/6_final.v
 
 # Extract once; ASAP7 has a single set of rules
 define_process_corner -ext_model_index 0 typical

@@ -98,4 +98,61 @@ to the partitions:
      - 395 ps
      - 1
 
-The hold result of this tree is in top-route-1.
+top-clock-5: every register group
+----------------------------------
+
+Repair after that tree (trial top-clock-4, with the flow's hold repair kept
+off the AXI clocks, see below) still stopped at -121 ps at the fast corner::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    u_merge_west/in_ready[0]/CLK     232.8 (fast corner)
+    u_aux_fifo_a/rec_data[28]/CLK    397.4   -118.0 slack on SI
+
+The gated groups themselves lay up to 170 ps apart, so scan neighbours from
+two groups could not be mended. The clock file now delays every group under
+a root, each gated net and the root's own register net, to the group below
+which 90% of the root's registers lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - groups
+     - group means
+     - aimed at
+     - stages
+   * - column 0
+     - 26
+     - 382 to 541 ps
+     - 522 ps
+     - 32
+   * - column 1
+     - 20
+     - 386 to 535 ps
+     - 464 ps
+     - 29
+   * - column 2
+     - 25
+     - 409 to 577 ps
+     - 555 ps
+     - 39
+   * - column 3
+     - 22
+     - 389 to 439 ps
+     - 436 ps
+     - 2
+
+The columns then came 0 to 47 ps after their partitions, and repair after
+the tree finished without RSZ-0064: 4,345 hold buffers, worst setup +8 ps
+at SS, worst hold 0 ps at SS and +7 ps at FF (AXI clocks aside).
+
+AXI hold in the flow
+--------------------
+
+With both corners loaded, the AXI clocks took the slow corner's latency up to
+the divider at the fast corner too (AXI registers at 514 ps in the two-corner
+session, 294 to 349 ps with the fast corner alone). Repair chased these
+false misses and its buffers broke setup on the AXI inputs (-152 ps at
+global routing in trial top-clock-3). The top's setup now leaves hold at the
+AXI clocks out of the flow's repair once the tree is built; sign-off times
+them one corner at a time.

@@ -56,3 +56,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location"
+
+# reserved status bits
+[[allow]]
+what = "constant_output"
+names = ["status[6]", "status[7]"]
+reason = "status bits 7:6 are reserved and read as zero (interface, section on the partition ports)"

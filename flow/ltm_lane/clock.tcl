@@ -19,7 +19,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
 
-# Hang each SRAM on the nearest leaf of the register tree
+# Tell whether a clock net reaches the clock pin through buffers alone
+proc lane_ungated {net} {
+    set port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    while {$net ne $port_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Hang each SRAM on the nearest ungated leaf of the register tree. A leaf
+# behind a clock gate would stop the SRAM's clock with the gate's enable.
 foreach entry $sram_clocks {
     lassign $entry pin root
     lassign [$pin getAvgXY] found x y
@@ -38,7 +52,7 @@ foreach entry $sram_clocks {
                 break
             }
         }
-        if {!$leaf} continue
+        if {!$leaf || ![lane_ungated $net]} continue
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {

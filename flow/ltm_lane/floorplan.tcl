@@ -23,7 +23,7 @@ set cell_area [flow_cell_area]
 set sram_width [expr {[[$ring getMaster] getWidth] / double($dbu)}]
 set ring_height [expr {[[$ring getMaster] getHeight] / double($dbu)}]
 set trace_height [expr {[[[lindex $trace 0] getMaster] getHeight] / double($dbu)}]
-set column_height [expr {max($ring_height, 2 * $trace_height)}]
+set column_height [expr {max($ring_height, 2 * $trace_height + $floorplan_sram_gap)}]
 puts "FLOW standard cells [format %.1f $cell_area] um2"
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
@@ -66,10 +66,13 @@ lane_place_sram $ring [$core xMin] [expr {[$core yMax] - [[$ring getMaster] getH
 
 # Stack the trace SRAMs at the east edge, pins toward the logic
 set top [$core yMax]
+# A gap between them keeps the lowest pin of the upper SRAM clear of the
+# lower SRAM's obstruction, which abutted it in run lane-route-2.
 foreach sram $trace {
     set master [$sram getMaster]
     set top [expr {$top - [$master getHeight]}]
     lane_place_sram $sram [expr {[$core xMax] - [$master getWidth]}] $top R0
+    set top [expr {$top - round($floorplan_sram_gap * $dbu)}]
 }
 
 # Place PHY pins on the south edge and spine pins on the north edge, over the

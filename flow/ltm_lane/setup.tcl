@@ -23,6 +23,7 @@ set floorplan_utilization 0.53
 set floorplan_aspect 1.16
 set floorplan_margin 1.08
 set floorplan_halo 2.0
+set floorplan_sram_gap 0.96
 set floorplan_phy_band 5.0
 
 # Pins sit on the north and south edges, which only a vertical layer crosses.

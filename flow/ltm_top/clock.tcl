@@ -213,32 +213,76 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the ungated registers of each tree to its gated ones. The tree
-# builder gives every gated net its own tree, which it does not balance
-# against the registers on the root, so the gated ones come later.
-foreach root [concat [lmap net $column_nets { $net getName }] clock_axi aux_clk] {
-    set regs [$block findNet ${root}_regs]
-    if {$regs eq "NULL"} continue
-    set ungated [top_clock_leaves $regs]
-    set known [dict create]
-    foreach pin $ungated {
-        dict set known $pin 1
-    }
-    set gated {}
-    foreach pin [top_clock_leaves [$block findNet $root]] {
-        if {![dict exists $known $pin]} {
-            lappend gated $pin
+# Find the root net above a clock net, through buffers and clock gates
+proc top_clock_root {net roots} {
+    while {[lsearch -exact $roots [$net getName]] < 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
         }
     }
-    if {![llength $gated] || ![llength $ungated]} continue
-    set gated_mean [top_mean_arrival $gated]
-    set ungated_mean [top_mean_arrival $ungated]
-    set count [expr {int(floor(($gated_mean - $ungated_mean) / $clock_delay_stage + 0.25))}]
-    puts "FLOW $root: [llength $gated] gated registers at [format %.1f $gated_mean] ps,\
-        [llength $ungated] others at [format %.1f $ungated_mean] ps, $count delay stages"
-    if {$count > 0} {
-        top_clock_delay [$regs getFirstOutput] $count ${root}_regs_delay
+    return [$net getName]
+}
+
+# Delay the groups of registers under a root to a common arrival: the
+# registers behind each clock gate, and those on the root's own register
+# net. The tree builder builds every gated net's tree on its own and does
+# not balance the groups against each other, and neighbours on a scan chain
+# from groups 160 ps apart broke hold (run top-clock-5).
+set roots [concat [lmap net $column_nets { $net getName }] clock_axi aux_clk]
+set groups {}
+foreach root $roots {
+    set regs [$block findNet ${root}_regs]
+    if {$regs ne "NULL"} {
+        dict lappend groups $root [list [$regs getFirstOutput] [top_clock_leaves $regs] ${root}_regs]
     }
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set root [top_clock_root [[$inst findITerm CLK] getNet] $roots]
+    set leaves [top_clock_leaves [[$inst findITerm GCLK] getNet]]
+    if {$root ne "" && [llength $leaves]} {
+        dict lappend groups $root [list [$inst findITerm GCLK] $leaves [$inst getName]]
+    }
+}
+set group_index 0
+dict for {root entries} $groups {
+    set means {}
+    foreach entry $entries {
+        lappend means [top_mean_arrival [lindex $entry 1]]
+    }
+    # Aim at the group below which 90% of the registers lie, so that a few
+    # late groups do not pull the rest of the root after them
+    set total 0
+    foreach entry $entries {
+        incr total [llength [lindex $entry 1]]
+    }
+    set counted 0
+    foreach order [lsort -real -indices $means] {
+        incr counted [llength [lindex $entries $order 1]]
+        set latest [lindex $means $order]
+        if {$counted >= 0.9 * $total} break
+    }
+    set stages 0
+    foreach entry $entries mean $means {
+        set count [expr {int(floor(($latest - $mean) / $clock_delay_stage + 0.25))}]
+        if {$count > 0} {
+            top_clock_delay [lindex $entry 0] $count clock_group_${group_index}_delay
+            incr stages $count
+        }
+        incr group_index
+    }
+    puts "FLOW $root: [llength $entries] register groups from [format %.1f [tcl::mathfunc::min {*}$means]]\
+        to [format %.1f [tcl::mathfunc::max {*}$means]] ps, aimed at [format %.1f $latest] ps, $stages delay stages"
 }
 estimate_parasitics -placement
 
