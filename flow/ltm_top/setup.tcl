@@ -95,7 +95,11 @@ set clock_divider_inverter INVx4_ASAP7_75t_L
 # repair after the tree, in ps
 set repair_setup_margin 20
 set repair_hold_margin 15
-set repair_hold_buffers 20
+# Hold repair after the tree needed more than the partition's share of
+# buffers: the clock gates' groups are balanced by their means at the slow
+# corner, and scan neighbours from two groups still lay 150 ps apart at the
+# fast corner (run top-route-1, RSZ-0060 at 20%).
+set repair_hold_buffers 50
 
 # Leave hold at the AXI registers and ports out of repair once the tree is
 # built. With both corners loaded, the divided clock takes the slow corner's
