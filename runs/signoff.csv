@@ -1,0 +1,16 @@
+name,figure,value
+ltm_lane,bench_aux_order_error_ns,3.5
+ltm_lane,bench_stream_records_per_kcycle,1000
+ltm_lane,bench_trigger_latency_cycles,9
+ltm_lane,cell_area_um2,4401.4
+ltm_lane,core_area_um2,10833.5
+ltm_lane,die_area_um2,11288.9
+ltm_lane,excepted_endpoints,0
+ltm_lane,exceptions,1
+ltm_lane,hold_slack_ns,0.010192
+ltm_lane,period_ns,1
+ltm_lane,power_mw,31.4656
+ltm_lane,setup_slack_ns,0.140155
+ltm_lane,synth_cells,31154
+ltm_lane,timed_endpoints,17782
+ltm_lane,wire_length_um,183084
