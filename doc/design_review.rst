@@ -161,9 +161,11 @@ pass on the RTL.
      - The PHY input and slip flops are clocked from an early branch, and
        the PHY inputs are padded for hold against a clock at the pin, at
        both corners (D2).
-     - rule in the specification, check not yet built
-     - PHY timing check after clock tree synthesis, which needs the clock
-       tree
+     - early branch built, arrival 194 to 197 ps at SS in the routed
+       partition (lane-route-3); the timing against the clock at the pin is
+       not run yet
+     - target check of the PHY flops' arrival (``scripts/check_targets.py``),
+       flat timing with ``FLAT_PORT_REFERENCE=pin``
    * - R2-3
      - Clamping at zero misorders at every natural wrap.
        A stamp or horizon of the form count less L, clamped at zero whenever

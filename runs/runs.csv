@@ -17,3 +17,12 @@ lane-synth-4,2026-12-25,ade7231,ltm_lane,synth,31157,4012.8,,,,,,31154 cells and
 lane-place-4,2026-12-25,ade7231,ltm_lane,4_detail,32329,4259.2,0.000,0.000,0.011,,,worst setup slack +0.190 ns; fast-corner hold -0.011 ns; core 111.024 x 97.200 um; ideal clocks
 top-synth-4,2026-12-25,ade7231,ltm_top,synth,36726,5006.0,,,,,,36718 cells and 8 ltm_lane black boxes; RTL as committed
 top-place-4,2026-12-25,ade7231,ltm_top,4_detail,43226,5794.0,0.000,0.000,0.011,,,worst setup slack +0.007 ns; fast-corner hold 0.000 ns; die 489.456 x 239.220 um; ideal clocks
+lane-route-1,2026-12-25,50d074f,ltm_lane,6_2_route,,,,,,,,trial route of the unstitched partition; stopped on DRT-0255 at an SRAM pin off the tracks; see lane-route-1.rst
+top-clock-1,2026-12-25,50d074f,ltm_top,5_cts,,,-0.047,-2.350,-0.467,,,trial: the tree builder alone; core_clk flops 343 to 714 ps; see top-clock-1.rst
+top-clock-3,2026-12-25,f4823bd,ltm_top,5_1_tree,,,,,,,,trial: planned trunk and taps; columns within 34 ps of their partitions; AXI 559 ps; see top-clock-1.rst
+lane-route-2,2026-12-26,dd63bfe,ltm_lane,6_final,,,0.000,0.000,0.005,0,1,setup +0.143 ns; one M4 spacing marker between the abutted trace SRAMs; see lane-route-2.rst
+lane-signoff-1,2026-12-26,dd63bfe,ltm_lane,signoff,31420,4415.9,0.000,0.000,0.008,,1,20 passed; gatesim equiv rtl structure routing power ir record failed; SRAM on a gated leaf; see lane-route-2.rst
+top-clock-5,2026-12-26,661cc37,ltm_top,5_cts,,,0.000,0.000,0.007,,,trial: every clock-gate group balanced; repair converged with 4345 hold buffers; see top-clock-1.rst
+lane-route-3,2026-12-26,661cc37,ltm_lane,6_final,31417,4401.4,0.000,0.000,0.007,0,0,setup +0.141 ns in the flow; detailed route reached 0 markers in its fifth iteration
+lane-signoff-2,2026-12-26,ccc7ad8,ltm_lane,signoff,31417,4401.4,0.000,0.000,0.010,,0,26 passed; rtl failed on classifier register names; power 31.5 mW; IR 0.29%; recorded in signoff.csv
+top-route-1,2026-12-26,b77a38b,ltm_top,6_1_groute,,,0.000,0.000,0.005,0,,global route: setup +0.006 ns; fast hold +0.005 ns with AXI hold left to sign-off; 7913 hold buffers after the tree; detailed route in progress

@@ -11,101 +11,126 @@ It is built in ASAP7 for 1.0 GHz at the slow corner as eight hardened lane
 partitions (`ltm_lane`, 24 SRAMs in all) and a top level (`ltm_top`) whose
 shared logic forms a spine between the two partition rows.
 
-![ltm_top after detailed placement: eight partitions with their SRAMs (orange) and cells (blue), link B mirrored along the north edge, the spine between the rows](doc/images/ltm_top_placed.png)
+![ltm_lane routed: the 256x128 ring SRAM at the west edge, the two 256x64 trace SRAMs at the east edge with a gap between them, standard cells between them, M5 and M6 straps](doc/images/ltm_lane_routed.png)
 
-The picture is made by `make picture` (`scripts/layout_boxes.py` and
-`scripts/layout_picture.py`) from runs top-place-4 and lane-place-4.
+The picture is made by `make picture` (`scripts/gds_picture.py`) from the
+GDS of run lane-route-3.
 
 ## Status
 
 The design is **not signed off**.
-Both levels are synthesized and placed at 1.0 GHz, and the testbench, its
-coverage and the mutants checks pass at both levels.
-Clock trees, scan stitching, routing, GDS and the full sign-off run are the
-next stage of work and have not been started, so every check of `signoff`
-that needs a routed layout (parasitics, slack with a built tree, power, IR
-drop, DRC, LVS and the rest) is open.
+The partition is routed and its full sign-off run (lane-signoff-2, on commit
+ccc7ad8) passes 26 checks and fails one, `rtl`.
+The top is placed and its clock tree is built; its routing and sign-off
+are the next run, and the figures of the top below come from its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, slow corner, after placement | no worse than -50 ps at this stage | +190 ps (ideal clocks) | lane-place-4, ade7231 |
-| Top setup slack, slow corner, after placement | no worse than -50 ps at this stage | +7 ps (ideal clocks) | top-place-4, ade7231 |
-| Hold slack, fast corner, after placement | 0 ps after the clock tree | partition -11 ps, top 0 ps, not yet repaired | lane-place-4, top-place-4 |
-| Partition cells | estimate 22,000 | 31,154 with two comparators | lane-synth-4, ade7231 |
-| Top cells without partitions | estimate 14,000 | 36,718 | top-synth-4, ade7231 |
-| Partition starting utilization | 53% | 53.0% of the free area beside the SRAMs (63% of the core) | lane-place-4 |
-| Channels between partitions | at most 12 um | 8.21 um | top-place-4 |
-| SRAMs placed | 24 | 24 | top-place-4 |
-| Die | about 2:1 | 489.456 x 239.220 um (2.05:1) | top-place-4 |
-| SLVT share of cells | at most 32% at each level | 0% at both levels (before the clock tree) | lane-place-4, top-place-4 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | bench `workload`, signoff bench run on ade7231 |
-| Trigger latency | at most 11 cycles | 9 cycles | bench, ade7231 |
-| AUX record ordering | at most 10 ns | 4.5 ns worst over the runs | bench, ade7231 |
-| Clock insertion, skew, clock-pin slew | 595 ps, 714 ps through the divider, 100 ps | not measured: no clock tree yet | open |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not measured: no routed grid yet | open |
+| Partition setup slack, SS, routed and extracted | 0 ps | +140 ps | lane-signoff-2, ccc7ad8 |
+| Partition hold slack, FF | 0 ps | +10 ps | lane-signoff-2 |
+| Partition, shift mode | 0 ps | setup +7.4 ns, hold +10 ps | lane-signoff-2 |
+| Partition clock-pin slew | 60 ps | 57.3 ps | lane-signoff-2 |
+| Partition clock skew | | 61 ps | lane-signoff-2 |
+| Partition insertion, SS | | 215 ps mean at the port registers, 227 ps clock tree path in the slow timing view | lane-signoff-2, lane-route-3 |
+| PHY input and slip flops, SS | at most 250 ps | 194 to 197 ps (early branch) | lane-route-3, extracted, in the flow's timer |
+| Partition static IR drop | 1.0% | 0.29% (2.1 mV) | lane-signoff-2 |
+| Partition power, workload | | 31.5 mW (23.5 mW SRAM estimates) | lane-signoff-2 |
+| Partition DRC, routing markers | 0 | 0 and 0 | lane-signoff-2 |
+| Partition starting utilization | 53% | 53.0% of the free area beside the SRAMs | lane-route-3 |
+| Partition cells | estimate 22,000 | 31,154 synthesized, 31,417 placed | lane-signoff-2 |
+| Top setup slack, SS, after global routing | 0 ps | +6 ps (flow estimate) | top-route-1, b77a38b |
+| Top hold slack, FF, after global routing | 0 ps | +5 ps (flow estimate, AXI clocks aside) | top-route-1 |
+| Spine flops against their partitions, SS | skew across partitions 100 ps | columns within 23 ps of their partitions' mean | top-route-1 (flow estimate) |
+| Insertion through the divider, SS | 714 ps | 531 ps mean (flow estimate) | top-route-1 |
+| Insertion to any core_clk flop, SS | 595 ps | not measured yet (flat timing) | open |
+| Channels between partitions | at most 12 um | 8.21 um | top-route-1 (placed) |
+| SRAMs placed | 24 | 24 (3 in each of 8 partitions) | top-route-1, lane-route-3 |
+| SLVT share of cells | at most 32% at each level | not measured on the routed levels | open |
+| Top static IR drop | 2.0% | not measured yet | open |
+| Coverage, partition | 90% lines and branches | 99.4% and 98.3% | lane-signoff-2 |
+| Mutants, partition | 85% and 70% | 90% and 85% | lane-signoff-2 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-2 bench |
+| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-2 bench |
+| AUX record ordering | at most 10 ns | 4.5 ns worst over the runs | lane-signoff-2 bench |
 
-Closed at this stage:
+Closed:
 
-- The interface, specification and review table (`doc/`), and three Murphi
-  models of the merge and the trace FIFO, which pass (`make model`).
-- The full RTL, with two comparators per partition, the number nearest the
-  planned 22,000 cells.
-- The self-checking testbench and its Python reference model: all eleven runs
-  pass on the RTL, 22 s of CPU together.
-- `signoff run --only lock,design,bench` at both levels, coverage (98.5% of
-  lines and 97.0% of branches at the top, 99.4% and 98.3% in the partition)
-  and the mutants check at both levels (27 of 30 at each, 18 and 17 of 20 in
-  control logic), runs/function-2.rst.
-- `signoff run --early` on the placed partition and the placed top.
-- Constraints by mode, and the flow through detailed placement for both
-  levels, with a floorplan check and flow checks that are each seen to fail
-  on a planted bad input.
+- The partition from RTL to GDS, with its scan chains stitched, its clock
+  tree (SRAMs on the register tree, PHY flops on an early branch), routing
+  with no marker, and its LEF and Liberty views written from the routed
+  layout one corner at a time.
+- `signoff run signoff/ltm_lane.toml`: every check passes but `rtl`
+  (lane-signoff-2).
+- The project's own checks on the routed partition: the scan chain check
+  (13 of 13), the scan shift simulation (both chains, 2,122 flops each) and
+  the four-state reset simulation, each also seen to fail on a planted bad
+  netlist (`make gate-sim-bad`).
+- The top through global routing, with its chains stitched (chain 8 with
+  6,685 flops and a lockup latch, chain 9 with 762) and its clock tree built
+  by the plan.
 
-Open:
+Open, with the reason of each in `signoff/pending` and the runs:
 
-- Eleven mutants survive the bench at the two levels; runs/function-2.rst
-  lists them and why, and each that a short run can reach still wants a
-  sharper check.
+- `rtl` at the partition: 126 of 4,200 registers of the classifier do not
+  pair with the RTL by name, all in its two-dimensional unpacked arrays
+  (`group_count`, `quarter_count`, `history`). The final netlist equals the
+  synthesized one (`equiv` passes) and the bench passes on it (`gatesim`),
+  so this is a naming difference between the RTL reader and synthesis. The
+  fix is an RTL change (packed vectors for those arrays), and the RTL is
+  therefore not proposed for freeze yet: the proposed freeze is commit
+  ade7231 with that change only.
+- The top's detailed routing, GDS and full sign-off, flat timing across the
+  levels, the target checks (insertion, skew, SLVT share), and the top's
+  scan shift and reset simulations.
+- The top's four-state reset simulation fails when the resets are held from
+  power-on: the AXI clock divider has no reset by design (it is held only in
+  the first eight cycles of a joint reset), so its phase stays unknown in a
+  four-state simulator. It passes when the reset is asserted after power-on.
+- Hold at the AXI clocks is left out of the flow's repair, because a session
+  with both corners misstates the divided clock's latency at the fast
+  corner; sign-off times it one corner at a time.
+- Eleven mutants of the previous bench survive; runs/function-2.rst lists
+  them.
 - Both levels are far above the cell estimates (31,154 and 36,718 against
   22,000 and 14,000).
-  The partition's register slave, classifier and descrambler and the top's
-  five merge nodes take most of the cells.
-- Clock trees, hold repair, scan stitching (chains 8 and 9 of the top are
-  tied off), routing, GDS, the partition views from routed layouts, flat
-  timing across the levels, and the project's own scan, four-state and
-  target scripts.
-- The PHY timing rule against the clock pin (specification, PHY timing
-  reference) needs the clock tree and is not checked yet.
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
+
+The die that the floorplan gives is 491.184 x 239.220 um (117,501 um2),
+which is the outline proposed for the locked `die_area_um2` goal.
 
 ## Using the repository
 
 The tools are those installed on the build machine: `signoff` (the
 project's sign-off command, which judges every level), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, SBY, KLayout, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, SBY, KLayout, and
+the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what it needs |
-| `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through global placement with its checks, the top's synthesis, and `signoff run --early` at both levels |
-| `make place-ltm_top` | both levels through detailed placement, with the partition's views |
+| `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
+| `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
+| `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
+| `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
 | `make model` | the Murphi models, outside CI |
-| `make picture` | the layout picture above |
-| `make signoff` | the full sign-off of both levels; it fails today, because nothing is routed |
+| `make picture` | the layout pictures of both routed levels |
 
 Make redoes a stage when the content of its inputs changes, not their dates.
 Build results go to `build/`, which can be a link to a cache folder.
+On 8 threads the partition takes about an hour to GDS, most of it in
+detailed routing.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated vectors and planted bad inputs |
+| `tests/gate/` | gate-level scan and reset testbenches |
 | `model/murphi/` | protocol models |
 | `formal/` | SBY proofs of the timestamp warm-up and wrap rule |
 | `constraints/`, `flow/` | SDC by mode and the Tcl flow with its per-level setup, floorplan, clock and ECO files |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, sign-off figures and a record of each run that decided something |
 | `doc/` | specification, interface, review table, integration notes, protocol models |
