@@ -159,8 +159,10 @@ def check_lane(block, settings):
                f"{trace.getName()} east side at {rect[2]:.3f} um, core edge at {core[2]:.3f} um")
     if len(traces) == 2:
         low, high = sorted((box(block, trace.getBBox()) for trace in traces), key=lambda rect: rect[1])
-        report("trace SRAM stack", abs(low[3] - high[1]) < 1e-3 and abs(low[0] - high[0]) < 1e-3,
-               f"lower top at {low[3]:.3f} um, upper bottom at {high[1]:.3f} um")
+        # the gap keeps the upper SRAM's lowest pin clear of the lower one
+        gap = float(settings.get("floorplan_sram_gap", "0"))
+        report("trace SRAM stack", abs(high[1] - low[3] - gap) < 1e-3 and abs(low[0] - high[0]) < 1e-3,
+               f"lower top at {low[3]:.3f} um, upper bottom at {high[1]:.3f} um, gap target {gap:.3f} um")
 
     # pins: PHY on the south edge, the rest on the north edge
     layer = settings.get("floorplan_pin_layer")

@@ -113,7 +113,9 @@ proc top_skip_axi_hold {args} {
         puts "FLOW hold at the AXI clocks left to sign-off"
     }
 }
-trace add execution read_sdc leave top_skip_axi_hold
+if {[info commands read_sdc] ne ""} {
+    trace add execution read_sdc leave top_skip_axi_hold
+}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
