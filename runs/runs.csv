@@ -25,4 +25,4 @@ lane-signoff-1,2026-12-26,dd63bfe,ltm_lane,signoff,31420,4415.9,0.000,0.000,0.00
 top-clock-5,2026-12-26,661cc37,ltm_top,5_cts,,,0.000,0.000,0.007,,,trial: every clock-gate group balanced; repair converged with 4345 hold buffers; see top-clock-1.rst
 lane-route-3,2026-12-26,661cc37,ltm_lane,6_final,31417,4401.4,0.000,0.000,0.007,0,0,setup +0.141 ns in the flow; detailed route reached 0 markers in its fifth iteration
 lane-signoff-2,2026-12-26,ccc7ad8,ltm_lane,signoff,31417,4401.4,0.000,0.000,0.010,,0,26 passed; rtl failed on classifier register names; power 31.5 mW; IR 0.29%; recorded in signoff.csv
-top-route-1,2026-12-26,b77a38b,ltm_top,6_1_groute,,,0.000,0.000,0.005,0,,global route: setup +0.006 ns; fast hold +0.005 ns with AXI hold left to sign-off; 7913 hold buffers after the tree; detailed route in progress
+top-route-1,2026-12-26,b77a38b,ltm_top,6_final,,,0.000,0.000,-0.012,0,0,flow: setup +0.019 ns; fast hold -0.012 ns with AXI hold left to sign-off; 7913 hold buffers after the tree; sign-off timing group: func hold -0.138 ns SS and shift setup -1.48 ns; see top-route-1.rst

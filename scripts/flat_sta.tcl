@@ -31,8 +31,10 @@ set top_dir [setting FLAT_TOP_DIR build/signoff/ltm_top]
 set lane_dir [setting FLAT_LANE_DIR build/signoff/ltm_lane]
 set top_netlist [setting FLAT_TOP_NETLIST $top_dir/layout/final.v]
 set lane_netlist [setting FLAT_LANE_NETLIST $lane_dir/layout/final.v]
-set top_spef [setting FLAT_TOP_SPEF $top_dir/parasitics/$corner.spef]
-set lane_spef [setting FLAT_LANE_SPEF $lane_dir/parasitics/$corner.spef]
+# Sign-off names its parasitics by the kit's corner
+set spef_name [dict get {slow SS fast FF typical TT} $corner]
+set top_spef [setting FLAT_TOP_SPEF $top_dir/parasitics/$spef_name.spef]
+set lane_spef [setting FLAT_LANE_SPEF $lane_dir/parasitics/$spef_name.spef]
 set out [setting FLAT_OUT build/flat/${mode}_$corner]
 set lanes {u_lane_a0 u_lane_a1 u_lane_a2 u_lane_a3 u_lane_b0 u_lane_b1 u_lane_b2 u_lane_b3}
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef] {

@@ -13,16 +13,20 @@ shared logic forms a spine between the two partition rows.
 
 ![ltm_lane routed: the 256x128 ring SRAM at the west edge, the two 256x64 trace SRAMs at the east edge with a gap between them, standard cells between them, M5 and M6 straps](doc/images/ltm_lane_routed.png)
 
-The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run lane-route-3.
+![ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them with its M6 and M7 routing, the M8 and M9 power mesh over everything](doc/images/ltm_top_routed.png)
+
+The pictures are made by `make picture` (`scripts/gds_picture.py`) from the
+GDS of runs lane-route-3 and top-route-1.
 
 ## Status
 
 The design is **not signed off**.
-The partition is routed and its full sign-off run (lane-signoff-2, on commit
-ccc7ad8) passes 26 checks and fails one, `rtl`.
-The top is placed and its clock tree is built; its routing and sign-off
-are the next run, and the figures of the top below come from its flow.
+Both levels have a GDS.
+The partition's full sign-off run (lane-signoff-2, on commit ccc7ad8)
+passes 26 checks and fails one, `rtl`.
+The top is routed, and its detailed router left no marker (top-route-1); only its timing group of
+checks has run, and it fails on hold, on setup in the shift mode and on
+clock slew in one FIFO, as listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -38,8 +42,11 @@ are the next run, and the figures of the top below come from its flow.
 | Partition DRC, routing markers | 0 | 0 and 0 | lane-signoff-2 |
 | Partition starting utilization | 53% | 53.0% of the free area beside the SRAMs | lane-route-3 |
 | Partition cells | estimate 22,000 | 31,154 synthesized, 31,417 placed | lane-signoff-2 |
-| Top setup slack, SS, after global routing | 0 ps | +6 ps (flow estimate) | top-route-1, b77a38b |
-| Top hold slack, FF, after global routing | 0 ps | +5 ps (flow estimate, AXI clocks aside) | top-route-1 |
+| Top setup slack, SS, func, routed | 0 ps | passes at every corner (sign-off timing group); +19 ps in the flow | top-route-1, b77a38b |
+| Top hold slack, func | 0 ps | -138 ps at SS, -79 ps at FF, 137 of 15,520 endpoints at FF | top-route-1, sign-off timing group |
+| Top, shift mode | 0 ps | setup -1.48 ns on 6 reset paths, hold -129 ps | top-route-1, sign-off timing group |
+| Top clock-pin slew | 320 ps (sign-off's limit at these pins) | 399 ps at 32 pins in u_aux_fifo_a | top-route-1, sign-off timing group |
+| Top scan chains | every chain shifts | 10 of 10 at their lengths (scan shift simulation) | top-route-1 |
 | Spine flops against their partitions, SS | skew across partitions 100 ps | columns within 23 ps of their partitions' mean | top-route-1 (flow estimate) |
 | Insertion through the divider, SS | 714 ps | 531 ps mean (flow estimate) | top-route-1 |
 | Insertion to any core_clk flop, SS | 595 ps | not measured yet (flat timing) | open |
@@ -65,9 +72,10 @@ Closed:
   (13 of 13), the scan shift simulation (both chains, 2,122 flops each) and
   the four-state reset simulation, each also seen to fail on a planted bad
   netlist (`make gate-sim-bad`).
-- The top through global routing, with its chains stitched (chain 8 with
-  6,685 flops and a lockup latch, chain 9 with 762) and its clock tree built
-  by the plan.
+- The top to GDS with no routing marker, its chains stitched (chain 8 with
+  6,685 flops and a lockup latch, chain 9 with 762) and shifting in the
+  scan simulation of the routed netlist, and its clock tree built by the
+  plan.
 
 Open, with the reason of each in `signoff/pending` and the runs:
 
@@ -79,9 +87,14 @@ Open, with the reason of each in `signoff/pending` and the runs:
   fix is an RTL change (packed vectors for those arrays), and the RTL is
   therefore not proposed for freeze yet: the proposed freeze is commit
   ade7231 with that change only.
-- The top's detailed routing, GDS and full sign-off, flat timing across the
-  levels, the target checks (insertion, skew, SLVT share), and the top's
-  scan shift and reset simulations.
+- The top's full sign-off run, and an ECO stage for its hold misses (AXI
+  registers and the unbuffered scan inputs of chains 8 and 9), its shift-mode
+  reset constraints and the clock slew in the first AUX FIFO
+  (runs/top-route-1.rst).
+- Flat timing across the levels did not run to a result (the flow's top SPEF
+  leaves 1,197 drivers unannotated in `sta`), so the insertion and skew
+  targets and the SLVT share are not measured; `make signoff` has not been
+  run from a clean checkout.
 - The top's four-state reset simulation fails when the resets are held from
   power-on: the AXI clock divider has no reset by design (it is held only in
   the first eight cycles of a joint reset), so its phase stays unknown in a
