@@ -204,7 +204,10 @@ if {$mode eq "func"} {
 
 # The reset pins are asserted asynchronously and enter a synchronizer in every
 # domain that they reset. Bound the wire to each first flop and drop the hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n aux_rst_n}]
+# In shift the bound is the shift period, since every input there carries the
+# 2 ns port delay, which the bound counts.
+set reset_bound [dict get {func 1000 shift 10000} $mode]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n aux_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n aux_rst_n}]
 
 # clock crossings

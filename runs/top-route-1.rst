@@ -74,3 +74,38 @@ drivers unannotated in ``sta`` (CTS dummy loads and the escaped names of the
 AXI ports), which the script fails on, and the sign-off run of the timing
 group kept no parasitics to read instead. The target checks that depend on
 it (insertion, skew across partitions) are therefore not measured.
+
+Rerun after the first landing
+-----------------------------
+
+The shift mode's reset bound was raised to the shift period (the port delay
+of 2 ns, which the bound counts, had made it unmeetable), and the timing
+checks were run again on the same layout (``build/signoff/ltm_top.sdcfix``):
+the shift-mode setup misses are gone, and the hold misses are unchanged.
+
+Flat timing ran in the functional mode, with the top's netlist and SPEF from
+the flow and the partition's from lane-signoff-2, after the script was made
+to skip cell outputs that drive nothing (the tree builder's dummy loads,
+1,197 of them, had failed it). It took about 5 minutes a corner::
+
+    FLAT func slow setup 0.019 hold -0.138
+    FLAT func fast setup 0.202 hold -0.076
+    FLAT PHY ports: phy_input_setup_ns 0.1118, phy_input_hold_ns 0.0250, phy_slip_setup_ns 0.2089, phy_slip_hold_ns 0.0663
+
+The target check on those results::
+
+    TARGET insertion_flat_ps 606.8 595.0 FAIL
+    TARGET insertion_partitions_ps 469.7 595.0 PASS
+    TARGET insertion_divided_ps 492.0 714.0 PASS
+    TARGET skew_ps 383.9 100.0 FAIL
+    TARGET phy_flop_arrival_ps 405.4 250.0 FAIL
+    TARGET slvt_share_ltm_lane 0.001 0.32 PASS
+    TARGET slvt_share_ltm_top 0.004 0.32 PASS
+    TARGET starting_utilization_ltm_lane 0.528 0.53+-0.01 PASS
+    TARGET channel_width_um 8.208 12.0 PASS
+    TARGET sram_count 24 24 PASS
+
+The clock-pin slew of the shift mode was not measured, because flat timing
+ran in the functional mode only. The insertion miss is on the top's latest
+spine flops, and the PHY arrival miss comes from the partition pins, which
+the trunk and H-tree reach at about 230 ps instead of the 150 ps budgeted.

@@ -134,15 +134,17 @@ puts $report_file $unannotated_report
 close $report_file
 
 # Fail on an unannotated cell output
-# Only top ports that drive nothing may stay without parasitics. OpenROAD's
+# Only outputs and top ports that drive nothing may stay without parasitics. OpenROAD's
 # hierarchical network leaves the nets across the partition edges
 # unannotated, which this catches.
+# The tree builder's dummy loads drive no net, so they have nothing to annotate.
 set unannotated_cells {}
 foreach line [split $unannotated_report \n] {
     set name [string trim $line]
-    if {[string match */* $name]} {
-        lappend unannotated_cells $name
-    }
+    if {![string match */* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    lappend unannotated_cells $name
 }
 if {[llength $unannotated_cells]} {
     fail "[llength $unannotated_cells] cell outputs without parasitics, first [lindex $unannotated_cells 0],\

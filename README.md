@@ -44,15 +44,19 @@ clock slew in one FIFO, as listed below and in `signoff/pending`.
 | Partition cells | estimate 22,000 | 31,154 synthesized, 31,417 placed | lane-signoff-2 |
 | Top setup slack, SS, func, routed | 0 ps | passes at every corner (sign-off timing group); +19 ps in the flow | top-route-1, b77a38b |
 | Top hold slack, func | 0 ps | -138 ps at SS, -79 ps at FF, 137 of 15,520 endpoints at FF | top-route-1, sign-off timing group |
-| Top, shift mode | 0 ps | setup -1.48 ns on 6 reset paths, hold -129 ps | top-route-1, sign-off timing group |
+| Top, shift mode | 0 ps | hold -129 ps; setup met once the shift reset bound was corrected (it was -1.48 ns on 6 reset paths) | top-route-1, sign-off timing groups |
 | Top clock-pin slew | 320 ps (sign-off's limit at these pins) | 399 ps at 32 pins in u_aux_fifo_a | top-route-1, sign-off timing group |
 | Top scan chains | every chain shifts | 10 of 10 at their lengths (scan shift simulation) | top-route-1 |
 | Spine flops against their partitions, SS | skew across partitions 100 ps | columns within 23 ps of their partitions' mean | top-route-1 (flow estimate) |
 | Insertion through the divider, SS | 714 ps | 531 ps mean (flow estimate) | top-route-1 |
-| Insertion to any core_clk flop, SS | 595 ps | not measured yet (flat timing) | open |
+| Insertion to any core_clk flop, SS | 595 ps | 606.8 ps on the top's spine flops, 469.7 ps in the partitions (flat) | top-route-1, flat timing |
+| Insertion through the divider, SS, flat | 714 ps | 492 ps | top-route-1, flat timing |
+| Skew, every core_clk register of the design, PHY flops aside | 100 ps | 384 ps | top-route-1, flat timing |
+| PHY flops from the top's clock pin, SS | 250 ps | 405 ps | top-route-1, flat timing |
+| Flat setup and hold, func | 0 ps | setup +19 ps at SS, hold -138 ps at SS and -76 ps at FF | top-route-1, flat timing |
 | Channels between partitions | at most 12 um | 8.21 um | top-route-1 (placed) |
 | SRAMs placed | 24 | 24 (3 in each of 8 partitions) | top-route-1, lane-route-3 |
-| SLVT share of cells | at most 32% at each level | not measured on the routed levels | open |
+| SLVT share of cells | at most 32% at each level | 0.1% partition, 0.4% top | lane-route-3, top-route-1 |
 | Top static IR drop | 2.0% | not measured yet | open |
 | Coverage, partition | 90% lines and branches | 99.4% and 98.3% | lane-signoff-2 |
 | Mutants, partition | 85% and 70% | 90% and 85% | lane-signoff-2 |
@@ -91,10 +95,12 @@ Open, with the reason of each in `signoff/pending` and the runs:
   registers and the unbuffered scan inputs of chains 8 and 9), its shift-mode
   reset constraints and the clock slew in the first AUX FIFO
   (runs/top-route-1.rst).
-- Flat timing across the levels did not run to a result (the flow's top SPEF
-  leaves 1,197 drivers unannotated in `sta`), so the insertion and skew
-  targets and the SLVT share are not measured; `make signoff` has not been
-  run from a clean checkout.
+- Flat timing (func mode, the top's flow SPEF with sign-off's partition
+  SPEF) and the target checks ran once by hand: insertion (606.8 ps on the
+  top's spine flops), skew over every register (384 ps) and the PHY flops'
+  arrival from the top's pin (405 ps) miss, as listed in `signoff/pending`.
+  The shift mode of flat timing and `make signoff` from a clean checkout
+  have not been run.
 - The top's four-state reset simulation fails when the resets are held from
   power-on: the AXI clock divider has no reset by design (it is held only in
   the first eight cycles of a joint reset), so its phase stays unknown in a
