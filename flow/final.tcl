@@ -2,7 +2,8 @@
 source flow/lib/flow.tcl
 
 flow_read_kit
-flow_read_db 6_2_route
+# The routed layout, or the level's ECO on it
+flow_read_db [expr {[info exists ::env(FLOW_FINAL_INPUT)] ? $::env(FLOW_FINAL_INPUT) : "6_2_route"}]
 
 # Fill the rows with the fillers of both flavours, since an SLVT cell needs
 # an SLVT filler beside it, and check the result

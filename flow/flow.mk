@@ -29,8 +29,8 @@ endef
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(2)"
-	FLOW_LEVEL=$(1) $(3) $(OPENROAD) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }
+	FLOW_LEVEL=$(1) $(3) $(OPENROAD) -no_init -exit flow/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(notdir $(2))$(4).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(notdir $(2))$(4).log; exit 1; }
 endef
 
 # kit Liberty, unzipped where the tools need it
@@ -59,7 +59,8 @@ endef
 
 # Stages of one level: $(1) level, $(2) partition views for placement,
 # $(3) partition views for the clock tree and later, $(4) GDS of the
-# partitions. Synthesis reads only the one-line synthesis settings of the
+# partitions, $(5) the stage that the final stage reads (the routed layout or
+# the level's ECO on it), $(6) the ECO's script. Synthesis reads only the one-line synthesis settings of the
 # level's setup, so that a change of a later stage's setting does not redo it.
 define flow_level
 $(FLOW_BUILD)/$(1)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl FORCE
@@ -90,7 +91,7 @@ $(call flow_step,$(1),5_1_tree,4_detail,clock_tree,flow/$(1)/clock.tcl $(3),)
 $(call flow_step,$(1),5_cts,5_1_tree,clock_repair,$(3),)
 $(call flow_step,$(1),6_1_groute,5_cts,global_route,$(3),)
 $(call flow_step,$(1),6_2_route,6_1_groute,detail_route,$(3),)
-$(call flow_step,$(1),6_final,6_2_route,final,$(3),)
+$(call flow_step,$(1),6_final,$(5),final,$(3) $(6),FLOW_FINAL_INPUT=$(5))
 
 $(FLOW_BUILD)/$(1)/reports/4_detail.sha: $(FLOW_BUILD)/$(1)/4_detail.odb flow/report.tcl flow/$(1)/setup.tcl \
 		constraints/$(1).sdc $(FLOW_LIB) FORCE
@@ -108,8 +109,20 @@ endef
 
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
-$(eval $(call flow_level,ltm_lane,,,))
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds))
+$(eval $(call flow_level,ltm_lane,,,,6_2_route,))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_4_eco_fast,))
+
+# The top's hold ECO on the routed layout: the slow corner, then the fast one,
+# one corner a session. $(1) output, $(2) input, $(3) corner.
+define flow_eco
+$(FLOW_BUILD)/ltm_top/$(1).sha: $(FLOW_BUILD)/ltm_top/$(2).odb flow/ltm_top/eco.tcl flow/ltm_top/setup.tcl \
+		constraints/ltm_top.sdc $(FLOW_LIB) $(LANE_VIEWS) FORCE
+	$$(flow_hash)
+$(FLOW_BUILD)/ltm_top/$(1).odb: $(FLOW_BUILD)/ltm_top/$(1).sha
+	$$(call flow_stage,ltm_top,ltm_top/eco,FLOW_CORNER=$(3) FLOW_ECO_INPUT=$(2) FLOW_ECO_OUTPUT=$(1),_$(1))
+endef
+$(eval $(call flow_eco,6_3_eco_slow,6_2_route,slow))
+$(eval $(call flow_eco,6_4_eco_fast,6_3_eco_slow,fast))
 
 # Partition abstract and timing views, one openroad run for each corner: from
 # the clock tree stage for the top's placement, and from the routed partition

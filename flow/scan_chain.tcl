@@ -480,6 +480,22 @@ foreach chain $scan_chains {
     if {[llength $loads]} {
         flow_fail "scan_in\[$number\] is read by [[[lindex $loads 0] getInst] getName]"
     }
+    if {[$previous getName] eq [[$bterm getNet] getName]} {
+        # A port that the RTL reads nowhere got no port buffer from
+        # buffer_ports: give it one at the port, as every other input has,
+        # which detailed placement legalizes
+        set port_buffer [odb::dbInst_create $block [$db findMaster $kit_port_driver] scan_in_${number}_buffer]
+        lassign [scan_center [$bterm getBBox]] x y
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+        $port_buffer setLocation $x $y
+        $port_buffer setPlacementStatus PLACED
+        [$port_buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block scan_in_${number}_buffered]
+        [$port_buffer findITerm Y] connect $previous
+        puts "FLOW scan_in\[$number\] gets port buffer [$port_buffer getName]"
+    }
     set elements {}
     set flops 0
     set latches 0

@@ -20,12 +20,14 @@ module lane_classifier (
   output logic [127:0] class_errors
 );
 
-  logic [3:0]  group_count [4][16];
-  logic [5:0]  quarter_count [4][4];
-  logic [7:0]  total_count [4];
+  // Packed, so that every register has one flat name in the RTL and in the
+  // netlist
+  logic [3:0][15:0][3:0] group_count;
+  logic [3:0][3:0][5:0]  quarter_count;
+  logic [3:0][7:0]       total_count;
   logic [3:0]  close_enough;
   logic [4:0]  valid_stage;
-  logic [2:0]  history [3];
+  logic [2:0][2:0]       history;
   logic        agree;
 
   function automatic logic [3:0] count_ones(input logic [7:0] bits);

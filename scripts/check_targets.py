@@ -20,6 +20,8 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 CHANNEL_UM = 12.0
 SRAMS = 24
+# registers whose output is a generated clock
+CLOCK_GENERATORS = ("u_clocks/divider",)
 RUNS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 LANES = [f"u_lane_{link}{index}" for link in "ab" for index in range(4)]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -139,8 +141,18 @@ def check_clocks(rows):
     # skew over the registers of all levels
     # Skew compares late arrivals of one corner, so the derates do not widen
     # it. The PHY input and slip flops hang on the early branch by design and
-    # are held to their own arrival limit instead.
-    registers = [row for row in core if row["kind"] == "register" and row["phy"] != "1"]
+    # are held to their own arrival limit instead. The clock divider is
+    # clocked from the west tap ahead of the tree by design, since its output
+    # is axi_clk, whose insertion is held to its own limit above; its data
+    # paths are timed in sign-off like any other. Both are printed.
+    registers = [row for row in core if row["kind"] == "register" and row["phy"] != "1"
+                 and not row["pin"].startswith(CLOCK_GENERATORS)]
+    generators = [row for row in core if row["pin"].startswith(CLOCK_GENERATORS)]
+    for row in generators:
+        print(f"check_targets: clock generator {row['pin']} at {row['arrival_late_ps']:.1f} ps, left out of skew",
+              flush=True)
+    if not generators:
+        print("check_targets: no clock divider found among the core_clk registers", flush=True)
     levels = {row["level"] for row in registers}
     missing = [level for level in ["top"] + LANES if level not in levels]
     if missing:

@@ -1,4 +1,126 @@
-# Top ECO
+# Top ECO: hold repair on the routed layout, one corner a session
+#
+# The flow leaves hold at the AXI clocks out of its repair after the tree,
+# because with both corners loaded the divided clock takes the slow corner's
+# latency up to its divider at the fast corner too (see the setup file). This
+# stage reads one corner only, as sign-off does, extracts the routed layout,
+# repairs every hold miss of that corner in functional mode with the scan
+# enable free (so that the shift paths are repaired too), places the new
+# cells without moving the others and routes the changed nets. make runs it
+# at the slow corner on the routed layout, then at the fast corner on the
+# result (FLOW_CORNER, FLOW_ECO_INPUT, FLOW_ECO_OUTPUT).
+source flow/lib/flow.tcl
 
-# No ECO has been made on the top, and no stage sources this file.
-error "flow/ltm_top/eco.tcl: no ECO is defined"
+set corner $::env(FLOW_CORNER)
+set eco_input $::env(FLOW_ECO_INPUT)
+set eco_output $::env(FLOW_ECO_OUTPUT)
+
+flow_read_kit [list $corner]
+flow_read_db $eco_input
+if {![design_is_routed]} {
+    flow_fail "$eco_input is not routed"
+}
+
+# Repair hold at the AXI clocks too: with one corner loaded their latency is
+# right
+set ::top_repair_axi_hold 1
+set ::clock_tree_built 1
+flow_read_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Parasitics of the routed layout
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow_out/${eco_output}.spef
+read_spef $flow_out/${eco_output}.spef
+
+proc eco_summary {when} {
+    set setup [expr {[sta::worst_slack -max] / 1000.0}]
+    set hold [expr {[sta::worst_slack -min] / 1000.0}]
+    puts "FLOW ECO $::corner corner $when: worst setup slack [format %.3f $setup] ns,\
+        worst hold slack [format %.3f $hold] ns"
+    return [list $setup $hold]
+}
+lassign [eco_summary before] setup_before hold_before
+report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_out/reports/${eco_output}.before.rpt
+
+# Remember the cells and their masters, to find what the repair changed
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
+
+# Place the new cells; every other cell stays where it is
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+puts "FLOW ECO $corner corner: [llength $added] cells added, [llength $resized] resized"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal after the ECO: $message"
+}
+
+# Route again every net that a new or resized cell touches
+set changed [dict create]
+foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "FLOW ECO $corner corner: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_out/reports/${eco_output}.congestion.rpt
+global_connect
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+detailed_route -output_drc $flow_out/reports/${eco_output}.drc.rpt -verbose 1
+if {![design_is_routed]} {
+    flow_fail "some nets are not routed after the ECO"
+}
+
+# Time the result on its own extraction
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow_out/${eco_output}.spef
+read_spef $flow_out/${eco_output}.spef
+lassign [eco_summary after] setup_after hold_after
+report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_out/reports/${eco_output}.after.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 >> $flow_out/reports/${eco_output}.after.rpt
+set channel [open $flow_out/reports/${eco_output}.figures w]
+puts $channel "corner $corner"
+puts $channel "setup_before_ns $setup_before"
+puts $channel "hold_before_ns $hold_before"
+puts $channel "cells_added [llength $added]"
+puts $channel "cells_resized [llength $resized]"
+puts $channel "setup_after_ns $setup_after"
+puts $channel "hold_after_ns $hold_after"
+close $channel
+flow_write_db $eco_output

@@ -112,10 +112,15 @@ set band [odb::dbRegion_create $block phy_margins]
 $band setRegionType EXCLUSIVE
 odb::dbBox_create $band [$core xMin] [$core yMin] [$core xMax] $margin
 odb::dbBox_create $band [$core xMin] [expr {round($die_height * $dbu) - $margin}] [$core xMax] [$core yMax]
+# The placers keep other cells out only of a region that has a group: with
+# the region alone, 55 AUX FIFO cells were placed in the south margin, 100 um
+# from their clock gates (top-route-1)
+set band_group [odb::dbGroup_create $band phy_margins]
 foreach port [flow_port_names {phy_*}] {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {![[$iterm getInst] isBlock]} {
             $band addInst [$iterm getInst]
+            $band_group addInst [$iterm getInst]
         }
     }
 }

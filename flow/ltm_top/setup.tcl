@@ -48,15 +48,20 @@ set tap_row_min_width 5.0
 # power grid
 # Rails and M5 and M6 straps feed the spine and margins. M7 straps cross the
 # partitions and join their M6 supply pins. M8 and M9 form the mesh under the
-# bumps, which stand on a 50 um pitch for each rail.
+# bumps, which stand on a 50 um pitch for each rail. Their sheet resistance
+# is high (0.4 ohm a square), and with straps on a 25 um pitch the first
+# full sign-off run read a drop of 4.2% at the partitions (limit 2%): the
+# straps stand 10 um apart, so that a 16 um pad covers at least one of its
+# rail's straps and the mesh carries the partitions' current at 2.5 times the
+# width.
 set pdn_pin_layers M9
 set pdn_rails {M1 M2}
 set pdn_straps {
     {M5 0.12 0.072 5.4 0.3}
     {M6 0.288 0.096 5.4 0.513}
     {M7 0.544 0.128 10.8 1.0}
-    {M8 1.6 0.8 25.0 2.0}
-    {M9 1.6 0.8 25.0 2.0}
+    {M8 1.6 0.8 10.0 2.0}
+    {M9 1.6 0.8 10.0 2.0}
 }
 
 # pdngen's default via arrays between M6 and M7 and between M8 and M9 break
@@ -108,7 +113,9 @@ set repair_hold_buffers 50
 # broke setup (run top-route-1). Sign-off times these paths one corner at a
 # time, and the ECO stage mends what it finds.
 proc top_skip_axi_hold {args} {
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[info exists ::top_repair_axi_hold]} {
+        puts "FLOW hold at the AXI clocks repaired in this one-corner session"
+    } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_false_path -hold -to [get_clocks {axi_clk_mux axi_clk_out}]
         puts "FLOW hold at the AXI clocks left to sign-off"
     }
