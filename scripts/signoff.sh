@@ -3,7 +3,9 @@
 # the project's own checks
 set -u
 mkdir -p build/signoff
-threads=${THREADS:-4}
+# Threads of a sign-off run beside a build, and of one that runs alone
+threads=${THREADS:-6}
+alone_threads=${ALONE_THREADS:-12}
 passed=0
 failed=0
 steps=""
@@ -43,10 +45,10 @@ fi
 steps="$steps$(grep signoff-ltm_lane build/signoff/lane_branch.steps 2>/dev/null || echo "FAIL signoff-ltm_lane (no result)")\n"
 
 # Sign off the top, which reads the partition's run
-step signoff-ltm_top signoff run signoff/ltm_top.toml -j $threads
+step signoff-ltm_top signoff run signoff/ltm_top.toml -j $alone_threads
 
 # Flat timing and the targets that sign-off does not measure
-step flat make -k flat THREADS=$threads
+step flat make -k flat THREADS=$alone_threads
 step targets make check-targets
 step targets-bad make check-targets-bad
 step gate-sim make -k gate-sim
