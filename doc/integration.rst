@@ -255,7 +255,8 @@ The SRAMs have only abstract and typical-corner models, so every figure that
 passes through an SRAM is an estimate.
 
 The feed points of the top's supply in sign-off are the M9 straps under each
-bump pad, three points along the strap under a 16 um pad, with each rail's
-bumps on a 50 um pitch.
+bump pad, three points along each strap of the rail under a 16 um pad, with
+each rail's bumps on a 50 um pitch and the VSS columns 25 um east of the VDD
+columns.
 ``make bump-sources`` prints them from the top's floorplan for the
 configuration.

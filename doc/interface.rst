@@ -617,6 +617,10 @@ and two low.
 The first transaction after reset, and every second one after it, is a
 request, the others are replies; a gap longer than ``AUX_CFG.reply_timeout``
 microseconds after a request makes the next transaction a request again.
+``AUX_CFG`` reaches ``aux_clk`` through one synchronizer for each bit, so
+you should write it only while both AUX lines are idle; a transaction that
+starts in the cycle in which the bits change can see a mix of the old and
+new values.
 Each byte writes a 0x20 (request) or 0x21 (reply) record.
 A transition missing or out of place writes a 0x2E record, and the decoder
 hunts for the next preamble.

@@ -867,6 +867,11 @@ variation (30 ps).
 Each partition's tree is balanced to 50 ps, apart from the early branch, and
 the spine flops of a column are matched to its partitions to within the
 100 ps limit.
+The skew target is measured over every ``core_clk`` register of both
+levels apart from two kinds, which are held to their own limits: the PHY
+input and slip flops on the early branch, and the divider flop, which is
+clocked from the west tap ahead of the tree because its output is
+``axi_clk``.
 
 The divider flop toggles on every rising edge of ``core_clk``.
 It is clocked from the west tap, and it sits with its output buffer and
@@ -1042,6 +1047,15 @@ Hold is not repaired before the clock tree.
 The figures are from runs lane-place-4 and top-place-4, on the RTL of commit
 ade7231.
 
+After the tree, the flow repairs hold with both corners loaded.
+At the top that session gives the divided clock the slow corner's latency up
+to the divider at the fast corner too, so the AXI clocks are left out of that
+repair.
+The top's ECO stages then repair hold on the routed layout, one corner a
+session (the slow corner, then the fast one), with the AXI clocks included:
+they extract the layout, add hold buffers, place them without moving any
+other cell and route the changed nets again.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 22 38 24
@@ -1074,6 +1088,13 @@ The top's M8 and M9 mesh is fed from bumps on a 50 um pitch per rail.
 Sign-off feeds each rail at the M9 straps under every bump pad, not along
 whole straps, so the drop it reports is the one a package gives.
 The top's 2.0% holds only under that feed.
+
+M8 and M9 have a sheet resistance of about 0.4 ohm per square, which is far
+more than their thickness suggests, so the mesh is dense.
+Their straps are 1.6 um wide, a VDD and a VSS strap 0.8 um apart, on a
+10 um pitch, so that every 16 um pad covers at least one strap of its rail.
+On a 25 um pitch the first full sign-off run of the top read 4.2% of drop,
+worst in the partitions farthest from a bump column.
 
 The SRAMs count 4 mW per 256x64 and 7 mW per 256x128 (estimates), which is
 15 mW per partition and 120 mW for all eight.
