@@ -113,16 +113,17 @@ $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
 $(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_4_eco_fast,))
 
 # The top's hold ECO on the routed layout: the slow corner, then the fast one,
-# one corner a session. $(1) output, $(2) input, $(3) corner.
+# one corner a session, routed once at the end. $(1) output, $(2) input,
+# $(3) corner, $(4) 1 to route.
 define flow_eco
 $(FLOW_BUILD)/ltm_top/$(1).sha: $(FLOW_BUILD)/ltm_top/$(2).odb flow/ltm_top/eco.tcl flow/ltm_top/setup.tcl \
 		constraints/ltm_top.sdc $(FLOW_LIB) $(LANE_VIEWS) FORCE
 	$$(flow_hash)
 $(FLOW_BUILD)/ltm_top/$(1).odb: $(FLOW_BUILD)/ltm_top/$(1).sha
-	$$(call flow_stage,ltm_top,ltm_top/eco,FLOW_CORNER=$(3) FLOW_ECO_INPUT=$(2) FLOW_ECO_OUTPUT=$(1),_$(1))
+	$$(call flow_stage,ltm_top,ltm_top/eco,FLOW_CORNER=$(3) FLOW_ECO_INPUT=$(2) FLOW_ECO_OUTPUT=$(1) FLOW_ECO_ROUTE=$(4),_$(1))
 endef
-$(eval $(call flow_eco,6_3_eco_slow,6_2_route,slow))
-$(eval $(call flow_eco,6_4_eco_fast,6_3_eco_slow,fast))
+$(eval $(call flow_eco,6_3_eco_slow,6_2_route,slow,0))
+$(eval $(call flow_eco,6_4_eco_fast,6_3_eco_slow,fast,1))
 
 # Partition abstract and timing views, one openroad run for each corner: from
 # the clock tree stage for the top's placement, and from the routed partition

@@ -3,12 +3,15 @@
 # The flow leaves hold at the AXI clocks out of its repair after the tree,
 # because with both corners loaded the divided clock takes the slow corner's
 # latency up to its divider at the fast corner too (see the setup file). This
-# stage reads one corner only, as sign-off does, extracts the routed layout,
-# repairs every hold miss of that corner in functional mode with the scan
-# enable free (so that the shift paths are repaired too), places the new
-# cells without moving the others and routes the changed nets. make runs it
-# at the slow corner on the routed layout, then at the fast corner on the
-# result (FLOW_CORNER, FLOW_ECO_INPUT, FLOW_ECO_OUTPUT).
+# stage reads one corner only, as sign-off does, extracts the layout, repairs
+# every hold miss of that corner in functional mode with the scan enable free
+# (so that the shift paths are repaired too) and places the new cells without
+# moving the others. make runs it at the slow corner on the routed layout and
+# then at the fast corner on the result (FLOW_CORNER, FLOW_ECO_INPUT,
+# FLOW_ECO_OUTPUT). The changed nets lose their wires, and only the last
+# session (FLOW_ECO_ROUTE=1) routes, because each detailed routing of the top
+# takes as long as a full pass. Nets without wires have no parasitics in the
+# second session, which suits the short nets of hold buffers.
 source flow/lib/flow.tcl
 
 set corner $::env(FLOW_CORNER)
@@ -16,10 +19,8 @@ set eco_input $::env(FLOW_ECO_INPUT)
 set eco_output $::env(FLOW_ECO_OUTPUT)
 
 flow_read_kit [list $corner]
+set eco_route [expr {[info exists ::env(FLOW_ECO_ROUTE)] && $::env(FLOW_ECO_ROUTE)}]
 flow_read_db $eco_input
-if {![design_is_routed]} {
-    flow_fail "$eco_input is not routed"
-}
 
 # Repair hold at the AXI clocks too: with one corner loaded their latency is
 # right
@@ -52,7 +53,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 
 # Place the new cells; every other cell stays where it is
@@ -98,13 +98,20 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-puts "FLOW ECO $corner corner: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_out/reports/${eco_output}.congestion.rpt
+puts "FLOW ECO $corner corner: [dict size $changed] nets lose their wires"
 global_connect
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-detailed_route -output_drc $flow_out/reports/${eco_output}.drc.rpt -verbose 1
-if {![design_is_routed]} {
-    flow_fail "some nets are not routed after the ECO"
+
+# Route the changed nets of both sessions
+if {$eco_route} {
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/${eco_output}.congestion.rpt
+    detailed_route -output_drc $flow_out/reports/${eco_output}.drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        flow_fail "some nets are not routed after the ECO"
+    }
 }
 
 # Time the result on its own extraction
