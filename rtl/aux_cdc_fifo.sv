@@ -44,6 +44,7 @@ module aux_cdc_fifo #(
   } mode_t;
 
   // Entry: has record, loss count, kind (request, reply, error), data
+  logic [59:0]       rec_fields;
   logic [7:0][26:0]  memory;
   logic [1:0]        record_kind;
 
@@ -375,12 +376,15 @@ module aux_cdc_fifo #(
     end
   end
 
+  // The source field is a constant, so only the other fields are registered
   always_ff @(posedge core_clk) begin
     if (emit_loss) begin
-      rec_data <= {head_stamp, SOURCE, LOSS_CODE, total_loss};
+      rec_fields <= {head_stamp, LOSS_CODE, total_loss};
     end else if (emit_record) begin
-      rec_data <= {head_stamp, SOURCE, head_code, head_entry[11:0]};
+      rec_fields <= {head_stamp, head_code, head_entry[11:0]};
     end
   end
+
+  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
 
 endmodule

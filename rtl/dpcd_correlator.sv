@@ -37,6 +37,7 @@ module dpcd_correlator (
   localparam logic [7:0] LOSS_CODE = 8'h0F;
   localparam int QUEUE_DEPTH = 2;
 
+  logic [59:0]            rec_fields;
   logic [7:0][7:0]        status_seen;
   logic [25:0]            window_cycles;
   logic                   lock_bit_unused;
@@ -55,10 +56,12 @@ module dpcd_correlator (
   // Pending records: even index from AUX bytes, odd index from the timed compare
   logic [3:0]             pending;
   logic [3:0][19:0]       pending_record;
+  logic [3:0][10:0]       pending_low;
+  logic [1:0]             pending_lock;
   logic [3:0]             generate_record;
   logic [3:0][19:0]       generated;
 
-  logic [QUEUE_DEPTH-1:0][59:0] queue;
+  logic [QUEUE_DEPTH-1:0][58:0] queue;
   logic [59:0]            queue_head;
   logic                   queue_in;
   logic                   queue_out;
@@ -244,12 +247,25 @@ module dpcd_correlator (
     end
   end
 
+  // Each holding register keeps only the bits that vary: the code and the
+  // link bit are fixed by its place, apart from the lock flag of the even
+  // places (code 0x42 against 0x40)
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (generate_record[p] && !lost[p]) begin
-        pending_record[p] <= generated[p];
+        pending_low[p] <= generated[p][10:0];
       end
     end
+    for (int l = 0; l < 2; l++) begin
+      if (generate_record[2 * l] && !lost[2 * l]) begin
+        pending_lock[l] <= generated[2 * l][13];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_pending
+    assign pending_record[2 * l] = {pending_lock[l] ? LOCK_CODE : WRITE_SEEN_CODE, 1'(l), pending_low[2 * l]};
+    assign pending_record[2 * l + 1] = {CLASS_CODE, 1'(l), pending_low[2 * l + 1]};
   end
 
   // Stamp each record as it enters the queue, so the queue stays in order. A loss
@@ -259,10 +275,11 @@ module dpcd_correlator (
   assign emit_loss = load && queue_count != 2'd0 && lost_count != 12'd0 && !prefix_done;
   assign pop = load && queue_count != 2'd0 && !emit_loss;
 
+  // Every code in the queue has bit 6 set, so record bit 18 is not stored
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (push && queue_in == 1'(e)) begin
-        queue[e] <= {count, push_record};
+        queue[e] <= {count, push_record[19], push_record[17:0]};
       end
     end
   end
@@ -300,15 +317,18 @@ module dpcd_correlator (
     end
   end
 
-  assign queue_head = queue[queue_out];
+  assign queue_head = {queue[queue_out][58:18], 1'b1, queue[queue_out][17:0]};
 
+  // The source field is a constant, so only the other fields are registered
   always_ff @(posedge clk) begin
     if (emit_loss) begin
-      rec_data <= {queue_head[59:20], SOURCE, LOSS_CODE, lost_count};
+      rec_fields <= {queue_head[59:20], LOSS_CODE, lost_count};
     end else if (pop) begin
-      rec_data <= {queue_head[59:20], SOURCE, queue_head[19:0]};
+      rec_fields <= {queue_head[59:20], queue_head[19:0]};
     end
   end
+
+  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
 
   // Count the lost records for the loss record and for CORR_DROPS. The losses of a
   // cycle are added one cycle later, to keep the adders off the compare path.

@@ -29,6 +29,7 @@ module trigger_unit (
   localparam logic [7:0] TRIGGER_CODE = 8'h60;
   localparam logic [7:0] LOSS_CODE = 8'h0F;
 
+  logic [59:0]     rec_fields;
   logic            rearm_seen;
   logic            clear_seen;
   logic            clear_drops_seen;
@@ -202,12 +203,15 @@ module trigger_unit (
 
   assign queue_head = queue[queue_out];
 
+  // The source field is a constant, so only the other fields are registered
   always_ff @(posedge clk) begin
     if (emit_loss) begin
-      rec_data <= {queue_head[51:12], SOURCE, LOSS_CODE, lost_count};
+      rec_fields <= {queue_head[51:12], LOSS_CODE, lost_count};
     end else if (pop) begin
-      rec_data <= {queue_head[51:12], SOURCE, TRIGGER_CODE, queue_head[11:0]};
+      rec_fields <= {queue_head[51:12], TRIGGER_CODE, queue_head[11:0]};
     end
   end
+
+  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
 
 endmodule

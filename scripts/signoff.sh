@@ -31,7 +31,7 @@ step() {
 
 # Build the partition, then sign it off while the top is built on its views
 step build-ltm_lane make gds-ltm_lane views-ltm_lane FLOW_THREADS=8
-( step signoff-ltm_lane signoff run signoff/ltm_lane.toml -j $threads > build/signoff/lane_branch.log 2>&1
+( step signoff-ltm_lane signoff run signoff/ltm_lane.toml -j $threads --record > build/signoff/lane_branch.log 2>&1
   printf "%b" "$steps" > build/signoff/lane_branch.steps ) &
 lane_branch=$!
 step build-ltm_top make gds-ltm_top FLOW_THREADS=8
@@ -45,7 +45,7 @@ fi
 steps="$steps$(grep signoff-ltm_lane build/signoff/lane_branch.steps 2>/dev/null || echo "FAIL signoff-ltm_lane (no result)")\n"
 
 # Sign off the top, which reads the partition's run
-step signoff-ltm_top signoff run signoff/ltm_top.toml -j $alone_threads
+step signoff-ltm_top signoff run signoff/ltm_top.toml -j $alone_threads --record
 
 # Flat timing and the targets that sign-off does not measure
 step flat make -k flat THREADS=$alone_threads
