@@ -77,6 +77,22 @@ set scan_chains {{8 core_clk} {9 aux_clk}}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
+# The PHY margins' placement group keeps other cells out of them in global
+# placement, but check_placement stops on a group (a range error) after
+# detailed placement, which keeps the cells where global placement put
+# them. The group is therefore dropped before the first detailed placement.
+proc top_drop_margin_group {args} {
+    foreach group [[ord::get_db_block] getGroups] {
+        if {[$group getName] eq "phy_margins"} {
+            odb::dbGroup_destroy $group
+            puts "FLOW PHY margin group dropped before detailed placement"
+        }
+    }
+}
+if {[info commands detailed_placement] ne ""} {
+    trace add execution detailed_placement enter top_drop_margin_group
+}
+
 set place_density 0.60
 set place_padding 1
 set detail_padding 0
