@@ -26,3 +26,5 @@ top-clock-5,2026-12-26,661cc37,ltm_top,5_cts,,,0.000,0.000,0.007,,,trial: every 
 lane-route-3,2026-12-26,661cc37,ltm_lane,6_final,31417,4401.4,0.000,0.000,0.007,0,0,setup +0.141 ns in the flow; detailed route reached 0 markers in its fifth iteration
 lane-signoff-2,2026-12-26,ccc7ad8,ltm_lane,signoff,31417,4401.4,0.000,0.000,0.010,,0,26 passed; rtl failed on classifier register names; power 31.5 mW; IR 0.29%; recorded in signoff.csv
 top-route-1,2026-12-26,b77a38b,ltm_top,6_final,,,0.000,0.000,-0.012,0,0,flow: setup +0.019 ns; fast hold -0.012 ns with AXI hold left to sign-off; 7913 hold buffers after the tree; sign-off timing group: func hold -0.138 ns SS and shift setup -1.48 ns; see top-route-1.rst
+top-signoff-1,2026-12-26,7a1e1da,ltm_top,signoff,,6426.6,0.000,0.000,-0.138,,0,20 passed; failed rtl structure crossings ir clocks levels record; open slack electrical; IR 4.22%; see top-signoff-1.rst
+lane-signoff-3,2026-12-26,987401f,ltm_lane,signoff,31519,4388.1,0.000,0.000,0.002,,0,25 passed; open clocks (port skew 52.4 ps); rtl passes; layout built on 53655fb; see lane-signoff-3.rst

@@ -21,102 +21,90 @@ GDS of runs lane-route-3 and top-route-1.
 ## Status
 
 The design is **not signed off**.
-Both levels have a GDS.
-The partition's full sign-off run (lane-signoff-2, on commit ccc7ad8)
-passes 26 checks and fails one, `rtl`.
-The top is routed, and its detailed router left no marker (top-route-1); only its timing group of
-checks has run, and it fails on hold, on setup in the shift mode and on
-clock slew in one FIFO, as listed below and in `signoff/pending`.
+The partition's sign-off run on its rebuilt layout (lane-signoff-3) is OPEN:
+25 checks pass and the port skew of `core_clk` misses by 2.4 ps, as listed in
+`signoff/pending`.
+The top's first full sign-off run (top-signoff-1, on the layout of
+top-route-1) passed 20 checks, among them DRC, LVS, routing, equivalence,
+gate-level simulation, coverage and mutants, and failed on crossings,
+structure, clock-pin slew, hold, IR drop and `rtl`; each has a fix in the
+flow, the configuration or the RTL (runs/top-signoff-1.rst).
+`make signoff` is rebuilding the top with those fixes from a clean clone;
+its results are not in this commit.
+
+The RTL proposed for freeze is that of commit dd4006d, which has not changed
+since.
+The die that the floorplan gives is 492.912 x 239.220 um (117,915 um2), which
+is the outline proposed for the locked `die_area_um2` goal.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS, routed and extracted | 0 ps | +140 ps | lane-signoff-2, ccc7ad8 |
-| Partition hold slack, FF | 0 ps | +10 ps | lane-signoff-2 |
-| Partition, shift mode | 0 ps | setup +7.4 ns, hold +10 ps | lane-signoff-2 |
-| Partition clock-pin slew | 60 ps | 57.3 ps | lane-signoff-2 |
-| Partition clock skew | | 61 ps | lane-signoff-2 |
-| Partition insertion, SS | | 215 ps mean at the port registers, 227 ps clock tree path in the slow timing view | lane-signoff-2, lane-route-3 |
-| PHY input and slip flops, SS | at most 250 ps | 194 to 197 ps (early branch) | lane-route-3, extracted, in the flow's timer |
-| Partition static IR drop | 1.0% | 0.29% (2.1 mV) | lane-signoff-2 |
-| Partition power, workload | | 31.5 mW (23.5 mW SRAM estimates) | lane-signoff-2 |
-| Partition DRC, routing markers | 0 | 0 and 0 | lane-signoff-2 |
-| Partition starting utilization | 53% | 53.0% of the free area beside the SRAMs | lane-route-3 |
-| Partition cells | estimate 22,000 | 31,154 synthesized, 31,417 placed | lane-signoff-2 |
-| Top setup slack, SS, func, routed | 0 ps | passes at every corner (sign-off timing group); +19 ps in the flow | top-route-1, b77a38b |
-| Top hold slack, func | 0 ps | -138 ps at SS, -79 ps at FF, 137 of 15,520 endpoints at FF | top-route-1, sign-off timing group |
-| Top, shift mode | 0 ps | hold -129 ps; setup met once the shift reset bound was corrected (it was -1.48 ns on 6 reset paths) | top-route-1, sign-off timing groups |
-| Top clock-pin slew | 320 ps (sign-off's limit at these pins) | 399 ps at 32 pins in u_aux_fifo_a | top-route-1, sign-off timing group |
-| Top scan chains | every chain shifts | 10 of 10 at their lengths (scan shift simulation) | top-route-1 |
-| Spine flops against their partitions, SS | skew across partitions 100 ps | columns within 23 ps of their partitions' mean | top-route-1 (flow estimate) |
-| Insertion through the divider, SS | 714 ps | 531 ps mean (flow estimate) | top-route-1 |
-| Insertion to any core_clk flop, SS | 595 ps | 606.8 ps on the top's spine flops, 469.7 ps in the partitions (flat) | top-route-1, flat timing |
-| Insertion through the divider, SS, flat | 714 ps | 492 ps | top-route-1, flat timing |
-| Skew, every core_clk register of the design, PHY flops aside | 100 ps | 384 ps | top-route-1, flat timing |
+| Partition setup slack, SS, routed and extracted | 0 ps | +146 ps | lane-signoff-3 (987401f, layout of 53655fb) |
+| Partition hold slack | 0 ps | +2.3 ps at FF, +15.8 ps at SS | lane-signoff-3 |
+| Partition, shift mode | 0 ps | setup +7.4 ns, hold +2.3 ps | lane-signoff-3 |
+| Partition clock-pin slew | 60 ps | 55.2 ps | lane-signoff-3 |
+| Partition port skew, core_clk, SS | 50 ps | 52.4 ps (PHY flops on the early branch), open | lane-signoff-3 |
+| Partition clock skew, latency | | 70 ps, 210 ps | lane-signoff-3 |
+| Partition static IR drop | 1.0% | 0.34% (2.4 mV) | lane-signoff-3 |
+| Partition power, workload | | 31.5 mW | lane-signoff-3 |
+| Partition DRC, routing markers | 0 | 0 and 0 | lane-signoff-3 |
+| Partition starting utilization | 53% | 52.8% of the free area beside the SRAMs | lane-signoff-3 build |
+| Partition cells | estimate 22,000 | 31,519 synthesized | lane-signoff-3 |
+| Coverage, partition | 90% lines and branches | 99.4% and 98.3% | lane-signoff-3 |
+| Mutants, partition | 85% and 70% | 90% and 85% | lane-signoff-3 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-3 bench |
+| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-3 bench |
+| AUX record ordering | at most 10 ns | 4.5 ns worst over the runs | lane-signoff-3 bench |
+| Top setup slack, SS, func | 0 ps | +19 ps | top-signoff-1, 7a1e1da |
+| Top hold slack, func | 0 ps | -138 ps at SS, -79 ps at FF | top-signoff-1 |
+| Top clock-pin slew | 60 ps at TT, Liberty's at SS | 389 ps at TT, 399 ps at SS, at 140 pins of the AUX FIFOs | top-signoff-1 |
+| Top static IR drop | 2.0% | 4.22% VDD, 4.37% VSS | top-signoff-1 |
+| Top power, workload | | 262 mW | top-signoff-1 |
+| Top DRC, LVS, routing | clean | pass | top-signoff-1 |
+| Coverage and mutants, top | as the partition's | pass | top-signoff-1 |
+| Insertion to any core_clk flop, SS | 595 ps | 606.8 ps (spine flops of the first AUX FIFO), 469.7 ps in the partitions | top-route-1, flat timing |
+| Insertion through the divider, SS | 714 ps | 492 ps | top-route-1, flat timing |
+| Skew across partitions | 100 ps | 384 ps, every register with the divider | top-route-1, flat timing |
 | PHY flops from the top's clock pin, SS | 250 ps | 405 ps | top-route-1, flat timing |
-| Flat setup and hold, func | 0 ps | setup +19 ps at SS, hold -138 ps at SS and -76 ps at FF | top-route-1, flat timing |
-| Channels between partitions | at most 12 um | 8.21 um | top-route-1 (placed) |
-| SRAMs placed | 24 | 24 (3 in each of 8 partitions) | top-route-1, lane-route-3 |
+| Channels between partitions | at most 12 um | 8.21 um | top-route-1 |
+| SRAMs placed | 24 | 24 | top-route-1 |
 | SLVT share of cells | at most 32% at each level | 0.1% partition, 0.4% top | lane-route-3, top-route-1 |
-| Top static IR drop | 2.0% | not measured yet | open |
-| Coverage, partition | 90% lines and branches | 99.4% and 98.3% | lane-signoff-2 |
-| Mutants, partition | 85% and 70% | 90% and 85% | lane-signoff-2 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-2 bench |
-| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-2 bench |
-| AUX record ordering | at most 10 ns | 4.5 ns worst over the runs | lane-signoff-2 bench |
 
 Closed:
 
-- The partition from RTL to GDS, with its scan chains stitched, its clock
-  tree (SRAMs on the register tree, PHY flops on an early branch), routing
-  with no marker, and its LEF and Liberty views written from the routed
-  layout one corner at a time.
-- `signoff run signoff/ltm_lane.toml`: every check passes but `rtl`
-  (lane-signoff-2).
-- The project's own checks on the routed partition: the scan chain check
-  (13 of 13), the scan shift simulation (both chains, 2,122 flops each) and
-  the four-state reset simulation, each also seen to fail on a planted bad
-  netlist (`make gate-sim-bad`).
-- The top to GDS with no routing marker, its chains stitched (chain 8 with
-  6,685 flops and a lockup latch, chain 9 with 762) and shifting in the
-  scan simulation of the routed netlist, and its clock tree built by the
-  plan.
+- The partition from RTL to GDS with scan, its clock tree, routing with no
+  marker and its views written one corner a session; every sign-off check
+  passes but the port skew above (lane-signoff-3).
+- The classifier's register names: `rtl` passes at the partition.
+- The top to GDS with no routing marker, all ten chains shifting in the scan
+  simulation of the routed netlist, and a first full sign-off run
+  (top-signoff-1) with DRC, LVS, equivalence, gate-level simulation,
+  coverage and mutants passing.
+- Clock-domain crossings and unread inputs of the top are listed with their
+  reasons, and both checks pass on the routed top.
 
 Open, with the reason of each in `signoff/pending` and the runs:
 
-- `rtl` at the partition: 126 of 4,200 registers of the classifier do not
-  pair with the RTL by name, all in its two-dimensional unpacked arrays
-  (`group_count`, `quarter_count`, `history`). The final netlist equals the
-  synthesized one (`equiv` passes) and the bench passes on it (`gatesim`),
-  so this is a naming difference between the RTL reader and synthesis. The
-  fix is an RTL change (packed vectors for those arrays), and the RTL is
-  therefore not proposed for freeze yet: the proposed freeze is commit
-  ade7231 with that change only.
-- The top's full sign-off run, and an ECO stage for its hold misses (AXI
-  registers and the unbuffered scan inputs of chains 8 and 9), its shift-mode
-  reset constraints and the clock slew in the first AUX FIFO
-  (runs/top-route-1.rst).
-- Flat timing (func mode, the top's flow SPEF with sign-off's partition
-  SPEF) and the target checks ran once by hand: insertion (606.8 ps on the
-  top's spine flops), skew over every register (384 ps) and the PHY flops'
-  arrival from the top's pin (405 ps) miss, as listed in `signoff/pending`.
-  The shift mode of flat timing and `make signoff` from a clean checkout
-  have not been run.
+- The partition's port skew (52.4 ps against 50 ps): the early branch of the
+  PHY flops needs a few picoseconds more delay.
+- The top's results on its new layout, which brings the fixes of
+  top-signoff-1: the PHY margins' placement group (clock slew and the late
+  AUX FIFO flops), port buffers on `scan_in[8]` and `scan_in[9]`, hold repair
+  one corner a session after routing, M8 and M9 straps 10 um apart, and the
+  RTL's record constants.
+- The PHY flops arrive 405 ps after the top's clock pin, against the
+  specification's 250 ps: the partition pins see about 230 ps of the trunk
+  and H-tree, not the 150 ps budgeted.
 - The top's four-state reset simulation fails when the resets are held from
-  power-on: the AXI clock divider has no reset by design (it is held only in
-  the first eight cycles of a joint reset), so its phase stays unknown in a
-  four-state simulator. It passes when the reset is asserted after power-on.
-- Hold at the AXI clocks is left out of the flow's repair, because a session
-  with both corners misstates the divided clock's latency at the fast
-  corner; sign-off times it one corner at a time.
-- Eleven mutants of the previous bench survive; runs/function-2.rst lists
-  them.
-- Both levels are far above the cell estimates (31,154 and 36,718 against
+  power-on: the AXI clock divider has no reset by design, so its phase stays
+  unknown in a four-state simulator; it passes with the reset asserted after
+  power-on.
+- Mutants that survive at the partition (runs/lane-signoff-3.rst) have no
+  better test yet.
+- Both levels are far above the cell estimates (31,519 and 36,718 against
   22,000 and 14,000).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
-
-The die that the floorplan gives is 491.184 x 239.220 um (117,501 um2),
-which is the outline proposed for the locked `die_area_um2` goal.
 
 ## Using the repository
 
