@@ -1051,10 +1051,12 @@ After the tree, the flow repairs hold with both corners loaded.
 At the top that session gives the divided clock the slow corner's latency up
 to the divider at the fast corner too, so the AXI clocks are left out of that
 repair.
-The top's ECO stages then repair hold on the routed layout, one corner a
-session (the slow corner, then the fast one), with the AXI clocks included:
-they extract the layout, add hold buffers, place them without moving any
-other cell and route the changed nets again.
+The top's ECO stages (``make eco-ltm_top``) repair hold on the routed
+layout, one corner a session (the slow corner, then the fast one), with the
+AXI clocks included: they extract the layout, add hold buffers, place them
+without moving any other cell and route the changed nets again.
+Their detailed routing takes as long as the first one, so they are not yet
+on the path to the top's final stage and GDS.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane \
-	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top \
+	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top eco-ltm_top \
 	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-flow-bad \
 	check-scan-ltm_lane check-scan-ltm_top check-scan-bad FORCE
 FORCE:
@@ -110,10 +110,12 @@ endef
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
 $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_4_eco_fast,))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_2_route,))
 
 # The top's hold ECO on the routed layout: the slow corner, then the fast one,
-# one corner a session, routed once at the end. $(1) output, $(2) input,
+# one corner a session, routed once at the end. It is not yet on the path to
+# the final stage, because its detailed routing takes as long as the first
+# one; make eco-ltm_top runs it. $(1) output, $(2) input,
 # $(3) corner, $(4) 1 to route.
 define flow_eco
 $(FLOW_BUILD)/ltm_top/$(1).sha: $(FLOW_BUILD)/ltm_top/$(2).odb flow/ltm_top/eco.tcl flow/ltm_top/setup.tcl \
@@ -152,6 +154,7 @@ synth-ltm_top: $(FLOW_BUILD)/ltm_top/1_synth.v
 place-ltm_top: $(FLOW_BUILD)/ltm_top/reports/4_detail.figures check-floorplan-ltm_top
 route-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.odb
 gds-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.gds
+eco-ltm_top: $(FLOW_BUILD)/ltm_top/6_4_eco_fast.odb
 
 # Floorplan targets of each level
 check-floorplan-ltm_lane: $(FLOW_BUILD)/ltm_lane/3_place.odb
