@@ -89,9 +89,14 @@ Open, with the reason of each in `signoff/pending` and the runs:
   PHY flops needs a few picoseconds more delay.
 - The top's results on its new layout, which brings the fixes of
   top-signoff-1: the PHY margins' placement group (clock slew and the late
-  AUX FIFO flops), port buffers on `scan_in[8]` and `scan_in[9]`, hold repair
-  one corner a session after routing, M8 and M9 straps 10 um apart, and the
-  RTL's record constants.
+  AUX FIFO flops), port buffers on `scan_in[8]` and `scan_in[9]`, M8 and M9
+  straps 10 um apart, and the RTL's record constants.
+- Hold at the AXI clocks: the ECO stages that repair it one corner a session
+  on the routed layout (`make eco-ltm_top`) are not yet on the path to the
+  GDS, because their detailed routing takes as long as the first one. On
+  the layout of top-route-1 the slow session took the slow corner's hold
+  from -136 ps to +14 ps with 280 buffers; the fast session's routing was
+  not finished.
 - The PHY flops arrive 405 ps after the top's clock pin, against the
   specification's 250 ps: the partition pins see about 230 ps of the trunk
   and H-tree, not the 150 ps budgeted.
