@@ -28,3 +28,4 @@ lane-signoff-2,2026-12-26,ccc7ad8,ltm_lane,signoff,31417,4401.4,0.000,0.000,0.01
 top-route-1,2026-12-26,b77a38b,ltm_top,6_final,,,0.000,0.000,-0.012,0,0,flow: setup +0.019 ns; fast hold -0.012 ns with AXI hold left to sign-off; 7913 hold buffers after the tree; sign-off timing group: func hold -0.138 ns SS and shift setup -1.48 ns; see top-route-1.rst
 top-signoff-1,2026-12-26,7a1e1da,ltm_top,signoff,,6426.6,0.000,0.000,-0.138,,0,20 passed; failed rtl structure crossings ir clocks levels record; open slack electrical; IR 4.22%; see top-signoff-1.rst
 lane-signoff-3,2026-12-26,987401f,ltm_lane,signoff,31519,4388.1,0.000,0.000,0.002,,0,25 passed; open clocks (port skew 52.4 ps); rtl passes; layout built on 53655fb; see lane-signoff-3.rst
+top-route-2,2026-12-26,987401f,ltm_top,6_final,,,-0.016,-0.017,0.007,0,0,setup -16 ps on scan_in[2]; detailed route 2 h 23 min to 0 markers; final and GDS on 235420b; see top-route-2.rst

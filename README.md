@@ -16,21 +16,22 @@ shared logic forms a spine between the two partition rows.
 ![ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them with its M6 and M7 routing, the M8 and M9 power mesh over everything](doc/images/ltm_top_routed.png)
 
 The pictures are made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of runs lane-route-3 and top-route-1.
+GDS of runs lane-signoff-3 and top-route-2.
 
 ## Status
 
 The design is **not signed off**.
-The partition's sign-off run on its rebuilt layout (lane-signoff-3) is OPEN:
-25 checks pass and the port skew of `core_clk` misses by 2.4 ps, as listed in
-`signoff/pending`.
-The top's first full sign-off run (top-signoff-1, on the layout of
-top-route-1) passed 20 checks, among them DRC, LVS, routing, equivalence,
-gate-level simulation, coverage and mutants, and failed on crossings,
-structure, clock-pin slew, hold, IR drop and `rtl`; each has a fix in the
-flow, the configuration or the RTL (runs/top-signoff-1.rst).
-`make signoff` is rebuilding the top with those fixes from a clean clone;
-its results are not in this commit.
+`make signoff` rebuilt both levels from a clean clone and ran the sign-off
+command at both levels, flat timing in both modes, the target checks and
+the gate-level simulations (runs/signoff-run-1.rst).
+The partition's run (lane-signoff-3) is OPEN on one item: the port skew of
+`core_clk` misses by 2.4 ps.
+The top's run (top-signoff-2) fails on hold at the AXI registers and the
+scan inputs, setup and slew on the scan input paths, clock-pin slew in the
+correlator, IR drop (2.9%) and the items that follow from the partition
+being open. Its DRC, `rtl` and mutant checks were still running when this
+commit was made.
+Every miss is in `signoff/pending` with its figure and cause.
 
 The RTL proposed for freeze is that of commit dd4006d, which has not changed
 since.
@@ -48,57 +49,69 @@ is the outline proposed for the locked `die_area_um2` goal.
 | Partition static IR drop | 1.0% | 0.34% (2.4 mV) | lane-signoff-3 |
 | Partition power, workload | | 31.5 mW | lane-signoff-3 |
 | Partition DRC, routing markers | 0 | 0 and 0 | lane-signoff-3 |
-| Partition starting utilization | 53% | 52.8% of the free area beside the SRAMs | lane-signoff-3 build |
 | Partition cells | estimate 22,000 | 31,519 synthesized | lane-signoff-3 |
 | Coverage, partition | 90% lines and branches | 99.4% and 98.3% | lane-signoff-3 |
 | Mutants, partition | 85% and 70% | 90% and 85% | lane-signoff-3 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-3 bench |
 | Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-3 bench |
 | AUX record ordering | at most 10 ns | 4.5 ns worst over the runs | lane-signoff-3 bench |
-| Top setup slack, SS, func | 0 ps | +19 ps | top-signoff-1, 7a1e1da |
-| Top hold slack, func | 0 ps | -138 ps at SS, -79 ps at FF | top-signoff-1 |
-| Top clock-pin slew | 60 ps at TT, Liberty's at SS | 389 ps at TT, 399 ps at SS, at 140 pins of the AUX FIFOs | top-signoff-1 |
-| Top static IR drop | 2.0% | 4.22% VDD, 4.37% VSS | top-signoff-1 |
-| Top power, workload | | 262 mW | top-signoff-1 |
-| Top DRC, LVS, routing | clean | pass | top-signoff-1 |
-| Coverage and mutants, top | as the partition's | pass | top-signoff-1 |
-| Insertion to any core_clk flop, SS | 595 ps | 606.8 ps (spine flops of the first AUX FIFO), 469.7 ps in the partitions | top-route-1, flat timing |
-| Insertion through the divider, SS | 714 ps | 492 ps | top-route-1, flat timing |
-| Skew across partitions | 100 ps | 384 ps, every register with the divider | top-route-1, flat timing |
-| PHY flops from the top's clock pin, SS | 250 ps | 405 ps | top-route-1, flat timing |
-| Channels between partitions | at most 12 um | 8.21 um | top-route-1 |
-| SRAMs placed | 24 | 24 | top-route-1 |
-| SLVT share of cells | at most 32% at each level | 0.1% partition, 0.4% top | lane-route-3, top-route-1 |
+| Top setup slack, SS, func | 0 ps | -16 ps on 2 endpoints (`scan_in[2]` to the partition) | top-signoff-2, 235420b |
+| Top hold slack, func | 0 ps | -116 ps at SS, -68 ps at FF (AXI registers, `scan_in[8]`) | top-signoff-2 |
+| Top clock-pin slew | 60 ps at TT | 78.6 ps at 16 pins (correlator queue) | top-signoff-2 |
+| Top data slew, SS | 320 ps | 385 ps at 13 pins | top-signoff-2 |
+| Top static IR drop | 2.0% | 2.91% VDD, 2.42% VSS (4.22% and 4.37% before the denser mesh) | top-signoff-2 |
+| Top LVS, routing, equivalence, gate-level simulation | clean | pass | top-signoff-2 |
+| Flat timing, func | 0 ps | setup -159 ps at SS (`scan_in[2]` into partition A2), hold -112 ps at SS and -64 ps at FF (AXI) | signoff-run-1, flat |
+| Flat timing, shift | 0 ps | setup +0.80 ns at SS, hold -134 ps at SS and -80 ps at FF | signoff-run-1, flat |
+| Insertion to any core_clk flop, SS | 595 ps | 454.8 ps (449.0 ps in the partitions) | signoff-run-1, flat |
+| Insertion through the divider, SS | 714 ps | 483.4 ps | signoff-run-1, flat |
+| Skew across partitions, SS | 100 ps | 67.3 ps (the divider, clocked early by design, aside) | signoff-run-1, flat |
+| PHY flops from the top's clock pin, SS | 250 ps | 368.8 ps | signoff-run-1, flat |
+| Clock-pin slew in the flat design | where the SDC limits it | 114.9 ps at SS, 100 ps at FF, not limited by the SDC | signoff-run-1, flat |
+| Channels between partitions | at most 12 um | 8.21 um | signoff-run-1 |
+| SRAMs placed | 24 | 24 | signoff-run-1 |
+| SLVT share of cells | at most 32% at each level | 0.1% partition, 0.5% top, 0.2% flat | signoff-run-1 |
+| Partition starting utilization | 53% | 52.6% of the free area beside the SRAMs | signoff-run-1 |
+| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-1, gate simulation |
+| Four-state reset | no control output unknown | partition passes; top fails from power-on, passes with the reset asserted after power-on | signoff-run-1, gate simulation |
 
 Closed:
 
-- The partition from RTL to GDS with scan, its clock tree, routing with no
-  marker and its views written one corner a session; every sign-off check
-  passes but the port skew above (lane-signoff-3).
-- The classifier's register names: `rtl` passes at the partition.
-- The top to GDS with no routing marker, all ten chains shifting in the scan
-  simulation of the routed netlist, and a first full sign-off run
-  (top-signoff-1) with DRC, LVS, equivalence, gate-level simulation,
-  coverage and mutants passing.
-- Clock-domain crossings and unread inputs of the top are listed with their
-  reasons, and both checks pass on the routed top.
+- Both levels from RTL to GDS by `make signoff` from a clean clone, with
+  scan, clock trees by the plan, routing with no marker and the partition's
+  views written one corner a session.
+- The classifier's register names and the record constants: `rtl` passes
+  at the partition; the top's check was still running.
+- At the top, clock-domain crossings and unread inputs are listed with
+  their reasons and pass; the AUX FIFO cells stay out of the PHY margins, so
+  the clock-pin slew there fell from 389 ps to under 60 ps and the latest
+  core_clk flop from 606.8 ps to 454.8 ps; the scan inputs have port
+  buffers; insertion, skew across partitions and every other target but the
+  PHY arrival pass.
+- Scan shift through all chains of both levels, the partition's four-state
+  reset, and the planted failures of the project's own checks
+  (`make gate-sim-bad`, `make check-targets-bad`).
 
 Open, with the reason of each in `signoff/pending` and the runs:
 
 - The partition's port skew (52.4 ps against 50 ps): the early branch of the
   PHY flops needs a few picoseconds more delay.
-- The top's results on its new layout, which brings the fixes of
-  top-signoff-1: the PHY margins' placement group (clock slew and the late
-  AUX FIFO flops), port buffers on `scan_in[8]` and `scan_in[9]`, M8 and M9
-  straps 10 um apart, and the RTL's record constants.
-- Hold at the AXI clocks: the ECO stages that repair it one corner a session
-  on the routed layout (`make eco-ltm_top`) are not yet on the path to the
-  GDS, because their detailed routing takes as long as the first one. On
-  the layout of top-route-1 the slow session took the slow corner's hold
-  from -136 ps to +14 ps with 280 buffers; the fast session's routing was
-  not finished.
-- The PHY flops arrive 405 ps after the top's clock pin, against the
-  specification's 250 ps: the partition pins see about 230 ps of the trunk
+- Hold at the AXI registers and on `scan_in[8]` (-116 ps at SS): the ECO
+  stages that repair it one corner a session on the routed layout
+  (`make eco-ltm_top`) are not yet on the path to the GDS, because their
+  detailed routing takes as long as the first one. On the layout of
+  top-route-1 the slow session took the slow corner's hold from -136 ps to
+  +14 ps with 280 buffers; the fast session's routing was not finished.
+- The top's scan input paths: `scan_in[2]` misses its port budget into
+  partition A2 by 16 ps at the top and by 159 ps in flat timing, and 13
+  data pins on long scan and column wires exceed the slew limit.
+- Clock-pin slew of 78.6 ps at TT on 16 flops of the correlator's queue and
+  up to 64 ps on AUX decoder flops (limit 60 ps).
+- IR drop at the top: 2.91% on VDD and 2.42% on VSS against 2.0%, worst at
+  the partitions farthest from a bump column; each VDD pad covers one strap
+  and each VSS pad two.
+- The PHY flops arrive 368.8 ps after the top's clock pin, against the
+  specification's 250 ps: the partition pins see about 220 ps of the trunk
   and H-tree, not the 150 ps budgeted.
 - The top's four-state reset simulation fails when the resets are held from
   power-on: the AXI clock divider has no reset by design, so its phase stays
@@ -106,8 +119,8 @@ Open, with the reason of each in `signoff/pending` and the runs:
   power-on.
 - Mutants that survive at the partition (runs/lane-signoff-3.rst) have no
   better test yet.
-- Both levels are far above the cell estimates (31,519 and 36,718 against
-  22,000 and 14,000).
+- Both levels are far above the cell estimates (31,519 and about 36,700
+  against 22,000 and 14,000).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
 
