@@ -161,9 +161,11 @@ pass on the RTL.
      - The PHY input and slip flops are clocked from an early branch, and
        the PHY inputs are padded for hold against a clock at the pin, at
        both corners (D2).
-     - early branch built, arrival 194 to 197 ps at SS in the routed
-       partition (lane-route-3); the timing against the clock at the pin is
-       not run yet
+     - early branch built (158 ps in the partition at SS); timed against
+       the clock at the top's pin in flat timing (signoff-run-1), the slip
+       misses its output budget by 190 ps at SS and the inputs miss hold by
+       312 ps at SS and 217 ps at FF, because the flops arrive 368.8 ps
+       after the pin; open
      - target check of the PHY flops' arrival (``scripts/check_targets.py``),
        flat timing with ``FLAT_PORT_REFERENCE=pin``
    * - R2-3

@@ -29,3 +29,4 @@ top-route-1,2026-12-26,b77a38b,ltm_top,6_final,,,0.000,0.000,-0.012,0,0,flow: se
 top-signoff-1,2026-12-26,7a1e1da,ltm_top,signoff,,6426.6,0.000,0.000,-0.138,,0,20 passed; failed rtl structure crossings ir clocks levels record; open slack electrical; IR 4.22%; see top-signoff-1.rst
 lane-signoff-3,2026-12-26,987401f,ltm_lane,signoff,31519,4388.1,0.000,0.000,0.002,,0,25 passed; open clocks (port skew 52.4 ps); rtl passes; layout built on 53655fb; see lane-signoff-3.rst
 top-route-2,2026-12-26,987401f,ltm_top,6_final,,,-0.016,-0.017,0.007,0,0,setup -16 ps on scan_in[2]; detailed route 2 h 23 min to 0 markers; final and GDS on 235420b; see top-route-2.rst
+top-signoff-2,2026-12-26,235420b,ltm_top,signoff,36974,6418.7,-0.016,-0.017,-0.140,,0,23 passed; failed ir slack clocks electrical; levels open; IR 2.91%; see signoff-run-1.rst

@@ -26,11 +26,11 @@ command at both levels, flat timing in both modes, the target checks and
 the gate-level simulations (runs/signoff-run-1.rst).
 The partition's run (lane-signoff-3) is OPEN on one item: the port skew of
 `core_clk` misses by 2.4 ps.
-The top's run (top-signoff-2) fails on hold at the AXI registers and the
-scan inputs, setup and slew on the scan input paths, clock-pin slew in the
-correlator, IR drop (2.9%) and the items that follow from the partition
-being open. Its DRC, `rtl` and mutant checks were still running when this
-commit was made.
+The top's run (top-signoff-2) passes 23 checks, DRC, LVS, `rtl`,
+equivalence, crossings, gate-level simulation, coverage and mutants among
+them, and fails on hold at the AXI registers and the scan inputs, setup and
+slew on the scan input paths, clock-pin slew in the correlator and IR drop
+(2.9%); `levels` is open because the partition's run is.
 Every miss is in `signoff/pending` with its figure and cause.
 
 The RTL proposed for freeze is that of commit dd4006d, which has not changed
@@ -60,13 +60,16 @@ is the outline proposed for the locked `die_area_um2` goal.
 | Top clock-pin slew | 60 ps at TT | 78.6 ps at 16 pins (correlator queue) | top-signoff-2 |
 | Top data slew, SS | 320 ps | 385 ps at 13 pins | top-signoff-2 |
 | Top static IR drop | 2.0% | 2.91% VDD, 2.42% VSS (4.22% and 4.37% before the denser mesh) | top-signoff-2 |
-| Top LVS, routing, equivalence, gate-level simulation | clean | pass | top-signoff-2 |
+| Top DRC, LVS, routing, rtl, equivalence, crossings, gate-level simulation | clean | pass | top-signoff-2 |
+| Top power, workload | | 261.9 mW | top-signoff-2 |
+| Coverage and mutants, top | as the partition's | pass | top-signoff-2 |
 | Flat timing, func | 0 ps | setup -159 ps at SS (`scan_in[2]` into partition A2), hold -112 ps at SS and -64 ps at FF (AXI) | signoff-run-1, flat |
 | Flat timing, shift | 0 ps | setup +0.80 ns at SS, hold -134 ps at SS and -80 ps at FF | signoff-run-1, flat |
 | Insertion to any core_clk flop, SS | 595 ps | 454.8 ps (449.0 ps in the partitions) | signoff-run-1, flat |
 | Insertion through the divider, SS | 714 ps | 483.4 ps | signoff-run-1, flat |
 | Skew across partitions, SS | 100 ps | 67.3 ps (the divider, clocked early by design, aside) | signoff-run-1, flat |
 | PHY flops from the top's clock pin, SS | 250 ps | 368.8 ps | signoff-run-1, flat |
+| PHY ports against the clock at the top's pin | 0 ps | slip setup -190 ps at SS, input hold -312 ps at SS and -217 ps at FF | signoff-run-1, flat with `FLAT_PORT_REFERENCE=pin` |
 | Clock-pin slew in the flat design | where the SDC limits it | 114.9 ps at SS, 100 ps at FF, not limited by the SDC | signoff-run-1, flat |
 | Channels between partitions | at most 12 um | 8.21 um | signoff-run-1 |
 | SRAMs placed | 24 | 24 | signoff-run-1 |
@@ -81,7 +84,7 @@ Closed:
   scan, clock trees by the plan, routing with no marker and the partition's
   views written one corner a session.
 - The classifier's register names and the record constants: `rtl` passes
-  at the partition; the top's check was still running.
+  at both levels.
 - At the top, clock-domain crossings and unread inputs are listed with
   their reasons and pass; the AUX FIFO cells stay out of the PHY margins, so
   the clock-pin slew there fell from 389 ps to under 60 ps and the latest
@@ -112,14 +115,17 @@ Open, with the reason of each in `signoff/pending` and the runs:
   and each VSS pad two.
 - The PHY flops arrive 368.8 ps after the top's clock pin, against the
   specification's 250 ps: the partition pins see about 220 ps of the trunk
-  and H-tree, not the 150 ps budgeted.
+  and H-tree, not the 150 ps budgeted. Timed against the clock at the pin,
+  the slip misses its output budget by 190 ps and the inputs miss hold by
+  up to 312 ps; sign-off, which counts port budgets from the mean clock
+  arrival, passes them.
 - The top's four-state reset simulation fails when the resets are held from
   power-on: the AXI clock divider has no reset by design, so its phase stays
   unknown in a four-state simulator; it passes with the reset asserted after
   power-on.
 - Mutants that survive at the partition (runs/lane-signoff-3.rst) have no
   better test yet.
-- Both levels are far above the cell estimates (31,519 and about 36,700
+- Both levels are far above the cell estimates (31,519 and 36,974
   against 22,000 and 14,000).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
