@@ -144,6 +144,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
+| `make eco-ltm_top` | the top's hold ECO on its routed layout, one corner a session, not on the path to the GDS yet |
 | `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
 | `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
 | `make model` | the Murphi models, outside CI |
@@ -151,8 +152,9 @@ Debian's `rumur` is installed by `make model` when missing.
 
 Make redoes a stage when the content of its inputs changes, not their dates.
 Build results go to `build/`, which can be a link to a cache folder.
-On 8 threads the partition takes about an hour to GDS, most of it in
-detailed routing.
+On 8 threads the partition takes about 70 minutes to GDS and the top about
+four hours, most of both in detailed routing (2 h 23 min at the top in
+top-route-2). A full `make signoff` takes about seven hours.
 
 | Folder | Contents |
 |---|---|
