@@ -32,6 +32,8 @@ them, and fails on hold at the AXI registers and the scan inputs, setup and
 slew on the scan input paths, clock-pin slew in the correlator and IR drop
 (2.9%); `levels` is open because the partition's run is.
 Every miss is in `signoff/pending` with its figure and cause.
+CI (`bash .ci/run`) passed from a clean clone of commit 616d5f4 with an
+empty HOME (8 passed, 0 failed, 21 minutes).
 
 The RTL proposed for freeze is that of commit dd4006d, which has not changed
 since.
