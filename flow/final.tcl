@@ -27,7 +27,13 @@ write_verilog -remove_cells [concat $fillers TAPCELL*] $flow_out/6_final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $flow_out/6_final.spef
-read_spef $flow_out/6_final.spef
+
+# Read the parasitics for each corner. Read once with both corners loaded,
+# they gave lane-route-6 a fast-corner hold of 1.7 ps against sign-off's
+# 4.3 ps, and read for each corner 4.3 ps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_out/6_final.spef
+}
 
 set ::clock_tree_built 1
 flow_read_sdc

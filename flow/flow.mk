@@ -121,12 +121,7 @@ endef
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
 $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
-# The top's final stage reads its routed layout, not the routed hold ECO
-# (make eco-ltm_top): in signoff-run-2 the ECO's detailed routing came back
-# with 12 M2 spacing violations on the clock trunk and tap nets, which it had
-# not been asked to route, and fast-corner hold read -9.2 ps after it against
-# -5.5 ps before.
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_2_route,,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_6_eco_fast,flow/ltm_top/eco.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
 
 # The top's hold repair before global routing, one corner and one mode a
 # session, since with both corners loaded the divided AXI clock mixes their
@@ -146,8 +141,8 @@ $(eval $(call flow_hold,5_5_hold_slow_shift,5_4_hold_slow_func,slow,shift))
 
 # The top's hold ECO on the routed layout, for what routing leaves: the slow
 # corner, then the fast one, each in functional and shift mode, one corner
-# and one mode a session, routed once at the end and only if a net lacks
-# wires. The final stage reads its result. $(1) output, $(2) input, $(3)
+# and one mode a session. Where a net lost its wires, the last session
+# routes the whole layout again. The final stage reads its result. $(1) output, $(2) input, $(3)
 # corner, $(4) mode, $(5) 1 to route.
 define flow_eco
 $(FLOW_BUILD)/ltm_top/$(1).sha: $(FLOW_BUILD)/ltm_top/$(2).odb flow/ltm_top/eco.tcl flow/ltm_top/hold_repair.tcl flow/extract.tcl \

@@ -12,8 +12,8 @@
 # slow func, slow shift, fast shift, fast func (FLOW_CORNER, FLOW_MODE,
 # FLOW_ECO_INPUT, FLOW_ECO_OUTPUT), on the way to the final stage. The
 # changed nets lose their wires, and only the last session (FLOW_ECO_ROUTE=1)
-# routes, and only if a net lacks wires, because each detailed routing of
-# the top takes as long as a full pass.
+# routes, and only if a net lacks wires. It then routes the whole layout
+# again on its guides.
 #
 # Parasitics come from a child session (flow/extract.tcl): extract_parasitics
 # drops the router's patch wires from the database it reads, and this
@@ -125,7 +125,8 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_out/reports
 # Keep the global router's state, so that every net that a repair touches
 # is marked for routing again. Without it the repairs stopped in the
 # router's dirty-net bookkeeping (top-route-4).
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+# The clock nets above the leaves keep the global routing stage's M6 and M7.
+set_routing_layers -signal $route_signal_layers -clock M6-M7
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -274,8 +275,27 @@ if {$eco_route} {
         set eco_route 0
         puts "FLOW ECO: every net keeps its wires, the routing stands"
     } else {
-        puts "FLOW ECO: $unwired nets have no wires and are routed again"
+        puts "FLOW ECO: $unwired nets have no wires"
     }
+}
+
+# Clear every signal wire and route the whole layout again on its guides.
+# Routed around the standing wires, the patch left 12 M2 spacing violations
+# on the clock trunk and tap nets, which the router had reworked unasked,
+# and moved the clock so that FF hold read -9.2 ps after the ECO against
+# -5.5 ps before (signoff-run-2). A full detailed routing of the top takes
+# about 12 minutes at 12 threads and routed clean in top-route-9.
+if {$eco_route} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "FLOW ECO: $cleared nets lose their wires, and the layout is routed again on its guides"
 }
 # The router can stop on a pin without an access point on a net that the
 # repair did not touch (DRT-1231 at u_timestamp/lagged[30]/SE, top-route-8):
