@@ -1202,8 +1202,8 @@ PHY ports
 A PHY budget follows from the top's 650 ps, the clock delay T and the delay d
 of the top's cells and wire between the die pin and the partition's first or
 last cell.
-For the inputs, d is the top's input and hold buffers (18 to 46 ps at SS),
-and for the slip it is the top's output buffer (30 to 33 ps at SS).
+For the inputs, d is the top's input and hold buffers, and for the slip it
+is the top's output buffer.
 
 .. list-table::
    :header-rows: 1
@@ -1220,71 +1220,61 @@ and for the slip it is the top's output buffer (30 to 33 ps at SS).
    * - slip output, minimum
      - at most T (early) + d (early), and 0 is used
 
-Each corner gives its own values, so the partition's constraints choose them
-by ``SIGNOFF_CORNER``.
-At the typical corner, and where no corner is set, as in the flow's sessions
-with both corners loaded, they take the slow corner's maximum delays and the
-fast corner's minimum delays.
-The rebuilt trunk of run top-route-3 reaches the partition pins in 164 to
-178 ps at SS with estimated wires after global routing.
-The last two columns apply the same derivation to a late T of 150 ps at SS,
-with the early arrival and the fast corner scaled as measured and d unchanged,
-as a projection only.
+The trunk of top-route-9 reaches the partition pins in 170.7 to 177.9 ps
+(late) and 144.2 to 150.5 ps (early) at SS, and in 126.0 to 132.0 ps and
+105.3 to 110.3 ps at FF (run budgets-9, ``scripts/port_budgets.tcl`` on the
+sign-off exports of top-route-9 and lane-route-6).
+The top's input cells and wire take 15.0 to 19.7 ps at SS and 9.2 to 11.2 ps
+at FF, and its slip buffer and wire 30.9 to 37.8 ps at SS and 19.0 to 22.0 ps
+at FF.
+The table gives the derived delays over the eight partitions.
+A maximum input delay is met at both levels between the derived value and
+the partition's room (the latest arrival that its own paths meet), and a
+minimum between the partition's floor (the earliest arrival that its pad
+meets) and the derived value.
 
-.. list-table:: PHY budgets against the partition's ``core_clk`` pin
+.. list-table:: PHY budgets against the partition's ``core_clk`` pin, budgets-9
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 34 22 22 22
 
-   * - Figure
-     - SS, top-route-2
-     - FF, top-route-2
-     - SS, T = 150
-     - FF, T = 150
-   * - T, late
-     - 200.5 to 209.7
-     - 135.6 to 142.1
-     - 150
-     - 101
-   * - T, early
-     - 173.7 to 181.2
-     - 117.3 to 122.9
-     - 130
-     - 88
-   * - input delay, maximum derived
-     - 521.7
-     - 555.9
-     - 566.2
-     - 585.8
-   * - input delay, maximum budget
-     - 525
+   * - Delay (ps)
+     - SS, derived
+     - FF, derived
+     - partition's constraints
+   * - input, maximum
+     - 519.1 to 525.4 (room 572.6 to 574.2)
+     - 550.9 to 555.9 (room 777.5 to 778.5)
      - 560
-     - 570
-     - 590
-   * - input delay, minimum derived
-     - -182.0
-     - -125.4
-     - -131.3
-     - -91.0
-   * - input delay, minimum budget
-     - -185
-     - -130
-     - -135
-     - -95
-   * - slip output delay, maximum derived
-     - 892.8
-     - 809.4
-     - 833.3
-     - 768.7
-   * - slip output delay, maximum budget
-     - 895
-     - 810
-     - 835
-     - 770
-   * - slip output delay, minimum budget
+   * - input, minimum
+     - -162.8 to -155.8 (floor -242.3 to -240.9)
+     - -122.8 to -116.8 (floor -118.3 to -117.3)
+     - -90
+   * - slip output, maximum
+     - 858.6 to 864.8 (room 817.6 to 819.1)
+     - 798.1 to 803.4 (room 874.9 to 876.0)
+     - 800
+   * - slip output, minimum
      - 0
      - 0
      - 0
-     - 0
+
+The partition's constraints hold one set of values for both corners, and
+they depart from the derivation in two places.
+The minimum input delay of -90 ps lies above the derived -117 to -163 ps, so
+the partition's hold repair pads the PHY inputs for an arrival 27 to 33 ps
+later at FF than the top gives, and the top's hold repair pads the rest for
+each instance.
+The FF window is empty, since the floor lies above the derived minimum in
+seven of the eight partitions, and a pad inside the partition that met it
+would cost about 2.2 times as much setup at SS (section PHY window).
+The slip's maximum output delay of 800 ps is the FF figure, 59 to 65 ps
+below the SS one, so the partition's own run times the slip about 60 ps
+more leniently than the top does at SS.
+At SS the partition's own slip path leaves room for 818 ps at most, 40 to
+47 ps short of the derived value, which is the slips' miss at the top.
+Both stay as they are while the slip's architecture is open (design review,
+R3-1 and R3-2), and the partition's sign-off figure for the slip is read
+against that.
 
 PHY window
 ~~~~~~~~~~
@@ -1295,33 +1285,50 @@ Its path is the clock to the slip flop, the flop's clock-to-output, the
 partition's inverter and port buffer, and the top's ``scan_en`` gate and port
 buffer.
 
-.. list-table:: Slip path, worst partition (b0), top-route-2
+.. list-table:: Slip path, worst partition (b0)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Part
-     - SS
-     - FF
+     - SS, top-route-2
+     - FF, top-route-2
+     - SS, top-route-9
+     - FF, top-route-9
    * - clock from the top's pin to the slip flop
      - 368.4
      - 241.2
-   * - clock-to-output of the ``SDFHx1``
+     - 241.5
+     - 176.8
+   * - clock-to-output of the slip flop
      - 69.4
      - 37.0
+     - 56.6
+     - 32.4
    * - partition inverter, port buffer and wire
      - 39.2
      - 19.1
+     - 32.3
+     - 17.9
    * - top port buffer and wire to the die pin
      - 33.2
      - 17.2
+     - 36.9
+     - 21.4
    * - arrival at the die pin, against 320
      - 510.2
      - 314.5
+     - 367.2
+     - 248.5
 
-With these cells the slip flop's clock must arrive within 178 ps of the top's
-pin at SS, 190 ps earlier than in top-route-2.
-With the trunk at 150 ps that leaves about 28 ps from the partition pin to
-the slip flop.
+The top-route-9 columns are flat figures of budgets-9, which put the slip
+8 ps later than sign-off does with the partitions' timing views (-47.2 ps
+against -39.2 ps).
+With the cells of top-route-2 the slip flop's clock must arrive within
+178 ps of the top's pin at SS, and with those of top-route-9 (an SLVT
+``SDFHx1``, 125.8 ps of cells and wire) within 194 ps.
+The trunk alone takes 170.7 to 177.9 ps to the partition pins, which leaves
+16 to 23 ps from the partition pin to the slip flop, against the 64 ps that
+the partition's early branch takes.
 
 The PHY inputs are captured by flops on the same early branch.
 Their hold is met by a pad, the delay from the partition pin to the input
@@ -1716,20 +1723,23 @@ to the divider at the fast corner too, so the AXI clocks are left out of that
 repair, and four sessions of one corner and one mode each (fast and slow,
 functional and shift) repair hold before global routing with the AXI clocks
 included.
-The top's ECO stages (``make eco-ltm_top``) mend what routing leaves: four
-sessions of one corner and one mode each (slow functional, slow shift, fast
-shift, fast functional), each on the last one's result. They are off the
-path to the top's final stage and GDS since run signoff-run-2, where the
-fast functional session's detailed routing left 12 M2 spacing violations on
-the clock trunk and tap nets and worsened fast-corner hold; the final stage
-reads the routed layout. On the routed layout the ECO repairs hold to 3 ps.
+The top's ECO stages mend what routing leaves, on the path to the top's
+final stage and GDS: four sessions of one corner and one mode each (slow
+functional, slow shift, fast shift, fast functional), each on the last one's
+result.
 Each times the routed layout on its own extraction, which a child session
 writes, since extraction drops the router's patch wires from the database
 that it reads.
-The slow functional session repairs data slew and then setup, by cell size
-and threshold voltage only; every session repairs hold.
-New and resized cells are placed without moving any other cell, their nets
-lose their wires, and the last session routes every net that has none.
+They repair hold to 3 ps and leave setup and data slew alone, since every
+cell that a repair touches costs a detailed routing.
+New cells are placed without moving any other cell.
+Where a session has added cells, the last one clears every signal wire and
+routes the whole layout again on its guides.
+Routed around the standing wires instead, the patch of signoff-run-2 left
+12 M2 spacing violations on the clock trunk and tap nets and worsened
+fast-corner hold from -5.5 to -9.2 ps.
+Routed again in full (run eco-reroute-1), it was clean, and fast-corner hold
+read +3.7 ps.
 
 .. list-table::
    :header-rows: 1

@@ -75,3 +75,5 @@ views-9,2026-12-28,b981258,both,make views,,,,,,,,"hand-off views of lane-route-
 flat-reports-4,2026-12-28,b981258,ltm_top,flat (both modes SS and FF),,,-0.047,-0.344,-0.005,,,"top-route-9 with lane-route-6 on the sign-off exports of signoff-run-2: slips -47.2 ps at SS, PHY inputs +47.7 ps setup at SS and -5.2 ps hold at FF; shift passes; liberty-check passes (352 figures within 15 ps at SS and FF, largest 13.2 ps); check-targets 16 of 16 (PHY flops 241.8 ps); see signoff-run-2.rst"
 signoff-run-2,2026-12-28,c2343cb,both,make signoff from a clean checkout,,,,,,,,"stopped at the top's FF hold ECO (three tries recorded); final stage from the routed layout (b981258) and the later steps by hand in the script's order: partition OPEN (lane-signoff-8), top OPEN 27 passed (top-signoff-9), flat FAIL on the open items, liberty, targets, views and gate-level checks pass; measured steps add up to about 2 h 35 min; see signoff-run-2.rst"
 ci-check-7fcc989,2026-12-28,7fcc989,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 1184 s"
+eco-reroute-1,2026-12-28,bb969b7,ltm_top,routed hold ECO (FF func session),,,0.078,,0.004,,0,"on top-route-9: 31 hold cells, every signal wire cleared and the layout routed again on its guides, 0 violations in 5 passes, 18 min at 12 threads; FF hold -5.5 to +3.7 ps; slips at SS -39.2 to -38.0 ps in a scratch timing session; see eco-reroute-1.rst"
+budgets-9,2026-12-28,33ae70d,both,port budgets (scripts/port_budgets.tcl),,,,,,,,"on the sign-off exports of top-route-9 and lane-route-6, four one-corner sessions, 1380 s at 2 threads: trunk to the partition pins 170.7 to 177.9 ps late at SS, 126.0 to 132.0 ps at FF; derived slip output 858.6 to 864.8 ps at SS against the partition's 800 and its room of 818; derived minimum input -122.8 to -116.8 ps at FF against -90; specification, section Port budgets"
