@@ -288,9 +288,15 @@ pass on the RTL.
      - Hold at the AXI clocks is repaired in one-corner sessions before
        global routing, in each mode.
        The routed ECO is kept for what is left.
-     - open, no layout has been built with the earlier repair
+       In top-route-10 the routed layout held hold before any ECO at SS in
+       both modes (+30 ps) and at FF in shift mode (+9 ps), and missed it
+       at FF in functional mode only at 19 PHY inputs (-5.5 ps), whose pads
+       are sized at global routing; the routed ECO padded them with 31
+       cells and routed the layout again in 18 minutes.
+     - fixed
      - the top's routed hold slack at SS and FF in both modes before any
-       ECO, in its ``signoff run``
+       ECO (the ECO sessions' figures in signoff-run-3) and after it
+       (top-signoff-10)
    * - R-1
      - The slip misses setup with a 200 ps clock.
        Sign-off wants a buffer at every switching port, so the slip passes
@@ -379,22 +385,26 @@ pass on the RTL.
        partition's early branch (top-route-3), the slip gate (top-route-4)
        and the double-width M6/M7 trunk (top-route-5, -30.6 to -47.1 ps
        routed at SS). A fourth, the trunk held on M6 and M7 at global
-       routing (top-route-9), gave the best worst figure, -39.2 ps
-       (-47.2 ps flat).
+       routing (top-route-9), gave -39.2 ps, and with the routed hold ECO
+       on top of it (top-route-10) the best worst figure, -38.0 ps
+       (-45.6 ps flat).
      - open, with its best figure
      - the top's pin-timed slip slack at SS, in sign-off and flat timing
-       (top-record-5, flat timing of top-route-5; top-signoff-9,
-       flat-reports-4)
+       (top-record-5, flat timing of top-route-5; top-signoff-10,
+       flat-reports-5)
    * - R3-2
      - The partition cannot meet an SS slip budget of 895 ps: it leaves
        75 ps from the partition pin, while the slip flop's clock-to-output,
        inverter and port buffer take 108.6 ps, and the modelled port driver
        adds 15 ps on the clock.
      - high
-     - The slip budget waits for R3-1; the room left to the partition is to
-       be stated against the slip cells' delay.
+     - The slip budget waits for R3-1.
+       The specification (section Port budgets, PHY ports) states the
+       derivation from top-route-9's measured trunk: 858.6 to 864.8 ps at
+       SS, while the partition's own slip path leaves room for 818 ps, and
+       its constraints keep 800 ps.
      - open
-     - the partition's slip slack in its ``signoff run``
+     - the partition's slip slack in its ``signoff run``; run budgets-9
    * - R3-3
      - Three limits are given for the PHY flops' arrival from the top's pin
        (178 ps from the slip window, 200 ps in the insertion budget, 250 ps

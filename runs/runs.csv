@@ -77,3 +77,10 @@ signoff-run-2,2026-12-28,c2343cb,both,make signoff from a clean checkout,,,,,,,,
 ci-check-7fcc989,2026-12-28,7fcc989,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 1184 s"
 eco-reroute-1,2026-12-28,bb969b7,ltm_top,routed hold ECO (FF func session),,,0.078,,0.004,,0,"on top-route-9: 31 hold cells, every signal wire cleared and the layout routed again on its guides, 0 violations in 5 passes, 18 min at 12 threads; FF hold -5.5 to +3.7 ps; slips at SS -39.2 to -38.0 ps in a scratch timing session; see eco-reroute-1.rst"
 budgets-9,2026-12-28,33ae70d,both,port budgets (scripts/port_budgets.tcl),,,,,,,,"on the sign-off exports of top-route-9 and lane-route-6, four one-corner sessions, 1380 s at 2 threads: trunk to the partition pins 170.7 to 177.9 ps late at SS, 126.0 to 132.0 ps at FF; derived slip output 858.6 to 864.8 ps at SS against the partition's 800 and its room of 818; derived minimum input -122.8 to -116.8 ps at FF against -90; specification, section Port budgets"
+lane-route-7,2026-12-28,bb969b7,ltm_lane,route,31519,4424.8,-0.010,,0.004,,0,"the partition built by make signoff (signoff-run-3), flow of lane-route-6: views byte for byte those of lane-route-6; the final report reads the parasitics per corner (fast hold +4.3 ps, +1.7 ps read once); see signoff-run-3.rst"
+lane-signoff-9,2026-12-28,bb969b7,ltm_lane,signoff,31519,4424.8,-0.010,,0.004,,0,"lane-route-7: OPEN, 27 passed, slack open on phy_slip alone (-10.3 ps); 3265 s at 3 threads; see signoff-run-3.rst"
+top-route-10,2026-12-28,bb969b7,ltm_top,route with routed hold ECO,36665,6574.7,-0.038,-0.283,0.004,,0,"the top built by make signoff (signoff-run-3) on lane-route-7: as top-route-9 to detailed routing (0 violations, 13 min 45 s), then the routed hold ECO on the GDS path (31 cells, whole layout routed again on its guides, 0 violations); FF hold -5.5 to +3.7 ps; see signoff-run-3.rst"
+top-signoff-10,2026-12-28,bb969b7,ltm_top,signoff,36665,6574.7,-0.038,-0.283,0.004,,0,"top-route-10 with lane-signoff-9: OPEN, 27 passed; slack open on the slips alone (-38.0 ps, 282.7 ps over 8); every hold passes (FF func +3.7 ps); data slew 265.8 ps, clock-pin slew 50.5 ps, IR 1.85%/1.73%; levels open on the partition; 3544 s at 7 threads; see signoff-run-3.rst"
+views-10,2026-12-28,bb969b7,both,make views,,,,,,,,"hand-off views of lane-route-7 and top-route-10 in signoff-run-3: 22 files, 1041 s"
+flat-reports-5,2026-12-28,bb969b7,ltm_top,flat (both modes SS and FF),,,-0.046,-0.338,0.004,,,"top-route-10 with lane-route-7 on the sign-off exports of signoff-run-3: slips -45.6 ps at SS; PHY inputs +47.1 ps setup at SS and +4.0 ps hold at FF; shift passes; liberty-check passes (largest difference 13.3 ps); check-targets 16 of 16 (PHY flops 240.2 ps); see signoff-run-3.rst"
+signoff-run-3,2026-12-28,bb969b7,both,make signoff from a clean checkout,,,,,,,,"uninterrupted, 10747 s (2 h 59 min): 12 steps passed, flat failed on the slips; partition OPEN (lane-signoff-9), top OPEN on the slips and levels only (top-signoff-10); see signoff-run-3.rst"

@@ -17,17 +17,17 @@ ltm_lane,wire_length_um,185852
 ltm_top,bench_aux_order_error_ns,4.5
 ltm_top,bench_stream_records_per_kcycle,1000
 ltm_top,bench_trigger_latency_cycles,9
-ltm_top,cell_area_um2,6572.4
+ltm_top,cell_area_um2,6574.66
 ltm_top,core_area_um2,116338
 ltm_top,die_area_um2,117914
 ltm_top,excepted_endpoints,672
 ltm_top,exceptions,13
-ltm_top,hold_slack_ns,-0.005454
+ltm_top,hold_slack_ns,0.003678
 ltm_top,max_delays_ns,16
 ltm_top,multicycles,3
 ltm_top,period_ns,1
-ltm_top,power_mw,263.215
-ltm_top,setup_slack_ns,-0.039217
+ltm_top,power_mw,263.223
+ltm_top,setup_slack_ns,-0.037988
 ltm_top,synth_cells,36665
 ltm_top,timed_endpoints,31300
-ltm_top,wire_length_um,353392
+ltm_top,wire_length_um,353439

@@ -14,76 +14,74 @@ shared logic forms a spine between the two partition rows.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-9; `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-6.
+GDS of run top-route-10; `doc/images/ltm_lane_routed.png` shows the
+partition of lane-route-7.
 
 The design is **not signed off**. The slip from the pin misses at SS after
 four attempts and stays open with its best figure (below).
 
-The current layouts are the partition of lane-route-6 and the top of
-top-route-9, both built by `make signoff` from a clean checkout in run
-signoff-run-2 (`runs/signoff-run-2.rst`; commit c2343cb, the top's final
-stage from b981258). The partition's sign-off (lane-signoff-8) is OPEN on
-its slip alone (-10.3 ps). The top's sign-off (top-signoff-9)
-is OPEN: 27 checks pass, among them DRC, clocks, electrical, IR drop,
-LVS, rtl, gate-level simulation and mutants, and it is open on slack and
-levels. The top's trunk now stays on M6 and M7 (the trunk-layers
-attempt), and the slips miss by up to 39.2 ps, the best worst figure so
-far (47.1 ps in top-route-5, 65.8 ps in top-route-7 with the trunk's centre
-net on M4). The top's routed hold ECO is off the path to the GDS, since
-its routing disturbed the clock trunk, so 19 PHY inputs miss hold at FF
-by up to 5.5 ps. Release 1.0 (top-route-5, lane-route-4) is unchanged.
+The current layouts are the partition of lane-route-7 and the top of
+top-route-10, both built by `make signoff` from a clean checkout of commit
+bb969b7 in run signoff-run-3 (`runs/signoff-run-3.rst`), which ran
+uninterrupted in 2 h 59 min. The partition's sign-off (lane-signoff-9) is
+OPEN on its slip alone (-10.3 ps). The top's sign-off (top-signoff-10) is
+OPEN: 27 checks pass, among them DRC, clocks, electrical, IR drop, LVS,
+rtl, gate-level simulation and mutants, and it is open on slack, where
+the eight slips miss by up to 38.0 ps (the only timing miss left), and
+on levels. The top's routed hold ECO is now on the path to the GDS and
+routes the whole layout again, so every hold path passes (+3.7 ps at FF).
+Release 1.0 (top-route-5, lane-route-4) is unchanged.
 
 ## Targets
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-The figures are those of the current layouts, both built in signoff-run-2
-from commit c2343cb (the top's final stage from b981258): the partition of
-lane-route-6, signed off in lane-signoff-8, and the top of top-route-9,
-signed off in top-signoff-9 and timed flat in flat-reports-4. Release 1.0
+The figures are those of the current layouts, both built in signoff-run-3
+from commit bb969b7: the partition of lane-route-7, signed off in
+lane-signoff-9, and the top of top-route-10, signed off in top-signoff-10
+and timed flat in flat-reports-5. Release 1.0
 consists of the partition of lane-route-4 (commit 7f7e85e) and the top of
 top-route-5 (commit e51e9ae); where another run had the better figure, the
 table gives it too.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | -10.3 ps on `phy_slip` (budget from an assumed 120 ps trunk); every other path meets setup | lane-signoff-8 (c2343cb) |
-| Partition hold slack | 0 ps | +4.3 ps worst; the slip is timed from the pin in shift mode too (-49.7 ps against the mean arrival in lane-release-1) | lane-signoff-8 |
-| Partition port skew, core_clk, SS | 50 ps | 22.2 ps (PHY flops listed as clocked apart) | lane-signoff-8 |
-| Partition clock-pin slew | 60 ps at TT | 54.6 ps | lane-signoff-8 |
-| Partition clock latency, mean at SS | | 215.9 ps | lane-signoff-8 |
-| Partition static IR drop | 1.0% | 0.34% | lane-signoff-8 |
-| Partition power, workload | | 31.6 mW | lane-signoff-8 |
-| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-8 |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass (DRC on 36 of 120 windows; on lane-route-5, 36 more drawn with `--seed 2` passed too) | lane-signoff-8; lane-drc-seed2 |
-| Partition cells | planned about 31,500 | 31,519 synthesized | lane-signoff-8 |
-| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-8 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-8, top-signoff-9 |
-| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-8, top-signoff-9 |
-| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-8, top-signoff-9 |
-| Top PHY slip from the pin, SS | 0 ps | -39.2 ps routed and extracted (8 slips, 287.8 ps in all), the best worst figure of four attempts; -30.6 to -47.1 ps in top-route-5, -65.8 ps in top-route-7 | top-signoff-9 (c2343cb, final stage b981258) |
-| Top PHY inputs from the pin | 0 ps | setup at SS met (+47.7 ps flat; -3.7 ps in top-route-7); hold at FF misses at 19 inputs, by up to 5.5 ps at `phy_b0_valid` (-5.2 ps flat), with the routed hold ECO off the GDS path | top-signoff-9; flat-reports-4 |
-| Top other setup and hold | 0 ps | met in both modes at SS, TT and FF | top-signoff-9 |
-| Top data slew, SS | 320 ps | 274.3 ps worst | top-signoff-9 |
-| Top clock-pin slew | 60 ps at TT | 51.1 ps (72.1 ps in top-route-6) | top-signoff-9 |
-| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-9 |
-| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules; on top-route-7 also on 240 more drawn with `--seed 2` (M6.W.3 at 10 and M4.W.3 at 4 places in top-release-1) | top-signoff-9; top-drc-seed2 |
-| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-9 |
-| Top levels check | partitions signed off | open: the partition's run is open on its slip | top-signoff-9 |
-| Top power, workload | | 263.2 mW | top-signoff-9 |
-| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-9 |
-| Top detailed routing | | 0 violations in 5 passes, 12 min 09 s at 12 threads (5 h 13 min in top-route-6) | top-route-9 |
-| Flat timing, func, PHY from the pin | 0 ps | setup -47.2 ps at SS on the 8 slips (-54.7 ps in flat-reports-2, -73.9 ps in flat-reports-3), PHY inputs +47.7 ps; +72 ps at FF; hold +25 ps at SS; at FF -5.2 ps on PHY inputs into seven partitions, +9 ps elsewhere | flat-reports-4 (top-route-9) |
-| Flat timing, shift | 0 ps | setup +762 ps, hold +32 ps at SS and +11 ps at FF | flat-reports-4 |
-| Insertion to any core_clk flop, SS | 595 ps | 425.6 ps | flat-reports-4 (`make check-targets`) |
-| Insertion through the divider, SS | 714 ps | 452.2 ps | flat-reports-4 |
-| Skew across partitions, SS | 100 ps | 59.2 ps | flat-reports-4 |
-| PHY flops from the top's clock pin, SS | 250 ps in the target check, 178 ps from the slip window | 241.8 ps, passes the target check (268.1 ps in flat-reports-3) | flat-reports-4 |
-| Liberty of the partition against flat timing | within 15 ps | pass: 352 figures at SS and 352 at FF, largest difference 13.2 ps | flat-reports-4 (`make liberty-check`) |
-| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-4 |
-| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-2 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
-| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-2 (`make gate-sim`) |
+| Partition setup slack, SS | 0 ps | -10.3 ps on `phy_slip` (budget of 800 ps, against 858.6 to 864.8 ps derived from the measured trunk in budgets-9); every other path meets setup | lane-signoff-9 (bb969b7) |
+| Partition hold slack | 0 ps | +4.3 ps worst; the slip is timed from the pin in shift mode too (-49.7 ps against the mean arrival in lane-release-1) | lane-signoff-9 |
+| Partition port skew, core_clk, SS | 50 ps | 22.2 ps (PHY flops listed as clocked apart) | lane-signoff-9 |
+| Partition clock-pin slew | 60 ps at TT | 54.6 ps | lane-signoff-9 |
+| Partition clock latency, mean at SS | | 215.9 ps | lane-signoff-9 |
+| Partition static IR drop | 1.0% | 0.34% | lane-signoff-9 |
+| Partition power, workload | | 31.6 mW | lane-signoff-9 |
+| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-9 |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass (DRC on 36 of 120 windows; on lane-route-5, 36 more drawn with `--seed 2` passed too) | lane-signoff-9; lane-drc-seed2 |
+| Partition cells | planned about 31,500 | 31,519 synthesized | lane-signoff-9 |
+| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-9 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-9, top-signoff-10 |
+| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-9, top-signoff-10 |
+| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-9, top-signoff-10 |
+| Top PHY slip from the pin, SS | 0 ps | -38.0 ps routed and extracted (8 slips, 282.7 ps in all), the best worst figure of four attempts; -39.2 ps in top-route-9 before the routed ECO, -30.6 to -47.1 ps in top-route-5, -65.8 ps in top-route-7 | top-signoff-10 (bb969b7) |
+| Top PHY inputs from the pin | 0 ps | setup at SS +47.1 ps flat; hold at FF +3.7 ps after the routed hold ECO (-5.5 ps at 19 inputs in top-signoff-9 without it; +4.0 ps flat) | top-signoff-10; flat-reports-5 |
+| Top other setup and hold | 0 ps | met in both modes at SS, TT and FF (hold +3.7 ps at FF in func, +9.0 ps in shift, +30.6 ps at SS) | top-signoff-10 |
+| Top data slew, SS | 320 ps | 265.8 ps worst | top-signoff-10 |
+| Top clock-pin slew | 60 ps at TT | 50.5 ps (72.1 ps in top-route-6) | top-signoff-10 |
+| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-10 |
+| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules; on top-route-7 also on 240 more drawn with `--seed 2` (M6.W.3 at 10 and M4.W.3 at 4 places in top-release-1) | top-signoff-10; top-drc-seed2 |
+| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-10 |
+| Top levels check | partitions signed off | open: the partition's run is open on its slip | top-signoff-10 |
+| Top power, workload | | 263.2 mW | top-signoff-10 |
+| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-10 |
+| Top detailed routing | | 0 violations in 5 passes, 13 min 45 s at 12 threads, and again after the ECO in 5 passes (5 h 13 min in top-route-6) | top-route-10 |
+| Flat timing, func, PHY from the pin | 0 ps | setup -45.6 ps at SS on the 8 slips (-47.2 ps in flat-reports-4, -73.9 ps in flat-reports-3), PHY inputs +47.1 ps; +73 ps at FF; hold +25 ps at SS and +4.0 ps at FF | flat-reports-5 (top-route-10) |
+| Flat timing, shift | 0 ps | setup +762 ps, hold +32 ps at SS and +11 ps at FF | flat-reports-5 |
+| Insertion to any core_clk flop, SS | 595 ps | 425.3 ps | flat-reports-5 (`make check-targets`) |
+| Insertion through the divider, SS | 714 ps | 450.3 ps | flat-reports-5 |
+| Skew across partitions, SS | 100 ps | 59.8 ps | flat-reports-5 |
+| PHY flops from the top's clock pin, SS | 250 ps in the target check, 194 ps from the slip window with the cells of top-route-9 | 240.2 ps, passes the target check (268.1 ps in flat-reports-3) | flat-reports-5 |
+| Liberty of the partition against flat timing | within 15 ps | pass: 352 figures at SS and 352 at FF, largest difference 13.3 ps | flat-reports-5 (`make liberty-check`) |
+| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-5 |
+| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
+| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-3 (`make gate-sim`) |
 
 ## Closed and open
 
@@ -104,10 +102,17 @@ Closed:
   copy without the gate.
 - Chain 9's scan ports count from `aux_clk` in func mode too, which bounds
   its crossing into the AUX synchronizer.
-- The routed ECO writes its database before any extraction, so the router's
-  patch wires stay, and it no longer reroutes the whole layout for changes
-  that do not need it. It is off the path to the GDS since signoff-run-2
-  (below, under Open).
+- The top's routed hold ECO is on the path to the GDS again: where it adds
+  cells, it clears every signal wire and routes the whole layout again on
+  its guides (eco-reroute-1, top-route-10), since routed around the
+  standing wires it had left 12 M2 spacing violations on the clock trunk
+  in signoff-run-2. It writes its database before any extraction, so the
+  router's patch wires stay.
+- Hold at the top's PHY inputs at FF (+3.7 ps in top-signoff-10, +4.0 ps
+  flat, against -5.5 ps at 19 inputs in top-signoff-9): the routed ECO
+  pads what detailed routing took from the pads sized at global routing.
+- `make signoff` ran uninterrupted from a clean checkout in 2 h 59 min
+  (signoff-run-3), against the target of five hours.
 - The top's static IR drop (1.85% on VDD with every partition drawing its
   workload power, top-power-5). The release run read 0.44%, because the
   partition's Liberty carries no power and the top's configuration gave the
@@ -120,10 +125,11 @@ Closed:
 - Reset tests for every case the requirements name (specification,
   section Resets, subsection Reset tests) and tests for the surviving
   mutants; what still survives is explained in the bench's record.
-- The top's clock-pin slew (50.9 ps at TT in top-signoff-7, 51.1 ps in
-  top-signoff-9): leaf nets wider than 40 um are split, past the tree
+- The top's clock-pin slew (50.9 ps at TT in top-signoff-7, 50.5 ps in
+  top-signoff-10): leaf nets wider than 40 um are split, past the tree
   builder's dummy loads.
-- The top's DRC (top-signoff-7 and top-signoff-9, 240 windows each): the
+- The top's DRC (top-signoff-7, top-signoff-9 and top-signoff-10, 240
+  windows each): the
   trunk takes three times the width on M6 and M7, and the partition's PHY branch three times the
   width on M4 to M7 (an even multiple broke M4.W.3 in every partition);
   both levels' flows stop on an even-multiple rule width.
@@ -132,13 +138,13 @@ Closed:
   double-spacing rule on 250 clock nets (`-apply_ndr none`).
 - The partition's Liberty against flat timing: its setup and hold are
   derated tables, and all 352 figures at SS and at FF lie within 15 ps of
-  flat timing (flat-reports-3, flat-reports-4).
+  flat timing (flat-reports-3 to flat-reports-5).
 - The partition's shift-mode slip hold (+5.9 ps, lane-signoff-7): the slip
   is timed from the pin in shift mode too.
-- The PHY flops' clock from the top's pin: 241.8 ps against the target
-  check's 250 ps (flat-reports-4; 268.1 ps in flat-reports-3), with the
+- The PHY flops' clock from the top's pin: 240.2 ps against the target
+  check's 250 ps (flat-reports-5; 268.1 ps in flat-reports-3), with the
   trunk held on M6 and M7.
-- PHY input setup at SS at the top (+47.7 ps flat, flat-reports-4; -3.7 ps
+- PHY input setup at SS at the top (+47.1 ps flat, flat-reports-5; -3.7 ps
   in top-signoff-7): the pads are sized at global routing on the routed
   trunk.
 - `make signoff`'s two makes on one build folder no longer remove each
@@ -152,36 +158,26 @@ Open, each with its figure and cause in `signoff/pending`:
   four attempts, each recorded: the SLVT trunk with the partition's early
   branch (top-route-3), the slip gate (top-route-4), the double-width
   M6/M7 trunk (top-route-5: 30.6 to 47.1 ps) and the trunk held on M6 and
-  M7 at global routing (top-route-9: up to 39.2 ps, the best worst
-  figure; -47.2 ps flat). The trunk alone reaches a partition pin in about
-  170 ps and the partition's path from its pin to its slip output takes
-  about 150 ps, against 320 ps for the whole path. Closing it needs a
+  M7 at global routing (top-route-9: 39.2 ps). On top-route-10 it misses
+  by up to 38.0 ps, the best worst figure (-45.6 ps flat). The trunk alone
+  reaches a partition pin in 170.7 to 177.9 ps, the partition's early
+  branch takes about 64 ps more, and the cells of the slip path 125.8 ps,
+  against 320 ps for the whole path (budgets-9). Closing it needs a
   decision on the architecture: a PHY clock that does not pass through the
   spine, or a slip budget settled with the PHY's owner.
-- 19 PHY data and valid inputs miss hold at FF by up to 5.5 ps in
-  top-route-9 (-5.2 ps flat). Their pads are sized at global routing on
-  the routed trunk to a 3 ps margin and lost about 17 ps to detailed
-  routing; setup at SS now passes on them (+47.7 ps flat, -3.7 ps in
-  top-route-7). The routed hold ECO that would pad this residue is off
-  the path to the GDS (next item).
-- The routed hold ECO (`make eco-ltm_top`) is not usable as it stands: in
-  signoff-run-2 its detailed routing stopped on a pin without access
-  point (DRT-1231) at a flop it had not touched, and after the retry it
-  left 12 M2 spacing violations on the clock trunk and tap nets and read
-  fast-corner hold at -9.2 ps against -5.5 ps before it. Why the router
-  reworks the trunk is not found.
-- The partition's own slip (setup -10.3 ps against a budget from an
-  assumed trunk, lane-signoff-8). Its PHY budgets are still to be taken
-  from the measured trunk (specification, section Port budgets); a new
-  partition view rebuilds the top from its clock tree.
+- The partition's own slip (setup -10.3 ps, lane-signoff-9) against its
+  budget of 800 ps. Derived from the measured trunk, the budget is 858.6
+  to 864.8 ps at SS, while the partition's slip path leaves room for
+  818 ps, and its minimum PHY input delay of -90 ps lies above the
+  derived -117 to -163 ps, so the top pads the rest (specification,
+  section Port budgets). The budgets stay until the slip is settled.
 - The top's levels check, open only because the partition's run is open
   on its slip.
-- `make signoff` has not run uninterrupted to its end (section Using the
-  repository): signoff-run-2 stopped on a race between its two makes and
-  at the routed hold ECO, both since changed, and its steps after the
-  top's build were run by hand in the script's order.
+- Flat timing fails on the slips alone (flat-reports-5).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
+- `signoff run --release` has not been run on the current layouts;
+  release 1.0 rests on those of its time.
 
 ## Releases
 
@@ -226,7 +222,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
-| `make eco-ltm_top` | the top's hold ECO on its routed layout, one corner and one mode a session; off the path to the final stage since signoff-run-2 (section Closed and open) |
+| `make eco-ltm_top` | the top's hold ECO on its routed layout, one corner and one mode a session, which the top's final stage reads |
 | `make views` | the hand-off views of both levels (below) |
 | `make liberty-check`, `make liberty-check-bad` | the partition's Liberty against flat timing, and its planted failures |
 | `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
@@ -236,22 +232,19 @@ Debian's `rumur` is installed by `make model` when missing.
 
 Make redoes a stage when the content of its inputs changes, not their dates.
 Build results go to `build/`, which can be a link to a cache folder.
-In signoff-run-2 (`make signoff` from a clean checkout, commit c2343cb)
-the partition took 742 s to its clock tree and early views, beside the
-top's synthesis, and 1,849 s from there to its GDS and views at 7
-threads; the top took 534 s to detailed placement beside it, and about
-30 minutes from its clock tree to the end of detailed routing at 12
-threads (12 min 09 s of detailed routing), and 195 s for its final stage
-and GDS. The partition's sign-off took 2,867 s at 3 threads beside the
-top's build, and the top's sign-off 3,091 s at 7 threads
-beside the views and gate-level simulations.
+In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
+uninterrupted, 2 h 59 min in all) the partition took 765 s to its clock
+tree and early views, beside the top's synthesis, and 2,038 s from there
+to its GDS and views at 7 threads; the top took 531 s to detailed
+placement beside it. From its clock tree, which waits for the partition's
+views, the top took about 60 minutes to its GDS at 12 threads: 16 minutes
+of detailed routing and 24 minutes of routed hold ECO, whose last session
+routes the layout again. The partition's sign-off took 3,265 s at 3
+threads beside the top's build, and the top's sign-off 3,544 s at 7
+threads beside the views and gate-level simulations, then flat timing and
+the checks after it about 13 minutes.
 `make signoff` runs the two levels side by side and the checks after the
-top's GDS in two branches. It has not yet run uninterrupted to its end:
-signoff-run-2 stopped once on a race between its two makes and once at the
-top's routed hold ECO, both fixed, and its steps after the top's build
-were run by hand in the script's order. Its measured steps add up to
-about 2 h 35 min at the script's thread counts, against a target of five
-hours.
+top's GDS in two branches, and reports every step.
 
 | Folder | Contents |
 |---|---|
@@ -267,10 +260,10 @@ hours.
 
 ## Hand-off views
 
-`make views` (run views-9: lane-route-6 and top-route-9, in signoff-run-2)
+`make views` (run views-10: lane-route-7 and top-route-10, in signoff-run-3)
 writes the views of both levels from their final routed
 databases (`build/<level>/6_final.*`) into `build/views/<level>/`, and
-`make signoff` builds them after flat timing.
+`make signoff` builds them beside the top's sign-off.
 Each corner's Liberty and parasitics come from an OpenROAD session that
 loads that corner alone, and each mode's constraints from a session of
 their own.
@@ -281,12 +274,12 @@ timed by their own Liberty, for the chip that instantiates it.
 
 | View | Files in `build/views/<level>/` | How it is made | Built by |
 |---|---|---|---|
-| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-9 |
-| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-9 |
-| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-9 |
-| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-9 |
-| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-9 |
-| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-9 |
+| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-10 |
+| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-10 |
+| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-10 |
+| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-10 |
+| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-10 |
+| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-10 |
 
 Every Liberty view is an estimate, because the SRAMs inside the partition
 have a typical view only, which is derated by 10% at every corner.
@@ -301,10 +294,10 @@ reference pin, which the table pass cannot unset.
 `make liberty-check` compares the partition's slow and fast Liberty with
 flat timing of the same ports in all eight placed contexts, with a
 tolerance of 15 ps.
-On the partition's views of lane-route-6 against flat-reports-4 it passes
+On the partition's views of lane-route-7 against flat-reports-5 it passes
 at both corners:
-all 352 figures within 15 ps, the largest difference 13.2 ps (13.1 ps
-on lane-route-5 against flat-reports-3). On the
+all 352 figures within 15 ps, the largest difference 13.3 ps (13.2 ps
+in flat-reports-4, 13.1 ps in flat-reports-3). On the
 views of flat-reports-2, with single-number checks, it had failed at 126
 figures at SS and 24 at FF.
 `make liberty-check-bad` shows it failing on a slow view given as the fast
