@@ -84,3 +84,6 @@ top-signoff-10,2026-12-28,bb969b7,ltm_top,signoff,36665,6574.7,-0.038,-0.283,0.0
 views-10,2026-12-28,bb969b7,both,make views,,,,,,,,"hand-off views of lane-route-7 and top-route-10 in signoff-run-3: 22 files, 1041 s"
 flat-reports-5,2026-12-28,bb969b7,ltm_top,flat (both modes SS and FF),,,-0.046,-0.338,0.004,,,"top-route-10 with lane-route-7 on the sign-off exports of signoff-run-3: slips -45.6 ps at SS; PHY inputs +47.1 ps setup at SS and +4.0 ps hold at FF; shift passes; liberty-check passes (largest difference 13.3 ps); check-targets 16 of 16 (PHY flops 240.2 ps); see signoff-run-3.rst"
 signoff-run-3,2026-12-28,bb969b7,both,make signoff from a clean checkout,,,,,,,,"uninterrupted, 10747 s (2 h 59 min): 12 steps passed, flat failed on the slips; partition OPEN (lane-signoff-9), top OPEN on the slips and levels only (top-signoff-10); see signoff-run-3.rst"
+lane-release-2,2026-12-28,5ffd9cf,ltm_lane,signoff --release,31519,4424.8,-0.010,,0.004,,0,"lane-route-7 for release 1.1: FAIL on the open slip alone, 28 passed, recorded figures match; 50 min at 4 threads; see release-2.rst"
+ci-check-5ffd9cf,2026-12-28,5ffd9cf,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 1573 s"
+top-release-2,2026-12-28,5ffd9cf,ltm_top,signoff --release,36665,6574.7,-0.038,-0.283,0.004,,0,"top-route-10 for release 1.1: FAIL on the open slips and levels alone, 28 passed, recorded figures match; 72 min at 6 threads; see release-2.rst"

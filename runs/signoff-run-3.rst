@@ -149,6 +149,5 @@ flops 240.2 ps from the top's pin (250).
 Not run
 -------
 
-``signoff run --release`` was not run on these layouts; release 1.0 stays
-as recorded in release-1.rst. The partition's DRC judged its sampled
-windows only, as in every run.
+The release runs on these layouts are recorded in release-2.rst. The DRC
+of both levels judged its sampled windows only, as in every run.

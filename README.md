@@ -30,7 +30,7 @@ rtl, gate-level simulation and mutants, and it is open on slack, where
 the eight slips miss by up to 38.0 ps (the only timing miss left), and
 on levels. The top's routed hold ECO is now on the path to the GDS and
 routes the whole layout again, so every hold path passes (+3.7 ps at FF).
-Release 1.0 (top-route-5, lane-route-4) is unchanged.
+Release 1.1 is cut from these layouts (tag `v1.1`, section Releases).
 
 ## Targets
 
@@ -176,10 +176,25 @@ Open, each with its figure and cause in `signoff/pending`:
 - Flat timing fails on the slips alone (flat-reports-5).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
-- `signoff run --release` has not been run on the current layouts;
-  release 1.0 rests on those of its time.
 
 ## Releases
+
+### 1.1 (tag `v1.1`)
+
+Release 1.1 is cut from the layouts of signoff-run-3, the partition of
+lane-route-7 and the top of top-route-10, built by `make signoff` from a
+clean checkout of bb969b7, uninterrupted, in 2 h 59 min. It is **not
+signed off**: the slip from the pin misses at SS after four attempts, and
+the items under Open stay open with their figures. `runs/release-2.rst`
+records the release runs.
+
+- `signoff run --release` at the partition (lane-release-2) fails only on
+  its open slip (-10.3 ps): 28 checks pass, and the recorded figures match.
+- `signoff run --release` at the top (top-release-2) fails only on the
+  open slips (-38.0 ps) and on the levels check, which follows the
+  partition's open run: 28 checks pass, and the recorded figures match.
+- CI passed from a clean clone of 5ffd9cf with an empty HOME (8 passed,
+  0 failed, 26 minutes).
 
 ### 1.0 (tag `v1.0`)
 
@@ -218,7 +233,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of 7fcc989 with an empty HOME: 8 of 8, 20 minutes) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of 5ffd9cf with an empty HOME: 8 of 8, 26 minutes) |
 | `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
