@@ -18,13 +18,19 @@ module lane_rx (
     word_valid <= phy_valid;
   end
 
-  // Drive the slip request from its own flop
+  // Hold the slip request inverted. The kit's flops have only an inverting
+  // output, so the flop then drives the port buffer with no inverter between,
+  // which the slip's budget counts with the clock.
+  logic slip_n;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      phy_slip <= 1'b0;
+      slip_n <= 1'b1;
     end else begin
-      phy_slip <= slip_request;
+      slip_n <= ~slip_request;
     end
   end
+
+  assign phy_slip = ~slip_n;
 
 endmodule

@@ -44,42 +44,56 @@ foreach sink $sinks {
 puts "FLOW core_clk has [llength $sinks] sinks"
 
 # Trunk from the south pin up the channel to the spine centre, then the
-# H-tree west and east to one tap per column
+# H-tree west and east to one tap per column. Every buffer of the H-tree
+# drives one branch alone. With one centre buffer driving both halves and
+# one tap buffer driving both partitions of a column, the slips read 20 ps
+# worse at global routing (trial htree-split-1), and taking the tap stage
+# out instead cost 15 ps more, since the wire's resistance then dominates.
 lassign [[[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] xMin] pin_x
 set pin_x [expr {$pin_x / double($dbu)}]
 set trunk_net [top_clock_net clock_trunk]
-set centre_net [top_clock_net clock_centre]
-set west_net [top_clock_net clock_west]
-set east_net [top_clock_net clock_east]
 top_clock_buffer clock_trunk_buffer $clock_trunk_buffer $pin_x [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}] $port_net $trunk_net
-top_clock_buffer clock_centre_buffer $clock_trunk_buffer $centre_x $spine_y $trunk_net $centre_net
-top_clock_buffer clock_west_buffer $clock_trunk_buffer $west_x $spine_y $centre_net $west_net
-top_clock_buffer clock_east_buffer $clock_trunk_buffer $east_x $spine_y $centre_net $east_net
-
-# Give the trunk, the H-tree and the taps their wide rule (the level's setup)
-create_ndr -name clock_trunk_wide -spacing $clock_trunk_spacing -width $clock_trunk_width
-flow_check_ndr_widths clock_trunk_wide
-foreach net [list $trunk_net $centre_net $west_net $east_net] {
-    assign_ndr -ndr clock_trunk_wide -net [$net getName]
+set wide_nets [list $trunk_net]
+set branch_nets {}
+foreach side {west east} side_x [list $west_x $east_x] columns_of_side {{0 1} {2 3}} {
+    set centre_net [top_clock_net clock_centre_$side]
+    top_clock_buffer clock_centre_${side}_buffer $clock_trunk_buffer $centre_x $spine_y $trunk_net $centre_net
+    lappend wide_nets $centre_net
+    foreach column $columns_of_side {
+        set branch_net [top_clock_net clock_${side}_$column]
+        top_clock_buffer clock_${side}_buffer_$column $clock_trunk_buffer $side_x $spine_y $centre_net $branch_net
+        lappend wide_nets $branch_net
+        lappend branch_nets $branch_net
+    }
 }
 
-# Each tap feeds its column's partition pins. The column's spine flops hang
-# on a buffer beside the tap, fed one level earlier, since their own tree is
-# deeper than a partition's pin path and they are delayed to match it below.
-set tap_nets {}
+# Each tap has a buffer for the south partition's pin and one for the north
+# partition's. The column's spine flops hang on a buffer beside the taps,
+# fed one level earlier, since their own tree is deeper than a partition's
+# pin path and they are delayed to match it below.
+set south_tap_nets {}
+set north_tap_nets {}
 set column_nets {}
 set column_buffers {}
 for {set column 0} {$column < 4} {incr column} {
     lassign [lindex $columns $column] x south north
-    set tap_net [top_clock_net clock_tap_$column]
+    set branch_net [lindex $branch_nets $column]
+    foreach row {south north} {
+        set tap_net [top_clock_net clock_tap_${column}_$row]
+        top_clock_buffer clock_tap_buffer_${column}_$row $clock_trunk_buffer $x $spine_y $branch_net $tap_net
+        lappend ${row}_tap_nets $tap_net
+        lappend wide_nets $tap_net
+    }
     set column_net [top_clock_net clock_column_$column]
-    top_clock_buffer clock_tap_buffer_$column $clock_trunk_buffer $x $spine_y \
-        [expr {$column < 2 ? $west_net : $east_net}] $tap_net
-    lappend column_buffers [top_clock_buffer clock_column_buffer_$column $clock_column_buffer $x $spine_y \
-        [expr {$column < 2 ? $west_net : $east_net}] $column_net]
-    lappend tap_nets $tap_net
+    lappend column_buffers [top_clock_buffer clock_column_buffer_$column $clock_column_buffer $x $spine_y $branch_net $column_net]
     lappend column_nets $column_net
-    assign_ndr -ndr clock_trunk_wide -net [$tap_net getName]
+}
+
+# Give the trunk, the H-tree and the taps their wide rule (the level's setup)
+create_ndr -name clock_trunk_wide -spacing $clock_trunk_spacing -width $clock_trunk_width
+flow_check_ndr_widths clock_trunk_wide
+foreach net $wide_nets {
+    assign_ndr -ndr clock_trunk_wide -net [$net getName]
 }
 
 # Find the AXI clock divider behind its buffer and the scan mux. It runs off
@@ -135,11 +149,12 @@ foreach sink $sinks {
             set nearest $column
         }
     }
-    if {[string match u_lane_* $name]} {
-        set column [string index $name end]
-        $sink connect [lindex $tap_nets $column]
+    if {[string match u_lane_a* $name]} {
+        $sink connect [lindex $south_tap_nets [string index $name end]]
+    } elseif {[string match u_lane_b* $name]} {
+        $sink connect [lindex $north_tap_nets [string index $name end]]
     } elseif {$inst eq $divider} {
-        $sink connect [lindex $tap_nets 0]
+        $sink connect [lindex $south_tap_nets 0]
     } else {
         $sink connect [lindex $column_nets $nearest]
     }
