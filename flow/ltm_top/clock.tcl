@@ -53,15 +53,19 @@ lassign [[[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox] xMin] pin_x
 set pin_x [expr {$pin_x / double($dbu)}]
 set trunk_net [top_clock_net clock_trunk]
 top_clock_buffer clock_trunk_buffer $clock_trunk_buffer $pin_x [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}] $port_net $trunk_net
+# Buffers that share an input stand a few um apart, each towards its own
+# branch. Stacked in one place, their wide nets crowded the same routing
+# cells, and global routing failed at the taps of column 1 (GRT-0229 in
+# signoff-run-4).
 set wide_nets [list $trunk_net]
 set branch_nets {}
-foreach side {west east} side_x [list $west_x $east_x] columns_of_side {{0 1} {2 3}} {
+foreach side {west east} side_x [list $west_x $east_x] step {-2.0 2.0} columns_of_side {{0 1} {2 3}} {
     set centre_net [top_clock_net clock_centre_$side]
-    top_clock_buffer clock_centre_${side}_buffer $clock_trunk_buffer $centre_x $spine_y $trunk_net $centre_net
+    top_clock_buffer clock_centre_${side}_buffer $clock_trunk_buffer [expr {$centre_x + $step}] $spine_y $trunk_net $centre_net
     lappend wide_nets $centre_net
-    foreach column $columns_of_side {
+    foreach column $columns_of_side branch_step {-2.0 2.0} {
         set branch_net [top_clock_net clock_${side}_$column]
-        top_clock_buffer clock_${side}_buffer_$column $clock_trunk_buffer $side_x $spine_y $centre_net $branch_net
+        top_clock_buffer clock_${side}_buffer_$column $clock_trunk_buffer [expr {$side_x + $branch_step}] $spine_y $centre_net $branch_net
         lappend wide_nets $branch_net
         lappend branch_nets $branch_net
     }
@@ -78,9 +82,9 @@ set column_buffers {}
 for {set column 0} {$column < 4} {incr column} {
     lassign [lindex $columns $column] x south north
     set branch_net [lindex $branch_nets $column]
-    foreach row {south north} {
+    foreach row {south north} row_step {-5.0 5.0} {
         set tap_net [top_clock_net clock_tap_${column}_$row]
-        top_clock_buffer clock_tap_buffer_${column}_$row $clock_trunk_buffer $x $spine_y $branch_net $tap_net
+        top_clock_buffer clock_tap_buffer_${column}_$row $clock_trunk_buffer $x [expr {$spine_y + $row_step}] $branch_net $tap_net
         lappend ${row}_tap_nets $tap_net
         lappend wide_nets $tap_net
     }
