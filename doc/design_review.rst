@@ -386,12 +386,16 @@ pass on the RTL.
        and the double-width M6/M7 trunk (top-route-5, -30.6 to -47.1 ps
        routed at SS). A fourth, the trunk held on M6 and M7 at global
        routing (top-route-9), gave -39.2 ps, and with the routed hold ECO
-       on top of it (top-route-10) the best worst figure, -38.0 ps
-       (-45.6 ps flat).
+       on top of it (top-route-10) -38.0 ps (-45.6 ps flat).
+       A fifth took the inverter out of the partition's slip path and split
+       the H-tree into one buffer per branch (top-route-11): -21.1 ps
+       (-26.3 ps flat), the best figure. The split's gain at global routing
+       did not survive detailed routing, where the branch wires' resistance
+       sets the stages (htree-split-1).
      - open, with its best figure
      - the top's pin-timed slip slack at SS, in sign-off and flat timing
-       (top-record-5, flat timing of top-route-5; top-signoff-10,
-       flat-reports-5)
+       (top-record-5, flat timing of top-route-5; top-signoff-11,
+       flat-reports-6)
    * - R3-2
      - The partition cannot meet an SS slip budget of 895 ps: it leaves
        75 ps from the partition pin, while the slip flop's clock-to-output,
@@ -403,6 +407,9 @@ pass on the RTL.
        derivation from top-route-9's measured trunk: 858.6 to 864.8 ps at
        SS, while the partition's own slip path leaves room for 818 ps, and
        its constraints keep 800 ps.
+       Without the slip inverter the partition meets 800 ps with 3.6 ps to
+       spare (lane-signoff-10); the derivation was not made again from
+       top-route-11.
      - open
      - the partition's slip slack in its ``signoff run``; run budgets-9
    * - R3-3

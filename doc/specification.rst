@@ -919,9 +919,17 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south pin between A1 and A2.
-A ``BUFx16f`` beside the pin drives the trunk up that channel to a second one
-at the spine centre, which drives one buffer for each half of the spine, and
-each half drives the taps of its two columns.
+A ``BUFx16f`` beside the pin drives the trunk up that channel to the spine
+centre.
+There one buffer drives each half of the spine, and in each half one buffer
+drives each column's tap, where one buffer drives each partition pin.
+Every buffer of the H-tree thus drives one branch alone, and the buffers of
+a pair stand a few um apart, each towards its branch.
+Shared buffers, one at the centre for both halves and one at each tap for
+both partitions, left the slips 20 ps worse at global routing, and taking
+the taps out cost 15 ps more (run htree-split-1).
+After detailed routing the split gave the same stage delays as the shared
+buffers, since the routed wires' resistance sets them (top-route-11).
 The trunk, H-tree and tap buffers are SLVT, and their nets are routed at
 double spacing, because the PHY timing counts every picosecond from the pin
 to the partitions.
@@ -939,9 +947,8 @@ The first full pass, with LVT ``BUFx12f`` and default wires, measured 21 ps
 for the pin buffer, 35 ps for the centre buffer, 70 ps from the centre to
 the half-spine buffers' outputs and 40 ps for a tap buffer, 206 ps to the
 farthest partition pin at SS (run top-route-2).
-Each tap feeds the ``core_clk`` pins of its column's two partitions.
-The column's spine flops hang on a column buffer beside the tap, fed from
-the half-spine net, because their own tree, with the clock gates, is deeper
+The column's spine flops hang on a column buffer beside the tap buffers, fed
+from the column's branch of the H-tree, because their own tree, with the clock gates, is deeper
 than the path from a tap to a partition pin.
 The tree builder builds only the trees below the column buffers, the gated
 nets, the ``axi_clk`` tree and the ``aux_clk`` tree, each by name.
@@ -970,7 +977,13 @@ pins.
 At the slow corner with estimated wires this gives them an arrival of about
 90 ps after the partition pin, of which about 20 ps is the port's own wire
 under the partition's modelled port driver (run lane-route-4).
-The slip flop, its inverter and its port buffer are SLVT.
+The slip flop and its port buffer are SLVT.
+The kit's flops have only an inverting output, so the flop holds the slip
+request inverted and drives the port buffer directly, which saves an
+inverter of about 12 ps (run lane-slip-probe-1).
+One stage on the early branch, the root buffer driving the flops, gave the
+slip flop a clock slew of 118 ps and a slower clock-to-output, so the branch
+keeps two stages.
 The PHY flops head the two scan chains, so that only one hop of each chain
 leaves the early branch for the late one.
 The flow's clock file (``flow/<level>/clock.tcl``) holds both trees, and
@@ -1275,6 +1288,8 @@ At SS the partition's own slip path leaves room for 818 ps at most, 40 to
 Both stay as they are while the slip's architecture is open (design review,
 R3-1 and R3-2), and the partition's sign-off figure for the slip is read
 against that.
+Without the inverter the partition meets 800 ps with 3.6 ps to spare
+(lane-signoff-10); the derivation was not made again from top-route-11.
 
 PHY window
 ~~~~~~~~~~
@@ -1282,8 +1297,9 @@ PHY window
 The slip must reach its die pin 650 ps before the next edge at the top's pin,
 which leaves 320 ps at SS after the setup uncertainty.
 Its path is the clock to the slip flop, the flop's clock-to-output, the
-partition's inverter and port buffer, and the top's ``scan_en`` gate and port
-buffer.
+partition's port buffer, and the top's ``scan_en`` gate and port buffer.
+Up to lane-route-7 an inverter followed the flop, which the table below
+still shows.
 
 .. list-table:: Slip path, worst partition (b0)
    :header-rows: 1
@@ -1329,6 +1345,10 @@ With the cells of top-route-2 the slip flop's clock must arrive within
 The trunk alone takes 170.7 to 177.9 ps to the partition pins, which leaves
 16 to 23 ps from the partition pin to the slip flop, against the 64 ps that
 the partition's early branch takes.
+In top-route-11, without the inverter, sign-off puts the slip of b1 at
+341.1 ps: 169.4 ps of clock to the partition pin, 134.7 ps through the
+partition's timing view and 37.1 ps of the top's gate, port buffer and wire
+(top-signoff-11, -21.1 ps).
 
 The PHY inputs are captured by flops on the same early branch.
 Their hold is met by a pad, the delay from the partition pin to the input

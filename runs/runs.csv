@@ -87,3 +87,12 @@ signoff-run-3,2026-12-28,bb969b7,both,make signoff from a clean checkout,,,,,,,,
 lane-release-2,2026-12-28,5ffd9cf,ltm_lane,signoff --release,31519,4424.8,-0.010,,0.004,,0,"lane-route-7 for release 1.1: FAIL on the open slip alone, 28 passed, recorded figures match; 50 min at 4 threads; see release-2.rst"
 ci-check-5ffd9cf,2026-12-28,5ffd9cf,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 1573 s"
 top-release-2,2026-12-28,5ffd9cf,ltm_top,signoff --release,36665,6574.7,-0.038,-0.283,0.004,,0,"top-route-10 for release 1.1: FAIL on the open slips and levels alone, 28 passed, recorded figures match; 72 min at 6 threads; see release-2.rst"
+lane-slip-probe-1,2026-12-28,33fae1b,ltm_lane,scratch timing and clock tree trial,,,,,,,,"cell swaps on lane-route-7 with its SPEF: every larger cell on the slip path is slower, the slip inverter costs 11.9 ps; one-stage early branch from lane-route-7's placement: slip -22 ps at global routing against -13 ps, clock slew 118 ps at the slip flop; see lane-slip-probe-1.rst"
+htree-split-1,2026-12-28,33fae1b,ltm_top,clock tree to global routing (4 variants),,,-0.010,-0.045,0.015,,,"from top-route-10's placement: no tap buffers -44.4 ps, with BUFx24 hubs -49.6 ps, one buffer per branch -9.7 ps (taken), shared taps -13.2 ps, against -29.7 ps for top-route-10 at global routing; figures of the variant taken; see htree-split-1.rst"
+lane-route-8,2026-12-28,6d67a08,ltm_lane,routed (signoff-run-4),31518,4442.1,0.004,0.000,0.006,0,0,"slip flop drives the port buffer with no inverter: slip +3.6 ps at SS against the 800 ps budget (-10.3 ps on lane-route-7); 1735 s at 7 threads"
+lane-signoff-10,2026-12-28,6d67a08,ltm_lane,signoff run,31518,4442.1,0.004,,0.006,,0,"FAIL: 26 passed, clocks failed on one clock pin at 60.5 ps at TT (limit 60); slack passes, so the pending row of the slip was removed; mutants 100% and 90%, IR 0.34%; 2521 s at 3 threads"
+top-route-11,2026-12-28,0c0c520,ltm_top,routed with ECO (signoff-run-4),36665,6720.6,-0.021,-0.121,0.001,0,0,"H-tree with one buffer per branch, buffer pairs set apart after GRT-0229 at 6d67a08; slips -21.1 ps at SS (-38.0 ps on top-route-10); 52 min from the clock tree at 12 threads"
+top-signoff-11,2026-12-28,0c0c520,ltm_top,signoff run,36665,6720.6,-0.021,-0.121,0.001,,0,"FAIL: 26 passed, clocks failed on 2 clock pins at 60.9 ps at TT, slack open on the 8 slips (-21.1 ps, 121.1 ps in all), levels open; hold +0.7 ps at FF; IR 1.85% and 1.73%; mutants 90% and 95%; 3574 s at 7 threads"
+flat-reports-6,2026-12-28,0c0c520,ltm_top,flat (both modes SS and FF),,,-0.026,-0.160,0.001,,,"top-route-11 with lane-route-8 on the sign-off exports of signoff-run-4: slips -26.3 ps at SS; PHY inputs +33.5 ps setup at SS and +0.7 ps hold at FF; shift passes; see signoff-run-4.rst"
+views-11,2026-12-28,0c0c520,both,make views,,,,,,,,"hand-off views of lane-route-8 and top-route-11 in signoff-run-4: 1044 s"
+signoff-run-4,2026-12-28,6d67a08,both,make signoff from a clean checkout (completed by hand),,,,,,,,"the top's first global routing stopped (GRT-0229); the top was rebuilt by hand at 0c0c520 and the remaining steps run in order; partition FAIL on one clock pin's slew (lane-signoff-10), top FAIL on clock-pin slew with slips and levels open (top-signoff-11), flat fails on the slips (-26.3 ps), liberty check misses at 1 of 352 figures (15.05 ps); see signoff-run-4.rst"

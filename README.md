@@ -14,74 +14,74 @@ shared logic forms a spine between the two partition rows.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-10; `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-7.
+GDS of run top-route-11; `doc/images/ltm_lane_routed.png` shows the
+partition of lane-route-8.
 
 The design is **not signed off**. The slip from the pin misses at SS after
-four attempts and stays open with its best figure (below).
+five attempts and stays open with its best figure, and both levels now miss
+the clock-pin slew limit by under 1 ps on one leaf each (below).
 
-The current layouts are the partition of lane-route-7 and the top of
-top-route-10, both built by `make signoff` from a clean checkout of commit
-bb969b7 in run signoff-run-3 (`runs/signoff-run-3.rst`), which ran
-uninterrupted in 2 h 59 min. The partition's sign-off (lane-signoff-9) is
-OPEN on its slip alone (-10.3 ps). The top's sign-off (top-signoff-10) is
-OPEN: 27 checks pass, among them DRC, clocks, electrical, IR drop, LVS,
-rtl, gate-level simulation and mutants, and it is open on slack, where
-the eight slips miss by up to 38.0 ps (the only timing miss left), and
-on levels. The top's routed hold ECO is now on the path to the GDS and
-routes the whole layout again, so every hold path passes (+3.7 ps at FF).
-Release 1.1 is cut from these layouts (tag `v1.1`, section Releases).
+The current layouts are the partition of lane-route-8 and the top of
+top-route-11, built in run signoff-run-4 (`runs/signoff-run-4.rst`) from a
+clean checkout of commit 6d67a08. The top's first global routing stopped
+there, so the top was built again at commit 0c0c520 and the remaining steps
+were run by hand. The partition's slip now meets its budget (+3.6 ps), and
+its sign-off (lane-signoff-10) fails only on one clock pin's slew at TT
+(60.5 ps against 60 ps). The top's sign-off (top-signoff-11) fails on
+clock-pin slew at two pins (60.9 ps) and is open on slack, where the eight
+slips miss by up to 21.1 ps (38.0 ps before), and on levels. Release 1.1
+(tag `v1.1`) is cut from the layouts of signoff-run-3 and is not rebuilt
+from these.
 
 ## Targets
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-The figures are those of the current layouts, both built in signoff-run-3
-from commit bb969b7: the partition of lane-route-7, signed off in
-lane-signoff-9, and the top of top-route-10, signed off in top-signoff-10
-and timed flat in flat-reports-5. Release 1.0
-consists of the partition of lane-route-4 (commit 7f7e85e) and the top of
-top-route-5 (commit e51e9ae); where another run had the better figure, the
-table gives it too.
+The figures are those of the current layouts, built in signoff-run-4: the
+partition of lane-route-8 (commit 6d67a08), signed off in lane-signoff-10,
+and the top of top-route-11 (commit 0c0c520), signed off in top-signoff-11
+and timed flat in flat-reports-6. Release 1.1 consists of the partition of
+lane-route-7 and the top of top-route-10 (commit bb969b7); where another run
+had the better figure, the table gives it too.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | -10.3 ps on `phy_slip` (budget of 800 ps, against 858.6 to 864.8 ps derived from the measured trunk in budgets-9); every other path meets setup | lane-signoff-9 (bb969b7) |
-| Partition hold slack | 0 ps | +4.3 ps worst; the slip is timed from the pin in shift mode too (-49.7 ps against the mean arrival in lane-release-1) | lane-signoff-9 |
-| Partition port skew, core_clk, SS | 50 ps | 22.2 ps (PHY flops listed as clocked apart) | lane-signoff-9 |
-| Partition clock-pin slew | 60 ps at TT | 54.6 ps | lane-signoff-9 |
-| Partition clock latency, mean at SS | | 215.9 ps | lane-signoff-9 |
-| Partition static IR drop | 1.0% | 0.34% | lane-signoff-9 |
-| Partition power, workload | | 31.6 mW | lane-signoff-9 |
-| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-9 |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass (DRC on 36 of 120 windows; on lane-route-5, 36 more drawn with `--seed 2` passed too) | lane-signoff-9; lane-drc-seed2 |
-| Partition cells | planned about 31,500 | 31,519 synthesized | lane-signoff-9 |
-| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-9 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-9, top-signoff-10 |
-| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-9, top-signoff-10 |
-| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-9, top-signoff-10 |
-| Top PHY slip from the pin, SS | 0 ps | -38.0 ps routed and extracted (8 slips, 282.7 ps in all), the best worst figure of four attempts; -39.2 ps in top-route-9 before the routed ECO, -30.6 to -47.1 ps in top-route-5, -65.8 ps in top-route-7 | top-signoff-10 (bb969b7) |
-| Top PHY inputs from the pin | 0 ps | setup at SS +47.1 ps flat; hold at FF +3.7 ps after the routed hold ECO (-5.5 ps at 19 inputs in top-signoff-9 without it; +4.0 ps flat) | top-signoff-10; flat-reports-5 |
-| Top other setup and hold | 0 ps | met in both modes at SS, TT and FF (hold +3.7 ps at FF in func, +9.0 ps in shift, +30.6 ps at SS) | top-signoff-10 |
-| Top data slew, SS | 320 ps | 265.8 ps worst | top-signoff-10 |
-| Top clock-pin slew | 60 ps at TT | 50.5 ps (72.1 ps in top-route-6) | top-signoff-10 |
-| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-10 |
-| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules; on top-route-7 also on 240 more drawn with `--seed 2` (M6.W.3 at 10 and M4.W.3 at 4 places in top-release-1) | top-signoff-10; top-drc-seed2 |
-| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-10 |
-| Top levels check | partitions signed off | open: the partition's run is open on its slip | top-signoff-10 |
-| Top power, workload | | 263.2 mW | top-signoff-10 |
-| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-10 |
-| Top detailed routing | | 0 violations in 5 passes, 13 min 45 s at 12 threads, and again after the ECO in 5 passes (5 h 13 min in top-route-6) | top-route-10 |
-| Flat timing, func, PHY from the pin | 0 ps | setup -45.6 ps at SS on the 8 slips (-47.2 ps in flat-reports-4, -73.9 ps in flat-reports-3), PHY inputs +47.1 ps; +73 ps at FF; hold +25 ps at SS and +4.0 ps at FF | flat-reports-5 (top-route-10) |
-| Flat timing, shift | 0 ps | setup +762 ps, hold +32 ps at SS and +11 ps at FF | flat-reports-5 |
-| Insertion to any core_clk flop, SS | 595 ps | 425.3 ps | flat-reports-5 (`make check-targets`) |
-| Insertion through the divider, SS | 714 ps | 450.3 ps | flat-reports-5 |
-| Skew across partitions, SS | 100 ps | 59.8 ps | flat-reports-5 |
-| PHY flops from the top's clock pin, SS | 250 ps in the target check, 194 ps from the slip window with the cells of top-route-9 | 240.2 ps, passes the target check (268.1 ps in flat-reports-3) | flat-reports-5 |
-| Liberty of the partition against flat timing | within 15 ps | pass: 352 figures at SS and 352 at FF, largest difference 13.3 ps | flat-reports-5 (`make liberty-check`) |
-| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-5 |
-| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
-| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-3 (`make gate-sim`) |
+| Partition setup slack, SS | 0 ps | +3.6 ps on `phy_slip` against the budget of 800 ps (-10.3 ps in lane-signoff-9, with an inverter after the slip flop); every other path meets setup | lane-signoff-10 (6d67a08) |
+| Partition hold slack | 0 ps | +5.9 ps worst; the slip is timed from the pin in shift mode too | lane-signoff-10 |
+| Partition port skew, core_clk, SS | 50 ps | 30.2 ps (PHY flops listed as clocked apart) | lane-signoff-10 |
+| Partition clock-pin slew | 60 ps at TT | **60.5 ps on one of 4,244 pins, fails** (54.6 ps in lane-signoff-9) | lane-signoff-10 |
+| Partition clock latency, mean at SS | | 228.7 ps | lane-signoff-10 |
+| Partition static IR drop | 1.0% | 0.32% VDD, 0.34% VSS | lane-signoff-10 |
+| Partition power, workload | | 31.6 mW | lane-signoff-10 |
+| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-10 |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 120 windows) | lane-signoff-10 |
+| Partition cells | planned about 31,500 | 31,518 synthesized | lane-signoff-10 |
+| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-10 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-10, top-signoff-11 |
+| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-10, top-signoff-11 |
+| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-10, top-signoff-11 |
+| Top PHY slip from the pin, SS | 0 ps | **-21.1 ps** routed and extracted (8 slips, 121.1 ps in all), the best figure of five attempts; -38.0 ps in top-route-10 | top-signoff-11 (0c0c520) |
+| Top PHY inputs from the pin | 0 ps | setup at SS +33.5 ps flat; hold at FF +0.7 ps (+0.7 ps flat) | top-signoff-11; flat-reports-6 |
+| Top other setup and hold | 0 ps | met in both modes at SS, TT and FF (setup +1.9 ps at SS, hold +0.7 ps at FF in func, +5.9 ps in shift) | top-signoff-11 |
+| Top data slew, SS | 320 ps | 272.7 ps worst | top-signoff-11 |
+| Top clock-pin slew | 60 ps at TT | **60.9 ps on 2 of 7,438 pins, fails** (50.5 ps in top-signoff-10) | top-signoff-11 |
+| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-11 |
+| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-11 |
+| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-11 |
+| Top levels check | partitions signed off | open: the partition's run fails on its clock-pin slew | top-signoff-11 |
+| Top power, workload | | 263.4 mW | top-signoff-11 |
+| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-11 |
+| Top detailed routing | | 0 violations in 5 passes, 11 min 20 s at 12 threads, and again after the ECO in 7 passes | top-route-11 |
+| Flat timing, func, PHY from the pin | 0 ps | setup -26.3 ps at SS on the 8 slips (-45.6 ps in flat-reports-5), PHY inputs +33.5 ps; +76 ps at FF; hold +17 ps at SS and +0.7 ps at FF | flat-reports-6 (top-route-11) |
+| Flat timing, shift | 0 ps | setup +808 ps, hold +29 ps at SS and +7 ps at FF | flat-reports-6 |
+| Insertion to any core_clk flop, SS | 595 ps | 456.3 ps | flat-reports-6 (`make check-targets`) |
+| Insertion through the divider, SS | 714 ps | 441.8 ps | flat-reports-6 |
+| Skew across partitions, SS | 100 ps | 97.1 ps (59.8 ps in flat-reports-5) | flat-reports-6 |
+| PHY flops from the top's clock pin, SS | 250 ps in the target check, 194 ps from the slip window with the cells of top-route-9 | 234.1 ps, passes the target check | flat-reports-6 |
+| Liberty of the partition against flat timing | within 15 ps | **fails at 1 of 352 figures at SS** (rec_data[0] of b2, 15.05 ps); all 352 at FF pass | flat-reports-6 (`make liberty-check`) |
+| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-6 |
+| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-4 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
+| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-4 (`make gate-sim`) |
 
 ## Closed and open
 
@@ -108,11 +108,15 @@ Closed:
   standing wires it had left 12 M2 spacing violations on the clock trunk
   in signoff-run-2. It writes its database before any extraction, so the
   router's patch wires stay.
-- Hold at the top's PHY inputs at FF (+3.7 ps in top-signoff-10, +4.0 ps
-  flat, against -5.5 ps at 19 inputs in top-signoff-9): the routed ECO
-  pads what detailed routing took from the pads sized at global routing.
+- Hold at the top's PHY inputs at FF (+0.7 ps in top-signoff-11 and flat,
+  against -5.5 ps at 19 inputs in top-signoff-9): the routed ECO pads what
+  detailed routing took from the pads sized at global routing.
+- The partition's slip meets its budget of 800 ps (+3.6 ps,
+  lane-signoff-10): the slip flop holds the request inverted and drives the
+  port buffer with no inverter (lane-slip-probe-1).
 - `make signoff` ran uninterrupted from a clean checkout in 2 h 59 min
-  (signoff-run-3), against the target of five hours.
+  (signoff-run-3), against the target of five hours. signoff-run-4 took
+  about 3 h 4 min with one restart of the top's build by hand.
 - The top's static IR drop (1.85% on VDD with every partition drawing its
   workload power, top-power-5). The release run read 0.44%, because the
   partition's Liberty carries no power and the top's configuration gave the
@@ -125,9 +129,6 @@ Closed:
 - Reset tests for every case the requirements name (specification,
   section Resets, subsection Reset tests) and tests for the surviving
   mutants; what still survives is explained in the bench's record.
-- The top's clock-pin slew (50.9 ps at TT in top-signoff-7, 50.5 ps in
-  top-signoff-10): leaf nets wider than 40 um are split, past the tree
-  builder's dummy loads.
 - The top's DRC (top-signoff-7, top-signoff-9 and top-signoff-10, 240
   windows each): the
   trunk takes three times the width on M6 and M7, and the partition's PHY branch three times the
@@ -136,15 +137,12 @@ Closed:
 - The top's detailed routing time: 25 minutes in top-route-7 and 12 in
   top-route-9 against 5 h 13 min, since the tree builder no longer puts a
   double-spacing rule on 250 clock nets (`-apply_ndr none`).
-- The partition's Liberty against flat timing: its setup and hold are
-  derated tables, and all 352 figures at SS and at FF lie within 15 ps of
-  flat timing (flat-reports-3 to flat-reports-5).
 - The partition's shift-mode slip hold (+5.9 ps, lane-signoff-7): the slip
   is timed from the pin in shift mode too.
-- The PHY flops' clock from the top's pin: 240.2 ps against the target
-  check's 250 ps (flat-reports-5; 268.1 ps in flat-reports-3), with the
+- The PHY flops' clock from the top's pin: 234.1 ps against the target
+  check's 250 ps (flat-reports-6; 268.1 ps in flat-reports-3), with the
   trunk held on M6 and M7.
-- PHY input setup at SS at the top (+47.1 ps flat, flat-reports-5; -3.7 ps
+- PHY input setup at SS at the top (+33.5 ps flat, flat-reports-6; -3.7 ps
   in top-signoff-7): the pads are sized at global routing on the routed
   trunk.
 - `make signoff`'s two makes on one build folder no longer remove each
@@ -155,25 +153,33 @@ Closed:
 Open, each with its figure and cause in `signoff/pending`:
 
 - The slip from the pin (design review R3-1, R3-2) misses at SS after
-  four attempts, each recorded: the SLVT trunk with the partition's early
+  five attempts, each recorded: the SLVT trunk with the partition's early
   branch (top-route-3), the slip gate (top-route-4), the double-width
-  M6/M7 trunk (top-route-5: 30.6 to 47.1 ps) and the trunk held on M6 and
-  M7 at global routing (top-route-9: 39.2 ps). On top-route-10 it misses
-  by up to 38.0 ps, the best worst figure (-45.6 ps flat). The trunk alone
-  reaches a partition pin in 170.7 to 177.9 ps, the partition's early
-  branch takes about 64 ps more, and the cells of the slip path 125.8 ps,
-  against 320 ps for the whole path (budgets-9). Closing it needs a
-  decision on the architecture: a PHY clock that does not pass through the
-  spine, or a slip budget settled with the PHY's owner.
-- The partition's own slip (setup -10.3 ps, lane-signoff-9) against its
-  budget of 800 ps. Derived from the measured trunk, the budget is 858.6
-  to 864.8 ps at SS, while the partition's slip path leaves room for
-  818 ps, and its minimum PHY input delay of -90 ps lies above the
-  derived -117 to -163 ps, so the top pads the rest (specification,
-  section Port budgets). The budgets stay until the slip is settled.
-- The top's levels check, open only because the partition's run is open
-  on its slip.
-- Flat timing fails on the slips alone (flat-reports-5).
+  M6/M7 trunk (top-route-5), the trunk held on M6 and M7 at global routing
+  (top-route-9, top-route-10: 38.0 ps), and the slip flop driving the port
+  buffer with the H-tree split into one buffer per branch (top-route-11).
+  On top-route-11 it misses by up to 21.1 ps, the best figure (-26.3 ps
+  flat). The clock reaches partition b1's pin in 169.4 ps, the partition
+  takes 134.7 ps to its slip pin and the top's gate and buffer 37.1 ps,
+  against 320 ps for the whole path. The routed H-tree wires carry 1.3 to
+  2.3 kOhm each, which sets those stages, so the split that gained 20 ps
+  at global routing gained nothing routed (htree-split-1). Closing it
+  needs lower-resistance trunk wiring, a PHY clock that does not pass
+  through the spine, or a slip budget settled with the PHY's owner.
+- Clock-pin slew at TT, just over 60 ps on one leaf at each level: 60.5 ps
+  at one register of the partition's register slave (lane-signoff-10) and
+  60.9 ps at two registers of the top's AUX FIFO (top-signoff-11). A split
+  or stronger leaf buffer is the fix, which needs both levels built and
+  signed off again.
+- The partition's PHY budgets depart from the derivation in two places
+  (specification, section Port budgets): the slip's 800 ps against 858.6
+  to 864.8 ps derived at SS from top-route-9, and the minimum input delay
+  of -90 ps against -117 to -163 ps, which the top pads. They were not
+  derived again from top-route-11.
+- The top's levels check, open because the partition's run fails.
+- Flat timing fails on the slips alone (flat-reports-6).
+- The partition's Liberty misses flat timing by 15.05 ps against 15 ps at
+  one of 352 figures at SS (flat-reports-6).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
 
@@ -260,6 +266,10 @@ threads beside the views and gate-level simulations, then flat timing and
 the checks after it about 13 minutes.
 `make signoff` runs the two levels side by side and the checks after the
 top's GDS in two branches, and reports every step.
+In signoff-run-4 the partition took 597 s to its early views and
+1,735 s to its GDS, and the top 52 minutes from its clock tree to its GDS
+at 12 threads (11 minutes of detailed routing, 19 of routed ECO); the
+sign-offs took 2,521 s and 3,574 s.
 
 | Folder | Contents |
 |---|---|
@@ -275,7 +285,7 @@ top's GDS in two branches, and reports every step.
 
 ## Hand-off views
 
-`make views` (run views-10: lane-route-7 and top-route-10, in signoff-run-3)
+`make views` (run views-11: lane-route-8 and top-route-11, in signoff-run-4)
 writes the views of both levels from their final routed
 databases (`build/<level>/6_final.*`) into `build/views/<level>/`, and
 `make signoff` builds them beside the top's sign-off.
