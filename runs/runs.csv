@@ -96,3 +96,4 @@ top-signoff-11,2026-12-28,0c0c520,ltm_top,signoff run,36665,6720.6,-0.021,-0.121
 flat-reports-6,2026-12-28,0c0c520,ltm_top,flat (both modes SS and FF),,,-0.026,-0.160,0.001,,,"top-route-11 with lane-route-8 on the sign-off exports of signoff-run-4: slips -26.3 ps at SS; PHY inputs +33.5 ps setup at SS and +0.7 ps hold at FF; shift passes; see signoff-run-4.rst"
 views-11,2026-12-28,0c0c520,both,make views,,,,,,,,"hand-off views of lane-route-8 and top-route-11 in signoff-run-4: 1044 s"
 signoff-run-4,2026-12-28,6d67a08,both,make signoff from a clean checkout (completed by hand),,,,,,,,"the top's first global routing stopped (GRT-0229); the top was rebuilt by hand at 0c0c520 and the remaining steps run in order; partition FAIL on one clock pin's slew (lane-signoff-10), top FAIL on clock-pin slew with slips and levels open (top-signoff-11), flat fails on the slips (-26.3 ps), liberty check misses at 1 of 352 figures (15.05 ps); see signoff-run-4.rst"
+ci-check-609337f,2026-12-28,609337f,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, about 1070 s"

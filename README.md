@@ -31,7 +31,8 @@ its sign-off (lane-signoff-10) fails only on one clock pin's slew at TT
 clock-pin slew at two pins (60.9 ps) and is open on slack, where the eight
 slips miss by up to 21.1 ps (38.0 ps before), and on levels. Release 1.1
 (tag `v1.1`) is cut from the layouts of signoff-run-3 and is not rebuilt
-from these.
+from these. CI from a clean clone of 609337f with an empty HOME passed 8 of
+8 in about 18 minutes.
 
 ## Targets
 
