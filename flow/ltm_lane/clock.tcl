@@ -170,3 +170,10 @@ foreach net [$block getNets] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+
+# Repair the leaves' slew on estimated wires at the slow corner, with the
+# SRAMs and the PHY flops on their leaves
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/lib/clock_leaves.tcl
+flow_clock_leaf_repair $clock_slew_limit $clock_leaf_span

@@ -78,6 +78,11 @@ set clock_early_spacing {*2}
 set clock_early_width {M1:M3 *2 M4:M7 *3 M8:M9 *2}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# Leaf slew repair (flow/lib/clock_leaves.tcl), as at the top: a leaf that
+# also carried an SRAM's clock pin, estimated at 70.8 ps at SS, read 60.5 ps
+# at TT once routed (lane-signoff-10), against the limit of 60 ps at TT.
+set clock_slew_limit 52.0
+set clock_leaf_span 40.0
 
 # repair of slew and capacitance, in percent of their limits
 set repair_slew_margin 0

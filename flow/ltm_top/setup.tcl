@@ -133,8 +133,11 @@ set clock_delay_stage 35.0
 set clock_divider_flop SDFHx4_ASAP7_75t_L
 set clock_divider_inverter INVx4_ASAP7_75t_L
 # Clock-pin slew at the slow corner on estimated wires, above which a
-# driver is upsized. It stands for the limit of 60 ps at TT.
-set clock_slew_limit 65.0
+# driver is upsized, or its leaf split once the driver is the largest. It
+# stands for the limit of 60 ps at TT: at 65 ps, a leaf estimated at 60.3 ps
+# read 60.9 ps at TT once routed (top-signoff-11), so the routed TT slew can
+# reach the slow-corner estimate; 52 ps leaves about a tenth of the limit.
+set clock_slew_limit 52.0
 # A leaf net whose clock pins spread wider than this, in um, is split between
 # its driver and a copy of it placed among the far pins: upsizing alone left
 # 67.2 ps at TT on seven merge-node flops spread over 60 um behind one
