@@ -165,3 +165,68 @@ set file [open $view w]
 puts $file [join $rewritten \n]
 close $file
 puts "FLOW wrote $count setup and hold tables into $view"
+
+# Write the early view of this corner
+# write_timing_model gives each output one clock-to-output arc, from the late
+# path, and the level above applies its early derate to that. The early path
+# is faster still, because the kit's pins take the low end of their
+# capacitance range in min analysis: rec_data[0] left the partition 20 ps
+# sooner at SS than its arc said, which made the top's hold at the spine
+# flops look up to 15 ps better than flat timing (the Liberty check of
+# signoff-run-4). A copy of the view with each clock-to-output table lowered
+# by the late minus the early arrival, both without derates and from an
+# ideal edge, serves as the minimum view.
+unset_timing_derate
+set_input_transition 0 [get_ports core_clk]
+unset_output_delay [all_outputs]
+set_output_delay 0 -clock core_clk [all_outputs]
+set spreads [dict create]
+foreach port [all_outputs] {
+    set arrivals {}
+    foreach delay {max min} {
+        foreach edge {rise fall} {
+            set path [lindex [find_timing_paths -path_delay $delay -${edge}_to $port] 0]
+            if {$path ne ""} {
+                lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+            }
+        }
+    }
+    if {[llength $arrivals] == 4} {
+        lassign $arrivals late_rise late_fall early_rise early_fall
+        dict set spreads [get_full_name $port] [dict create cell_rise [expr {$late_rise - $early_rise}] \
+            cell_fall [expr {$late_fall - $early_fall}]]
+    }
+}
+set early_view $views/${design}_${corner}_early.lib
+set early_lines {}
+set pin ""
+set arc ""
+set table ""
+set lowered 0
+foreach line $rewritten {
+    if {[regexp {^library \((\S+)\) \{} $line -> name]} {
+        set line "library (${name}_early) \{"
+    }
+    if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+        set arc ""
+    }
+    regexp {timing_type : (\w+);} $line -> arc
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+        if {$arc eq "rising_edge" && [string match cell_* $table] && ![dict exists $spreads $pin]} {
+            flow_fail "no early and late arrival at $pin for its clock-to-output arc"
+        }
+    }
+    if {$arc eq "rising_edge" && [string match cell_* $table] && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
+        set spread [dict get $spreads $pin $table]
+        set values [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $spread}] }]
+        set line "${indent}values(\"[join $values ,]\");"
+        set table ""
+        incr lowered
+    }
+    lappend early_lines $line
+}
+set file [open $early_view w]
+puts $file [join $early_lines \n]
+close $file
+puts "FLOW wrote $early_view, $lowered clock-to-output tables lowered by up to\
+    [format %.1f [tcl::mathfunc::max {*}[lmap {port spread} $spreads { tcl::mathfunc::max {*}[dict values $spread] }]]] ps"

@@ -17,6 +17,7 @@ if {$corner ni {slow fast}} {
     fail "unknown corner $corner"
 }
 set view [setting LIBERTY_VIEW build/views/ltm_lane/ltm_lane_$corner.lib]
+set early_view [setting LIBERTY_EARLY build/views/ltm_lane/ltm_lane_${corner}_early.lib]
 set flat [setting LIBERTY_FLAT build/flat/func_$corner/lane_ports.tsv]
 set top_dir [setting FLAT_TOP_DIR build/signoff/ltm_top]
 set top_netlist [setting FLAT_TOP_NETLIST $top_dir/layout/final.v]
@@ -25,14 +26,14 @@ set top_spef [setting FLAT_TOP_SPEF $top_dir/parasitics/$spef_name.spef]
 set sdc [setting FLAT_SDC constraints/ltm_top.sdc]
 set out [setting LIBERTY_OUT build/liberty/$corner]
 set lanes {u_lane_a0 u_lane_a1 u_lane_a2 u_lane_a3 u_lane_b0 u_lane_b1 u_lane_b2 u_lane_b3}
-foreach file [list $view $flat $top_netlist $top_spef $sdc] {
+foreach file [list $view $early_view $flat $top_netlist $top_spef $sdc] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
 }
 file mkdir $out
 file delete -force $out/liberty.tsv
-puts "LIBERTY $view against $flat, results in $out"
+puts "LIBERTY $view and $early_view against $flat, results in $out"
 sta::set_thread_count [setting FLAT_THREADS 4]
 
 # Read the flat run's figures of the sampled ports
@@ -60,7 +61,9 @@ foreach line [lrange $lines 1 end] {
 }
 puts "LIBERTY [dict size $flat_values] flat figures read"
 
-# Read the kit at the one corner, then the partition's view
+# Read the kit at the one corner, then the partition's views
+# The view's clock-to-output arcs come from the late paths, so the early view
+# times the minimum side.
 if {![info exists ::env(FLOW_BUILD)]} {
     set ::env(FLOW_BUILD) build
 }
@@ -70,8 +73,11 @@ set kit_corner [dict get {slow SS fast FF} $corner]
 foreach lib [concat [kit_cell_libs $kit_corner L] [kit_cell_libs $kit_corner SL]] {
     read_liberty $lib
 }
-if {[catch {read_liberty $view} message]} {
+if {[catch {read_liberty -max $view} message]} {
     fail "cannot read $view: $message"
+}
+if {[catch {read_liberty -min $early_view} message]} {
+    fail "cannot read $early_view: $message"
 }
 if {[get_lib_cells -quiet */ltm_lane] eq ""} {
     fail "$view holds no cell ltm_lane"
