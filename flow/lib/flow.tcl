@@ -258,22 +258,3 @@ proc flow_port_names {patterns} {
     }
     return $names
 }
-
-# Take the port buffer off an output, so that its driver drives the port
-proc flow_unbuffer_output {name} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm $name] getNet]
-    set driver [$port_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        flow_fail "$name has no port buffer"
-    }
-    set buffer [$driver getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$input_net getITerms] {
-        $iterm disconnect
-        $iterm connect $port_net
-    }
-    odb::dbNet_destroy $input_net
-    puts "FLOW $name driven without a port buffer"
-}

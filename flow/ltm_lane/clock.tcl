@@ -145,18 +145,14 @@ assign_ndr -ndr clock_phy_wide -net clock_phy_root
 flow_check_ndr_widths clock_phy_wide
 puts "FLOW early branch from the pin: root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]), [llength $phy_flops] flops"
 
-# Use SLVT and the set size for the slip flop, and SLVT for the buffers between
-# it and its port, which the slip's budget counts with the clock
+# Use SLVT for the slip flop and the buffers between it and its port, which
+# the slip's budget counts with the clock
 set slip_net [[$block findBTerm phy_slip] getNet]
 set driver [$slip_net getFirstOutput]
 while {$driver ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        set fast $slip_flop
-        $inst swapMaster [$db findMaster $fast]
-        puts "FLOW [$inst getName] now $fast"
-    } elseif {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast]} {
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast]} {
         $inst swapMaster [$db findMaster $fast]
         puts "FLOW [$inst getName] now $fast"
     }

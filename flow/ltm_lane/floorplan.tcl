@@ -92,11 +92,6 @@ buffer_ports
 insert_buffer -net [get_nets scan_en] \
     -buffer_cell $kit_port_driver -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# Drive phy_slip from its flop. The port buffer took 26 ps of the slip's
-# window, while an SDFHx4 at the port gains 30 ps on lane-route-8 (run
-# slip-port-probe-1).
-flow_unbuffer_output phy_slip
-
 # Keep the PHY port buffers alone in a band along the south edge
 set band [odb::dbRegion_create $block phy_band]
 $band setRegionType EXCLUSIVE

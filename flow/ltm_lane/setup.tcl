@@ -71,10 +71,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The PHY flops' branch runs straight from the pin, in SLVT, on wide wire
 set clock_early_root_buffer BUFx16f_ASAP7_75t_SL
-# The slip flop drives its port directly, where the largest scan flop is the
-# fastest: 29.6 ps on the slip against SDFHx1 with its port buffer, and
-# 8.2 ps for SDFHx1 alone (run slip-port-probe-1)
-set slip_flop SDFHx4_ASAP7_75t_SL
 set clock_early_buffer BUFx12f_ASAP7_75t_SL
 # Widths on M4 to M7 are odd multiples of the minimum: at twice the width, a
 # jog of the branch's M4 wire broke M4.W.3 in every partition

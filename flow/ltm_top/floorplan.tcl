@@ -105,13 +105,6 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Drive each slip from its scan_en gate. The port buffer took 18.6 ps of the
-# slip's window on top-route-11, and without it the slips gain 14.6 ps (run
-# slip-port-probe-1).
-foreach port [flow_port_names {phy_*_slip}] {
-    flow_unbuffer_output $port
-}
-
 # Keep the PHY port buffers alone in the margins along the south and north edges
 set core [$block getCoreArea]
 set margin [expr {round(($phy_margin - $floorplan_halo) * $dbu)}]
@@ -132,12 +125,22 @@ foreach port [flow_port_names {phy_*}] {
     }
 }
 
-# Each slip's scan_en gate drives its port, so the loop above has put it in
-# the band, which has the only rows near the partitions' slip pins
+# Keep each slip's scan_en gate beside its port buffer. The band has the only
+# rows near the partitions' slip pins, and the spine's rows are 100 um away.
 foreach port [flow_port_names {phy_*_slip}] {
-    set gate [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-    if {![string match AND* [[$gate getMaster] getName]] || [$gate getRegion] ne $band} {
-        flow_fail "$port is not driven by a gate in the PHY band"
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {[$buffer isBlock] || ![$iterm isOutputSignal]} continue
+        foreach input [$buffer getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach driver [[$input getNet] getITerms] {
+                set gate [$driver getInst]
+                if {[$driver isOutputSignal] && ![$gate isBlock]} {
+                    $band addInst $gate
+                    $band_group addInst $gate
+                    puts "FLOW slip gate [$gate getName] kept in the PHY band"
+                }
+            }
+        }
     }
-    puts "FLOW slip gate [$gate getName] kept in the PHY band"
 }
