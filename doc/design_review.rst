@@ -390,12 +390,20 @@ pass on the RTL.
        A fifth took the inverter out of the partition's slip path and split
        the H-tree into one buffer per branch (top-route-11): -21.1 ps
        (-26.3 ps flat), the best figure. The split's gain at global routing
-       did not survive detailed routing, where the branch wires' resistance
-       sets the stages (htree-split-1).
+       did not survive detailed routing: the global router's estimate
+       divides a wide net's resistance by its width, while sign-off's
+       extraction reads every wire at its layer's minimum-width resistance
+       (wire-width-probe-1).
+       A sixth took the port buffers off the slip outputs at both levels
+       and met the window by 25 ps or more (slip-port-probe-1,
+       signoff-run-6), but sign-off requires a buffer at every digital
+       port, so it was reverted.
+       The two port buffers cost 26.1 ps and 18.6 ps, more than the miss,
+       and within that rule the routes that remain are the architecture's.
      - open, with its best figure
      - the top's pin-timed slip slack at SS, in sign-off and flat timing
        (top-record-5, flat timing of top-route-5; top-signoff-11,
-       flat-reports-6)
+       flat-reports-6; lane-signoff-11 for the port buffer rule)
    * - R3-2
      - The partition cannot meet an SS slip budget of 895 ps: it leaves
        75 ps from the partition pin, while the slip flop's clock-to-output,

@@ -469,6 +469,17 @@ Views
      - ``func`` and ``shift``
      - the block's constraints, one file for each mode
 
+Each Liberty view gives an output one clock-to-output arc, taken from the
+late path, and your timer applies its early derate to it.
+The early path is faster than that, because the kit's pins take the low end
+of their capacitance range in min analysis: inside the partition it was up
+to 20.9 ps faster at SS and 10.4 ps at FF.
+The partition's views therefore come with an early copy for each corner
+(``ltm_lane_<corner>_early.lib``), which the project's Liberty check reads
+as the minimum view.
+The top's views have no early copy, so leave that much hold margin at the
+top's outputs, or time hold there on the top's netlist and parasitics.
+
 With them come the specification, which holds the port budgets and their
 derivation, and the flat timing reports of the top.
 In signoff-run-1 the partition's LEF and its Liberty views at SS, TT and FF

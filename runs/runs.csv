@@ -97,3 +97,13 @@ flat-reports-6,2026-12-28,0c0c520,ltm_top,flat (both modes SS and FF),,,-0.026,-
 views-11,2026-12-28,0c0c520,both,make views,,,,,,,,"hand-off views of lane-route-8 and top-route-11 in signoff-run-4: 1044 s"
 signoff-run-4,2026-12-28,6d67a08,both,make signoff from a clean checkout (completed by hand),,,,,,,,"the top's first global routing stopped (GRT-0229); the top was rebuilt by hand at 0c0c520 and the remaining steps run in order; partition FAIL on one clock pin's slew (lane-signoff-10), top FAIL on clock-pin slew with slips and levels open (top-signoff-11), flat fails on the slips (-26.3 ps), liberty check misses at 1 of 352 figures (15.05 ps); see signoff-run-4.rst"
 ci-check-609337f,2026-12-28,609337f,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, about 1070 s"
+wire-width-probe-1,2026-12-28,0c0c520,ltm_top,scratch timing of the routed top,,,,,,,,"sign-off's SPEF reads the trunk's 96 nm M6 and M7 wires at the minimum width's resistance (clock_centre_east 1800 ohm for 121 um), while the global router's estimate divides it by the width ratio; slips with the wide wires' resistance divided by three +7.4 ps, with their capacitance doubled as well -31.1 ps, so the slack item stays a design miss; see wire-width-probe-1.rst"
+clock-leaf-trial-1,2026-12-28,3713ef4,both,clock tree from the detailed placements of signoff-run-4,,,,,,,,"leaf slew repair at 52 ps on estimated wires at SS: worst leaf estimate 51.2 ps in the partition (78.2 ps before) and 51.6 ps at the top (74.6 ps); the partition's clock repair then gave setup +4 ps and fast hold +12 ps, as lane-route-8"
+liberty-early-1,2026-12-28,4ad63ad,ltm_lane,views and Liberty check on lane-route-8 and flat-reports-6,,,,,,,,"early copies of the slow and fast views lower the clock-to-output tables by up to 20.9 ps and 10.4 ps; the Liberty check reads them as minimum views and passes 352 of 352 figures at SS and FF (it missed one at SS by 0.05 ps); its three planted bad views are still caught"
+slip-port-probe-1,2026-12-28,609337f,both,scratch timing of the sign-off exports of signoff-run-4,,,,,,,,"without port buffers: partition slip +11.8 ps with SDFHx1 and +33.2 ps with SDFHx4 (from +3.6), top slips -6.5 ps (from -21.1); tried in signoff-run-6 and reverted, since sign-off requires a buffer at every digital port; see slip-port-probe-1.rst"
+budgets-11,2026-12-28,0c0c520,both,port budgets (scripts/port_budgets.tcl),,,,,,,,"on the sign-off exports of top-route-11 and lane-route-8, four one-corner sessions, 892 s at 4 threads: trunk to the partition pins 160.1 to 173.0 ps late at SS; derived slip output 847.3 to 860.2 ps at SS against the partition's room of 834 and its 800; derived minimum input -125.9 to -113.9 ps at FF against -90; specification, section Port budgets"
+signoff-run-5,2026-12-28,3713ef4,both,make signoff from a clean checkout (stopped),,,,,,,,"stopped after 42 minutes, during the top's placement, to take in the early views and the slip port change; decided nothing"
+lane-route-9,2026-12-28,0117844,ltm_lane,routed (signoff-run-6),,,0.021,0.000,0.008,0,0,"leaf slew repair; phy_slip driven by an SDFHx4 with no port buffer; 2366 s at 7 threads beside a CI check"
+lane-signoff-11,2026-12-28,0117844,ltm_lane,signoff run,,,0.021,,0.008,,0,"FAIL: electrical fails on port_buffers (phy_slip has no buffer), the clocks row in pending matches nothing; clock-pin slew 41.6 ps at TT (60.5 ps before), port skew 5.1 ps, slip +30.5 ps against 800 ps; 2936 s at 3 threads; see signoff-run-6.rst"
+top-route-12,2026-12-28,0117844,ltm_top,routed (signoff-run-6; stopped in its ECO),,,-0.013,,0.030,0,0,"slip port buffers off: slips +25.1 to +29.4 ps at SS in the flow's timing of the routed layout; a new miss in u_merge_west of -13.4 ps from the moved placement; stopped at 22:37 in its last ECO session; see signoff-run-6.rst"
+signoff-run-6,2026-12-28,0117844,both,make signoff from a clean checkout (stopped),,,,,,,,"partition built and signed off (lane-signoff-11: clock-pin slew closed, port-buffer rule broken by the slip change), top stopped in its ECO once the change was reverted (1c77f5a); see signoff-run-6.rst"

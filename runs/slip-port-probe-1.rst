@@ -45,8 +45,23 @@ since the buffer's input was the whole load. Alone at the port, the
 into the buffer and 26.1 ps more for the buffer. Its clock pin adds 0.2 fF
 to the early branch, and the clock reached it 0.1 ps later.
 
-Both levels now take the port buffer off their slip outputs in the
-floorplan stage, and the partition makes its slip flop an ``SDFHx4`` in
-SLVT. The gains of the two levels were measured apart; together they
-should bring the slips to about +10 ps at SS, which the next sign-off run
-measures.
+Both levels then took the port buffer off their slip outputs in the
+floorplan stage, and the partition made its slip flop an ``SDFHx4`` in
+SLVT (0117844). The gains of the two levels were measured apart; together
+they were expected to bring the slips to about +10 ps at SS.
+
+Outcome
+-------
+
+signoff-run-6 built both levels with the change. The partition's slip met
+its budget with 30.5 ps to spare, and the flow's own timing of the routed
+top put the eight slips at +25.1 to +29.4 ps at SS. The partition's
+sign-off then failed its electrical check::
+
+   fail port_buffers 1 ports meet logic with no buffer or pad between: phy_slip
+
+Sign-off requires a buffer or pad at every digital port, so the change
+breaks a rule of the specification at both levels, and it was reverted
+(1c77f5a). The slips stay open. Within that rule the port buffers stay,
+and the probe shows what they cost: 26.1 ps in the partition and 18.6 ps
+at the top.
