@@ -1079,10 +1079,13 @@ top takes outside the partition.
 The partition's constraints apply it as an input or output delay, and one set
 of budgets serves all eight placed partitions.
 The budgets below follow from the top's budgets at the die pins and from
-delays measured on the flat routed top of run top-route-2 (commit 616d5f4),
-with extracted parasitics at the slow (SS) and fast (FF) corners, the 5%
-derate, a setup uncertainty of 30 ps (3% of the 1 ns period) and a hold
-uncertainty of 8 ps.
+run budgets-11, ``scripts/port_budgets.tcl`` on the sign-off exports of
+top-route-11 and lane-route-8.
+The run links both netlists into the flat routed top with their extracted
+parasitics at the slow (SS) and fast (FF) corners, and times it with the 5%
+derate (10% on the SRAMs), a setup uncertainty of 30 ps (3% of the 1 ns
+period) and a hold uncertainty of 8 ps.
+A figure taken from an earlier run names that run.
 Every figure is in ps, and the worst of the eight partitions is given unless
 a range is shown.
 
@@ -1233,20 +1236,21 @@ is the top's output buffer.
    * - slip output, minimum
      - at most T (early) + d (early), and 0 is used
 
-The trunk of top-route-9 reaches the partition pins in 170.7 to 177.9 ps
-(late) and 144.2 to 150.5 ps (early) at SS, and in 126.0 to 132.0 ps and
-105.3 to 110.3 ps at FF (run budgets-9, ``scripts/port_budgets.tcl`` on the
-sign-off exports of top-route-9 and lane-route-6).
-The top's input cells and wire take 15.0 to 19.7 ps at SS and 9.2 to 11.2 ps
-at FF, and its slip buffer and wire 30.9 to 37.8 ps at SS and 19.0 to 22.0 ps
-at FF.
+The trunk of top-route-11 reaches the partition pins in 160.1 to 173.0 ps
+(late) and 134.2 to 145.3 ps (early) at SS, and in 123.2 to 135.2 ps and
+102.4 to 112.8 ps at FF (run budgets-11, ``scripts/port_budgets.tcl`` on the
+sign-off exports of top-route-11 and lane-route-8).
+The top's input cells and wire take 15.1 ps for the fastest input and up to
+41.8 ps for the slowest at SS (9.2 to 22.6 ps at FF), since the top pads
+some inputs for hold, and its slip gate, port buffer and wire take 31.1 to
+38.2 ps at SS and 18.6 to 22.0 ps at FF.
 The table gives the derived delays over the eight partitions.
 A maximum input delay is met at both levels between the derived value and
 the partition's room (the latest arrival that its own paths meet), and a
 minimum between the partition's floor (the earliest arrival that its pad
 meets) and the derived value.
 
-.. list-table:: PHY budgets against the partition's ``core_clk`` pin, budgets-9
+.. list-table:: PHY budgets against the partition's ``core_clk`` pin, budgets-11
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1255,41 +1259,44 @@ meets) and the derived value.
      - FF, derived
      - partition's constraints
    * - input, maximum
-     - 519.1 to 525.4 (room 572.6 to 574.2)
-     - 550.9 to 555.9 (room 777.5 to 778.5)
+     - 546.5 to 557.4 (room 568.7 to 569.6)
+     - 559.8 to 570.1 (room 774.7 to 775.2)
      - 560
    * - input, minimum
-     - -162.8 to -155.8 (floor -242.3 to -240.9)
-     - -122.8 to -116.8 (floor -118.3 to -117.3)
+     - -157.8 to -144.9 (floor -240.6 to -239.8)
+     - -125.9 to -113.9 (floor -116.3 to -115.9)
      - -90
    * - slip output, maximum
-     - 858.6 to 864.8 (room 817.6 to 819.1)
-     - 798.1 to 803.4 (room 874.9 to 876.0)
+     - 847.3 to 860.2 (room 833.4 to 834.3)
+     - 795.0 to 807.0 (room 882.7 to 883.2)
      - 800
    * - slip output, minimum
      - 0
      - 0
      - 0
 
-The partition's constraints hold one set of values for both corners, and
-they depart from the derivation in two places.
-The minimum input delay of -90 ps lies above the derived -117 to -163 ps, so
-the partition's hold repair pads the PHY inputs for an arrival 27 to 33 ps
-later at FF than the top gives, and the top's hold repair pads the rest for
+The partition's constraints hold one set of values for both corners, and no
+single set meets every derived window.
+The maximum input delay of 560 ps lies inside the SS window, while at FF the
+top needs up to 570.1 ps, which the partition's FF room of 775 ps covers
+with a wide margin.
+The minimum input delay of -90 ps lies above the derived -114 to -126 ps at
+FF, so the partition's hold repair pads the PHY inputs for an arrival 24 to
+36 ps later than the top gives, and the top's hold repair pads the rest for
 each instance.
-The FF window is empty, since the floor lies above the derived minimum in
-seven of the eight partitions, and a pad inside the partition that met it
-would cost about 2.2 times as much setup at SS (section PHY window).
-The slip's maximum output delay of 800 ps is the FF figure, 59 to 65 ps
-below the SS one, so the partition's own run times the slip about 60 ps
-more leniently than the top does at SS.
-At SS the partition's own slip path leaves room for 818 ps at most, 40 to
-47 ps short of the derived value, which is the slips' miss at the top.
-Both stay as they are while the slip's architecture is open (design review,
-R3-1 and R3-2), and the partition's sign-off figure for the slip is read
-against that.
-Without the inverter the partition meets 800 ps with 3.6 ps to spare
-(lane-signoff-10); the derivation was not made again from top-route-11.
+The FF window for it is empty in six of the eight partitions, where the
+floor lies above the derived minimum, and a pad inside the partition that
+met it would cost about 2.2 times as much setup at SS (section PHY window).
+The slip's maximum output delay of 800 ps is the FF figure, 47 to 60 ps
+below the SS one, so the partition's own run times the slip that much more
+leniently than the top does at SS.
+At SS the partition's own slip path leaves room for 834 ps at most, 13 to
+26 ps short of the derived value, which is the slips' miss at the top.
+The two port buffers on the slip's path take 26.1 ps in the partition and
+18.6 ps at the top, and sign-off requires both (slip-port-probe-1).
+The constraints stay as they are while the slip's architecture is open
+(design review, R3-1 and R3-2), and the partition's sign-off figure for the
+slip is read against that.
 
 PHY window
 ~~~~~~~~~~
@@ -1407,8 +1414,10 @@ A maximum delay between the top's share and the room meets both levels, and
 its margins are the budget less the top's share and the room less the budget.
 The minimum delay has a window in the same way, between what the partition's
 hold checks need and what the top's early paths allow.
+The table gives each window over the eight partitions, so a window is empty
+where one partition's floor lies above another's limit.
 
-.. list-table:: Spine ports in ``func``, worst partition and corner
+.. list-table:: Spine ports in ``func``, worst partition and corner (budgets-11)
    :header-rows: 1
    :widths: 28 15 12 12 17 16
 
@@ -1419,58 +1428,76 @@ hold checks need and what the top's early paths allow.
      - Minimum window, SS
      - Minimum window, FF
    * - ``rec_data``, ``rec_valid``, ``rec_idle`` (out)
-     - 0.5 to 308.6
-     - 367.3
-     - 775.9
-     - -36.4 to -15.0
-     - -12.1 to -5.0
+     - 8.7 to 247.7
+     - 375.4
+     - 776.7
+     - empty (-24.1 to -28.1)
+     - empty (-4.8 to -8.2)
    * - ``rec_ready`` (in)
-     - 23.1 to 189.2
-     - 261.5
-     - 687.9
-     - -43.6 to 58.4
-     - -19.5 to 23.9
+     - 14.1 to 190.4
+     - 286.3
+     - 681.4
+     - -36.2 to 89.3
+     - -13.7 to 34.0
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in)
-     - 11.3 to 271.0
-     - 418.3
-     - 755.8
-     - -46.7 to 43.5
-     - -15.0 to 18.0
+     - 7.3 to 132.3
+     - 229.9
+     - 769.4
+     - -53.4 to 56.6
+     - -10.5 to 15.6
    * - ``reg_rdata``, ``reg_ack`` (out)
-     - 47.1 to 204.0
-     - 253.3
-     - 768.2
-     - -49.8 to 49.3
-     - -22.1 to 23.8
+     - 23.6 to 196.5
+     - 225.1
+     - 815.3
+     - -53.3 to 14.4
+     - -26.3 to 8.2
    * - ``hit`` (out)
-     - 66.0 to 422.0
-     - 475.3
-     - 731.5
-     - -91.0 to 67.3
-     - -41.6 to 39.1
+     - 33.6 to 425.3
+     - 454.5
+     - 726.0
+     - -113.3 to 32.9
+     - -57.8 to 23.6
    * - ``status`` (out)
-     - 20.3 to 111.8
-     - 179.4
-     - 753.5
-     - -80.4 to 1.3
-     - -36.4 to 1.5
+     - 14.6 to 135.3
+     - 151.7
+     - 753.6
+     - -66.0 to -8.7
+     - -31.0 to 0.0
    * - ``freeze``, ``ts_start``, ``rst_n`` (in)
-     - 25.9 to 93.5
-     - 154.6
-     - 790.7
-     - -47.5 to 69.3
-     - -18.5 to 30.9
+     - 16.1 to 90.0
+     - 181.2
+     - 766.0
+     - -48.9 to 73.9
+     - -17.0 to 23.6
 
-``rec_ready`` reaches the partition pin at most 262 ps after the partition's
+``rec_ready`` reaches the partition pin at most 286 ps after the partition's
 mean arrival (b0), and its enable path to the 66 output-register flops leaves
-room up to 688 ps.
-The ``hit`` outputs have the largest top share, 475 ps from b3, where the
-top's combining logic and wire to the column register take up to 422 ps.
-The ``reg_*`` inputs of a3 and b3 run 271 ps of the top's buffers and wire
-from the column 3 register.
-``rec_data`` has no minimum delay that holds at both corners, because the
-window at SS ends below where the window at FF starts, so its minimum is
-chosen by corner like the PHY's.
+room up to 681 ps (a2).
+The ``hit`` outputs have the largest top share, 454 ps from a3, where the
+top's combining logic and wire to the column register take up to 425 ps.
+The partition's maximum output delay of 450 ps lies 4.5 ps below that share,
+so the top's side of a3's ``hit`` is short by that much at SS.
+The ``reg_*`` inputs of a3 and b3 run up to 132 ps of the top's buffers and
+wire from the column 3 register.
+Every other maximum delay of the partition's constraints, 400 ps on the
+spine inputs and 450 ps on ``rec_ready`` and the spine outputs, lies between
+the top's share and the room.
+
+``rec_data`` has no minimum delay that meets both levels in all eight
+partitions, at either corner.
+At SS the floor of a2 (-24.1 ps) lies above the -28.1 ps that the top allows
+for b0, and at FF the floor of a3 (-4.8 ps) lies above b0's -8.2 ps.
+Each partition has a window of its own at each corner, so a minimum that
+meets both levels would have to be chosen by partition as well as by corner.
+The partition's constraints use 0 ps, which lies above what the top allows
+in six partitions at SS and five at FF, by up to 28.1 ps (b0 at SS).
+The ``status`` window lies wholly below 0 ps at SS, where it ends at -8.7 ps
+(a1), and at FF it ends at 0 ps (a1).
+Its minimum of 0 ps therefore lies above the top's limit at SS in a1, a3, b0
+and b1, by up to 8.7 ps, while a minimum from -31.0 to -8.7 ps would meet both
+corners.
+Only four of the eight ``status`` bits carry a timed path.
+For the other spine ports the minimum of 0 ps lies inside both windows.
 ``lane_id`` is tied at the top, so it carries no timed path and keeps the
 spine input budget.
 
@@ -1489,12 +1516,12 @@ budget adds the route and the difference between the two means:
 * ``scan_in[0]`` needs B + d + (top mean - partition mean) + trunk spread,
 * ``scan_out[1]`` needs B + d + (partition mean - top mean) + trunk spread.
 
-The route to A2 takes 415 ps at SS, so ``scan_in[0]`` needs 840 ps in
-``func``.
-That leaves the partition 130 ps of the cycle, while its scan-in path takes
+In top-route-2 the route to a2 took 415 ps at SS, so ``scan_in[0]`` needed
+840 ps in ``func``.
+That left the partition 130 ps of the cycle, while its scan-in path took
 287 ps, because the chain starts at an early-branch PHY flop behind hold
 buffers.
-No split closes this path, which misses by 157 ps at SS and 24 ps at FF.
+No split closed this path, which missed by 157 ps at SS and 24 ps at FF.
 It closes only if the top's functional budget for its scan inputs drops to
 about 240 ps, or if both levels declare the functional scan-in paths false,
 with the reason that ``scan_in`` is never read while ``scan_en`` is low.
@@ -1508,10 +1535,25 @@ The window is a test of scan behaviour, not functional operation: it comes
 after every functional check of that run, and all resets are asserted after
 it, so nothing that a scan input carried in is judged.
 The input delays stay, so that the scan flops remain constrained.
-``scan_out[1]`` needs 762 ps in ``func`` against a room of 776 ps, so the two
-levels share less than 14 ps of margin there.
+Run budgets-11 therefore finds no timed path at ``scan_in[0]`` in ``func``, and
+its longest route, to b3, is measured in ``shift`` at 310 ps at SS.
+``scan_in[1]`` is fed by the partition's own ``scan_out[0]``, so the top
+still times it in ``func``, while the partition declares it false with the
+other scan inputs.
 
-.. list-table:: Scan ports, worst partition and corner
+``scan_out[1]`` needs up to 787 ps in ``func`` (b0) against a least room of
+784 ps (b2), so no single maximum delay meets both levels in all eight
+partitions.
+Each partition on its own still has a window, narrowest at SS in a0 (11.7 ps)
+and b0 (14.2 ps).
+The partition's constraints give ``scan_out[1]`` the spine outputs' 450 ps,
+which lies below the top's share in every partition at SS (458 to 787 ps)
+and in all but b3 at FF.
+Its minimum of 0 ps lies 1.4 ps above what the top allows for b3 at SS.
+``scan_out[0]`` keeps its 450 ps and 0 ps inside its maximum and minimum
+windows.
+
+.. list-table:: Scan ports, worst partition and corner (budgets-11)
    :header-rows: 1
    :widths: 22 12 16 16 16 18
 
@@ -1523,47 +1565,58 @@ levels share less than 14 ps of margin there.
      - Minimum window
    * - ``scan_in[0]``
      - ``func``
-     - 35.0 to 414.8
-     - 840.4
-     - 683.2
-     - -25.1 to -7.2
+     - not timed
+     - not timed
+     - not timed
+     - not timed
    * - ``scan_in[1]``
      - ``func``
-     - 29.6 to 34.7
-     - 131.1
-     - 841.7
-     - -36.5 to 55.6
+     - 17.0 to 36.7
+     - 144.3
+     - 718.0
+     - -88.5 to 62.3
    * - ``scan_out[0]``
      - ``func``
-     - 103.2 to 116.8
-     - 98.3
-     - 808.8
-     - -31.2 to 60.8
+     - 28.5 to 52.1
+     - 221.7
+     - 795.2
+     - -38.5 to 112.3
    * - ``scan_out[1]``
      - ``func``
-     - 43.4 to 326.7
-     - 761.7
-     - 775.5
-     - -28.7 to 8.1
+     - 25.1 to 372.9
+     - 786.6
+     - 784.3
+     - -37.2 to -1.4
    * - ``scan_in[0]``
      - ``shift``
-     - 35.0 to 414.8
-     - 2,429.5
-     - 9,412.3
-     - -26.8 to -12.8
+     - 23.0 to 310.0
+     - 2,347.9
+     - 9,423.2
+     - -109.0 to -5.3
    * - ``scan_out[1]``
      - ``shift``
-     - 43.4 to 326.7
-     - 2,369.4
-     - 9,507.3
-     - -27.2 to 15.5
+     - 25.1 to 372.9
+     - 2,392.3
+     - 9,517.5
+     - -34.4 to 7.2
 
+The minimum window here is taken over both corners.
 In ``shift`` every port is counted from the mean arrival, the PHY ports too.
-The largest share there is 2,430 ps (``scan_in[0]`` of A2), and the least
-room is 9,412 ps.
-The minimum windows in ``shift`` are narrow for the PHY ports, -18.9 to
--15.6 ps for the inputs and 2.6 to 7.0 ps for the slip at FF, because their
-flops sit on the early branch.
+The largest share there is 2,392 ps (``scan_out[1]`` of b0), and
+``scan_in[0]`` needs up to 2,348 ps (b3).
+Both lie above the partition's 2,000 ps in every partition at both corners.
+The PHY inputs need up to 2,083 ps (b2 at SS), which is also above 2,000 ps
+in every partition, and they have the least room of any timed port,
+9,072 ps at SS.
+The minimum windows in ``shift`` are narrow where the flops sit on the early
+branch.
+For the PHY inputs the window is -239.0 to -22.5 ps over both corners, so
+the minimum of 0 ps lies above what the top allows in every partition at FF
+and in a0, a1, b0 and b1 at SS, by up to 22.5 ps.
+For ``scan_in[0]`` it lies above the top's limit in a0 and b0 at FF, by up
+to 5.3 ps.
+The slip carries no timed path in ``shift``, since the top holds every
+``phy_*_slip`` output low while ``scan_en`` is high.
 
 Partition port delays
 ~~~~~~~~~~~~~~~~~~~~~

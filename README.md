@@ -178,7 +178,16 @@ Open, each with its figure and cause in `signoff/pending`:
 - The partition's PHY budgets depart from the derivation (specification,
   section Port budgets, derived again as budgets-11 from top-route-11): no
   single set of values meets every derived window, and the slip's derived
-  847 to 860 ps at SS lies beyond the partition's room of 834 ps.
+  847 to 860 ps at SS lies beyond the partition's room of 834 ps. The
+  same derivation finds other partition budgets outside their windows
+  (specification, sections Spine ports and Scan ports): `hit` gets 450 ps
+  where the top's share in a3 is 454.5 ps, the window of `scan_out[1]` in
+  `func` is empty (share 786.6 ps, room 784.3 ps), the minimum windows of
+  `rec_data` are empty at both corners, and the 2,000 ps of `shift` lies
+  below the top's share for `scan_in[0]`, `scan_out[1]` and the PHY
+  inputs. Sign-off and flat timing time the real paths at both levels, so
+  these are budgets that do not split the cycle as derived, and the
+  partition's constraints were not changed in this pass.
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
 
