@@ -107,3 +107,10 @@ lane-route-9,2026-12-28,0117844,ltm_lane,routed (signoff-run-6),,,0.021,0.000,0.
 lane-signoff-11,2026-12-28,0117844,ltm_lane,signoff run,,,0.021,,0.008,,0,"FAIL: electrical fails on port_buffers (phy_slip has no buffer), the clocks row in pending matches nothing; clock-pin slew 41.6 ps at TT (60.5 ps before), port skew 5.1 ps, slip +30.5 ps against 800 ps; 2936 s at 3 threads; see signoff-run-6.rst"
 top-route-12,2026-12-28,0117844,ltm_top,routed (signoff-run-6; stopped in its ECO),,,-0.013,,0.030,0,0,"slip port buffers off: slips +25.1 to +29.4 ps at SS in the flow's timing of the routed layout; a new miss in u_merge_west of -13.4 ps from the moved placement; stopped at 22:37 in its last ECO session; see signoff-run-6.rst"
 signoff-run-6,2026-12-28,0117844,both,make signoff from a clean checkout (stopped),,,,,,,,"partition built and signed off (lane-signoff-11: clock-pin slew closed, port-buffer rule broken by the slip change), top stopped in its ECO once the change was reverted (1c77f5a); see signoff-run-6.rst"
+lane-route-10,2026-12-28,1c77f5a,ltm_lane,routed (signoff-run-7),31518,4429.9,0.002,0.000,0.005,0,0,"leaf slew repair with the slip port buffer; 1675 s at 7 threads"
+lane-signoff-12,2026-12-28,1c77f5a,ltm_lane,signoff run,31518,4429.9,0.002,,0.005,,0,"FAIL only on the stale pending row of the clock item; clock-pin slew 42.4 ps at TT, slip +2.2 ps; 2618 s at 3 threads"
+lane-signoff-13,2026-12-29,cec23a3,ltm_lane,signoff run (by hand),31518,4429.9,0.002,,0.005,,0,"SIGNOFF PASS: 28 passed on lane-route-10"
+top-route-13,2026-12-28,1c77f5a,ltm_top,routed with ECO (signoff-run-7),,,-0.018,-0.121,0.003,0,0,"leaf slew repair; 2931 s at 12 threads"
+top-signoff-13,2026-12-29,cec23a3,ltm_top,signoff run,,,-0.018,-0.121,0.003,,0,"FAIL: slack open on the 8 slips (-17.8 ps, 120.5 ps in all), levels failed on lane-signoff-12; clock-pin slew 40.5 ps; IR 1.85% and 1.73%; 2610 s at 7 threads"
+flat-reports-7,2026-12-29,cec23a3,ltm_top,flat (both modes SS and FF),,,-0.023,-0.161,0.003,,,"top-route-13 with lane-route-10: fails on the slips alone (-23.1 ps at SS); hold +3 ps at FF; Liberty check passes at SS and FF; check-targets passes"
+signoff-run-7,2026-12-29,1c77f5a,both,make signoff from a clean checkout,,,,,,,,"partition FAIL on a stale pending row, then SIGNOFF PASS by hand (lane-signoff-13); top FAIL with slack open and levels on the first partition run; flat fails on the slips; liberty, targets, views, gate-level simulations pass; see signoff-run-7.rst"

@@ -17,27 +17,30 @@ The picture is made by `make picture` (`scripts/gds_picture.py`) from the
 GDS of run top-route-11; `doc/images/ltm_lane_routed.png` shows the
 partition of lane-route-8.
 
-The design is **not signed off**. The slip from the pin misses at SS after
-six attempts and stays open with its best figure (below).
+The design is **not signed off**. The partition is: its sign-off gives
+SIGNOFF PASS (lane-signoff-13). At the top the eight slips from the pin
+miss at SS by up to 17.8 ps after six attempts and stay open with their
+figure (below); every other check of the top passes but levels, which read
+the partition's first run of the same layout.
 
-The current layouts are the partition of lane-route-8 and the top of
-top-route-11, built in run signoff-run-4 (`runs/signoff-run-4.rst`) from a
-clean checkout of commit 6d67a08, with the top built again at 0c0c520.
-Since then the flow repairs every clock leaf's slew at both levels, and the
-partition's views come with an early copy for the Liberty check.
-signoff-run-6 (`runs/signoff-run-6.rst`) built the partition with the leaf
-repair: its clock-pin slew fell from 60.5 ps to 41.6 ps at TT
-(lane-signoff-11), and the flow's own timing of that run's top read 45.0 ps
-against 58.6 ps for top-route-11. That run also took the port buffers off
-the slip path, which met the slips but broke sign-off's rule that every
-digital port has a buffer, so that change was reverted (1c77f5a).
-signoff-run-7, `make signoff` from a clean checkout of 1c77f5a, was
-started to confirm the rest; until it is recorded, the figures below are
-those of signoff-run-4, and the rows for clock-pin slew, the levels check
-and the Liberty check have left `signoff/pending` on the strength of
-lane-signoff-11 and the trials named below. Release 1.1 (tag `v1.1`) is cut
-from the layouts of signoff-run-3. CI from a clean clone of 609337f with an
-empty HOME passed 8 of 8 in about 18 minutes.
+The current layouts are the partition of lane-route-10 and the top of
+top-route-13, built in signoff-run-7 (`runs/signoff-run-7.rst`), `make
+signoff` from a clean checkout of commit 1c77f5a; the checkout was moved to
+cec23a3 (pending rows and documents only) before its sign-off steps.
+Against signoff-run-4 the flow repairs every clock leaf's slew at both
+levels (clock-pin slew 42.4 ps and 40.5 ps at TT, against 60.5 ps and
+60.9 ps), and the partition's views carry an early copy, with which the
+Liberty check passes at SS and FF. The partition's first sign-off
+(lane-signoff-12) failed only on a pending row that its cause had left
+stale, and the run by hand after the row was removed passed; the top's
+sign-off (top-signoff-13) ran before that, so its levels check is to be run
+again. Flat timing (flat-reports-7) fails on the slips alone (-23.1 ps),
+and the target checks, views and gate-level simulations pass. The
+figures in the table below that name signoff-run-4 runs are those of the
+earlier layouts and were not all measured again. Release 1.1 (tag `v1.1`)
+is cut from the layouts of signoff-run-3. CI from a clean clone of 609337f
+with an empty HOME passed 8 of 8 in about 18 minutes; on 0117844 its
+function and flow groups passed.
 
 ## Targets
 
@@ -55,7 +58,7 @@ had the better figure, the table gives it too.
 | Partition setup slack, SS | 0 ps | +3.6 ps on `phy_slip` against the budget of 800 ps (-10.3 ps in lane-signoff-9, with an inverter after the slip flop); every other path meets setup | lane-signoff-10 (6d67a08) |
 | Partition hold slack | 0 ps | +5.9 ps worst; the slip is timed from the pin in shift mode too | lane-signoff-10 |
 | Partition port skew, core_clk, SS | 50 ps | 30.2 ps (PHY flops listed as clocked apart) | lane-signoff-10 |
-| Partition clock-pin slew | 60 ps at TT | **60.5 ps on one of 4,244 pins, fails** (54.6 ps in lane-signoff-9) | lane-signoff-10 |
+| Partition clock-pin slew | 60 ps at TT | 42.4 ps (60.5 ps in lane-signoff-10) | lane-signoff-13 (1c77f5a) |
 | Partition clock latency, mean at SS | | 228.7 ps | lane-signoff-10 |
 | Partition static IR drop | 1.0% | 0.32% VDD, 0.34% VSS | lane-signoff-10 |
 | Partition power, workload | | 31.6 mW | lane-signoff-10 |
@@ -66,15 +69,15 @@ had the better figure, the table gives it too.
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-10, top-signoff-11 |
 | Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-10, top-signoff-11 |
 | AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-10, top-signoff-11 |
-| Top PHY slip from the pin, SS | 0 ps | **-21.1 ps** routed and extracted (8 slips, 121.1 ps in all), the best figure of five attempts; -38.0 ps in top-route-10 | top-signoff-11 (0c0c520) |
+| Top PHY slip from the pin, SS | 0 ps | **-17.8 ps** routed and extracted (8 slips, 120.5 ps in all), after six attempts; -21.1 ps in top-signoff-11 | top-signoff-13 (1c77f5a) |
 | Top PHY inputs from the pin | 0 ps | setup at SS +33.5 ps flat; hold at FF +0.7 ps (+0.7 ps flat) | top-signoff-11; flat-reports-6 |
 | Top other setup and hold | 0 ps | met in both modes at SS, TT and FF (setup +1.9 ps at SS, hold +0.7 ps at FF in func, +5.9 ps in shift) | top-signoff-11 |
 | Top data slew, SS | 320 ps | 272.7 ps worst | top-signoff-11 |
-| Top clock-pin slew | 60 ps at TT | **60.9 ps on 2 of 7,438 pins, fails** (50.5 ps in top-signoff-10) | top-signoff-11 |
+| Top clock-pin slew | 60 ps at TT | 40.5 ps (60.9 ps in top-signoff-11) | top-signoff-13 (1c77f5a) |
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-11 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-11 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-11 |
-| Top levels check | partitions signed off | open: the partition's run fails on its clock-pin slew | top-signoff-11 |
+| Top levels check | partitions signed off | fails in top-signoff-13, which read lane-signoff-12; the partition passes in lane-signoff-13, and the top's check was not run again | top-signoff-13 |
 | Top power, workload | | 263.4 mW | top-signoff-11 |
 | Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-11 |
 | Top detailed routing | | 0 violations in 5 passes, 11 min 20 s at 12 threads, and again after the ECO in 7 passes | top-route-11 |
@@ -84,7 +87,7 @@ had the better figure, the table gives it too.
 | Insertion through the divider, SS | 714 ps | 441.8 ps | flat-reports-6 |
 | Skew across partitions, SS | 100 ps | 97.1 ps (59.8 ps in flat-reports-5) | flat-reports-6 |
 | PHY flops from the top's clock pin, SS | 250 ps in the target check, 194 ps from the slip window with the cells of top-route-9 | 234.1 ps, passes the target check | flat-reports-6 |
-| Liberty of the partition against flat timing | within 15 ps | **fails at 1 of 352 figures at SS** (rec_data[0] of b2, 15.05 ps); all 352 at FF pass | flat-reports-6 (`make liberty-check`) |
+| Liberty of the partition against flat timing | within 15 ps | passes at SS and FF with the early views (1 of 352 missed at SS in flat-reports-6) | flat-reports-7 (`make liberty-check`) |
 | Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-6 |
 | Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-4 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
 | Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-4 (`make gate-sim`) |
