@@ -114,3 +114,5 @@ top-route-13,2026-12-28,1c77f5a,ltm_top,routed with ECO (signoff-run-7),,,-0.018
 top-signoff-13,2026-12-29,cec23a3,ltm_top,signoff run,,,-0.018,-0.121,0.003,,0,"FAIL: slack open on the 8 slips (-17.8 ps, 120.5 ps in all), levels failed on lane-signoff-12; clock-pin slew 40.5 ps; IR 1.85% and 1.73%; 2610 s at 7 threads"
 flat-reports-7,2026-12-29,cec23a3,ltm_top,flat (both modes SS and FF),,,-0.023,-0.161,0.003,,,"top-route-13 with lane-route-10: fails on the slips alone (-23.1 ps at SS); hold +3 ps at FF; Liberty check passes at SS and FF; check-targets passes"
 signoff-run-7,2026-12-29,1c77f5a,both,make signoff from a clean checkout,,,,,,,,"partition FAIL on a stale pending row, then SIGNOFF PASS by hand (lane-signoff-13); top FAIL with slack open and levels on the first partition run; flat fails on the slips; liberty, targets, views, gate-level simulations pass; see signoff-run-7.rst"
+top-signoff-14,2026-12-29,55474f3,ltm_top,signoff run (by hand),,,-0.018,-0.121,0.003,,0,"SIGNOFF OPEN: 28 passed, only slack open (the 8 slips, pending); levels passes on lane-signoff-13; top-route-13"
+ci-check-55474f3,2026-12-29,55474f3,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 991 s"

@@ -39,8 +39,11 @@ The partition's sign-off was run again by hand in the same clone with
 
    SIGNOFF PASS ltm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's sign-off was not run again after it, so its levels check still
-reads lane-signoff-12.
+The top's sign-off was then run again by hand at 55474f3 (pending rows and
+documents only), ``signoff run signoff/ltm_top.toml -j 7 --record``
+(top-signoff-14)::
+
+   SIGNOFF OPEN ltm_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures
 -------
@@ -82,6 +85,5 @@ Figures
 Not done
 --------
 
-The top's sign-off was not repeated after lane-signoff-13, no release run
-was made on these layouts, and the layout pictures and the port budgets
+No release run was made on these layouts, and the layout pictures and the port budgets
 were not made again from them.

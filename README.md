@@ -18,10 +18,10 @@ GDS of run top-route-11; `doc/images/ltm_lane_routed.png` shows the
 partition of lane-route-8.
 
 The design is **not signed off**. The partition is: its sign-off gives
-SIGNOFF PASS (lane-signoff-13). At the top the eight slips from the pin
-miss at SS by up to 17.8 ps after six attempts and stay open with their
-figure (below); every other check of the top passes but levels, which read
-the partition's first run of the same layout.
+SIGNOFF PASS (lane-signoff-13). The top's sign-off gives SIGNOFF OPEN
+(top-signoff-14): 28 checks pass, levels among them, and only the eight
+slips from the pin stay open, missing at SS by up to 17.8 ps after six
+attempts (below).
 
 The current layouts are the partition of lane-route-10 and the top of
 top-route-13, built in signoff-run-7 (`runs/signoff-run-7.rst`), `make
@@ -33,14 +33,13 @@ levels (clock-pin slew 42.4 ps and 40.5 ps at TT, against 60.5 ps and
 Liberty check passes at SS and FF. The partition's first sign-off
 (lane-signoff-12) failed only on a pending row that its cause had left
 stale, and the run by hand after the row was removed passed; the top's
-sign-off (top-signoff-13) ran before that, so its levels check is to be run
-again. Flat timing (flat-reports-7) fails on the slips alone (-23.1 ps),
+sign-off in the script (top-signoff-13) ran before that, and its run by
+hand afterwards (top-signoff-14) is OPEN on the slips alone. Flat timing (flat-reports-7) fails on the slips alone (-23.1 ps),
 and the target checks, views and gate-level simulations pass. The
 figures in the table below that name signoff-run-4 runs are those of the
 earlier layouts and were not all measured again. Release 1.1 (tag `v1.1`)
-is cut from the layouts of signoff-run-3. CI from a clean clone of 609337f
-with an empty HOME passed 8 of 8 in about 18 minutes; on 0117844 its
-function and flow groups passed.
+is cut from the layouts of signoff-run-3. CI from a clean clone of 55474f3
+with an empty HOME passed 8 of 8 in 991 s.
 
 ## Targets
 
@@ -77,7 +76,7 @@ had the better figure, the table gives it too.
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-11 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-11 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-11 |
-| Top levels check | partitions signed off | fails in top-signoff-13, which read lane-signoff-12; the partition passes in lane-signoff-13, and the top's check was not run again | top-signoff-13 |
+| Top levels check | partitions signed off | passes on lane-signoff-13 | top-signoff-14 (55474f3) |
 | Top power, workload | | 263.4 mW | top-signoff-11 |
 | Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-11 |
 | Top detailed routing | | 0 violations in 5 passes, 11 min 20 s at 12 threads, and again after the ECO in 7 passes | top-route-11 |
