@@ -95,7 +95,8 @@ while {[string match {BUF*} [[[$driver getInst] getMaster] getName]] ||
 if {![string match *DF* [[[$driver getInst] getMaster] getName]]} {
     flow_fail "phy_slip is not driven from a flop"
 }
-lappend phy_flops [$driver getInst]
+set slip_flop [$driver getInst]
+lappend phy_flops $slip_flop
 set phy_flops [lsort -unique $phy_flops]
 puts "FLOW [llength $phy_flops] PHY flops"
 
@@ -139,11 +140,21 @@ foreach flop $phy_flops {
     $pin disconnect
     $pin connect $early_net
 }
+# The slip flop takes the root net itself, one buffer stage before the PHY
+# input flops. Behind the early buffer it was clocked 84.8 ps after the
+# partition's pin at SS, 28.8 ps of it in the early buffer and the wire that
+# feeds it, and the slip missed its window at the top by 17.8 ps
+# (top-signoff-14). On the root net's far end its clock pin adds one load to
+# the root buffer; the input flops stay behind the early buffer, since the
+# root buffer alone left them at a clock slew of 118 ps (lane-slip-probe-1).
+set pin [$slip_flop findITerm CLK]
+$pin disconnect
+$pin connect $root_net
 create_ndr -name clock_phy_wide -spacing $clock_early_spacing -width $clock_early_width
 assign_ndr -ndr clock_phy_wide -net clock_phy_root
 
 flow_check_ndr_widths clock_phy_wide
-puts "FLOW early branch from the pin: root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]), [llength $phy_flops] flops"
+puts "FLOW early branch from the pin: root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]), [llength $phy_flops] flops, [$slip_flop getName] on the root net"
 
 # Use SLVT for the slip flop and the buffers between it and its port, which
 # the slip's budget counts with the clock
