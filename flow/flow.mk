@@ -121,7 +121,7 @@ endef
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
 $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_6_eco_fast,flow/ltm_top/eco.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_7_vt_swap,flow/ltm_top/eco.tcl flow/ltm_top/vt_swap.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
 
 # The top's hold repair before global routing, one corner and one mode a
 # session, since with both corners loaded the divided AXI clock mixes their
@@ -155,6 +155,17 @@ $(eval $(call flow_eco,6_3_eco_slow,6_2_route,slow,func,0))
 $(eval $(call flow_eco,6_4_eco_slow_shift,6_3_eco_slow,slow,shift,0))
 $(eval $(call flow_eco,6_5_eco_fast_shift,6_4_eco_slow_shift,fast,shift,0))
 $(eval $(call flow_eco,6_6_eco_fast,6_5_eco_fast_shift,fast,func,1))
+
+# The top's threshold-voltage swap on the routed layout, after the ECO: the
+# cells of the paths that meet setup by less than a margin become SLVT, with
+# their wires kept (flow/ltm_top/vt_swap.tcl). One session selects them at
+# the slow corner, and one applies them where the fast corner's hold allows.
+$(FLOW_BUILD)/ltm_top/6_7_vt_swap.sha: $(FLOW_BUILD)/ltm_top/6_6_eco_fast.odb flow/ltm_top/vt_swap.tcl flow/extract.tcl \
+		flow/ltm_top/setup.tcl constraints/ltm_top.sdc $(FLOW_LIB) $(LANE_VIEWS) FORCE
+	$(flow_hash)
+$(FLOW_BUILD)/ltm_top/6_7_vt_swap.odb: $(FLOW_BUILD)/ltm_top/6_7_vt_swap.sha
+	$(call flow_stage,ltm_top,ltm_top/vt_swap,FLOW_VT_PHASE=select FLOW_VT_INPUT=6_6_eco_fast,_select)
+	$(call flow_stage,ltm_top,ltm_top/vt_swap,FLOW_VT_PHASE=apply FLOW_VT_INPUT=6_6_eco_fast,_apply)
 
 # Partition abstract and timing views, one openroad run for each corner: from
 # the clock tree stage for the top's placement, and from the routed partition
