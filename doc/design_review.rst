@@ -398,12 +398,21 @@ pass on the RTL.
        and met the window by 25 ps or more (slip-port-probe-1,
        signoff-run-6), but sign-off requires a buffer at every digital
        port, so it was reverted.
-       The two port buffers cost 26.1 ps and 18.6 ps, more than the miss,
-       and within that rule the routes that remain are the architecture's.
-     - open, with its best figure
+       The two port buffers cost 26.1 ps and 18.6 ps, more than the miss.
+       A seventh hung the slip flop on the partition's early root net, one
+       buffer stage ahead of the PHY input flops (signoff-run-8): the flop
+       is clocked 59.6 ps after the partition pin at SS instead of 84.8 ps,
+       the partition's slip meets its 800 ps budget by 26.2 ps, and the
+       top's slips meet the pin window by 8.3 ps in sign-off
+       (top-signoff-15) and 3.1 ps flat (flat-reports-8). Its cost is the
+       slip flop's clock-pin slew, 55.8 ps at TT against the limit of 60 ps
+       (lane-signoff-14). The PHY clock still passes through the spine, so
+       the margin is a few picoseconds, and a slip budget settled with the
+       PHY's owner remains the way to a wider one.
+     - fixed, with a margin of 8.3 ps in sign-off
      - the top's pin-timed slip slack at SS, in sign-off and flat timing
-       (top-record-5, flat timing of top-route-5; top-signoff-11,
-       flat-reports-6; lane-signoff-11 for the port buffer rule)
+       (top-signoff-15, flat-reports-8; top-signoff-11 and flat-reports-6
+       for the earlier attempts; lane-signoff-11 for the port buffer rule)
    * - R3-2
      - The partition cannot meet an SS slip budget of 895 ps: it leaves
        75 ps from the partition pin, while the slip flop's clock-to-output,
@@ -416,8 +425,12 @@ pass on the RTL.
        SS, while the partition's own slip path leaves room for 818 ps, and
        its constraints keep 800 ps.
        Without the slip inverter the partition meets 800 ps with 3.6 ps to
-       spare (lane-signoff-10); the derivation was not made again from
-       top-route-11.
+       spare (lane-signoff-10), and with the slip flop on the early root
+       net with 26.2 ps (lane-signoff-14), a room of 826 ps. The derivation
+       of budgets-11 (top-route-11) asks 847 to 860 ps, while the top's
+       sign-off and flat timing, which time the real path, meet the pin
+       window on top-route-14 (top-signoff-15, flat-reports-8); the
+       derivation was not made again from signoff-run-8.
      - open
      - the partition's slip slack in its ``signoff run``; run budgets-9
    * - R3-3

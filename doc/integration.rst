@@ -9,11 +9,15 @@ outputs.
 The ports, registers and behaviour are given in the interface document, and
 the floorplan, clocking and budgets in the specification.
 
-Both levels are routed to GDS, but the block is not signed off.
-The README lists what still fails, and every figure below names the run
-that gave it.
-The layout figures come from the top of run top-route-2 with the partition
-of run lane-signoff-3, as signoff-run-1 measured them.
+Both levels are signed off: release 1.2 gives SIGNOFF PASS at the partition
+and at the top (lane-release-3, top-release-3), and flat timing of the top
+with its eight partitions passes (flat-reports-9).
+Every figure below names the run that gave it.
+The pin tables come from the layout of run top-route-2 and were not
+measured again on the current layout; the block's LEF gives the exact
+positions.
+The clock arrivals come from flat-reports-8 (top-route-14 with
+lane-route-11), whose clock tree top-route-15 keeps.
 
 Pins
 ----
@@ -103,49 +107,52 @@ In scan shift the pin carries ``core_clk`` instead.
 
 The table gives the clock arrival after a rising edge at the block's clock
 pin, so that you can balance your tree against the block.
-The figures are late arrivals, with the 5% derate, from flat timing of
-signoff-run-1 on the layout of run top-route-2.
-They will change with the closure work on the PHY clock (design review
-rows L-1 and R-1 to R-3), which is to bring the PHY flops to about 200 ps
-from the pin with a repeated, wide trunk.
+The figures are late arrivals, with the 5% derate, from flat timing of the
+top of run top-route-14 with the partition of lane-route-11 (flat-reports-8,
+signoff-run-8), read from the clock pins that the flat run lists; the row
+of ``axi_clk_out`` was not measured again and is that of top-route-2
+(signoff-run-1).
 
-.. list-table:: Clock arrival (layout of top-route-2, signoff-run-1)
+.. list-table:: Clock arrival (flat-reports-8)
    :header-rows: 1
    :widths: 52 24 24
 
    * - Point
      - SS
      - FF
-   * - partition ``core_clk`` pins
-     - 199 to 208 ps
-     - 134 to 141 ps
-   * - PHY input and slip flops
-     - 355 to 369 ps
-     - 232 to 242 ps
+   * - partition ``core_clk`` pins, at the early branch's root buffer
+     - 160 to 162 ps
+     - 122 to 125 ps
+   * - slip flops, on the early branch's root net
+     - 200 to 202 ps
+     - 155 to 157 ps
+   * - PHY input flops
+     - 227 to 232 ps
+     - 172 to 177 ps
    * - other ``core_clk`` flops of the partitions
-     - 395 to 441 ps
-     - 248 to 282 ps
+     - 359 to 407 ps
+     - 241 to 278 ps
    * - SRAM clock pins
-     - 431 to 449 ps
-     - 275 to 288 ps
+     - 394 to 406 ps
+     - 269 to 279 ps
    * - ``core_clk`` flops of the top, the divider aside
-     - 388 to 455 ps
-     - 241 to 294 ps
+     - 355 to 421 ps
+     - 232 to 277 ps
    * - AXI clock divider
-     - 212 ps
-     - 144 ps
+     - 167 ps
+     - 128 ps
    * - ``axi_clk`` flops
-     - 474 to 483 ps
-     - 288 to 297 ps
-   * - ``axi_clk_out`` at its pin
+     - 426 to 446 ps
+     - 271 to 281 ps
+   * - ``axi_clk_out`` at its pin (top-route-2, not measured again)
      - 378 to 438 ps
      - 232 to 266 ps
    * - ``aux_clk`` flops, from the ``aux_clk`` pin
-     - 210 to 241 ps
-     - 122 to 147 ps
+     - 237 to 265 ps
+     - 138 to 159 ps
 
-Sign-off measured a mean ``core_clk`` arrival of 386 ps at SS, 295 ps at TT
-and 243 ps at FF at the top (top-signoff-2).
+Sign-off measured a mean ``core_clk`` arrival of 350 ps at SS, 272 ps at TT
+and 229 ps at FF at the top (top-signoff-15).
 The budgets of the stream, trigger and scan ports count from that mean
 arrival (see Port timing).
 
@@ -204,16 +211,19 @@ load each output with 5 fF.
 Stream and triggers.
 These budgets count from the mean ``core_clk`` arrival inside the block, not
 from the pin.
-Clock the sink's flops about that much later than the block's pin (386 ps at
-SS), or take the difference out of the 400 ps.
+Clock the sink's flops about that much later than the block's pin (350 ps at
+SS, top-signoff-15), or take the difference out of the 400 ps.
 
 PHY words.
 A PHY's data and valid must be stable at the block's pins from 650 ps after
 a rising edge of ``core_clk`` at the pin until the next rising edge.
 ``phy_*_slip`` is stable from 350 ps after a rising edge until the next one.
-On the layout of top-route-2 the block does not meet these windows yet.
-Timed from the pin, the slip misses by 190 ps at SS, and the inputs miss
-hold by 312 ps at SS and 217 ps at FF (signoff-run-1).
+On the current layout the block meets these windows with little to spare:
+timed from the pin, the slips meet setup by 8.3 ps at SS in sign-off
+(top-signoff-15) and by 3.1 ps in flat timing (flat-reports-8), and the
+inputs meet hold by 2.3 ps at FF (top-signoff-15). Keep the PHY clocked in
+phase with the block's ``core_clk`` pin: any skew between them comes out of
+these margins.
 
 AXI4-Lite master.
 The master's outputs must be stable at the block's pins from 1.0 ns after a

@@ -971,19 +971,24 @@ the nearest leaf of the register tree, so that the SRAMs are clocked with
 their flops.
 The 22 PHY input and slip flops are clocked from an early branch of their
 own, straight from the ``core_clk`` pin.
-An SLVT ``BUFx16f`` beside the pin drives a double-width net across the
-partition to an SLVT ``BUFx12f`` among the flops, which drives their clock
-pins.
+An SLVT ``BUFx16f`` beside the pin drives a wide net (the root net) across
+the partition to an SLVT ``BUFx12f`` among the flops, which drives the 21
+input flops' clock pins.
 At the slow corner with estimated wires this gives them an arrival of about
 90 ps after the partition pin, of which about 20 ps is the port's own wire
 under the partition's modelled port driver (run lane-route-4).
+The slip flop hangs on the root net itself, one buffer stage earlier:
+behind the ``BUFx12f`` it was clocked 84.8 ps after the partition pin at SS
+(lane-signoff-13), and on the root net's far end 59.6 ps, with a clock slew
+of 57.6 ps at SS, which puts the partition's slip at +26.2 ps against its
+800 ps budget (lane-route-11, the flow's own extraction).
 The slip flop and its port buffer are SLVT.
 The kit's flops have only an inverting output, so the flop holds the slip
 request inverted and drives the port buffer directly, which saves an
 inverter of about 12 ps (run lane-slip-probe-1).
-One stage on the early branch, the root buffer driving the flops, gave the
-slip flop a clock slew of 118 ps and a slower clock-to-output, so the branch
-keeps two stages.
+One stage on the early branch, the root buffer driving all 22 flops, gave
+the slip flop a clock slew of 118 ps and a slower clock-to-output, so the
+input flops keep two stages and only the slip flop takes the first.
 The PHY flops head the two scan chains, so that only one hop of each chain
 leaves the early branch for the late one.
 The flow's clock file (``flow/<level>/clock.tcl``) holds both trees, and
@@ -1356,6 +1361,14 @@ In top-route-11, without the inverter, sign-off puts the slip of b1 at
 341.1 ps: 169.4 ps of clock to the partition pin, 134.7 ps through the
 partition's timing view and 37.1 ps of the top's gate, port buffer and wire
 (top-signoff-11, -21.1 ps).
+With the slip flop on the early branch's root net (signoff-run-8), the
+flop is clocked 59.6 ps after the partition pin instead of 84.8 ps, and
+sign-off puts the slips at up to 311.7 ps against the 320 ps window
+(top-signoff-15, +8.3 ps); flat timing puts partition a0's at 316.9 ps
+(flat-reports-8, +3.1 ps): 184.1 ps of clock to the root buffer's output,
+18.2 ps of root net, 55.4 ps of clock-to-output, 21.8 ps of the partition's
+port buffer and 37.5 ps of the top's gate, port buffer and wire.
+The budgets of this section were not derived again from those layouts.
 
 The PHY inputs are captured by flops on the same early branch.
 Their hold is met by a pad, the delay from the partition pin to the input
@@ -1813,6 +1826,22 @@ Routed around the standing wires instead, the patch of signoff-run-2 left
 fast-corner hold from -5.5 to -9.2 ps.
 Routed again in full (run eco-reroute-1), it was clean, and fast-corner hold
 read +3.7 ps.
+
+After the ECO a last stage on the routed top swaps threshold voltage
+(``flow/ltm_top/vt_swap.tcl``).
+Flat timing counts the top's ``core_clk`` port budgets from a mean arrival
+that includes the partitions' own registers, which lay 9.1 ps later than
+sign-off's reference on top-route-14, so the ``rec_ready`` paths into
+``u_stream`` that sign-off met by 2.9 ps missed by 4.3 ps flat
+(flat-reports-8).
+One session at the slow corner lists the LVT and RVT logic cells of the
+worst path to each endpoint with less than 15 ps of setup slack, and one at
+the fast corner swaps each to its SLVT twin where all its pins keep 10 ps
+of hold, and stops if the worst hold slack falls.
+The flavours share footprint and pins, so no wire is touched.
+On top-route-14 it swapped 93 cells of 39 endpoints (top-route-15):
+``rec_ready`` then met setup by 12.9 ps in sign-off and 5.6 ps flat
+(top-release-3, flat-reports-9).
 
 .. list-table::
    :header-rows: 1

@@ -116,3 +116,16 @@ flat-reports-7,2026-12-29,cec23a3,ltm_top,flat (both modes SS and FF),,,-0.023,-
 signoff-run-7,2026-12-29,1c77f5a,both,make signoff from a clean checkout,,,,,,,,"partition FAIL on a stale pending row, then SIGNOFF PASS by hand (lane-signoff-13); top FAIL with slack open and levels on the first partition run; flat fails on the slips; liberty, targets, views, gate-level simulations pass; see signoff-run-7.rst"
 top-signoff-14,2026-12-29,55474f3,ltm_top,signoff run (by hand),,,-0.018,-0.121,0.003,,0,"SIGNOFF OPEN: 28 passed, only slack open (the 8 slips, pending); levels passes on lane-signoff-13; top-route-13"
 ci-check-55474f3,2026-12-29,55474f3,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 991 s"
+lane-slip-root-probe-1,2026-12-29,fb66872,ltm_lane,probe (lane-signoff-13 session),,,0.002,,,,,"slip flop clocked at 84.8 ps, root net's far end at 56.0 ps with 46.4 ps slew; the early buffer and its feed take 28.8 ps of the slip's clock; see signoff-run-8.rst"
+lane-route-11,2026-12-29,ad4be05,ltm_lane,routed (signoff-run-8),31518,4430.5,0.013,0.000,0.006,0,0,"slip flop on the early root net: slip +26.2 ps against 800 ps (flow extraction); 2050 s at 7 threads"
+top-route-14,2026-12-29,ad4be05,ltm_top,routed with ECO (signoff-run-8),36665,6631.4,0.003,0.000,0.002,0,0,"on lane-route-11: slips met; detailed routing 13 min 33 s, 0 violations; 2600 s at 12 threads"
+lane-signoff-14,2026-12-29,ad4be05,ltm_lane,signoff run (signoff-run-8),31518,4430.5,0.013,,0.006,,0,"SIGNOFF PASS: 28 passed; slip +26.2 ps; clock-pin slew 55.8 ps at TT on the slip flop"
+top-signoff-15,2026-12-29,ad4be05,ltm_top,signoff run (signoff-run-8),36665,6631.4,0.003,,0.002,,0,"SIGNOFF PASS: 29 passed on top-route-14; slips +8.3 ps, rec_ready +2.9 ps; clock-pin slew 49.3 ps; IR 1.85% and 1.73%"
+flat-reports-8,2026-12-29,ad4be05,ltm_top,flat (both modes SS and FF),,,-0.004,-0.016,0.002,,,"top-route-14 with lane-route-11: slips +3.1 ps; fails on 7 rec_ready paths into u_stream (-4.3 ps), whose reference register is 9.1 ps later than in sign-off; Liberty check and check-targets pass"
+signoff-run-8,2026-12-29,ad4be05,both,make signoff from a clean checkout,,,,,,,,"2 h 35 min: SIGNOFF PASS at both levels; flat fails on rec_ready (-4.3 ps); liberty, targets, views, gate-level simulations pass; see signoff-run-8.rst"
+top-route-15,2026-12-29,4c59f69,ltm_top,VT swap stage on top-route-14,36665,6631.4,0.008,0.000,0.002,,,"93 logic cells of 39 endpoints under 15 ps swapped to SLVT with their wires kept; final stage setup +8.3 ps at SS, hold +2.3 ps at FF"
+lane-release-3,2026-12-29,4c59f69,ltm_lane,signoff --release,31518,4430.5,0.013,,0.006,,0,"lane-route-11 for release 1.2: SIGNOFF PASS, 29 passed, recorded figures match; about 25 min at 6 threads; see release-3.rst"
+top-release-3,2026-12-29,4c59f69,ltm_top,signoff --release,36665,6631.4,0.008,,0.002,,0,"top-route-15 for release 1.2: SIGNOFF PASS, 30 passed, recorded figures of top-signoff-15 match; rec_ready +12.9 ps; data slew 268 ps; 42 min at 8 threads; see release-3.rst"
+views-13,2026-12-29,4c59f69,both,make views,,,,,,,,"25 files: the partition's of lane-route-11, the top's written again from top-route-15"
+flat-reports-9,2026-12-29,4c59f69,ltm_top,flat (both modes SS and FF),,,0.003,0.000,0.002,,,"top-route-15 with lane-route-11: passes; slips +3.1 ps, rec_ready +5.6 ps at SS; hold +2 ps at FF; Liberty check (10.0 ps) and check-targets pass"
+ci-check-4c59f69,2026-12-29,4c59f69,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 940 s"

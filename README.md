@@ -14,92 +14,109 @@ shared logic forms a spine between the two partition rows.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-11; `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-8.
+GDS of run top-route-15; `doc/images/ltm_lane_routed.png` shows the
+partition of lane-route-11.
 
-The design is **not signed off**. The partition is: its sign-off gives
-SIGNOFF PASS (lane-signoff-13). The top's sign-off gives SIGNOFF OPEN
-(top-signoff-14): 28 checks pass, levels among them, and only the eight
-slips from the pin stay open, missing at SS by up to 17.8 ps after six
-attempts (below).
+The design is **signed off** at both levels: the partition's and the
+top's sign-off give SIGNOFF PASS, in `make signoff` from a clean checkout
+(signoff-run-8: lane-signoff-14 and top-signoff-15) and in the release runs
+of release 1.2 (lane-release-3 and top-release-3, `signoff run --release`).
+Flat timing of the routed top with its eight partitions passes in both
+modes at SS and FF (flat-reports-9), and the Liberty check, the target
+checks, the views and the gate-level simulations pass on the same layouts.
 
-The current layouts are the partition of lane-route-10 and the top of
-top-route-13, built in signoff-run-7 (`runs/signoff-run-7.rst`), `make
-signoff` from a clean checkout of commit 1c77f5a; the checkout was moved to
-cec23a3 (pending rows and documents only) before its sign-off steps.
-Against signoff-run-4 the flow repairs every clock leaf's slew at both
-levels (clock-pin slew 42.4 ps and 40.5 ps at TT, against 60.5 ps and
-60.9 ps), and the partition's views carry an early copy, with which the
-Liberty check passes at SS and FF. The partition's first sign-off
-(lane-signoff-12) failed only on a pending row that its cause had left
-stale, and the run by hand after the row was removed passed; the top's
-sign-off in the script (top-signoff-13) ran before that, and its run by
-hand afterwards (top-signoff-14) is OPEN on the slips alone. Flat timing (flat-reports-7) fails on the slips alone (-23.1 ps),
-and the target checks, views and gate-level simulations pass. The
-figures in the table below that name signoff-run-4 runs are those of the
-earlier layouts and were not all measured again. Release 1.1 (tag `v1.1`)
-is cut from the layouts of signoff-run-3. CI from a clean clone of 55474f3
-with an empty HOME passed 8 of 8 in 991 s.
+The current layouts are the partition of lane-route-11 and the top of
+top-route-15. signoff-run-8 (`runs/signoff-run-8.rst`) is `make signoff`
+from a clean checkout of commit ad4be05, which hangs the partition's slip
+flop on the root net of its early clock branch; it ran in 2 h 35 min and
+closed the slips from the pin. Its flat timing (flat-reports-8) missed
+setup by 4.3 ps on seven `rec_ready` paths that sign-off met by 2.9 ps, so
+the top's flow gained a threshold-voltage swap on the routed layout
+(commit 4c59f69), which was run in the same clone on top-route-14 to make
+top-route-15 (`runs/release-3.rst`). The figures of this README come from
+those runs and name them.
 
 ## Targets
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-The figures are those of the current layouts, built in signoff-run-4: the
-partition of lane-route-8 (commit 6d67a08), signed off in lane-signoff-10,
-and the top of top-route-11 (commit 0c0c520), signed off in top-signoff-11
-and timed flat in flat-reports-6. Release 1.1 consists of the partition of
-lane-route-7 and the top of top-route-10 (commit bb969b7); where another run
-had the better figure, the table gives it too.
+The figures are those of the current layouts, built in signoff-run-8
+(`runs/signoff-run-8.rst`): the partition of lane-route-11 (commit
+ad4be05), signed off in lane-signoff-14, and the top of top-route-15
+(commit 4c59f69), which is top-route-14 of signoff-run-8 with the
+threshold-voltage swap stage after it; top-route-14 was signed off in
+top-signoff-15 and timed flat in flat-reports-8.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +3.6 ps on `phy_slip` against the budget of 800 ps (-10.3 ps in lane-signoff-9, with an inverter after the slip flop); every other path meets setup | lane-signoff-10 (6d67a08) |
-| Partition hold slack | 0 ps | +5.9 ps worst; the slip is timed from the pin in shift mode too | lane-signoff-10 |
-| Partition port skew, core_clk, SS | 50 ps | 30.2 ps (PHY flops listed as clocked apart) | lane-signoff-10 |
-| Partition clock-pin slew | 60 ps at TT | 42.4 ps (60.5 ps in lane-signoff-10) | lane-signoff-13 (1c77f5a) |
-| Partition clock latency, mean at SS | | 228.7 ps | lane-signoff-10 |
-| Partition static IR drop | 1.0% | 0.32% VDD, 0.34% VSS | lane-signoff-10 |
-| Partition power, workload | | 31.6 mW | lane-signoff-10 |
-| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-10 |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 120 windows) | lane-signoff-10 |
-| Partition cells | planned about 31,500 | 31,518 synthesized | lane-signoff-10 |
-| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-10 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-10, top-signoff-11 |
-| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-10, top-signoff-11 |
-| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-10, top-signoff-11 |
-| Top PHY slip from the pin, SS | 0 ps | **-17.8 ps** routed and extracted (8 slips, 120.5 ps in all), after six attempts; -21.1 ps in top-signoff-11 | top-signoff-13 (1c77f5a) |
-| Top PHY inputs from the pin | 0 ps | setup at SS +33.5 ps flat; hold at FF +0.7 ps (+0.7 ps flat) | top-signoff-11; flat-reports-6 |
-| Top other setup and hold | 0 ps | met in both modes at SS, TT and FF (setup +1.9 ps at SS, hold +0.7 ps at FF in func, +5.9 ps in shift) | top-signoff-11 |
-| Top data slew, SS | 320 ps | 272.7 ps worst | top-signoff-11 |
-| Top clock-pin slew | 60 ps at TT | 40.5 ps (60.9 ps in top-signoff-11) | top-signoff-13 (1c77f5a) |
-| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-11 |
-| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-11 |
-| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, mutants | clean | pass; mutants 90% and 95% | top-signoff-11 |
-| Top levels check | partitions signed off | passes on lane-signoff-13 | top-signoff-14 (55474f3) |
-| Top power, workload | | 263.4 mW | top-signoff-11 |
-| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-11 |
-| Top detailed routing | | 0 violations in 5 passes, 11 min 20 s at 12 threads, and again after the ECO in 7 passes | top-route-11 |
-| Flat timing, func, PHY from the pin | 0 ps | setup -26.3 ps at SS on the 8 slips (-45.6 ps in flat-reports-5), PHY inputs +33.5 ps; +76 ps at FF; hold +17 ps at SS and +0.7 ps at FF | flat-reports-6 (top-route-11) |
-| Flat timing, shift | 0 ps | setup +808 ps, hold +29 ps at SS and +7 ps at FF | flat-reports-6 |
-| Insertion to any core_clk flop, SS | 595 ps | 456.3 ps | flat-reports-6 (`make check-targets`) |
-| Insertion through the divider, SS | 714 ps | 441.8 ps | flat-reports-6 |
-| Skew across partitions, SS | 100 ps | 97.1 ps (59.8 ps in flat-reports-5) | flat-reports-6 |
-| PHY flops from the top's clock pin, SS | 250 ps in the target check, 194 ps from the slip window with the cells of top-route-9 | 234.1 ps, passes the target check | flat-reports-6 |
-| Liberty of the partition against flat timing | within 15 ps | passes at SS and FF with the early views (1 of 352 missed at SS in flat-reports-6) | flat-reports-7 (`make liberty-check`) |
-| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-6 |
-| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | signoff-run-4 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
-| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | signoff-run-4 (`make gate-sim`) |
+| Partition setup slack, SS | 0 ps | +12.9 ps worst (a PHY input); `phy_slip` +26.2 ps against its budget of 800 ps (+2.2 ps in lane-signoff-13) | lane-signoff-14 (ad4be05) |
+| Partition hold slack | 0 ps | +5.8 ps worst, at FF | lane-signoff-14 |
+| Partition port skew, core_clk, SS | 50 ps | 20.9 ps (PHY flops listed as clocked apart) | lane-signoff-14 |
+| Partition clock-pin slew | 60 ps at TT | 55.8 ps, at the slip flop on the early root net (42.4 ps in lane-signoff-13) | lane-signoff-14 |
+| Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
+| Partition static IR drop | 1.0% | 0.33% VDD, 0.34% VSS | lane-signoff-14 |
+| Partition power, workload | | 31.6 mW | lane-signoff-14 |
+| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-14 |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 120 windows) | lane-signoff-14 |
+| Partition cells | planned about 31,500 | 31,518 synthesized | lane-signoff-14 |
+| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-14 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-14, top-signoff-15 |
+| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-14, top-signoff-15 |
+| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-14, top-signoff-15 |
+| Top PHY slip from the pin, SS | 0 ps | +8.3 ps routed and extracted (-17.8 ps in top-signoff-14) | top-signoff-15 (ad4be05), top-release-3 (4c59f69) |
+| Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
+| Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
+| Top hold | 0 ps | +2.3 ps at FF (a PHY input) in func, +8.2 ps in shift | top-signoff-15 |
+| Top clock-pin slew | 60 ps at TT | 49.3 ps | top-signoff-15 |
+| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
+| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
+| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
+| Mutants, top | 85% and 70% | 90% and 95% | top-signoff-15 |
+| Top power, workload | | 263.4 mW | top-signoff-15 |
+| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-15 |
+| Top detailed routing | | 0 violations, 13 min 33 s at 12 threads | top-route-14 |
+| Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
+| Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
+| Insertion to any core_clk flop, SS | 595 ps | 420.8 ps | flat-reports-8 (`make check-targets`) |
+| Insertion through the divider, SS | 714 ps | 445.7 ps | flat-reports-8 |
+| Skew across partitions, SS | 100 ps | 65.4 ps | flat-reports-8 |
+| PHY flops from the top's clock pin, SS | 250 ps in the target check | 231.8 ps | flat-reports-8 |
+| Liberty of the partition against flat timing | within 15 ps | passes at SS and FF (largest difference 10.0 ps) | flat-reports-9 (`make liberty-check`) |
+| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-8 |
+| Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | release-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
+| Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | release-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
 
 ## Closed and open
 
 Closed:
 
+- The slip from the pin (design review R3-1), at the seventh attempt: the
+  partition's slip flop hangs on the root net of its early branch, one
+  buffer stage ahead of the PHY input flops, and is clocked 59.6 ps after
+  the partition pin at SS instead of 84.8 ps. The partition's slip meets
+  its 800 ps budget by 26.2 ps (lane-signoff-14), and the top's slips meet
+  the pin window by 8.3 ps in sign-off (top-signoff-15) and by 3.1 ps flat
+  (flat-reports-8). The cost is the slip flop's clock-pin slew, 55.8 ps at
+  TT against the limit of 60 ps. The six attempts before it are in design
+  review R3-1 and their run records.
+- Sign-off passes at both levels: lane-signoff-14 and top-signoff-15 give
+  SIGNOFF PASS, on the layouts of signoff-run-8 (`make signoff` from a
+  clean checkout of ad4be05, 2 h 35 min).
+- Flat timing of the routed top with its eight partitions, both modes at
+  SS and FF, with the PHY ports from the pin (flat-reports-9): setup
+  +3.1 ps at SS on the slips, hold +2 ps at FF.
+- The rec_ready paths into `u_stream` that flat timing missed by 4.3 ps
+  (flat-reports-8), while sign-off met them by 2.9 ps: flat timing takes
+  the mean-arrival reference of the top's port budgets from the
+  partitions' registers too, 9.1 ps later. The top's flow now swaps the
+  logic cells of every path under 15 ps of setup slack to SLVT on the
+  routed layout, where the fast corner's hold allows (93 cells on
+  top-route-14, stage 6_7_vt_swap), with the wires kept.
 - The locked limits of the PHY pin timing, the bench goals and the outlines
   are in place and checked (`signoff run --only lock` at both levels).
 - The AXI clock divider holds a known phase through a joint reset, and the
   four-state reset from power-on passes on the final netlists.
-- The partition's port skew (22.1 ps against 50 ps).
+- The partition's port skew (20.9 ps against 50 ps, lane-signoff-14).
 - Hold at the AXI clocks and in shift mode is repaired before global
   routing, one corner and one mode a session. The flow now times the
   registers behind clock gates in shift mode too: held at 1, the gates'
@@ -119,12 +136,13 @@ Closed:
 - Hold at the top's PHY inputs at FF (+0.7 ps in top-signoff-11 and flat,
   against -5.5 ps at 19 inputs in top-signoff-9): the routed ECO pads what
   detailed routing took from the pads sized at global routing.
-- The partition's slip meets its budget of 800 ps (+3.6 ps,
-  lane-signoff-10): the slip flop holds the request inverted and drives the
-  port buffer with no inverter (lane-slip-probe-1).
-- `make signoff` ran uninterrupted from a clean checkout in 2 h 59 min
-  (signoff-run-3), against the target of five hours. signoff-run-4 took
-  about 3 h 4 min with one restart of the top's build by hand.
+- The partition's slip meets its budget of 800 ps (+26.2 ps,
+  lane-signoff-14): the slip flop holds the request inverted, drives the
+  port buffer with no inverter (lane-slip-probe-1) and takes the early
+  branch's root net.
+- `make signoff` ran uninterrupted from a clean checkout in 2 h 35 min
+  (signoff-run-8), against the target of five hours; signoff-run-3 took
+  2 h 59 min.
 - The top's static IR drop (1.85% on VDD with every partition drawing its
   workload power, top-power-5). The release run read 0.44%, because the
   partition's Liberty carries no power and the top's configuration gave the
@@ -147,8 +165,8 @@ Closed:
   double-spacing rule on 250 clock nets (`-apply_ndr none`).
 - The partition's shift-mode slip hold (+5.9 ps, lane-signoff-7): the slip
   is timed from the pin in shift mode too.
-- The PHY flops' clock from the top's pin: 234.1 ps against the target
-  check's 250 ps (flat-reports-6; 268.1 ps in flat-reports-3), with the
+- The PHY flops' clock from the top's pin: 231.8 ps against the target
+  check's 250 ps (flat-reports-8; 268.1 ps in flat-reports-3), with the
   trunk held on M6 and M7.
 - PHY input setup at SS at the top (+33.5 ps flat, flat-reports-6; -3.7 ps
   in top-signoff-7): the pads are sized at global routing on the routed
@@ -158,42 +176,60 @@ Closed:
 - `make views`, the Liberty check, flat reports by context, the port-budget
   derivation (`scripts/port_budgets.tcl`) and the integration notes.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open:
 
-- The slip from the pin (design review R3-1, R3-2) misses at SS after
-  six attempts, each recorded: the SLVT trunk with the partition's early
-  branch (top-route-3), the slip gate (top-route-4), the double-width
-  M6/M7 trunk (top-route-5), the trunk held on M6 and M7 at global routing
-  (top-route-9, top-route-10: 38.0 ps), the slip flop driving the port
-  buffer with the H-tree split into one buffer per branch (top-route-11:
-  21.1 ps, the best figure, -26.3 ps flat), and no port buffers on the
-  slip path (signoff-run-6), which met the window but breaks sign-off's
-  port-buffer rule and was reverted. The two port buffers take 26.1 ps and
-  18.6 ps of the 320 ps window (slip-port-probe-1). Sign-off's extraction
-  reads the trunk's triple-width wires at the minimum width's resistance
-  and capacitance, which is why gains judged at global routing did not
-  survive routing, and within M6 and M7 no wire change closes the slips in
-  that reading (wire-width-probe-1). Closing it needs a PHY clock that does
-  not pass through the spine, or a slip budget settled with the PHY's
-  owner.
-- Flat timing fails on the slips alone (flat-reports-6).
 - The partition's PHY budgets depart from the derivation (specification,
-  section Port budgets, derived again as budgets-11 from top-route-11): no
-  single set of values meets every derived window, and the slip's derived
-  847 to 860 ps at SS lies beyond the partition's room of 834 ps. The
-  same derivation finds other partition budgets outside their windows
-  (specification, sections Spine ports and Scan ports): `hit` gets 450 ps
-  where the top's share in a3 is 454.5 ps, the window of `scan_out[1]` in
-  `func` is empty (share 786.6 ps, room 784.3 ps), the minimum windows of
-  `rec_data` are empty at both corners, and the 2,000 ps of `shift` lies
-  below the top's share for `scan_in[0]`, `scan_out[1]` and the PHY
-  inputs. Sign-off and flat timing time the real paths at both levels, so
-  these are budgets that do not split the cycle as derived, and the
-  partition's constraints were not changed in this pass.
+  section Port budgets, derived as budgets-11 from top-route-11), and the
+  derivation was not made again from the layouts of signoff-run-8. In
+  budgets-11 no single set of values met every derived window: the slip's
+  derived 847 to 860 ps at SS lay beyond the partition's room of 834 ps
+  (the partition's slip is 24 ps faster since, which is not yet in the
+  tables), `hit` gets 450 ps where the top's share in a3 is 454.5 ps, the
+  window of `scan_out[1]` in `func` is empty (share 786.6 ps, room
+  784.3 ps), the minimum windows of `rec_data` are empty at both corners,
+  and the 2,000 ps of `shift` lies below the top's share for `scan_in[0]`,
+  `scan_out[1]` and the PHY inputs. Sign-off and flat timing time the real
+  paths at both levels, so these are budgets that do not split the cycle
+  as derived, and the partition's constraints were not changed.
+- The integration notes' pin tables and the arrival of `axi_clk_out` at
+  its pin still give the layout of top-route-2; they were not measured
+  again on the current layouts. The other clock arrivals there come from
+  flat-reports-8.
+- Thin margins, listed as weaknesses: the slips meet the pin window by
+  8.3 ps in sign-off and 3.1 ps flat, the partition's slip flop has a
+  clock-pin slew of 55.8 ps against 60 ps at TT, and hold at the top's PHY
+  inputs is +2.3 ps at FF. The threshold-voltage swap guards hold at FF
+  in functional mode only, and shift mode is left to sign-off (+8.2 ps at
+  FF in top-release-3). A later layout
+  can lose these margins; the PHY clock
+  still passes through the spine (design review R3-1).
 - A sink stall longer than 2^39 cycles (550 s) can block or misorder the
   stream; this is an operating limit in the specification, not fixed.
 
 ## Releases
+
+### 1.2 (tag `v1.2`)
+
+Release 1.2 is cut from the partition of lane-route-11 and the top of
+top-route-15, and is **signed off**: `signoff run --release` gives SIGNOFF
+PASS at both levels. `runs/release-3.rst` records the release runs.
+
+- The partition (lane-release-3): SIGNOFF PASS, 29 passed, the recorded
+  figures of lane-signoff-14 matching.
+- The top (top-release-3): SIGNOFF PASS, 30 passed, the recorded figures of
+  top-signoff-15 matching within the record's bounds (setup slack 8.3 ps
+  against the recorded 2.9 ps, from the threshold-voltage swap).
+- The layouts come from `make signoff` from a clean checkout of ad4be05
+  (signoff-run-8, 2 h 35 min), with the top's threshold-voltage swap of
+  4c59f69 run on its top in the same clone; `make signoff` was not run
+  again from a clean checkout of 4c59f69.
+- On the release layouts flat timing passes in both modes at SS and FF
+  (flat-reports-9), as do the Liberty check (largest difference 10.0 ps
+  against 15 ps), the target checks, the views (views-13) and the
+  gate-level simulations, each with its planted failures caught.
+- CI passed from a clean clone of 4c59f69 with an empty HOME (8 passed,
+  0 failed, 940 s); the commits after it change documents and
+  run records only.
 
 ### 1.1 (tag `v1.1`)
 
@@ -249,7 +285,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of 5ffd9cf with an empty HOME: 8 of 8, 26 minutes) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of 4c59f69 with an empty HOME: 8 of 8, 940 s) |
 | `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
@@ -280,6 +316,12 @@ In signoff-run-4 the partition took 597 s to its early views and
 1,735 s to its GDS, and the top 52 minutes from its clock tree to its GDS
 at 12 threads (11 minutes of detailed routing, 19 of routed ECO); the
 sign-offs took 2,521 s and 3,574 s.
+In signoff-run-8 (2 h 35 min from a clean checkout of ad4be05) the
+partition took 730 s to its early views and 2,050 s to its GDS and views,
+the top 546 s to detailed placement and 2,600 s from its clock tree to its
+GDS at 12 threads (13 min 33 s of detailed routing), and the sign-offs
+2,946 s and 2,937 s; flat timing took 406 s. The top's threshold-voltage
+swap, added after that run, takes about two minutes.
 
 | Folder | Contents |
 |---|---|
@@ -295,7 +337,8 @@ sign-offs took 2,521 s and 3,574 s.
 
 ## Hand-off views
 
-`make views` (run views-11: lane-route-8 and top-route-11, in signoff-run-4)
+`make views` (run views-13: lane-route-11 and top-route-15, in the clone of
+signoff-run-8 after the top's threshold-voltage swap)
 writes the views of both levels from their final routed
 databases (`build/<level>/6_final.*`) into `build/views/<level>/`, and
 `make signoff` builds them beside the top's sign-off.
@@ -309,13 +352,13 @@ timed by their own Liberty, for the chip that instantiates it.
 
 | View | Files in `build/views/<level>/` | How it is made | Built by |
 |---|---|---|---|
-| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-10 |
-| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-10 |
-| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-10 |
-| Early timing, partition only, **estimate** | `ltm_lane_slow_early.lib`, `ltm_lane_typical_early.lib`, `ltm_lane_fast_early.lib` | the corner's view with each clock-to-output table lowered by the late minus the early arrival of its output, read as the minimum view | views-12 |
-| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-10 |
-| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-10 |
-| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-10 |
+| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-13 |
+| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-13 |
+| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-13 |
+| Early timing, partition only, **estimate** | `ltm_lane_slow_early.lib`, `ltm_lane_typical_early.lib`, `ltm_lane_fast_early.lib` | the corner's view with each clock-to-output table lowered by the late minus the early arrival of its output, read as the minimum view | views-13 |
+| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-13 |
+| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-13 |
+| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-13 |
 
 Every Liberty view is an estimate, because the SRAMs inside the partition
 have a typical view only, which is derated by 10% at every corner.
