@@ -1771,6 +1771,140 @@ passed shift hold in the trial run lane-shift-pin-1.
 
 ``scan_en`` is held by case analysis, at 1 in ``shift`` and 0 in ``func``.
 
+Derivation on the release layouts (budgets-12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run budgets-12 is ``scripts/port_budgets.tcl`` on the sign-off exports of
+top-route-15 (top-release-3) and lane-route-11 (lane-signoff-14), both
+modes at SS and FF, in 1,022 s.
+The tables above keep the figures of budgets-11.
+The table below gives, over every partition and corner, the top's share
+(``need_max``), the partition's room (``room_max``) and the minimum window
+(``floor_min`` to ``avail_min``) for the groups that lie outside their
+windows or that the slip change moved; every other group of both modes lies
+inside its windows with the partition's present constraints.
+
+.. list-table:: Windows of budgets-12 against the partition's constraints (ps)
+   :header-rows: 1
+   :widths: 14 8 10 10 10 10 14 24
+
+   * - Group
+     - Mode
+     - need_max
+     - room_max
+     - floor_min
+     - avail_min
+     - constraints, max and min
+     - against the windows
+   * - ``phy_in``
+     - func
+     - 556.6
+     - 560.8
+     - -120.1
+     - -149.4
+     - 560 and -90
+     - max inside; min window empty
+   * - ``phy_slip``
+     - func
+     - 852.5
+     - 854.8
+     - -57.9
+     - 123.3
+     - 800 and 0
+     - max below the window
+   * - ``rec_out``
+     - func
+     - 424.3
+     - 770.7
+     - -4.4
+     - -15.1
+     - 450 and 0
+     - min window empty
+   * - ``rec_ready``
+     - func
+     - 254.0
+     - 673.3
+     - -14.1
+     - 20.3
+     - 450 and 0
+     - inside
+   * - ``reg_in``
+     - func
+     - 242.6
+     - 767.0
+     - -13.3
+     - 10.6
+     - 400 and 0
+     - inside
+   * - ``reg_out``
+     - func
+     - 251.9
+     - 812.3
+     - -26.4
+     - 28.1
+     - 450 and 0
+     - inside
+   * - ``hit``
+     - func
+     - 493.5
+     - 725.1
+     - -56.2
+     - 40.9
+     - 450 and 0
+     - max below the share
+   * - ``status``
+     - func
+     - 203.7
+     - 757.8
+     - -28.7
+     - 17.5
+     - 450 and 0
+     - inside
+   * - ``scan_out[1]``
+     - func
+     - 788.8
+     - 780.5
+     - -36.0
+     - 23.7
+     - 450 and 0
+     - max window empty
+   * - ``phy_in``
+     - shift
+     - 2029.4
+     - 9063.6
+     - -243.4
+     - -30.3
+     - 2000 and 0
+     - max below the share
+   * - ``scan_in[0]``
+     - shift
+     - 2343.2
+     - 9428.4
+     - -98.8
+     - -10.9
+     - 2000 and 0
+     - max below the share
+   * - ``scan_out[1]``
+     - shift
+     - 2393.9
+     - 9514.3
+     - -32.8
+     - 29.7
+     - 2000 and 0
+     - max below the share
+
+With the slip flop on the early root net the slip's maximum window is no
+longer empty: 852.5 to 854.8 ps, 2.3 ps wide.
+The partition's constraints keep 800 ps, 52.5 ps more lenient than the top
+needs, so the partition's own sign-off does not hold the slip to the top's
+share, while the top's sign-off and flat timing, which time the real path,
+meet it.
+``hit`` now needs 493.5 ps from the partition against the constraints'
+450 ps, and the empty windows of budgets-11 stay empty: the PHY inputs'
+minimum, ``rec_data``'s minimum, ``scan_out[1]`` in ``func``, and the
+shift-mode maxima of the PHY inputs, ``scan_in[0]`` and ``scan_out[1]``.
+The partition's constraints were not changed in this pass.
+
 Recomputing the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 

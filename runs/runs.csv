@@ -129,3 +129,4 @@ top-release-3,2026-12-29,4c59f69,ltm_top,signoff --release,36665,6631.4,0.008,,0
 views-13,2026-12-29,4c59f69,both,make views,,,,,,,,"25 files: the partition's of lane-route-11, the top's written again from top-route-15"
 flat-reports-9,2026-12-29,4c59f69,ltm_top,flat (both modes SS and FF),,,0.003,0.000,0.002,,,"top-route-15 with lane-route-11: passes; slips +3.1 ps, rec_ready +5.6 ps at SS; hold +2 ps at FF; Liberty check (10.0 ps) and check-targets pass"
 ci-check-4c59f69,2026-12-29,4c59f69,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 940 s"
+budgets-12,2026-12-29,4c59f69,both,port budgets (scripts/port_budgets.tcl),,,,,,,,"sign-off exports of top-route-15 and lane-route-11, both modes at SS and FF, 1022 s: slip window 852.5 to 854.8 ps against 800 in the partition's constraints; hit needs 493.5 against 450; the PHY input and rec_data minimum, scan_out[1] func and three shift maxima stay outside"

@@ -178,19 +178,18 @@ Closed:
 
 Open:
 
-- The partition's PHY budgets depart from the derivation (specification,
-  section Port budgets, derived as budgets-11 from top-route-11), and the
-  derivation was not made again from the layouts of signoff-run-8. In
-  budgets-11 no single set of values met every derived window: the slip's
-  derived 847 to 860 ps at SS lay beyond the partition's room of 834 ps
-  (the partition's slip is 24 ps faster since, which is not yet in the
-  tables), `hit` gets 450 ps where the top's share in a3 is 454.5 ps, the
-  window of `scan_out[1]` in `func` is empty (share 786.6 ps, room
-  784.3 ps), the minimum windows of `rec_data` are empty at both corners,
-  and the 2,000 ps of `shift` lies below the top's share for `scan_in[0]`,
-  `scan_out[1]` and the PHY inputs. Sign-off and flat timing time the real
-  paths at both levels, so these are budgets that do not split the cycle
-  as derived, and the partition's constraints were not changed.
+- The partition's port budgets depart from their derivation
+  (specification, section Port budgets, subsection Derivation on the
+  release layouts: budgets-12, from the sign-off exports of top-route-15
+  and lane-route-11). The slip's window is now 852.5 to 854.8 ps at SS,
+  while the partition's constraints keep 800 ps, so the partition's own
+  sign-off times the slip more leniently than the top needs; `hit` needs
+  493.5 ps against 450 ps; and the windows of the PHY inputs' minimum,
+  `rec_data`'s minimum and `scan_out[1]` in `func` are empty, as are the
+  shift-mode maxima of the PHY inputs, `scan_in[0]` and `scan_out[1]`
+  against 2,000 ps. Sign-off and flat timing time the real paths at both
+  levels and pass; the partition's constraints were not changed, so the
+  rule that they use exactly the derived numbers is not met.
 - The integration notes' pin tables and the arrival of `axi_clk_out` at
   its pin still give the layout of top-route-2; they were not measured
   again on the current layouts. The other clock arrivals there come from
