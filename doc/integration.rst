@@ -13,9 +13,10 @@ Both levels are signed off: release 1.2 gives SIGNOFF PASS at the partition
 and at the top (lane-release-3, top-release-3), and flat timing of the top
 with its eight partitions passes (flat-reports-9).
 Every figure below names the run that gave it.
-The pin tables come from the layout of run top-route-2 and were not
-measured again on the current layout; the block's LEF gives the exact
-positions.
+The pin table was made on the layout of run top-route-2 and read again on
+top-route-15: the pin count, layer and span of each edge, the position of
+``core_clk`` and the partition outlines are the same; the spread of each
+lane's pins was not read again.
 The clock arrivals come from flat-reports-8 (top-route-14 with
 lane-route-11), whose clock tree top-route-15 keeps.
 
@@ -28,7 +29,7 @@ Link A's row runs from y = 5.13 to 104.49 um, link B's from y = 134.73 to
 234.09 um, and the spine lies between them.
 The exact pin positions are in the block's LEF.
 
-.. list-table:: Signal pins by edge (layout of top-route-2)
+.. list-table:: Signal pins by edge (top-route-2, read again on top-route-15)
    :header-rows: 1
    :widths: 12 60 12 16
 

@@ -190,9 +190,10 @@ Open:
   against 2,000 ps. Sign-off and flat timing time the real paths at both
   levels and pass; the partition's constraints were not changed, so the
   rule that they use exactly the derived numbers is not met.
-- The integration notes' pin tables and the arrival of `axi_clk_out` at
-  its pin still give the layout of top-route-2; they were not measured
-  again on the current layouts. The other clock arrivals there come from
+- The integration notes' arrival of `axi_clk_out` at its pin still gives
+  the layout of top-route-2 and was not measured again; the pin table was
+  read again on top-route-15 (counts, layers, spans, `core_clk` and the
+  partition outlines unchanged), and the other clock arrivals come from
   flat-reports-8.
 - Thin margins, listed as weaknesses: the slips meet the pin window by
   8.3 ps in sign-off and 3.1 ps flat, the partition's slip flop has a
