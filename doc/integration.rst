@@ -292,14 +292,15 @@ The AXI handshake outputs are held low from then until the slave has been
 reset, and the first transfer can complete 20 or 21 ``core_clk`` cycles after
 both pins rise together.
 The four-state reset simulation passes with the resets asserted from
-power-on and 16 cycles after it, on the synthesized netlist of this RTL; the
-routed netlist has not yet been rebuilt with it.
+power-on and 16 cycles after it, on the synthesized netlists and on the
+final netlists of both levels (release-3).
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, on a 10 um pitch
-for each rail, with a VDD and a VSS strap 0.8 um apart.
+``VDD`` and ``VSS`` are the block's M9 straps.
+M8 and M9 each carry straps 2.0 um wide on a 6 um pitch, with a VDD and a
+VSS strap 1.0 um apart, so that each rail has a third of both layers.
 The block expects bumps of 16 um on a 50 um pitch for each rail, 50 for
 each.
 
@@ -311,24 +312,28 @@ each.
      - Columns
      - Rows
    * - VDD
-     - x = 5.48 + 50k um, k = 0 to 9
+     - x = 6.08 + 50k um, k = 0 to 9
      - y = 25 + 50j um, j = 0 to 4
    * - VSS
-     - x = 30.48 + 50k um, k = 0 to 9
+     - x = 31.08 + 50k um, k = 0 to 9
      - y = 25 + 50j um, j = 0 to 4
 
-Each VDD pad covers one strap of its rail and each VSS pad two.
+Every pad covers two or three M9 straps of its rail (two in the first VDD
+column and in the fourth VSS column, three elsewhere), and the bump must
+feed each of them.
 ``make bump-sources`` prints the feed points that sign-off takes from this
-pattern.
+pattern, three along each strap under each pad.
 
-The block draws 261.9 mW at TT in the sustained workload, about 374 mA on
-each rail at 0.7 V, or 7.5 mA per bump on average (top-signoff-2).
-The SRAMs account for 188 mW of it, which is an estimate (see Estimates).
+The block draws 263.4 mW at TT in the sustained workload (top-signoff-15),
+which is 376 mA on each rail at 0.7 V, or 7.5 mA per bump on average.
+Each partition draws 31.6 mW of it (lane-signoff-14), of which its three
+SRAMs count 15 mW as an estimate (see Estimates), so the SRAMs give 120 mW
+of the total.
 
 Static IR drop is limited to 3% per rail from the bump pads to every cell,
 shared out as 1.0% in the partitions and 2.0% in the top.
-Sign-off feeds each rail under the bump pads, so the top's share holds only
-with a bump at every position of the pattern.
+Sign-off feeds each rail at the straps under the bump pads, so the top's
+figures hold only with a bump at every position of the pattern.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -338,18 +343,22 @@ with a bump at every position of the pattern.
      - Budget
      - VDD
      - VSS
-   * - top (top-signoff-2)
+   * - top (top-signoff-15)
      - 2.0%
-     - 2.91% (20.4 mV), fails
-     - 2.42% (17.0 mV), fails
-   * - partition (lane-signoff-3)
+     - 1.85% (13.0 mV)
+     - 1.73% (12.1 mV)
+   * - partition (lane-signoff-14)
      - 1.0%
-     - 0.32%
+     - 0.33%
      - 0.34%
+   * - both levels
+     - 3.0%
+     - 2.18%
+     - 2.07%
 
-The block's budget takes the whole 3%, so none of it is left for the
-package.
-The package's own drop comes on top and must be budgeted at chip level.
+The 3% limit runs from the bump pads, so the package's drop is not part of
+it and must be budgeted at chip level.
+Against the 3% the two levels leave 0.82% on VDD and 0.93% on VSS unused.
 
 Record sink
 -----------

@@ -100,8 +100,9 @@ reset after the restart instead.
 Both of its reset inputs are held asserted for the first 8 ``core_clk``
 cycles after the restart, and then follow the pins again.
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``
-and ``s_axi_rvalid`` are held low from the edge at which ``axi_clk_out``
-stops until the fifth rising edge of ``axi_clk_out`` after the restart.
+and ``s_axi_rvalid`` are held low from the first ``core_clk`` edge of the
+hold, at which ``axi_clk_out`` either falls or stays low instead of rising,
+until the fifth rising edge of ``axi_clk_out`` after the restart.
 By then the slave is in reset and keeps them low itself.
 If both pins rise together, the slave accepts a transfer at the ninth rising
 edge of ``axi_clk_out`` after the restart at the earliest.
@@ -312,7 +313,8 @@ All ports are on ``core_clk``.
    * - ``ts_start``
      - in
      - 1
-     - level, timestamp start sequence
+     - level, timestamp start sequence; it may fall only while ``rec_idle``
+       is high, as the top drives it
    * - ``status``
      - out
      - 8
@@ -328,6 +330,9 @@ All ports are on ``core_clk``.
 
 ``status`` bits: 0 block lock, 3:1 current pattern class, 4 ring frozen,
 5 hunting, 7:6 zero.
+The block lock and hunting bits change at edge 4 of the block that changes
+them, and the class bits at edge 10, counting the edge that captures the
+block's last word as edge 1.
 
 A partition holds at most one register request.
 The top sends the next request to a partition only after its ``reg_ack``.
@@ -475,8 +480,11 @@ is in lock: the block that gives lock is not, and the block that loses it
 is.
 A ``lock_count`` of 0 acts as 1, a ``loss_count`` of 0 loses lock at the
 first bad header, and a ``window`` of 0 means 256.
-A bad header seen within 16 cycles of the last slip request is skipped
-without a new slip.
+A bad header of a block captured less than 16 cycles after the block that
+caused the last slip causes no slip, and it still ends a run of good
+headers.
+Write ``LOCK_CFG`` only while the lane hunts.
+A change in lock has no specified effect until the next lock.
 
 Descrambling.
 The descrambler is an additive scrambler: a 23-bit Fibonacci LFSR whose
@@ -535,8 +543,12 @@ low.
 With ``CTRL.block_records`` set, each block received in lock writes a 0x06
 record.
 A block can cause several records.
-They are written in the order lock, class change, pattern error, hit,
-block, one per cycle, with the same timestamp.
+They are written in the order lock or loss of lock, class change, pattern
+error, hit, block, one per cycle, with the same timestamp.
+Whether a block captured within 8 cycles before the partition samples
+``ts_start`` high, or before it samples it low, writes its records is
+free.
+Records written after the fall are stamped zero.
 
 Trace FIFO and overflow.
 The FIFO holds 512 records in its SRAMs, and up to four more in its output
@@ -564,8 +576,8 @@ Timestamp start.
 ``ts_start`` is a level.
 While it is high, the partition writes no new records, and its timestamp
 counter keeps running.
-In the cycle after the partition sees ``ts_start`` fall, its counter is
-zero, and records resume.
+A block whose last word is captured at the second edge after the first
+edge that samples ``ts_start`` low is stamped zero, and records resume.
 A lane record stamp is its block's capture count, which is the count at
 the record's generation less a fixed pipeline depth.
 During the first cycles after a start or reset, before the count has
@@ -634,14 +646,19 @@ AUX channels
 Each AUX line is sampled on ``aux_clk`` after a two-flop synchronizer.
 The decoder measures the bit period from the preamble, and accepts bit
 periods from 0.5 to 1.2 us (half-bits of 24 to 63 ``aux_clk`` samples).
-It expects Manchester-II coding with a falling mid-bit transition for a 1
-(``AUX_CFG.invert`` swaps this), a preamble of at least 8 zeros, the
+It expects Manchester-II coding with a falling mid-bit transition for a 1,
+a preamble of at least 8 zeros, the
 sync-end pattern of two bit periods high and two low, data bytes with the
 most significant bit first, and the stop pattern of two bit periods high
 and two low.
+``AUX_CFG.invert`` inverts the sampled line, so it inverts the preamble,
+sync-end, stop and idle levels as well as the data.
 The first transaction after reset, and every second one after it, is a
 request, the others are replies; a gap longer than ``AUX_CFG.reply_timeout``
 microseconds after a request makes the next transaction a request again.
+The gap is counted in whole microseconds from the falling transition in the
+middle of the request's stop pattern to the end of the first bit of the
+next preamble.
 ``AUX_CFG`` reaches ``aux_clk`` through one synchronizer for each bit, so
 you should write it only while both AUX lines are idle; a transaction that
 starts in the cycle in which the bits change can see a mix of the old and
@@ -649,6 +666,8 @@ new values.
 Each byte writes a 0x20 (request) or 0x21 (reply) record.
 A transition missing or out of place writes a 0x2E record, and the decoder
 hunts for the next preamble.
+A byte whose eight mid-bit transitions have been accepted is delivered, with
+bit 10 clear, before the 0x2E of a fault that follows it.
 Each channel's crossing into ``core_clk`` is an 8-entry asynchronous FIFO.
 A record that finds it full, or arrives while either side is in reset or a
 timestamp start is busy, is lost and counted in ``AUX_n_DROPS``; the next
@@ -672,6 +691,10 @@ For each lane, the bit ``CORR_CFG.lock_bit`` of the lane's nibble
 (bits 3:0 lane 0 or 2, bits 7:4 lane 1 or 3) is compared with that lane's
 observed block lock at the time of the reply's last byte, and a 0x42 record
 is written if any lane differs.
+Only a request whose address is ``CORR_TPS_ADDR`` counts as a training
+write, so a burst that starts below it gives no 0x40.
+A write without a data byte, and a reply without both status bytes (a
+DEFER or NACK reply included), give no record.
 
 The correlator holds one record of each kind (0x40, 0x41, 0x42) ahead of a
 two-record queue.
@@ -687,6 +710,10 @@ Bits 1:0 of an address are ignored.
 One access is served at a time.
 When a write (address and data both valid) and a read are both waiting, the
 write is served first, so a read of the same register returns the new value.
+The slave chooses the next access at the first rising edge of
+``axi_clk_out`` at which it is idle and a request is complete.
+A read that is waiting alone at that edge is taken, even if the data of a
+write arrives one cycle later.
 Responses: OKAY, SLVERR for an access that core reset ended, DECERR for an
 address outside every window below (read data 0, write ignored).
 

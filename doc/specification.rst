@@ -2025,8 +2025,11 @@ M6 pins, so the mesh above them carries most of the top's drop.
 
 The SRAMs count 4 mW per 256x64 and 7 mW per 256x128 (estimates), which is
 15 mW per partition and 120 mW for all eight.
-The logic's power comes from the activity of the sustained workload run and
-has not been computed yet.
+The logic's power is computed from the activity of the sustained workload
+run at TT.
+A partition draws 31.6 mW (lane-signoff-14), of which 16.6 mW is its logic,
+and the whole block 263.4 mW (top-signoff-15), of which 143.4 mW is logic
+and 10.6 mW of that is the top's own.
 
 Scan
 ----
@@ -2154,8 +2157,9 @@ to ``reg_hub`` in that time.
 A ``core_clk`` register, ``axi_output_enable``, therefore holds
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
 ``s_axi_rvalid`` and the slave's request to ``reg_hub`` low from the first
-cycle of the hold until the fifth ``axi_clk`` rising edge after it, by which
-the slave has been reset.
+``core_clk`` edge of the hold, at which ``axi_clk_out`` either falls or stays
+low instead of rising, until the fifth ``axi_clk`` rising edge after it, by
+which the slave has been reset.
 The enable changes only at a ``core_clk`` edge at which the divider rises, or
 at the edge at which a hold begins, and a hold lasts at least two cycles.
 The next ``axi_clk`` rising edge after any change of the enable is therefore
