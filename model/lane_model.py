@@ -138,12 +138,16 @@ def lfsr_key(state, poly, steps=128):
 
 
 class Descrambler:
+    """The taps in use are taken at each seed load, so a change of
+    cfg.scr_poly applies from the next seed load."""
+
     def __init__(self, cfg):
         self.cfg = cfg
-        self.state = cfg.scr_seed
+        self.load_seed()
 
     def load_seed(self):
         self.state = self.cfg.scr_seed
+        self.poly = self.cfg.scr_poly
 
     def block(self, header, payload):
         """Payload after descrambling; control blocks pass and may reload the seed.
@@ -151,12 +155,12 @@ class Descrambler:
         A block with a bad header passes raw and leaves the key where it is.
         """
         if header == self.cfg.data_header:
-            key, self.state = lfsr_key(self.state, self.cfg.scr_poly)
+            key, self.state = lfsr_key(self.state, self.poly)
             if self.cfg.scr_enable:
                 return payload ^ key
             return payload
         if header == self.cfg.control_header and (payload & 0xFF) == self.cfg.reset_code:
-            self.state = self.cfg.scr_seed
+            self.load_seed()
         return payload
 
 

@@ -79,6 +79,19 @@ def test_descrambler_round_trip_and_reseed():
     assert rx.block(cfg.data_header, 0) == key
 
 
+def test_tap_write_applies_from_the_next_seed_load():
+    cfg = LaneConfig()
+    rx = Descrambler(cfg)
+    rx.block(cfg.data_header, 0)
+    state = rx.state
+    cfg.scr_poly = 0x440003
+    key, _ = lfsr_key(state, 0x210125)
+    assert rx.block(cfg.data_header, 0) == key
+    rx.block(cfg.control_header, cfg.reset_code)
+    key, _ = lfsr_key(cfg.scr_seed, 0x440003)
+    assert rx.block(cfg.data_header, 0) == key
+
+
 def test_control_block_passes_and_holds_key():
     cfg = LaneConfig()
     rx = Descrambler(cfg)

@@ -23,11 +23,18 @@ module lane_descrambler (
   // dot products with the extra rows, and leaves the state given by the
   // advance matrix. The engine builds both from the taps in 32 cycles
   // after reset or a tap write, by running the register on vectors.
+  // It builds into a set of its own, which a seed load installs, so
+  // that the running key keeps its taps until the next seed load.
   logic [22:0][22:0] advance;
   logic [8:0][22:0]  extra;
+  logic [22:0][22:0] build_advance;
+  logic [8:0][22:0]  build_extra;
   logic [22:0]  feedback;
+  logic         engine_start;
   logic         engine_busy;
   logic [4:0]   engine_step;
+  logic         install;
+  logic         install_waiting;
 
   logic [22:0]  state;
   logic [22:0]  state_next;
@@ -42,6 +49,7 @@ module lane_descrambler (
   logic         consume;
   logic         code_reload;
   logic         reload_pending;
+  logic         seed_load;
   logic         restart;
   logic         key_step;
 
@@ -54,41 +62,74 @@ module lane_descrambler (
     feedback = '0;
     for (int i = 0; i < 23; i++) begin
       if (poly[i]) begin
-        feedback = feedback ^ advance[i];
+        feedback = feedback ^ build_advance[i];
       end
     end
   end
 
-  // Run the engine for 32 steps
+  // Run the engine for 32 steps. The first step is taken in the start
+  // cycle, from the identity, whose feedback row is the taps themselves.
+  // The install then fits in the 32nd cycle after the start, and key
+  // steps held for it resume in the 33rd.
+  assign engine_start = reset || poly_written;
+
   always_ff @(posedge clk) begin
-    if (reset || poly_written) begin
+    if (engine_start) begin
       engine_busy <= 1'b1;
       engine_step <= '0;
     end else if (engine_busy) begin
       engine_step <= engine_step + 5'd1;
-      if (engine_step == 5'd31) begin
+      if (engine_step == 5'd30) begin
         engine_busy <= 1'b0;
       end
     end
   end
 
-  // Step the register on vectors, starting from the identity
+  // Step the register on vectors
   always_ff @(posedge clk) begin
-    if (reset || poly_written) begin
-      for (int i = 0; i < 23; i++) begin
-        advance[i] <= 23'd1 << i;
+    if (engine_start) begin
+      for (int i = 0; i < 22; i++) begin
+        build_advance[i] <= 23'd1 << (i + 1);
       end
+      build_advance[22] <= poly;
+      for (int i = 0; i < 8; i++) begin
+        build_extra[i] <= build_extra[i + 1];
+      end
+      build_extra[8] <= poly;
     end else if (engine_busy) begin
       for (int i = 0; i < 22; i++) begin
-        advance[i] <= advance[i + 1];
+        build_advance[i] <= build_advance[i + 1];
       end
-      advance[22] <= feedback;
-      if (engine_step < 5'd9) begin
+      build_advance[22] <= feedback;
+      if (engine_step < 5'd8) begin
         for (int i = 0; i < 8; i++) begin
-          extra[i] <= extra[i + 1];
+          build_extra[i] <= build_extra[i + 1];
         end
-        extra[8] <= feedback;
+        build_extra[8] <= feedback;
       end
+    end
+  end
+
+  // Install the built set at a seed load, or once the engine is done
+  // when the seed load came while it was building. After reset the
+  // install waits for the engine as well.
+  assign seed_load = lock_acquired || reload_pending;
+  assign install = (seed_load || install_waiting) && !engine_busy && !engine_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      install_waiting <= 1'b1;
+    end else if (install) begin
+      install_waiting <= 1'b0;
+    end else if (seed_load) begin
+      install_waiting <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (install) begin
+      advance <= build_advance;
+      extra <= build_extra;
     end
   end
 
@@ -104,12 +145,11 @@ module lane_descrambler (
   end
 
   // A data block in lock takes the key and a seed load restarts it. Key
-  // steps wait while the engine runs, so new taps take effect from the
-  // next seed load.
+  // steps wait until the tables for the seed load are installed.
   assign consume = block_valid && locked && is_data;
   assign code_reload = block_valid && locked && is_control && block_payload[7:0] == reset_code;
-  assign restart = lock_acquired || reload_pending || consume;
-  assign key_step = generating && !engine_busy && !restart;
+  assign restart = seed_load || consume;
+  assign key_step = generating && !install_waiting && !restart;
 
   // Fill the key one chunk per cycle after each take or seed load
   always_ff @(posedge clk) begin
@@ -120,7 +160,7 @@ module lane_descrambler (
       state <= '0;
     end else begin
       reload_pending <= code_reload;
-      if (lock_acquired || reload_pending) begin
+      if (seed_load) begin
         state <= seed;
         chunk_index <= '0;
         generating <= 1'b1;
