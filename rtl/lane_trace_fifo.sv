@@ -19,9 +19,11 @@ module lane_trace_fifo (
   logic [8:0]  read_pointer;
   logic [9:0]  stored;
   logic        stored_empty;
+  logic        stored_single;
   logic        stored_full;
   logic        room_for_loss;
   logic        read_pending;
+  logic        pair_pending;
   logic        read_bank;
 
   logic        dropping;
@@ -36,12 +38,16 @@ module lane_trace_fifo (
   logic        push_drop;
   logic        write;
   logic [63:0] write_data;
-  logic        read_allowed;
+  logic [2:0]  queue_held;
+  logic        room_for_read;
+  logic        room_for_pair;
   logic        read;
+  logic        read_pair;
 
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
   logic [7:0]  bank_address [2];
+  logic [7:0]  read_address [2];
   logic [63:0] bank_data [2];
 
   logic [63:0] queue [3];
@@ -49,7 +55,9 @@ module lane_trace_fifo (
   logic [1:0]  queue_out;
   logic [1:0]  queue_count;
   logic        queue_empty;
+  logic [1:0]  queue_second;
   logic        enqueue;
+  logic        enqueue_pair;
   logic [63:0] enqueue_data;
   logic        load;
   logic        pop;
@@ -71,15 +79,26 @@ module lane_trace_fifo (
   assign loss_record = {lost_stamp, source, 8'h0F, loss_count};
   assign write_data = loss_write ? loss_record : push_data;
 
-  // Read ahead while queue and reads in flight leave room, a write wins its bank
-  assign read_allowed = queue_count == 2'd0 || queue_count == 2'd1 || (queue_count == 2'd2 && !read_pending);
-  assign read = !stored_empty && read_allowed && !(write && write_pointer[0] == read_pointer[0]);
+  // Read ahead while the queue, after this cycle's pop and the reads in
+  // flight, leaves room. A write wins its bank, and a read that waits for
+  // it is made up by reading both banks in a later cycle without a write,
+  // so that the queue regains the entry that it lost. Pairs are not read
+  // during a drop episode, so that free entries rise by one at a time.
+  assign queue_held = queue_count + 3'(read_pending) + 3'(pair_pending);
+  assign room_for_read = queue_held <= 3'd2 || (pop && queue_held == 3'd3);
+  assign room_for_pair = queue_held <= 3'd1 || (pop && queue_held == 3'd2);
+  assign read = !stored_empty && room_for_read && !(write && write_pointer[0] == read_pointer[0]);
+  assign read_pair = read && room_for_pair && !write && !stored_single && !dropping;
+
+  // Address each bank at its first entry from the read pointer on
+  assign read_address[0] = read_pointer[8:1] + 8'(read_pointer[0]);
+  assign read_address[1] = read_pointer[8:1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = write && write_pointer[0] == 1'(b);
-      bank_enable[b] = bank_write[b] || (read && read_pointer[0] == 1'(b));
-      bank_address[b] = bank_write[b] ? write_pointer[8:1] : read_pointer[8:1];
+      bank_enable[b] = bank_write[b] || (read && read_pointer[0] == 1'(b)) || read_pair;
+      bank_address[b] = bank_write[b] ? write_pointer[8:1] : read_address[b];
     end
   end
 
@@ -103,29 +122,42 @@ module lane_trace_fifo (
       read_pointer <= '0;
       stored <= '0;
       stored_empty <= 1'b1;
+      stored_single <= 1'b0;
       stored_full <= 1'b0;
       room_for_loss <= 1'b1;
       read_pending <= 1'b0;
+      pair_pending <= 1'b0;
       read_bank <= 1'b0;
     end else begin
       if (write && !read) begin
         stored <= stored + 10'd1;
         stored_empty <= 1'b0;
+        stored_single <= stored == 10'd0;
         stored_full <= stored == 10'd511;
         room_for_loss <= stored <= 10'd447;
+      end else if (read_pair) begin
+        stored <= stored - 10'd2;
+        stored_empty <= stored == 10'd2;
+        stored_single <= stored == 10'd3;
+        stored_full <= 1'b0;
+        room_for_loss <= stored <= 10'd450;
       end else if (read && !write) begin
         stored <= stored - 10'd1;
         stored_empty <= stored == 10'd1;
+        stored_single <= stored == 10'd2;
         stored_full <= 1'b0;
         room_for_loss <= stored <= 10'd449;
       end
       if (write) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (read) begin
+      if (read_pair) begin
+        read_pointer <= read_pointer + 9'd2;
+      end else if (read) begin
         read_pointer <= read_pointer + 9'd1;
       end
       read_pending <= read;
+      pair_pending <= read_pair;
       read_bank <= read_pointer[0];
     end
   end
@@ -165,13 +197,20 @@ module lane_trace_fifo (
     .value     (drops)
   );
 
-  // Fill the output queue from the bypass or from the SRAM read
+  // Fill the output queue from the bypass or from the SRAM reads, the
+  // second bank of a pair behind the first
   assign enqueue = bypass || read_pending;
+  assign enqueue_pair = pair_pending;
   assign enqueue_data = read_pending ? bank_data[read_bank] : push_data;
+  assign queue_second = (queue_in == 2'd2) ? 2'd0 : queue_in + 2'd1;
 
   always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue[queue_in] <= enqueue_data;
+    for (int e = 0; e < 3; e++) begin
+      if (enqueue && queue_in == 2'(e)) begin
+        queue[e] <= enqueue_data;
+      end else if (enqueue_pair && queue_second == 2'(e)) begin
+        queue[e] <= bank_data[!read_bank];
+      end
     end
   end
 
@@ -185,17 +224,15 @@ module lane_trace_fifo (
       queue_out <= '0;
       queue_count <= '0;
     end else begin
-      if (enqueue) begin
-        queue_in <= (queue_in == 2'd2) ? 2'd0 : queue_in + 2'd1;
+      if (enqueue_pair) begin
+        queue_in <= (queue_second == 2'd2) ? 2'd0 : queue_second + 2'd1;
+      end else if (enqueue) begin
+        queue_in <= queue_second;
       end
       if (pop) begin
         queue_out <= (queue_out == 2'd2) ? 2'd0 : queue_out + 2'd1;
       end
-      if (enqueue && !pop) begin
-        queue_count <= queue_count + 2'd1;
-      end else if (pop && !enqueue) begin
-        queue_count <= queue_count - 2'd1;
-      end
+      queue_count <= queue_count + 2'(enqueue) + 2'(enqueue_pair) - 2'(pop);
     end
   end
 
