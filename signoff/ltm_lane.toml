@@ -81,4 +81,4 @@ reason = "status bits 7:6 are reserved and read as zero (interface, section on t
 [[extra_bench]]
 top = "ltm_lane_tb"
 files = ["tb/ltm_lane_tb.sv"]
-plusargs = ["+test=counters", "+test=reset +verilator+rand+reset+2"]
+plusargs = ["+test=counters", "+test=reset +verilator+rand+reset+2", "+test=scr_poly", "+test=fifo_rate"]

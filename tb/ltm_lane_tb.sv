@@ -7,6 +7,7 @@ module ltm_lane_tb;
   localparam int MAX_CMP = 6;
   localparam int BITS = 8192;
   localparam logic [3:0] DATA_HEADER = 4'b0011;
+  localparam logic [3:0] CONTROL_HEADER = 4'b1100;
   localparam logic [31:0] LOCK_FAST = 32'h01401004;
   // the data header as control header too, so that no window across two all-zero payloads looks like a header
   localparam logic [31:0] HEADERS_DATA_ONLY = 32'h00000033;
@@ -68,6 +69,7 @@ module ltm_lane_tb;
   int cyc;
   int failures;
   bit judging;
+  int watchdog_cycles = 2000000;
 
   function automatic void fail(string message);
     failures++;
@@ -108,6 +110,10 @@ module ltm_lane_tb;
   logic [127:0] counted_payload;
   longint counted_blocks;
 
+  // blocks queued here go out ahead of next_header and next_payload
+  logic [131:0] line_blocks [$];
+  int line_blocks_sent;
+
   function automatic void push_block(logic [3:0] header, logic [127:0] payload);
     if (payload == counted_payload)
       counted_blocks++;
@@ -132,8 +138,15 @@ module ltm_lane_tb;
         void'(pop_bit());
     end
     if (phy_on) begin
-      while (line_count < 200)
-        push_block(next_header, next_payload);
+      while (line_count < 200) begin
+        logic [131:0] block;
+        if (line_blocks.size() > 0) begin
+          block = line_blocks.pop_front();
+          push_block(block[3:0], block[131:4]);
+          line_blocks_sent++;
+        end else
+          push_block(next_header, next_payload);
+      end
       for (int i = 0; i < 20; i++)
         phy_data[i] = pop_bit();
       phy_valid = 1'b1;
@@ -514,6 +527,315 @@ module ltm_lane_tb;
     end
   endtask
 
+  // Key of one data block from the LFSR: the output is state bit 0, and the XOR of the tapped bits enters at bit 22
+  function automatic logic [127:0] lfsr_key(input logic [22:0] state, input logic [22:0] taps,
+                                            output logic [22:0] state_after);
+    logic [127:0] key;
+    for (int i = 0; i < 128; i++) begin
+      key[i] = state[0];
+      state = {^(state & taps), state[22:1]};
+    end
+    state_after = state;
+    return key;
+  endfunction
+
+  localparam logic [22:0] SEED = 23'h7FFFFF;
+  localparam logic [22:0] TAPS_DEFAULT = 23'h210125;
+  // x^23 + x^18 + 1
+  localparam logic [22:0] TAPS_OTHER = 23'h040001;
+
+  // Name the taps that a key follows: its first 23 bits are the LFSR state it started from
+  function automatic string key_taps(logic [127:0] key);
+    logic [22:0] state_after;
+    if (key == lfsr_key(key[22:0], TAPS_OTHER, state_after))
+      return "key of the other taps";
+    if (key == lfsr_key(key[22:0], TAPS_DEFAULT, state_after))
+      return "key of the default taps out of step";
+    return "key of neither taps";
+  endfunction
+
+  localparam int OLD_TAPS_BLOCKS = 54;
+  localparam int NEW_TAPS_BLOCKS = 24;
+
+  // SCR_POLY written in lock: the running key keeps the old taps until the next seed load, and the new
+  // taps start from that load. Every payload is read back from the ring.
+  task automatic run_scr_poly();
+    logic [127:0] expected [$];
+    logic [127:0] sent [$];
+    int kind [$];
+    string kind_names [3] = '{"control", "old taps", "new taps"};
+    int checked [3];
+    int wrong [3];
+    logic [22:0] state;
+    logic [127:0] key;
+    logic [127:0] payload;
+    logic [127:0] ring [$];
+    logic [31:0] data;
+    int ring_ptr;
+    int entries;
+    int first;
+    int write_cycle;
+    int sent_at_write;
+    watchdog_cycles = 100000;
+    power_on();
+    reg_write(12'h004, HEADERS_DATA_ONLY);
+    reg_write(12'h003, LOCK_FAST);
+    expect_reg(12'h005, 32'(TAPS_DEFAULT), 32'hFFFFFFFF, "SCR_POLY");
+    expect_reg(12'h006, 32'(SEED), 32'hFFFFFFFF, "SCR_SEED");
+    expect_reg(12'h007, 32'h1FF, 32'hFFFFFFFF, "SCR_CTRL");
+    next_header = DATA_HEADER;
+    next_payload = '0;
+    wait_lock(20000);
+    progress("locked with the default taps");
+
+    // tell control headers apart from here on
+    reg_write(12'h004, 32'hC3);
+    repeat (40) @(negedge core_clk);
+
+    // Queue the line: a reset code, data blocks under the default taps, a reset code, data blocks under the
+    // other taps, then control blocks that leave the key alone
+    for (int i = 0; i < OLD_TAPS_BLOCKS + NEW_TAPS_BLOCKS + 2; i++) begin
+      if (i == 0 || i == OLD_TAPS_BLOCKS + 1) begin
+        payload = {$urandom, $urandom, $urandom, 24'($urandom), 8'hFF};
+        line_blocks.push_back({payload, CONTROL_HEADER});
+        sent.push_back(payload);
+        expected.push_back(payload);
+        kind.push_back(0);
+        state = SEED;
+      end else begin
+        payload = {32'(i), $urandom, $urandom, $urandom};
+        key = lfsr_key(state, (i <= OLD_TAPS_BLOCKS) ? TAPS_DEFAULT : TAPS_OTHER, state);
+        line_blocks.push_back({payload ^ key, DATA_HEADER});
+        sent.push_back(payload ^ key);
+        expected.push_back(payload);
+        kind.push_back((i <= OLD_TAPS_BLOCKS) ? 1 : 2);
+      end
+    end
+    next_header = CONTROL_HEADER;
+    next_payload = '0;
+
+    // Write the other taps once 15 data blocks of the default taps are on the line
+    while (line_blocks_sent < 16)
+      @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    sent_at_write = line_blocks_sent;
+    write_cycle = cyc;
+    reg_write(12'h005, 32'(TAPS_OTHER));
+    progress($sformatf("SCR_POLY written with %06h, %0d queued blocks on the line", TAPS_OTHER, sent_at_write));
+
+    // Check that the second reset code comes well after the 35 cycles that the key tables take
+    while (line_blocks_sent < OLD_TAPS_BLOCKS + 2)
+      @(negedge core_clk);
+    if (cyc - write_cycle < 100)
+      fail($sformatf("bench: second reset code sent %0d cycles after the taps write", cyc - write_cycle));
+    progress($sformatf("second reset code sent %0d cycles after the taps write", cyc - write_cycle));
+    while (line_blocks.size() > 0)
+      @(negedge core_clk);
+    repeat (60) @(negedge core_clk);
+    freeze = 1'b1;
+    repeat (4) @(negedge core_clk);
+
+    // Read the ring oldest entry first
+    read_reg(12'h00B, data);
+    ring_ptr = data[7:0];
+    entries = data[8] ? 256 : ring_ptr;
+    progress($sformatf("ring frozen with RING_PTR %03h, reading %0d entries", data[8:0], entries));
+    for (int n = 0; n < entries; n++) begin
+      int entry;
+      entry = data[8] ? (ring_ptr + n) % 256 : n;
+      for (int w = 0; w < 4; w++) begin
+        logic [31:0] word;
+        read_reg(12'h800 + 12'(4 * entry + w), word);
+        payload[32 * w +: 32] = word;
+      end
+      ring.push_back(payload);
+    end
+
+    // Compare every queued block from the first reset code on
+    first = -1;
+    foreach (ring[n])
+      if (first < 0 && ring[n] == expected[0])
+        first = n;
+    checked = '{0, 0, 0};
+    wrong = '{0, 0, 0};
+    if (first < 0)
+      fail("first reset-code block not found in the ring");
+    else
+      foreach (expected[i]) begin
+        if (first + i >= ring.size()) begin
+          fail($sformatf("ring ends before queued block %0d", i));
+          break;
+        end
+        checked[kind[i]]++;
+        if (ring[first + i] !== expected[i]) begin
+          wrong[kind[i]]++;
+          fail($sformatf("block %0d (%s): ring %032h, expected %032h, %s", i, kind_names[kind[i]],
+                         ring[first + i], expected[i], key_taps(ring[first + i] ^ sent[i])));
+        end
+      end
+    for (int k = 0; k < 3; k++)
+      progress($sformatf("%s: %0d blocks checked, %0d wrong", kind_names[k], checked[k], wrong[k]));
+    if (checked[0] != 2 || checked[1] != OLD_TAPS_BLOCKS || checked[2] != NEW_TAPS_BLOCKS)
+      fail("not every queued block was checked");
+    freeze = 1'b0;
+  endtask
+
+  // Trace FIFO rate: a backlog built behind a low rec_ready drains at one record per cycle while blocks
+  // keep arriving
+
+  // A record counts as held from this many cycles after its stamp. LANE_IDLE_LAG (16) bounds its way from
+  // capture to the FIFO, and the rest covers where the count's zero falls after ts_start.
+  localparam int HELD_AGE = 24;
+
+  bit rate_logging;
+  int rate_zero_cycle;
+  logic [63:0] rate_records [$];
+  int rate_cycle [$];
+  bit rate_ready [$];
+  bit rate_valid [$];
+  int rate_next [$];
+  int rate_taken_cycle [$];
+
+  always @(negedge core_clk)
+    if (rate_logging) begin
+      // sample once the bench has driven rec_ready for the cycle
+      #(period_ns / 4.0);
+      rate_cycle.push_back(cyc);
+      rate_ready.push_back(rec_ready);
+      rate_valid.push_back(rec_valid === 1'b1);
+      rate_next.push_back(rate_records.size());
+      if (rec_valid === 1'b1 && rec_ready) begin
+        rate_records.push_back(rec_data);
+        rate_taken_cycle.push_back(cyc);
+      end
+    end
+
+  function automatic bit rate_held(int n);
+    int k;
+    k = rate_next[n];
+    if (rate_valid[n] && rate_ready[n])
+      return 1'b1;
+    return k < rate_records.size() &&
+           longint'(rate_records[k][63:24]) + rate_zero_cycle + HELD_AGE <= rate_cycle[n];
+  endfunction
+
+  task automatic run_fifo_rate();
+    int stalls [3] = '{1600, 2400, 3000};
+    int rises [$];
+    int held [3];
+    int gaps [3];
+    int backlog [3];
+    int round;
+    int blocks;
+    int changes;
+    longint stamp;
+    longint last_stamp;
+    longint last_block;
+    longint delay;
+    longint delay_min;
+    longint delay_max;
+    watchdog_cycles = 100000;
+    power_on();
+    reg_write(12'h004, HEADERS_DATA_ONLY);
+    reg_write(12'h003, LOCK_FAST);
+    reg_write(12'h007, 32'h000000FF);
+    reg_write(12'h001, 32'h5);
+
+    // Restart the timestamp count at a known cycle
+    ts_start = 1'b1;
+    repeat (20) @(negedge core_clk);
+    ts_start = 1'b0;
+    rate_zero_cycle = cyc;
+    rate_logging = 1'b1;
+    next_header = DATA_HEADER;
+    next_payload = '0;
+    wait_lock(20000);
+    progress("locked, block records on");
+    repeat (200) @(negedge core_clk);
+
+    // Stall the sink, then drain with blocks still arriving
+    foreach (stalls[r]) begin
+      progress($sformatf("rec_ready low for %0d cycles", stalls[r]));
+      rec_ready = 1'b0;
+      repeat (stalls[r]) @(negedge core_clk);
+      rises.push_back(cyc);
+      rec_ready = 1'b1;
+      repeat (1200) @(negedge core_clk);
+    end
+    rate_logging = 1'b0;
+    repeat (2) @(negedge core_clk);
+    expect_reg(12'h00A, 32'h0, 32'hFFFFFFFF, "DROPS");
+
+    // Check every record: the lock, one class change, and a block record for every block in order
+    blocks = 0;
+    changes = 0;
+    last_stamp = 0;
+    last_block = -1;
+    delay_min = longint'(1) << 40;
+    delay_max = 0;
+    if (rate_records.size() == 0 || rate_records[0][19:12] != 8'h01)
+      fail("first record is not the lock");
+    foreach (rate_records[i]) begin
+      stamp = rate_records[i][63:24];
+      if (rate_records[i][23:20] != 4'(lane_id))
+        fail($sformatf("record %016h from source %0d", rate_records[i], rate_records[i][23:20]));
+      if (stamp < last_stamp)
+        fail($sformatf("record %0d (%016h) stamped before the one ahead of it", i, rate_records[i]));
+      last_stamp = stamp;
+      delay = rate_taken_cycle[i] - rate_zero_cycle - stamp;
+      delay_min = (delay < delay_min) ? delay : delay_min;
+      delay_max = (delay > delay_max) ? delay : delay_max;
+      if (i == 0)
+        continue;
+      if (rate_records[i][19:12] == 8'h03 && rate_records[i][11:0] == 12'h001)
+        changes++;
+      else if (rate_records[i][19:12] == 8'h06 && rate_records[i][11:0] == 12'h310) begin
+        if (last_block >= 0 && stamp - last_block != 6 && stamp - last_block != 7)
+          fail($sformatf("block record %0d stamped %0d cycles after the one before", i, stamp - last_block));
+        last_block = stamp;
+        blocks++;
+      end else
+        fail($sformatf("record %0d is %016h, expected block records of class 1 with no errors", i,
+                       rate_records[i]));
+    end
+    if (changes != 1)
+      fail($sformatf("%0d class change records", changes));
+    if (last_block + rate_zero_cycle + 40 < rate_cycle[$])
+      fail($sformatf("last block record stamped %0d, the run ended at count %0d", last_block,
+                     rate_cycle[$] - rate_zero_cycle));
+    progress($sformatf("%0d records taken, %0d block records in order, taken %0d to %0d cycles after their stamps",
+                       rate_records.size(), blocks, delay_min, delay_max));
+
+    // Count the cycles with a record held and rec_ready high, and those of them without a record out
+    held = '{0, 0, 0};
+    gaps = '{0, 0, 0};
+    round = -1;
+    foreach (rate_cycle[n]) begin
+      while (round < 2 && rate_cycle[n] >= rises[round + 1]) begin
+        round++;
+        backlog[round] = 0;
+        for (int k = rate_next[n]; k < rate_records.size(); k++)
+          if (longint'(rate_records[k][63:24]) + rate_zero_cycle + HELD_AGE <= rate_cycle[n])
+            backlog[round]++;
+      end
+      if (round < 0 || !rate_ready[n] || !rate_held(n))
+        continue;
+      held[round]++;
+      if (!rate_valid[n]) begin
+        gaps[round]++;
+        fail($sformatf("cycle %0d: rec_valid low with record %0d (stamp %0d) held and rec_ready high",
+                       rate_cycle[n], rate_next[n], rate_records[rate_next[n]][63:24]));
+      end
+    end
+    for (int r = 0; r < 3; r++)
+      progress($sformatf("stall %0d: %0d records held at the rise, %0d cycles with a record held, %0d gaps",
+                         r, backlog[r], held[r], gaps[r]));
+    progress($sformatf("%0d cycles with a record held and rec_ready high, %0d of them without a record out",
+                       held.sum(), gaps.sum()));
+    if (blocks < 1000 || held.sum() < 1000)
+      fail("too few records or held cycles to judge the rate");
+  endtask
+
   initial begin
     cyc = 0;
     failures = 0;
@@ -521,6 +843,8 @@ module ltm_lane_tb;
     phy_on = 1'b0;
     line_read = 0;
     line_count = 0;
+    line_blocks_sent = 0;
+    rate_logging = 1'b0;
     slips_seen = 0;
     next_header = DATA_HEADER;
     next_payload = '0;
@@ -548,6 +872,8 @@ module ltm_lane_tb;
         run_registers_row();
       end
       "reset": run_reset();
+      "scr_poly": run_scr_poly();
+      "fifo_rate": run_fifo_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (failures == 0)
@@ -559,8 +885,8 @@ module ltm_lane_tb;
 
   // Watchdog
   initial begin
-    #(2000000.0 * period_ns);
-    fail("watchdog: the run passed 2,000,000 cycles");
+    wait (cyc >= watchdog_cycles);
+    fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
     $display("BENCH FAIL");
     $finish;
   end
