@@ -9,7 +9,9 @@ export FLOW_BUILD FLOW_THREADS
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# RTL of one level, as its design file lists it, so that a change in the
+# top's own units does not synthesize the partition again
+level_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 .PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane views-early-ltm_lane \
 	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top eco-ltm_top \
@@ -69,7 +71,7 @@ endef
 # (default clock_repair), $(11) its other inputs. Synthesis reads only the one-line synthesis settings of the
 # level's setup, so that a change of a later stage's setting does not redo it.
 define flow_level
-$(FLOW_BUILD)/$(1)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl FORCE
+$(FLOW_BUILD)/$(1)/1_synth.sha: $(call level_rtl,$(1)) flow/synth.tcl flow/lib/kit.tcl FORCE
 	@mkdir -p $$(dir $$@)
 	@{ sha256sum $$(filter-out FORCE,$$^); grep -E '^set (design|synth_)' flow/$(1)/setup.tcl; } \
 		| sha256sum | cut -d' ' -f1 > $$@.new.$$$$$$$$; \
@@ -77,7 +79,7 @@ $(FLOW_BUILD)/$(1)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl FOR
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sha | $(FLOW_BUILD)/kit/.done
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) synth"
-	FLOW_LEVEL=$(1) TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	FLOW_LEVEL=$(1) FLOW_RTL="$(call level_rtl,$(1))" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@grep "Chip area for top" $(FLOW_BUILD)/$(1)/1_synth.stat.txt
 

@@ -17,7 +17,7 @@ set slang_args [list --top $design --keep-hierarchy --ignore-assertions -D SYNTH
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
-read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
+read_slang {*}$slang_args {*}$::env(FLOW_RTL)
 hierarchy -check -top $design
 
 # Elaborate and optimize with the hierarchy kept. Carry chains become
