@@ -162,10 +162,15 @@ Lane trace FIFO, cycle by cycle
 The SRAM part holds 4 entries in two single-port banks, entry i in bank
 i mod 2.
 Read data reach the output queue at the end of the cycle after the read.
-A read is issued when the output queue and the read in flight hold fewer
-than 3 records and the bank is not written in the same cycle.
+A read is issued when the output queue and the reads in flight, less the
+cycle's pop, hold fewer than 3 records and the bank is not written in the
+same cycle.
+In a cycle without a write and outside a drop episode, both banks are read
+when the SRAM part holds at least 2 records and the queue and the reads in
+flight, less the pop, hold at most 1.
 A push goes straight to the output queue when the SRAM part is empty, no
-read is in flight and the queue holds fewer than 3 records.
+read is in flight and the queue holds fewer than 3 records, counted without
+the pop.
 After an overflow the FIFO drops and counts every push until 2 entries are
 free, then writes the loss record.
 The output register loads from the queue when ``rec_ready`` is high or the
@@ -176,14 +181,36 @@ The run checks the following:
 * Records leave in push order, and nothing is lost apart from counted drops.
 * A loss record stands exactly where the first dropped record would have
   been and carries its stamp.
+* The loss record is written with exactly 2 entries free.
 * Between two loss records at least one record is delivered, so a lane in
   sustained overload still delivers records.
-* No read finds an entry that was not written, and no write overwrites an
-  entry not yet read.
-* ``rec_idle`` is high only when the FIFO, the queue, the read in flight,
+* No read finds an entry that was not written, no write overwrites an
+  entry not yet read, and the output queue never overflows.
+* ``rec_idle`` is high only when the FIFO, the queue, the reads in flight,
   the output register and the drop state are all empty.
 * With ``rec_ready`` high, the output register is never empty for two
   cycles in a row while the FIFO holds records.
+* The output register is empty only while every record behind it entered
+  the FIFO in the 3 cycles before.
+
+For the last check the checker keeps a flag for each of the last 3 cycles,
+set when a record entered the FIFO in that cycle and cleared when that
+record has left.
+Records leave in order, so the records still held are the latest ones, and
+an older record is held when the records behind the output register
+outnumber the flags set.
+The check needs no ``rec_ready`` term, because an empty output register
+loads in any case.
+The bound of 3 cycles is exact, since a limit of 2 fails with a record that
+is written, read and queued in the 3 cycles before.
+A read issue that counts the queue without the pop fails the check, with
+or without pair reads, and so does one that counts the pop but has no pair
+reads.
+Each fails in a drain after a stall, with the output register empty for
+one cycle behind records that entered 4 or more cycles before.
+Pair reads are held off during a drop episode, but the hold-off never acts
+in the run, which visits the same states without it.
+No record is written inside a drop episode, so no read waits there.
 
 What the model leaves out:
 
@@ -194,6 +221,8 @@ What the model leaves out:
   each cycle while the read pointer allows, so they stay below their wrap.
 * The event queue in front of the FIFO, which is one push or none per
   cycle.
+* The pipeline ahead of the FIFO. The rate check counts cycles from a
+  record's entry into the FIFO, not from its stamp.
 
 Results
 -------
@@ -220,9 +249,9 @@ The times vary by about 10% from run to run on a shared machine.
      - 21
      - no violation
    * - ``trace_fifo_cycle``
-     - 5,413,524
-     - 60
-     - 284
+     - 8,520,264
+     - 126
+     - 528
      - no violation
 
 Planted faults
@@ -294,7 +323,7 @@ Each one is also a case for the testbench, given in the last column.
      - record lost, repeated or out of order
      - push and read to the same bank in one cycle
    * - FIFO 3
-     - read issued while queue and read in flight hold 3
+     - read issued while queue and reads in flight, less the pop, hold 3
      - output queue overflow
      - ``rec_ready`` toggling with the queue full
    * - FIFO 4
@@ -332,14 +361,16 @@ the RTL.
 * The loss record is written through the normal write path in the first
   cycle in which the resume level of free entries is reached.
   That level is reached exactly, since free entries rise by at most one per
-  cycle, and a push in that cycle is dropped and counted in the loss
-  record.
+  cycle in a drop episode, and a push in that cycle is dropped and counted
+  in the loss record.
   At full size this leaves at least 63 delivered records between two loss
   records.
-* The bypass and the read issue both count the output queue at the start of
-  the cycle, without the pop of that cycle, which keeps ``rec_ready`` off
-  the push and read paths.
-  The FIFO still delivers one record per cycle.
+* The bypass counts the output queue without the cycle's pop, and the read
+  issue counts it after the pop.
+  A read that waits for a write is made up by a pair read in a later cycle
+  without a write.
+  The output register of a lane is then empty only while every record
+  behind it entered the FIFO in the 3 cycles before.
 * An AUX loss record takes the stamp of the record it precedes and is
   written only together with it.
   A stamp kept from the first drop could lie before a timestamp start.

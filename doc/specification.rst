@@ -474,19 +474,41 @@ The write pointer ``wp`` and the read pointer ``rp`` have 9 bits and a wrap
 bit.
 
 An output queue of three registers sits in front of the partition's output
-register.
-A read is issued only while the queue's entries and the reads in flight are
-fewer than three.
-A record pushed while the SRAM part is empty, no read is in flight and the
-queue has room goes straight into the queue, and otherwise it is written to
-the SRAM part.
-The bypass and the read issue both count the queue at the start of the
-cycle, without that cycle's pop, which keeps ``rec_ready`` off the push and
-read paths.
-The FIFO still delivers one record per cycle.
+register, and read data enter it at the end of the cycle after the read.
 At most one record is pushed per cycle.
-A write takes its bank, and a read of the same bank in that cycle waits one
-cycle, because a record cannot be held back.
+A record pushed while the SRAM part is empty, no read is in flight and the
+queue holds fewer than three records goes straight into the queue, and
+otherwise it is written to the SRAM part.
+The bypass counts the queue at the start of the cycle, which keeps
+``rec_ready`` off the push path.
+The read issue counts the queue after that cycle's pop, and ``rec_ready``
+therefore reaches the SRAM enables through the pop.
+
+Reads follow these rules:
+
+* The entry at ``rp`` is read while the queue's records and the reads in
+  flight, less the pop, are fewer than three.
+* A write takes its bank, and a read of the same bank in that cycle waits
+  one cycle, because a record cannot be held back.
+* In a cycle without a write, both banks are read (a pair read) when the
+  SRAM part holds at least two records, the queue's records and the reads
+  in flight less the pop are at most one, and no drop episode is open.
+  The entries at ``rp`` and ``rp`` + 1 enter the queue together, in that
+  order.
+
+A drain at one record per cycle runs with two records queued and one read
+in flight.
+That fills the queue, which is why the read issue must count the pop.
+One of the two queued records is spare and covers the cycle that a read
+loses when it waits for a write, and because single reads only keep pace
+with the pops, a pair read must win that entry back.
+
+``rec_valid`` is low only in a cycle in which every record that the FIFO
+holds entered it in the three cycles before, whatever ``rec_ready`` does.
+Three cycles are the path of a record through the SRAM part (written,
+read, and queued).
+With ``rec_ready`` high, the FIFO therefore delivers one record per cycle
+while it holds an older record.
 
 The FIFO is full when its SRAM part holds 512 records at the start of the
 cycle.
@@ -494,8 +516,8 @@ A read in the same cycle does not make room, because the write would go to
 the entry being read, in the same bank, and win the conflict.
 
 The lane's ``rec_idle`` is high only when the output register, the output
-queue, the read in flight and the SRAM part are empty and no drop episode is
-open.
+queue, the reads in flight and the SRAM part are empty and no drop episode
+is open.
 It leaves the same register as ``rec_valid``.
 
 Overflow (D1)
@@ -507,7 +529,8 @@ the 512 entries are free.
 In the first cycle in which 64 are free, the FIFO writes the loss record
 through its normal write path: code 0x0F, the stamp of the first dropped
 record, and the number dropped, saturated at 0xFFF, as data.
-Free entries rise by at most one per cycle, so that level is reached exactly.
+Pair reads are not issued during a drop episode, so free entries rise by at
+most one per cycle and that level is reached exactly.
 A record pushed in that same cycle is dropped and counted in that loss
 record.
 Recording then resumes, and at least 63 records are delivered between two
@@ -523,7 +546,8 @@ earlier.
 does not break the lane's idle bound.
 
 The trace FIFO model of the protocol models document checks the FIFO cycle
-by cycle, with its banks, bypass, output queue and the overflow rule.
+by cycle, with its banks, bypass, output queue, pair reads and the overflow
+rule, and it checks the three-cycle bound on an empty ``rec_valid``.
 
 Register access
 ---------------
@@ -690,8 +714,16 @@ That takes 512 exclusive-ORs and four 128-bit population counts built from
 8-bit groups (about 3,600 ``XOR2``, ``XNOR2`` and ``MAJ`` cells), and its
 nine 32-bit saturating counters add 2,335 cells.
 The descrambler's polynomial is a register, so its key is computed from a
-23 x 23 advance matrix and nine further 23-bit rows held in 736 flops, which
-an engine rebuilds after reset or a tap write.
+23 x 23 advance matrix and nine further 23-bit rows held in 736 flops.
+After reset or a write of ``SCR_POLY``, an engine builds the tables of the
+taps into a second set of 736 flops in 32 cycles.
+The two sets take 1,472 flops.
+The built set replaces the set in use only at a seed load (lock acquired,
+or a control block with the reset code), and the running key keeps its taps
+until then.
+A seed load that comes while the engine is building installs the set when
+the build ends, and key steps are held until then.
+After reset the default taps' tables are installed the same way.
 Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
 

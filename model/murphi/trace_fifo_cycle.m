@@ -12,6 +12,9 @@ const
   DROP_MAX: 3;
   WAIT_MAX: 1;
 
+  -- cycles after a record's entry in which the output register may be empty
+  LATENCY: 3;
+
 type
   pointer_t: 0..2 * ENTRIES - 1;
   fill_t: 0..ENTRIES;
@@ -19,6 +22,7 @@ type
   address_t: 0..ENTRIES / 2 - 1;
   seq_t: 0..K-1;
   drops_t: 1..DROP_MAX;
+  behind_t: 0..ENTRIES + 2 + QUEUE;
 
   -- seq numbers the records pushed. A loss record carries the number of the
   -- first record it stands for, whose stamp it also takes.
@@ -32,8 +36,8 @@ var
   sram: array [bank_t] of array [address_t] of record_t;
   write_pointer: pointer_t;
   read_pointer: pointer_t;
-  read_valid: boolean;
-  read_data: record_t;
+  in_flight: 0..2;
+  flight: array [0..1] of record_t;
   queue: array [0..QUEUE-1] of record_t;
   queued: 0..QUEUE;
   out_valid: boolean;
@@ -52,6 +56,10 @@ var
   seen_loss: boolean;
   since_loss: 0..RESUME_FREE;
   waiting: 0..WAIT_MAX;
+
+  -- entries of the last LATENCY cycles still held behind the output
+  -- register, the last cycle first
+  recent: array [0..LATENCY-1] of boolean;
 
 function fill(): fill_t;
 begin
@@ -73,9 +81,24 @@ begin
   return FAULT = 1 ? 1 : RESUME_FREE;
 end;
 
+function behind(): behind_t;
+begin
+  return fill() + in_flight + queued;
+end;
+
+function young(): behind_t;
+var count: behind_t;
+begin
+  count := 0;
+  for i := 0 to LATENCY - 1 do
+    if recent[i] then count := count + 1; end;
+  end;
+  return count;
+end;
+
 function records_held(): boolean;
 begin
-  return fill() > 0 | read_valid | queued > 0 | out_valid | dropping;
+  return behind() > 0 | out_valid | dropping;
 end;
 
 procedure check(r: record_t);
@@ -116,6 +139,36 @@ begin
   queued := queued + 1;
 end;
 
+procedure take_entry(p: pointer_t; var r: record_t);
+begin
+  if isundefined(sram[bank(p)][address(p)].loss) then
+    error "read of an entry not written";
+  end;
+  r := sram[bank(p)][address(p)];
+  undefine sram[bank(p)][address(p)];
+end;
+
+-- Age the entry flags by one cycle and forget the entries that have left.
+-- Records leave in order, so the ones still held are the latest.
+procedure age(entered: boolean);
+var kept: behind_t;
+begin
+  for i := LATENCY - 1 to 1 by -1 do
+    recent[i] := recent[i - 1];
+  end;
+  recent[0] := entered;
+  kept := 0;
+  for i := 0 to LATENCY - 1 do
+    if recent[i] then
+      if kept < behind() then
+        kept := kept + 1;
+      else
+        recent[i] := false;
+      end;
+    end;
+  end;
+end;
+
 -- Number the records from the next one the checker expects, or from the
 -- next push while it waits to resynchronize, since only differences matter.
 procedure renumber();
@@ -129,7 +182,9 @@ begin
       end;
     end;
   end;
-  if read_valid then read_data.seq := (read_data.seq + K - base) % K; end;
+  for i := 0 to 1 do
+    if i < in_flight then flight[i].seq := (flight[i].seq + K - base) % K; end;
+  end;
   for i := 0 to QUEUE - 1 do
     if i < queued then queue[i].seq := (queue[i].seq + K - base) % K; end;
   end;
@@ -166,8 +221,8 @@ begin
   undefine sram;
   write_pointer := 0;
   read_pointer := 0;
-  read_valid := false;
-  undefine read_data;
+  in_flight := 0;
+  undefine flight;
   undefine queue;
   queued := 0;
   out_valid := false;
@@ -183,6 +238,9 @@ begin
   seen_loss := false;
   undefine since_loss;
   waiting := 0;
+  for i := 0 to LATENCY - 1 do
+    recent[i] := false;
+  end;
 end;
 
 ruleset push: 0..1; ready: 0..1 do
@@ -191,20 +249,26 @@ ruleset push: 0..1; ready: 0..1 do
   ==>
   var take: boolean;
       load: boolean;
+      pop: boolean;
       held: fill_t;
-      room: boolean;
+      episode: boolean;
+      queue_held: 0..QUEUE + 2;
+      room_read: boolean;
+      room_pair: boolean;
       write: boolean;
       written: record_t;
       bypass: boolean;
       read: boolean;
+      pair: boolean;
       r: record_t;
-      arrived: boolean;
-      arrival: record_t;
+      arrived: 0..2;
+      arrival: array [0..1] of record_t;
       head: record_t;
   begin
     -- output stage
     take := out_valid & ready = 1;
     load := ready = 1 | !out_valid;
+    pop := load & queued > 0;
     if take then
       check(out_data);
       waiting := 0;
@@ -217,9 +281,14 @@ ruleset push: 0..1; ready: 0..1 do
       waiting := 0;
     end;
 
-    -- push side with the overflow rule
+    -- read room after this cycle's pop
     held := fill();
-    room := queued + (read_valid ? 1 : 0) < QUEUE + (FAULT = 3 ? 1 : 0);
+    episode := dropping;
+    queue_held := queued + in_flight - (pop ? 1 : 0);
+    room_read := queue_held < QUEUE + (FAULT = 3 ? 1 : 0);
+    room_pair := queue_held + 1 < QUEUE;
+
+    -- push side with the overflow rule
     write := false;
     bypass := false;
     undefine written;
@@ -235,6 +304,10 @@ ruleset push: 0..1; ready: 0..1 do
         if FAULT = 4 then last_dropped := r.seq; end;
       end;
       if ENTRIES - held >= resume_free() then
+        if ENTRIES - held > resume_free() then
+          error "loss record written past the resume level";
+        end;
+
         -- write the loss record, and count a push of the same cycle in it
         written.loss := true;
         written.seq := FAULT = 4 ? last_dropped : first;
@@ -246,7 +319,7 @@ ruleset push: 0..1; ready: 0..1 do
         undefine last_dropped;
       end;
     elsif push = 1 then
-      if held = ENTRIES & !(FAULT = 5 & room) then
+      if held = ENTRIES & !(FAULT = 5 & room_read) then
         dropping := true;
         drops := 1;
         first := r.seq;
@@ -256,13 +329,15 @@ ruleset push: 0..1; ready: 0..1 do
         write := true;
       end;
     end;
-    if write & held = 0 & !read_valid & queued < QUEUE then
+
+    -- bypass, counting the queue without the pop
+    if write & held = 0 & in_flight = 0 & queued < QUEUE then
       bypass := true;
       write := false;
     end;
 
     -- read side, waiting for a write to the same bank
-    read := held > 0 & room;
+    read := held > 0 & room_read;
     if read & write & bank(read_pointer) = bank(write_pointer) then
       if FAULT = 2 then
         write := false;
@@ -271,9 +346,12 @@ ruleset push: 0..1; ready: 0..1 do
       end;
     end;
 
+    -- both banks in a cycle without a write, outside a drop episode
+    pair := read & room_pair & !write & held >= 2 & !episode;
+
     -- SRAM banks
-    arrived := read_valid;
-    arrival := read_data;
+    arrived := in_flight;
+    arrival := flight;
     if write then
       if !isundefined(sram[bank(write_pointer)][address(write_pointer)].loss) then
         error "write over an entry not yet read";
@@ -281,22 +359,22 @@ ruleset push: 0..1; ready: 0..1 do
       sram[bank(write_pointer)][address(write_pointer)] := written;
       write_pointer := (write_pointer + 1) % (2 * ENTRIES);
     end;
+    undefine flight;
+    in_flight := 0;
     if read then
-      if isundefined(sram[bank(read_pointer)][address(read_pointer)].loss) then
-        error "read of an entry not written";
-      end;
-      read_data := sram[bank(read_pointer)][address(read_pointer)];
-      undefine sram[bank(read_pointer)][address(read_pointer)];
+      take_entry(read_pointer, flight[0]);
       read_pointer := (read_pointer + 1) % (2 * ENTRIES);
-      read_valid := true;
-    else
-      read_valid := false;
-      undefine read_data;
+      in_flight := 1;
+    end;
+    if pair then
+      take_entry(read_pointer, flight[1]);
+      read_pointer := (read_pointer + 1) % (2 * ENTRIES);
+      in_flight := 2;
     end;
 
     -- output queue and output register
     if load then
-      if queued > 0 then
+      if pop then
         head := queue[0];
         for i := 0 to QUEUE - 1 do
           if i + 1 < QUEUE then queue[i] := queue[i + 1]; end;
@@ -310,20 +388,26 @@ ruleset push: 0..1; ready: 0..1 do
         undefine out_data;
       end;
     end;
-    if arrived then
-      append(arrival);
+    for i := 0 to 1 do
+      if i < arrived then append(arrival[i]); end;
     end;
     if bypass then
       append(written);
     end;
-    out_idle := fill() = 0 & !read_valid & queued = 0 & !dropping & !out_valid;
+    out_idle := fill() = 0 & in_flight = 0 & queued = 0 & !dropping & !out_valid;
+    age(write | bypass);
     renumber();
     rotate();
   end;
 end;
 
 invariant "idle only when empty"
-  out_idle -> (fill() = 0 & !read_valid & queued = 0 & !dropping & !out_valid);
+  out_idle -> (fill() = 0 & in_flight = 0 & queued = 0 & !dropping & !out_valid);
+
+-- The check needs no rec_ready term, because an empty output register
+-- loads in any case. In a steady drain it means one record per cycle.
+invariant "output register empty behind an old record"
+  !out_valid -> behind() <= young();
 
 -- cases the run must reach
 cover "SRAM part full"
@@ -339,6 +423,10 @@ cover "loss record in the SRAM part"
     !isundefined(sram[b][a].loss) & sram[b][a].loss
   end end;
 cover "read in flight with the queue nearly full"
-  read_valid & queued = QUEUE - 1;
+  in_flight = 1 & queued = QUEUE - 1;
+cover "pair read in flight"
+  in_flight = 2;
 cover "SRAM part empty with the queue full"
   fill() = 0 & queued = QUEUE;
+cover "output register empty behind a young record"
+  !out_valid & behind() > 0;
