@@ -4243,14 +4243,73 @@ module ltm_top_tb;
       fail("bench: lane B2 counted no lock before the core reset");
   endtask
 
-  // Registers right after a core reset: every one at its reset value, every lane hunting
+  // Earliest cycle at which a lane can hold lock again after the last core reset. Lock needs lock_count good
+  // headers in a row at one boundary, so it comes at least that many blocks of PHY words after the release,
+  // or after a slip that broke the run before it could give lock.
+  function automatic int relock_earliest(int lane);
+    int words;
+    int run_start;
+    words = (lock_count_cfg[lane] * 132 + 19) / 20;
+    run_start = core_rise_cycle;
+    foreach (slip_cyc[lane][i]) begin
+      if (slip_cyc[lane][i] <= run_start)
+        continue;
+      if (slip_cyc[lane][i] >= run_start + words)
+        break;
+      run_start = slip_cyc[lane][i];
+    end
+    return run_start + words;
+  endfunction
+
+  // Lock state of a lane after a core reset. A lane that hunts at a boundary that happens to be right locks
+  // again without a slip, so the reset value is expected only from a read that samples the partition before
+  // the earliest lock. A later read may count the blocks received in lock since then, and nothing more.
+  task automatic expect_lock_state(int lane, int word, string name, string when);
+    logic [31:0] data;
+    int sample;
+    int earliest;
+    int blocks;
+    bit good;
+    reg_read(lane_addr(lane, word), data);
+
+    // take the last cycle at which the read can sample the partition: 40 to arrive, 8 to answer
+    sample = axi_last_hs + 48;
+    earliest = relock_earliest(lane);
+    if (sample < earliest) begin
+      if (word == 'h002)
+        good = data[7:0] === 8'h20;
+      else
+        good = data === 32'h0;
+      if (!good)
+        fail($sformatf("lane %0d %s %s reads %08h before the lane can lock again", lane, name, when, data));
+      return;
+    end
+
+    // bound the counts by the blocks since the earliest lock
+    blocks = (sample - earliest) * 20 / 132 + 1;
+    progress($sformatf("lane %0d may hold lock again at its %s read, %0d blocks since the earliest lock",
+                       lane, name, blocks));
+    case (word)
+      'h002: good = data[7:6] === 2'b00 && data[4] === 1'b0 && data[5] === !data[0];
+      'h009: good = data[31:16] <= data[15:0] && int'(data[15:0]) <= 1 + blocks / (lock_count_cfg[lane] + 1);
+      'h00B: good = data[31:9] === '0 && (data[8] ? blocks >= 256 : int'(data[7:0]) <= blocks);
+      default: good = !$isunknown(data) && data <= 32'(blocks);
+    endcase
+    if (!good)
+      fail($sformatf("lane %0d %s %s reads %08h, more than %0d blocks since the earliest lock can give",
+                     lane, name, when, data, blocks));
+  endtask
+
+  // Registers right after a core reset: settings at their reset values, every lane hunting or locked anew
   task automatic core_state_check(string when);
     for (int lane = 0; lane < LANES; lane++)
-      expect_reg(lane_addr(lane, 'h002), 32'h20, 32'hFF, $sformatf("lane %0d STATUS %s", lane, when));
+      expect_lock_state(lane, 'h002, "STATUS", when);
     for (int lane = 0; lane < LANES; lane += 3) begin
-      expect_reg(lane_addr(lane, 'h009), 32'h0, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_EVENTS %s", lane, when));
-      expect_reg(lane_addr(lane, 'h00B), 32'h0, 32'hFFFFFFFF, $sformatf("lane %0d RING_PTR %s", lane, when));
-      expect_reg(lane_addr(lane, 'h020), 32'h0, 32'hFFFFFFFF, $sformatf("lane %0d CLASS_BLOCKS_0 %s", lane, when));
+      expect_lock_state(lane, 'h009, "LOCK_EVENTS", when);
+      expect_lock_state(lane, 'h00B, "RING_PTR", when);
+      expect_lock_state(lane, 'h020, "CLASS_BLOCKS_0", when);
+    end
+    for (int lane = 0; lane < LANES; lane += 3) begin
       expect_reg(lane_addr(lane, 'h001), 32'h3, 32'hFFFFFFFF, $sformatf("lane %0d CTRL %s", lane, when));
       expect_reg(lane_addr(lane, 'h003), 32'h04401040, 32'hFFFFFFFF, $sformatf("lane %0d LOCK_CFG %s", lane, when));
       expect_reg(lane_addr(lane, 'h006), 32'h007FFFFF, 32'hFFFFFFFF, $sformatf("lane %0d SCR_SEED %s", lane, when));
