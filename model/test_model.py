@@ -499,7 +499,25 @@ def test_aux_request_reply_alternation():
     channel.reset()
     assert channel.transaction([0x00], 0, 1)[0][0] == CODE_REQUEST
     broken = AuxChannelModel().transaction([0x90], 0, 1, error=True)
-    assert broken[-1] == (CODE_AUX_ERROR, 0)
+    assert broken == [(CODE_REQUEST, 0x890), (CODE_AUX_ERROR, 0)]
+
+
+def test_aux_line_low_after_byte():
+    # the line goes low after byte 0 instead of starting a stop pattern
+    for value in (0x90, 0x91):
+        full, events, _ = manchester_encode([value], 500)
+        cut = events[0] + 250
+        segments = []
+        t = 0
+        for level, duration in full:
+            if t + duration >= cut:
+                segments.append((level, cut - t))
+                break
+            segments.append((level, duration))
+            t += duration
+        segments.append((0, 20000))
+        decoded, error = manchester_decode(sample_line(segments, 10, 2.3))
+        assert decoded == [value] and error == "missing transition", (value, decoded, error)
 
 
 def test_aux_stamp_error():

@@ -248,12 +248,15 @@ def decode_bytes(bits):
     return values
 
 
-def aux_byte_records(byte_values, code):
-    """(code, data) of the byte records of one decoded transaction."""
+def aux_byte_records(byte_values, code, ended=True):
+    """(code, data) of the byte records of one decoded transaction.
+
+    The last byte is flagged only when a stop pattern ended the transaction.
+    """
     records = []
     for n, value in enumerate(byte_values):
         first = 1 if n == 0 else 0
-        last = 1 if n == len(byte_values) - 1 else 0
+        last = 1 if ended and n == len(byte_values) - 1 else 0
         records.append((code, (first << 11) | (last << 10) | (value & 0xFF)))
     return records
 
@@ -273,12 +276,16 @@ class AuxChannelModel:
         self.last_was_request = False
 
     def transaction(self, byte_values, start_ns, end_ns, error=False):
-        """Records (code, data) of one transaction; an error ends it with 0x2E."""
+        """Records (code, data) of one transaction.
+
+        An error in the data (a missing or misplaced transition, a low line where
+        a stop pattern would begin) ends it with 0x2E, and no byte is flagged last.
+        """
         if self.last_was_request and self.last_end is not None:
             if start_ns - self.last_end > self.reply_timeout_ns:
                 self.expect_request = True
         code = CODE_REQUEST if self.expect_request else CODE_REPLY
-        records = aux_byte_records(byte_values, code)
+        records = aux_byte_records(byte_values, code, ended=not error)
         if error:
             records.append((CODE_AUX_ERROR, 0))
         self.last_was_request = self.expect_request

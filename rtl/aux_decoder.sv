@@ -13,7 +13,9 @@ module aux_decoder (
   output logic [11:0] record_data
 );
 
-  localparam logic [8:0] HALF_MIN = 9'd24;
+  // Half bits of 18 to 63 samples cover unit intervals of 0.36 to 1.26 us at 100 MHz. With
+  // 18 a run of two bit periods, as in the sync and stop patterns, stays above 63 at every rate.
+  localparam logic [8:0] HALF_MIN = 9'd18;
   localparam logic [8:0] HALF_MAX = 9'd63;
   localparam logic [3:0] PREAMBLE_RUNS = 4'd14;
   localparam logic [7:0] REQUEST_CODE = 8'h20;
@@ -153,8 +155,9 @@ module aux_decoder (
           mid_bit = !boundary;
           fault = since_mid < limit_half || (boundary && boundary_seen);
         end else begin
+          // Take a quiet bit period after a byte as its end only on a high line, where a stop pattern begins
           missing = since_mid > limit_2p5;
-          fault = missing && !(bit_count == 3'd0 && byte_pending);
+          fault = missing && !(bit_count == 3'd0 && byte_pending && level);
         end
       end
       STOP: begin
