@@ -539,6 +539,17 @@ def test_correlator_records():
     assert corr.request(0, [0x80, 0x01, 0x03, 0x00, 0x01]) == ([], None)
 
 
+def test_correlator_lost_records():
+    corr = CorrelatorModel()
+    assert corr.request(0, [0x80, 0x01, 0x02, 0x00, 0x01], lost=True) == ([], None)
+    corr.request(0, [0x90, 0x02, 0x02, 0x01])
+    assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1], lost=True) == []
+    assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == []
+    # a status read that lost a record arms nothing for the next reply
+    corr.request(1, [0x90, 0x02, 0x02, 0x01], lost=True)
+    assert corr.reply(1, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == []
+
+
 def test_trigger_unit():
     unit = TriggerUnitModel()
     unit.masks = [1 << (4 * 0 + 2), 1 << (4 * 5 + 0), 0xFFFFFFFF, 0]

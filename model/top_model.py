@@ -304,6 +304,12 @@ def aux_request_fields(byte_values):
 
 
 class CorrelatorModel:
+    """Correlation of the transactions that leave the AUX FIFOs.
+
+    A transaction of which a record was lost (lost=True) gives no record and
+    leaves no status read pending.
+    """
+
     def __init__(self, write_cmd=0x8, read_cmd=0x9, lock_bit=2, tps_addr=0x102,
                  status_addr=0x202, class_map=0x4688, window_us=100):
         self.write_cmd = write_cmd
@@ -319,8 +325,11 @@ class CorrelatorModel:
         k = value & 7
         return (self.class_map >> (3 * k)) & 7
 
-    def request(self, link, byte_values):
+    def request(self, link, byte_values, lost=False):
         """Records of a decoded request: the 0x40 record and the class expected later."""
+        if lost:
+            self.pending_status[link] = False
+            return [], None
         command, address = aux_request_fields(byte_values)
         self.pending_status[link] = command == self.read_cmd and address == self.status_addr
         if command == self.write_cmd and address == self.tps_addr and len(byte_values) >= 5:
@@ -337,12 +346,11 @@ class CorrelatorModel:
             return [(CODE_CLASS_MISMATCH, (link << 11) | (disagree << 4) | (expected & 7))]
         return []
 
-    def reply(self, link, byte_values, lane_locks):
+    def reply(self, link, byte_values, lane_locks, lost=False):
         """0x42 record of a status reply, given the observed lock of the link's lanes."""
-        if not self.pending_status[link]:
-            return []
+        pending = self.pending_status[link] and not lost
         self.pending_status[link] = False
-        if len(byte_values) < 3:
+        if not pending or len(byte_values) < 3:
             return []
         reported = 0
         for lane in range(4):

@@ -22,6 +22,7 @@ module aux_cdc_fifo #(
   output logic [31:0] drops,
   output logic        event_seen,
   output logic        arrival_valid,
+  output logic        arrival_lost,
   output logic [7:0]  arrival_code,
   output logic [11:0] arrival_data,
 
@@ -272,11 +273,15 @@ module aux_cdc_fifo #(
     end
   end
 
+  // Tell the correlator of every loss, in order with the records it keeps: a count
+  // carried by the entry, or the entry's own record not kept
   always_ff @(posedge core_clk) begin
     if (read_reset) begin
       arrival_valid <= 1'b0;
+      arrival_lost <= 1'b0;
     end else begin
       arrival_valid <= arrive && arrive_keep;
+      arrival_lost <= arrive && (arrive_entry[25:14] != 12'd0 || !arrive_keep);
     end
   end
 

@@ -5,6 +5,7 @@ module dpcd_correlator (
   input  logic                  reset,
 
   input  logic [1:0]            arrival_valid,
+  input  logic [1:0]            arrival_lost,
   input  logic [1:0][7:0]       arrival_code,
   input  logic [1:0][11:0]      arrival_data,
   input  logic [1:0]            event_seen,
@@ -43,9 +44,11 @@ module dpcd_correlator (
   logic                   lock_bit_unused;
   logic [23:0]            class_table;
 
+  logic [1:0]             in_transaction;
   logic [1:0][2:0]        byte_index;
   logic [1:0][3:0]        command;
   logic [1:0][19:0]       address;
+  logic [1:0][7:0]        pattern_value;
   logic [1:0]             status_armed;
   logic [1:0][7:0]        status_low;
   logic [1:0][7:0]        status_high;
@@ -102,13 +105,19 @@ module dpcd_correlator (
   // A lane's nibble has four bits, so the top bit of the lock bit number is not used
   assign lock_bit_unused = lock_bit[2];
 
-  // Parse each link's transactions
+  // Parse each link's transactions. A byte is accepted only in a transaction whose
+  // first byte was accepted and that has lost no record since, and a transaction is
+  // acted on at its last byte, once it is known to be complete.
   for (genvar l = 0; l < 2; l++) begin : g_link
     logic [7:0]  value;
+    logic        first;
+    logic        last;
     logic [2:0]  index;
     logic        request;
     logic        reply;
-    logic        last;
+    logic        accept;
+    logic        pattern_write;
+    logic [7:0]  pattern;
     logic [3:0]  reported;
     logic [3:0]  lock_differs;
     logic [3:0]  class_differs;
@@ -116,11 +125,18 @@ module dpcd_correlator (
     logic [3:0]  lock_now;
 
     assign value = arrival_data[l][7:0];
+    assign first = arrival_data[l][11];
     assign last = arrival_data[l][10];
-    assign index = arrival_data[l][11] ? 3'd0 : byte_index[l];
+    assign index = first ? 3'd0 : byte_index[l];
     assign request = arrival_code[l] == REQUEST_CODE;
     assign reply = arrival_code[l] == REPLY_CODE;
-    assign expected = class_table[3 * value[2:0] +: 3];
+    assign accept = arrival_valid[l] && (request || reply) && (first || (in_transaction[l] && !arrival_lost[l]));
+
+    // The first data byte of a write is byte 4, which may be the byte that arrives now
+    assign pattern = (index == 3'd4) ? value : pattern_value[l];
+    assign pattern_write = accept && request && last && index >= 3'd4 && command[l] == write_cmd &&
+                           address[l] == tps_addr;
+    assign expected = class_table[3 * pattern[2:0] +: 3];
 
     // Compare the reported lock bits with the lock seen at the last byte's line event.
     // The second status byte may be the byte that arrives now.
@@ -141,57 +157,61 @@ module dpcd_correlator (
       end
     end
 
+    // Close the transaction on a loss or an error record, then accept the byte
     always_ff @(posedge clk) begin
       if (local_reset) begin
+        in_transaction[l] <= 1'b0;
         byte_index[l] <= '0;
         status_armed[l] <= 1'b0;
-      end else if (arrival_valid[l]) begin
-        if (index != 3'd7) begin
-          byte_index[l] <= index + 3'd1;
+      end else begin
+        if (arrival_lost[l] || (arrival_valid[l] && !request && !reply)) begin
+          in_transaction[l] <= 1'b0;
+          status_armed[l] <= 1'b0;
         end
-        if (request) begin
-          case (index)
-            3'd0: begin
-              command[l] <= value[7:4];
-              address[l][19:16] <= value[3:0];
+        if (accept) begin
+          in_transaction[l] <= !last;
+          if (index != 3'd7) begin
+            byte_index[l] <= index + 3'd1;
+          end
+          if (request) begin
+            case (index)
+              3'd0: begin
+                command[l] <= value[7:4];
+                address[l][19:16] <= value[3:0];
+              end
+              3'd1: address[l][15:8] <= value;
+              3'd2: address[l][7:0] <= value;
+              3'd4: pattern_value[l] <= value;
+              default: begin
+              end
+            endcase
+            status_armed[l] <= last && index >= 3'd3 && command[l] == read_cmd && address[l] == status_addr;
+          end else begin
+            if (index == 3'd1) begin
+              status_low[l] <= value;
+            end
+            if (index == 3'd2) begin
+              status_high[l] <= value;
+            end
+            if (last) begin
               status_armed[l] <= 1'b0;
             end
-            3'd1: address[l][15:8] <= value;
-            3'd2: address[l][7:0] <= value;
-            default: begin
-            end
-          endcase
-          if (last) begin
-            status_armed[l] <= index >= 3'd3 && command[l] == read_cmd && address[l] == status_addr;
           end
-        end else if (reply) begin
-          if (index == 3'd1) begin
-            status_low[l] <= value;
-          end
-          if (index == 3'd2) begin
-            status_high[l] <= value;
-          end
-          if (last) begin
-            status_armed[l] <= 1'b0;
-          end
-        end else begin
-          status_armed[l] <= 1'b0;
-          byte_index[l] <= 3'd7;
         end
       end
     end
 
-    // Report a training pattern write and time its class comparison
-    assign generate_record[2 * l] = arrival_valid[l] && !ts_busy &&
-                                    ((request && index == 3'd4 && command[l] == write_cmd && address[l] == tps_addr) ||
-                                     (reply && last && index >= 3'd2 && status_armed[l] && |lock_differs));
-    assign generated[2 * l] = request ? {WRITE_SEEN_CODE, 1'(l), 3'd0, value}
+    // Report a complete training pattern write and time its class comparison. A
+    // timestamp start stops the records but not the comparison.
+    assign generate_record[2 * l] = accept && last && !ts_busy &&
+                                    (pattern_write || (reply && index >= 3'd2 && status_armed[l] && |lock_differs));
+    assign generated[2 * l] = request ? {WRITE_SEEN_CODE, 1'(l), 3'd0, pattern}
                                       : {LOCK_CODE, 1'(l), 3'd0, lock_differs, lock_snapshot[l]};
 
     always_ff @(posedge clk) begin
-      if (local_reset || ts_busy) begin
+      if (local_reset) begin
         compare_pending[l] <= 1'b0;
-      end else if (arrival_valid[l] && request && index == 3'd4 && command[l] == write_cmd && address[l] == tps_addr) begin
+      end else if (pattern_write) begin
         compare_pending[l] <= 1'b1;
         compare_class[l] <= expected;
         compare_wait[l] <= (window_cycles == 26'd0) ? 26'd0 : window_cycles - 26'd1;

@@ -221,6 +221,7 @@ module ltm_top (
   logic [1:0][31:0]      aux_drops;
   logic [1:0]            aux_event_seen;
   logic [1:0]            arrival_valid;
+  logic [1:0]            arrival_lost;
   logic [1:0][7:0]       arrival_code;
   logic [1:0][11:0]      arrival_data;
 
@@ -437,6 +438,7 @@ module ltm_top (
     .drops          (aux_drops[0]),
     .event_seen     (aux_event_seen[0]),
     .arrival_valid  (arrival_valid[0]),
+    .arrival_lost   (arrival_lost[0]),
     .arrival_code   (arrival_code[0]),
     .arrival_data   (arrival_data[0]),
     .rec_valid      (aux_rec_valid[0]),
@@ -466,6 +468,7 @@ module ltm_top (
     .drops          (aux_drops[1]),
     .event_seen     (aux_event_seen[1]),
     .arrival_valid  (arrival_valid[1]),
+    .arrival_lost   (arrival_lost[1]),
     .arrival_code   (arrival_code[1]),
     .arrival_data   (arrival_data[1]),
     .rec_valid      (aux_rec_valid[1]),
@@ -478,6 +481,7 @@ module ltm_top (
     .clk           (core_clk),
     .reset         (core_reset),
     .arrival_valid (arrival_valid),
+    .arrival_lost  (arrival_lost),
     .arrival_code  (arrival_code),
     .arrival_data  (arrival_data),
     .event_seen    (aux_event_seen),
