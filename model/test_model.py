@@ -512,7 +512,25 @@ def test_aux_request_reply_alternation():
     channel.reset()
     assert channel.transaction([0x00], 0, 1)[0][0] == CODE_REQUEST
     broken = AuxChannelModel().transaction([0x90], 0, 1, error=True)
-    assert broken[-1] == (CODE_AUX_ERROR, 0)
+    assert broken == [(CODE_REQUEST, 0x890), (CODE_AUX_ERROR, 0)]
+
+
+def test_aux_line_low_after_byte():
+    # the line goes low after byte 0 instead of starting a stop pattern
+    for value in (0x90, 0x91):
+        full, events, _ = manchester_encode([value], 500)
+        cut = events[0] + 250
+        segments = []
+        t = 0
+        for level, duration in full:
+            if t + duration >= cut:
+                segments.append((level, cut - t))
+                break
+            segments.append((level, duration))
+            t += duration
+        segments.append((0, 20000))
+        decoded, error = manchester_decode(sample_line(segments, 10, 2.3))
+        assert decoded == [value] and error == "missing transition", (value, decoded, error)
 
 
 def test_aux_stamp_error():
@@ -532,6 +550,17 @@ def test_correlator_records():
     assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == [(CODE_LOCK_MISMATCH, (0b0110 << 4) | 0xF)]
     assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == []
     assert corr.request(0, [0x80, 0x01, 0x03, 0x00, 0x01]) == ([], None)
+
+
+def test_correlator_lost_records():
+    corr = CorrelatorModel()
+    assert corr.request(0, [0x80, 0x01, 0x02, 0x00, 0x01], lost=True) == ([], None)
+    corr.request(0, [0x90, 0x02, 0x02, 0x01])
+    assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1], lost=True) == []
+    assert corr.reply(0, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == []
+    # a status read that lost a record arms nothing for the next reply
+    corr.request(1, [0x90, 0x02, 0x02, 0x01], lost=True)
+    assert corr.reply(1, [0x00, 0x04, 0x40], [1, 1, 1, 1]) == []
 
 
 def test_trigger_unit():

@@ -248,12 +248,15 @@ def decode_bytes(bits):
     return values
 
 
-def aux_byte_records(byte_values, code):
-    """(code, data) of the byte records of one decoded transaction."""
+def aux_byte_records(byte_values, code, ended=True):
+    """(code, data) of the byte records of one decoded transaction.
+
+    The last byte is flagged only when a stop pattern ended the transaction.
+    """
     records = []
     for n, value in enumerate(byte_values):
         first = 1 if n == 0 else 0
-        last = 1 if n == len(byte_values) - 1 else 0
+        last = 1 if ended and n == len(byte_values) - 1 else 0
         records.append((code, (first << 11) | (last << 10) | (value & 0xFF)))
     return records
 
@@ -273,12 +276,16 @@ class AuxChannelModel:
         self.last_was_request = False
 
     def transaction(self, byte_values, start_ns, end_ns, error=False):
-        """Records (code, data) of one transaction; an error ends it with 0x2E."""
+        """Records (code, data) of one transaction.
+
+        An error in the data (a missing or misplaced transition, a low line where
+        a stop pattern would begin) ends it with 0x2E, and no byte is flagged last.
+        """
         if self.last_was_request and self.last_end is not None:
             if start_ns - self.last_end > self.reply_timeout_ns:
                 self.expect_request = True
         code = CODE_REQUEST if self.expect_request else CODE_REPLY
-        records = aux_byte_records(byte_values, code)
+        records = aux_byte_records(byte_values, code, ended=not error)
         if error:
             records.append((CODE_AUX_ERROR, 0))
         self.last_was_request = self.expect_request
@@ -297,6 +304,12 @@ def aux_request_fields(byte_values):
 
 
 class CorrelatorModel:
+    """Correlation of the transactions that leave the AUX FIFOs.
+
+    A transaction of which a record was lost (lost=True) gives no record and
+    leaves no status read pending.
+    """
+
     def __init__(self, write_cmd=0x8, read_cmd=0x9, lock_bit=2, tps_addr=0x102,
                  status_addr=0x202, class_map=0x4688, window_us=100):
         self.write_cmd = write_cmd
@@ -312,8 +325,11 @@ class CorrelatorModel:
         k = value & 7
         return (self.class_map >> (3 * k)) & 7
 
-    def request(self, link, byte_values):
+    def request(self, link, byte_values, lost=False):
         """Records of a decoded request: the 0x40 record and the class expected later."""
+        if lost:
+            self.pending_status[link] = False
+            return [], None
         command, address = aux_request_fields(byte_values)
         self.pending_status[link] = command == self.read_cmd and address == self.status_addr
         if command == self.write_cmd and address == self.tps_addr and len(byte_values) >= 5:
@@ -330,12 +346,11 @@ class CorrelatorModel:
             return [(CODE_CLASS_MISMATCH, (link << 11) | (disagree << 4) | (expected & 7))]
         return []
 
-    def reply(self, link, byte_values, lane_locks):
+    def reply(self, link, byte_values, lane_locks, lost=False):
         """0x42 record of a status reply, given the observed lock of the link's lanes."""
-        if not self.pending_status[link]:
-            return []
+        pending = self.pending_status[link] and not lost
         self.pending_status[link] = False
-        if len(byte_values) < 3:
+        if not pending or len(byte_values) < 3:
             return []
         reported = 0
         for lane in range(4):
