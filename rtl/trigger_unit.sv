@@ -188,7 +188,8 @@ module trigger_unit (
     end
   end
 
-  // Send the records to the column 3 merge node
+  // Send the records to the column 3 merge node. Idle follows the records written,
+  // not the triggers, because triggers keep firing through a timestamp start.
   always_ff @(posedge clk) begin
     if (local_reset) begin
       rec_valid <= 1'b0;
@@ -197,7 +198,7 @@ module trigger_unit (
       if (load) begin
         rec_valid <= queue_count != 4'd0;
       end
-      rec_idle <= !(|fired) && queue_count == 4'd0 && !(rec_valid && !rec_ready);
+      rec_idle <= !record && queue_count == 4'd0 && !(rec_valid && !rec_ready);
     end
   end
 
