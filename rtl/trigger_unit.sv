@@ -24,7 +24,10 @@ module trigger_unit (
   input  logic            rec_ready
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // Size the queue for a trigger in every cycle. A record leaves the unit once the chain
+  // horizon of the column 3 node (lag 47) has passed its stamp, 40 cycles after it is
+  // queued, or 46 while that horizon is clamped after a timestamp start.
+  localparam int QUEUE_DEPTH = 64;
   localparam logic [3:0] SOURCE = 4'hF;
   localparam logic [7:0] TRIGGER_CODE = 8'h60;
   localparam logic [7:0] LOSS_CODE = 8'h0F;
@@ -43,9 +46,9 @@ module trigger_unit (
 
   logic [QUEUE_DEPTH-1:0][51:0] queue;
   logic [51:0]     queue_head;
-  logic [2:0]      queue_in;
-  logic [2:0]      queue_out;
-  logic [3:0]      queue_count;
+  logic [5:0]      queue_in;
+  logic [5:0]      queue_out;
+  logic [6:0]      queue_count;
   logic            push;
   logic            lost;
   logic [11:0]     lost_count;
@@ -125,18 +128,18 @@ module trigger_unit (
   // Queue one record per cycle with a trigger, none while a timestamp start is busy.
   // A record that finds the queue full is lost.
   assign record = |fired && !busy_seen;
-  assign push = record && queue_count != 4'(QUEUE_DEPTH);
-  assign lost = record && queue_count == 4'(QUEUE_DEPTH);
+  assign push = record && queue_count != 7'(QUEUE_DEPTH);
+  assign lost = record && queue_count == 7'(QUEUE_DEPTH);
 
   // Send a loss record with the head's stamp ahead of the head. The head always
   // follows its loss record, so losses that go on meanwhile cannot hold it back.
   assign load = rec_ready || !rec_valid;
-  assign emit_loss = load && queue_count != 4'd0 && lost_count != 12'd0 && !prefix_done;
-  assign pop = load && queue_count != 4'd0 && !emit_loss;
+  assign emit_loss = load && queue_count != 7'd0 && lost_count != 12'd0 && !prefix_done;
+  assign pop = load && queue_count != 7'd0 && !emit_loss;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push && queue_in == 3'(e)) begin
+      if (push && queue_in == 6'(e)) begin
         queue[e] <= {stamp, fired, lanes};
       end
     end
@@ -149,15 +152,15 @@ module trigger_unit (
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue_in <= queue_in + 3'd1;
+        queue_in <= queue_in + 6'd1;
       end
       if (pop) begin
-        queue_out <= queue_out + 3'd1;
+        queue_out <= queue_out + 6'd1;
       end
       if (push && !pop) begin
-        queue_count <= queue_count + 4'd1;
+        queue_count <= queue_count + 7'd1;
       end else if (pop && !push) begin
-        queue_count <= queue_count - 4'd1;
+        queue_count <= queue_count - 7'd1;
       end
     end
   end
@@ -196,9 +199,9 @@ module trigger_unit (
       rec_idle <= 1'b0;
     end else begin
       if (load) begin
-        rec_valid <= queue_count != 4'd0;
+        rec_valid <= queue_count != 7'd0;
       end
-      rec_idle <= !record && queue_count == 4'd0 && !(rec_valid && !rec_ready);
+      rec_idle <= !record && queue_count == 7'd0 && !(rec_valid && !rec_ready);
     end
   end
 
