@@ -4788,6 +4788,408 @@ module ltm_top_tb;
     end
   end
 
+  // Trigger load and timestamp start runs
+
+  bit watch_on;
+  longint watch_pulses;
+  longint watch_records;
+  longint watch_losses;
+  int watch_pulse_cycles [$];
+  logic [39:0] watch_stamps [$];
+  int watch_epochs [$];
+
+  // Count trig_out[0] pulses and trigger unit records. Sample a tenth of a period after the falling edge, once
+  // the bench has driven rec_ready and taken the record for the coming edge.
+  task automatic trigger_watch();
+    watch_on = 1'b1;
+    watch_pulses = 0;
+    watch_records = 0;
+    watch_losses = 0;
+    watch_pulse_cycles.delete();
+    watch_stamps.delete();
+    watch_epochs.delete();
+    while (watch_on) begin
+      @(negedge core_clk);
+      #(period_ns / 10.0);
+      if (trig_out[0] === 1'b1) begin
+        watch_pulses++;
+        watch_pulse_cycles.push_back(cyc);
+      end
+      if (rec_valid === 1'b1 && rec_ready === 1'b1 && rec_data[23:20] == 4'hF) begin
+        if (rec_data[19:12] == 8'h60) begin
+          watch_records++;
+          watch_stamps.push_back(rec_data[63:24]);
+          watch_epochs.push_back(rec_ep);
+        end else
+          watch_losses++;
+      end
+    end
+  endtask
+
+  // Firing cycles of a lane, as residues of the 33 cycles that carry five blocks
+  function automatic logic [32:0] lane_phases(int lane);
+    logic [32:0] phases;
+    phases = '0;
+    for (int back = 0; back < 5; back++) begin
+      int seq;
+      int capture;
+      seq = last_cap_blk[lane] - back;
+      if (seq < 0)
+        continue;
+      capture = blk_cap[lane][seq % MAXB];
+      if (capture >= 0)
+        phases[capture % 33] = 1'b1;
+    end
+    return phases;
+  endfunction
+
+  function automatic logic [32:0] rotate_phases(logic [32:0] phases, int shift);
+    logic [32:0] rotated;
+    rotated = '0;
+    for (int i = 0; i < 33; i++)
+      if (phases[i])
+        rotated[(i + shift) % 33] = 1'b1;
+    return rotated;
+  endfunction
+
+  function automatic logic [32:0] all_phases();
+    logic [32:0] covered;
+    covered = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      covered |= lane_phases(lane);
+    return covered;
+  endfunction
+
+  // Hold each lane's words back by 0 to 32 cycles. With spread set the lanes fire on as many of the 33 phases
+  // as they can, otherwise on the phases of lane A0.
+  task automatic set_lane_phases(bit spread);
+    int delay [LANES];
+    logic [32:0] covered;
+    ph_gap_permille = 0;
+    repeat (100) @(negedge core_clk);
+    covered = lane_phases(0);
+    delay[0] = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      logic [32:0] own;
+      int best;
+      own = lane_phases(lane);
+      best = -1;
+      delay[lane] = 0;
+      for (int shift = 0; shift < 33; shift++) begin
+        logic [32:0] moved;
+        int score;
+        moved = rotate_phases(own, shift);
+        score = spread ? $countones(moved & ~covered) : $countones(moved & covered);
+        if (score > best) begin
+          best = score;
+          delay[lane] = shift;
+        end
+      end
+      if (spread)
+        covered |= rotate_phases(own, delay[lane]);
+    end
+    for (int step = 0; step < 33; step++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        ph_pause[lane] = step < delay[lane];
+      @(negedge core_clk);
+    end
+    resume_lanes(8'hFF);
+    repeat (100) @(negedge core_clk);
+    covered = all_phases();
+    progress($sformatf("lanes fire on %0d of 33 phases", $countones(covered)));
+    if (spread && $countones(covered) < 30)
+      fail($sformatf("bench: lanes spread over only %0d of 33 phases", $countones(covered)));
+    if (!spread && $countones(covered) != 5)
+      fail($sformatf("bench: lanes in step fire on %0d phases, not 5", $countones(covered)));
+  endtask
+
+  // Lock all lanes on hunt blocks, then comparator 0 of every lane on trigger output 0 and lane records off.
+  // Gaps in the words during the hunt make the lock records fix the time base.
+  task automatic trigger_load_setup(bit spread);
+    power_on(100, 200.0, 200.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      // The registers keep their reset values, so hunt blocks are control blocks and an empty mask hits them
+      hunt_is_data[lane] = 1'b0;
+      cmp_value[lane][0] = '0;
+      cmp_mask[lane][0] = '0;
+      phy_start(lane, 20);
+    end
+    wait_locked(8'hFF, 20000);
+    repeat (300) @(negedge core_clk);
+    set_lane_phases(spread);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_write(lane, 1, 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_write(lane, 'h48, 32'h1);
+    fork
+      trigger_watch();
+    join_none
+    top_write('h20, 32'h11111111);
+    top_write('h14, 32'h1);
+    progress("trigger 0 armed on every block of every lane");
+  endtask
+
+  // Stop the lanes and wait until the stream has been quiet for 300 cycles
+  task automatic trigger_quiet();
+    int start;
+    pause_lanes(8'hFF, 0);
+    start = cyc;
+    while ((cyc - last_record_cycle < 300 || cyc - start < 300) && cyc - start < 20000)
+      @(negedge core_clk);
+    watch_on = 1'b0;
+    @(negedge core_clk);
+  endtask
+
+  // Trigger on every block of eight lanes out of step, up to one trigger record per cycle
+  task automatic run_trigger_load();
+    int window = 5000;
+    longint pulses_before;
+    logic [31:0] drops;
+    logic [31:0] count;
+    watchdog_cycles = 40000;
+    trigger_load_setup(1'b1);
+    repeat (200) @(negedge core_clk);
+    pulses_before = watch_pulses;
+    repeat (window) @(negedge core_clk);
+    progress($sformatf("trig_out[0] fired in %0d of %0d cycles", watch_pulses - pulses_before, window));
+    if ((watch_pulses - pulses_before) * 10 < window * 9)
+      fail("bench: the load fired in fewer than 9 of 10 cycles");
+    trigger_quiet();
+    reg_read('h1C, drops);
+    reg_read('h18, count);
+    progress($sformatf("%0d trig_out[0] pulses, %0d trigger records, %0d loss records, TRIG_DROPS %0d, TRIG_COUNT %0d",
+                       watch_pulses, watch_records, watch_losses, drops, count));
+    if (drops !== 32'h0)
+      fail($sformatf("TRIG_DROPS reads %0d under a trigger on every block", drops));
+    if (watch_losses != 0)
+      fail($sformatf("%0d trigger unit loss records", watch_losses));
+    if (watch_records != watch_pulses)
+      fail($sformatf("%0d trigger records for %0d cycles with trig_out[0] fired", watch_records, watch_pulses));
+    if (count !== 32'(watch_pulses))
+      fail($sformatf("TRIG_COUNT reads %0d, trig_out[0] fired in %0d cycles", count, watch_pulses));
+  endtask
+
+  // Count zero of a time base from its trigger records, which must match lane A0's block captures. Records
+  // stamped below 24 are left out, since a block captured before the count cleared carries the stamp zero.
+  function automatic int trigger_time_base(int ep, int low, int high);
+    int fits;
+    int zero_edge;
+    fits = 0;
+    zero_edge = -1;
+    for (int t0 = low; t0 <= high; t0++) begin
+      bit match;
+      int used;
+      match = 1'b1;
+      used = 0;
+      foreach (watch_stamps[i])
+        if (watch_epochs[i] == ep && watch_stamps[i] >= 24) begin
+          used++;
+          if (find_block(0, t0 + int'(watch_stamps[i])) < 0)
+            match = 1'b0;
+        end
+      if (match && used > 0) begin
+        fits++;
+        zero_edge = t0;
+      end
+    end
+    if (fits != 1)
+      fail($sformatf("bench: %0d count zero edges fit the trigger records of time base %0d", fits, ep));
+    return zero_edge;
+  endfunction
+
+  // Timestamp start under a trigger on every block of eight lanes in step
+  task automatic run_trigger_ts_start();
+    localparam int BUSY_LIMIT = 400;
+    int old_ep;
+    int new_ep;
+    int write_cycle;
+    int low_cycle;
+    int pulses_inside;
+    int late_records;
+    int new_records;
+    int zero_edge;
+    int clamped;
+    bit held;
+    logic [31:0] drops;
+    watchdog_cycles = 60000;
+    trigger_load_setup(1'b0);
+    repeat (1500) @(negedge core_clk);
+    if (watch_records == 0)
+      fail("bench: no trigger record before the start");
+    old_ep = rec_ep;
+    held = 1'b0;
+    fork
+      timestamp_start(0);
+      begin
+        int start;
+        @(negedge core_clk);
+        start = cyc;
+        while (ts_busy_bench && cyc - start < BUSY_LIMIT)
+          @(negedge core_clk);
+        if (ts_busy_bench) begin
+          fail($sformatf("TS_CTRL.busy still high %0d cycles after the start, with trig_out[0] firing", BUSY_LIMIT));
+          // stop the triggers so that the start can end and the run can go on
+          held = 1'b1;
+          pause_lanes(8'hFF, 0);
+        end
+      end
+    join
+    new_ep = next_ep;
+    write_cycle = ep_ts_write[old_ep];
+    low_cycle = axi_last_hs;
+    if (held)
+      resume_lanes(8'hFF);
+    pulses_inside = 0;
+    foreach (watch_pulse_cycles[i])
+      if (watch_pulse_cycles[i] > write_cycle && watch_pulse_cycles[i] <= low_cycle)
+        pulses_inside++;
+    progress($sformatf("busy read low %0d cycles after the start was written, %0d trig_out[0] pulses in between",
+                       low_cycle - write_cycle, pulses_inside));
+    if (pulses_inside == 0)
+      fail("trig_out[0] did not fire during the timestamp start");
+
+    // Find the count zero edge from the trigger records around one pause, and expect the blocks captured in
+    // the 24 cycles before it at that edge, with the clamped stamp zero
+    repeat (100) @(negedge core_clk);
+    pause_lanes(8'hFF, 3);
+    resume_lanes(8'hFF);
+    repeat (150) @(negedge core_clk);
+    zero_edge = trigger_time_base(new_ep, write_cycle, low_cycle + 10);
+    clamped = 0;
+    foreach (trq_cap[i])
+      if (trq_cap[i] >= zero_edge - 24 && trq_cap[i] < zero_edge) begin
+        trq_cap[i] = zero_edge;
+        clamped++;
+      end
+    progress($sformatf("count zero at edge %0d after the start, %0d blocks captured in the 24 cycles before it",
+                       zero_edge, clamped));
+
+    // lane A0's hit records and pauses of every lane fix the new time base
+    lane_write(0, 1, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      repeat (150) @(negedge core_clk);
+      pause_lanes(8'hFF, 2 + i);
+      resume_lanes(8'hFF);
+    end
+    repeat (500) @(negedge core_clk);
+    trigger_quiet();
+    reg_read('h1C, drops);
+
+    // check the trigger records of both time bases
+    late_records = 0;
+    new_records = 0;
+    if (ep_t0[old_ep] <= -1000000)
+      fail("bench: the time base before the start is not fixed");
+    foreach (watch_stamps[i]) begin
+      if (watch_epochs[i] == old_ep && ep_t0[old_ep] + int'(watch_stamps[i]) > write_cycle + 30) begin
+        if (late_records < 4)
+          fail($sformatf("trigger record stamped %0d for a block captured %0d cycles after the start was written",
+                         watch_stamps[i], ep_t0[old_ep] + int'(watch_stamps[i]) - write_cycle));
+        late_records++;
+      end
+      if (watch_epochs[i] == new_ep)
+        new_records++;
+    end
+    progress($sformatf("%0d trigger records, %0d after the start, %0d stamped inside it, %0d lost, TRIG_DROPS %0d",
+                       watch_records, new_records, late_records, watch_losses, drops));
+    if (new_records == 0)
+      fail("no trigger record after the timestamp start");
+    if (ep_t0[new_ep] != zero_edge)
+      fail($sformatf("bench: lane records put count zero at edge %0d, trigger records at %0d", ep_t0[new_ep],
+                     zero_edge));
+    if (watch_losses != 0 || drops !== 32'h0)
+      fail($sformatf("trigger records lost with the lanes in step: %0d loss records, TRIG_DROPS %0d", watch_losses,
+                     drops));
+  endtask
+
+  // Length of an AUX transaction on the line
+  function automatic real aux_length(int txn);
+    int line;
+    line = txn_line[txn] + 1;
+    while (aux_mem[line][63:60] != 4'hE && line < 4095)
+      line++;
+    return real'(aux_mem[line][31:0]);
+  endfunction
+
+  // Training writes of value 2 on both links, lanes steady in class 1, and one timestamp start 3 us after link
+  // A's data byte and 20 us after link B's. Both class comparisons must still be made, in the new time base.
+  task automatic run_corr_ts_start();
+    localparam int TPS_WRITE_2 = 2;
+    int window_us = 30;
+    real txn_start [2];
+    real data_event [2];
+    int old_ep;
+    int new_ep;
+    real write_time;
+    watchdog_cycles = 150000;
+    power_on(100, 200.0, 200.0);
+    for (int lane = 0; lane < LANES; lane++)
+      phy_start(lane, 5);
+    configure_lanes(8'hFF, 1);
+    // lane B3's block records fix each time base
+    for (int lane = 0; lane < LANES; lane++)
+      lane_write(lane, 1, (lane == 7) ? 32'h5 : 32'h1);
+    top_write('h60, 32'(window_us));
+    for (int lane = 0; lane < LANES; lane++)
+      start_data(lane, 1);
+    wait_data(8'hFF, 20000);
+    repeat (1000) @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (class_at(lane, cyc) != 1)
+        fail($sformatf("bench: lane %0d in class %0d, not 1", lane, class_at(lane, cyc)));
+
+    txn_start[1] = aux_grid_start($realtime + 100.0);
+    data_event[1] = txn_start[1] + aux_byte_event(TPS_WRITE_2, 4);
+    txn_start[0] = aux_grid_start(data_event[1] + 17000.0 - aux_byte_event(TPS_WRITE_2, 4));
+    data_event[0] = txn_start[0] + aux_byte_event(TPS_WRITE_2, 4);
+    aux_start_at(1, TPS_WRITE_2, txn_start[1]);
+    aux_start_at(0, TPS_WRITE_2, txn_start[0]);
+    progress("training writes of value 2 on both AUX lines");
+    #(data_event[0] + 3000.0 - $realtime);
+    old_ep = rec_ep;
+    timestamp_start(0);
+    new_ep = next_ep;
+    write_time = edge_time(ep_ts_write[old_ep]);
+    progress($sformatf("start written %0.2f us after link A's data byte, %0.2f us after link B's",
+                       (write_time - data_event[0]) / 1000.0, (write_time - data_event[1]) / 1000.0));
+    #(data_event[0] + 1000.0 * real'(window_us) + 6000.0 - $realtime);
+
+    if (ep_t0[new_ep] <= -1000000)
+      fail("bench: the time base after the start is not fixed");
+    // check one 0x41 record of each link, in the new time base and the class comparison window of the bench
+    for (int link = 0; link < 2; link++) begin
+      string name;
+      int found;
+      real low;
+      real high;
+      name = link ? "B" : "A";
+      found = 0;
+      low = data_event[link] + 1000.0 * real'(window_us) - 2500.0;
+      high = txn_start[link] + aux_length(TPS_WRITE_2) + 1000.0 * real'(window_us) + 2500.0;
+      foreach (cd_rec[i])
+        if (cd_rec[i][19:12] == 8'h41 && cd_rec[i][11] == link[0]) begin
+          real t;
+          found++;
+          t = edge_time(longint'(ep_t0[cd_ep[i]]) + longint'(cd_rec[i][63:24]));
+          progress($sformatf("link %s 0x41 %016h in time base %0d, %0.2f us after the data byte", name, cd_rec[i],
+                             cd_ep[i], (t - data_event[link]) / 1000.0));
+          if (cd_ep[i] != new_ep)
+            fail($sformatf("link %s 0x41 in time base %0d, not in the one after the start", name, cd_ep[i]));
+          else if (t < low || t > high)
+            fail($sformatf("link %s 0x41 stamped %0.2f us after the data byte, expected %0.2f to %0.2f us", name,
+                           (t - data_event[link]) / 1000.0, (low - data_event[link]) / 1000.0,
+                           (high - data_event[link]) / 1000.0));
+          if (cd_rec[i][7:0] != 8'hF2)
+            fail($sformatf("link %s 0x41 data %03h, expected lanes 3:0 and class 2", name, cd_rec[i][11:0]));
+        end
+      progress($sformatf("link %s: %0d class comparison records, start %0.2f us after the data byte", name, found,
+                         (write_time - data_event[link]) / 1000.0));
+      if (found != 1)
+        fail($sformatf("link %s: %0d class comparison records after a start %0.2f us into the window, expected 1",
+                       name, found, (write_time - data_event[link]) / 1000.0));
+    end
+  endtask
+
   // Start, dispatch and verdict
 
   task automatic init_state();
@@ -5006,6 +5408,9 @@ module ltm_top_tb;
       "reset_min": run_reset_min();
       "reset_cross": run_reset_cross();
       "ts_start": run_ts_start();
+      "trigger_load": run_trigger_load();
+      "trigger_ts_start": run_trigger_ts_start();
+      "corr_ts_start": run_corr_ts_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
