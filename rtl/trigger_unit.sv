@@ -27,7 +27,7 @@ module trigger_unit (
   // Size the queue for a trigger in every cycle. A record leaves the unit once the chain
   // horizon of the column 3 node (lag 47) has passed its stamp, 40 cycles after it is
   // queued, or 46 while that horizon is clamped after a timestamp start.
-  localparam int QUEUE_DEPTH = 64;
+  localparam int QUEUE_DEPTH = 48;
   localparam logic [3:0] SOURCE = 4'hF;
   localparam logic [7:0] TRIGGER_CODE = 8'h60;
   localparam logic [7:0] LOSS_CODE = 8'h0F;
@@ -46,9 +46,8 @@ module trigger_unit (
 
   logic [QUEUE_DEPTH-1:0][51:0] queue;
   logic [51:0]     queue_head;
-  logic [5:0]      queue_in;
-  logic [5:0]      queue_out;
-  logic [6:0]      queue_count;
+  logic [51:0]     queue_entry;
+  logic [5:0]      queue_count;
   logic            push;
   logic            lost;
   logic [11:0]     lost_count;
@@ -128,40 +127,39 @@ module trigger_unit (
   // Queue one record per cycle with a trigger, none while a timestamp start is busy.
   // A record that finds the queue full is lost.
   assign record = |fired && !busy_seen;
-  assign push = record && queue_count != 7'(QUEUE_DEPTH);
-  assign lost = record && queue_count == 7'(QUEUE_DEPTH);
+  assign push = record && queue_count != 6'(QUEUE_DEPTH);
+  assign lost = record && queue_count == 6'(QUEUE_DEPTH);
 
   // Send a loss record with the head's stamp ahead of the head. The head always
   // follows its loss record, so losses that go on meanwhile cannot hold it back.
   assign load = rec_ready || !rec_valid;
-  assign emit_loss = load && queue_count != 7'd0 && lost_count != 12'd0 && !prefix_done;
-  assign pop = load && queue_count != 7'd0 && !emit_loss;
+  assign emit_loss = load && queue_count != 6'd0 && lost_count != 12'd0 && !prefix_done;
+  assign pop = load && queue_count != 6'd0 && !emit_loss;
+
+  // Shift the queue toward the head on a pop, and write a new record behind the last one.
+  // A shift register needs no read multiplexer, which at this depth is most of the logic.
+  assign queue_entry = {stamp, fired, lanes};
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push && queue_in == 6'(e)) begin
-        queue[e] <= {stamp, fired, lanes};
+    for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+      if (pop && 6'(e) < queue_count) begin
+        queue[e] <= push && 6'(e + 1) == queue_count ? queue_entry : queue[e + 1];
+      end else if (push && 6'(e) == queue_count) begin
+        queue[e] <= queue_entry;
       end
+    end
+    if (push && !pop && queue_count == 6'(QUEUE_DEPTH - 1)) begin
+      queue[QUEUE_DEPTH - 1] <= queue_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (local_reset) begin
-      queue_in <= '0;
-      queue_out <= '0;
       queue_count <= '0;
-    end else begin
-      if (push) begin
-        queue_in <= queue_in + 6'd1;
-      end
-      if (pop) begin
-        queue_out <= queue_out + 6'd1;
-      end
-      if (push && !pop) begin
-        queue_count <= queue_count + 7'd1;
-      end else if (pop && !push) begin
-        queue_count <= queue_count - 7'd1;
-      end
+    end else if (push && !pop) begin
+      queue_count <= queue_count + 6'd1;
+    end else if (pop && !push) begin
+      queue_count <= queue_count - 6'd1;
     end
   end
 
@@ -199,13 +197,13 @@ module trigger_unit (
       rec_idle <= 1'b0;
     end else begin
       if (load) begin
-        rec_valid <= queue_count != 7'd0;
+        rec_valid <= queue_count != 6'd0;
       end
-      rec_idle <= !record && queue_count == 7'd0 && !(rec_valid && !rec_ready);
+      rec_idle <= !record && queue_count == 6'd0 && !(rec_valid && !rec_ready);
     end
   end
 
-  assign queue_head = queue[queue_out];
+  assign queue_head = queue[0];
 
   // The source field is a constant, so only the other fields are registered
   always_ff @(posedge clk) begin
