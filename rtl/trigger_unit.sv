@@ -47,6 +47,8 @@ module trigger_unit (
   logic [QUEUE_DEPTH-1:0][51:0] queue;
   logic [51:0]     queue_head;
   logic [51:0]     queue_entry;
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [QUEUE_DEPTH-1:0] entry_shift;
   logic [5:0]      queue_count;
   logic            push;
   logic            lost;
@@ -140,15 +142,20 @@ module trigger_unit (
   // A shift register needs no read multiplexer, which at this depth is most of the logic.
   assign queue_entry = {stamp, fired, lanes};
 
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      entry_write[e] = (pop && 6'(e) < queue_count) || (push && 6'(e) == queue_count);
+      entry_shift[e] = pop && !(push && 6'(e + 1) == queue_count) && e < QUEUE_DEPTH - 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-      if (pop && 6'(e) < queue_count) begin
-        queue[e] <= push && 6'(e + 1) == queue_count ? queue_entry : queue[e + 1];
-      end else if (push && 6'(e) == queue_count) begin
-        queue[e] <= queue_entry;
+      if (entry_write[e]) begin
+        queue[e] <= entry_shift[e] ? queue[e + 1] : queue_entry;
       end
     end
-    if (push && !pop && queue_count == 6'(QUEUE_DEPTH - 1)) begin
+    if (entry_write[QUEUE_DEPTH - 1]) begin
       queue[QUEUE_DEPTH - 1] <= queue_entry;
     end
   end
