@@ -3776,6 +3776,242 @@ module ltm_top_tb;
     #(real'(corr_window_us) * 1000.0 + 4000.0);
   endtask
 
+  // AUX transactions drawn by the bench at any bit period
+
+  int aux_sends [2] = '{0, 0};
+  real aux_send_events [2][$];
+  localparam int KIND_BYTE = 0;
+  localparam int KIND_LAST = 1;
+  localparam int KIND_CUT = 2;
+  localparam int KIND_ERROR = 3;
+  int aux_send_ids [$];
+  int aux_send_kind [$];
+  real aux_send_bit [$];
+
+  // Line event of byte n from the start of a transaction
+  function automatic real aux_event_offset(real bit_ns, int preamble, int n);
+    return real'(preamble + 4 + 8 * n + 7) * bit_ns + bit_ns / 2.0;
+  endfunction
+
+  // Play one transaction on a line, Manchester-II with a falling mid-bit
+  // transition for a 1. With cut at n the line stays low after the last mid-bit
+  // transition of byte n, and no stop pattern follows. The records of the first
+  // 'dropped' bytes must be lost, and the correlator must ignore the transaction.
+  task automatic aux_send(int ch, logic [7:0] bytes [$], real bit_ns, int preamble, int cut, int dropped);
+    real half;
+    int sent;
+    real start;
+    real t_end;
+    bit is_request;
+    logic [7:0] code;
+    real events [$];
+    bit levels [$];
+    real lengths [$];
+    half = bit_ns / 2.0;
+    sent = (cut >= 0) ? cut + 1 : bytes.size();
+
+    // draw preamble, sync end, data and stop pattern
+    for (int i = 0; i < preamble; i++) begin
+      levels.push_back(1'b0);
+      lengths.push_back(half);
+      levels.push_back(1'b1);
+      lengths.push_back(half);
+    end
+    levels.push_back(1'b1);
+    lengths.push_back(2.0 * bit_ns);
+    levels.push_back(1'b0);
+    lengths.push_back(2.0 * bit_ns);
+    for (int n = 0; n < 8 * sent; n++) begin
+      bit value;
+      value = bytes[n / 8][7 - n % 8];
+      levels.push_back(value);
+      lengths.push_back(half);
+      levels.push_back(!value);
+      lengths.push_back(half);
+    end
+    if (cut < 0) begin
+      levels.push_back(1'b1);
+      lengths.push_back(2.0 * bit_ns);
+      levels.push_back(1'b0);
+      lengths.push_back(2.0 * bit_ns);
+    end else begin
+      levels.push_back(1'b0);
+      lengths.push_back(4.0 * bit_ns);
+    end
+
+    // keep clear of the reply timeout, so that request and reply are known
+    if (ax_last_end[ch] >= 0.0 && ax_last_was_request[ch] && $realtime - ax_last_end[ch] > 0.6 * aux_timeout_ns &&
+        $realtime - ax_last_end[ch] < 1.5 * aux_timeout_ns)
+      #(ax_last_end[ch] + 1.5 * aux_timeout_ns - $realtime + 100.0);
+    start = $realtime;
+    if (ax_last_end[ch] >= 0.0 && ax_last_was_request[ch] && start - ax_last_end[ch] > aux_timeout_ns)
+      ax_next_request[ch] = 1'b1;
+    is_request = ax_next_request[ch];
+    code = is_request ? 8'h20 : 8'h21;
+
+    // expect one record per byte, then the error of a cut line
+    for (int n = 0; n < sent; n++) begin
+      real te;
+      te = start + aux_event_offset(bit_ns, preamble, n);
+      events.push_back(te);
+      if (n < dropped) begin
+        dz_drop_lo.push_back(te - 1.0);
+        dz_drop_hi.push_back(te + 1.0);
+      end
+      aux_send_ids.push_back(add_aux_expectation(ch, code, {n == 0, cut < 0 && n == sent - 1, 2'b00, bytes[n]}, te,
+                                                 te, start, 1'b1));
+      aux_send_kind.push_back((cut >= 0) ? KIND_CUT : (n == sent - 1) ? KIND_LAST : KIND_BYTE);
+      aux_send_bit.push_back(bit_ns);
+    end
+    if (cut >= 0) begin
+      real after;
+      after = start + real'(preamble + 4 + 8 * sent) * bit_ns;
+      aux_send_ids.push_back(add_aux_expectation(ch, 8'h2E, 12'h000, after + half - 10.0,
+                                                 after + 4.0 * bit_ns + 100.0, start, 1'b0));
+      aux_send_kind.push_back(KIND_ERROR);
+      aux_send_bit.push_back(bit_ns);
+    end
+    aux_send_events[ch] = events;
+    aux_sends[ch]++;
+    if (debug_aux)
+      progress($sformatf("AUX %s plays %0d of %0d bytes at %0.1f ns a bit", ch ? "B" : "A", sent, bytes.size(),
+                         bit_ns));
+
+    foreach (levels[i]) begin
+      aux_drive(ch, levels[i]);
+      #(lengths[i]);
+    end
+    aux_drive(ch, 1'b0);
+    t_end = $realtime;
+    ax_last_end[ch] = t_end;
+    ax_last_was_request[ch] = is_request;
+    ax_next_request[ch] = (cut >= 0) ? 1'b1 : !is_request;
+    if (cut < 0 && dropped == 0)
+      corr_observe(ch, is_request, bytes, events, t_end);
+    else
+      corr_pending_status[ch] = 1'b0;
+  endtask
+
+  // Wait for the line event of byte n of the transaction after 'send' on a line, plus a delay
+  task automatic aux_after_byte(int ch, int send, int n, real delay);
+    wait (aux_sends[ch] > send);
+    #(aux_send_events[ch][n] + delay - $realtime);
+  endtask
+
+  // Count what the drawn transactions delivered, after the final checks
+  task automatic aux_send_report();
+    int required [4];
+    int delivered [4];
+    int optional;
+    int must_drop;
+    string names [4] = '{"other bytes", "last bytes (bit 10 set)", "bytes of cut lines (bit 10 clear)",
+                         "errors of cut lines"};
+    check_run();
+    required = '{0, 0, 0, 0};
+    delivered = '{0, 0, 0, 0};
+    optional = 0;
+    must_drop = 0;
+    foreach (aux_send_ids[i]) begin
+      int id;
+      int verdict;
+      id = aux_send_ids[i];
+      verdict = aux_class(id);
+      if (verdict == AUX_MANDATORY) begin
+        required[aux_send_kind[i]]++;
+        if (ax_seen[id])
+          delivered[aux_send_kind[i]]++;
+      end else if (verdict == AUX_MUST_DROP) begin
+        must_drop++;
+        if (ax_seen[id])
+          fail($sformatf("AUX record %02h:%03h was delivered, but had to be lost", ax_code[id], ax_data[id]));
+      end else if (ax_seen[id])
+        optional++;
+    end
+    for (int k = 0; k < 4; k++)
+      if (required[k] > 0) begin
+        progress($sformatf("%s: %0d of %0d required records delivered", names[k], delivered[k], required[k]));
+        if (delivered[k] != required[k])
+          fail($sformatf("%s: %0d required records not delivered", names[k], required[k] - delivered[k]));
+      end
+    progress($sformatf("%0d optional AUX records delivered, %0d records lost as required", optional, must_drop));
+  endtask
+
+  // Lines that fall low after a byte, and well-formed transactions around them
+  task automatic run_aux_low_end();
+    power_on(100, 200.0, 200.0);
+    top_write('h40, 32'h20);
+    progress("line A: request and reply; line B: requests cut after byte 0");
+    fork
+      begin
+        aux_send(0, '{8'h90, 8'h00, 8'h01, 8'h00}, 500.0, 8, -1, 0);
+        #800;
+        aux_send(0, '{8'h00, 8'h12}, 500.0, 8, -1, 0);
+      end
+      begin
+        // last bit 1, so the line is already low after its mid-bit transition
+        aux_send(1, '{8'h91, 8'h23}, 500.0, 8, 0, 0);
+        #3500;
+        // last bit 0, so the line falls at the end of the bit
+        aux_send(1, '{8'h90, 8'h02, 8'h02}, 500.0, 8, 0, 0);
+      end
+    join
+    #3500;
+    progress("line A: requests cut after byte 0 and byte 1; line B: request and reply");
+    fork
+      begin
+        aux_send(0, '{8'h45, 8'h81, 8'h00}, 500.0, 8, 0, 0);
+        #3500;
+        aux_send(0, '{8'h90, 8'h03, 8'h00}, 500.0, 8, 1, 0);
+      end
+      begin
+        aux_send(1, '{8'h91, 8'h23, 8'h00, 8'h01}, 500.0, 8, -1, 0);
+        #800;
+        aux_send(1, '{8'h00, 8'hA5, 8'h5A}, 500.0, 8, -1, 0);
+      end
+    join
+    #2000;
+    aux_send_report();
+  endtask
+
+  // Requests and replies across the AUX bit periods of the DisplayPort Standard,
+  // line A at the even entries and line B at the odd ones
+  real aux_rate_bit_ns [] = '{401.0, 420.0, 478.0, 450.0, 600.0, 500.0};
+
+  task automatic run_aux_rate();
+    power_on(100, 200.0, 200.0);
+    top_write('h40, 32'h20);
+    fork
+      for (int i = 0; i < aux_rate_bit_ns.size(); i += 2) begin
+        progress($sformatf("line A at %0.0f ns a bit", aux_rate_bit_ns[i]));
+        aux_send(0, '{8'(8'h90 + i), 8'(8'hA0 + i), 8'(8'h50 + i)}, aux_rate_bit_ns[i], 16, -1, 0);
+        #800;
+        aux_send(0, '{8'(8'hC0 + i)}, aux_rate_bit_ns[i], 16, -1, 0);
+        #1000;
+      end
+      for (int i = 1; i < aux_rate_bit_ns.size(); i += 2) begin
+        progress($sformatf("line B at %0.0f ns a bit", aux_rate_bit_ns[i]));
+        aux_send(1, '{8'(8'h90 + i), 8'(8'hA0 + i), 8'(8'h50 + i)}, aux_rate_bit_ns[i], 16, -1, 0);
+        #800;
+        aux_send(1, '{8'(8'hC0 + i)}, aux_rate_bit_ns[i], 16, -1, 0);
+        #1000;
+      end
+    join
+    aux_send_report();
+    foreach (aux_rate_bit_ns[r]) begin
+      int required;
+      int delivered;
+      required = 0;
+      delivered = 0;
+      foreach (aux_send_ids[i])
+        if (aux_send_bit[i] == aux_rate_bit_ns[r]) begin
+          required++;
+          if (ax_seen[aux_send_ids[i]])
+            delivered++;
+        end
+      progress($sformatf("%0.0f ns a bit: %0d of %0d records delivered", aux_rate_bit_ns[r], delivered, required));
+    end
+  endtask
+
   // Register windows, reset values, field widths and decode errors
   task automatic run_registers();
     logic [31:0] data;
@@ -5411,6 +5647,8 @@ module ltm_top_tb;
       "trigger_load": run_trigger_load();
       "trigger_ts_start": run_trigger_ts_start();
       "corr_ts_start": run_corr_ts_start();
+      "aux_low_end": run_aux_low_end();
+      "aux_rate": run_aux_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
