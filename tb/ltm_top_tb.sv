@@ -4012,6 +4012,83 @@ module ltm_top_tb;
     end
   endtask
 
+  // Correlator records around AUX records lost to a timestamp start
+  task automatic run_corr_drop();
+    logic [7:0] status_read [$] = '{8'h90, 8'h02, 8'h02, 8'h01};
+    logic [7:0] status_locked [$] = '{8'h00, 8'h44, 8'h44};
+    logic [7:0] ack [$] = '{8'h00};
+    int send;
+    int expected;
+    int codes [3];
+    power_on(100, 200.0, 200.0);
+    top_write('h40, 32'h20);
+    top_write('h60, 32'd2);
+    top_write('h5C, 32'h0001C691);
+
+    // Every lane stays without lock and at class 0. The status replies below
+    // report every lane locked, and training patterns 0, 1, 3 and 5 expect
+    // classes 1, 2, 3 and 3, so a training write that is taken gives a 0x41.
+    progress("line A: status read and reply; line B: training write 5 and its reply");
+    fork
+      begin
+        aux_send(0, status_read, 500.0, 8, -1, 0);
+        #800;
+        aux_send(0, status_locked, 500.0, 8, -1, 0);
+      end
+      begin
+        aux_send(1, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h05}, 500.0, 8, -1, 0);
+        #800;
+        aux_send(1, ack, 500.0, 8, -1, 0);
+      end
+    join
+    #1000;
+
+    // Start the timestamp after the line event of byte 0 on both lines, so that
+    // both first records reach their FIFOs while the start is busy
+    progress("training writes 1 and 0 that lose their first byte to a timestamp start");
+    send = aux_sends[0];
+    fork
+      aux_send(0, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h01}, 500.0, 8, -1, 1);
+      aux_send(1, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h00}, 500.0, 8, -1, 1);
+      begin
+        aux_after_byte(0, send, 0, 100.0);
+        timestamp_start(0);
+      end
+    join
+    if (aux_send_events[0][0] != aux_send_events[1][0])
+      fail("bench: the two training writes did not start together");
+
+    // Answer on line A as if the write had been a status read, and write
+    // training pattern 3 on line B after the reply timeout
+    progress("line A: reply with every lane locked; line B: training write 3");
+    fork
+      begin
+        #800;
+        aux_send(0, status_locked, 500.0, 8, -1, 0);
+      end
+      begin
+        #(1.5 * aux_timeout_ns + 500.0);
+        aux_send(1, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h03}, 500.0, 8, -1, 0);
+      end
+    join
+    #(real'(corr_window_us) * 1000.0 + 5000.0);
+
+    expected = cx_code.size();
+    aux_send_report();
+    for (int ch = 0; ch < 2; ch++)
+      if (ax_lost_sum[ch] != 1)
+        fail($sformatf("AUX %s loss records count %0d, the timestamp start dropped 1", ch ? "B" : "A",
+                       ax_lost_sum[ch]));
+    codes = '{0, 0, 0};
+    foreach (cd_rec[i])
+      if (cd_rec[i][19:12] >= 8'h40 && cd_rec[i][19:12] <= 8'h42)
+        codes[int'(cd_rec[i][19:12]) - 'h40]++;
+    progress($sformatf("correlator: %0d records expected, %0d delivered (0x40: %0d, 0x41: %0d, 0x42: %0d)", expected,
+                       cd_rec.size(), codes[0], codes[1], codes[2]));
+    if (expected != 5)
+      fail($sformatf("the bench expected %0d correlator records, the sequence gives 5", expected));
+  endtask
+
   // Register windows, reset values, field widths and decode errors
   task automatic run_registers();
     logic [31:0] data;
@@ -5648,6 +5725,7 @@ module ltm_top_tb;
       "trigger_ts_start": run_trigger_ts_start();
       "corr_ts_start": run_corr_ts_start();
       "aux_low_end": run_aux_low_end();
+      "corr_drop": run_corr_drop();
       "aux_rate": run_aux_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
