@@ -156,9 +156,9 @@ module aux_decoder (
           fault = since_mid < limit_half || (boundary && boundary_seen);
         end else begin
           // Take a quiet bit period after a byte as its end only while the line is high, as at
-          // the start of a stop pattern. The stop pattern is not inverted, so the sampled line is used.
+          // the start of a stop pattern
           missing = since_mid > limit_2p5;
-          fault = missing && !(bit_count == 3'd0 && byte_pending && line_synced);
+          fault = missing && !(bit_count == 3'd0 && byte_pending && level);
         end
       end
       STOP: begin
