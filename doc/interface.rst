@@ -635,7 +635,11 @@ Each cycle with any trigger output fired writes a 0x60 record, stamped with
 the capture count of the block.
 Trigger outputs keep firing during a timestamp start, but no trigger
 records are written then.
-The trigger unit queues up to eight records.
+The trigger unit queues up to 48 records, so that a trigger in every cycle
+loses none while no AUX byte is pending.
+While an AUX byte is pending, every record is held back for up to about
+1,330 cycles at the slowest bit rate, so triggers that fire more often than
+about once in 28 cycles then lose records.
 A record that finds the queue full is lost and counted in ``TRIG_DROPS``,
 and the next record delivered is preceded by a 0x0F record of the trigger
 unit with that record's timestamp and the number lost as its data.
@@ -644,8 +648,9 @@ AUX channels
 ------------
 
 Each AUX line is sampled on ``aux_clk`` after a two-flop synchronizer.
-The decoder measures the bit period from the preamble, and accepts bit
-periods from 0.5 to 1.2 us (half-bits of 24 to 63 ``aux_clk`` samples).
+The decoder measures the bit period from the preamble, and accepts
+half-bits of 18 to 63 ``aux_clk`` samples, which is a bit period of 0.36 to
+1.26 us at 100 MHz.
 It expects Manchester-II coding with a falling mid-bit transition for a 1,
 a preamble of at least 8 zeros, the
 sync-end pattern of two bit periods high and two low, data bytes with the
@@ -664,6 +669,11 @@ you should write it only while both AUX lines are idle; a transaction that
 starts in the cycle in which the bits change can see a mix of the old and
 new values.
 Each byte writes a 0x20 (request) or 0x21 (reply) record.
+Bit 10 of its data marks the last byte of the transaction.
+It is set when the bit period after the byte has no transition and the line
+is high, as at the start of the stop pattern.
+A low line there is a missing transition, so the byte is written with bit 10
+clear and a 0x2E record follows.
 A transition missing or out of place writes a 0x2E record, and the decoder
 hunts for the next preamble.
 A byte whose eight mid-bit transitions have been accepted is delivered, with
@@ -677,13 +687,17 @@ timestamp.
 DPCD correlation
 ----------------
 
-The correlator reads the decoded AUX transactions of both links.
+The correlator reads the AUX records of both links as they leave the AUX
+FIFOs, and acts on a transaction at its last byte.
 A request with command ``CORR_CFG.write_cmd`` (native write) to address
 ``CORR_TPS_ADDR`` writes a 0x40 record with the first data byte.
 The expected class is then ``CORR_CLASS_MAP`` entry (byte & 7).
-``CORR_WINDOW`` microseconds later it compares the current pattern class
-of the link's four lanes with the expected class and writes a 0x41 record
-if any lane differs.
+``CORR_WINDOW`` microseconds after the request's last byte it compares the
+current pattern class of the link's four lanes with the expected class and
+writes a 0x41 record if any lane differs.
+A timestamp start does not cancel that comparison, and its 0x41 is stamped
+in the new time base, unless it falls due while the start is busy, when no
+record is written.
 A reply to a request with command ``CORR_CFG.read_cmd`` (native read) from
 address ``CORR_STATUS_ADDR`` carries lane status bytes for lanes 0 and 1,
 then 2 and 3.
@@ -695,6 +709,9 @@ Only a request whose address is ``CORR_TPS_ADDR`` counts as a training
 write, so a burst that starts below it gives no 0x40.
 A write without a data byte, and a reply without both status bytes (a
 DEFER or NACK reply included), give no record.
+A transaction that lost a record in its AUX FIFO, or that ends in a 0x2E
+record, gives no correlator record.
+A byte without the first-byte flag outside a transaction is ignored.
 
 The correlator holds one record of each kind (0x40, 0x41, 0x42) ahead of a
 two-record queue.

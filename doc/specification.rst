@@ -413,8 +413,18 @@ proves on ``lane_timestamp`` and ``top_timestamp`` with smtbmc and z3.
 Sources in the spine
 ~~~~~~~~~~~~~~~~~~~~
 
-The trigger unit queues up to 8 records, so that a trigger on every block
-loses none.
+The trigger unit queues up to 48 records, so that a trigger in every cycle
+loses none while no AUX byte is pending.
+A record fired in cycle m carries the stamp m - 7 and leaves the unit once
+the column 3 chain horizon (lag 47) has passed it, in cycle m + 41, so 40
+records are in the unit in steady state.
+After a timestamp start the horizon stays at zero for 47 cycles while the
+first stamps are clamped at zero, which holds up to 46.
+The queue is a shift register that moves toward its head on each pop, since
+a read multiplexer over 48 entries would take most of the unit's logic.
+Around an AUX byte records are held for up to about 1,330 cycles (see
+Horizons), and the queue then covers triggers down to about once in 28
+cycles.
 The correlator holds one record of each kind ahead of a 2-record queue.
 A record that finds no room is lost and counted in ``TRIG_DROPS`` or
 ``CORR_DROPS``, and the next record delivered is preceded by a loss record.
