@@ -16,8 +16,8 @@ from lane_model import (BLOCK_BITS, CODE_BLOCK, CODE_CLASS, CODE_ERRORS, CODE_HI
 from top_model import (CODE_AUX_ERROR, CODE_CLASS_MISMATCH, CODE_LOCK_MISMATCH, CODE_REPLY, CODE_REQUEST,
                        CODE_TPS_WRITE, SOURCE_AUX_A, SOURCE_AUX_B, SOURCE_CORRELATOR, SOURCE_TRIGGER,
                        AuxChannelModel, CorrelatorModel, MergeInput, RecordQueue, TriggerUnitModel, address_window,
-                       aux_stamp_error_ns, eligible_input, in_stream_order, manchester_decode,
-                       manchester_encode, merge_streams, sample_line, wrap_ordered)
+                       aux_idle_level, aux_stamp_error_ns, eligible_input, in_stream_order,
+                       manchester_decode, manchester_encode, merge_streams, sample_line, wrap_ordered)
 import gen_vectors
 
 HUNT_HEADER = 0xC
@@ -491,6 +491,19 @@ def test_manchester_levels():
     assert segments[-1] == (0, 400) and segments[-2] == (1, 400 + 100)
 
 
+def test_manchester_inverted_is_flipped():
+    # every level flips, the stop pattern and the sync end included, and no time moves
+    for error_bit in (None, 13):
+        plain = manchester_encode([0x90, 0x00, 0x10], 200, error_bit=error_bit)
+        inverted = manchester_encode([0x90, 0x00, 0x10], 200, invert=True, error_bit=error_bit)
+        assert inverted[0] == [(1 - level, duration) for level, duration in plain[0]]
+        assert inverted[1:] == plain[1:]
+    segments, _, _ = manchester_encode([0x80], 200, invert=True)
+    assert segments[0] == (1, 100)
+    assert segments[-1] == (1, 400) and segments[-2] == (0, 400 + 100)
+    assert aux_idle_level(False) == 0 and aux_idle_level(True) == 1
+
+
 def test_manchester_error_found():
     segments, _, window = manchester_encode([0x90, 0x00, 0x10], 200, error_bit=13)
     decoded, error = manchester_decode(sample_line(segments, 10, 1.0))
@@ -516,21 +529,22 @@ def test_aux_request_reply_alternation():
 
 
 def test_aux_line_low_after_byte():
-    # the line goes low after byte 0 instead of starting a stop pattern
-    for value in (0x90, 0x91):
-        full, events, _ = manchester_encode([value], 500)
-        cut = events[0] + 250
-        segments = []
-        t = 0
-        for level, duration in full:
-            if t + duration >= cut:
-                segments.append((level, cut - t))
-                break
-            segments.append((level, duration))
-            t += duration
-        segments.append((0, 20000))
-        decoded, error = manchester_decode(sample_line(segments, 10, 2.3))
-        assert decoded == [value] and error == "missing transition", (value, decoded, error)
+    # the line returns to its idle level after byte 0 instead of starting a stop pattern
+    for invert in (False, True):
+        for value in (0x90, 0x91):
+            full, events, _ = manchester_encode([value], 500, invert)
+            cut = events[0] + 250
+            segments = []
+            t = 0
+            for level, duration in full:
+                if t + duration >= cut:
+                    segments.append((level, cut - t))
+                    break
+                segments.append((level, duration))
+                t += duration
+            segments.append((aux_idle_level(invert), 20000))
+            decoded, error = manchester_decode(sample_line(segments, 10, 2.3), invert)
+            assert decoded == [value] and error == "missing transition", (invert, value, decoded, error)
 
 
 def test_aux_stamp_error():

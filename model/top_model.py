@@ -140,8 +140,11 @@ def manchester_bits(byte_values):
 
 
 def manchester_encode(byte_values, bit_ns, invert=False, preamble_bits=16, error_bit=None):
-    """Line segments (level, ns) of one AUX transaction, idle low before and after.
+    """Line segments (level, ns) of one AUX transaction.
 
+    The line idles at aux_idle_level(invert) before and after the segments.
+    An inverted transaction is the plain one with every level flipped, the
+    preamble, sync end, data and stop pattern alike, and keeps its times.
     Returns segments, the event time of each byte (mid-bit transition of its
     last bit) from the start, and the window in which an injected error (the
     mid-bit transition of data bit error_bit removed) must be found.
@@ -155,11 +158,10 @@ def manchester_encode(byte_values, bit_ns, invert=False, preamble_bits=16, error
         else:
             segments.append((value, duration))
 
-    one_first = 0 if invert else 1
-    zero_first = 1 - one_first
+    # Draw the plain line
     for _ in range(preamble_bits):
-        level(zero_first, half)
-        level(1 - zero_first, half)
+        level(0, half)
+        level(1, half)
     level(1, 2 * bit_ns)
     level(0, 2 * bit_ns)
     data_start = preamble_bits * bit_ns + 4 * bit_ns
@@ -167,19 +169,27 @@ def manchester_encode(byte_values, bit_ns, invert=False, preamble_bits=16, error
     error_window = None
     bits = manchester_bits(byte_values)
     for n, bit in enumerate(bits):
-        first = one_first if bit else zero_first
         start = data_start + n * bit_ns
         if error_bit is not None and n == error_bit:
-            level(first, bit_ns)
+            level(bit, bit_ns)
             error_window = (start + half, start + 2 * bit_ns)
             continue
-        level(first, half)
-        level(1 - first, half)
+        level(bit, half)
+        level(1 - bit, half)
         if n % 8 == 7:
             events.append(start + half)
     level(1, 2 * bit_ns)
     level(0, 2 * bit_ns)
+
+    # Flip every level of an inverted line
+    if invert:
+        segments = [(1 - value, duration) for value, duration in segments]
     return segments, events, error_window
+
+
+def aux_idle_level(invert=False):
+    """Level of an idle AUX line at the pin: low, or high when inverted."""
+    return 1 if invert else 0
 
 
 def sample_line(segments, sample_ns, offset_ns=0.0):
@@ -204,7 +214,13 @@ def sample_line(segments, sample_ns, offset_ns=0.0):
 
 
 def manchester_decode(samples, invert=False, min_preamble=8):
-    """Sample-level decoder used to check the encoder: returns (bytes, error)."""
+    """Sample-level decoder used to check the encoder: returns (bytes, error).
+
+    The samples are taken at the pin. With invert every sample is flipped
+    first, as AUX_CFG.invert flips the sampled line.
+    """
+    if invert:
+        samples = [1 - value for value in samples]
     edges = [i for i in range(1, len(samples)) if samples[i] != samples[i - 1]]
     if len(edges) < 2 * min_preamble:
         return [], "no preamble"
@@ -221,7 +237,6 @@ def manchester_decode(samples, invert=False, min_preamble=8):
         return [], "no sync"
     middle = edges[index + 1]
     data_start = middle + 2 * bit
-    one_first = 0 if invert else 1
     bits = []
     while True:
         start = data_start + len(bits) * bit
@@ -235,7 +250,7 @@ def manchester_decode(samples, invert=False, min_preamble=8):
             if len(bits) % 8 == 0 and first == 1:
                 return decode_bytes(bits), None
             return decode_bytes(bits), "missing transition"
-        bits.append(1 if first == one_first else 0)
+        bits.append(first)
 
 
 def decode_bytes(bits):
