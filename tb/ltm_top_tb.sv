@@ -2065,6 +2065,18 @@ module ltm_top_tb;
       aux_b_rx = level;
   endtask
 
+  // Idle level of the lines
+  localparam real AUX_IDLE_SWITCH_NS = 1000.0;
+  bit aux_line_busy [2] = '{1'b0, 1'b0};
+
+  // Check that a line idles at the level of AUX_CFG.invert
+  function automatic void aux_idle_check(int ch);
+    logic level;
+    level = (ch == 0) ? aux_a_rx : aux_b_rx;
+    if (level !== aux_invert)
+      fail($sformatf("bench: AUX %s idles at %b with AUX_CFG.invert %b", (ch != 0) ? "B" : "A", level, aux_invert));
+  endfunction
+
   task automatic aux_play_now(int ch, int txn);
     int line;
     logic [63:0] head;
@@ -2114,6 +2126,8 @@ module ltm_top_tb;
       fail("AUX transaction table damaged");
     if ((flags & 2) != 0 && !aux_invert)
       fail("bench: inverted AUX transaction played with AUX_CFG.invert clear");
+    if ((flags & 2) == 0 && aux_invert)
+      fail("bench: plain AUX transaction played with AUX_CFG.invert set");
 
     // keep clear of the reply timeout, so that request and reply are known
     if (ax_last_end[ch] >= 0.0 && ax_last_was_request[ch] && $realtime - ax_last_end[ch] > 0.6 * aux_timeout_ns &&
@@ -2142,11 +2156,14 @@ module ltm_top_tb;
       void'(add_aux_expectation(ch, 8'h2E, 12'h000, start + error_lo - 10.0,
                                 start + error_hi + 2.0 * real'(bit_ns) + 100.0, start, 1'b0));
 
+    aux_idle_check(ch);
+    aux_line_busy[ch] = 1'b1;
     foreach (seg_level[i]) begin
       aux_drive(ch, seg_level[i][0]);
       #(real'(seg_duration[i]));
     end
-    aux_drive(ch, 1'b0);
+    aux_drive(ch, (flags & 2) != 0);
+    aux_line_busy[ch] = 1'b0;
     t_end = $realtime;
     ax_last_end[ch] = t_end;
     ax_last_was_request[ch] = is_request;
@@ -2199,6 +2216,21 @@ module ltm_top_tb;
     aux_txn_q[ch].push_back(txn);
     while (aux_played[ch] <= id)
       @(negedge core_clk);
+  endtask
+
+  // Drive both lines to the idle level of a new AUX_CFG.invert before the register changes.
+  // A decoder sees the step and then the register change as two flips of its line, and the
+  // waits here and in top_write keep each run longer than a half bit, so neither starts a preamble.
+  task automatic aux_idle_switch(bit invert);
+    if (aux_line_busy[0] || aux_line_busy[1] || aux_txn_q[0].size() > 0 || aux_txn_q[1].size() > 0)
+      fail("bench: AUX_CFG.invert changed while an AUX line is busy");
+    aux_drive(0, invert);
+    aux_drive(1, invert);
+    if (invert)
+      progress("AUX lines idle high");
+    else
+      progress("AUX lines idle low");
+    #(AUX_IDLE_SWITCH_NS);
   endtask
 
   // AXI4-Lite master
@@ -2559,7 +2591,11 @@ module ltm_top_tb;
 
   task automatic top_write(int addr, logic [31:0] value);
     bit shadowed;
+    bit idle_switch;
     shadowed = 1'b0;
+    idle_switch = addr == 'h40 && value[0] != aux_invert;
+    if (idle_switch)
+      aux_idle_switch(value[0]);
     if (addr == 'h14 || (addr >= 'h20 && addr <= 'h3C)) begin
       shadowed = 1'b1;
       tr_ctrl_old = tr_ctrl;
@@ -2595,6 +2631,8 @@ module ltm_top_tb;
     reg_write(20'(addr), value);
     if (shadowed)
       tr_unc_until = axi_last_hs + 40;
+    if (idle_switch)
+      #(AUX_IDLE_SWITCH_NS);
   endtask
 
   // Resets
@@ -3794,10 +3832,12 @@ module ltm_top_tb;
   endfunction
 
   // Play one transaction on a line, Manchester-II with a falling mid-bit
-  // transition for a 1. With cut at n the line stays low after the last mid-bit
-  // transition of byte n, and no stop pattern follows. The records of the first
+  // transition for a 1, and every level flipped while AUX_CFG.invert is set.
+  // With cut at n the line returns to idle after the last mid-bit transition
+  // of byte n, and no stop pattern follows. The records of the first
   // 'dropped' bytes must be lost, and the correlator must ignore the transaction.
   task automatic aux_send(int ch, logic [7:0] bytes [$], real bit_ns, int preamble, int cut, int dropped);
+    bit invert;
     real half;
     int sent;
     real start;
@@ -3877,11 +3917,16 @@ module ltm_top_tb;
       progress($sformatf("AUX %s plays %0d of %0d bytes at %0.1f ns a bit", ch ? "B" : "A", sent, bytes.size(),
                          bit_ns));
 
+    // drive the line, inverted as a whole while AUX_CFG.invert is set
+    invert = aux_invert;
+    aux_idle_check(ch);
+    aux_line_busy[ch] = 1'b1;
     foreach (levels[i]) begin
-      aux_drive(ch, levels[i]);
+      aux_drive(ch, levels[i] ^ invert);
       #(lengths[i]);
     end
-    aux_drive(ch, 1'b0);
+    aux_drive(ch, invert);
+    aux_line_busy[ch] = 1'b0;
     t_end = $realtime;
     ax_last_end[ch] = t_end;
     ax_last_was_request[ch] = is_request;
