@@ -596,15 +596,11 @@ The first synthesis with the planned four comparators gave 36,261 cells and
 the least that the parameter allows.
 
 The tables count the cells of each unit in the hierarchical synthesized
-netlists (``build/<level>/1_synth.v``) of the complete build made from
-commit 616d5f4, whose RTL is that of commit dd4006d.
-Runs lane-signoff-3 and top-signoff-2 read the same two netlists.
-They were counted with Yosys ``stat`` on those netlists, with the cell and
-SRAM Liberty files read as black boxes.
-A unit's figure includes its submodules (saturating counters,
-synchronizers, SRAM wrappers), and an SRAM counts as one cell.
-The flow's own report, ``build/<level>/1_synth.stat.txt``, lists each
-module's cells without its submodules.
+netlists (``build/<level>/1_synth.v``) of signoff-run-10, from the flow's own
+reports (``build/<level>/1_synth.stat.txt``), which list each module's cells
+without its submodules.
+A unit's figure adds its submodules (saturating counters, synchronizers,
+SRAM wrappers), and an SRAM counts as one cell.
 Flops are counted before the scan stage turns them into scan flops.
 
 .. list-table:: Partition ``ltm_lane``, cells by unit
@@ -615,17 +611,17 @@ Flops are counted before the scan stage turns them into scan flops.
      - Cells
      - Flops
    * - ``lane_regs``
-     - 9,136
+     - 8,730
      - 1,366
    * - ``lane_classifier``, with its nine counters
-     - 8,627
+     - 8,678
      - 717
    * - ``lane_descrambler``
-     - 6,829
-     - 1,026
+     - 7,476
+     - 1,763
    * - ``lane_trace_fifo``, with its two SRAMs
-     - 1,740
-     - 383
+     - 2,363
+     - 385
    * - ``lane_gearbox``
      - 1,377
      - 272
@@ -633,7 +629,7 @@ Flops are counted before the scan stage turns them into scan flops.
      - 1,946 (973 each)
      - 106
    * - ``lane_block_lock``
-     - 689
+     - 693
      - 84
    * - ``lane_event``
      - 428
@@ -645,14 +641,14 @@ Flops are counted before the scan stage turns them into scan flops.
      - 293
      - 47
    * - ``lane_rx``
-     - 46
+     - 45
      - 22
    * - ``ltm_lane`` itself
      - 7
      - 1
    * - Total
-     - 31,522 (31,519 cells and 3 SRAMs)
-     - 4,244
+     - 32,440 (32,437 cells and 3 SRAMs)
+     - 4,983
 
 .. list-table:: Top ``ltm_top``, cells by unit
    :header-rows: 1
@@ -662,49 +658,49 @@ Flops are counted before the scan stage turns them into scan flops.
      - Cells
      - Flops
    * - ``merge_node`` x5 (west node, columns 0 to 2, column 3)
-     - 16,021 (2,937, 2,832, 2,843, 2,867 and 4,542)
+     - 16,101 (2,971, 2,883, 2,858, 2,770 and 4,619)
      - 2,887
-   * - ``aux_cdc_fifo`` x2
-     - 7,184 (3,592 each)
-     - 1,682
-   * - ``reg_hub``
-     - 2,985
-     - 595
-   * - ``dpcd_correlator``
-     - 2,473
-     - 461
-   * - ``aux_decoder`` x2
-     - 2,491 (1,255 and 1,236)
-     - 244
    * - ``trigger_unit``
-     - 2,327
-     - 645
+     - 9,615
+     - 2,721
+   * - ``aux_cdc_fifo`` x2
+     - 7,140 (3,570 each)
+     - 1,684
+   * - ``reg_hub``
+     - 2,676
+     - 592
+   * - ``aux_decoder`` x2
+     - 2,649 (1,331 and 1,318)
+     - 244
+   * - ``dpcd_correlator``
+     - 2,548
+     - 479
    * - ``spine_column`` x4
      - 1,356 (339 each)
      - 432
    * - ``top_timestamp``
-     - 859
-     - 156
+     - 846
+     - 155
    * - ``stream_out``
      - 685
      - 231
    * - ``axi_lite_slave``
-     - 458
-     - 98
+     - 428
+     - 95
    * - ``top_clocks``
-     - 66
-     - 24
+     - 77
+     - 23
    * - ``ltm_sync`` for the AUX settings
      - 65
      - 26
    * - ``ltm_top`` itself
-     - 4
+     - 27
      - 0
    * - Total
-     - 36,974 cells and the 8 partitions
-     - 7,481
+     - 44,213 cells and the 8 partitions
+     - 9,569
 
-The register slave is the largest unit of the partition, at 29% of its
+The register slave is the largest unit of the partition, at 27% of its
 cells, because it holds the lane's whole configuration in 1,134 flops.
 These are the four 128-bit class patterns (512 bits), the 128-bit value and
 mask of both comparators (512 bits) and 106 bits of lock, descrambler and
@@ -737,7 +733,9 @@ After reset the default taps' tables are installed the same way.
 Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
 
-At the top the five merge nodes hold 43% of the cells.
+At the top the five merge nodes hold 36% of the cells, and the trigger
+unit, whose 48 queue entries of 52 bits each need a multiplexer per bit,
+22%.
 Of a three-input node's 543 flops, 384 are its skid buffers, two 64-bit
 entries per input as section Merge requires of every link, 64 are its
 output register and 80 its two 40-bit horizons.
@@ -751,9 +749,9 @@ stamp for each, which makes it the next largest unit.
 
 The locked limits size the levels at 44,000 and 28,000 cells, and sign-off
 accepts up to 1.5 times those.
-It counts cells without buffers and ties, 27,036 in the partition
-(lane-signoff-3) and 33,694 at the top (top-signoff-2), so both levels are
-within it, the top at 1.20 times.
+It counts cells without buffers and ties, 40,408 at the top in
+signoff-run-10, which is 1.44 times, most of the rise from 33,694 being the
+trigger unit's queue.
 
 Floorplan
 ---------
