@@ -123,6 +123,12 @@ module ltm_top_tb;
   bit run_checked;
   int watchdog_cycles;
 
+  // Runs of one simulation: +test, then each run that +then names, in order
+  string chain [$];
+  int run_index;
+  int chain_failures;
+  string chain_verdicts [$];
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 40)
@@ -229,6 +235,11 @@ module ltm_top_tb;
     $readmemh("tests/cases/registers.hex", register_mem);
     if (config_mem[0][63:56] == 8'hFF || aux_mem[0][63:60] == 4'hF || register_mem[0][127:124] == 4'hF)
       fail("vector files in tests/cases are missing or empty");
+    vector_settings();
+  endtask
+
+  // Comparator settings and hunt block kind of each lane, from the configuration file
+  function automatic void vector_settings();
     for (int lane = 0; lane < LANES; lane++)
       for (int c = 0; c < MAX_CMP; c++) begin
         cmp_value[lane][c] = '0;
@@ -254,7 +265,7 @@ module ltm_top_tb;
         else if (w < 8)
           cmp_mask[lane][c][32 * (w - 4) +: 32] = config_mem[i][31:0];
       end
-  endtask
+  endfunction
 
   // Block file fields
   function automatic logic [287:0] entry_word(int lane, int entry);
@@ -1942,7 +1953,12 @@ module ltm_top_tb;
     int to_edge;
     bit steady;
     logic [3:0] differ;
+    int index;
+    index = run_index;
     #(t_to - $realtime + 3000.0);
+    // a comparison left over from an earlier run of a chain expects nothing
+    if (run_index != index)
+      return;
     from_edge = time_to_edge(t_from - 2000.0);
     to_edge = time_to_edge(t_to + 2000.0);
     steady = 1'b1;
@@ -5095,7 +5111,10 @@ module ltm_top_tb;
       trigger_expect(cyc + 1);
       if (cyc > watchdog_cycles) begin
         fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
-        $display("BENCH FAIL");
+        if (chain.size() > 1)
+          $display("BENCH FAIL: watchdog in run %s", test_name);
+        else
+          $display("BENCH FAIL");
         $finish;
       end
     end
@@ -5626,6 +5645,101 @@ module ltm_top_tb;
     axi_idle();
   endtask
 
+  // Bench state that is empty at time zero and that init_state leaves alone
+  function automatic void chain_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_run_left[lane].delete();
+      hunt_start_cyc[lane].delete();
+      hunt_start_blk[lane].delete();
+      hunt_after_reset[lane].delete();
+      slip_cyc[lane].delete();
+      slip_kafter[lane].delete();
+      loss_blk_q[lane].delete();
+      bad_plan_seq[lane].delete();
+      bad_plan_kind[lane].delete();
+      cls_hist_cyc[lane].delete();
+      cls_hist_val[lane].delete();
+      lock_hist_cyc[lane].delete();
+      lock_hist_val[lane].delete();
+      for (int k = 0; k < 5; k++) begin
+        cnt_class_blocks[lane][k] = 0;
+        cnt_class_errors[lane][k] = 0;
+      end
+      for (int c = 0; c < MAX_CMP; c++) begin
+        cnt_cmp_hits[lane][c] = 0;
+        cnt_cmp_spread[lane][c] = 0;
+      end
+    end
+    // the trigger load runs change the comparator settings and hunt block kind of the bench
+    vector_settings();
+
+    // time bases and expected records
+    for (int ep = 0; ep < MAX_EPOCHS; ep++) begin
+      ep_low[ep] = 0;
+      ep_span[ep] = 0;
+      ep_constrained[ep] = 1'b0;
+      ep_cands[ep].delete();
+      ep_t0[ep] = 0;
+      ep_closed[ep] = 1'b0;
+      ep_fixed[ep] = 1'b0;
+      ep_ts_write[ep] = 0;
+      ep_started_by_ts[ep] = 0;
+      ep_pend[ep].delete();
+      ep_pend_aux[ep].delete();
+    end
+    trq_cap.delete();
+    trq_data.delete();
+    trq_opt.delete();
+    trigger_cycles = 0;
+    cx_code.delete();
+    cx_data.delete();
+    cx_mask.delete();
+    cx_lo.delete();
+    cx_hi.delete();
+    cx_opt.delete();
+    cd_rec.delete();
+    cd_ep.delete();
+
+    // reset, busy, drop and stall zones of the AUX records
+    dz_aux_lo.delete();
+    dz_aux_hi.delete();
+    dz_core_lo.delete();
+    dz_core_hi.delete();
+    dz_busy_lo.delete();
+    dz_busy_hi.delete();
+    dz_drop_lo.delete();
+    dz_drop_hi.delete();
+    dz_stall_lo.delete();
+    dz_stall_hi.delete();
+
+    // drawn AUX transactions
+    for (int ch = 0; ch < 2; ch++) begin
+      ax_last_added[ch] = 0;
+      aux_sends[ch] = 0;
+      aux_send_events[ch].delete();
+    end
+    aux_send_ids.delete();
+    aux_send_kind.delete();
+    aux_send_bit.delete();
+
+    // reset and clock monitors
+    joint_start = -1;
+    joint_end = -1;
+    axi_prev = 1'b0;
+    axi_prev_known = 1'b0;
+    core_low_since = -1;
+    axi_low_since = -1;
+
+    // trigger watch
+    watch_on = 1'b0;
+    watch_pulses = 0;
+    watch_records = 0;
+    watch_losses = 0;
+    watch_pulse_cycles.delete();
+    watch_stamps.delete();
+    watch_epochs.delete();
+  endfunction
+
   // Final checks against everything that the run delivered, once
   task automatic check_run();
     logic [31:0] data;
@@ -5672,10 +5786,64 @@ module ltm_top_tb;
     run_checked = 1'b1;
   endtask
 
+  function automatic void parse_chain();
+    string list;
+    int from;
+    chain.delete();
+    chain.push_back(test_name);
+    if (!$value$plusargs("then=%s", list))
+      return;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          chain.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // End a run of a chain. Stop whatever it left running, then let the AXI master and the AUX players finish
+  // their queues while the design is still out of reset.
+  task automatic settle_run();
+    int start;
+    disable fork;
+    start = cyc;
+    while ((acc_completed < acc_submitted || aux_txn_q[0].size() > 0 || aux_txn_q[1].size() > 0) &&
+           cyc - start < 100000)
+      @(negedge core_clk);
+    if (acc_completed < acc_submitted || aux_txn_q[0].size() > 0 || aux_txn_q[1].size() > 0) begin
+      fail("bench: AXI accesses or AUX transactions still queued at the end of the run");
+      acc_kind.delete();
+      aux_txn_q[0].delete();
+      aux_txn_q[1].delete();
+    end
+  endtask
+
+  // Assert every reset and return the bench to its state at time zero. The next run starts on an aux_clk
+  // period boundary, so that both clocks have the phase that they have at time zero.
+  task automatic restart_bench();
+    judging = 1'b0;
+    started = 1'b0;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    aux_rst_n = 1'b0;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge core_clk);
+      if (longint'($realtime * 1000.0) % longint'(2000.0 * AUX_HALF_NS) == 0)
+        break;
+    end
+    #(period_ns / 4.0);
+    run_index++;
+    init_state();
+    chain_clear();
+  endtask
+
   task automatic finish_run();
     // Keep the run_checked test inside check_run. With the test here, Verilator 5.046 read run_checked and
     // records_total in this task as the zeros that init_state writes, after the lock run had changed both.
     check_run();
+    if (chain.size() > 1)
+      settle_run();
     progress($sformatf("%0d records delivered, %0d AXI accesses, %0d trigger pulses", records_total, axi_accesses,
                        trigger_pulses));
     if (trigger_pulses > 0)
@@ -5684,12 +5852,33 @@ module ltm_top_tb;
       $display("FIGURE aux_order_error_ns %0.1f", aux_error_worst);
     if (failures == 0 && records_total == 0 && test_name != "registers")
       fail("the run delivered no record");
+    if (chain.size() > 1) begin
+      chain_failures += failures;
+      chain_verdicts.push_back(failures == 0 ? "passed" : $sformatf("failed with %0d failures", failures));
+      progress($sformatf("run %s %s", test_name, chain_verdicts[chain_verdicts.size() - 1]));
+      return;
+    end
     if (failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d failures", failures);
     $finish;
   endtask
+
+  // Verdict over every run of a chain
+  function automatic void chain_verdict();
+    string failed;
+    failed = "";
+    for (int k = 0; k < chain.size(); k++) begin
+      $display("run %0d of %0d, %s: %s", k + 1, chain.size(), chain[k], chain_verdicts[k]);
+      if (chain_verdicts[k] != "passed")
+        failed = (failed == "") ? chain[k] : {failed, ", ", chain[k]};
+    end
+    if (chain_failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in %s", chain_failures, failed);
+  endfunction
 
   initial begin
     init_state();
@@ -5706,30 +5895,47 @@ module ltm_top_tb;
     watchdog_cycles = 600000;
     load_vectors();
     index_transactions();
-    progress($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
-    started = 1'b1;
-    case (test_name)
-      "workload": run_workload();
-      "lock": run_lock();
-      "classes": run_classes();
-      "compare_trigger": run_compare_trigger();
-      "merge_stall": run_merge_stall();
-      "overflow": run_overflow();
-      "aux_correlator": run_aux_correlator();
-      "registers": run_registers();
-      "resets": run_resets();
-      "reset_min": run_reset_min();
-      "reset_cross": run_reset_cross();
-      "ts_start": run_ts_start();
-      "trigger_load": run_trigger_load();
-      "trigger_ts_start": run_trigger_ts_start();
-      "corr_ts_start": run_corr_ts_start();
-      "aux_low_end": run_aux_low_end();
-      "corr_drop": run_corr_drop();
-      "aux_rate": run_aux_rate();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    parse_chain();
+    chain_failures = 0;
+    for (int k = 0; k < chain.size(); k++) begin
+      // each run of a chain starts from power-on with the seed of the simulation
+      if (k > 0) begin
+        restart_bench();
+        test_name = chain[k];
+        void'($urandom(seed));
+        watchdog_cycles = 600000;
+      end
+      if (chain.size() > 1)
+        progress($sformatf("run %0d of %0d in this simulation", k + 1, chain.size()));
+      progress($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
+      started = 1'b1;
+      case (test_name)
+        "workload": run_workload();
+        "lock": run_lock();
+        "classes": run_classes();
+        "compare_trigger": run_compare_trigger();
+        "merge_stall": run_merge_stall();
+        "overflow": run_overflow();
+        "aux_correlator": run_aux_correlator();
+        "registers": run_registers();
+        "resets": run_resets();
+        "reset_min": run_reset_min();
+        "reset_cross": run_reset_cross();
+        "ts_start": run_ts_start();
+        "trigger_load": run_trigger_load();
+        "trigger_ts_start": run_trigger_ts_start();
+        "corr_ts_start": run_corr_ts_start();
+        "aux_low_end": run_aux_low_end();
+        "corr_drop": run_corr_drop();
+        "aux_rate": run_aux_rate();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    end
+    if (chain.size() > 1) begin
+      chain_verdict();
+      $finish;
+    end
   end
 
 endmodule
