@@ -75,15 +75,15 @@
       "+test=workload",
       "+test=lock",
       "+test=classes",
-      "+test=compare_trigger",
-      "+test=merge_stall",
+      "+test=compare_trigger +then=trigger_load,trigger_ts_start",
+      "+test=merge_stall +then=aux_rate",
       "+test=overflow",
       "+test=aux_correlator",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +then=aux_low_end",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=reset_cross",
-      "+test=ts_start"
+      "+test=ts_start +then=corr_ts_start,corr_drop"
     ],
     "timescale": "1ns/1ps"
   },
