@@ -1,8 +1,8 @@
 Colmar-LTM integration notes
 ============================
 
-You integrate Colmar-LTM as one hard block, ``ltm_top``, of 492.912 x
-239.220 um in ASAP7, with its eight lane partitions inside.
+You integrate Colmar-LTM as one hard block, ``ltm_top``, of 501.552 x
+243.540 um in ASAP7, with its eight lane partitions inside.
 It takes the words of eight receive PHYs, both AUX lines and an AXI4-Lite
 master, and it delivers one merged stream of records and four trigger
 outputs.
@@ -24,12 +24,12 @@ Pins
 ----
 
 Column c of the block holds the partitions A(c) and B(c), from
-x = 6.048 + 122.256c to x = 120.096 + 122.256c um.
-Link A's row runs from y = 5.13 to 104.49 um, link B's from y = 134.73 to
-234.09 um, and the spine lies between them.
+x = 6.048 + 124.416c to x = 122.256 + 124.416c um.
+Link A's row runs from y = 5.13 to 106.65 um, link B's from y = 136.89 to
+238.41 um, and the spine lies between them.
 The exact pin positions are in the block's LEF.
 
-.. list-table:: Signal pins by edge (top-route-2, read again on top-route-15)
+.. list-table:: Signal pins by edge (top-route-16)
    :header-rows: 1
    :widths: 12 60 12 16
 
@@ -39,25 +39,25 @@ The exact pin positions are in the block's LEF.
      - Layer, span
    * - south
      - ``phy_a0_*`` to ``phy_a3_*``, each lane's 22 pins within 24 um at
-       the middle of its column, and ``core_clk`` at x = 246.444 um
+       the middle of its column, and ``core_clk`` at x = 250.764 um
        between A1 and A2
      - 89
-     - M5, x 51.1 to 441.8 um
+     - M5, x 52.2 to 449.4 um
    * - north
      - ``phy_b0_*`` to ``phy_b3_*``, placed as on the south edge
      - 88
-     - M5, x 51.1 to 441.8 um
+     - M5, x 52.2 to 449.4 um
    * - west
      - ``s_axi_*``, ``axi_clk_out``, ``aux_a_rx``, ``aux_b_rx``,
        ``aux_clk``, ``core_rst_n``, ``axi_rst_n``, ``aux_rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in[9:0]``
      - 141
-     - M4, y 106.1 to 133.1 um
+     - M4, y 108.3 to 135.3 um
    * - east
      - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``, ``trig_out[3:0]``,
        ``scan_out[9:0]``
      - 80
-     - M4, y 111.9 to 127.3 um
+     - M4, y 114.1 to 129.4 um
 
 Place each PHY opposite its lane's pins, the AXI master and the AUX
 receivers at the west edge, and the record sink at the east edge.
