@@ -9,16 +9,17 @@ outputs.
 The ports, registers and behaviour are given in the interface document, and
 the floorplan, clocking and budgets in the specification.
 
-Both levels are signed off: release 1.2 gives SIGNOFF PASS at the partition
-and at the top (lane-release-3, top-release-3), and flat timing of the top
-with its eight partitions passes (flat-reports-9).
+Release 1.2 is signed off: it gives SIGNOFF PASS at the partition and at
+the top (lane-release-3, top-release-3), and flat timing of the top with its
+eight partitions passes (flat-reports-9).
+The current design repairs eight RTL defects of release 1.2 and is laid out
+again in signoff-run-10, with a larger outline, and it is not signed off.
 Every figure below names the run that gave it.
-The pin table was made on the layout of run top-route-2 and read again on
-top-route-15: the pin count, layer and span of each edge, the position of
-``core_clk`` and the partition outlines are the same; the spread of each
-lane's pins was not read again.
-The clock arrivals come from flat-reports-8 (top-route-14 with
-lane-route-11), whose clock tree top-route-15 keeps.
+The outline and the pin table come from the top's floorplan in
+signoff-run-10 (top-route-16).
+The clock arrivals and the power figures come from the release 1.2 layouts
+(flat-reports-8, top-signoff-15, lane-signoff-14) and were not measured
+again on the repaired build.
 
 Pins
 ----

@@ -1,0 +1,71 @@
+Rebuild with the RTL repairs (signoff-run-10)
+=============================================
+
+Run signoff-run-10 rebuilds both levels after the RTL repairs of the
+descrambler, trace FIFO, trigger unit, AUX decoder and correlator, in a
+new clone of the main line with an empty ``build/`` folder. It is not one
+uninterrupted ``make signoff``:
+
+- The partition was built to GDS and views from commit b7df223 (03:44 to
+  05:06 UTC), with the top's units still being repaired. Synthesis now
+  reads and hashes only the files that a level's design file lists, so
+  the top's later commits left the partition's stages standing.
+- ``make signoff`` was then started from commit 9a1b955 at 05:54 UTC. It
+  found the partition built, ran the partition's sign-off (lane-signoff-15)
+  and built the top. The clone was moved to later commits during the run
+  (the testbench's chained runs, documents and pending list); no layout
+  input changed.
+- The top's global routing took 47 minutes, against about 4 minutes
+  before, and the run was stopped at 07:25 while the stage, which had in
+  fact just finished, seemed stuck. The orphaned detailed routing went on,
+  and the top's remaining stages and its sign-off were run by hand with
+  the commands of ``scripts/signoff.sh``.
+
+Outline
+-------
+
+The repaired RTL synthesizes to 32,440 cells (7,022 um2) in the partition,
+against 31,521 (6,772 um2), most of it the descrambler's second table set
+(736 flops) and the trace FIFO's pair reads. At the specification's 53%
+starting utilization the floorplan gives::
+
+    FLOW core 114.048 x 99.360 um, die 116.208 x 101.520 um
+    FLOW free-area utilization 0.529
+
+which is 11,797 um2 against the locked 11,400 um2, and a top of 501.552 x
+243.540 um (122,148 um2 against 118,000 um2). Both goals are pending.
+
+Top size
+--------
+
+The trigger unit's queue of 64 entries read through a multiplexer took
+the top to 46,099 synthesized cells. A 48-entry shift register, first
+without and then with explicit entry enables (one clock gate for each
+entry), gave 45,680 and 44,213 cells, of which sign-off counts 40,408
+without buffers and ties, within its 42,000.
+
+Top global routing
+------------------
+
+A probe of two congestion iterations on the top's ``5_5`` database read
+390 overflows, on M6 (279) and M7 (86), all in the global-routing cells
+just inside the north edge of link A's partitions, where the partitions'
+spine pins (M5, 0.2 um deep) now fall in a cell that lies wholly inside
+the partition (capacity 0)::
+
+    violation type: Horizontal congestion
+        srcs: net:net13983 net:lane_scan_link\[3\] net:net14155
+        comment: capacity:0 usage:3 overflow:3
+        bbox = (438.9000, 106.0200) - (439.4700, 106.5900) on Layer -
+
+The stage's 100 congestion iterations cleared them in 47 minutes, and the
+stage ended with setup +8 ps and hold +15 ps (``FLOW 6_1_groute``). A
+``-grid_origin`` of 1.2 um changed nothing in the probe. Moving the
+partitions by one row (a PHY margin of 5.40 um) would put the pins in a
+cell that reaches outside the partition, as on the 1.2 layouts; it was not
+tried.
+
+Results
+-------
+
+{{RESULTS}}

@@ -15,37 +15,45 @@ shared logic forms a spine between the two partition rows.
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
 GDS of run top-route-15; `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-11.
+partition of lane-route-12 (signoff-run-10).
 
-The design is **signed off** at both levels: the partition's and the
-top's sign-off give SIGNOFF PASS, in `make signoff` from a clean checkout
-(signoff-run-8: lane-signoff-14 and top-signoff-15) and in the release runs
-of release 1.2 (lane-release-3 and top-release-3, `signoff run --release`).
-Flat timing of the routed top with its eight partitions passes in both
-modes at SS and FF (flat-reports-9), and the Liberty check, the target
-checks, the views and the gate-level simulations pass on the same layouts.
+The current commit is **not signed off**. It repairs eight defects of the
+RTL of release 1.2 (descrambler taps, trace FIFO rate, trigger queue,
+timestamp start with triggers, AUX last byte and bit rate, correlator
+after a dropped record and across a timestamp start), each with a bench
+scenario that fails on the old RTL and passes on the new one. The repairs
+were rebuilt in signoff-run-10 (`runs/signoff-run-10.rst`), a new layout
+of both levels: the partition of lane-route-12, built from commit b7df223,
+and the top of top-route-16, built from commit 9a1b955. No layout input
+(RTL, flow, constraints) differs between those commits and the current
+one; the later commits change the testbench, documents and pending list.
+{{STATUS}}
 
-The current layouts are the partition of lane-route-11 and the top of
-top-route-15. signoff-run-8 (`runs/signoff-run-8.rst`) is `make signoff`
-from a clean checkout of commit ad4be05, which hangs the partition's slip
-flop on the root net of its early clock branch; it ran in 2 h 35 min and
-closed the slips from the pin. Its flat timing (flat-reports-8) missed
-setup by 4.3 ps on seven `rec_ready` paths that sign-off met by 2.9 ps, so
-the top's flow gained a threshold-voltage swap on the routed layout
-(commit 4c59f69), which was run in the same clone on top-route-14 to make
-top-route-15 (`runs/release-3.rst`). The figures of this README come from
-those runs and name them.
+The repairs grow the partition's synthesized cells from 6,772 to
+7,022 um2, so its outline at the specification's 53% starting utilization
+is 116.208 x 101.520 um (11,797 um2) against the locked 11,400 um2, which
+was set from the frozen RTL; the top's outline, built from the partitions',
+grows to 501.552 x 243.540 um against 118,000 um2. Both goals stand in
+`signoff/pending`, so sign-off can be at best OPEN on this RTL until the
+outline is settled.
+
+Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
+release, on the RTL before the repairs. Figures in the table below name
+their run; those marked 1.2 were measured on the release 1.2 layouts
+(lane-route-11, top-route-15) and not again on the repaired build.
 
 ## Targets
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-The figures are those of the current layouts, built in signoff-run-8
+Rows that name a run of signoff-run-10 measure the repaired build (the
+partition of lane-route-12, commit b7df223, and the top of top-route-16,
+commit 9a1b955). Every other row gives release 1.2, built in signoff-run-8
 (`runs/signoff-run-8.rst`): the partition of lane-route-11 (commit
 ad4be05), signed off in lane-signoff-14, and the top of top-route-15
-(commit 4c59f69), which is top-route-14 of signoff-run-8 with the
-threshold-voltage swap stage after it; top-route-14 was signed off in
-top-signoff-15 and timed flat in flat-reports-8.
+(commit 4c59f69), signed off as top-route-14 in top-signoff-15 and timed
+flat in flat-reports-8. Those rows were not measured again on the repaired
+build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,9 +64,9 @@ top-signoff-15 and timed flat in flat-reports-8.
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
 | Partition static IR drop | 1.0% | 0.33% VDD, 0.34% VSS | lane-signoff-14 |
 | Partition power, workload | | 31.6 mW | lane-signoff-14 |
-| Partition outline | at most 11,400 um2 | 11,332 um2 | lane-signoff-14 |
+| Partition outline | at most 11,400 um2 | 11,797 um2 at 53%, pending (11,332 um2 in release 1.2) | lane-route-12 (b7df223) |
 | Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 120 windows) | lane-signoff-14 |
-| Partition cells | planned about 31,500 | 31,518 synthesized | lane-signoff-14 |
+| Partition cells | planned about 31,500 | 32,440 synthesized | lane-route-12 |
 | Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-14 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-14, top-signoff-15 |
 | Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-14, top-signoff-15 |
@@ -73,7 +81,8 @@ top-signoff-15 and timed flat in flat-reports-8.
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
 | Mutants, top | 85% and 70% | 90% and 95% | top-signoff-15 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 118,000 um2 | 117,914 um2 | top-signoff-15 |
+| Top outline | at most 118,000 um2 | 122,148 um2, pending (117,914 um2 in release 1.2) | top-route-16 (9a1b955) |
+| Top cells | at most 42,000 counted by sign-off | 40,408 (44,213 synthesized) | top-route-16 |
 | Top detailed routing | | 0 violations, 13 min 33 s at 12 threads | top-route-14 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
 | Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
@@ -90,6 +99,34 @@ top-signoff-15 and timed flat in flat-reports-8.
 
 Closed:
 
+- Eight RTL defects, each mended at its cause and shown by a bench
+  scenario that fails on the RTL of release 1.2 and passes now:
+  - a write of `SCR_POLY` took effect at once; the engine now builds a
+    second table set that replaces the one in use at the next seed load
+    (partition run `scr_poly`);
+  - the trace FIFO lost an output cycle whenever a block write blocked a
+    read; reads count the cycle's pop and a pair read makes up a blocked
+    one (`fifo_rate`, and the trace FIFO protocol model's new rate
+    property);
+  - the trigger unit lost records under a trigger in every cycle; its
+    queue holds 48 records (`trigger_load`);
+  - a timestamp start never ended while triggers fired; the unit's idle
+    follows the records written (`trigger_ts_start`);
+  - an AUX line low after a byte marked that byte last; only a high line
+    does (`aux_low_end`);
+  - AUX traffic below 0.48 us a bit was ignored; half-bits of 18 to 63
+    samples are accepted, 0.36 to 1.26 us a bit (`aux_rate`);
+  - after a dropped AUX record the correlator wrote false records; a
+    transaction that lost a record gives none (`corr_drop`);
+  - a timestamp start cancelled a pending class comparison; it no longer
+    does (`corr_ts_start`).
+  The top's bench keeps its twelve runs: four of them chain the new
+  scenarios after their own (`+then=`), each scenario checked as a run of
+  its own. No ECO or metal-change script was needed: the repairs were
+  rebuilt by `make signoff` (signoff-run-10).
+- The `resets` run failed on seeds 2 and 10 (lane 3 relocked after a core
+  reset, which the interface allows); the run now judges the
+  lock-dependent registers against the earliest possible relock.
 - The slip from the pin (design review R3-1), at the seventh attempt: the
   partition's slip flop hangs on the root net of its early branch, one
   buffer stage ahead of the PHY input flops, and is clocked 59.6 ps after
@@ -178,10 +215,33 @@ Closed:
 
 Open:
 
+- The outline goals of both levels, in `signoff/pending`: 11,797 um2
+  against 11,400 um2 for the partition and 122,148 um2 against
+  118,000 um2 for the top, from the repaired RTL at the specification's
+  53% starting utilization. The locked outlines were set from the frozen
+  RTL, so with the repairs they no longer state the 53% that the
+  requirements give; an outline within 11,400 um2 needs 55.7%.
+{{TOPOPEN}}
+- The trigger queue loses no record under a trigger in every cycle only
+  while no AUX byte is pending. Around an AUX byte the merge holds every
+  record for up to about 1,330 cycles, so triggers more often than about
+  once in 28 cycles then lose records (interface, Triggers).
+- Records that the correlator has read and that an AUX reset then empties
+  from the stream's path can still give correlator records; only drops in
+  the AUX FIFOs and during a timestamp start are carried to it.
+- The trace FIFO's rule that holds off pair reads during a drop episode
+  never acts (the protocol model reaches the same states without it), and
+  the model checks the read rate at its own size (4 entries), not at 512.
+- The bench's inverted AUX reply in `aux_correlator` is now decoded as a
+  request, because the idle-level change around `AUX_CFG.invert` passes
+  the reply timeout, so the inverted reply case is no longer covered, and
+  no run draws the new rate and cut-line transactions inverted.
+- The twelve top bench runs take about 50 s in all, against the sign-off
+  command's guidance of 40 s (a note, not a failure).
 - The partition's port budgets depart from their derivation
   (specification, section Port budgets, subsection Derivation on the
   release layouts: budgets-12, from the sign-off exports of top-route-15
-  and lane-route-11). The slip's window is now 852.5 to 854.8 ps at SS,
+  and lane-route-11; not derived again on the repaired build). The slip's window is now 852.5 to 854.8 ps at SS,
   while the partition's constraints keep 800 ps, so the partition's own
   sign-off times the slip more leniently than the top needs; `hit` needs
   493.5 ps against 450 ps; and the windows of the PHY inputs' minimum,
@@ -190,12 +250,13 @@ Open:
   against 2,000 ps. Sign-off and flat timing time the real paths at both
   levels and pass; the partition's constraints were not changed, so the
   rule that they use exactly the derived numbers is not met.
-- The integration notes' arrival of `axi_clk_out` at its pin still gives
+- The integration notes' clock arrivals were not measured on the repaired
+  build. The arrival of `axi_clk_out` at its pin still gives
   the layout of top-route-2 and was not measured again; the pin table was
   read again on top-route-15 (counts, layers, spans, `core_clk` and the
   partition outlines unchanged), and the other clock arrivals come from
   flat-reports-8.
-- Thin margins, listed as weaknesses: the slips meet the pin window by
+- Thin margins on the release 1.2 layouts, listed as weaknesses: the slips meet the pin window by
   8.3 ps in sign-off and 3.1 ps flat, the partition's slip flop has a
   clock-pin slew of 55.8 ps against 60 ps at TT, and hold at the top's PHY
   inputs is +2.3 ps at FF. The threshold-voltage swap guards hold at FF
