@@ -68,4 +68,39 @@ tried.
 Results
 -------
 
-{{RESULTS}}
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition build (lane-route-12)
+     - global routing setup +11 ps; final stage setup +8 ps, hold +32 ps at
+       SS and +9 ps at FF; detailed routing 0 violations
+   * - partition sign-off (lane-signoff-15), 3 threads
+     - lock, size, structure, design, placement, LVS, equivalence, grid,
+       parasitics, electrical, slack (36 of 36), corners and crossings
+       passed; it was still in its DRC windows (about 40 minutes each on
+       the loaded machine) when the session ended, so no verdict
+   * - top build (top-route-16), 12 threads
+     - global routing 47 min, setup +8 ps, hold +15 ps; detailed routing
+       0 violations; the threshold-voltage swap took 1 cell; final stage
+       setup -10.1 ps, TNS -43 ps, hold +7 ps at SS and +1 ps at FF
+   * - top sign-off, flat timing, Liberty check, targets, views,
+       gate-level simulations
+     - not run
+
+The top's final stage misses setup on five slips from the pin::
+
+    phy_a0_slip -10.1    phy_a1_slip -8.1    phy_b0_slip -7.7
+    phy_b1_slip -7.7     phy_b3_slip -2.7
+
+Release 1.2 met them by 8.3 ps in sign-off (top-signoff-15). The
+partitions are 2.16 um wider and their columns 124.416 um apart instead of
+122.256 um, so the trunk to the outer columns is longer; the slip's window
+comes out of that trunk (specification, Port budgets). This was not worked
+on.
+
+CI from a clean clone of de0b775 with an empty HOME passed 8 of 8 in
+4,202 s, on a machine loaded by this run; the lane's mutants left a
+survivor in the trace FIFO's pair read (README, Open).
+

@@ -14,8 +14,8 @@ shared logic forms a spine between the two partition rows.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-15; `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-12 (signoff-run-10).
+GDS of run top-route-16 and `doc/images/ltm_lane_routed.png` shows the
+partition of lane-route-12, both of signoff-run-10.
 
 The current commit is **not signed off**. It repairs eight defects of the
 RTL of release 1.2 (descrambler taps, trace FIFO rate, trigger queue,
@@ -27,7 +27,16 @@ of both levels: the partition of lane-route-12, built from commit b7df223,
 and the top of top-route-16, built from commit 9a1b955. No layout input
 (RTL, flow, constraints) differs between those commits and the current
 one; the later commits change the testbench, documents and pending list.
-{{STATUS}}
+At the end of the session that made it, the partition's sign-off
+(lane-signoff-15) had passed lock, size, structure, design, placement,
+LVS, equivalence, grid, parasitics, electrical, slack, corners and
+crossings, and was still in its DRC windows. The top was routed with 0
+detailed-routing violations, and its final stage reads setup -10.1 ps at
+SS on five slips from the pin (`phy_a0_slip` worst, TNS -43 ps) and hold
++1 ps at FF, so the slips that release 1.2 met by 8.3 ps miss again on the
+wider outline; the top's sign-off was not run. Flat
+timing, the Liberty check, the target checks, the views and the gate-level
+simulations were not run on the repaired build.
 
 The repairs grow the partition's synthesized cells from 6,772 to
 7,022 um2, so its outline at the specification's 53% starting utilization
@@ -221,7 +230,15 @@ Open:
   53% starting utilization. The locked outlines were set from the frozen
   RTL, so with the repairs they no longer state the 53% that the
   requirements give; an outline within 11,400 um2 needs 55.7%.
-{{TOPOPEN}}
+- The slips from the pin on the repaired build: -10.1 ps at SS in the
+  top's final stage (top-route-16, flow timing, five of eight slips under
+  zero), against +8.3 ps in release 1.2's sign-off. The partitions stand
+  4.3 um further apart, so the trunk to the outer columns is longer. Not
+  yet worked on.
+- The repaired build's sign-off: the partition's run (lane-signoff-15)
+  had not ended its DRC windows, and the top's sign-off, flat timing, the
+  Liberty check, the target checks, the views, the gate-level simulations
+  and the port budgets were not run on it.
 - The trigger queue loses no record under a trigger in every cycle only
   while no AUX byte is pending. Around an AUX byte the merge holds every
   record for up to about 1,330 cycles, so triggers more often than about
@@ -236,6 +253,11 @@ Open:
   request, because the idle-level change around `AUX_CFG.invert` passes
   the reply timeout, so the inverted reply case is no longer covered, and
   no run draws the new rate and cut-line transactions inverted.
+- A mutant of the trace FIFO's pair read survives the partition's
+  benches (CI of this commit): the constant of `stored == 10'd2`, which
+  sets `stored_empty` after a pair read, with bit 1 inverted. The mutant
+  bars pass, but no run yet ends a drain with a pair read that empties
+  the SRAMs.
 - The twelve top bench runs take about 50 s in all, against the sign-off
   command's guidance of 40 s (a note, not a failure).
 - The partition's port budgets depart from their derivation
