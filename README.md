@@ -232,8 +232,9 @@ Open:
   requirements give; an outline within 11,400 um2 needs 55.7%.
 - The slips from the pin on the repaired build: -10.1 ps at SS in the
   top's final stage (top-route-16, flow timing, five of eight slips under
-  zero), against +8.3 ps in release 1.2's sign-off. The partitions stand
-  4.3 um further apart, so the trunk to the outer columns is longer. Not
+  zero), against +8.3 ps in release 1.2's sign-off. The partitions' columns
+  stand 2.16 um further apart, so the trunk to the outer columns is
+  longer. Not
   yet worked on.
 - The repaired build's sign-off: the partition's run (lane-signoff-15)
   had not ended its DRC windows, and the top's sign-off, flat timing, the
