@@ -132,5 +132,5 @@ ci-check-4c59f69,2026-12-29,4c59f69,both,.ci/run from a clean clone,,,,,,,,"HOME
 budgets-12,2026-12-29,4c59f69,both,port budgets (scripts/port_budgets.tcl),,,,,,,,"sign-off exports of top-route-15 and lane-route-11, both modes at SS and FF, 1022 s: slip window 852.5 to 854.8 ps against 800 in the partition's constraints; hit needs 493.5 against 450; the PHY input and rec_data minimum, scan_out[1] func and three shift maxima stay outside"
 lane-route-12,2026-12-30,b7df223,ltm_lane,routed (signoff-run-10),32440,7021.9,0.008,0.000,0.009,0,0,"repaired RTL: 32440 synthesized cells, outline 116.208 x 101.520 um (11797 um2) at 53%; global routing +11 ps; final stage setup +8 ps, hold +32 ps at SS and +9 ps at FF"
 top-route-16,2026-12-30,9a1b955,ltm_top,routed with ECO (signoff-run-10),44213,6081.6,-0.010,-0.043,0.001,0,0,"on lane-route-12; 44213 synthesized cells (40408 counted by sign-off); global routing 47 min for 390 overflows at the partitions' spine pins, then setup +8 ps; detailed routing 0 violations; final stage: five slips from the pin miss by up to 10.1 ps at SS"
-lane-signoff-15,2026-12-30,b7df223,ltm_lane,signoff run (signoff-run-10),,,,,,,,"unfinished at the session's end: lock, size, structure, design, placement, lvs, equiv, grid, parasitics, electrical, slack, corners and crossings passed; DRC windows still running"
+lane-signoff-15,2026-12-30,b7df223,ltm_lane,signoff run (signoff-run-10),,,,,,,,"unfinished at the session's end: clocks fails on the slip flop's clock-pin slew (91.2 ps at TT against 60); lock, size, structure, design, placement, lvs, equiv, grid, parasitics, electrical, slack, corners, crossings, macros, exceptions, constrained and sdc passed; DRC windows still running"
 ci-check-de0b775,2026-12-30,de0b775,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 4202 s on a loaded machine; one lane mutant survivor in the trace FIFO"

@@ -78,9 +78,13 @@ Results
        SS and +9 ps at FF; detailed routing 0 violations
    * - partition sign-off (lane-signoff-15), 3 threads
      - lock, size, structure, design, placement, LVS, equivalence, grid,
-       parasitics, electrical, slack (36 of 36), corners and crossings
-       passed; it was still in its DRC windows (about 40 minutes each on
-       the loaded machine) when the session ended, so no verdict
+       parasitics, electrical, slack (36 of 36), corners, crossings,
+       macros, exceptions, constrained and sdc passed; clocks failed on
+       the slip flop's clock-pin slew (91.2 ps at TT against 60 ps, in
+       func and shift, 1 of 4,983 pins; 55.8 ps in lane-signoff-14); the
+       DRC windows (about 40 minutes each on the loaded machine) and the
+       remaining checks were still running when the session ended, so no
+       verdict
    * - top build (top-route-16), 12 threads
      - global routing 47 min, setup +8 ps, hold +15 ps; detailed routing
        0 violations; the threshold-voltage swap took 1 cell; final stage

@@ -29,8 +29,11 @@ and the top of top-route-16, built from commit 9a1b955. No layout input
 one; the later commits change the testbench, documents and pending list.
 At the end of the session that made it, the partition's sign-off
 (lane-signoff-15) had passed lock, size, structure, design, placement,
-LVS, equivalence, grid, parasitics, electrical, slack, corners and
-crossings, and was still in its DRC windows. The top was routed with 0
+LVS, equivalence, grid, parasitics, electrical, slack, corners,
+crossings, macros, exceptions, constrained and sdc, and **failed clocks**:
+the slip flop's clock-pin slew is 91.2 ps at TT against 60 ps (55.8 ps in
+release 1.2), since it hangs on the early branch's root net; its other
+checks, DRC among them, were still running. The top was routed with 0
 detailed-routing violations, and its final stage reads setup -10.1 ps at
 SS on five slips from the pin (`phy_a0_slip` worst, TNS -43 ps) and hold
 +1 ps at FF, so the slips that release 1.2 met by 8.3 ps miss again on the
@@ -230,6 +233,10 @@ Open:
   53% starting utilization. The locked outlines were set from the frozen
   RTL, so with the repairs they no longer state the 53% that the
   requirements give; an outline within 11,400 um2 needs 55.7%.
+- The partition's slip flop clock-pin slew on the repaired build:
+  91.2 ps at TT against 60 ps (lane-signoff-15, clocks), on the early
+  branch's root net that closed the slips in release 1.2 (55.8 ps there).
+  Not yet worked on.
 - The slips from the pin on the repaired build: -10.1 ps at SS in the
   top's final stage (top-route-16, flow timing, five of eight slips under
   zero), against +8.3 ps in release 1.2's sign-off. The partitions' columns
