@@ -140,29 +140,46 @@ foreach flop $phy_flops {
     $pin disconnect
     $pin connect $early_net
 }
-# The slip flop takes the root net itself, one buffer stage before the PHY
-# input flops. Behind the early buffer it was clocked 84.8 ps after the
-# partition's pin at SS, 28.8 ps of it in the early buffer and the wire that
-# feeds it, and the slip missed its window at the top by 17.8 ps
-# (top-signoff-14). On the root net's far end its clock pin adds one load to
-# the root buffer; the input flops stay behind the early buffer, since the
-# root buffer alone left them at a clock slew of 118 ps (lane-slip-probe-1).
+# The slip flop hangs on the root net through a buffer of its own beside it,
+# one buffer stage before the PHY input flops. Behind the early buffer it was
+# clocked 84.8 ps after the partition's pin at SS, 28.8 ps of it in the early
+# buffer and the wire that feeds it, and the slip missed its window at the
+# top by 17.8 ps (top-signoff-14). With its clock pin on the root net itself,
+# that net clocked a register, so the global router took it for a leaf and
+# gave it the signal layers: it ran 97 um on M3, and the clock pin's slew was
+# 91.2 ps against 60 (lane-signoff-15). With only buffers on it the root net
+# takes the clock layers. The input flops stay behind the early buffer, since
+# the root buffer alone left them at a clock slew of 118 ps
+# (lane-slip-probe-1).
+set slip_clock_net [odb::dbNet_create $block clock_phy_slip]
+$slip_clock_net setSigType CLOCK
+set slip_buffer [odb::dbInst_create $block [$db findMaster $clock_slip_buffer] clock_phy_slip_buffer]
+$slip_buffer setLocation {*}[$slip_flop getLocation]
+$slip_buffer setPlacementStatus PLACED
+[$slip_buffer findITerm A] connect $root_net
+[$slip_buffer findITerm Y] connect $slip_clock_net
 set pin [$slip_flop findITerm CLK]
 $pin disconnect
-$pin connect $root_net
+$pin connect $slip_clock_net
 create_ndr -name clock_phy_wide -spacing $clock_early_spacing -width $clock_early_width
 assign_ndr -ndr clock_phy_wide -net clock_phy_root
 
 flow_check_ndr_widths clock_phy_wide
-puts "FLOW early branch from the pin: root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]), [llength $phy_flops] flops, [$slip_flop getName] on the root net"
+puts "FLOW early branch from the pin: root at ([expr {$root_x / 1000.0}], [expr {$root_y / 1000.0}]), [llength $phy_flops] flops, [$slip_flop getName] behind [$slip_buffer getName] on the root net"
 
-# Use SLVT for the slip flop and the buffers between it and its port, which
-# the slip's budget counts with the clock
+# Use SLVT for the buffers between the slip flop and its port, and the
+# setup's stronger flop for the slip flop itself, since the slip's budget
+# counts them with the clock
 set slip_net [[$block findBTerm phy_slip] getNet]
 set driver [$slip_net getFirstOutput]
 while {$driver ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {$inst eq $slip_flop} {
+        $inst swapMaster [$db findMaster $clock_slip_flop]
+        puts "FLOW [$inst getName] now $clock_slip_flop"
+        break
+    }
     if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast]} {
         $inst swapMaster [$db findMaster $fast]
         puts "FLOW [$inst getName] now $fast"

@@ -72,6 +72,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The PHY flops' branch runs straight from the pin, in SLVT, on wide wire
 set clock_early_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_early_buffer BUFx12f_ASAP7_75t_SL
+# The slip flop's own buffer on the root net, beside it, and the slip flop's
+# master: the strongest scan flop of the kit gave 9.5 ps more slip slack than
+# SDFHx1 on the routed layout of lane-route-12 at SS (lane-slip-probe-2)
+set clock_slip_buffer BUFx4f_ASAP7_75t_SL
+set clock_slip_flop SDFHx4_ASAP7_75t_SL
 # Widths on M4 to M7 are odd multiples of the minimum: at twice the width, a
 # jog of the branch's M4 wire broke M4.W.3 in every partition
 set clock_early_spacing {*2}
