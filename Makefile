@@ -40,10 +40,11 @@ mutants:
 	$(SIGNOFF) run signoff/ltm_lane.toml --only coverage,mutants -j $(THREADS) --out build/signoff/ltm_lane.mutants
 	$(SIGNOFF) run signoff/ltm_top.toml --only coverage,mutants -j $(THREADS) --out build/signoff/ltm_top.mutants
 
-# timestamp proofs
+# timestamp and trace FIFO proofs
 formal:
 	cd formal && sby -f -d ../build/formal/lane_timestamp lane_timestamp.sby
 	cd formal && sby -f -d ../build/formal/top_timestamp top_timestamp.sby
+	cd formal && sby -f -d ../build/formal/lane_trace_fifo lane_trace_fifo.sby
 
 # constraints and taps before routing
 early: build/ltm_lane/3_scan.odb build/ltm_top/1_synth.v

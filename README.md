@@ -420,7 +420,7 @@ swap, added after that run, takes about two minutes.
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated vectors and planted bad inputs |
 | `tests/gate/` | gate-level scan and reset testbenches |
 | `model/murphi/` | protocol models |
-| `formal/` | SBY proofs of the timestamp warm-up and wrap rule |
+| `formal/` | SBY proofs of the timestamp warm-up and wrap rule, and of the trace FIFO's level flags and pair reads |
 | `constraints/`, `flow/` | SDC by mode and the Tcl flow with its per-level setup, floorplan, clock and ECO files |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, sign-off figures and a record of each run that decided something |
