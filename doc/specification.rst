@@ -506,6 +506,12 @@ Reads follow these rules:
   The entries at ``rp`` and ``rp`` + 1 enter the queue together, in that
   order.
 
+A pair read is only issued while the SRAM part holds an odd number of
+records, so it never empties the SRAM part.
+The SBY proof of the trace FIFO (``formal/lane_trace_fifo.sby``, run by
+``make formal``) shows this by induction from reset with every input free,
+together with the level flags and the queue bound.
+
 A drain at one record per cycle runs with two records queued and one read
 in flight.
 That fills the queue, which is why the read issue must count the pop.

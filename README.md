@@ -262,10 +262,13 @@ Open:
   the reply timeout, so the inverted reply case is no longer covered, and
   no run draws the new rate and cut-line transactions inverted.
 - A mutant of the trace FIFO's pair read survives the partition's
-  benches (CI of this commit): the constant of `stored == 10'd2`, which
-  sets `stored_empty` after a pair read, with bit 1 inverted. The mutant
-  bars pass, but no run yet ends a drain with a pair read that empties
-  the SRAMs.
+  benches (CI of de0b775): the constant of `stored == 10'd2`, which sets
+  `stored_empty` after a pair read, with bit 1 inverted. No test can
+  catch it, because a pair read is only issued at an odd level: the SBY
+  proof `formal/lane_trace_fifo.sby` shows this by induction, and a
+  miter of the mutant against the RTL passed in a scratch run. The
+  sign-off command's own proof does not settle it within its minute, so
+  it stays a survivor in the mutant count; the bars pass with it.
 - The twelve top bench runs take about 50 s in all, against the sign-off
   command's guidance of 40 s (a note, not a failure).
 - The partition's port budgets depart from their derivation
