@@ -125,7 +125,7 @@ of ``axi_clk_out`` was not measured again and is that of top-route-2
    * - partition ``core_clk`` pins, at the early branch's root buffer
      - 160 to 162 ps
      - 122 to 125 ps
-   * - slip flops, on the early branch's root net
+   * - slip flops, behind their own buffer on the early root net
      - 200 to 202 ps
      - 155 to 157 ps
    * - PHY input flops

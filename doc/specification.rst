@@ -1023,18 +1023,22 @@ input flops' clock pins.
 At the slow corner with estimated wires this gives them an arrival of about
 90 ps after the partition pin, of which about 20 ps is the port's own wire
 under the partition's modelled port driver (run lane-route-4).
-The slip flop hangs on the root net itself, one buffer stage earlier:
-behind the ``BUFx12f`` it was clocked 84.8 ps after the partition pin at SS
-(lane-signoff-13), and on the root net's far end 59.6 ps, with a clock slew
-of 57.6 ps at SS, which puts the partition's slip at +26.2 ps against its
-800 ps budget (lane-route-11, the flow's own extraction).
-The slip flop and its port buffer are SLVT.
+The slip flop takes an SLVT ``BUFx4f`` of its own beside it, fed from the
+root net, one buffer stage earlier than the input flops.
+Behind the ``BUFx12f`` it was clocked 84.8 ps after the partition pin at SS
+(lane-signoff-13).
+Its clock pin must not sit on the root net itself, because the global
+router gives the clock layers only to clock nets that drive no register.
+With the pin there, the root net was routed 97 um on M3, which gave the
+pin a clock slew of 91.2 ps at TT against 60 ps (lane-slip-probe-2).
+The slip flop is an SLVT ``SDFHx4``, whose clock-to-output is 7.5 ps
+shorter than ``SDFHx1``'s on the same layout, and its port buffer is SLVT.
 The kit's flops have only an inverting output, so the flop holds the slip
 request inverted and drives the port buffer directly, which saves an
 inverter of about 12 ps (run lane-slip-probe-1).
 One stage on the early branch, the root buffer driving all 22 flops, gave
 the slip flop a clock slew of 118 ps and a slower clock-to-output, so the
-input flops keep two stages and only the slip flop takes the first.
+input flops keep two stages, and the slip flop has a light buffer of its own.
 The PHY flops head the two scan chains, so that only one hop of each chain
 leaves the early branch for the late one.
 The flow's clock file (``flow/<level>/clock.tcl``) holds both trees, and
