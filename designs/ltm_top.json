@@ -79,7 +79,7 @@
       "+test=merge_stall +then=aux_rate",
       "+test=overflow",
       "+test=aux_correlator",
-      "+test=registers",
+      "+test=registers +then=aux_inverted",
       "+test=resets +then=aux_low_end",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=reset_cross",

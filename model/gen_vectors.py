@@ -267,7 +267,9 @@ def aux_transactions():
         ([0x10], AUX_BIT_NS, False, None),                              # 17 NACK reply
     ] + [([0x30 + k], SWEEP_BIT_NS, False, None) for k in range(10)] \
       + [([0x50 + k], SWEEP_BIT_NS, False, None) for k in range(6)] \
-      + [([0x00, 0x40, 0x44], AUX_BIT_NS, False, None)]                 # 18 to 33 reset sweeps, 34 status, lane 0 unlocked
+      + [([0x00, 0x40, 0x44], AUX_BIT_NS, False, None),                 # 18 to 33 reset sweeps, 34 status, lane 0 unlocked
+         ([0x90, 0x02, 0x02, 0x01], AUX_BIT_NS, True, None),            # 35 status read, inverted
+         ([0x00, 0x44, 0x44], AUX_BIT_NS, True, None)]                  # 36 status, all locked, inverted
 
 
 def aux_lines():

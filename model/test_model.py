@@ -666,6 +666,13 @@ def test_broken_transactions_cannot_resynchronise():
             assert run < 8
 
 
+def test_generated_aux_table_in_step():
+    # the bench plays transactions by index, so the file must be what the generator writes now
+    words = read_hex("aux_transactions.hex")
+    assert words == [int(line, 16) for line in gen_vectors.aux_lines()]
+    assert len(words) <= 4096
+
+
 def test_generated_config_round_trip():
     words = read_hex("lane_config.hex")
     assert words[-1] >> 56 == 0xFF

@@ -3822,13 +3822,34 @@ module ltm_top_tb;
     #1500;
     progress("AUX lines with inverted coding");
     top_write('h40, 32'h41);
+
+    // Play each request and its reply inverted, with no AUX_CFG write between them. The idle-level
+    // change around a write outlasts the 4 us reply timeout and would make the reply a request.
     fork
-      aux_play(0, 11);
-      aux_play(1, 10);
+      begin
+        aux_play(0, 35);
+        #1500;
+        aux_play(0, 36);
+        inverted_reply_check(0, "status reply");
+      end
+      begin
+        aux_play(1, 10);
+        #1500;
+        aux_play(1, 11);
+        inverted_reply_check(1, "ACK");
+      end
     join
     top_write('h40, 32'h40);
     #(real'(corr_window_us) * 1000.0 + 4000.0);
   endtask
+
+  // Confirm that the bench expected a reply, so that a missed reply shows as a failure
+  function automatic void inverted_reply_check(int ch, string name);
+    if (ax_last_was_request[ch])
+      fail($sformatf("bench: inverted %s on AUX %s was played as a request", name, ch ? "B" : "A"));
+    else
+      progress($sformatf("AUX %s: inverted %s played as the reply to its inverted request", ch ? "B" : "A", name));
+  endfunction
 
   // AUX transactions drawn by the bench at any bit period
 
@@ -4058,19 +4079,56 @@ module ltm_top_tb;
       end
     join
     aux_send_report();
-    foreach (aux_rate_bit_ns[r]) begin
+    aux_rate_counts(aux_rate_bit_ns);
+  endtask
+
+  // Report the records delivered at each bit period
+  function automatic void aux_rate_counts(real rates []);
+    foreach (rates[r]) begin
       int required;
       int delivered;
       required = 0;
       delivered = 0;
       foreach (aux_send_ids[i])
-        if (aux_send_bit[i] == aux_rate_bit_ns[r]) begin
+        if (aux_send_bit[i] == rates[r]) begin
           required++;
           if (ax_seen[aux_send_ids[i]])
             delivered++;
         end
-      progress($sformatf("%0.0f ns a bit: %0d of %0d records delivered", aux_rate_bit_ns[r], delivered, required));
+      progress($sformatf("%0.0f ns a bit: %0d of %0d records delivered", rates[r], delivered, required));
     end
+  endfunction
+
+  // Ends of the bit-rate range and lines that fall low after a byte, with AUX_CFG.invert set.
+  // Only a few cases of aux_rate and aux_low_end are repeated, on both lines at once, to keep the run short.
+  real aux_inverted_bit_ns [] = '{401.0, 600.0};
+
+  task automatic run_aux_inverted();
+    power_on(100, 200.0, 200.0);
+    top_write('h40, 32'h21);
+    fork
+      begin
+        progress("line A at 401 ns a bit, then a request cut after byte 1");
+        aux_send(0, '{8'h90, 8'hA0, 8'h50}, 401.0, 16, -1, 0);
+        #800;
+        aux_send(0, '{8'hC0}, 401.0, 16, -1, 0);
+        #1000;
+        // last bit 0, so the decoded line falls at the end of the bit
+        aux_send(0, '{8'h90, 8'h02, 8'h02}, 500.0, 8, 1, 0);
+      end
+      begin
+        progress("line B at 600 ns a bit, then a request cut after byte 0");
+        aux_send(1, '{8'h91, 8'hA1, 8'h51}, 600.0, 8, -1, 0);
+        #800;
+        aux_send(1, '{8'hC1}, 600.0, 8, -1, 0);
+        #1000;
+        // last bit 1, so the decoded line is already low after its mid-bit transition
+        aux_send(1, '{8'h91, 8'h23}, 500.0, 8, 0, 0);
+      end
+    join
+    #2000;
+    aux_send_report();
+    aux_rate_counts(aux_inverted_bit_ns);
   endtask
 
   // Correlator records around AUX records lost to a timestamp start
@@ -5973,6 +6031,7 @@ module ltm_top_tb;
         "aux_low_end": run_aux_low_end();
         "corr_drop": run_corr_drop();
         "aux_rate": run_aux_rate();
+        "aux_inverted": run_aux_inverted();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
