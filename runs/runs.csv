@@ -134,3 +134,4 @@ lane-route-12,2026-12-30,b7df223,ltm_lane,routed (signoff-run-10),32440,7021.9,0
 top-route-16,2026-12-30,9a1b955,ltm_top,routed with ECO (signoff-run-10),44213,6081.6,-0.010,-0.043,0.001,0,0,"on lane-route-12; 44213 synthesized cells (40408 counted by sign-off); global routing 47 min for 390 overflows at the partitions' spine pins, then setup +8 ps; detailed routing 0 violations; final stage: five slips from the pin miss by up to 10.1 ps at SS"
 lane-signoff-15,2026-12-30,b7df223,ltm_lane,signoff run (signoff-run-10),,,,,,,,"unfinished at the session's end: clocks fails on the slip flop's clock-pin slew (91.2 ps at TT against 60); lock, size, structure, design, placement, lvs, equiv, grid, parasitics, electrical, slack, corners, crossings, macros, exceptions, constrained and sdc passed; DRC windows still running"
 ci-check-de0b775,2026-12-30,de0b775,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 4202 s on a loaded machine; one lane mutant survivor in the trace FIFO"
+bench-4,2026-12-30,a9c8531,ltm_top,bench (signoff --only lock design bench),,,,,,,,"inverted AUX reply correlated in aux_correlator, new aux_inverted after registers: bench 16 of 16, runs 55 s on a loaded machine (1693 us simulated, 77 us more); a decoder taking every inverted transaction as a request passes the old bench and fails aux_correlator and aux_inverted; see bench-4.rst"

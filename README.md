@@ -136,6 +136,16 @@ Closed:
   scenarios after their own (`+then=`), each scenario checked as a run of
   its own. No ECO or metal-change script was needed: the repairs were
   rebuilt by `make signoff` (signoff-run-10).
+- The inverted AUX cases of the top's bench (bench-4). The `aux_correlator`
+  run writes `AUX_CFG.invert` once and then plays an inverted status read
+  with its inverted reply on line A, and an inverted training write with its
+  inverted ACK on line B. Each reply follows its request within the 4 us
+  reply timeout, so it is decoded as a reply, and the correlator's 0x42
+  record for the status pair is checked. The new `aux_inverted` scenario,
+  chained after `registers`, plays both ends of the bit-rate range (0.401
+  and 0.6 us a bit) and two requests whose line falls low after a byte, all
+  inverted. A decoder that takes every inverted transaction as a request
+  passes the old bench and fails the new one.
 - The `resets` run failed on seeds 2 and 10 (lane 3 relocked after a core
   reset, which the interface allows); the run now judges the
   lock-dependent registers against the earliest possible relock.
@@ -257,17 +267,15 @@ Open:
 - The trace FIFO's rule that holds off pair reads during a drop episode
   never acts (the protocol model reaches the same states without it), and
   the model checks the read rate at its own size (4 entries), not at 512.
-- The bench's inverted AUX reply in `aux_correlator` is now decoded as a
-  request, because the idle-level change around `AUX_CFG.invert` passes
-  the reply timeout, so the inverted reply case is no longer covered, and
-  no run draws the new rate and cut-line transactions inverted.
 - A mutant of the trace FIFO's pair read survives the partition's
   benches (CI of this commit): the constant of `stored == 10'd2`, which
   sets `stored_empty` after a pair read, with bit 1 inverted. The mutant
   bars pass, but no run yet ends a drain with a pair read that empties
   the SRAMs.
 - The twelve top bench runs take about 50 s in all, against the sign-off
-  command's guidance of 40 s (a note, not a failure).
+  command's guidance of 40 s (a note, not a failure). The inverted AUX
+  cases added 77 us of simulated time to 1616 us, and sign-off timed the
+  runs at 55 s on a loaded machine (bench-4).
 - The partition's port budgets depart from their derivation
   (specification, section Port budgets, subsection Derivation on the
   release layouts: budgets-12, from the sign-off exports of top-route-15
