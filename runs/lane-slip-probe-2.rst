@@ -40,6 +40,11 @@ again at SS:
    * - ``SDFHx4``
      - 17.0
 
+A first session that also set the slip flop's clock-pin slew by hand
+(``set_assigned_transition``) read 20.8 ps with ``SDFHx1`` and 30.3 ps with
+``SDFHx4``, 9.5 ps apart, the figure that the partition's setup gives for
+the swap. Without the forced slew the gain is 8.7 ps.
+
 ``SDFHx4`` gives a clock-to-output of 53.6 ps against 61.1 ps and a
 sharper output slew (17.0 ps against 26.8 ps) into the port buffer. With
 the inverter of lane-route-7 behind it, the same swap had gained nothing

@@ -73,7 +73,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_early_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_early_buffer BUFx12f_ASAP7_75t_SL
 # The slip flop's own buffer on the root net, beside it, and the slip flop's
-# master: the strongest scan flop of the kit gave 8.7 ps more slip slack than
+# master: the strongest scan flop of the kit gave 9.5 ps more slip slack than
 # SDFHx1 on the routed layout of lane-route-12 at SS (lane-slip-probe-2)
 set clock_slip_buffer BUFx4f_ASAP7_75t_SL
 set clock_slip_flop SDFHx4_ASAP7_75t_SL
