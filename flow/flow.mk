@@ -123,7 +123,7 @@ endef
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
 $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_8_slip_ports,flow/ltm_top/eco.tcl flow/ltm_top/vt_swap.tcl flow/ltm_top/slip_ports.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_7_vt_swap,flow/ltm_top/eco.tcl flow/ltm_top/vt_swap.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
 
 # The top's hold repair before global routing, one corner and one mode a
 # session, since with both corners loaded the divided AXI clock mixes their
@@ -168,10 +168,6 @@ $(FLOW_BUILD)/ltm_top/6_7_vt_swap.sha: $(FLOW_BUILD)/ltm_top/6_6_eco_fast.odb fl
 $(FLOW_BUILD)/ltm_top/6_7_vt_swap.odb: $(FLOW_BUILD)/ltm_top/6_7_vt_swap.sha
 	$(call flow_stage,ltm_top,ltm_top/vt_swap,FLOW_VT_PHASE=select FLOW_VT_INPUT=6_6_eco_fast,_select)
 	$(call flow_stage,ltm_top,ltm_top/vt_swap,FLOW_VT_PHASE=apply FLOW_VT_INPUT=6_6_eco_fast,_apply)
-
-# The slips' port buffers come out on the routed layout, and the merged nets
-# are routed again (flow/ltm_top/slip_ports.tcl)
-$(eval $(call flow_step,ltm_top,6_8_slip_ports,6_7_vt_swap,ltm_top/slip_ports,$(LANE_VIEWS),))
 
 # Partition abstract and timing views, one openroad run for each corner: from
 # the clock tree stage for the top's placement, and from the routed partition
