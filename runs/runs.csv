@@ -136,3 +136,10 @@ lane-signoff-15,2026-12-30,b7df223,ltm_lane,signoff run (signoff-run-10),,,,,,,,
 ci-check-de0b775,2026-12-30,de0b775,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, 4202 s on a loaded machine; one lane mutant survivor in the trace FIFO"
 lane-slip-probe-2,2026-12-30,5d132f0,ltm_lane,probe on routed lane-route-12,,,,,,,,"slip flop clock-pin slew 92 ps at every corner from the root net routed 97 um on M3 (a leaf net to the global router); slip slack at SS 8.3 ps with SDFHx1, 5.6 with SDFHx2, 17.0 with SDFHx4"
 bench-4,2026-12-30,a9c8531,ltm_top,bench (signoff --only lock design bench),,,,,,,,"inverted AUX reply correlated in aux_correlator, new aux_inverted after registers: bench 16 of 16, runs 55 s on a loaded machine (1693 us simulated, 77 us more); a decoder taking every inverted transaction as a request passes the old bench and fails aux_correlator and aux_inverted; see bench-4.rst"
+lane-route-13,2026-12-30,4b3547a,ltm_lane,routed (signoff-run-11),32437,,0.020,0.000,0.009,0,0,"slip flop behind its own BUFx4f on the early root net, SDFHx4: root net on M5 and M4 instead of M3; global routing +18 ps; final stage setup +20 ps, hold +32 ps at SS and +9 ps at FF; slip +21.7 ps against 800 ps"
+top-route-17,2026-12-30,4b3547a,ltm_top,routed with ECO (signoff-run-11),,,-0.002,-0.002,0.001,0,0,"on lane-route-13; global routing 47 min again, +15 ps after repair; detailed routing 0 violations; 13 cells swapped to SLVT; final stage: phy_a0_slip -1.5 ps and phy_a1_slip -0.9 ps at SS, the other six slips met"
+lane-signoff-16,2026-12-30,4b3547a,ltm_lane,signoff run (signoff-run-11),,,0.020,0.000,0.009,,,"SIGNOFF OPEN: 27 passed, open only the pending outline goal; slip flop clock-pin slew 8.1 ps at TT (worst 41.8 ps); mutants 90% with the trace FIFO survivor"
+top-slip-probe-1,2026-12-30,4b3547a,ltm_top,probe on routed top-route-17,,,,,,,,"slips a0/a1 at SS: -1.5/-0.9 ps as built; larger scan_en gate or port buffer worse (-3.6 to -8.0 ps); port buffers removed +13.6/+14.1 ps"
+top-slip-eco-1,2026-12-30,bd1ddd1,ltm_top,ECO trial on a copy of top-route-17,,,,,,,,"routed removal of the eight slip port buffers: incremental global routing stopped on the swap's database (GRT-0703); with database edits on 6_6_eco_fast detailed routing stopped after 25 min on DRT-1231 at u_aux_decoder_b/shift[1]/SE; stage taken out (e8f6408)"
+top-signoff-16,2026-12-30,4b3547a,ltm_top,signoff run (signoff-run-11),,,-0.0015,,,,,"fails slack (phy_a0_slip -1.508 ps, 2 of 128 endpoints), clocks (5 clock pins of u_correlator/rec_fields at 65.7 ps against 60 at TT) and routing (one M3 Corner_Spacing); 23 other checks passed when last read"
+ci-check-fa37af6,2026-12-30,fa37af6,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, on a machine loaded by signoff-run-11"

@@ -14,32 +14,34 @@ shared logic forms a spine between the two partition rows.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-16 and `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-12, both of signoff-run-10.
+GDS of run top-route-17, and `doc/images/ltm_lane_routed.png` shows the
+partition of lane-route-13, both of signoff-run-11.
 
 The current commit is **not signed off**. It repairs eight defects of the
 RTL of release 1.2 (descrambler taps, trace FIFO rate, trigger queue,
 timestamp start with triggers, AUX last byte and bit rate, correlator
 after a dropped record and across a timestamp start), each with a bench
-scenario that fails on the old RTL and passes on the new one. The repairs
-were rebuilt in signoff-run-10 (`runs/signoff-run-10.rst`), a new layout
-of both levels: the partition of lane-route-12, built from commit b7df223,
-and the top of top-route-16, built from commit 9a1b955. No layout input
-(RTL, flow, constraints) differs between those commits and the current
-one; the later commits change the testbench, documents and pending list.
-At the end of the session that made it, the partition's sign-off
-(lane-signoff-15) had passed lock, size, structure, design, placement,
-LVS, equivalence, grid, parasitics, electrical, slack, corners,
-crossings, macros, exceptions, constrained and sdc, and **failed clocks**:
-the slip flop's clock-pin slew is 91.2 ps at TT against 60 ps (55.8 ps in
-release 1.2), since it hangs on the early branch's root net; its other
-checks, DRC among them, were still running. The top was routed with 0
-detailed-routing violations, and its final stage reads setup -10.1 ps at
-SS on five slips from the pin (`phy_a0_slip` worst, TNS -43 ps) and hold
-+1 ps at FF, so the slips that release 1.2 met by 8.3 ps miss again on the
-wider outline; the top's sign-off was not run. Flat
-timing, the Liberty check, the target checks, the views and the gate-level
-simulations were not run on the repaired build.
+scenario that fails on the old RTL and passes on the new one. The
+repaired RTL was built and signed off in signoff-run-11
+(`runs/signoff-run-11.rst`), one `make signoff` from an empty build
+folder at commit 4b3547a. No layout input (RTL, flow, constraints)
+differs between that commit and the current one; the later commits
+change the testbench, documents, records, pending list and a proof.
+
+In that run the partition (lane-route-13) signs off as OPEN
+(lane-signoff-16): 27 checks pass, and only the outline goal fails, which
+`signoff/pending` lists because the locked outline no longer states the
+specification's 53% starting utilization on the repaired RTL. The
+partition's slip flop now has a clock buffer of its own, so its early
+root net is routed on the clock layers, and the clock-pin slew that
+failed in signoff-run-10 (91.2 ps) is 8.1 ps. The top (top-route-17)
+fails its sign-off (top-signoff-16) on three items, all in
+`signoff/pending`: the slips of partitions a0 and a1 miss the pin window
+at SS by 1.5 and 0.9 ps, five clock pins in the correlator read 65.7 ps
+of slew at TT against 60 ps, and one M3 corner-spacing rule is broken.
+Flat timing, the Liberty check and the target checks of the run had not
+ended when these figures were taken; the views and the gate-level
+simulations passed.
 
 The repairs grow the partition's synthesized cells from 6,772 to
 7,022 um2, so its outline at the specification's 53% starting utilization
@@ -58,9 +60,9 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-Rows that name a run of signoff-run-10 measure the repaired build (the
-partition of lane-route-12, commit b7df223, and the top of top-route-16,
-commit 9a1b955). Every other row gives release 1.2, built in signoff-run-8
+Rows that name a run of signoff-run-11 measure the repaired build (the
+partition of lane-route-13 and the top of top-route-17, both built from
+commit 4b3547a). Every other row gives release 1.2, built in signoff-run-8
 (`runs/signoff-run-8.rst`): the partition of lane-route-11 (commit
 ad4be05), signed off in lane-signoff-14, and the top of top-route-15
 (commit 4c59f69), signed off as top-route-14 in top-signoff-15 and timed
@@ -69,33 +71,33 @@ build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +12.9 ps worst (a PHY input); `phy_slip` +26.2 ps against its budget of 800 ps (+2.2 ps in lane-signoff-13) | lane-signoff-14 (ad4be05) |
-| Partition hold slack | 0 ps | +5.8 ps worst, at FF | lane-signoff-14 |
+| Partition setup slack, SS | 0 ps | +20.0 ps worst; `phy_slip` +21.7 ps against its budget of 800 ps | lane-signoff-16 (4b3547a) |
+| Partition hold slack | 0 ps | +9.2 ps worst, at FF | lane-signoff-16 |
 | Partition port skew, core_clk, SS | 50 ps | 20.9 ps (PHY flops listed as clocked apart) | lane-signoff-14 |
-| Partition clock-pin slew | 60 ps at TT | 55.8 ps, at the slip flop on the early root net (42.4 ps in lane-signoff-13) | lane-signoff-14 |
+| Partition clock-pin slew | 60 ps at TT | 41.8 ps worst; 8.1 ps at the slip flop behind its own buffer (91.2 ps in lane-signoff-15) | lane-signoff-16 |
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
 | Partition static IR drop | 1.0% | 0.33% VDD, 0.34% VSS | lane-signoff-14 |
 | Partition power, workload | | 31.6 mW | lane-signoff-14 |
-| Partition outline | at most 11,400 um2 | 11,797 um2 at 53%, pending (11,332 um2 in release 1.2) | lane-route-12 (b7df223) |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 120 windows) | lane-signoff-14 |
-| Partition cells | planned about 31,500 | 32,440 synthesized | lane-route-12 |
-| Mutants, partition | 85% and 70% | 100% and 90% | lane-signoff-14 |
+| Partition outline | at most 11,400 um2 | 11,797 um2 at 53%, pending (11,332 um2 in release 1.2) | lane-route-13 (4b3547a) |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-16 |
+| Partition cells | planned about 31,500 | 32,437 synthesized | lane-signoff-16 |
+| Mutants, partition | 85% and 70% | 90% with one unreachable survivor (100% in release 1.2) | lane-signoff-16 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-14, top-signoff-15 |
 | Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-14, top-signoff-15 |
 | AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-14, top-signoff-15 |
-| Top PHY slip from the pin, SS | 0 ps | +8.3 ps routed and extracted (-17.8 ps in top-signoff-14) | top-signoff-15 (ad4be05), top-release-3 (4c59f69) |
+| Top PHY slip from the pin, SS | 0 ps | -1.5 ps at a0 and -0.9 ps at a1, the other six met (+8.3 ps in release 1.2), pending | top-signoff-16 (4b3547a) |
 | Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
 | Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
 | Top hold | 0 ps | +2.3 ps at FF (a PHY input) in func, +8.2 ps in shift | top-signoff-15 |
-| Top clock-pin slew | 60 ps at TT | 49.3 ps | top-signoff-15 |
+| Top clock-pin slew | 60 ps at TT | 65.7 ps at five correlator flops, pending (49.3 ps in release 1.2) | top-signoff-16 |
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
 | Mutants, top | 85% and 70% | 90% and 95% | top-signoff-15 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 118,000 um2 | 122,148 um2, pending (117,914 um2 in release 1.2) | top-route-16 (9a1b955) |
-| Top cells | at most 42,000 counted by sign-off | 40,408 (44,213 synthesized) | top-route-16 |
-| Top detailed routing | | 0 violations, 13 min 33 s at 12 threads | top-route-14 |
+| Top outline | at most 118,000 um2 | 122,148 um2, pending (117,914 um2 in release 1.2) | top-route-17 (4b3547a) |
+| Top cells | at most 42,000 counted by sign-off | 40,408 (44,213 synthesized) on the same top RTL; the size check passes in top-signoff-16 | top-route-16 (9a1b955) |
+| Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
 | Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
 | Insertion to any core_clk flop, SS | 595 ps | 420.8 ps | flat-reports-8 (`make check-targets`) |
@@ -111,6 +113,11 @@ build.
 
 Closed:
 
+- The partition's slip flop clock-pin slew (91.2 ps at TT in
+  lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
+  on the early root net, the global router took that net for a leaf and
+  routed it on M3; the flop now has a clock buffer of its own beside it
+  and is an `SDFHx4` (lane-slip-probe-2).
 - Eight RTL defects, each mended at its cause and shown by a bench
   scenario that fails on the RTL of release 1.2 and passes now:
   - a write of `SCR_POLY` took effect at once; the engine now builds a
@@ -135,7 +142,7 @@ Closed:
   The top's bench keeps its twelve runs: four of them chain the new
   scenarios after their own (`+then=`), each scenario checked as a run of
   its own. No ECO or metal-change script was needed: the repairs were
-  rebuilt by `make signoff` (signoff-run-10).
+  rebuilt by `make signoff` (signoff-run-10, signoff-run-11).
 - The inverted AUX cases of the top's bench (bench-4). The `aux_correlator`
   run writes `AUX_CFG.invert` once and then plays an inverted status read
   with its inverted reply on line A, and an inverted training write with its
@@ -243,20 +250,28 @@ Open:
   53% starting utilization. The locked outlines were set from the frozen
   RTL, so with the repairs they no longer state the 53% that the
   requirements give; an outline within 11,400 um2 needs 55.7%.
-- The partition's slip flop clock-pin slew on the repaired build:
-  91.2 ps at TT against 60 ps (lane-signoff-15, clocks), on the early
-  branch's root net that closed the slips in release 1.2 (55.8 ps there).
-  Not yet worked on.
-- The slips from the pin on the repaired build: -10.1 ps at SS in the
-  top's final stage (top-route-16, flow timing, five of eight slips under
-  zero), against +8.3 ps in release 1.2's sign-off. The partitions' columns
-  stand 2.16 um further apart, so the trunk to the outer columns is
-  longer. Not
-  yet worked on.
-- The repaired build's sign-off: the partition's run (lane-signoff-15)
-  had not ended its DRC windows, and the top's sign-off, flat timing, the
-  Liberty check, the target checks, the views, the gate-level simulations
-  and the port budgets were not run on it.
+- The slips from the pin on the repaired build: -1.5 ps at a0 and
+  -0.9 ps at a1 at SS (top-signoff-16, in `signoff/pending`), the other
+  six met, against -10.1 ps in signoff-run-10 and +8.3 ps in release 1.2.
+  The partition's new slip clock buffer and flop gave 10.7 ps through its
+  timing view. Removing the top's slip port buffers reads +13.6 ps
+  (top-slip-probe-1), but a routed stage for it stopped in detailed
+  routing on DRT-1231 (top-slip-eco-1) and was taken out; the top ECO's
+  own handling of that error would serve it. This is the slip's fifth
+  attempt since the window was first missed.
+- Five clock pins of `u_correlator/rec_fields` read 65.7 ps of slew at
+  TT against 60 ps (top-signoff-16, in `signoff/pending`). They hang on a
+  `BUFx16f` driving 10 flops over 61.9 um, which the clock stage estimated
+  at 54.3 ps at SS but its leaf repair did not judge as a leaf.
+- One M3 corner-spacing violation on the top after its routed ECO
+  (top-signoff-16, in `signoff/pending`).
+- The rest of signoff-run-11: flat timing, the Liberty check, the target
+  checks and the port budgets had not ended or were not run when these
+  figures were taken, and the top's DRC windows were still running.
+- The top's global routing takes 47 minutes for about 390 overflows at
+  the partitions' spine pins, which fall in routing cells wholly inside
+  the partitions (signoff-run-10); moving the partitions by one row was
+  not tried.
 - The trigger queue loses no record under a trigger in every cycle only
   while no AUX byte is pending. Around an AUX byte the merge holds every
   record for up to about 1,330 cycles, so triggers more often than about
@@ -387,7 +402,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of de0b775 with an empty HOME: 8 of 8, 4,202 s on a loaded machine) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of fa37af6 with an empty HOME: 8 of 8, on a machine loaded by signoff-run-11) |
 | `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
