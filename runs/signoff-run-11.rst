@@ -119,8 +119,10 @@ on a pin without an access point on a net the change did not touch::
 
     [ERROR DRT-1231] Pin u_aux_decoder_b/shift\[1\]$_DFFE_PP_/SE does not have access point
 
-The stage was taken out again (e8f6408). The top ECO's own handling of
-DRT-1231 (clear the named net and route again) would serve it.
+The stage was taken out again (e8f6408). A second trial that clears the
+named net and routes again, as the top ECO does, met the same DRT-1231
+after its first pass (25 minutes), cleared ``net14239`` and was stopped
+at the session's end without a result.
 
 The top's sign-off (top-signoff-16) failed, at the time of writing, on:
 
@@ -140,6 +142,18 @@ The top's sign-off (top-signoff-16) failed, at the time of writing, on:
 - routing: one ``Corner_Spacing`` on M3 between ``net14071`` and
   ``u_hub/_1109_`` at (43.263, 119.130) um.
 
-It passed macros, equivalence, parasitics, electrical, corners, LVS,
-exceptions, constrained, sdc, power, bench, coverage and IR. Flat timing,
+- rtl: 1 of 119 outputs (``s_axi_awready``) and 242 of 9,533 registers'
+  next states differ from the RTL, with 14 registers undecided. Most of
+  the unmatched registers are the repaired correlator's (``compare_wait``
+  52, ``address`` 40, ``status_low``, ``status_high``, ``pending_low`` and
+  ``pattern_value`` 16 each, ``command`` 8), then merge-node heads of the
+  west and column 3 nodes (28) and the AUX FIFOs' write Gray counts and
+  read synchronizers (8). Release 1.2 passed this check (top-signoff-15).
+  Not yet examined; the gate-level runs of the bench on the synthesized
+  and final netlists passed (gatesim, 24 of 24).
+
+It passed lock, placement, size, design, structure, grid, crossings,
+macros, equivalence, parasitics, electrical, corners, LVS, exceptions,
+constrained, sdc, power, bench, coverage, IR and gatesim; DRC and mutants
+were still running at landing. Flat timing,
 the Liberty check and the target checks follow it in ``make signoff``.

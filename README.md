@@ -35,13 +35,14 @@ specification's 53% starting utilization on the repaired RTL. The
 partition's slip flop now has a clock buffer of its own, so its early
 root net is routed on the clock layers, and the clock-pin slew that
 failed in signoff-run-10 (91.2 ps) is 8.1 ps. The top (top-route-17)
-fails its sign-off (top-signoff-16) on three items, all in
-`signoff/pending`: the slips of partitions a0 and a1 miss the pin window
-at SS by 1.5 and 0.9 ps, five clock pins in the correlator read 65.7 ps
-of slew at TT against 60 ps, and one M3 corner-spacing rule is broken.
-Flat timing, the Liberty check and the target checks of the run had not
-ended when these figures were taken; the views and the gate-level
-simulations passed.
+fails its sign-off (top-signoff-16) on four checks, all in
+`signoff/pending`. The rtl comparison differs on one output and 242
+registers, mostly the repaired correlator's. The slips of partitions a0
+and a1 miss the pin window at SS by 1.5 and 0.9 ps. Five clock pins in
+the correlator read 65.7 ps of slew at TT against 60 ps, and one M3
+corner-spacing rule is broken. The top's DRC and mutants, flat timing,
+the Liberty check and the target checks had not ended when these figures
+were taken; the views and the gate-level simulations passed.
 
 The repairs grow the partition's synthesized cells from 6,772 to
 7,022 um2, so its outline at the specification's 53% starting utilization
@@ -265,9 +266,13 @@ Open:
   at 54.3 ps at SS but its leaf repair did not judge as a leaf.
 - One M3 corner-spacing violation on the top after its routed ECO
   (top-signoff-16, in `signoff/pending`).
-- The rest of signoff-run-11: flat timing, the Liberty check, the target
-  checks and the port budgets had not ended or were not run when these
-  figures were taken, and the top's DRC windows were still running.
+- The top's rtl check (top-signoff-16, in `signoff/pending`): 1 output
+  (`s_axi_awready`) and 242 registers' next states differ from the RTL,
+  most of them the repaired correlator's, with 14 undecided. Release 1.2
+  passed it; the gate-level bench runs pass. Not yet examined.
+- The rest of signoff-run-11: the top's DRC and mutants, flat timing,
+  the Liberty check and the target checks had not ended when these
+  figures were taken, and the port budgets were not derived again.
 - The top's global routing takes 47 minutes for about 390 overflows at
   the partitions' spine pins, which fall in routing cells wholly inside
   the partitions (signoff-run-10); moving the partitions by one row was
