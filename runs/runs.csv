@@ -141,5 +141,5 @@ top-route-17,2026-12-30,4b3547a,ltm_top,routed with ECO (signoff-run-11),,,-0.00
 lane-signoff-16,2026-12-30,4b3547a,ltm_lane,signoff run (signoff-run-11),,,0.020,0.000,0.009,,,"SIGNOFF OPEN: 27 passed, open only the pending outline goal; slip flop clock-pin slew 8.1 ps at TT (worst 41.8 ps); mutants 90% with the trace FIFO survivor"
 top-slip-probe-1,2026-12-30,4b3547a,ltm_top,probe on routed top-route-17,,,,,,,,"slips a0/a1 at SS: -1.5/-0.9 ps as built; larger scan_en gate or port buffer worse (-3.6 to -8.0 ps); port buffers removed +13.6/+14.1 ps"
 top-slip-eco-1,2026-12-30,bd1ddd1,ltm_top,ECO trial on a copy of top-route-17,,,,,,,,"routed removal of the eight slip port buffers: incremental global routing stopped on the swap's database (GRT-0703); with database edits on 6_6_eco_fast detailed routing stopped after 25 min on DRT-1231 at u_aux_decoder_b/shift[1]/SE; stage taken out (e8f6408)"
-top-signoff-16,2026-12-30,4b3547a,ltm_top,signoff run (signoff-run-11),,,-0.0015,,,,,"fails rtl (s_axi_awready and 242 registers, mostly the correlator), slack (phy_a0_slip -1.508 ps, 2 of 128 endpoints), clocks (5 clock pins of u_correlator/rec_fields at 65.7 ps against 60 at TT) and routing (one M3 Corner_Spacing); 21 other checks passed; DRC and mutants still running at landing"
+top-signoff-16,2026-12-30,4b3547a,ltm_top,signoff run (signoff-run-11),,,-0.0015,,,,,"fails rtl (s_axi_awready and 242 registers, mostly the correlator), slack (phy_a0_slip -1.508 ps, 2 of 128 endpoints), clocks (5 clock pins of u_correlator/rec_fields at 65.7 ps against 60 at TT) and routing (one M3 Corner_Spacing); 22 other checks passed, mutants among them; DRC still running at landing"
 ci-check-fa37af6,2026-12-30,fa37af6,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, on a machine loaded by signoff-run-11"

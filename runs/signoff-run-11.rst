@@ -154,6 +154,6 @@ The top's sign-off (top-signoff-16) failed, at the time of writing, on:
 
 It passed lock, placement, size, design, structure, grid, crossings,
 macros, equivalence, parasitics, electrical, corners, LVS, exceptions,
-constrained, sdc, power, bench, coverage, IR and gatesim; DRC and mutants
-were still running at landing. Flat timing,
+constrained, sdc, power, bench, coverage, IR, gatesim and mutants; DRC
+was still running at landing. Flat timing,
 the Liberty check and the target checks follow it in ``make signoff``.

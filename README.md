@@ -40,7 +40,7 @@ fails its sign-off (top-signoff-16) on four checks, all in
 registers, mostly the repaired correlator's. The slips of partitions a0
 and a1 miss the pin window at SS by 1.5 and 0.9 ps. Five clock pins in
 the correlator read 65.7 ps of slew at TT against 60 ps, and one M3
-corner-spacing rule is broken. The top's DRC and mutants, flat timing,
+corner-spacing rule is broken. The top's DRC, flat timing,
 the Liberty check and the target checks had not ended when these figures
 were taken; the views and the gate-level simulations passed.
 
@@ -270,7 +270,7 @@ Open:
   (`s_axi_awready`) and 242 registers' next states differ from the RTL,
   most of them the repaired correlator's, with 14 undecided. Release 1.2
   passed it; the gate-level bench runs pass. Not yet examined.
-- The rest of signoff-run-11: the top's DRC and mutants, flat timing,
+- The rest of signoff-run-11: the top's DRC, flat timing,
   the Liberty check and the target checks had not ended when these
   figures were taken, and the port budgets were not derived again.
 - The top's global routing takes 47 minutes for about 390 overflows at
