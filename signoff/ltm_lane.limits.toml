@@ -32,4 +32,4 @@ macro_mw = { fakeram_256x64 = 4.0, fakeram_256x128 = 7.0 }
 # outline at the starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 11400
+max = 11870

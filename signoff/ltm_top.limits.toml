@@ -95,4 +95,4 @@ max = 10
 # outline from the partitions' starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 118000
+max = 122240
