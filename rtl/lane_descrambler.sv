@@ -21,18 +21,18 @@ module lane_descrambler (
   // The key is produced 32 bits per cycle. A 32-step advance of the
   // 23-bit register outputs its 23 state bits, then nine bits that are
   // dot products with the extra rows, and leaves the state given by the
-  // advance matrix. The engine builds both from the taps in 32 cycles
-  // after reset or a tap write, by running the register on vectors.
-  // It builds into a set of its own, which a seed load installs, so
-  // that the running key keeps its taps until the next seed load.
+  // advance matrix. Key bit k of a seed load is the dot product of the
+  // seed with row k, the coefficients of x^k modulo the taps, so rows 23
+  // to 54 give the nine extra rows and the advance matrix. The engine
+  // builds them four rows a cycle into a set of its own, which a seed
+  // load installs, so that the running key keeps its taps until then.
   logic [22:0][22:0] advance;
   logic [8:0][22:0]  extra;
-  logic [22:0][22:0] build_advance;
-  logic [8:0][22:0]  build_extra;
-  logic [22:0]  feedback;
+  logic [31:0][22:0] build_rows;
+  logic [3:0][22:0]  next_rows;
   logic         engine_start;
   logic         engine_busy;
-  logic [4:0]   engine_step;
+  logic [2:0]   engine_step;
   logic         install;
   logic         install_waiting;
 
@@ -42,6 +42,8 @@ module lane_descrambler (
   logic [127:0] key;
   logic [1:0]   chunk_index;
   logic         generating;
+  logic [4:0]   owed;
+  logic [4:0]   owed_next;
 
   logic [127:0] block_payload;
   logic         is_data;
@@ -57,20 +59,26 @@ module lane_descrambler (
   assign is_data = block[3:0] == data_header;
   assign is_control = block[3:0] == control_header;
 
-  // Sum the rows that the taps select
+  // Multiply by x modulo the taps, four times
+  function automatic logic [3:0][22:0] four_rows(input logic [22:0] first, input logic [22:0] taps);
+    logic [3:0][22:0] rows;
+    rows[0] = first;
+    for (int i = 1; i < 4; i++) begin
+      rows[i] = {rows[i - 1][21:0], 1'b0} ^ (rows[i - 1][22] ? taps : 23'd0);
+    end
+    return rows;
+  endfunction
+
+  // Four rows on from the last one built, or rows 23 to 26 at the start
   always_comb begin
-    feedback = '0;
-    for (int i = 0; i < 23; i++) begin
-      if (poly[i]) begin
-        feedback = feedback ^ build_advance[i];
-      end
+    if (engine_start) begin
+      next_rows = four_rows(poly, poly);
+    end else begin
+      next_rows = four_rows({build_rows[31][21:0], 1'b0} ^ (build_rows[31][22] ? poly : 23'd0), poly);
     end
   end
 
-  // Run the engine for 32 steps. The first step is taken in the start
-  // cycle, from the identity, whose feedback row is the taps themselves.
-  // The install then fits in the 32nd cycle after the start, and key
-  // steps held for it resume in the 33rd.
+  // Run the engine for seven cycles after the start cycle
   assign engine_start = reset || poly_written;
 
   always_ff @(posedge clk) begin
@@ -78,34 +86,21 @@ module lane_descrambler (
       engine_busy <= 1'b1;
       engine_step <= '0;
     end else if (engine_busy) begin
-      engine_step <= engine_step + 5'd1;
-      if (engine_step == 5'd30) begin
+      engine_step <= engine_step + 3'd1;
+      if (engine_step == 3'd6) begin
         engine_busy <= 1'b0;
       end
     end
   end
 
-  // Step the register on vectors
+  // Shift the rows in, four a cycle, so that rows 23 to 54 end in place
   always_ff @(posedge clk) begin
-    if (engine_start) begin
-      for (int i = 0; i < 22; i++) begin
-        build_advance[i] <= 23'd1 << (i + 1);
+    if (engine_start || engine_busy) begin
+      for (int i = 0; i < 28; i++) begin
+        build_rows[i] <= build_rows[i + 4];
       end
-      build_advance[22] <= poly;
-      for (int i = 0; i < 8; i++) begin
-        build_extra[i] <= build_extra[i + 1];
-      end
-      build_extra[8] <= poly;
-    end else if (engine_busy) begin
-      for (int i = 0; i < 22; i++) begin
-        build_advance[i] <= build_advance[i + 1];
-      end
-      build_advance[22] <= feedback;
-      if (engine_step < 5'd8) begin
-        for (int i = 0; i < 8; i++) begin
-          build_extra[i] <= build_extra[i + 1];
-        end
-        build_extra[8] <= feedback;
+      for (int i = 0; i < 4; i++) begin
+        build_rows[28 + i] <= next_rows[i];
       end
     end
   end
@@ -128,8 +123,8 @@ module lane_descrambler (
 
   always_ff @(posedge clk) begin
     if (install) begin
-      advance <= build_advance;
-      extra <= build_extra;
+      advance <= build_rows[31:9];
+      extra <= build_rows[8:0];
     end
   end
 
@@ -151,11 +146,24 @@ module lane_descrambler (
   assign restart = seed_load || consume;
   assign key_step = generating && !install_waiting && !restart;
 
+  // A block that takes the key before it is filled still uses up its 128
+  // bits, so its missing chunks are owed. Owed steps advance the state
+  // without filling the key, which keeps later blocks in the sequence.
+  always_comb begin
+    owed_next = owed;
+    if (consume && generating) begin
+      owed_next = (owed > 5'd27) ? 5'd31 : owed + 5'd4 - 5'(chunk_index);
+    end else if (key_step && owed != 5'd0) begin
+      owed_next = owed - 5'd1;
+    end
+  end
+
   // Fill the key one chunk per cycle after each take or seed load
   always_ff @(posedge clk) begin
     if (reset) begin
       generating <= 1'b0;
       chunk_index <= '0;
+      owed <= '0;
       reload_pending <= 1'b0;
       state <= '0;
     end else begin
@@ -163,22 +171,28 @@ module lane_descrambler (
       if (seed_load) begin
         state <= seed;
         chunk_index <= '0;
+        owed <= '0;
         generating <= 1'b1;
-      end else if (consume) begin
-        chunk_index <= '0;
-        generating <= 1'b1;
-      end else if (key_step) begin
-        state <= state_next;
-        chunk_index <= chunk_index + 2'd1;
-        if (chunk_index == 2'd3) begin
-          generating <= 1'b0;
+      end else begin
+        owed <= owed_next;
+        if (consume) begin
+          chunk_index <= '0;
+          generating <= 1'b1;
+        end else if (key_step) begin
+          state <= state_next;
+          if (owed == 5'd0) begin
+            chunk_index <= chunk_index + 2'd1;
+            if (chunk_index == 2'd3) begin
+              generating <= 1'b0;
+            end
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (key_step) begin
+    if (key_step && owed == 5'd0) begin
       case (chunk_index)
         2'd0: key[31:0] <= chunk;
         2'd1: key[63:32] <= chunk;
