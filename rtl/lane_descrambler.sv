@@ -24,15 +24,15 @@ module lane_descrambler (
   // advance matrix. Key bit k of a seed load is the dot product of the
   // seed with row k, the coefficients of x^k modulo the taps, so rows 23
   // to 54 give the nine extra rows and the advance matrix. The engine
-  // builds them four rows a cycle into a set of its own, which a seed
+  // builds them eight rows a cycle into a set of its own, which a seed
   // load installs, so that the running key keeps its taps until then.
   logic [22:0][22:0] advance;
   logic [8:0][22:0]  extra;
   logic [31:0][22:0] build_rows;
-  logic [3:0][22:0]  next_rows;
+  logic [7:0][22:0]  next_rows;
   logic         engine_start;
   logic         engine_busy;
-  logic [2:0]   engine_step;
+  logic [1:0]   engine_step;
   logic         install;
   logic         install_waiting;
 
@@ -59,26 +59,26 @@ module lane_descrambler (
   assign is_data = block[3:0] == data_header;
   assign is_control = block[3:0] == control_header;
 
-  // Multiply by x modulo the taps, four times
-  function automatic logic [3:0][22:0] four_rows(input logic [22:0] first, input logic [22:0] taps);
-    logic [3:0][22:0] rows;
+  // Multiply by x modulo the taps, eight times
+  function automatic logic [7:0][22:0] eight_rows(input logic [22:0] first, input logic [22:0] taps);
+    logic [7:0][22:0] rows;
     rows[0] = first;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 8; i++) begin
       rows[i] = {rows[i - 1][21:0], 1'b0} ^ (rows[i - 1][22] ? taps : 23'd0);
     end
     return rows;
   endfunction
 
-  // Four rows on from the last one built, or rows 23 to 26 at the start
+  // Eight rows on from the last one built, or rows 23 to 30 at the start
   always_comb begin
     if (engine_start) begin
-      next_rows = four_rows(poly, poly);
+      next_rows = eight_rows(poly, poly);
     end else begin
-      next_rows = four_rows({build_rows[31][21:0], 1'b0} ^ (build_rows[31][22] ? poly : 23'd0), poly);
+      next_rows = eight_rows({build_rows[31][21:0], 1'b0} ^ (build_rows[31][22] ? poly : 23'd0), poly);
     end
   end
 
-  // Run the engine for seven cycles after the start cycle
+  // Run the engine for three cycles after the start cycle
   assign engine_start = reset || poly_written;
 
   always_ff @(posedge clk) begin
@@ -86,21 +86,21 @@ module lane_descrambler (
       engine_busy <= 1'b1;
       engine_step <= '0;
     end else if (engine_busy) begin
-      engine_step <= engine_step + 3'd1;
-      if (engine_step == 3'd6) begin
+      engine_step <= engine_step + 2'd1;
+      if (engine_step == 2'd2) begin
         engine_busy <= 1'b0;
       end
     end
   end
 
-  // Shift the rows in, four a cycle, so that rows 23 to 54 end in place
+  // Shift the rows in, eight a cycle, so that rows 23 to 54 end in place
   always_ff @(posedge clk) begin
     if (engine_start || engine_busy) begin
-      for (int i = 0; i < 28; i++) begin
-        build_rows[i] <= build_rows[i + 4];
+      for (int i = 0; i < 24; i++) begin
+        build_rows[i] <= build_rows[i + 8];
       end
-      for (int i = 0; i < 4; i++) begin
-        build_rows[28 + i] <= next_rows[i];
+      for (int i = 0; i < 8; i++) begin
+        build_rows[24 + i] <= next_rows[i];
       end
     end
   end

@@ -1,6 +1,8 @@
 // Trace FIFO with output queue and record output register
 
-module lane_trace_fifo (
+module lane_trace_fifo #(
+  parameter int BANK_BITS = 8
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        push_valid,
@@ -15,9 +17,14 @@ module lane_trace_fifo (
   output logic [31:0] drops
 );
 
-  logic [8:0]  write_pointer;
-  logic [8:0]  read_pointer;
-  logic [9:0]  stored;
+  // Each bank holds even or odd entries, in 256-entry SRAMs
+  localparam int ENTRIES = 2 << BANK_BITS;
+  localparam int SRAMS = 1 << (BANK_BITS - 8);
+  localparam int LEVEL_BITS = BANK_BITS + 2;
+
+  logic [BANK_BITS:0]  write_pointer;
+  logic [BANK_BITS:0]  read_pointer;
+  logic [LEVEL_BITS-1:0] stored;
   logic        stored_empty;
   logic        stored_single;
   logic        stored_full;
@@ -46,8 +53,8 @@ module lane_trace_fifo (
 
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
-  logic [7:0]  bank_address [2];
-  logic [7:0]  read_address [2];
+  logic [BANK_BITS-1:0] bank_address [2];
+  logic [BANK_BITS-1:0] read_address [2];
   logic [63:0] bank_data [2];
 
   logic [63:0] queue [3];
@@ -91,26 +98,45 @@ module lane_trace_fifo (
   assign read_pair = read && room_for_pair && !write && !stored_single && !dropping;
 
   // Address each bank at its first entry from the read pointer on
-  assign read_address[0] = read_pointer[8:1] + 8'(read_pointer[0]);
-  assign read_address[1] = read_pointer[8:1];
+  assign read_address[0] = read_pointer[BANK_BITS:1] + BANK_BITS'(read_pointer[0]);
+  assign read_address[1] = read_pointer[BANK_BITS:1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = write && write_pointer[0] == 1'(b);
       bank_enable[b] = bank_write[b] || (read && read_pointer[0] == 1'(b)) || read_pair;
-      bank_address[b] = bank_write[b] ? write_pointer[8:1] : read_address[b];
+      bank_address[b] = bank_write[b] ? write_pointer[BANK_BITS:1] : read_address[b];
     end
   end
 
+  // Select the SRAM of a bank by the address bits above 256 entries, and
+  // its read data by the selection of the cycle before
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    ltm_sram_256x64 u_sram (
-      .clk        (clk),
-      .enable     (bank_enable[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
-      .write_data (write_data),
-      .read_data  (bank_data[b])
-    );
+    logic [63:0] sram_data [SRAMS];
+    for (genvar k = 0; k < SRAMS; k++) begin : g_sram
+      ltm_sram_256x64 u_sram (
+        .clk        (clk),
+        .enable     (bank_enable[b] && (bank_address[b] >> 8) == BANK_BITS'(k)),
+        .write      (bank_write[b]),
+        .address    (bank_address[b][7:0]),
+        .write_data (write_data),
+        .read_data  (sram_data[k])
+      );
+    end
+
+    if (SRAMS == 1) begin : g_one
+      assign bank_data[b] = sram_data[0];
+    end else begin : g_many
+      logic [BANK_BITS-9:0] read_select;
+
+      always_ff @(posedge clk) begin
+        if (bank_enable[b]) begin
+          read_select <= (BANK_BITS - 8)'(bank_address[b] >> 8);
+        end
+      end
+
+      assign bank_data[b] = sram_data[read_select];
+    end
   end
 
   // Move the pointers and the fill level. The level flags are kept in
@@ -130,31 +156,31 @@ module lane_trace_fifo (
       read_bank <= 1'b0;
     end else begin
       if (write && !read) begin
-        stored <= stored + 10'd1;
+        stored <= stored + LEVEL_BITS'(1);
         stored_empty <= 1'b0;
-        stored_single <= stored == 10'd0;
-        stored_full <= stored == 10'd511;
-        room_for_loss <= stored <= 10'd447;
+        stored_single <= stored == LEVEL_BITS'(0);
+        stored_full <= stored == LEVEL_BITS'(ENTRIES - 1);
+        room_for_loss <= stored <= LEVEL_BITS'(ENTRIES - 65);
       end else if (read_pair) begin
-        stored <= stored - 10'd2;
-        stored_empty <= stored == 10'd2;
-        stored_single <= stored == 10'd3;
+        stored <= stored - LEVEL_BITS'(2);
+        stored_empty <= stored == LEVEL_BITS'(2);
+        stored_single <= stored == LEVEL_BITS'(3);
         stored_full <= 1'b0;
-        room_for_loss <= stored <= 10'd450;
+        room_for_loss <= stored <= LEVEL_BITS'(ENTRIES - 62);
       end else if (read && !write) begin
-        stored <= stored - 10'd1;
-        stored_empty <= stored == 10'd1;
-        stored_single <= stored == 10'd2;
+        stored <= stored - LEVEL_BITS'(1);
+        stored_empty <= stored == LEVEL_BITS'(1);
+        stored_single <= stored == LEVEL_BITS'(2);
         stored_full <= 1'b0;
-        room_for_loss <= stored <= 10'd449;
+        room_for_loss <= stored <= LEVEL_BITS'(ENTRIES - 63);
       end
       if (write) begin
-        write_pointer <= write_pointer + 9'd1;
+        write_pointer <= write_pointer + (BANK_BITS + 1)'(1);
       end
       if (read_pair) begin
-        read_pointer <= read_pointer + 9'd2;
+        read_pointer <= read_pointer + (BANK_BITS + 1)'(2);
       end else if (read) begin
-        read_pointer <= read_pointer + 9'd1;
+        read_pointer <= read_pointer + (BANK_BITS + 1)'(1);
       end
       read_pending <= read;
       pair_pending <= read_pair;

@@ -24,15 +24,9 @@ module trigger_unit (
   input  logic            rec_ready
 );
 
-  // Size the queue for a trigger in every cycle. A record leaves the unit once the chain
-  // horizon of the column 3 node (lag 47) has passed its stamp, 40 cycles after it is
-  // queued, or 46 while that horizon is clamped after a timestamp start.
-  localparam int QUEUE_DEPTH = 48;
   localparam logic [3:0] SOURCE = 4'hF;
   localparam logic [7:0] TRIGGER_CODE = 8'h60;
-  localparam logic [7:0] LOSS_CODE = 8'h0F;
 
-  logic [59:0]     rec_fields;
   logic            rearm_seen;
   logic            clear_seen;
   logic            clear_drops_seen;
@@ -44,19 +38,6 @@ module trigger_unit (
   logic [7:0]      lanes;
   logic            record;
 
-  logic [QUEUE_DEPTH-1:0][51:0] queue;
-  logic [51:0]     queue_head;
-  logic [51:0]     queue_entry;
-  logic [QUEUE_DEPTH-1:0] entry_write;
-  logic [QUEUE_DEPTH-1:0] entry_shift;
-  logic [5:0]      queue_count;
-  logic            push;
-  logic            lost;
-  logic [11:0]     lost_count;
-  logic            prefix_done;
-  logic            load;
-  logic            emit_loss;
-  logic            pop;
   logic            local_reset;
 
   // Register the reset next to the logic it resets, to keep its fanout local
@@ -127,100 +108,26 @@ module trigger_unit (
   end
 
   // Queue one record per cycle with a trigger, none while a timestamp start is busy.
-  // A record that finds the queue full is lost.
+  // While an AUX byte is pending every later record is held for up to about 1,330
+  // cycles, so the queue takes 2,048 records in eight SRAMs. Idle follows the records
+  // written, not the triggers, because triggers keep firing through a timestamp start.
   assign record = |fired && !busy_seen;
-  assign push = record && queue_count != 6'(QUEUE_DEPTH);
-  assign lost = record && queue_count == 6'(QUEUE_DEPTH);
 
-  // Send a loss record with the head's stamp ahead of the head. The head always
-  // follows its loss record, so losses that go on meanwhile cannot hold it back.
-  assign load = rec_ready || !rec_valid;
-  assign emit_loss = load && queue_count != 6'd0 && lost_count != 12'd0 && !prefix_done;
-  assign pop = load && queue_count != 6'd0 && !emit_loss;
-
-  // Shift the queue toward the head on a pop, and write a new record behind the last one.
-  // A shift register needs no read multiplexer, which at this depth is most of the logic.
-  assign queue_entry = {stamp, fired, lanes};
-
-  always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      entry_write[e] = (pop && 6'(e) < queue_count) || (push && 6'(e) == queue_count);
-      entry_shift[e] = pop && !(push && 6'(e + 1) == queue_count) && e < QUEUE_DEPTH - 1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-      if (entry_write[e]) begin
-        queue[e] <= entry_shift[e] ? queue[e + 1] : queue_entry;
-      end
-    end
-    if (entry_write[QUEUE_DEPTH - 1]) begin
-      queue[QUEUE_DEPTH - 1] <= queue_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (local_reset) begin
-      queue_count <= '0;
-    end else if (push && !pop) begin
-      queue_count <= queue_count + 6'd1;
-    end else if (pop && !push) begin
-      queue_count <= queue_count - 6'd1;
-    end
-  end
-
-  // Count the lost records for the loss record and for TRIG_DROPS
-  always_ff @(posedge clk) begin
-    if (local_reset) begin
-      lost_count <= '0;
-      prefix_done <= 1'b0;
-    end else begin
-      if (emit_loss) begin
-        lost_count <= 12'(lost);
-        prefix_done <= 1'b1;
-      end else if (lost && lost_count != 12'hFFF) begin
-        lost_count <= lost_count + 12'd1;
-      end
-      if (pop) begin
-        prefix_done <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (local_reset || clear_drops_seen) begin
-      drops <= '0;
-    end else if (lost && drops != 32'hFFFFFFFF) begin
-      drops <= drops + 32'd1;
-    end
-  end
-
-  // Send the records to the column 3 merge node. Idle follows the records written,
-  // not the triggers, because triggers keep firing through a timestamp start.
-  always_ff @(posedge clk) begin
-    if (local_reset) begin
-      rec_valid <= 1'b0;
-      rec_idle <= 1'b0;
-    end else begin
-      if (load) begin
-        rec_valid <= queue_count != 6'd0;
-      end
-      rec_idle <= !record && queue_count == 6'd0 && !(rec_valid && !rec_ready);
-    end
-  end
-
-  assign queue_head = queue[0];
-
-  // The source field is a constant, so only the other fields are registered
-  always_ff @(posedge clk) begin
-    if (emit_loss) begin
-      rec_fields <= {queue_head[51:12], LOSS_CODE, lost_count};
-    end else if (pop) begin
-      rec_fields <= {queue_head[51:12], TRIGGER_CODE, queue_head[11:0]};
-    end
-  end
-
-  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
+  lane_trace_fifo #(
+    .BANK_BITS (10)
+  ) u_queue (
+    .clk            (clk),
+    .reset          (local_reset),
+    .push_valid     (record),
+    .push_data      ({stamp, SOURCE, TRIGGER_CODE, fired, lanes}),
+    .source_holding (1'b0),
+    .source         (SOURCE),
+    .clear_drops    (clear_drops_seen),
+    .rec_ready      (rec_ready),
+    .rec_valid      (rec_valid),
+    .rec_data       (rec_data),
+    .rec_idle       (rec_idle),
+    .drops          (drops)
+  );
 
 endmodule
