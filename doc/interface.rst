@@ -499,10 +499,12 @@ key from the seed.
 The LFSR is also loaded with the seed when lock is acquired.
 A block with a bad header passes raw and does not advance the LFSR.
 A write of ``SCR_SEED`` is used at every seed load after it.
-A write of ``SCR_POLY`` rebuilds the key tables within 35 cycles, and the
+A write of ``SCR_POLY`` rebuilds the key tables within 6 cycles, and the
 new taps apply from the next seed load; a data block whose last word is
 captured 38 or more cycles after the write, and after a seed load, is
 descrambled with the new taps.
+A data block always uses up its 128 key bits, also one that is consumed
+while the tables are being built.
 One LFSR step: the output bit is state bit 0, the new bit is the XOR of
 the state bits selected by ``SCR_POLY``, and the state shifts right with
 the new bit entering at bit 22.
@@ -635,14 +637,16 @@ Each cycle with any trigger output fired writes a 0x60 record, stamped with
 the capture count of the block.
 Trigger outputs keep firing during a timestamp start, but no trigger
 records are written then.
-The trigger unit queues up to 48 records, so that a trigger in every cycle
-loses none while no AUX byte is pending.
-While an AUX byte is pending, every record is held back for up to about
-1,330 cycles at the slowest bit rate, so triggers that fire more often than
-about once in 28 cycles then lose records.
-A record that finds the queue full is lost and counted in ``TRIG_DROPS``,
-and the next record delivered is preceded by a 0x0F record of the trigger
-unit with that record's timestamp and the number lost as its data.
+The trigger unit queues up to 2,048 records, so that no trigger record is
+lost while the records offered to the stream stay below one per cycle,
+with AUX bytes pending at any bit rate that the decoder accepts.
+A record that finds the queue full is lost and counted in ``TRIG_DROPS``.
+The queue then handles losses as a lane's trace FIFO does: it keeps
+dropping, and counting, every record until 64 entries are free, and then
+queues one 0x0F record of the trigger unit whose timestamp is that of the
+first lost record and whose data is the number lost, saturated at 0xFFF.
+A record that arrives in the cycle in which the loss record is queued is
+also lost, and counted in that loss record.
 
 AUX channels
 ------------

@@ -413,21 +413,22 @@ proves on ``lane_timestamp`` and ``top_timestamp`` with smtbmc and z3.
 Sources in the spine
 ~~~~~~~~~~~~~~~~~~~~
 
-The trigger unit queues up to 48 records, so that a trigger in every cycle
-loses none while no AUX byte is pending.
-A record fired in cycle m carries the stamp m - 7 and leaves the unit once
-the column 3 chain horizon (lag 47) has passed it, in cycle m + 41, so 40
-records are in the unit in steady state.
+The trigger unit queues up to 2,048 records in a trace FIFO of the lane's
+design, with four ``fakeram_256x64`` SRAMs in each of its two banks.
+Around an AUX byte every later record is held for up to about 1,330 cycles
+(see Horizons), so at one trigger record per cycle the queue must hold
+about 1,330 records, and 40 more that wait for the column 3 chain horizon.
+A record fired in cycle m carries the stamp m - 7 and, without AUX
+traffic, leaves the unit once that horizon (lag 47) has passed it, in
+cycle m + 41.
 After a timestamp start the horizon stays at zero for 47 cycles while the
-first stamps are clamped at zero, which holds up to 46.
-The queue is a shift register that moves toward its head on each pop, since
-a read multiplexer over 48 entries would take most of the unit's logic.
-Around an AUX byte records are held for up to about 1,330 cycles (see
-Horizons), and the queue then covers triggers down to about once in 28
-cycles.
+first stamps are clamped at zero.
+The FIFO sends a record around its SRAMs while they are empty, so that the
+unit's idle flag and its horizon lag of 8 cycles stay as they were with a
+queue of flops.
 The correlator holds one record of each kind ahead of a 2-record queue.
-A record that finds no room is lost and counted in ``TRIG_DROPS`` or
-``CORR_DROPS``, and the next record delivered is preceded by a loss record.
+A record that finds no room is lost and counted in ``CORR_DROPS``, and the
+next record delivered is preceded by a loss record.
 
 An AUX loss record takes the stamp of the record that it precedes and is
 written only together with it.
@@ -727,14 +728,21 @@ That takes 512 exclusive-ORs and four 128-bit population counts built from
 nine 32-bit saturating counters add 2,335 cells.
 The descrambler's polynomial is a register, so its key is computed from a
 23 x 23 advance matrix and nine further 23-bit rows held in 736 flops.
-After reset or a write of ``SCR_POLY``, an engine builds the tables of the
-taps into a second set of 736 flops in 32 cycles.
-The two sets take 1,472 flops.
+Key bit k after a seed load is the dot product of the seed with row k, the
+coefficients of x^k modulo the taps, so each row follows from the one
+before by a shift and a conditional XOR of the taps.
+After reset or a write of ``SCR_POLY``, an engine builds rows 23 to 54, the
+tables of the new taps, eight rows a cycle into a second set of 736 flops,
+which takes the write cycle and three more.
 The built set replaces the set in use only at a seed load (lock acquired,
 or a control block with the reset code), and the running key keeps its taps
 until then.
 A seed load that comes while the engine is building installs the set when
 the build ends, and key steps are held until then.
+A data block that takes the key before it is filled still uses up its 128
+key bits: the missing 32-bit chunks are owed, and owed steps advance the
+state without filling the key, at one chunk a cycle, so every later block
+keeps its place in the sequence.
 After reset the default taps' tables are installed the same way.
 Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
