@@ -381,4 +381,26 @@ if {$count > 0} {
 # on seven merge-node flops spread over 60 um behind one BUFx12f (run
 # top-release-1).
 source flow/lib/clock_leaves.tcl
+
+# Count a tree net that drives registers beside buffers or inverters as a
+# leaf of its registers. Nine correlator flops and a CKINVDCx5p33 dummy load
+# of the tree builder on one BUFx16f net over 61.9 um read 65.7 ps at TT
+# (top-signoff-16) after the shared repair had left the net alone, since it
+# takes only nets of registers. A split then moves only registers, and the
+# buffers and inverters stay on the driver.
+rename flow_clock_leaf_loads flow_clock_register_loads
+proc flow_clock_leaf_loads {net} {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver || [$load isOutputSignal]} continue
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} continue
+        if {![regexp {^(SDF|DFF|DLL|DHL|ASYNC|fakeram)} $master]} {
+            return ""
+        }
+        lappend loads $load
+    }
+    return $loads
+}
 flow_clock_leaf_repair $clock_slew_limit $clock_leaf_span
