@@ -77,8 +77,9 @@ what = "constant_output"
 names = ["status[6]", "status[7]"]
 reason = "status bits 7:6 are reserved and read as zero (interface, section on the partition ports)"
 
-# partition bench: class counters past their carries, bit-error groups, and the partition's own reset
+# partition bench: class counters past their carries, bit-error groups, the partition's own reset, and
+# seed loads while the key tables are rebuilt
 [[extra_bench]]
 top = "ltm_lane_tb"
 files = ["tb/ltm_lane_tb.sv"]
-plusargs = ["+test=counters", "+test=reset +verilator+rand+reset+2", "+test=scr_poly", "+test=fifo_rate"]
+plusargs = ["+test=counters", "+test=reset +verilator+rand+reset+2", "+test=scr_poly", "+test=scr_poly_reload", "+test=fifo_rate"]

@@ -114,6 +114,11 @@ module ltm_lane_tb;
   logic [131:0] line_blocks [$];
   int line_blocks_sent;
 
+  // bits pushed and popped since the start, and the first bit of each queued block among them
+  longint line_pushed;
+  longint line_popped;
+  longint line_block_bits [$];
+
   function automatic void push_block(logic [3:0] header, logic [127:0] payload);
     if (payload == counted_payload)
       counted_blocks++;
@@ -121,6 +126,7 @@ module ltm_lane_tb;
       line_bits[(line_read + line_count) % BITS] = (i < 4) ? header[i] : payload[i - 4];
       line_count++;
     end
+    line_pushed += 132;
   endfunction
 
   function automatic bit pop_bit();
@@ -128,6 +134,7 @@ module ltm_lane_tb;
     value = line_bits[line_read];
     line_read = (line_read + 1) % BITS;
     line_count--;
+    line_popped++;
     return value;
   endfunction
 
@@ -142,6 +149,7 @@ module ltm_lane_tb;
         logic [131:0] block;
         if (line_blocks.size() > 0) begin
           block = line_blocks.pop_front();
+          line_block_bits.push_back(line_pushed);
           push_block(block[3:0], block[131:4]);
           line_blocks_sent++;
         end else
@@ -680,6 +688,238 @@ module ltm_lane_tb;
     freeze = 1'b0;
   endtask
 
+  // Seed load while the key tables are rebuilt
+
+  // x^23 + x^21 + x^20 + x^18 + x^16 + x^15 + x^14 + x^10 + x^9 + x^8 + x^3 + x + 1
+  localparam logic [22:0] TAPS_RELOAD = 23'h35C70B;
+  localparam logic [22:0] SEED_RELOAD = 23'h2B1D4E;
+  localparam int RELOAD_OLD_BLOCKS = 8;
+  localparam int RELOAD_NEW_BLOCKS = 12;
+  localparam int RELOAD_SETTLE = 38;
+  localparam int RELOAD_RING_ENTRIES = 40;
+
+  int last_block_hits [$];
+  int reset_code_hits [$];
+
+  always @(negedge core_clk)
+    if (judging) begin
+      if (hit[0] === 1'b1)
+        last_block_hits.push_back(cyc);
+      if (hit[1] === 1'b1)
+        reset_code_hits.push_back(cyc);
+    end
+
+  // Edges from the next one to the capture of a line bit. Call it a quarter cycle after a falling edge, so
+  // that the PHY has driven its word: the bits of that word give 0.
+  function automatic int capture_offset(longint bit_index);
+    longint ahead;
+    ahead = bit_index - line_popped;
+    if (ahead >= 0)
+      return int'(ahead / 20) + 1;
+    return 1 - int'((19 - ahead) / 20);
+  endfunction
+
+  // Step of the sequence of these taps from the seed at which a key starts, in 32-step chunks, or -1
+  function automatic int key_chunk(logic [127:0] key, logic [22:0] taps);
+    logic [22:0] state;
+    logic [22:0] state_after;
+    state = SEED_RELOAD;
+    for (int n = 0; n < 256; n++) begin
+      if (lfsr_key(state, taps, state_after) == key)
+        return n;
+      for (int i = 0; i < 32; i++)
+        state = {^(state & taps), state[22:1]};
+    end
+    return -1;
+  endfunction
+
+  // Name a key by its block in the sequence, or by its step where it falls between blocks
+  function automatic string key_name(logic [127:0] key);
+    int chunk;
+    chunk = key_chunk(key, TAPS_RELOAD);
+    if (chunk >= 0 && chunk % 4 == 0)
+      return $sformatf("key %0d of the new taps", chunk / 4);
+    if (chunk >= 0)
+      return $sformatf("the new taps' key from step %0d, between blocks", 32 * chunk);
+    chunk = key_chunk(key, TAPS_DEFAULT);
+    if (chunk >= 0 && chunk % 4 == 0)
+      return $sformatf("key %0d of the default taps", chunk / 4);
+    if (chunk >= 0)
+      return $sformatf("the default taps' key from step %0d, between blocks", 32 * chunk);
+    return "no key from the seed";
+  endfunction
+
+  // SCR_POLY written in lock and a reset code 3 to 26 cycles later, inside the table build. Blocks in the
+  // build may take any key but use up 128 bits each, so blocks from 38 cycles after the write on follow
+  // the new taps from the seed in their own places. The comparator hits confirm the bench's capture edges.
+  task automatic run_scr_poly_reload();
+    int offsets [6] = '{3, 7, 12, 17, 22, 26};
+    logic [127:0] sent [$];
+    logic [127:0] expected [$];
+    int kind [$];
+    int capture [$];
+    logic [127:0] ring [$];
+    logic [22:0] state;
+    logic [127:0] key;
+    logic [127:0] payload;
+    logic [31:0] data;
+    longint start_bit;
+    int base;
+    int control;
+    int write_edge;
+    int ring_ptr;
+    int entries;
+    int first;
+    int judged;
+    int wrong;
+    int free_blocks;
+    int wrong_total;
+    watchdog_cycles = 30000;
+    power_on();
+    reg_write(12'h004, HEADERS_DATA_ONLY);
+    reg_write(12'h003, LOCK_FAST);
+    next_header = DATA_HEADER;
+    next_payload = '0;
+    wait_lock(20000);
+    progress("locked with the default taps");
+
+    // Turn records off, tell control headers apart, load another seed, and compare whole payloads
+    reg_write(12'h001, 32'h0);
+    reg_write(12'h004, 32'hC3);
+    reg_write(12'h006, 32'(SEED_RELOAD));
+    next_header = CONTROL_HEADER;
+    for (int c = 0; c < 2; c++) begin
+      for (int w = 0; w < 4; w++)
+        reg_write(12'h044 + 12'(16 * c + w), 32'hFFFFFFFF);
+      reg_write(12'h048 + 12'(16 * c), 32'h1);
+    end
+
+    wrong_total = 0;
+    foreach (offsets[r]) begin
+      // Put the default taps back, for the round's first reset code to install
+      reg_write(12'h005, 32'(TAPS_DEFAULT));
+
+      // Build the line: a reset code, data blocks under the default taps, the reset code that the write
+      // meets, and data blocks under the new taps from the seed
+      sent.delete();
+      expected.delete();
+      kind.delete();
+      for (int i = 0; i < RELOAD_OLD_BLOCKS + RELOAD_NEW_BLOCKS + 2; i++) begin
+        if (i == 0 || i == RELOAD_OLD_BLOCKS + 1) begin
+          payload = {$urandom, $urandom, $urandom, 24'($urandom), 8'hFF};
+          sent.push_back(payload);
+          expected.push_back(payload);
+          kind.push_back(0);
+          state = SEED_RELOAD;
+        end else begin
+          payload = {$urandom, $urandom, $urandom, $urandom};
+          key = lfsr_key(state, (i <= RELOAD_OLD_BLOCKS) ? TAPS_DEFAULT : TAPS_RELOAD, state);
+          sent.push_back(payload ^ key);
+          expected.push_back(payload);
+          kind.push_back((i <= RELOAD_OLD_BLOCKS) ? 1 : 2);
+        end
+      end
+      control = RELOAD_OLD_BLOCKS + 1;
+
+      // Aim comparator 1 at the reset code and comparator 0 at the last data block
+      for (int w = 0; w < 4; w++) begin
+        reg_write(12'h040 + 12'(w), expected[$][32 * w +: 32]);
+        reg_write(12'h050 + 12'(w), sent[control][32 * w +: 32]);
+      end
+      repeat (RELOAD_SETTLE) @(negedge core_clk);
+      last_block_hits.delete();
+      reset_code_hits.delete();
+
+      base = line_blocks_sent;
+      foreach (sent[i])
+        line_blocks.push_back({sent[i], (kind[i] == 0) ? CONTROL_HEADER : DATA_HEADER});
+
+      // Write the new taps when the reset code is the offset's number of edges away
+      while (line_blocks_sent <= base)
+        @(negedge core_clk);
+      start_bit = line_block_bits[base];
+      do begin
+        @(negedge core_clk);
+        #(period_ns / 4.0);
+      end while (capture_offset(start_bit + 132 * (control + 1) - 1) > offsets[r]);
+      if (capture_offset(start_bit + 132 * (control + 1) - 1) != offsets[r])
+        fail($sformatf("bench: reset code %0d edges from the write, not %0d",
+                       capture_offset(start_bit + 132 * (control + 1) - 1), offsets[r]));
+      write_edge = cyc + 1;
+      capture.delete();
+      foreach (sent[i])
+        capture.push_back(write_edge + capture_offset(start_bit + 132 * (i + 1) - 1));
+      reg_write(12'h005, 32'(TAPS_RELOAD));
+      progress($sformatf("round %0d: SCR_POLY written with %06h at edge %0d, reset code captured at +%0d",
+                         r, TAPS_RELOAD, write_edge, capture[control] - write_edge));
+
+      // Freeze the ring once the last block is in
+      while (cyc < capture[$] + 30)
+        @(negedge core_clk);
+      freeze = 1'b1;
+      repeat (4) @(negedge core_clk);
+
+      // Check the hits against the capture edges
+      if (reset_code_hits.size() != 1 || reset_code_hits[0] != capture[control] + 5)
+        fail($sformatf("round %0d: comparator 1 hit %0d times, expected once at edge %0d for the reset code",
+                       r, reset_code_hits.size(), capture[control] + 5));
+      if (last_block_hits.size() != 1 || last_block_hits[0] != capture[$] + 5)
+        fail($sformatf("round %0d: comparator 0 hit %0d times, expected once at edge %0d for the last data block",
+                       r, last_block_hits.size(), capture[$] + 5));
+
+      // Read the newest ring entries, oldest first
+      read_reg(12'h00B, data);
+      ring_ptr = data[7:0];
+      entries = (data[8] || ring_ptr >= RELOAD_RING_ENTRIES) ? RELOAD_RING_ENTRIES : ring_ptr;
+      ring.delete();
+      for (int n = 0; n < entries; n++) begin
+        int entry;
+        entry = (ring_ptr + 256 - entries + n) % 256;
+        for (int w = 0; w < 4; w++) begin
+          logic [31:0] word;
+          read_reg(12'h800 + 12'(4 * entry + w), word);
+          payload[32 * w +: 32] = word;
+        end
+        ring.push_back(payload);
+      end
+      freeze = 1'b0;
+
+      // Judge the old taps before the write and the new taps from 38 edges after it
+      first = -1;
+      foreach (ring[n])
+        if (first < 0 && ring[n] == expected[0])
+          first = n;
+      if (first < 0 || first + sent.size() > ring.size()) begin
+        fail($sformatf("round %0d: the queued blocks are not in the last %0d ring entries", r, entries));
+        continue;
+      end
+      judged = 0;
+      wrong = 0;
+      free_blocks = 0;
+      foreach (sent[i]) begin
+        if ((kind[i] == 1 && capture[i] >= write_edge) || (kind[i] == 2 && capture[i] < write_edge + RELOAD_SETTLE)) begin
+          free_blocks++;
+          continue;
+        end
+        judged++;
+        if (ring[first + i] !== expected[i]) begin
+          wrong++;
+          if (kind[i] == 0)
+            fail($sformatf("round %0d: reset code block %0d reads %032h, expected %032h", r, i,
+                           ring[first + i], expected[i]));
+          else
+            fail($sformatf("round %0d: block %0d captured at +%0d took %s, expected %s", r, i,
+                           capture[i] - write_edge, key_name(ring[first + i] ^ sent[i]),
+                           key_name(expected[i] ^ sent[i])));
+        end
+      end
+      wrong_total += wrong;
+      progress($sformatf("round %0d: reset code at +%0d, %0d blocks judged, %0d wrong, %0d free inside the build",
+                         r, offsets[r], judged, wrong, free_blocks));
+    end
+    progress($sformatf("%0d rounds, %0d blocks wrong", $size(offsets), wrong_total));
+  endtask
+
   // Trace FIFO rate: a backlog built behind a low rec_ready drains at one record per cycle while blocks
   // keep arriving
 
@@ -844,6 +1084,8 @@ module ltm_lane_tb;
     line_read = 0;
     line_count = 0;
     line_blocks_sent = 0;
+    line_pushed = 0;
+    line_popped = 0;
     rate_logging = 1'b0;
     slips_seen = 0;
     next_header = DATA_HEADER;
@@ -873,6 +1115,7 @@ module ltm_lane_tb;
       end
       "reset": run_reset();
       "scr_poly": run_scr_poly();
+      "scr_poly_reload": run_scr_poly_reload();
       "fifo_rate": run_fifo_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
