@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=lock",
       "+test=classes",
-      "+test=compare_trigger +then=trigger_load,trigger_ts_start",
+      "+test=compare_trigger +then=trigger_load,trigger_ts_start,trigger_aux",
       "+test=merge_stall +then=aux_rate",
       "+test=overflow",
       "+test=aux_correlator",

@@ -5338,9 +5338,9 @@ module ltm_top_tb;
       fail($sformatf("bench: lanes in step fire on %0d phases, not 5", $countones(covered)));
   endtask
 
-  // Lock all lanes on hunt blocks, then comparator 0 of every lane on trigger output 0 and lane records off.
-  // Gaps in the words during the hunt make the lock records fix the time base.
-  task automatic trigger_load_setup(bit spread);
+  // Lock all lanes on hunt blocks, then comparator 0 of every lane on trigger output 0 through 'mask' and lane
+  // records off. Gaps in the words during the hunt make the lock records fix the time base.
+  task automatic trigger_load_setup(bit spread, logic [31:0] mask);
     power_on(100, 200.0, 200.0);
     for (int lane = 0; lane < LANES; lane++) begin
       // The registers keep their reset values, so hunt blocks are control blocks and an empty mask hits them
@@ -5359,9 +5359,9 @@ module ltm_top_tb;
     fork
       trigger_watch();
     join_none
-    top_write('h20, 32'h11111111);
+    top_write('h20, mask);
     top_write('h14, 32'h1);
-    progress("trigger 0 armed on every block of every lane");
+    progress($sformatf("trigger 0 armed on every block of the lanes of TRIG_MASK_0 %08h", mask));
   endtask
 
   // Stop the lanes and wait until the stream has been quiet for 300 cycles
@@ -5382,7 +5382,7 @@ module ltm_top_tb;
     logic [31:0] drops;
     logic [31:0] count;
     watchdog_cycles = 40000;
-    trigger_load_setup(1'b1);
+    trigger_load_setup(1'b1, 32'h11111111);
     repeat (200) @(negedge core_clk);
     pulses_before = watch_pulses;
     repeat (window) @(negedge core_clk);
@@ -5447,7 +5447,7 @@ module ltm_top_tb;
     bit held;
     logic [31:0] drops;
     watchdog_cycles = 60000;
-    trigger_load_setup(1'b0);
+    trigger_load_setup(1'b0, 32'h11111111);
     repeat (1500) @(negedge core_clk);
     if (watch_records == 0)
       fail("bench: no trigger record before the start");
@@ -5535,6 +5535,67 @@ module ltm_top_tb;
     if (watch_losses != 0 || drops !== 32'h0)
       fail($sformatf("trigger records lost with the lanes in step: %0d loss records, TRIG_DROPS %0d", watch_losses,
                      drops));
+  endtask
+
+  // Trigger on every block while AUX A bytes wait for their last-byte flag. Each byte holds every later record
+  // until its own record is made one bit period after its line event, so the slowest bit rate holds longest.
+  // Either load offers one trigger record in about 6.6 cycles, well below the stream's one per cycle.
+  task automatic run_trigger_aux();
+    logic [7:0] no_reply [$];
+    logic [31:0] drops;
+    logic [31:0] count;
+    watchdog_cycles = 150000;
+    trigger_load_setup(1'b0, 32'h00000001);
+
+    progress("lane A0 alone on trigger 0, AUX A at 500 ns a bit");
+    trigger_aux_play('{8'h90, 8'h01}, '{8'h00}, 500.0);
+
+    // one request alone near the decoder's longest half bit of 63 samples, to keep the run short
+    top_write('h20, 32'h11111111);
+    progress("every lane in step on trigger 0, AUX A at 1250 ns a bit");
+    trigger_aux_play('{8'h90, 8'h02}, no_reply, 1250.0);
+
+    trigger_quiet();
+    aux_send_report();
+    reg_read('h1C, drops);
+    reg_read('h18, count);
+    progress($sformatf("%0d trig_out[0] pulses, %0d trigger records, %0d loss records, TRIG_DROPS %0d, TRIG_COUNT %0d",
+                       watch_pulses, watch_records, watch_losses, drops, count));
+    if (drops !== 32'h0)
+      fail($sformatf("TRIG_DROPS reads %0d after triggers on every block with AUX bytes pending", drops));
+    if (watch_losses != 0)
+      fail($sformatf("%0d trigger unit loss records with AUX bytes pending", watch_losses));
+    if (watch_records != watch_pulses)
+      fail($sformatf("%0d trigger records for %0d cycles with trig_out[0] fired", watch_records, watch_pulses));
+    if (trig_skipped_low != 0)
+      fail($sformatf("%0d trigger records expected by the bench were not delivered", trig_skipped_low));
+    if (count !== 32'(watch_pulses))
+      fail($sformatf("TRIG_COUNT reads %0d, trig_out[0] fired in %0d cycles", count, watch_pulses));
+  endtask
+
+  // One request on line A and its reply, if any, 300 ns after it, then the trigger records lost while they played
+  task automatic trigger_aux_play(logic [7:0] request [$], logic [7:0] reply [$], real bit_ns);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint pulses;
+    longint losses;
+    reg_read('h1C, drops_before);
+    pulses = watch_pulses;
+    losses = watch_losses;
+    aux_send(0, request, bit_ns, 16, -1, 0);
+    if (reply.size() > 0) begin
+      #300;
+      aux_send(0, reply, bit_ns, 16, -1, 0);
+    end
+
+    // wait out the hold of the last byte, whose record is made in the stop pattern
+    repeat (300) @(negedge core_clk);
+    reg_read('h1C, drops_after);
+    progress($sformatf("%0.0f ns a bit: %0d trig_out[0] pulses, %0d loss records, TRIG_DROPS up by %0d", bit_ns,
+                       watch_pulses - pulses, watch_losses - losses, drops_after - drops_before));
+    if (drops_after != drops_before)
+      fail($sformatf("%0d trigger records lost while AUX A bytes at %0.0f ns a bit were pending",
+                     drops_after - drops_before, bit_ns));
   endtask
 
   // Length of an AUX transaction on the line
@@ -6027,6 +6088,7 @@ module ltm_top_tb;
         "ts_start": run_ts_start();
         "trigger_load": run_trigger_load();
         "trigger_ts_start": run_trigger_ts_start();
+        "trigger_aux": run_trigger_aux();
         "corr_ts_start": run_corr_ts_start();
         "aux_low_end": run_aux_low_end();
         "corr_drop": run_corr_drop();
