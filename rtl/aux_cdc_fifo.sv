@@ -45,13 +45,14 @@ module aux_cdc_fifo #(
   } mode_t;
 
   // Entry: has record, loss count, kind (request, reply, error), data
-  logic [59:0]       rec_fields;
+  logic [54:0]       rec_fields;
   logic [7:0][26:0]  memory;
   logic [1:0]        record_kind;
 
   logic              write_reset;
   logic              read_reset;
-  logic [3:0]        write_pointer;
+  logic [2:0]        write_pointer;
+  logic [3:0]        write_next;
   logic [3:0]        write_gray;
   logic [3:0]        read_gray_synced;
   logic              full;
@@ -66,7 +67,8 @@ module aux_cdc_fifo #(
   logic [3:0]        write_visible;
   logic [3:0]        arrive_pointer;
   logic [3:0]        read_pointer;
-  logic [3:0]        read_gray;
+  logic [2:0]        read_gray;
+  logic [3:0]        read_gray_next;
   logic              event_synced;
   logic              busy_synced;
   logic              event_last;
@@ -74,6 +76,8 @@ module aux_cdc_fifo #(
   logic [7:0][39:0]  slot_stamp;
   logic [7:0]        slot_keep;
 
+  logic              arrival_error;
+  logic              arrival_reply;
   logic              arrive;
   logic [26:0]       arrive_entry;
   logic              arrive_keep;
@@ -117,6 +121,16 @@ module aux_cdc_fifo #(
     return (kind == 2'd2) ? ERROR_CODE : ((kind == 2'd1) ? REPLY_CODE : REQUEST_CODE);
   endfunction
 
+  // The record codes 0x0F, 0x20, 0x21 and 0x2E differ only in bits 0, 1 and 5,
+  // and bits 2 and 3 equal bit 1
+  function automatic logic [2:0] code_bits(input logic [7:0] code);
+    return {code[5], code[1], code[0]};
+  endfunction
+
+  function automatic logic [7:0] code_from_bits(input logic [2:0] bits);
+    return {2'b00, bits[2], 1'b0, {3{bits[1]}}, bits[0]};
+  endfunction
+
   function automatic logic [11:0] saturate(input logic [12:0] value);
     return value[12] ? 12'hFFF : value[11:0];
   endfunction
@@ -129,12 +143,13 @@ module aux_cdc_fifo #(
   // Reset the write pointer while either side is in reset
   assign write_reset = aux_reset || aux_core_reset;
 
-  // Bring the read pointer into aux_clk
+  // Bring the read pointer into aux_clk. Its top Gray bit is the top bit of the
+  // binary pointer, so only the three bits below are kept in read_gray.
   ltm_sync #(
     .WIDTH (4)
   ) u_read_sync (
     .clk      (aux_clk),
-    .data_in  (read_gray),
+    .data_in  ({read_pointer[3], read_gray}),
     .data_out (read_gray_synced)
   );
 
@@ -144,13 +159,17 @@ module aux_cdc_fifo #(
   assign write_record = record_valid && !full && !write_reset;
   assign write_loss = !record_valid && pending_loss != 12'd0 && !full && !write_reset;
 
+  // Count writes in write_gray and the three low bits of the binary count. The
+  // top bit of the binary count is the top Gray bit, so it is not kept twice.
+  assign write_next = {write_gray[3], write_pointer} + 4'd1;
+
   always_ff @(posedge aux_clk) begin
     if (write_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write_record || write_loss) begin
-      write_pointer <= write_pointer + 4'd1;
-      write_gray <= to_gray(write_pointer + 4'd1);
+      write_pointer <= write_next[2:0];
+      write_gray <= to_gray(write_next);
     end
   end
 
@@ -285,10 +304,14 @@ module aux_cdc_fifo #(
     end
   end
 
+  // Register only the two flags that set the arrival code apart
   always_ff @(posedge core_clk) begin
-    arrival_code <= code_of(arrive_entry[13:12]);
+    arrival_error <= arrive_entry[13:12] == 2'd2;
+    arrival_reply <= arrive_entry[13:12] == 2'd1;
     arrival_data <= arrive_entry[11:0];
   end
+
+  assign arrival_code = {4'h2, {3{arrival_error}}, arrival_reply};
 
   // Load the oldest unread entry into the head registers, then deliver it in the
   // next cycle; a loss record with the entry's stamp goes first. Taking two cycles
@@ -323,6 +346,7 @@ module aux_cdc_fifo #(
   assign emit_record = mode == NORMAL && head_loaded && head_keep && (total_loss == 12'd0 || prefix_done) && load;
   assign drain_step = mode == DRAIN && head_loaded;
   assign read_pointer_next = (mode == HOLD) ? 4'd0 : read_pointer + 4'(skip || emit_record || drain_step);
+  assign read_gray_next = to_gray(read_pointer_next);
 
   always_ff @(posedge core_clk) begin
     if (read_reset) begin
@@ -332,7 +356,7 @@ module aux_cdc_fifo #(
       carried_loss <= '0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_gray <= to_gray(read_pointer_next);
+      read_gray <= read_gray_next[2:0];
       if (skip || drain_step) begin
         carried_loss <= saturate(head_total + 13'(head_entry[26]));
         prefix_done <= 1'b0;
@@ -381,15 +405,16 @@ module aux_cdc_fifo #(
     end
   end
 
-  // The source field is a constant, so only the other fields are registered
+  // The source field and the fixed code bits are constants, so only the other
+  // bits are registered
   always_ff @(posedge core_clk) begin
     if (emit_loss) begin
-      rec_fields <= {head_stamp, LOSS_CODE, total_loss};
+      rec_fields <= {head_stamp, code_bits(LOSS_CODE), total_loss};
     end else if (emit_record) begin
-      rec_fields <= {head_stamp, head_code, head_entry[11:0]};
+      rec_fields <= {head_stamp, code_bits(head_code), head_entry[11:0]};
     end
   end
 
-  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
+  assign rec_data = {rec_fields[54:15], SOURCE, code_from_bits(rec_fields[14:12]), rec_fields[11:0]};
 
 endmodule

@@ -70,13 +70,16 @@ module axi_lite_slave (
   assign write_accept = s_axi_awvalid && s_axi_wvalid;
   assign read_accept = s_axi_arvalid && !write_accept;
 
+  // The address and the data of a write are taken together, so one flop
+  // drives both ready outputs
+  assign s_axi_awready = s_axi_wready;
+
   // Decode the windows: top at 0x00000, partition n at 0x10000 x (n + 1) up to 0x3FFF above
   assign decode_error = (hub_address[17:14] > 4'd8) || (hub_address[17:14] != 4'd0 && hub_address[13:12] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (local_reset) begin
       state <= IDLE;
-      s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -89,7 +92,6 @@ module axi_lite_slave (
         IDLE: begin
           if (!core_reset && !core_reset_seen) begin
             if (write_accept) begin
-              s_axi_awready <= 1'b1;
               s_axi_wready <= 1'b1;
               hub_write <= 1'b1;
               state <= ACCEPT;
@@ -101,7 +103,6 @@ module axi_lite_slave (
           end
         end
         ACCEPT: begin
-          s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
           s_axi_arready <= 1'b0;
           state <= DECODE;

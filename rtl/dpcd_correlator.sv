@@ -38,8 +38,20 @@ module dpcd_correlator (
   localparam logic [7:0] LOSS_CODE = 8'h0F;
   localparam int QUEUE_DEPTH = 2;
 
-  logic [59:0]            rec_fields;
+  // The output codes 0x0F, 0x40, 0x41 and 0x42 differ only in bits 0, 1, 3
+  // and 6, and bit 2 equals bit 3
+  function automatic logic [3:0] code_bits(input logic [7:0] code);
+    return {code[6], code[3], code[1], code[0]};
+  endfunction
+
+  function automatic logic [7:0] code_from_bits(input logic [3:0] bits);
+    return {1'b0, bits[3], 2'b00, bits[2], bits[2], bits[1], bits[0]};
+  endfunction
+
+  logic [55:0]            rec_fields;
   logic [7:0][7:0]        status_seen;
+  logic [25:0]            window_product;
+  logic [22:0]            window_eighths;
   logic [25:0]            window_cycles;
   logic                   lock_bit_unused;
   logic [23:0]            class_table;
@@ -59,12 +71,13 @@ module dpcd_correlator (
   // Pending records: even index from AUX bytes, odd index from the timed compare
   logic [3:0]             pending;
   logic [3:0][19:0]       pending_record;
-  logic [3:0][10:0]       pending_low;
+  logic [1:0][7:0]        pending_value;
+  logic [1:0][6:0]        pending_class;
   logic [1:0]             pending_lock;
   logic [3:0]             generate_record;
   logic [3:0][19:0]       generated;
 
-  logic [QUEUE_DEPTH-1:0][58:0] queue;
+  logic [QUEUE_DEPTH-1:0][50:0] queue;
   logic [59:0]            queue_head;
   logic                   queue_in;
   logic                   queue_out;
@@ -95,10 +108,15 @@ module dpcd_correlator (
     status_seen <= lane_status;
   end
 
-  // Convert the window from microseconds to cycles
+  // Convert the window from microseconds to cycles. The count is a multiple of
+  // eight, so its three low bits are not registered.
+  assign window_product = {window, 10'd0} - {6'd0, window, 4'd0} - {7'd0, window, 3'd0};
+
   always_ff @(posedge clk) begin
-    window_cycles <= {window, 10'd0} - {6'd0, window, 4'd0} - {7'd0, window, 3'd0};
+    window_eighths <= window_product[25:3];
   end
+
+  assign window_cycles = {window_eighths, 3'd0};
 
   assign class_table = class_map;
 
@@ -267,25 +285,25 @@ module dpcd_correlator (
     end
   end
 
-  // Each holding register keeps only the bits that vary: the code and the
-  // link bit are fixed by its place, apart from the lock flag of the even
-  // places (code 0x42 against 0x40)
+  // Each holding register keeps only the bits that vary. The code, the link
+  // bit and the three zero bits above the low byte are fixed by its place,
+  // apart from the lock flag of the even places (code 0x42 against 0x40).
+  // Bit 3 of a class record is zero too.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (generate_record[p] && !lost[p]) begin
-        pending_low[p] <= generated[p][10:0];
-      end
-    end
     for (int l = 0; l < 2; l++) begin
       if (generate_record[2 * l] && !lost[2 * l]) begin
         pending_lock[l] <= generated[2 * l][13];
+        pending_value[l] <= generated[2 * l][7:0];
+      end
+      if (generate_record[2 * l + 1] && !lost[2 * l + 1]) begin
+        pending_class[l] <= {generated[2 * l + 1][7:4], generated[2 * l + 1][2:0]};
       end
     end
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_pending
-    assign pending_record[2 * l] = {pending_lock[l] ? LOCK_CODE : WRITE_SEEN_CODE, 1'(l), pending_low[2 * l]};
-    assign pending_record[2 * l + 1] = {CLASS_CODE, 1'(l), pending_low[2 * l + 1]};
+    assign pending_record[2 * l] = {pending_lock[l] ? LOCK_CODE : WRITE_SEEN_CODE, 1'(l), 3'd0, pending_value[l]};
+    assign pending_record[2 * l + 1] = {CLASS_CODE, 1'(l), 3'd0, pending_class[l][6:3], 1'b0, pending_class[l][2:0]};
   end
 
   // Stamp each record as it enters the queue, so the queue stays in order. A loss
@@ -295,11 +313,13 @@ module dpcd_correlator (
   assign emit_loss = load && queue_count != 2'd0 && lost_count != 12'd0 && !prefix_done;
   assign pop = load && queue_count != 2'd0 && !emit_loss;
 
-  // Every code in the queue has bit 6 set, so record bit 18 is not stored
+  // Every code in the queue is 0x40, 0x41 or 0x42, and bits 8 to 10 of every
+  // record are zero, so an entry keeps only the stamp, the two low code bits,
+  // the link bit and the low byte
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (push && queue_in == 1'(e)) begin
-        queue[e] <= {count, push_record[19], push_record[17:0]};
+        queue[e] <= {count, push_record[13:11], push_record[7:0]};
       end
     end
   end
@@ -337,18 +357,19 @@ module dpcd_correlator (
     end
   end
 
-  assign queue_head = {queue[queue_out][58:18], 1'b1, queue[queue_out][17:0]};
+  assign queue_head = {queue[queue_out][50:11], 6'b010000, queue[queue_out][10:8], 3'd0, queue[queue_out][7:0]};
 
-  // The source field is a constant, so only the other fields are registered
+  // The source field and the fixed code bits are constants, so only the other
+  // bits are registered
   always_ff @(posedge clk) begin
     if (emit_loss) begin
-      rec_fields <= {queue_head[59:20], LOSS_CODE, lost_count};
+      rec_fields <= {queue_head[59:20], code_bits(LOSS_CODE), lost_count};
     end else if (pop) begin
-      rec_fields <= {queue_head[59:20], queue_head[19:0]};
+      rec_fields <= {queue_head[59:20], code_bits(queue_head[19:12]), queue_head[11:0]};
     end
   end
 
-  assign rec_data = {rec_fields[59:20], SOURCE, rec_fields[19:0]};
+  assign rec_data = {rec_fields[55:16], SOURCE, code_from_bits(rec_fields[15:12]), rec_fields[11:0]};
 
   // Count the lost records for the loss record and for CORR_DROPS. The losses of a
   // cycle are added one cycle later, to keep the adders off the compare path.
