@@ -21,6 +21,26 @@ set lane_master [[dict get $lanes u_lane_a0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 
+# Find the trigger queue's SRAMs by master, and each one's bank and index
+set srams [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan_sram_master} continue
+    if {![regexp {g_bank\\?\[(\d)\\?\]\.g_sram\\?\[(\d)\\?\]} [$inst getName] -> bank index]} {
+        flow_fail "SRAM [$inst getName] belongs to no bank of the trigger queue"
+    }
+    dict set srams $bank $index $inst
+}
+foreach bank {0 1} {
+    foreach index {0 1 2 3} {
+        if {![dict exists $srams $bank $index]} {
+            flow_fail "SRAM $index of bank $bank of the trigger queue is missing"
+        }
+    }
+}
+set sram_master [[dict get $srams 0 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+
 # Measure the spine logic
 set cell_area [flow_cell_area]
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
@@ -37,11 +57,22 @@ set channel [expr {round($floorplan_channel / 0.432) * 0.432}]
 set phy_margin [grid_up $floorplan_phy_margin 0.27]
 set spine [grid_up $floorplan_spine 0.27]
 set pitch [expr {$lane_width + $channel}]
-set die_width [expr {2 * $side + 4 * $lane_width + 3 * $channel}]
 set die_height [expr {2 * $phy_margin + 2 * $lane_height + $spine}]
+
+# Widen the die east of column 3 for the two SRAM columns and the aisle
+# between them. The west column keeps both halos from the partitions, and
+# the east column stands flush with the core's east edge.
+set sram_west [expr {$side + 4 * $lane_width + 3 * $channel + [grid_up [expr {2 * $floorplan_halo}] 0.432]}]
+set die_width [grid_up [expr {$sram_west + 2 * $sram_width + $floorplan_sram_aisle + 2 * $floorplan_halo +
+    $floorplan_margin}] 0.432]
+set sram_east [expr {$die_width - $floorplan_margin - $sram_width}]
+set aisle [expr {$sram_east - $sram_west - $sram_width - 2 * $floorplan_halo}]
 puts "FLOW partition [format %.3f $lane_width] x [format %.3f $lane_height] um, channel [format %.3f $channel] um,\
     spine [format %.2f $spine] um"
-puts "FLOW die [format %.3f $die_width] x [format %.3f $die_height] um, spine logic [format %.1f $cell_area] um2"
+puts "FLOW SRAM columns at x = [format %.3f $sram_west] and [format %.3f $sram_east] um, aisle of rows\
+    [format %.3f $aisle] um"
+puts "FLOW die [format %.3f $die_width] x [format %.3f $die_height] um ([format %.0f [expr {$die_width * $die_height}]] um2),\
+    spine logic [format %.1f $cell_area] um2"
 
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -59,6 +90,36 @@ foreach index {0 1 2 3} {
 }
 foreach inst [dict values $lanes] {
     $inst setPlacementStatus FIRM
+}
+
+# Stack each bank's SRAMs against the spine, bank 0 below it and bank 1
+# above it. SRAMs 0 and 1 face each other across the aisle next to the
+# spine, and 2 and 3 beyond them, so that each pair's shared address and
+# write data pins stand opposite each other. The west column is mirrored so
+# that its pins face the aisle, and the north half like link B. place_macro
+# puts the pins on the M4 tracks, and each SRAM is first moved one M4 pitch
+# away from the spine so that the snap cannot move it into the spine.
+set spine_south [expr {$phy_margin + $lane_height}]
+set spine_north [expr {$die_height - $phy_margin - $lane_height}]
+set step [expr {$sram_height + $floorplan_sram_gap}]
+foreach bank {0 1} {
+    foreach index {0 1 2 3} {
+        set sram [dict get $srams $bank $index]
+        set x [expr {$index % 2 ? $sram_east : $sram_west}]
+        set level [expr {$index / 2}]
+        if {$bank == 0} {
+            set y [expr {$spine_south - $sram_height - $level * $step - 0.048}]
+            set orientation [expr {$index % 2 ? "R0" : "MY"}]
+        } else {
+            set y [expr {$spine_north + $level * $step + 0.048}]
+            set orientation [expr {$index % 2 ? "MX" : "R180"}]
+        }
+        place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
+        $sram setPlacementStatus FIRM
+        set box [$sram getBBox]
+        puts "FLOW [$sram getName] $orientation at ([format %.3f [expr {[$box xMin] / double($dbu)}]],\
+            [format %.3f [expr {[$box yMin] / double($dbu)}]])"
+    }
 }
 
 # Place each PHY port straight across the margin from its partition pin

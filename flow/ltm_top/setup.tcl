@@ -36,6 +36,17 @@ set floorplan_side_margin 6.0
 set floorplan_channel 8.0
 set floorplan_spine 30.0
 
+# trigger queue SRAMs
+# Two columns of four stand east of column 3, two SRAMs above the spine and
+# two below it in each, with their pins facing an aisle of rows between the
+# columns. The aisle holds the queue's read multiplexers and the hold buffers
+# of the SRAM inputs, about five an input for the 50 ps hold of the SRAM
+# model. Stacked SRAMs keep the partition's gap, which keeps the lowest pin
+# of the upper one clear of the lower one's obstruction.
+set floorplan_sram_master fakeram_256x64
+set floorplan_sram_aisle 8.0
+set floorplan_sram_gap 0.96
+
 # PHY and clock pins on the north and south edges take the vertical M5, the
 # pins on the west and east edges the horizontal M4.
 set floorplan_pin_layer M5
@@ -70,7 +81,8 @@ set pdn_straps {
 # pdngen's default via arrays between M6 and M7 and between M8 and M9 break
 # the spacing rules, so those connections get a cut pitch.
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
-set pdn_macro_grids {{partition ltm_lane M6 M7 0.078}}
+# The SRAMs' M4 supply pins join the M5 straps that cross them.
+set pdn_macro_grids {{partition ltm_lane M6 M7 0.078} {sram fakeram_256x64 M4 M5}}
 
 # scan chains
 # A chain is {number clock_port}. Chains 0 to 7 run through the partitions. In
