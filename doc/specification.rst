@@ -834,15 +834,15 @@ Vertical sizes are on the 0.27 um row grid.
      - Derivation
      - um
    * - die width
-     - 2 x 6.048 + 4 x 113.184 + 3 x 8.208
-     - 489.456
+     - 6.048 + 4 x 116.208 + 3 x 8.208 + 4.32 + 2 x 16.72 + 12.136 + 1.08
+     - 546.480
    * - die height
-     - 2 x 5.13 + 2 x 99.36 + 30.24
-     - 239.220
+     - 2 x 5.13 + 2 x 101.52 + 30.24
+     - 243.540
    * - PHY margins, south and north
-     - port buffers only
+     - port buffers and the slips' scan_en gates only
      - 5.130
-   * - end margins, west and east
+   * - west end margin
      -
      - 6.048
    * - channels between partitions
@@ -851,10 +851,24 @@ Vertical sizes are on the 0.27 um row grid.
    * - spine
      - see below
      - 30.240
+   * - partitions to the SRAM columns
+     - two 2 um halos, on the 0.432 um grid
+     - 4.320
+   * - aisle between the SRAM columns
+     - 8.136 um of rows and two 2 um halos
+     - 12.136
+   * - east margin
+     - core margin, beside the east SRAM column
+     - 1.080
 
-The die is 2.05 to 1.
+The partitions are those of the repaired RTL, 116.208 x 101.520 um.
+The die is 546.480 x 243.540 um (133,090 um2), 2.24 to 1.
+It is 8.9% over the outline goal of 122,240 um2, because the eight SRAMs of
+the trigger queue add two SRAM columns, their halos and an aisle of rows
+(45 um) east of column 3, where the die ended 6 um past the partitions
+before.
 Column c holds A(c) and B(c), and its partitions start at
-x = 6.048 + 121.392c um.
+x = 6.048 + 124.416c um.
 The channel between A1 and A2 carries the ``core_clk`` trunk from the pin to
 the spine, and the other channels carry only the top's straps.
 Rows narrower than 5 um are dropped, so the channels and the side margins
@@ -871,6 +885,33 @@ so the through-routes take about a quarter of them and leave the rest to the
 local nets of the merge nodes and the spine columns.
 The top's cells fill about 39% of the 12,650 um2 of rows between the
 partitions' halos, so area does not set the spine's height.
+
+Trigger queue SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+The trigger queue's eight ``fakeram_256x64`` (16.72 x 42.0 um, pins on M4
+along one long edge) stand in two columns east of column 3.
+Each column holds two SRAMs below the spine (bank 0) and two above it
+(bank 1), stacked against the spine edges with a 0.96 um gap, which keeps
+the lowest pin of the upper SRAM clear of the lower one's obstruction.
+The west column is mirrored (MY, and R180 in the north half) and the east
+column is not (R0, and MX in the north half), so that every SRAM's pins face
+the aisle between the columns.
+SRAMs 0 and 1 of a bank face each other next to the spine, and SRAMs 2 and
+3 beyond them, so that the shared address and write data pins of a pair
+stand opposite each other.
+The aisle's rows hold the queue's read multiplexers and the hold buffers of
+the SRAM inputs, whose model asks for 50 ps of hold at every corner, about
+five buffers an input.
+The spine continues between the stacks to the east pins, and the east column
+stands flush with the core's east edge.
+Their supply pins on M4 join the M5 straps that cross them.
+Their clock pins are held back while the tree builder runs, since it would
+put them on a macro tree of their own.
+Each facing pair is then clocked by a buffer of its own beside its clock
+pins, fed from the same net as the nearest ungated leaf of column 3's
+register tree, so that the SRAMs are clocked with the flops that drive
+them.
 
 Pins
 ~~~~
@@ -952,7 +993,8 @@ Layers
    * - M5, M6
      - signals, power straps, pins on M5, M5 straps over the SRAMs' M4 supply
        pins, M6 straps as supply pins
-     - signals, PHY and clock pins on M5, spine straps
+     - signals, PHY and clock pins on M5, spine straps, M5 straps over the
+       trigger queue SRAMs' M4 supply pins
    * - M7
      - not used
      - signals over the spine and the partitions, straps that join the
