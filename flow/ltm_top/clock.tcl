@@ -141,7 +141,10 @@ foreach inst [list $divider {*}$divider_path $axi_buffer $axi_mux [$block findIn
 puts "FLOW divider [$divider getName], AXI clock cells at [$axi_mux getLocation]"
 
 # Hang every sink on its column by position. The partitions and the divider
-# take the tap.
+# take the tap. The SRAMs wait for the register tree: on a column net the
+# tree builder would give them a macro tree of their own, which clocked a
+# top's SRAM 150 ps before its flops elsewhere and doubled its hold buffers.
+set sram_clocks {}
 foreach sink $sinks {
     set inst [$sink getInst]
     set name [$inst getName]
@@ -153,7 +156,9 @@ foreach sink $sinks {
             set nearest $column
         }
     }
-    if {[string match u_lane_a* $name]} {
+    if {[[$inst getMaster] isBlock] && ![string match u_lane_* $name]} {
+        lappend sram_clocks [list $sink $nearest]
+    } elseif {[string match u_lane_a* $name]} {
         $sink connect [lindex $south_tap_nets [string index $name end]]
     } elseif {[string match u_lane_b* $name]} {
         $sink connect [lindex $north_tap_nets [string index $name end]]
@@ -191,6 +196,87 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Name the column whose net a clock net hangs on through buffers alone, or
+# nothing for a net behind a clock gate
+proc top_ungated_column {net} {
+    global column_nets
+    while {[set column [lsearch -exact $column_nets $net]] < 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $column
+}
+
+# Clock each pair of SRAMs that face each other across the aisle from a
+# leaf buffer of its own beside their clock pins, fed from the same net as
+# the nearest ungated leaf of its column's register tree, so that the SRAMs
+# are clocked with the flops that drive them. A leaf behind a clock gate
+# would stop the SRAMs' clock with the gate's enable. Hung on the flops'
+# leaves instead, two SRAMs (25 fF each) put 63 to 95 ps of slew on those
+# leaves at the slow corner.
+set register_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set leaf 1
+    foreach load [$net getITerms] {
+        if {$load ne $driver && ![string match SDF* [[[$load getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf && [set column [top_ungated_column $net]] ne ""} {
+        lappend register_leaves [list [$driver getInst] $column {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+}
+set sram_pairs [dict create]
+foreach entry $sram_clocks {
+    lassign $entry pin column
+    lassign [$pin getAvgXY] found x y
+    dict lappend sram_pairs [list $column [expr {round($y / double($dbu))}]] $pin
+}
+set pair_index 0
+dict for {key pins} $sram_pairs {
+    lassign $key column
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $register_leaves {
+        lassign $leaf leaf_buffer leaf_column leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_column == $column && $distance < $best_distance} {
+            set best $leaf_buffer
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no ungated leaf of column $column for the SRAMs at [expr {$y / double($dbu)}] um"
+    }
+    set sram_net [top_clock_net clock_sram_$pair_index]
+    set input [[$best findITerm A] getNet]
+    top_clock_buffer clock_sram_buffer_$pair_index [[$best getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $input $sram_net
+    foreach pin $pins {
+        $pin connect $sram_net
+    }
+    puts "FLOW [llength $pins] SRAMs at ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]])\
+        clocked from [$input getName] beside [$best getName],\
+        [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+    incr pair_index
+}
 
 # Clock pins of the registers below a clock net, through buffers and gates
 proc top_clock_leaves {net} {
