@@ -1561,9 +1561,11 @@ module ltm_top_tb;
 
   // Trigger records
 
-  // A 0x0F record of the trigger unit counts records lost in its queue and carries the next one's stamp
+  // A 0x0F record of the trigger unit takes the place and the stamp of the first record that its full queue
+  // dropped. It counts that record and the later ones dropped before recording resumed, so every record between
+  // its stamp and the next trigger record delivered was lost.
   int trig_lost_pending;
-  logic [39:0] trig_lost_stamp;
+  int trig_lost_capture;
   longint trig_lost_sum;
   longint trig_records_seen;
   longint trig_skipped_low;
@@ -1575,22 +1577,17 @@ module ltm_top_tb;
     int skipped_mandatory;
     int first;
     capture = ep_t0[ep] + int'(rec[63:24]);
-    if (rec[19:12] == 8'h0F) begin
-      if (trig_lost_pending >= 0)
-        fail("two trigger unit loss records in a row");
-      trig_lost_pending = int'(rec[11:0]);
-      trig_lost_stamp = rec[63:24];
-      trig_lost_sum += rec[11:0];
-      return;
-    end
-    if (rec[19:12] != 8'h60) begin
+    if (rec[19:12] != 8'h0F && rec[19:12] != 8'h60) begin
       fail($sformatf("trigger unit record with code %02h", rec[19:12]));
       return;
     end
-    trig_records_seen++;
+    if (rec[19:12] == 8'h60)
+      trig_records_seen++;
     if (debug_triggers)
       progress($sformatf("trigger record %016h for edge %0d, next expected edge %0d", rec, capture,
                          trq_cap.size() ? trq_cap[0] : -1));
+
+    // take the expected records of blocks captured before this one
     skipped = 0;
     skipped_mandatory = 0;
     first = -1;
@@ -1604,15 +1601,35 @@ module ltm_top_tb;
       void'(trq_data.pop_front());
       void'(trq_opt.pop_front());
     end
-    // the loss record leads the next record to leave, which may have been queued before the losses
-    if (trig_lost_pending >= 0 && trig_lost_stamp != rec[63:24])
-      fail($sformatf("trigger loss record stamped %0d, the next record %0d", trig_lost_stamp, rec[63:24]));
-    trig_lost_pending = -1;
     trig_skipped_low += skipped_mandatory;
     trig_skipped_high += skipped;
-    if (trig_skipped_low > trig_lost_sum + 4)
+
+    // compare the records skipped since a loss record with its count, which saturates at 0xFFF
+    if (trig_lost_pending >= 0) begin
+      if (rec[19:12] == 8'h0F)
+        fail("two trigger unit loss records in a row");
+      else if ((trig_lost_pending == 'hFFF) ? skipped < 'hFFF :
+               (trig_lost_pending < skipped_mandatory || trig_lost_pending > skipped))
+        fail($sformatf("trigger loss record counts %0d lost, %0d to %0d records of edges %0d to %0d were not delivered",
+                       trig_lost_pending, skipped_mandatory, skipped, trig_lost_capture, capture - 1));
+      trig_lost_pending = -1;
+    end else if (trig_skipped_low > trig_lost_sum + 4)
       fail($sformatf("%0d trigger records missing, of blocks captured from edge %0d to %0d, beyond those counted lost",
                      trig_skipped_low - trig_lost_sum, first, capture - 1));
+
+    // a loss record stands where the first record that it counts would have been
+    if (rec[19:12] == 8'h0F) begin
+      if (rec[11:0] == 12'h0)
+        fail($sformatf("trigger loss record %016h counts no record", rec));
+      if (trq_cap.size() == 0 || trq_cap[0] != capture)
+        fail($sformatf("trigger loss record %016h (edge %0d) not stamped with a trigger record that was expected", rec,
+                       capture));
+      trig_lost_pending = int'(rec[11:0]);
+      trig_lost_capture = capture;
+      trig_lost_sum += rec[11:0];
+      return;
+    end
+
     if (trq_cap.size() == 0 || trq_cap[0] != capture) begin
       fail($sformatf("trigger record %016h (edge %0d) not expected", rec, capture));
       return;
