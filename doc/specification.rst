@@ -747,9 +747,10 @@ After reset the default taps' tables are installed the same way.
 Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
 
-At the top the five merge nodes hold 36% of the cells, and the trigger
-unit, whose 48 queue entries of 52 bits each need a multiplexer per bit,
-22%.
+At the top the five merge nodes are the largest units.
+The trigger unit's queue is in SRAMs, so the top synthesizes to 38,183
+cells (top-sram-groute-1) instead of the 44,213 of its former 48-entry
+queue of flops.
 Of a three-input node's 543 flops, 384 are its skid buffers, two 64-bit
 entries per input as section Merge requires of every link, 64 are its
 output register and 80 its two 40-bit horizons.
@@ -765,7 +766,7 @@ The locked limits size the levels at 44,000 and 28,000 cells, and sign-off
 accepts up to 1.5 times those.
 It counts cells without buffers and ties, 40,408 at the top in
 signoff-run-10, which is 1.44 times, most of the rise from 33,694 being the
-trigger unit's queue.
+trigger unit's former queue of flops.
 
 Floorplan
 ---------

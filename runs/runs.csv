@@ -143,3 +143,9 @@ top-slip-probe-1,2026-12-30,4b3547a,ltm_top,probe on routed top-route-17,,,,,,,,
 top-slip-eco-1,2026-12-30,bd1ddd1,ltm_top,ECO trial on a copy of top-route-17,,,,,,,,"routed removal of the eight slip port buffers: incremental global routing stopped on the swap's database (GRT-0703); with database edits on 6_6_eco_fast detailed routing stopped after 25 min on DRT-1231 at u_aux_decoder_b/shift[1]/SE; stage taken out (e8f6408)"
 top-signoff-16,2026-12-30,4b3547a,ltm_top,signoff run (signoff-run-11),,,-0.0015,,,,,"fails rtl (s_axi_awready and 242 registers, mostly the correlator), slack (phy_a0_slip -1.508 ps, 2 of 128 endpoints), clocks (5 clock pins of u_correlator/rec_fields at 65.7 ps against 60 at TT) and routing (one M3 Corner_Spacing); 22 other checks passed, mutants among them; DRC still running at landing"
 ci-check-fa37af6,2026-12-30,fa37af6,both,.ci/run from a clean clone,,,,,,,,"HOME empty, build folder empty: 8 passed, 0 failed, on a machine loaded by signoff-run-11"
+lane-route-14,2026-12-31,5df823f,ltm_lane,routed (signoff-run-12),31807,6921.2,0.020,0.000,0.027,0,0,"descrambler tables eight rows a cycle, trace FIFO depth by parameter; die 115.344 x 100.440 um (11,585 um2); setup +21 ps after the tree, +20 ps at global routing; hold +27 ps SS, +12 ps FF"
+lane-signoff-17,2026-12-31,80ca510,ltm_lane,signoff run (signoff-run-12),,,0.023,0.000,0.011,,,"27 passed; goals failed only on the stale pending outline row (the goal itself passes at 11,585 um2); row removed and --only size,placement,goals passes; mutants 93.3% and 85.0%; power 30.8 mW"
+top-leaf-probe-1,2026-12-30,897cd1b,ltm_top,probe: clock stage rerun from top-route-17's detailed placement,,,,,,,,"mixed tree net clknet_2_0_0_clock_gated_77 (9 flops and a CKINVDCx5p33 dummy load) split; worst register clock-pin slew 51.8 ps at SS estimated (54.3 ps before)"
+top-sram-groute-1,2026-12-30,dbbfa01,ltm_top,global route with the trigger queue SRAMs (partition views of signoff-run-11),,,-0.034,-0.711,-0.027,failed,,"eight fakeram_256x64 in two columns east of column 3; die 546.480 x 243.540 um (133,090 um2); slip port buffers removed; global routing stopped on congestion (GRT-0116) after 1 h 44 min"
+bench-5,2026-12-31,c216a9e,ltm_top,bench (signoff --only lock design bench),,,,,,,,"16 of 16 items passed with the trigger queue in SRAM, the descrambler repair and the register-bit RTL change; runs 72 s in all against the 40 s guidance; trigger_aux fails on the RTL of main 92725ce (481 of 13,184 trigger records lost)"
+lane-bench-desc-1,2026-12-30,5f4f9fe,ltm_lane,partition bench (scr_poly_reload),,,,,,,,"seed loads 3 to 26 cycles after an SCR_POLY write: 6 rounds, 54 blocks wrong on the RTL of main, 0 on the repair; 9 seeds with random reset state pass"

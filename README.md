@@ -9,48 +9,44 @@ and delivers one time-ordered stream of 64-bit records with four trigger
 outputs.
 It is built in ASAP7 for 1.0 GHz at the slow corner as eight hardened lane
 partitions (`ltm_lane`, 24 SRAMs in all) and a top level (`ltm_top`) whose
-shared logic forms a spine between the two partition rows.
+shared logic forms a spine between the two partition rows, with eight more
+SRAMs for the trigger queue at its east end.
 
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
-The picture is made by `make picture` (`scripts/gds_picture.py`) from the
-GDS of run top-route-17, and `doc/images/ltm_lane_routed.png` shows the
-partition of lane-route-13, both of signoff-run-11.
+The top's picture is made by `make picture` (`scripts/gds_picture.py`)
+from the GDS of run top-route-17 (signoff-run-11), on the RTL before the
+trigger queue moved into SRAMs. `doc/images/ltm_lane_routed.png` shows
+the partition of lane-route-14 (signoff-run-12).
 
-The current commit is **not signed off**. It repairs eight defects of the
-RTL of release 1.2 (descrambler taps, trace FIFO rate, trigger queue,
-timestamp start with triggers, AUX last byte and bit rate, correlator
-after a dropped record and across a timestamp start), each with a bench
-scenario that fails on the old RTL and passes on the new one. The
-repaired RTL was built and signed off in signoff-run-11
-(`runs/signoff-run-11.rst`), one `make signoff` from an empty build
-folder at commit 4b3547a. No layout input (RTL, flow, constraints)
-differs between that commit and the current one; the later commits
-change the testbench, documents, records, pending list and a proof.
+The current commit is **not signed off**. It carries the RTL repairs of
+release 1.2's defects, each with a bench scenario that fails on the old
+RTL and passes on the new one. Since signoff-run-11 two more were mended:
+a seed load during the descrambler's table build left the key behind for
+every later data block, and trigger records were lost while an AUX byte
+was pending. The descrambler now builds its tables in four cycles and
+owes the key steps of blocks that took an unfilled key, and the trigger
+unit queues 2,048 records in eight SRAMs. The top's RTL also keeps bits
+that synthesis merged or held constant out of its registers, after the
+rtl check of top-signoff-16. Every top bench run passes on this RTL
+(bench-5, 72 s of runs against the 40 s guidance).
 
-In that run the partition (lane-route-13) signs off as OPEN
-(lane-signoff-16): 27 checks pass, and only the outline goal fails, which
-`signoff/pending` lists because the locked outline no longer states the
-specification's 53% starting utilization on the repaired RTL. The
-partition's slip flop now has a clock buffer of its own, so its early
-root net is routed on the clock layers, and the clock-pin slew that
-failed in signoff-run-10 (91.2 ps) is 8.1 ps. The top (top-route-17)
-fails its sign-off (top-signoff-16) on four checks, all in
-`signoff/pending`. The rtl comparison differs on one output and 242
-registers, mostly the repaired correlator's. The slips of partitions a0
-and a1 miss the pin window at SS by 1.5 and 0.9 ps. Five clock pins in
-the correlator read 65.7 ps of slew at TT against 60 ps, and one M3
-corner-spacing rule is broken. The top's DRC, flat timing,
-the Liberty check and the target checks had not ended when these figures
-were taken; the views and the gate-level simulations passed.
+The partition was rebuilt from an empty folder in signoff-run-12
+(`runs/signoff-run-12.rst`). Every check of its sign-off passed
+(lane-signoff-17), the outline goal among them at 11,585 um2 against the
+locked 11,870 um2; the run ended FAIL only because the pending row of the
+old outline no longer had a failure under it. The row is removed, and
+`--only size,placement,goals` passes on that build; a full run without it
+was not made.
 
-The repairs grow the partition's synthesized cells from 6,772 to
-7,022 um2, so its outline at the specification's 53% starting utilization
-is 116.208 x 101.520 um (11,797 um2) against the locked 11,400 um2, which
-was set from the frozen RTL; the top's outline, built from the partitions',
-grows to 501.552 x 243.540 um against 118,000 um2. Both goals stand in
-`signoff/pending`, so sign-off can be at best OPEN on this RTL until the
-outline is settled.
+The top has not been built on this RTL. Its floorplan with the trigger
+queue's SRAMs reached global routing on the partition views of
+signoff-run-11, which stopped on congestion (top-sram-groute-1). The
+SRAMs widen the die to 546.480 x 243.540 um, 133,090 um2 against the
+outline goal of 122,240 um2, which stands in `signoff/pending` with that
+cause. The rest of the pending list is the top's misses of
+top-signoff-16 (rtl, two slips, five clock pins, one M3 rule), each now
+met by a change in the RTL or flow that no routed top has measured yet.
 
 Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
 release, on the RTL before the repairs. Figures in the table below name
@@ -72,17 +68,17 @@ build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +20.0 ps worst; `phy_slip` +21.7 ps against its budget of 800 ps | lane-signoff-16 (4b3547a) |
-| Partition hold slack | 0 ps | +9.2 ps worst, at FF | lane-signoff-16 |
+| Partition setup slack, SS | 0 ps | +22.9 ps worst | lane-signoff-17 (80ca510) |
+| Partition hold slack | 0 ps | +10.6 ps worst, at FF | lane-signoff-17 |
 | Partition port skew, core_clk, SS | 50 ps | 20.9 ps (PHY flops listed as clocked apart) | lane-signoff-14 |
-| Partition clock-pin slew | 60 ps at TT | 41.8 ps worst; 8.1 ps at the slip flop behind its own buffer (91.2 ps in lane-signoff-15) | lane-signoff-16 |
+| Partition clock-pin slew | 60 ps at TT | passes; 41.8 ps worst and 8.1 ps at the slip flop in lane-signoff-16 | lane-signoff-17 |
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
 | Partition static IR drop | 1.0% | 0.33% VDD, 0.34% VSS | lane-signoff-14 |
-| Partition power, workload | | 31.6 mW | lane-signoff-14 |
-| Partition outline | at most 11,400 um2 | 11,797 um2 at 53%, pending (11,332 um2 in release 1.2) | lane-route-13 (4b3547a) |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-16 |
-| Partition cells | planned about 31,500 | 32,437 synthesized | lane-signoff-16 |
-| Mutants, partition | 85% and 70% | 90% with one unreachable survivor (100% in release 1.2) | lane-signoff-16 |
+| Partition power, workload | | 30.8 mW | lane-signoff-17 |
+| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-route-14 (5df823f) |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-17 |
+| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-17 |
+| Mutants, partition | 85% and 70% | 93.3% and 85.0% | lane-signoff-17 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-14, top-signoff-15 |
 | Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-14, top-signoff-15 |
 | AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-14, top-signoff-15 |
@@ -96,8 +92,8 @@ build.
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
 | Mutants, top | 85% and 70% | 90% and 95% | top-signoff-15 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 118,000 um2 | 122,148 um2, pending (117,914 um2 in release 1.2) | top-route-17 (4b3547a) |
-| Top cells | at most 42,000 counted by sign-off | 40,408 (44,213 synthesized) on the same top RTL; the size check passes in top-signoff-16 | top-route-16 (9a1b955) |
+| Top outline | at most 122,240 um2 | 133,090 um2 with the trigger queue's SRAMs, pending (117,914 um2 in release 1.2) | top-sram-groute-1 (dbbfa01) |
+| Top cells | at most 42,000 counted by sign-off | 38,183 synthesized with the trigger queue in SRAMs, not yet counted by sign-off; 40,408 (44,213 synthesized) with the former queue | top-sram-groute-1 (dbbfa01); top-route-16 (9a1b955) |
 | Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
 | Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
@@ -113,6 +109,22 @@ build.
 ## Closed and open
 
 Closed:
+
+- Two more RTL defects, each with a bench scenario that fails on the RTL
+  before its repair and passes after it:
+  - after an `SCR_POLY` write, a seed load during the table build left the
+    key behind for every later data block; the engine now builds the
+    tables in four cycles (each row is the one before times x modulo the
+    taps), and a block that takes an unfilled key still uses up its 128
+    bits, so later blocks keep their place (`scr_poly_reload` in the
+    partition's bench: 54 blocks wrong in six rounds before, none after);
+  - trigger records were lost while an AUX byte was pending, which holds
+    every later record for up to about 1,330 cycles; the trigger unit now
+    queues 2,048 records in a trace FIFO of eight SRAMs, with the FIFO's
+    loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
+    before, none after).
+- The partition on the current RTL (signoff-run-12): every check of
+  lane-signoff-17 passed, the outline goal at 11,585 um2 among them.
 
 - The partition's slip flop clock-pin slew (91.2 ps at TT in
   lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
@@ -245,31 +257,35 @@ Closed:
 
 Open:
 
-- The outline goals of both levels, in `signoff/pending`: 11,797 um2
-  against 11,400 um2 for the partition and 122,148 um2 against
-  118,000 um2 for the top, from the repaired RTL at the specification's
-  53% starting utilization. The locked outlines were set from the frozen
-  RTL, so with the repairs they no longer state the 53% that the
-  requirements give; an outline within 11,400 um2 needs 55.7%.
-- The slips from the pin on the repaired build: -1.5 ps at a0 and
-  -0.9 ps at a1 at SS (top-signoff-16, in `signoff/pending`), the other
-  six met, against -10.1 ps in signoff-run-10 and +8.3 ps in release 1.2.
-  The partition's new slip clock buffer and flop gave 10.7 ps through its
-  timing view. Removing the top's slip port buffers reads +13.6 ps
-  (top-slip-probe-1), but a routed stage for it stopped in detailed
-  routing on DRT-1231 (top-slip-eco-1) and was taken out; the top ECO's
-  own handling of that error would serve it. This is the slip's fifth
-  attempt since the window was first missed.
+- The top on the current RTL: not built. The floorplan with the trigger
+  queue's eight SRAMs stopped in global routing on congestion
+  (top-sram-groute-1, 1 h 44 min); the congestion map was not read. Its
+  die, 133,090 um2, exceeds the outline goal of 122,240 um2 (in
+  `signoff/pending`).
+- The partition's sign-off on the current build has no SIGNOFF PASS line:
+  every check passed in lane-signoff-17, and the run failed only on the
+  stale pending outline row, since removed; it was not run again.
+- The slips from the pin: -1.5 ps at a0 and -0.9 ps at a1 at SS on
+  top-route-17 (top-signoff-16, in `signoff/pending`), the other six met.
+  The flow now removes the eight slip port buffers right after
+  `buffer_ports` (+13.6 ps in top-slip-probe-1 on the routed top); no
+  routed top has measured it yet.
 - Five clock pins of `u_correlator/rec_fields` read 65.7 ps of slew at
-  TT against 60 ps (top-signoff-16, in `signoff/pending`). They hang on a
-  `BUFx16f` driving 10 flops over 61.9 um, which the clock stage estimated
-  at 54.3 ps at SS but its leaf repair did not judge as a leaf.
+  TT against 60 ps (top-signoff-16, in `signoff/pending`). Their net also
+  carried a dummy load of the tree builder, so the shared leaf repair
+  skipped it. The top's clock stage now splits such nets (top-leaf-probe-1:
+  worst register clock pin 51.8 ps at SS on estimated wires, 54.3 ps on
+  that net before); no routed top has measured it yet.
 - One M3 corner-spacing violation on the top after its routed ECO
-  (top-signoff-16, in `signoff/pending`).
+  (top-signoff-16, in `signoff/pending`); not addressed.
 - The top's rtl check (top-signoff-16, in `signoff/pending`): 1 output
-  (`s_axi_awready`) and 242 registers' next states differ from the RTL,
-  most of them the repaired correlator's, with 14 undecided. Release 1.2
-  passed it; the gate-level bench runs pass. Not yet examined.
+  (`s_axi_awready`) and 242 registers' next states differed from the RTL.
+  The points follow registers that synthesis merged (equal code bits, the
+  top bits of the AUX FIFO's binary and Gray pointers, `s_axi_awready`
+  with `s_axi_wready`) or dropped as constant (the correlator's zero
+  record bits and window count bits), whose fan-out then did not pair.
+  The RTL now keeps those bits once or as constants; the check has not
+  been rerun on a layout of it.
 - The rest of signoff-run-11: the top's DRC, flat timing,
   the Liberty check and the target checks had not ended when these
   figures were taken, and the port budgets were not derived again.
@@ -277,10 +293,20 @@ Open:
   the partitions' spine pins, which fall in routing cells wholly inside
   the partitions (signoff-run-10); moving the partitions by one row was
   not tried.
-- The trigger queue loses no record under a trigger in every cycle only
-  while no AUX byte is pending. Around an AUX byte the merge holds every
-  record for up to about 1,330 cycles, so triggers more often than about
-  once in 28 cycles then lose records (interface, Triggers).
+- No bench run now fills the trigger unit's 2,048-record queue, so its
+  loss records are not exercised at the top. The bench's checker of
+  trigger loss records follows the trace FIFO's rule that the interface
+  now gives; it was tried only against a scratch trigger unit with a
+  128-entry queue.
+- The trigger queue's FIFO registers the constant source field and the
+  trigger and loss codes with it, which synthesis may merge or drop as it
+  did the bits that failed the top's rtl check.
+- The partition's descrambler, after an `SCR_POLY` write with the reset
+  code 3 cycles later, gives the first two data blocks keys of neither
+  taps' sequence before it catches up, which the interface allows before
+  38 cycles after the write.
+- The top bench's runs take 72 s in all (bench-5), against the sign-off
+  command's guidance of 40 s (a note, not a failure).
 - Records that the correlator has read and that an AUX reset then empties
   from the stream's path can still give correlator records; only drops in
   the AUX FIFOs and during a timestamp start are carried to it.
@@ -295,10 +321,6 @@ Open:
   miter of the mutant against the RTL passed in a scratch run. The
   sign-off command's own proof does not settle it within its minute, so
   it stays a survivor in the mutant count; the bars pass with it.
-- The twelve top bench runs take about 50 s in all, against the sign-off
-  command's guidance of 40 s (a note, not a failure). The inverted AUX
-  cases added 77 us of simulated time to 1616 us, and sign-off timed the
-  runs at 55 s on a loaded machine (bench-4).
 - The partition's port budgets depart from their derivation
   (specification, section Port budgets, subsection Derivation on the
   release layouts: budgets-12, from the sign-off exports of top-route-15
