@@ -29,7 +29,7 @@ owes the key steps of blocks that took an unfilled key, and the trigger
 unit queues 2,048 records in eight SRAMs. The top's RTL also keeps bits
 that synthesis merged or held constant out of its registers, after the
 rtl check of top-signoff-16. Every top bench run passes on this RTL
-(bench-5, 72 s of runs against the 40 s guidance).
+(bench-5, 71 s of runs against the 40 s guidance).
 
 The partition was rebuilt from an empty folder in signoff-run-12
 (`runs/signoff-run-12.rst`). Every check of its sign-off passed
@@ -305,7 +305,7 @@ Open:
   code 3 cycles later, gives the first two data blocks keys of neither
   taps' sequence before it catches up, which the interface allows before
   38 cycles after the write.
-- The top bench's runs take 72 s in all (bench-5), against the sign-off
+- The top bench's runs take 71 s in all (bench-5), against the sign-off
   command's guidance of 40 s (a note, not a failure).
 - Records that the correlator has read and that an AUX reset then empties
   from the stream's path can still give correlator records; only drops in
