@@ -146,6 +146,6 @@ ci-check-fa37af6,2026-12-30,fa37af6,both,.ci/run from a clean clone,,,,,,,,"HOME
 lane-route-14,2026-12-31,5df823f,ltm_lane,routed (signoff-run-12),31807,6921.2,0.020,0.000,0.027,0,0,"descrambler tables eight rows a cycle, trace FIFO depth by parameter; die 115.344 x 100.440 um (11,585 um2); setup +21 ps after the tree, +20 ps at global routing; hold +27 ps SS, +12 ps FF"
 lane-signoff-17,2026-12-31,80ca510,ltm_lane,signoff run (signoff-run-12),,,0.023,0.000,0.011,,,"27 passed; goals failed only on the stale pending outline row (the goal itself passes at 11,585 um2); row removed and --only size,placement,goals passes; mutants 93.3% and 85.0%; power 30.8 mW"
 top-leaf-probe-1,2026-12-30,897cd1b,ltm_top,probe: clock stage rerun from top-route-17's detailed placement,,,,,,,,"mixed tree net clknet_2_0_0_clock_gated_77 (9 flops and a CKINVDCx5p33 dummy load) split; worst register clock-pin slew 51.8 ps at SS estimated (54.3 ps before)"
-top-sram-groute-1,2026-12-30,dbbfa01,ltm_top,global route with the trigger queue SRAMs (partition views of signoff-run-11),,,-0.034,-0.711,-0.027,failed,,"eight fakeram_256x64 in two columns east of column 3; die 546.480 x 243.540 um (133,090 um2); slip port buffers removed; global routing stopped on congestion (GRT-0116) after 1 h 44 min"
+top-sram-groute-1,2026-12-30,dbbfa01,ltm_top,global route with the trigger queue SRAMs (partition views of signoff-run-11),,,-0.034,-0.711,-0.027,failed,,"eight fakeram_256x64 in two columns east of column 3; die 546.480 x 243.540 um (133,090 um2); slip port buffers removed; global routing stopped after 1 h 44 min (GRT-0116) with 2 overflows at the A2/A3 spine pins; a scratch rerun (30 iterations) routed with none and read -5.9 ps setup, +13 ps hold at FF"
 bench-5,2026-12-31,e54e0cb,ltm_top,bench (signoff --only lock design bench),,,,,,,,"16 of 16 items passed with the trigger queue in SRAM, the descrambler repair, the register-bit RTL change and the trigger loss-record checker of the FIFO rule (also 16 of 16 at c216a9e before the checker change); runs 71 s in all against the 40 s guidance; trigger_aux fails on the RTL of main 92725ce (481 of 13,184 trigger records lost)"
 lane-bench-desc-1,2026-12-30,5f4f9fe,ltm_lane,partition bench (scr_poly_reload),,,,,,,,"seed loads 3 to 26 cycles after an SCR_POLY write: 6 rounds, 54 blocks wrong on the RTL of main, 0 on the repair; 9 seeds with random reset state pass"

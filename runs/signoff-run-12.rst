@@ -66,12 +66,23 @@ clocked from leaf buffers of their own, and the slips' port buffers are
 removed after ``buffer_ports``.
 
 Placement and the tree passed; after the tree's repair the flow read
--34 ps of setup at SS and -27 ps of hold at FF. Global routing then
-stopped after 1 h 44 min on congestion (GRT-0116) and wrote
-6_1_groute_failed.odb. The congestion map was not read in this run, so its
-place is not known; the SRAM aisle, whose eight macros bring about 140
-pins each into 8.1 um, is the first suspect. Detailed routing was not
-started.
+-34 ps of setup at SS and -27 ps of hold at FF (b11: -34 and -26 ps).
+The flow's global routing stage stopped after 1 h 44 min (GRT-0116) with
+2 overflows, both in the capacity-0 routing cells at the spine pins of A2
+and A3 (``lane_scan_link[2]``, ``[3]``) that signoff-run-10 describes, not
+near the SRAMs. A scratch rerun of the same stage with 30 iterations and
+congestion allowed ended with no overflow in 49 min, and after its repair
+read -5.9 ps of setup at SS (``u_hub/rdata[23]``), TNS -8 ps, hold +26 ps
+at SS and +13 ps at FF, +15.7 ps of hold at the SRAM pins at FF, slips
++38.0 to +42.4 ps, and SRAM clock pins at 50.6 to 52.9 ps of slew. That
+rerun's settings are not in the flow. Detailed routing was not started.
+
+Two findings for the next build. Without the slip port buffers, the slip
+ports are driven by an AND gate, which the sign-off command's electrical
+check of port buffers will fail; a NAND2 with an SLVT inverter at the
+port cost 1.5 to 2.6 ps at global routing against the bare gate. Three
+gated correlator leaves were estimated at 93 to 111 ps of slew in this
+run, which did not yet have the top's new leaf split.
 
 Not run
 -------

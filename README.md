@@ -257,11 +257,16 @@ Closed:
 
 Open:
 
-- The top on the current RTL: not built. The floorplan with the trigger
-  queue's eight SRAMs stopped in global routing on congestion
-  (top-sram-groute-1, 1 h 44 min); the congestion map was not read. Its
-  die, 133,090 um2, exceeds the outline goal of 122,240 um2 (in
-  `signoff/pending`).
+- The top on the current RTL: not built. With the trigger queue's eight
+  SRAMs, the flow's global routing stopped on 2 overflows at the spine
+  pins of A2 and A3 (top-sram-groute-1, 1 h 44 min), not near the SRAMs;
+  a scratch rerun of the stage with fewer iterations routed with none
+  (-5.9 ps setup, +13 ps hold at FF). Its die, 133,090 um2, exceeds the
+  outline goal of 122,240 um2 (in `signoff/pending`).
+- Without their port buffers the slip ports are driven by an AND gate,
+  which sign-off's electrical check of port buffers will fail; a NAND2
+  with an inverter at the port is the candidate (1.5 to 2.6 ps at global
+  routing).
 - The partition's sign-off on the current build has no SIGNOFF PASS line:
   every check passed in lane-signoff-17, and the run failed only on the
   stale pending outline row, since removed; it was not run again.
