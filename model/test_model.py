@@ -448,18 +448,37 @@ def test_merge_eligibility_rule():
     a = MergeInput(0)
     b = MergeInput(4)
     a.queue = [pack_record(50, 0, 6, 0)]
-    b.idle = True
-    b.horizon = 50
+    b.show(True, 50)
     assert eligible_input([a, b]) == 0          # lane A0 precedes B0 at equal stamps
-    b.horizon = 49
+    b.show(True, 49)
     assert eligible_input([a, b]) is None       # B0 could still deliver stamp 49
-    b.idle = False
-    b.horizon = 1000
-    assert eligible_input([a, b]) is None       # not idle and empty blocks every selection
     b.queue = [pack_record(50, 4, 6, 0)]
     assert eligible_input([a, b]) == 0
     a.queue = [pack_record(51, 0, 6, 0)]
     assert eligible_input([a, b]) == 1
+
+
+def test_merge_pending_input_keeps_its_horizon():
+    # an AUX input with a byte pending: empty, not idle, last idle at horizon 1000
+    aux = MergeInput(SOURCE_AUX_A)
+    lane = MergeInput(0)
+    aux.show(True, 1000)
+    aux.show(False)
+    lane.queue = [pack_record(stamp, 0, 6, 0) for stamp in (990, 999, 1000, 1001)]
+    left = []
+    while eligible_input([lane, aux]) == 0:
+        left.append(unpack_record(lane.queue.pop(0))[0])
+    assert left == [990, 999]                   # AUX A precedes lane A0 at stamp 1000
+    aux.queue = [pack_record(1000, SOURCE_AUX_A, 6, 0)]
+    assert eligible_input([lane, aux]) == 1     # the byte's record first
+    aux.queue.pop(0)
+    assert eligible_input([lane, aux]) is None  # AUX A could still deliver stamp 1000
+    aux.show(True, 1002)
+    assert eligible_input([lane, aux]) == 0
+    aux.show(False)
+    aux.restart()
+    lane.queue = [pack_record(3, 0, 6, 0)]
+    assert eligible_input([lane, aux]) is None  # after a timestamp start nothing passes a pending input
 
 
 # AUX line

@@ -100,6 +100,16 @@ class MergeInput:
         self.idle = True
         self.horizon = 0
 
+    def show(self, idle, horizon=None):
+        """Take the input's idle flag; an idle input shows its horizon, which it keeps when it leaves idle."""
+        self.idle = idle
+        if idle:
+            self.horizon = horizon
+
+    def restart(self):
+        """Clear the kept horizon, as a timestamp start does."""
+        self.horizon = 0
+
 
 def eligible_input(inputs):
     """Index of the input whose head may leave under the merge rule, or None."""
@@ -115,11 +125,8 @@ def eligible_input(inputs):
             other_rank = SOURCE_RANK[other.source]
             if other.queue:
                 other_stamp = unpack_record(other.queue[0])[0]
-            elif other.idle:
-                other_stamp = other.horizon
             else:
-                ok = False
-                break
+                other_stamp = other.horizon
             diff = stamp_difference(stamp, other_stamp)
             if diff > 0 or (diff == 0 and rank > other_rank):
                 ok = False

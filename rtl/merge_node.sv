@@ -29,8 +29,7 @@ module merge_node #(
   logic [INPUTS-1:0][1:0]  occupancy;
   logic [INPUTS-1:0][1:0]  occupancy_next;
   logic [INPUTS-1:0]       idle_seen;
-  logic [GROUPS-1:0][39:0] horizon;
-  logic [INPUTS-1:0][GROUPS-1:0][1:0] group_order;
+  logic [INPUTS-1:0][39:0] horizon;
   logic [INPUTS-1:0]       has_head;
   logic [INPUTS-1:0]       empty_idle;
   logic [INPUTS-1:0][INPUTS-1:0] before_head;
@@ -92,14 +91,19 @@ module merge_node #(
     return {same_all, below_all ^ stamp[39] ^ other[39]};
   endfunction
 
-  // Register each group's horizon: the count less the group's lag, held at zero until
-  // the count passes the lag. The count arrives one cycle late, so one less is taken off.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_horizon
+  // Register each input's horizon: its group's count less the group's lag while the
+  // input is idle, held once the input leaves idle, and zero until the count passes the
+  // lag. The horizon shown when last idle still bounds every later stamp of the input,
+  // because the lag covers the longest delay from an idle flag to a following stamp.
+  // The count arrives one cycle late, so one less is taken off.
+  for (genvar i = 0; i < INPUTS; i++) begin : g_horizon
+    localparam logic [12:0] LAG = GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13];
+
     always_ff @(posedge clk) begin
-      if (since_early >= GROUP_LAG[13 * g +: 13] - 13'd1) begin
-        horizon[g] <= count_early - 40'(GROUP_LAG[13 * g +: 13] - 13'd1);
-      end else begin
-        horizon[g] <= '0;
+      if (local_reset || since_early < LAG - 13'd1) begin
+        horizon[i] <= '0;
+      end else if (in_idle[i]) begin
+        horizon[i] <= count_early - 40'(LAG - 13'd1);
       end
     end
   end
@@ -117,12 +121,9 @@ module merge_node #(
     assign empty_idle[i] = occupancy[i] == 2'd0 && idle_seen[i];
   end
 
-  // Compare every head with every later input's head, and with every group's horizon;
-  // a tie goes to the earlier input
+  // Compare every head with every later input's head, and with every other input's
+  // horizon; a tie goes to the earlier input
   for (genvar i = 0; i < INPUTS; i++) begin : g_row
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign group_order[i][g] = order(head[i][63:24], horizon[g]);
-    end
     for (genvar j = 0; j < INPUTS; j++) begin : g_column
       if (i < j) begin : g_upper
         logic [1:0] pair;
@@ -134,22 +135,24 @@ module merge_node #(
         assign before_head[i][j] = 1'b1;
       end
       if (i != j) begin : g_other
-        assign before_horizon[i][j] = group_order[i][GROUP_OF[2 * j +: 2]][1] ? (i < j) : group_order[i][GROUP_OF[2 * j +: 2]][0];
+        logic [1:0] bound;
+        assign bound = order(head[i][63:24], horizon[j]);
+        assign before_horizon[i][j] = bound[1] ? (i < j) : bound[0];
       end else begin : g_self
         assign before_horizon[i][j] = 1'b1;
       end
     end
   end
 
-  // An input is eligible when it goes before every other head and every idle
-  // horizon; an empty input that is not idle blocks every selection
+  // An input is eligible when it goes before every other head and every empty
+  // input's horizon
   for (genvar i = 0; i < INPUTS; i++) begin : g_eligible
     logic [INPUTS-1:0] allow;
     for (genvar j = 0; j < INPUTS; j++) begin : g_other_input
       if (i == j) begin : g_self
         assign allow[j] = has_head[i];
       end else begin : g_other
-        assign allow[j] = has_head[j] ? before_head[i][j] : (idle_seen[j] && before_horizon[i][j]);
+        assign allow[j] = has_head[j] ? before_head[i][j] : before_horizon[i][j];
       end
     end
     assign eligible[i] = &allow;
