@@ -92,7 +92,8 @@ max = 11
 figure = "bench_aux_order_error_ns"
 max = 10
 
-# outline from the partitions' starting utilization
+# outline from the partitions' starting utilization, with the two SRAM columns
+# of the trigger queue east of column 3
 [[goal]]
 figure = "die_area_um2"
-max = 122240
+max = 131180
