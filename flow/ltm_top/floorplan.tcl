@@ -166,45 +166,35 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Take the port buffers off the slips, so that each slip's scan_en gate
-# drives its port. The buffer cost 18.7 ps of the slip's window on the
-# routed top-route-17, where the slips of a0 and a1 missed by 1.5 and
-# 0.9 ps, and without it they read 13.6 ps better (top-slip-probe-1).
-# remove_buffers strips every buffer of the design when given no instance
-# or a name that matches none, so the eight are named and counted first.
-set slip_buffers {}
+# Make each slip's port buffer and scan_en gate SLVT. Sign-off wants a buffer
+# at every port, and the buffer cost 18.7 ps of the slip's window on the
+# routed top-route-17, where the LVT pair missed by 1.5 and 0.9 ps.
+set slip_cells {}
+set slip_gates {}
 foreach port [flow_port_names {phy_*_slip}] {
-    set driver [[[$block findBTerm $port] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+    if {![string match BUF*_ASAP7_75t_L [[$buffer getMaster] getName]]} {
         flow_fail "$port has no port buffer"
     }
-    lappend slip_buffers [[$driver getInst] getName]
-}
-if {[llength $slip_buffers] != 8} {
-    flow_fail "found [llength $slip_buffers] slip port buffers, not 8"
-}
-proc top_buffer_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            incr count
+    set gate [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match AND2*_ASAP7_75t_L [[[$gate getInst] getMaster] getName]]} {
+        flow_fail "$port buffer is not driven by its scan_en gate"
+    }
+    lappend slip_gates [$gate getInst]
+    foreach inst [list $buffer [$gate getInst]] {
+        set master [[$inst getMaster] getName]
+        set fast [[ord::get_db] findMaster [string replace $master end end SL]]
+        if {$fast eq "NULL"} {
+            flow_fail "no SLVT twin of $master"
         }
-    }
-    return $count
-}
-set buffers_before [top_buffer_count]
-remove_buffers {*}$slip_buffers
-set removed [expr {$buffers_before - [top_buffer_count]}]
-if {$removed != 8} {
-    flow_fail "remove_buffers took $removed buffers out, not the 8 slip port buffers"
-}
-foreach port [flow_port_names {phy_*_slip}] {
-    set gate [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-    if {![string match AND2* [[$gate getMaster] getName]]} {
-        flow_fail "$port is driven by [[$gate getMaster] getName], not its scan_en gate"
+        $inst swapMaster $fast
+        lappend slip_cells "[$inst getName] [$fast getName]"
     }
 }
-puts "FLOW removed the slip port buffers [join $slip_buffers {, }]"
+if {[llength $slip_cells] != 16} {
+    flow_fail "swapped [llength $slip_cells] slip cells, not 16"
+}
+puts "FLOW slip port buffers and gates made SLVT: [join $slip_cells {, }]"
 
 # Keep the PHY port buffers alone in the margins along the south and north edges
 set core [$block getCoreArea]
@@ -215,18 +205,21 @@ odb::dbBox_create $band [$core xMin] [$core yMin] [$core xMax] $margin
 odb::dbBox_create $band [$core xMin] [expr {round($die_height * $dbu) - $margin}] [$core xMax] [$core yMax]
 # The placers keep other cells out only of a region that has a group: with
 # the region alone, 55 AUX FIFO cells were placed in the south margin, 100 um
-# from their clock gates (top-route-1). Each slip's scan_en gate, which
-# drives its port, is kept there too, since the band has the only rows near
-# the partitions' slip pins and the spine's rows are 100 um away.
+# from their clock gates (top-route-1)
 set band_group [odb::dbGroup_create $band phy_margins]
 foreach port [flow_port_names {phy_*}] {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {![[$iterm getInst] isBlock]} {
             $band addInst [$iterm getInst]
             $band_group addInst [$iterm getInst]
-            if {[string match *_slip $port]} {
-                puts "FLOW slip gate [[$iterm getInst] getName] kept in the PHY band"
-            }
         }
     }
+}
+
+# Keep each slip's scan_en gate beside its port buffer. The band has the only
+# rows near the partitions' slip pins, and the spine's rows are 100 um away.
+foreach gate $slip_gates {
+    $band addInst $gate
+    $band_group addInst $gate
+    puts "FLOW slip gate [$gate getName] kept in the PHY band"
 }
