@@ -368,11 +368,11 @@ The stream carries one record per cycle while ``rec_ready`` is high.
 Drive ``rec_ready`` from a flop in the sink.
 ``rec_valid`` stays high with ``rec_data`` unchanged until the record is
 taken.
-A record reaches the stream some tens of cycles after its stamp, and lane
-records are held back for up to about one AUX bit period around each AUX
-byte, until the byte's own record can go first (specification, section
-Merge).
-Size the sink's buffering for these bursts.
+A record reaches the stream some tens of cycles after its stamp.
+Records stamped after an AUX byte's line event are held back for up to
+about one AUX bit period, until the byte's own record can go first, while
+earlier records keep the stream at one record per cycle (specification,
+section Merge).
 
 Timestamps are 40 bits wide and wrap every 2^40 cycles, about 1,100 s.
 The stream is in timestamp order, so a record whose stamp is smaller than

@@ -317,12 +317,10 @@ allows it:
 
 * j holds a head with stamp s_j, and s < s_j, or s = s_j and i precedes j
   in the tie order, or
-* j is empty and idle with horizon h_j, and s < h_j, or s = h_j and i
-  precedes j.
+* j is empty with horizon h_j, and s < h_j, or s = h_j and i precedes j.
 
-A head whose stamp equals the horizon of an idle input is therefore eligible
-only if it precedes that input in the tie order.
-An input that is empty and not idle blocks every selection.
+A head whose stamp equals the horizon of an empty input is therefore
+eligible only if it precedes that input in the tie order.
 The selected head moves into the node's output register when that register
 can load, and the output register (valid, data, idle) is the sender of the
 next link.
@@ -347,7 +345,18 @@ The result is correct while the two lie within 2^39 cycles of each other
 Horizons
 ~~~~~~~~
 
-The horizon of an idle input is the top's count less that input's lag.
+Each input keeps its horizon in a 40-bit register.
+While the input's idle flag is seen, the register takes the top's count less
+the input's lag.
+When the input leaves idle, the register holds the horizon that it showed
+last.
+That horizon still bounds every later stamp of the input, because the lag
+covers the longest delay from an idle flag to a following stamp, so an input
+that is empty and not idle holds back only the records stamped at or after
+its last horizon.
+The register is cleared at reset and in every cycle in which the count less
+the lag is held at zero after a timestamp start (see below).
+
 The lag of an input is the largest difference, over everything upstream,
 between the count when an idle flag arrives at this skid buffer and the
 stamp of a record that follows it.
@@ -385,15 +394,18 @@ AUX input's idle flag while busy is seen, from the byte's line event until
 its record is in the FIFO.
 An idle AUX input then bounds later stamps by the stamp lag and the two
 flops of the idle flag.
+While a byte is pending, the AUX input keeps the horizon that it showed
+before the byte's line event, so records stamped before the byte keep
+leaving at one per cycle.
 The correlator stamps a record when it is queued, after its idle flag has
 reached the node.
 The trigger unit's record carries the capture count of its block.
 
 With no AUX traffic, a lane record waits on average 54 cycles from its stamp
 to the stream, most of it the chain lag of column 3.
-Around each AUX byte, lane records are held for up to about 1,330 cycles.
-The byte's record is made one bit period after its line event, and the
-order rule keeps every later lane record behind it until then.
+Lane records stamped after an AUX byte's line event are held for up to
+about 1,330 cycles, because the byte's record is made one bit period after
+its line event and goes first.
 
 Near zero and across the wrap (D3).
 A stamp or horizon of the form count less L is clamped at zero only until the
@@ -415,8 +427,9 @@ Sources in the spine
 
 The trigger unit queues up to 2,048 records in a trace FIFO of the lane's
 design, with four ``fakeram_256x64`` SRAMs in each of its two banks.
-Around an AUX byte every later record is held for up to about 1,330 cycles
-(see Horizons), so at one trigger record per cycle the queue must hold
+Around an AUX byte every record stamped after the byte's line event is held
+for up to about 1,330 cycles (see Horizons), so at one trigger record per
+cycle the queue must hold
 about 1,330 records, and 40 more that wait for the column 3 chain horizon.
 A record fired in cycle m carries the stamp m - 7 and, without AUX
 traffic, leaves the unit once that horizon (lag 47) has passed it, in
@@ -751,14 +764,15 @@ At the top the five merge nodes are the largest units.
 The trigger unit's queue is in SRAMs, so the top synthesizes to 38,183
 cells (top-sram-groute-1) instead of the 44,213 of its former 48-entry
 queue of flops.
-Of a three-input node's 543 flops, 384 are its skid buffers, two 64-bit
+Of a three-input node's 583 flops, 384 are its skid buffers, two 64-bit
 entries per input as section Merge requires of every link, 64 are its
-output register and 80 its two 40-bit horizons.
+output register and 120 the 40-bit horizons of its inputs.
 In one cycle it compares the three heads pair by pair and each head with
-both horizons, which are nine comparisons of 40-bit stamps modulo 2^40, and
-it loads each 64-bit head from its input or from the second entry.
-The node of column 3 has a fourth input for the trigger unit's records and
-a third horizon group, so it holds 715 flops and makes 18 comparisons.
+the horizons of the other two inputs, which are nine comparisons of 40-bit
+stamps modulo 2^40, and it loads each 64-bit head from its input or from
+the second entry.
+The node of column 3 has a fourth input for the trigger unit's records, so
+it holds 755 flops and makes 18 comparisons.
 Each AUX crossing FIFO keeps eight 27-bit entries with a 40-bit arrival
 stamp for each, which makes it the next largest unit.
 
