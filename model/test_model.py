@@ -476,6 +476,13 @@ def test_merge_pending_input_keeps_its_horizon():
     aux.show(True, 1002)
     assert eligible_input([lane, aux]) == 0
     aux.show(False)
+    aux.push(pack_record(1010, SOURCE_AUX_A, 6, 0))
+    aux.queue.pop(0)
+    lane.queue = [pack_record(1009, 0, 6, 0), pack_record(1010, 0, 6, 0)]
+    assert eligible_input([lane, aux]) == 0     # a delivered stamp bounds later ones
+    lane.queue.pop(0)
+    assert eligible_input([lane, aux]) is None
+    aux.show(False)
     aux.restart()
     lane.queue = [pack_record(3, 0, 6, 0)]
     assert eligible_input([lane, aux]) is None  # after a timestamp start nothing passes a pending input

@@ -106,6 +106,12 @@ class MergeInput:
         if idle:
             self.horizon = horizon
 
+    def push(self, word):
+        """Take a record; its stamp bounds every later stamp of the input."""
+        self.queue.append(word)
+        if not self.idle:
+            self.horizon = unpack_record(word)[0]
+
     def restart(self):
         """Clear the kept horizon, as a timestamp start does."""
         self.horizon = 0

@@ -30,6 +30,9 @@ module merge_node #(
   logic [INPUTS-1:0][1:0]  occupancy_next;
   logic [INPUTS-1:0]       idle_seen;
   logic [INPUTS-1:0][39:0] horizon;
+  logic [INPUTS-1:0][1:0]  horizon_age;
+  logic [INPUTS-1:0]       horizon_live;
+  logic                    epoch_seen;
   logic [INPUTS-1:0]       has_head;
   logic [INPUTS-1:0]       empty_idle;
   logic [INPUTS-1:0][INPUTS-1:0] before_head;
@@ -92,10 +95,11 @@ module merge_node #(
   endfunction
 
   // Register each input's horizon: its group's count less the group's lag while the
-  // input is idle, held once the input leaves idle, and zero until the count passes the
-  // lag. The horizon shown when last idle still bounds every later stamp of the input,
-  // because the lag covers the longest delay from an idle flag to a following stamp.
-  // The count arrives one cycle late, so one less is taken off.
+  // input is idle, else the stamp of each record that it delivers, and zero until the
+  // count passes the lag. Either value bounds every later stamp of the input, because
+  // the lag covers the longest delay from an idle flag to a following stamp and each
+  // input's records come in stamp order. The count arrives one cycle late, so one less
+  // is taken off.
   for (genvar i = 0; i < INPUTS; i++) begin : g_horizon
     localparam logic [12:0] LAG = GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13];
 
@@ -104,8 +108,30 @@ module merge_node #(
         horizon[i] <= '0;
       end else if (in_idle[i]) begin
         horizon[i] <= count_early - 40'(LAG - 13'd1);
+      end else if (push[i]) begin
+        horizon[i] <= in_data[i][63:24];
       end
     end
+  end
+
+  // Retire a horizon after two to three steps of count bit 37, between 2^38 and
+  // 1.5 x 2^38 cycles after it was loaded. The modulo compare holds only within 2^39
+  // cycles, so an input that stays empty and busy that long blocks every selection.
+  always_ff @(posedge clk) begin
+    epoch_seen <= count_early[37];
+  end
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (local_reset || since_early < GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13] - 13'd1 ||
+          in_idle[i] || push[i]) begin
+        horizon_age[i] <= '0;
+      end else if (count_early[37] != epoch_seen && horizon_age[i] != 2'd3) begin
+        horizon_age[i] <= horizon_age[i] + 2'd1;
+      end
+    end
+
+    assign horizon_live[i] = horizon_age[i] != 2'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -145,14 +171,14 @@ module merge_node #(
   end
 
   // An input is eligible when it goes before every other head and every empty
-  // input's horizon
+  // input's live horizon
   for (genvar i = 0; i < INPUTS; i++) begin : g_eligible
     logic [INPUTS-1:0] allow;
     for (genvar j = 0; j < INPUTS; j++) begin : g_other_input
       if (i == j) begin : g_self
         assign allow[j] = has_head[i];
       end else begin : g_other
-        assign allow[j] = has_head[j] ? before_head[i][j] : before_horizon[i][j];
+        assign allow[j] = has_head[j] ? before_head[i][j] : (horizon_live[j] && before_horizon[i][j]);
       end
     end
     assign eligible[i] = &allow;
