@@ -348,14 +348,21 @@ Horizons
 Each input keeps its horizon in a 40-bit register.
 While the input's idle flag is seen, the register takes the top's count less
 the input's lag.
-When the input leaves idle, the register holds the horizon that it showed
-last.
-That horizon still bounds every later stamp of the input, because the lag
-covers the longest delay from an idle flag to a following stamp, so an input
-that is empty and not idle holds back only the records stamped at or after
-its last horizon.
+When the input is not idle, the register takes the stamp of each record that
+the input delivers, and holds its value between records.
+Both values bound every later stamp of the input, because the lag covers the
+longest delay from an idle flag to a following stamp and every input's
+records arrive in stamp order.
+An input that is empty and not idle therefore holds back only the records
+stamped at or after its horizon.
 The register is cleared at reset and in every cycle in which the count less
 the lag is held at zero after a timestamp start (see below).
+
+A horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles (two to three
+steps of count bit 37) is retired, and the input then blocks every selection
+until it is idle or delivers a record.
+The modulo compare holds only while the two stamps lie within 2^39 cycles, so
+an older horizon would let a head pass it that the input could still precede.
 
 The lag of an input is the largest difference, over everything upstream,
 between the count when an idle flag arrives at this skid buffer and the
