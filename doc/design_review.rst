@@ -16,6 +16,9 @@ showed, and the row after them is a case of that review that was not taken.
 Rows R3-1 to R3-5 came from a review of the plan as revised for the closure
 pass (joint reset, PHY clocking and budgets, power mesh), made from the
 requirements and the specification alone; it found the joint reset sound.
+Rows R4-1 to R4-8 came from a review of the trigger queue in SRAMs and of
+the merge nodes' kept horizons, whose cases were worked on the RTL in small
+simulations of the merge chain and the trigger unit.
 
 A test is named by its bench run, its Murphi model (protocol models
 document) or its SBY proof, and a run by its name in the table of runs.
@@ -459,5 +462,163 @@ pass on the RTL.
      - Both figures corrected.
      - fixed
      - specification, section Port budgets, subsection PHY window
+   * - R4-1
+     - A kept horizon more than 2^39 cycles old lets later records pass.
+       Lane A0 writes a per-block record every 6.6 cycles, and each waits
+       at least 25 cycles in the column 0 node for the chain horizon, so
+       that node is never idle while the mode is on.
+       The chain inputs of columns 1 to 3 then keep the horizon of the cycle
+       in which the mode began.
+       After 2^39 cycles (9.2 minutes) without a timestamp start, the modulo
+       compare puts every new stamp before that horizon.
+       For the next 2^39 cycles a record of lanes A1 to B3 or of the trigger
+       unit leaves as soon as its chain input is empty, ahead of A0 records
+       stamped up to about 25 cycles earlier.
+       In a simulation of a column 1 node with the count 2^39 + 1,000 cycles
+       past the kept horizon, a lane record left 6 cycles before a chain
+       record stamped 8 cycles earlier, which the node of the former rule
+       held back.
+     - high
+     - Retire a kept horizon once the count is 2^38 past it, so that the
+       empty input blocks as before (one more comparison per input, or a
+       two-bit age stepped by bit 38 of the count), or carry a bound through
+       busy nodes as R4-2 proposes.
+       Operating limit D6 covers sink stalls only.
+     - open
+     - none yet, since no bench run lasts 2^39 cycles, so it needs a node
+       test with the count preset past the kept horizon
+   * - R4-2
+     - Two AUX holds in a row overflow the trigger queue.
+       An AUX B byte's line event comes less than one hold after the event
+       of an AUX A last byte.
+       The west node stays busy from A's event until B's record, so the
+       chain inputs downstream keep the horizon from before A's event, and
+       trigger records stamped after it wait for B's record.
+       At the slowest accepted bit period (1.26 us) that is about 3,300
+       cycles instead of the 1,650 of one hold.
+       In a simulation of the five merge nodes and the trigger unit, with the
+       AUX inputs presenting each byte's record one hold after its event, the
+       lanes not recording and triggers in 7 of 10 cycles, the queue filled
+       and lost 269 trigger records with B's event 1,600 cycles after A's
+       (933 at 9 of 10).
+       At 1 us a bit, with the events 1,300 cycles apart, 8 of 10 lost 105.
+       One hold alone peaked at 1,491 records at 9 of 10.
+     - high
+     - Let a busy node pass a bound downstream, the least of its heads and
+       of its inputs' horizons less its own latency, so that a kept chain
+       horizon follows the pending byte and not the last idle chain.
+       This also retires R4-1.
+       Otherwise size the queue for two holds (about 3,350 records, so 4,096
+       in 16 SRAMs), or limit the interface's promise to 0.6 trigger records
+       per cycle while both AUX lines are active.
+     - open
+     - none, since ``trigger_aux`` offers one trigger record per block (0.15
+       a cycle) and its queue peaks near 250 of the 2,048 records
+   * - R4-3
+     - The merge models check the former rule.
+       Both still make an empty input that is not idle block its node, and
+       the protocol models document lists that as a rule that the models
+       needed, so ``make model`` passes on a rule that the RTL no longer has.
+       A copy of ``merge_messages`` with kept horizons (a kept age per link,
+       aged with the records and cleared by the start) found no fault in 30.3
+       million states, its covers of a lane passing a busy, empty input
+       included, but ran for 758 s on two threads.
+       Its ages cannot hold a horizon half the counter behind, so it cannot
+       show R4-1.
+     - medium
+     - Add the kept horizon to both models, cut the message model down to
+       five minutes, and replace the rule in the document's list.
+       The document must say that the ages leave out the 2^39 limit.
+     - open
+     - ``merge_messages`` and ``merge_link_cycle`` with kept horizons, not
+       yet written
+   * - R4-4
+     - The outline goal has less margin than one partition step.
+       The goal of 131,180 um2 leaves 105 um2 over the die of 543.024 x
+       241.380 um (131,075 um2) on the partition of signoff-run-12
+       (115.344 x 100.440 um).
+       The partition's floorplan recomputes its width from the cell area in
+       0.432 um steps, and at most about 23 um2 more cells (0.5%) add a
+       step, which widens the die to 544.752 um and 131,492 um2.
+       A height step of 1.08 um gives 543.024 x 243.540 um (132,248 um2),
+       and the partition of signoff-run-11 gives 133,090 um2.
+     - medium
+     - Fix the partition's outline at 115.344 x 100.440 um instead of
+       recomputing it from the cell area.
+       At 53% plus or minus 1%, the utilization check then takes about
+       79 um2 of cell change either way.
+     - open
+     - goals check of the top's ``signoff run`` (``die_area_um2``), and
+       the utilization item of the partition's floorplan check
+   * - R4-5
+     - The top's power leaves out the SRAM estimate.
+       The top's configuration gives each partition its 31.6 mW and
+       ``fakeram_256x64`` nothing, and its locked limits have no power
+       table, so power and static IR drop at the top count the eight
+       trigger queue SRAMs at their kit model's power alone.
+       The requirements assume 4 mW for each, 32 mW in all, which the
+       partition's limits add for its own SRAMs.
+       The last top figure was 1.85% of the 2.0% share on VDD at 263.4 mW,
+       without these SRAMs.
+     - medium
+     - Add ``fakeram_256x64 = 4.0`` to the top's ``macro_mw`` beside the
+       partitions, and take power and IR drop again.
+       The SRAM power of the specification becomes 152 mW.
+     - open
+     - power and IR checks of the top's ``signoff run``
+   * - R4-6
+     - The floorplan check does not hold the trigger queue SRAMs.
+       At the top, ``scripts/check_floorplan.py`` counts only the partitions'
+       SRAMs (8 x 3 against 24) and reads nothing of the eight
+       ``fakeram_256x64`` but their halos.
+       A floorplan with all eight in R0, so that the west column's pins face
+       the partitions instead of the aisle, or with the east column off the
+       core edge, passes every item.
+     - medium
+     - Check the eight at the top: their count, the orientation by column
+       and half (MY and R180 west, R0 and MX east), the east column flush
+       with the core edge, the stacks against the spine with the 0.96 um
+       gap, and the pins facing the aisle.
+       Count 32 SRAMs at the top.
+     - open
+     - floorplan check in CI
+   * - R4-7
+     - A pending row will fail the top's next sign-off.
+       The pending list still holds ``ltm_top:goals:die_area_um2`` for
+       133,090 against 122,240 um2.
+       On the current partition the die is 131,075 um2, inside the goal of
+       131,180 um2, so the next top run fails on a row under which nothing
+       fails, as lane-signoff-17 did.
+       The README's table of targets still gives the goal as 122,240 um2.
+     - low
+     - Remove the row with the top's next build on this partition, unless
+       R4-4 puts the die over the goal, and give the README the new goal.
+     - open
+     - goals check of the top's ``signoff run``
+   * - R4-8
+     - Text still describes the former design.
+       In the specification, Selection makes an empty input that is not
+       idle block every selection, and Selection and Horizons give only an
+       idle input a horizon.
+       Stalls says that a busy flag can hold an eligible record back again,
+       which a kept horizon rules out, since it never falls.
+       Size gives 80 horizon flops for a three-input node (now 120, and 583
+       flops in all), 715 flops at column 3 (now 755) and 24 SRAMs (now 32).
+       Die and spine gives the die of signoff-run-11's partition
+       (546.480 x 243.540 um, 8.9% over 122,240 um2), and the partition
+       table gives 113.184 x 99.360 um.
+       Sources in the spine, the trigger unit's comment and the README give
+       a hold of about 1,330 cycles, the figure at 1 us a bit.
+       At 1.26 us it is about 1,650, because a last byte's record comes 2.5
+       half-bits of 63 samples after its event.
+       Power and IR drop counts 120 mW for 24 SRAMs, and the protocol models
+       document keeps the former rule in its list.
+     - low
+     - Bring these sections in line with the RTL and the die of
+       signoff-run-12.
+     - open
+     - specification, sections Selection, Horizons, Stalls, Size, Die and
+       spine, Sources in the spine, and Power and IR drop, and the protocol
+       models document
 
 The three Murphi models found no fault against the design.
