@@ -824,23 +824,23 @@ rows (96 um).
      - 2 x (16.72 + 2) x (84 + 2)
      - 3,220 um2
    * - core area
-     - 4,012.8 / 0.53 + 3,220
-     - 10,791 um2
+     - 4,169.3 / 0.53 + 3,220
+     - 11,087 um2
    * - core height
-     - square root of 10,791 / 1.16 (96.45 um), rounded up to 1.08 um steps
-     - 97.200 um
+     - square root of 11,087 / 1.16 (97.76 um), rounded up to 1.08 um steps
+     - 98.280 um
    * - core width
-     - 10,791 / 97.200, rounded up to 0.432 um steps, which makes the
-       core 10,792 um2
-     - 111.024 um
+     - 11,087 / 98.280, rounded up to 0.432 um steps, which makes the
+       core 11,124 um2
+     - 113.184 um
    * - partition
      - core and a 1.08 um margin on each side
-     - 113.184 x 99.360 um
+     - 115.344 x 100.440 um
    * - cells over the free area
-     - 4,012.8 / (10,792 - 3,220)
+     - 4,169.3 / (11,124 - 3,220)
      - 53%
    * - cells and SRAMs over the core
-     - (4,012.8 + 2,809.0) / 10,792
+     - (4,169.3 + 2,809.0) / 11,124
      - 63%
 
 When the cell area changes, the flow recomputes the width at the same
@@ -864,11 +864,11 @@ Vertical sizes are on the 0.27 um row grid.
      - Derivation
      - um
    * - die width
-     - 6.048 + 4 x 116.208 + 3 x 8.208 + 4.32 + 2 x 16.72 + 12.136 + 1.08
-     - 546.480
+     - 6.048 + 4 x 115.344 + 3 x 8.208 + 4.32 + 2 x 16.72 + 12.136 + 1.08
+     - 543.024
    * - die height
-     - 2 x 5.13 + 2 x 101.52 + 30.24
-     - 243.540
+     - 2 x 5.13 + 2 x 100.44 + 30.24
+     - 241.380
    * - PHY margins, south and north
      - port buffers and the slips' scan_en gates only
      - 5.130
@@ -891,14 +891,17 @@ Vertical sizes are on the 0.27 um row grid.
      - core margin, beside the east SRAM column
      - 1.080
 
-The partitions are those of the repaired RTL, 116.208 x 101.520 um.
-The die is 546.480 x 243.540 um (133,090 um2), 2.24 to 1.
-It is 8.9% over the outline goal of 122,240 um2, because the eight SRAMs of
-the trigger queue add two SRAM columns, their halos and an aisle of rows
-(45 um) east of column 3, where the die ended 6 um past the partitions
-before.
+The partitions are 115.344 x 100.440 um.
+The die is 543.024 x 241.380 um (131,075 um2), 2.25 to 1, inside the
+outline goal of 131,180 um2.
+The eight SRAMs of the trigger queue add two SRAM columns, their halos and
+an aisle of rows (45 um) east of column 3, where the die ended 6 um past the
+partitions before.
+The goal leaves 105 um2, less than one 0.432 um step of the partitions'
+width (417 um2 of die), so a partition that grows by about 23 um2 of cells
+puts the die over the goal.
 Column c holds A(c) and B(c), and its partitions start at
-x = 6.048 + 124.416c um.
+x = 6.048 + 123.552c um.
 The channel between A1 and A2 carries the ``core_clk`` trunk from the pin to
 the spine, and the other channels carry only the top's straps.
 Rows narrower than 5 um are dropped, so the channels and the side margins
@@ -2146,7 +2149,8 @@ The partitions draw their current through the M7 straps that land on their
 M6 pins, so the mesh above them carries most of the top's drop.
 
 The SRAMs count 4 mW per 256x64 and 7 mW per 256x128 (estimates), which is
-15 mW per partition and 120 mW for all eight.
+15 mW per partition, 120 mW for all eight, and 32 mW for the trigger queue's
+eight SRAMs at the top.
 The logic's power is computed from the activity of the sustained workload
 run at TT.
 A partition draws 31.6 mW (lane-signoff-14), of which 16.6 mW is its logic,
