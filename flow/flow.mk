@@ -15,7 +15,7 @@ level_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 
 .PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane views-early-ltm_lane \
 	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top eco-ltm_top \
-	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-flow-bad \
+	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-floorplan-top-bad check-flow-bad \
 	check-scan-ltm_lane check-scan-ltm_top check-scan-bad FORCE
 FORCE:
 
@@ -194,7 +194,7 @@ gds-ltm_lane: $(FLOW_BUILD)/ltm_lane/6_final.gds
 views-ltm_lane: $(LANE_VIEWS)
 views-early-ltm_lane: $(LANE_VIEWS_EARLY)
 synth-ltm_top: $(FLOW_BUILD)/ltm_top/1_synth.v
-place-ltm_top: $(FLOW_BUILD)/ltm_top/reports/4_detail.figures check-floorplan-ltm_top
+place-ltm_top: $(FLOW_BUILD)/ltm_top/reports/4_detail.figures check-floorplan-ltm_top check-floorplan-top-bad
 route-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.odb
 gds-ltm_top: $(FLOW_BUILD)/ltm_top/6_final.gds
 eco-ltm_top: $(FLOW_BUILD)/ltm_top/6_6_eco_fast.odb
@@ -234,6 +234,20 @@ check-floorplan-bad: $(FLOW_BUILD)/ltm_lane/3_place.odb
 		grep -q "^FAIL $$item" $(FLOW_BUILD)/ltm_lane/checks/bad.log \
 			|| { echo "check-floorplan-bad: no failure for $$item"; exit 1; }; done
 	@echo "check-floorplan-bad: the bad floorplan was caught"
+
+# Show that the top's floorplan check catches a turned and a lifted trigger
+# queue SRAM
+TOP_BAD := $(FLOW_BUILD)/ltm_top/checks/floorplan_bad
+check-floorplan-top-bad: $(FLOW_BUILD)/ltm_top/3_place.odb $(FLOW_BUILD)/ltm_lane/3_place.odb
+	$(OPENROAD) -python -exit tests/cases/floorplan_top_bad.py $< $(TOP_BAD).odb
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py ltm_top $(TOP_BAD).odb \
+		--partition $(FLOW_BUILD)/ltm_lane/3_place.odb > $(TOP_BAD).log 2>&1; then \
+		echo "check-floorplan-top-bad: the bad floorplan passed"; exit 1; fi
+	@grep -E "^FAIL" $(TOP_BAD).log
+	@for item in "trigger queue SRAM orientation" "trigger queue SRAM stacks"; do \
+		grep -q "^FAIL $$item" $(TOP_BAD).log \
+			|| { echo "check-floorplan-top-bad: no failure for $$item"; exit 1; }; done
+	@echo "check-floorplan-top-bad: the bad floorplan was caught"
 
 # Show that the flow's own checks catch bad constraints, macros, supplies and
 # wide-wire rules

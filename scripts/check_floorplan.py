@@ -10,8 +10,11 @@ import odb
 
 TARGETS = {
     "ltm_lane": {"utilization": 0.53, "top_layer": "M6", "halo_um": 2.0},
-    "ltm_top": {"top_layer": "M7", "halo_um": 2.0, "channel_um": 12.0, "srams": 24},
+    "ltm_top": {"top_layer": "M7", "halo_um": 2.0, "channel_um": 12.0, "lane_srams": 24, "queue_srams": 8,
+                "srams": 32},
 }
+# trigger queue SRAM orientation by bank, west and east column
+QUEUE_ORIENTATIONS = {0: ("MY", "R0"), 1: ("R180", "MX")}
 UTILIZATION_TOLERANCE = 0.01
 
 results = []
@@ -238,16 +241,116 @@ def check_top(block, settings, partition):
             wrong.append(f"{name} has no side")
     report("pin side", not wrong, f"{len(wrong)} pins off their edge" + (f", first {wrong[0]}" if wrong else ""))
 
-    # SRAMs in the placed partitions
+    check_queue(block, settings, rects)
+
+    # SRAMs in the placed partitions and the trigger queue
+    queue = len([inst for inst in macros(block) if inst.getMaster().getName().startswith("fakeram")])
     if partition:
         _, lane_block = load(partition)
         per_lane = len([inst for inst in macros(lane_block) if inst.getMaster().getName().startswith("fakeram")])
-        report("SRAMs", per_lane * len(lanes) == target["srams"],
-               f"{len(lanes)} partitions of {per_lane} SRAMs, target {target['srams']}")
+        total = per_lane * len(lanes) + queue
+        counts = (per_lane * len(lanes), queue, total)
+        report("SRAMs", counts == (target["lane_srams"], target["queue_srams"], target["srams"]),
+               f"{len(lanes)} partitions of {per_lane} SRAMs and {queue} in the trigger queue, {total} in all, "
+               f"target {target['lane_srams']} and {target['queue_srams']}, {target['srams']} in all")
     else:
-        report("SRAMs", False, "no partition database given")
+        report("SRAMs", False, f"{queue} in the trigger queue, no partition database given")
     report("die", True, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     check_routing_layers(block, "ltm_top")
+
+
+def check_queue(block, settings, lanes):
+    master = settings.get("floorplan_sram_master")
+    halo = float(settings["floorplan_halo"])
+    core = box(block, block.getCoreArea())
+
+    # eight SRAMs by bank and index
+    srams = {}
+    strays = []
+    for inst in macros(block):
+        if inst.getMaster().getName() != master:
+            continue
+        match = re.search(r"g_bank\\?\[(\d)\\?\]\.g_sram\\?\[(\d)\\?\]", inst.getName())
+        key = (int(match.group(1)), int(match.group(2))) if match else None
+        if key in srams or key not in [(bank, index) for bank in (0, 1) for index in range(4)]:
+            strays.append(inst.getName())
+        else:
+            srams[key] = inst
+    missing = [f"bank {bank} SRAM {index}" for bank in (0, 1) for index in range(4) if (bank, index) not in srams]
+    report("trigger queue SRAMs", not missing and not strays,
+           f"{len(srams)} {master} in banks 0 and 1" + (f", missing {', '.join(missing)}" if missing else "") +
+           (f", {len(strays)} outside the queue's banks, first {strays[0]}" if strays else ""))
+    if missing:
+        return
+    rects = {key: box(block, inst.getBBox()) for key, inst in srams.items()}
+    columns = {"west": (0, 2), "east": (1, 3)}
+
+    # orientation: every SRAM's pins face the aisle
+    wrong = []
+    for (bank, index), inst in sorted(srams.items()):
+        expected = QUEUE_ORIENTATIONS[bank][index % 2]
+        if inst.getOrient() != expected:
+            wrong.append(f"bank {bank} SRAM {index} is {inst.getOrient()}, target {expected}")
+    report("trigger queue SRAM orientation", not wrong,
+           "; ".join(wrong) if wrong else "west column MY and R180, east column R0 and MX")
+
+    # columns and facing pairs
+    edges = {name: sorted({round(rects[(bank, index)][0], 3) for bank in (0, 1) for index in members})
+             for name, members in columns.items()}
+    aligned = all(len(xs) == 1 for xs in edges.values())
+    report("trigger queue SRAM columns", aligned,
+           ", ".join(f"{name} at x = {' and '.join(f'{x:.3f}' for x in xs)} um" for name, xs in edges.items()))
+    unpaired = [f"bank {bank} SRAMs {index} and {index + 1}" for bank in (0, 1) for index in (0, 2)
+                if abs(rects[(bank, index)][1] - rects[(bank, index + 1)][1]) > 1e-3]
+    report("trigger queue SRAM pairs", not unpaired,
+           f"{len(unpaired)} of 4 pairs not level" + (f", first {unpaired[0]}" if unpaired else "") +
+           ", target SRAMs 0 and 1, and 2 and 3, of each bank side by side")
+    east = [rects[(bank, index)][2] for bank in (0, 1) for index in columns["east"]]
+    report("trigger queue east column", all(abs(x - core[2]) < 1e-3 for x in east),
+           f"east sides at {min(east):.3f} to {max(east):.3f} um, core edge at {core[2]:.3f} um")
+
+    # stacks: SRAMs 0 and 1 against the spine, 2 and 3 beyond them
+    gap = float(settings["floorplan_sram_gap"])
+    stacks = []
+    for bank in (0, 1):
+        for near in (0, 1):
+            inner, outer = rects[(bank, near)], rects[(bank, near + 2)]
+            spacing = inner[1] - outer[3] if bank == 0 else outer[1] - inner[3]
+            if abs(spacing - gap) > 1e-3 or abs(inner[0] - outer[0]) > 1e-3:
+                stacks.append(f"bank {bank} SRAMs {near} and {near + 2} {spacing:.3f} um apart")
+    report("trigger queue SRAM stacks", not stacks,
+           ("; ".join(stacks) if stacks else "four stacks of two") + f", gap target {gap:.3f} um")
+
+    # aisle of rows between the columns
+    # Tap cell insertion drops rows narrower than tap_row_min_width, so a
+    # narrower aisle would hold none of the queue's hold buffers.
+    minimum = float(settings["tap_row_min_width"])
+    west_side = max(rects[(bank, index)][2] for bank in (0, 1) for index in columns["west"]) + halo
+    east_side = min(rects[(bank, index)][0] for bank in (0, 1) for index in columns["east"]) - halo
+    rows = [box(block, row.getBBox()) for row in block.getRows()]
+    aisle_rows = [row for row in rows if row[0] >= west_side - 1e-3 and row[2] <= east_side + 1e-3]
+    row_width = min((row[2] - row[0] for row in aisle_rows), default=0.0)
+    aisle = east_side - west_side
+    report("trigger queue aisle", aisle >= minimum and len(aisle_rows) > 0 and row_width >= minimum,
+           f"{aisle:.3f} um between the halos, {len(aisle_rows)} rows of at least "
+           f"{row_width:.3f} um, target at least {minimum} um")
+
+    # spine and partitions
+    # The stacks stand against the spine edges, so their halos reach into the
+    # spine but their bodies must not.
+    spine_south = max(lanes[f"u_lane_a{index}"][3] for index in range(4))
+    spine_north = min(lanes[f"u_lane_b{index}"][1] for index in range(4))
+    inside = [f"bank {bank} SRAM {index}" for (bank, index), rect in sorted(rects.items())
+              if (rect[3] > spine_south + 1e-3 if bank == 0 else rect[1] < spine_north - 1e-3)]
+    tops = max(rects[(0, index)][3] for index in range(4))
+    bottoms = min(rects[(1, index)][1] for index in range(4))
+    report("trigger queue spine", not inside,
+           f"bank 0 up to {tops:.3f} um, bank 1 from {bottoms:.3f} um, spine from {spine_south:.3f} to "
+           f"{spine_north:.3f} um" + (f", {len(inside)} SRAMs inside it, first {inside[0]}" if inside else ""))
+    nearest = min(max(lane[0] - rect[2], rect[0] - lane[2], lane[1] - rect[3], rect[1] - lane[3])
+                  for lane in lanes.values() for rect in rects.values())
+    report("trigger queue partition clearance", nearest >= 2 * halo - 1e-3,
+           f"{nearest:.3f} um to the nearest partition, target at least both halos ({2 * halo} um)")
 
 
 def main():
