@@ -11,7 +11,7 @@ LEVELS := ltm_lane ltm_top
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/kit_cells.sv
 
-.PHONY: all lint model model-test formal bench mutants early ci signoff flat check-targets \
+.PHONY: all lint model model-test merge-unit formal bench mutants early ci signoff flat check-targets \
 	check-targets-bad gate-sim gate-sim-bad bump-sources picture clean
 
 all: gds-ltm_lane views-ltm_lane gds-ltm_top
@@ -29,6 +29,14 @@ model:
 # reference model's own tests
 model-test:
 	$(PYTHON) model/test_model.py
+
+# merge node unit testbench (outside the flow); MERGE_UNIT_RTL takes another copy of the node
+MERGE_UNIT_RTL ?= rtl/merge_node.sv
+MERGE_UNIT_DIR ?= build/merge_unit
+merge-unit:
+	@mkdir -p $(MERGE_UNIT_DIR)
+	iverilog -g2012 -o $(MERGE_UNIT_DIR)/merge_node_tb.vvp tb/merge_node_tb.sv $(MERGE_UNIT_RTL)
+	vvp -n $(MERGE_UNIT_DIR)/merge_node_tb.vvp
 
 # testbench on RTL at both levels
 bench:
