@@ -92,20 +92,23 @@ set scan_chains {{8 core_clk} {9 aux_clk}}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
-# The PHY margins' placement group keeps other cells out of them in global
+# The placement groups (the PHY margins, and the east end of the record path)
+# keep other cells out of their regions and their own cells in them in global
 # placement, but check_placement stops on a group (a range error) after
-# detailed placement, which keeps the cells where global placement put
-# them. The group is therefore dropped before the first detailed placement.
-proc top_drop_margin_group {args} {
+# detailed placement, and the detailed placer cannot legalize the repair
+# buffers that join no group inside a region. Both groups are therefore
+# dropped before the first detailed placement, which then moves each cell
+# only locally from where global placement put it.
+proc top_drop_groups {args} {
     foreach group [[ord::get_db_block] getGroups] {
-        if {[$group getName] eq "phy_margins"} {
+        if {[$group getName] in {phy_margins east_end}} {
+            puts "FLOW placement group [$group getName] dropped before detailed placement"
             odb::dbGroup_destroy $group
-            puts "FLOW PHY margin group dropped before detailed placement"
         }
     }
 }
 if {[info commands detailed_placement] ne ""} {
-    trace add execution detailed_placement enter top_drop_margin_group
+    trace add execution detailed_placement enter top_drop_groups
 }
 
 set place_density 0.60
