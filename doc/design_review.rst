@@ -479,14 +479,15 @@ pass on the RTL.
        record stamped 8 cycles earlier, which the node of the former rule
        held back.
      - high
-     - Retire a kept horizon once the count is 2^38 past it, so that the
-       empty input blocks as before (one more comparison per input, or a
-       two-bit age stepped by bit 38 of the count), or carry a bound through
-       busy nodes as R4-2 proposes.
-       Operating limit D6 covers sink stalls only.
-     - open
-     - none yet, since no bench run lasts 2^39 cycles, so it needs a node
-       test with the count preset past the kept horizon
+     - An input's horizon also takes the stamp of each record that the
+       input delivers, so a chain input behind a busy node stays current.
+       A horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles (a
+       two-bit age stepped by count bit 37) is retired, and the empty input
+       then blocks as before.
+     - fixed
+     - ``make merge-unit`` (unit bench of the node with the count jumped:
+       renewal, retirement, a horizon 2^39 behind; mutants without the
+       renewal or the retirement fail it)
    * - R4-2
      - Two AUX holds in a row overflow the trigger queue.
        An AUX B byte's line event comes less than one hold after the event
@@ -564,7 +565,7 @@ pass on the RTL.
      - Add ``fakeram_256x64 = 4.0`` to the top's ``macro_mw`` beside the
        partitions, and take power and IR drop again.
        The SRAM power of the specification becomes 152 mW.
-     - open
+     - fixed in the configuration
      - power and IR checks of the top's ``signoff run``
    * - R4-6
      - The floorplan check does not hold the trigger queue SRAMs.
@@ -580,8 +581,10 @@ pass on the RTL.
        with the core edge, the stacks against the spine with the 0.96 um
        gap, and the pins facing the aisle.
        Count 32 SRAMs at the top.
-     - open
-     - floorplan check in CI
+     - fixed
+     - ``make check-floorplan-ltm_top`` (23 items), and
+       ``check-floorplan-top-bad``, which turns a west SRAM and lifts an
+       east one and must fail
    * - R4-7
      - A pending row will fail the top's next sign-off.
        The pending list still holds ``ltm_top:goals:die_area_um2`` for
