@@ -122,28 +122,29 @@ foreach bank {0 1} {
     }
 }
 
-# Keep the east end of the record path beside the trigger queue: the trigger
-# unit, the column 3 merge node and the stream output, in the spine from
-# column 3 to the east edge and in the aisle between the SRAM columns. Left
-# free, global placement spread the spine's units along it out of order: the
-# trigger unit's flops and drop counter 450 um west of its queue, so that a
-# trigger crossed the die twice on its way to the drop counter, and the
-# stream output 160 um from rec_ready (top-place-4). The group holds only in
-# global placement (see the level's setup).
+# Keep the east end of the record path beside the trigger queue, in the
+# spine from column 3 to the east edge: the trigger unit's logic outside its
+# queue, the column 3 merge node and the stream output. Left free, global
+# placement spread the spine's units along it out of order: the trigger
+# unit's flops and drop counter 450 um west of its queue, so that a trigger
+# crossed the die twice on its way to the drop counter, and the stream
+# output 160 um from rec_ready (top-place-4). The queue's own logic is left
+# free to sit in the aisle at its SRAMs' pins, and the aisle stays out of the
+# region, where it drew the merge node's cells 100 um from the spine
+# (top-place-5). The group holds only in global placement (see the level's
+# setup).
 set east_west [expr {round(($side + 3 * $pitch) * $dbu)}]
-set aisle_west [expr {round(($sram_west + $sram_width + $floorplan_halo) * $dbu)}]
-set aisle_east [expr {round(($sram_east - $floorplan_halo) * $dbu)}]
 set core [$block getCoreArea]
 set east_region [odb::dbRegion_create $block east_end]
 $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region $east_west [expr {round($spine_south * $dbu)}] [$core xMax] \
     [expr {round($spine_north * $dbu)}]
-odb::dbBox_create $east_region $aisle_west [$core yMin] $aisle_east [$core yMax]
 set east_group [odb::dbGroup_create $east_region east_end]
 set east_cells [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[$inst isBlock] || ![regexp {^(u_trigger|u_stream|g_column\[3\]\.g_east_node)[./]} $name -> unit]} continue
+    if {[string match u_trigger/u_queue/* $name] && ![string match u_trigger/u_queue/u_drops/* $name]} continue
     $east_region addInst $inst
     $east_group addInst $inst
     dict incr east_cells $unit
