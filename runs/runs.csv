@@ -149,3 +149,6 @@ top-leaf-probe-1,2026-12-30,897cd1b,ltm_top,probe: clock stage rerun from top-ro
 top-sram-groute-1,2026-12-30,dbbfa01,ltm_top,global route with the trigger queue SRAMs (partition views of signoff-run-11),,,-0.034,-0.711,-0.027,failed,,"eight fakeram_256x64 in two columns east of column 3; die 546.480 x 243.540 um (133,090 um2); slip port buffers removed; global routing stopped after 1 h 44 min (GRT-0116) with 2 overflows at the A2/A3 spine pins; a scratch rerun (30 iterations) routed with none and read -5.9 ps setup, +13 ps hold at FF"
 bench-5,2026-12-31,e54e0cb,ltm_top,bench (signoff --only lock design bench),,,,,,,,"16 of 16 items passed with the trigger queue in SRAM, the descrambler repair, the register-bit RTL change and the trigger loss-record checker of the FIFO rule (also 16 of 16 at c216a9e before the checker change); runs 71 s in all against the 40 s guidance; trigger_aux fails on the RTL of main 92725ce (481 of 13,184 trigger records lost)"
 lane-bench-desc-1,2026-12-30,5f4f9fe,ltm_lane,partition bench (scr_poly_reload),,,,,,,,"seed loads 3 to 26 cycles after an SCR_POLY write: 6 rounds, 54 blocks wrong on the RTL of main, 0 on the repair; 9 seeds with random reset state pass"
+top-place-4,2027-01-01,1e85bc7,ltm_top,detailed placement (signoff-run-13; partition early views of lane-route-15),41627,6133.6,-0.151,-30.726,0.012,,,"die 543.024 x 241.380 um (131,075 um2); spine units spread out of order: trigger drop counter at x = 28 um and trigger flops at 83 um, 450 um west of the queue SRAMs; u_stream 160 um from rec_ready; at placement (ideal clock) drops -110.6 ps, rec_ready into stream_count -127.3 ps, column 0 merge node -107.7 ps; worst overall the PHY inputs against an ideal clock"
+top-trigger-region-1,2027-01-01,9a8c9e2,ltm_top,trial: trigger unit fenced east of column 3 and in the SRAM aisle,,,,,,,,"global placement kept the group in its region and put the spine's units in order, but detailed placement stopped (DPL-0036) on 2,418 cells: the column 3 merge node and repair buffers that joined no group had no room outside the region"
+top-place-5,2027-01-01,8312334,ltm_top,detailed placement with the east end group (trigger unit, column 3 node and stream output in the spine east of column 3 and in the aisle),46026,6719.9,-0.211,-54.062,0.040,,,"drops -58.1 ps and rec_ready into stream_count +15.0 ps, but the aisle drew the column 3 merge node's cells to a mean 20 um below the spine and u_stream to 80 um below it: head to head in that node -211.3 ps"
