@@ -21,7 +21,8 @@ shortest trace that leads to one.
        the timestamp start
    * - ``merge_link_cycle.m``
      - cycle by cycle
-     - two links into one merge node, its output register and the sink
+     - two links into one merge node, its horizon registers, its output
+       register and the sink
    * - ``trace_fifo_cycle.m``
      - cycle by cycle
      - the trace FIFO of one lane, from the push to ``rec_valid``
@@ -32,14 +33,15 @@ Running the models
 ``make model`` runs ``model/murphi/run.sh``.
 The script installs the Debian package ``rumur`` if the command is
 missing, translates each model to C, compiles it with ``cc -O2 -mcx16``,
-and runs it on two threads with a limit of 300 s.
+and runs it on four threads (``MODEL_THREADS``) with a limit of 300 s.
 It prints its progress every 15 s and a summary line per model.
 It exits with 1 on any violation, time-out or run that ends without a
 verdict, and with 0 only when every model passes.
 Generated files and logs go to ``build/murphi/``.
 You can name models on the command line to run only those.
 
-``run.sh --fault`` runs every planted fault instead.
+``run.sh --fault`` runs every planted fault instead, on one thread, so that
+the search always stops at the same violation.
 Each model has a constant ``FAULT`` that is 0 in the checked-in file.
 The script sets it in a copy, and a fault counts as caught only when the
 run stops with the violation listed for it below.
@@ -65,6 +67,15 @@ limit on sink stalls is assumed and not checked.
 Ages past the largest horizon are renumbered densely at each step, because
 there only their order matters.
 Sink stalls of any length then keep the state space finite.
+A kept horizon, or a horizon register in the link model, is compared only
+with the heads of the other input of its node.
+Once it is older than every record of that input, stored or still to be
+made, it holds all of them back alike, so it is moved above every stored
+record.
+Without this step the message model did not finish within 300 s on two
+threads.
+The check of an arriving record against the horizon of its own input
+(see below) then applies only to horizons that can still release a record.
 The merge message model also keeps a one-bit count, so that both the clamp
 of stamps and horizons after a start and the natural wrap of the count
 occur in the run.
@@ -96,14 +107,36 @@ AUX FIFO is full.
 A start stops lane records, waits until the second node is idle, then
 clears the count.
 
+A node compares each head with the other input's head or, while that input
+is empty, with its horizon.
+While the input is shown idle, the horizon is the count less the input's
+lag.
+When the busy flag arrives, the receiver keeps the horizon of that cycle,
+which then ages with the stamps until the input is shown idle again.
+The kept horizon is cleared while the lagged count is held at zero after a
+start.
+
 The run checks the following:
 
 * Records leave in timestamp order, and equal stamps in the tie order.
 * Between cycles, every record offered is delivered, held, or counted in a
   drop counter, so a loss record must account for exactly its drops.
 * No record is still held when the count clears.
-* While records are held, the second node never goes more than four
+* A record that arrives on an input is not earlier than the horizon that
+  its node applies to that input, live or kept.
+  A record equal to the horizon is allowed, because the tie order then
+  decides.
+* A head that is eligible stays eligible until it is selected.
+  Neither a busy flag, a record on the other input nor the next cycle
+  takes the release back.
+* While records are held, the second node never goes more than three
   cycles in a row without a record that it may release.
+
+The clear of a kept horizon after a start never acts.
+The count clears only when every input is idle, so each input shows a
+clamped horizon before it can leave idle.
+The run visits the same 11,382,579 states without the clear, so a fault
+that leaves it out cannot be caught, and none is planted.
 
 What the model leaves out:
 
@@ -128,9 +161,13 @@ and idle.
 The sender loads its register when ready is high or the register is empty.
 Ready leaves a flop at the receiver and is high in a cycle when the skid
 buffer held at most one record after the previous cycle.
-The receiver keeps a two-entry skid buffer and registers the idle flag.
-The node selects between the two skid buffer heads and loads its output
-register when the sink is ready or the register is empty.
+The receiver keeps a two-entry skid buffer, registers the idle flag and
+keeps a horizon register.
+The horizon register loads the input's horizon at every edge at which the
+idle flop loads a high idle flag, and holds otherwise.
+The node selects between the two skid buffer heads, comparing a head with
+the other input's horizon register while that input is empty, and loads
+its output register when the sink is ready or the register is empty.
 The sink is ready or not in every cycle at random.
 
 The first input carries records that are already old, as a chain input
@@ -146,8 +183,14 @@ The run checks the following:
 * A sender never shows valid and idle together.
 * Once the node's output idle flag is high, no record older than the
   largest input lag plus one leaves the node.
+* A record that enters a skid buffer is not earlier than the horizon
+  register of its input in that cycle.
+* A head that is eligible and not selected is still eligible in the next
+  cycle.
 * With the sink ready, the node never spends more than five cycles without
   a transfer while it holds records.
+  A limit of four fails when a record of the first input waits for a record
+  of the second that was offered later but stamped earlier.
 * In three further start states the sink is always ready and the sources
   drain a backlog (both sources, the first only, or the second only).
   After eight cycles a record must leave in every cycle.
@@ -227,8 +270,9 @@ What the model leaves out:
 Results
 -------
 
-These are the figures of the last run of ``model/murphi/run.sh`` on two threads.
-The times vary by about 10% from run to run on a shared machine.
+These are the figures of the last run of ``make model``, on four threads.
+The times vary by up to 25% from run to run on a shared machine.
+Peak memory was measured in a separate run of each verifier.
 
 .. list-table::
    :header-rows: 1
@@ -239,26 +283,36 @@ The times vary by about 10% from run to run on a shared machine.
      - Peak memory (MB)
      - Result
    * - ``merge_messages``
-     - 6,563,364
-     - 101
-     - 700
+     - 11,382,579
+     - 169
+     - 1,005
      - no violation
    * - ``merge_link_cycle``
-     - 211,220
-     - 15
-     - 21
+     - 1,860,348
+     - 103
+     - 127
      - no violation
    * - ``trace_fifo_cycle``
      - 8,520,264
-     - 126
-     - 528
+     - 73
+     - 529
      - no violation
+
+The kept horizons raised the message model from 6,563,364 states and the
+link model from 211,220.
+The 21 runs of ``run.sh --fault`` take about five and a half minutes
+together.
 
 Planted faults
 --------------
 
 Each fault below was caught by ``run.sh --fault`` with the violation shown.
 Each one is also a case for the testbench, given in the last column.
+A horizon that is too new is caught where a record arrives earlier than
+it.
+With the two checks on horizons and releases taken out, messages faults 2,
+3, 4 and 7 still fail on the tie order, and messages 8 and link faults 3
+and 6 on the timestamp order.
 
 .. list-table::
    :header-rows: 1
@@ -272,18 +326,18 @@ Each one is also a case for the testbench, given in the last column.
      - equal stamps out of tie order
      - equal stamps from A0 and B0, and from AUX and a lane
    * - messages 2
-     - an empty input that is not idle counts as idle
-     - equal stamps out of tie order
+     - the horizon of an empty input that is not idle follows the count
+     - record earlier than the horizon of its input
      - a record held upstream while the other input of the next node has
        a record of the same stamp
    * - messages 3
      - chain horizon one cycle short of its slowest source
-     - equal stamps out of tie order
+     - record earlier than the horizon of its input
      - AUX record arriving after a lane record of the same stamp, with the
        chain idle
    * - messages 4
      - horizon clamped at zero at every wrap of the count
-     - equal stamps out of tie order
+     - record earlier than the horizon of its input
      - counters preset just below the wrap in the reference model test
    * - messages 5
      - the top clears the count once the sources are idle
@@ -293,6 +347,22 @@ Each one is also a case for the testbench, given in the last column.
      - a lane drops its idle flag after its record
      - record on an input shown idle
      - SVA on every sender: idle low from the cycle a record enters
+   * - messages 7
+     - kept horizon one stamp newer than the horizon shown when the busy
+       flag arrives
+     - record earlier than the horizon of its input
+     - a lane B record waits at the last node, and an AUX record of the
+       same stamp follows a cycle later; the AUX record leaves first
+   * - messages 8
+     - kept horizon cleared at every wrap of the count
+     - record earlier than the horizon of its input
+     - a lane A record in the chain across a wrap of the count, with a
+       later lane B record waiting
+   * - messages 9
+     - an empty input that is not idle blocks every selection (the rule
+       before the kept horizon)
+     - eligible head held back again
+     - lane records stamped before a pending AUX byte keep leaving
    * - link 1
      - ready high only when the skid buffer is empty
      - stream below one record per cycle
@@ -303,7 +373,7 @@ Each one is also a case for the testbench, given in the last column.
      - long and short ``rec_ready`` stalls with full skid buffers
    * - link 3
      - lane horizon without the idle flop at the receiver
-     - records out of timestamp order
+     - record earlier than the horizon of its input
      - record from a slow input that ties with the horizon of a fast one
    * - link 4
      - node output idle ignores the output register
@@ -314,6 +384,18 @@ Each one is also a case for the testbench, given in the last column.
      - sender idle ignores its output register
      - valid and idle together at a sender
      - SVA on every sender: never valid and idle together
+   * - link 6
+     - horizon register loaded from the idle flop's output, one cycle late
+     - record earlier than the horizon of its input
+     - a chain record reaches the node in the first cycle in which a
+       lane's idle flag is seen low, one stamp after the lane's pending
+       record
+   * - link 7
+     - an empty input that is not idle blocks every selection (the rule
+       before the kept horizon)
+     - eligible head held back again
+     - a head released during a sink stall while the other input leaves
+       idle goes out in the first ready cycle
    * - FIFO 1
      - loss record written as soon as one entry is free
      - loss records with no record between them
@@ -335,15 +417,29 @@ Each one is also a case for the testbench, given in the last column.
      - write over an entry not yet read
      - push into a full FIFO in the cycle of a read
 
+Of the cases for the kept horizon, the reference model's test of a pending
+AUX input (``test_merge_pending_input_keeps_its_horizon``) covers messages
+7 and 9.
+Lane records at stamps 990 and 999 leave while the AUX input is pending,
+and the lane record at 1000 waits for the AUX record of the same stamp.
+Messages 8 and link faults 6 and 7 are not yet covered by a test.
+
 Rules fixed by the models
 -------------------------
 
 The models needed the following rules, which the specification states for
 the RTL.
 
-* An input whose head stamp equals the horizon of an idle input is
+* An input whose head stamp equals the horizon of an empty input is
   eligible only if it precedes that input in the tie order.
-* An input that is empty and not idle blocks every selection of its node.
+* An input that is empty and not idle bounds selection by the horizon that
+  it showed when it was last seen idle.
+  The horizon register loads from the idle flag that enters the
+  receiver's idle flop, at the same edge as that flop.
+  Loaded from the flop's output instead, it is one cycle too new, and a
+  record of the input can arrive earlier than it.
+* The kept horizon is cleared at reset and while the lagged count is held
+  at zero after a start, never at a wrap of the count.
 * A lane's idle flag is high only when its output register, output queue,
   read in flight and SRAM part are empty and no drop episode is open, and
   it leaves the same register as valid.
@@ -375,12 +471,18 @@ the RTL.
   written only together with it.
   A stamp kept from the first drop could lie before a timestamp start.
   An AUX source with drops counted but no record held is idle.
-* A record that becomes eligible at the last node during a sink stall can
-  be held back again when a busy flag arrives from upstream.
-  It then waits for the upstream record.
-  The bench must therefore allow a few cycles of delay after a stall, up to
-  four cycles without a releasable record in the message model and five
-  ready cycles without a transfer in the link model.
+* A head that is eligible stays eligible until it is selected, because a
+  busy flag keeps the horizon that released it and no later record of
+  that input is earlier.
+  Under the former rule, in which an empty input that was not idle
+  blocked every selection, a busy flag from upstream could take a release
+  back during a sink stall.
+* While records are held, the stream can still pause for a few cycles
+  while a record waits for an earlier one still on its way.
+  The bench must allow up to three cycles without a releasable record (the
+  message model) and five ready cycles without a transfer (the link
+  model).
+  Under the former rule the message model needed four.
 
 The start sequence has one more rule that the models do not check: the top
 may judge that every source, node and the output stage are empty and idle

@@ -49,12 +49,13 @@ var
   out_data: array [input_t] of record_t;
   out_idle: array [input_t] of boolean;
 
-  -- receiver: skid buffer, ready flop, idle flop
+  -- receiver: skid buffer, ready flop, idle flop, horizon register
   skid: array [input_t] of array [0..SKID-1] of record_t;
   held: array [input_t] of 0..SKID;
   ready: array [input_t] of boolean;
   late_ready: array [input_t] of boolean;
   view_idle: array [input_t] of boolean;
+  horizon: array [input_t] of age_t;
 
   -- node output register
   node_valid: boolean;
@@ -94,10 +95,10 @@ begin
   if held[other] > 0 then
     return before(skid[k][0].age, skid[other][0].age, k = 0);
   end;
-  if view_idle[other] then
-    return before(skid[k][0].age, lag(other), k = 0);
+  if FAULT = 7 & !view_idle[other] then
+    return false;
   end;
-  return false;
+  return before(skid[k][0].age, horizon[other], k = 0);
 end;
 
 -- ready as the sender sees it
@@ -197,24 +198,86 @@ begin
       promise := promise - 1;
     end;
   end;
+  for k: input_t do
+    if grow then
+      horizon[k] := horizon[k] + 1;
+    elsif horizon[k] > x then
+      horizon[k] := horizon[k] - 1;
+    end;
+  end;
+end;
+
+-- horizon registers against x: 1 if one equals x, plus 2 if one is above x
+function horizon_test(x: age_t): 0..3;
+var equal: boolean;
+    above: boolean;
+begin
+  equal := false;
+  above := false;
+  for k: input_t do
+    equal := equal | horizon[k] = x;
+    above := above | horizon[k] > x;
+  end;
+  return (equal ? 1 : 0) + (above ? 2 : 0);
+end;
+
+-- Age of the oldest record of input k that is stored or can still be made.
+-- A record in the node's output register counts, because the full rate runs
+-- stamp new records from it.
+function input_oldest(k: input_t): age_t;
+var y: age_t;
+begin
+  y := k = 0 ? LATENCY_FIRST : LATENCY_SECOND;
+  for i := 0 to QUEUE - 1 do
+    if i < queued[k] then
+      if queue[k][i].age > y then y := queue[k][i].age; end;
+    end;
+  end;
+  if out_valid[k] then
+    if out_data[k].age > y then y := out_data[k].age; end;
+  end;
+  for i := 0 to SKID - 1 do
+    if i < held[k] then
+      if skid[k][i].age > y then y := skid[k][i].age; end;
+    end;
+  end;
+  if node_valid then
+    if node_data.source = k & node_data.age > y then y := node_data.age; end;
+  end;
+  return y;
 end;
 
 -- Renumber the ages past every horizon and bound densely, because there
 -- only their order matters, and drop the checker's stamps once no stored
--- record can fail against them.
+-- record can fail against them. A horizon register is compared only with
+-- the other input's heads, so once it is older than every record of that
+-- input, stored or still to be made, it is moved above every stored record.
 procedure compress();
 var x: age_t;
     test: 0..3;
+    horizons: 0..3;
+    top: age_t;
 begin
+  top := OLD;
+  while age_test(top) >= 2 do
+    top := top + 1;
+  end;
+  for k: input_t do
+    if horizon[k] > input_oldest(1 - k) then horizon[k] := top + 1; end;
+  end;
+
   x := OLD;
   test := age_test(x);
-  while test >= 2 | have_last & last_age > x | have_promise & promise > x do
-    if test % 2 = 0 & !(have_last & last_age = x) & !(have_promise & promise = x) then
+  horizons := horizon_test(x);
+  while test >= 2 | horizons >= 2 | have_last & last_age > x | have_promise & promise > x do
+    if test % 2 = 0 & horizons % 2 = 0
+       & !(have_last & last_age = x) & !(have_promise & promise = x) then
       shift_ages(false, x);
     else
       x := x + 1;
     end;
     test := age_test(x);
+    horizons := horizon_test(x);
   end;
   if have_last then
     if age_test(last_age) = 0 then
@@ -270,6 +333,7 @@ begin
       late_ready[k] := true;
     end;
     view_idle[k] := true;
+    horizon[k] := lag(k);
     next_parity[k] := false;
     expect_parity[k] := false;
   end;
@@ -358,10 +422,15 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
       choice: input_t;
       moved: array [input_t] of boolean;
       load: array [input_t] of boolean;
+      load_horizon: array [input_t] of boolean;
+      was_released: array [input_t] of boolean;
       inputs_idle: boolean;
       r: record_t;
   begin
     -- decide from the current flops
+    for k: input_t do
+      was_released[k] := eligible(k);
+    end;
     take_out := node_valid & sink = 1;
     load_out := !node_valid | sink = 1;
     selected := false;
@@ -429,9 +498,13 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
 
     -- receivers
     for k: input_t do
+      load_horizon[k] := FAULT = 6 ? view_idle[k] : out_idle[k];
       if moved[k] then
         if held[k] = SKID then
           error "record into a full skid buffer";
+        end;
+        if out_data[k].age > horizon[k] then
+          error "record earlier than the horizon of its input";
         end;
         skid[k][held[k]] := out_data[k];
         held[k] := held[k] + 1;
@@ -476,11 +549,21 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
 
     -- next cycle
     shift_ages(true, 0);
+    for k: input_t do
+      if load_horizon[k] then horizon[k] := lag(k); end;
+    end;
     if node_idle then
       have_promise := true;
       promise := LAG_SECOND + 1;
     end;
     compress();
+
+    -- check that a waiting head stays eligible
+    for k: input_t do
+      if was_released[k] & !(selected & choice = k) & !eligible(k) then
+        error "eligible head held back again";
+      end;
+    end;
   end;
 end;
 
@@ -494,8 +577,14 @@ cover "equal stamps at both heads"
   held[0] > 0 & held[1] > 0 & skid[0][0].age = skid[1][0].age;
 cover "first input head equal to the second input's horizon"
   held[1] = 0 & view_idle[1] & held[0] > 0 & skid[0][0].age = LAG_SECOND;
-cover "input empty and not idle while the other waits"
-  held[0] = 0 & !view_idle[0] & held[1] > 0;
+cover "first input head equal to the second input's kept horizon"
+  held[1] = 0 & !view_idle[1] & held[0] > 0 & skid[0][0].age = horizon[1];
+cover "first input released on the second input's kept horizon"
+  held[1] = 0 & !view_idle[1] & eligible(0);
+cover "second input released on the first input's kept horizon"
+  held[0] = 0 & !view_idle[0] & eligible(1);
+cover "second input held by the first input's kept horizon"
+  held[0] = 0 & !view_idle[0] & held[1] > 0 & !eligible(1);
 cover "full rate reached"
   mode != NORMAL & warm = WARM;
 cover "sink stalled with both inputs backed up"

@@ -25,7 +25,7 @@ const
   DROP_MAX: 2;
   BALANCE_MAX: 15;
   POPULATION_MAX: 5;
-  WAIT_MAX: 4;
+  WAIT_MAX: 3;
 
   -- sources in tie order
   AUX: 0;
@@ -68,6 +68,7 @@ type
     skid: array [0..SKID-1] of record_t;
     held: 0..SKID;
     view_idle: boolean;
+    kept: age_t;
   end;
 
   lane_state_t: record
@@ -115,6 +116,17 @@ begin
   return lagged(latency);
 end;
 
+-- horizon kept when the input leaves idle
+function shown(latency: 0..LAG_CHAIN): age_t;
+var h: age_t;
+begin
+  h := horizon(latency);
+  if FAULT = 7 & h > 0 then
+    return h - 1;
+  end;
+  return h;
+end;
+
 -- a ahead of b, equal stamps go to the first input
 function before(a: age_t; b: age_t; first: boolean): boolean;
 begin
@@ -129,6 +141,20 @@ begin
     return FAULT = 3 ? LAG_CHAIN - 1 : LAG_CHAIN;
   end;
   return LAG_LANE;
+end;
+
+-- clear kept horizons while the lagged count is held at zero
+procedure clear_kept();
+begin
+  for k: link_t do
+    if !link[k].view_idle then
+      if FAULT = 8 then
+        if count < link_lag(k) then link[k].kept := count; end;
+      elsif since < link_lag(k) then
+        link[k].kept := since;
+      end;
+    end;
+  end;
 end;
 
 function lane_link(l: lane_t): link_t;
@@ -188,6 +214,15 @@ begin
   return link[k].held + in_flight(k) < SKID & link[k].count <= CHAN - 2;
 end;
 
+-- horizon of an empty input, live while it is idle and kept while it is not
+function bound(k: link_t): age_t;
+begin
+  if link[k].view_idle | FAULT = 2 then
+    return horizon(link_lag(k));
+  end;
+  return link[k].kept;
+end;
+
 function eligible(k: link_t; other: link_t; first: boolean): boolean;
 begin
   if link[k].held = 0 then
@@ -196,10 +231,23 @@ begin
   if link[other].held > 0 then
     return before(link[k].skid[0].age, link[other].skid[0].age, first);
   end;
-  if link[other].view_idle | FAULT = 2 then
-    return before(link[k].skid[0].age, horizon(link_lag(other)), first);
+  if FAULT = 9 & !link[other].view_idle then
+    return false;
   end;
-  return false;
+  return before(link[k].skid[0].age, bound(other), first);
+end;
+
+-- eligibility of a link's head at its own node
+function released(k: link_t): boolean;
+begin
+  if k = LINK_AUX then
+    return eligible(LINK_AUX, LINK_A, true);
+  elsif k = LINK_A then
+    return eligible(LINK_A, LINK_AUX, false);
+  elsif k = LINK_CHAIN then
+    return eligible(LINK_CHAIN, LINK_B, FAULT != 1);
+  end;
+  return eligible(LINK_B, LINK_CHAIN, FAULT = 1);
 end;
 
 procedure enqueue(k: link_t; kind: kind_t; data: record_t);
@@ -348,6 +396,13 @@ begin
         end;
       end;
     end;
+    if !link[k].view_idle then
+      if grow then
+        link[k].kept := link[k].kept + 1;
+      elsif link[k].kept > x then
+        link[k].kept := link[k].kept - 1;
+      end;
+    end;
   end;
   if have_last then
     if grow then
@@ -402,22 +457,115 @@ begin
   return (equal ? 1 : 0) + (above ? 2 : 0);
 end;
 
--- Renumber the ages above every horizon densely, because there only their
--- order matters, and forget the last delivered stamp once every stored
--- record is younger.
+-- kept horizons against x: 1 if one equals x, plus 2 if one is above x
+function kept_test(x: age_t): 0..3;
+var equal: boolean;
+    above: boolean;
+begin
+  equal := false;
+  above := false;
+  for k: link_t do
+    if !link[k].view_idle then
+      equal := equal | link[k].kept = x;
+      above := above | link[k].kept > x;
+    end;
+  end;
+  return (equal ? 1 : 0) + (above ? 2 : 0);
+end;
+
+-- age of the oldest record in a link, a lane or the AUX FIFO, or x if older
+function link_oldest(k: link_t; x: age_t): age_t;
+var y: age_t;
+begin
+  y := x;
+  for i := 0 to CHAN - 1 do
+    if i < link[k].count then
+      if link[k].queue[i].kind = m_record then
+        if link[k].queue[i].data.age > y then y := link[k].queue[i].data.age; end;
+      end;
+    end;
+  end;
+  for i := 0 to SKID - 1 do
+    if i < link[k].held then
+      if link[k].skid[i].age > y then y := link[k].skid[i].age; end;
+    end;
+  end;
+  return y;
+end;
+
+function lane_oldest(l: lane_t; x: age_t): age_t;
+var y: age_t;
+begin
+  y := link_oldest(lane_link(l), x);
+  for i := 0 to LANE_FIFO - 1 do
+    if i < lane[l].used then
+      if lane[l].fifo[i].age > y then y := lane[l].fifo[i].age; end;
+    end;
+  end;
+  if lane[l].dropping then
+    if lane[l].first > y then y := lane[l].first; end;
+  end;
+  return y;
+end;
+
+function aux_oldest(x: age_t): age_t;
+var y: age_t;
+begin
+  y := link_oldest(LINK_AUX, x);
+  for i := 0 to AUX_FIFO - 1 do
+    if i < aux.used then
+      if aux.fifo[i].age > y then y := aux.fifo[i].age; end;
+    end;
+  end;
+  return y;
+end;
+
+-- oldest record that can still meet the kept horizon of link k at its node
+function rival_oldest(k: link_t): age_t;
+begin
+  if k = LINK_AUX then
+    return lane_oldest(LANE_A, OLD);
+  elsif k = LINK_A then
+    return aux_oldest(OLD);
+  elsif k = LINK_CHAIN then
+    return lane_oldest(LANE_B, OLD);
+  end;
+  return link_oldest(LINK_CHAIN, aux_oldest(lane_oldest(LANE_A, OLD)));
+end;
+
+-- Renumber the ages above every live horizon densely, because there only
+-- their order matters, and forget the last delivered stamp once every stored
+-- record is younger. A kept horizon is compared only with the heads of the
+-- other input of its node, and every record still to be made is younger
+-- than OLD, so a kept horizon older than all of those records is moved
+-- above every stored record.
 procedure compress();
 var x: age_t;
     test: 0..3;
+    horizons: 0..3;
+    top: age_t;
 begin
+  top := OLD;
+  while age_test(top) >= 2 do
+    top := top + 1;
+  end;
+  for k: link_t do
+    if !link[k].view_idle then
+      if link[k].kept > rival_oldest(k) then link[k].kept := top + 1; end;
+    end;
+  end;
+
   x := OLD;
   test := age_test(x);
-  while test >= 2 | have_last & last_age > x do
-    if test % 2 = 0 & !(have_last & last_age = x) then
+  horizons := kept_test(x);
+  while test >= 2 | horizons >= 2 | have_last & last_age > x do
+    if test % 2 = 0 & horizons % 2 = 0 & !(have_last & last_age = x) then
       shift_ages(false, x);
     else
       x := x + 1;
     end;
     test := age_test(x);
+    horizons := kept_test(x);
   end;
   if have_last then
     if age_test(last_age) = 0 then
@@ -536,6 +684,7 @@ end;
 rule "cycle"
   !offer_due & quiet()
 ==>
+var was_released: array [link_t] of boolean;
 begin
   if !balanced() then
     error "record lost or repeated";
@@ -548,10 +697,19 @@ begin
   else
     waiting := waiting + 1;
   end;
+  for k: link_t do
+    was_released[k] := released(k);
+  end;
   count := (count + 1) % M;
   if since < LAG_CHAIN then since := since + 1; end;
   shift_ages(true, 0);
+  clear_kept();
   compress();
+  for k: link_t do
+    if was_released[k] & !released(k) then
+      error "eligible head held back again";
+    end;
+  end;
   offer_due := true;
 end;
 
@@ -587,6 +745,7 @@ begin
   end;
   count := 0;
   since := 0;
+  clear_kept();
   busy := false;
   have_last := false;
   undefine last_age;
@@ -643,7 +802,16 @@ ruleset k: link_t do
     & (k = LINK_CHAIN | k = LINK_B | link[LINK_CHAIN].count < CHAN)
   ==>
   var message: message_t;
+      partner: link_t;
+      was_released: boolean;
   begin
+    if k = LINK_AUX then partner := LINK_A;
+    elsif k = LINK_A then partner := LINK_AUX;
+    elsif k = LINK_CHAIN then partner := LINK_B;
+    else partner := LINK_CHAIN;
+    end;
+    was_released := released(partner);
+
     message := link[k].queue[0];
     for i := 0 to CHAN - 1 do
       if i + 1 < CHAN then link[k].queue[i] := link[k].queue[i + 1]; end;
@@ -658,6 +826,9 @@ ruleset k: link_t do
       if link[k].held = SKID then
         error "record into a full skid buffer";
       end;
+      if message.data.age > bound(k) then
+        error "record earlier than the horizon of its input";
+      end;
       link[k].skid[link[k].held] := message.data;
       link[k].held := link[k].held + 1;
     elsif message.kind = m_idle then
@@ -665,11 +836,16 @@ ruleset k: link_t do
         error "idle on an input already idle";
       end;
       link[k].view_idle := true;
+      undefine link[k].kept;
     else
       if !link[k].view_idle then
         error "busy on an input already busy";
       end;
       link[k].view_idle := false;
+      link[k].kept := shown(link_lag(k));
+    end;
+    if was_released & !released(partner) then
+      error "eligible head held back again";
     end;
 
     if k = LINK_AUX | k = LINK_A then
@@ -766,9 +942,18 @@ cover "equal stamps at the last node"
 cover "lane B head equal to the chain horizon"
   link[LINK_CHAIN].held = 0 & link[LINK_CHAIN].view_idle & link[LINK_B].held > 0
   & link[LINK_B].skid[0].age = horizon(LAG_CHAIN) & since = LAG_CHAIN;
-cover "lane B waits for a busy, empty chain"
+cover "lane B released on the kept horizon of a busy, empty chain"
+  link[LINK_CHAIN].held = 0 & !link[LINK_CHAIN].view_idle
+  & eligible(LINK_B, LINK_CHAIN, false);
+cover "lane B held by the kept horizon of a busy, empty chain"
   link[LINK_CHAIN].held = 0 & !link[LINK_CHAIN].view_idle & link[LINK_B].held > 0
-  & link[LINK_B].skid[0].age >= OLD;
+  & !eligible(LINK_B, LINK_CHAIN, false);
+cover "chain head equal to the kept horizon of a busy, empty lane B"
+  link[LINK_B].held = 0 & !link[LINK_B].view_idle & link[LINK_CHAIN].held > 0
+  & link[LINK_CHAIN].skid[0].age = link[LINK_B].kept;
+cover "AUX released on the kept horizon of a busy, empty lane A"
+  link[LINK_A].held = 0 & !link[LINK_A].view_idle
+  & eligible(LINK_AUX, LINK_A, true);
 cover "horizon clamped after a start with records held"
   since < LAG_CHAIN & population() > 0 & count = 0;
 cover "count wraps with records held"

@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work="$root/build/murphi"
-threads=2
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 
 faults=0
@@ -25,16 +25,21 @@ fi
 # planted faults: model, fault number, expected violation
 planted=(
   "merge_messages 1 equal stamps out of tie order"
-  "merge_messages 2 equal stamps out of tie order"
-  "merge_messages 3 equal stamps out of tie order"
-  "merge_messages 4 equal stamps out of tie order"
+  "merge_messages 2 record earlier than the horizon of its input"
+  "merge_messages 3 record earlier than the horizon of its input"
+  "merge_messages 4 record earlier than the horizon of its input"
   "merge_messages 5 record in flight when the count clears"
   "merge_messages 6 record on an input shown idle"
+  "merge_messages 7 record earlier than the horizon of its input"
+  "merge_messages 8 record earlier than the horizon of its input"
+  "merge_messages 9 eligible head held back again"
   "merge_link_cycle 1 stream below one record per cycle"
   "merge_link_cycle 2 record into a full skid buffer"
-  "merge_link_cycle 3 records out of timestamp order"
+  "merge_link_cycle 3 record earlier than the horizon of its input"
   "merge_link_cycle 4 record older than the bound of the node's idle flag"
   "merge_link_cycle 5 valid and idle never together at a sender"
+  "merge_link_cycle 6 record earlier than the horizon of its input"
+  "merge_link_cycle 7 eligible head held back again"
   "trace_fifo_cycle 1 loss records with no record between them"
   "trace_fifo_cycle 2 record lost, repeated or out of order"
   "trace_fifo_cycle 3 output queue overflow"
@@ -55,6 +60,9 @@ if ! command -v cc > /dev/null 2>&1; then
   exit 1
 fi
 mkdir -p "$work"
+
+# run faults on one thread, so that the search always stops at the same violation
+[ "$faults" -ne 0 ] && threads=1
 echo "rumur: $(rumur --version 2>&1 | head -n 1), $threads threads, limit $limit s"
 
 # Build and run one model with a fault setting. Sets result, states, seconds
