@@ -458,12 +458,11 @@ An AUX input with drops counted but no record held is idle.
 Stalls
 ~~~~~~
 
-A record that becomes eligible at the last node during a sink stall can be
-held back again when a busy flag arrives from upstream, and it then waits for
-the upstream record.
-After a stall the stream can therefore pause for a few cycles while records
-are held.
-The protocol models bound this at 4 cycles without a releasable record and 5
+A record that is eligible stays eligible until it is selected, because an
+input's horizon never falls while the count runs.
+After a sink stall the stream can still pause for a few cycles, while a record
+waits for an earlier one of another input that is still on its way.
+The protocol models bound this at 3 cycles without a releasable record and 5
 ready cycles without a transfer, and a check of the stream's progress must
 allow that delay.
 
