@@ -5246,6 +5246,7 @@ module ltm_top_tb;
   longint watch_pulses;
   longint watch_records;
   longint watch_losses;
+  longint watch_backlog_peak;
   int watch_pulse_cycles [$];
   logic [39:0] watch_stamps [$];
   int watch_epochs [$];
@@ -5257,6 +5258,7 @@ module ltm_top_tb;
     watch_pulses = 0;
     watch_records = 0;
     watch_losses = 0;
+    watch_backlog_peak = 0;
     watch_pulse_cycles.delete();
     watch_stamps.delete();
     watch_epochs.delete();
@@ -5275,6 +5277,8 @@ module ltm_top_tb;
         end else
           watch_losses++;
       end
+      if (watch_pulses - watch_records > watch_backlog_peak)
+        watch_backlog_peak = watch_pulses - watch_records;
     end
   endtask
 
@@ -5312,14 +5316,22 @@ module ltm_top_tb;
     return covered;
   endfunction
 
-  // Hold each lane's words back by 0 to 32 cycles. With spread set the lanes fire on as many of the 33 phases
-  // as they can, otherwise on the phases of lane A0.
-  task automatic set_lane_phases(bit spread);
+  // Arrangements of the lanes' firing phases
+  localparam int PHASES_IN_STEP = 0;
+  localparam int PHASES_SPREAD = 1;
+  localparam int PHASES_STAGGERED = 2;
+
+  // Hold each lane's words back by 0 to 32 cycles. Spread lanes fire on as many of the 33 phases as they can,
+  // lanes in step on the phases of lane A0, and staggered lanes A1 to B1 each one cycle after the lane before,
+  // so that the blocks of A0 to B1 end in six consecutive cycles.
+  task automatic set_lane_phases(int arrangement);
     int delay [LANES];
+    logic [32:0] first;
     logic [32:0] covered;
     ph_gap_permille = 0;
     repeat (100) @(negedge core_clk);
-    covered = lane_phases(0);
+    first = lane_phases(0);
+    covered = first;
     delay[0] = 0;
     for (int lane = 1; lane < LANES; lane++) begin
       logic [32:0] own;
@@ -5331,13 +5343,17 @@ module ltm_top_tb;
         logic [32:0] moved;
         int score;
         moved = rotate_phases(own, shift);
-        score = spread ? $countones(moved & ~covered) : $countones(moved & covered);
+        case (arrangement)
+          PHASES_SPREAD: score = $countones(moved & ~covered);
+          PHASES_STAGGERED: score = (lane < 6 && moved == rotate_phases(first, lane)) ? 1 : 0;
+          default: score = $countones(moved & covered);
+        endcase
         if (score > best) begin
           best = score;
           delay[lane] = shift;
         end
       end
-      if (spread)
+      if (arrangement == PHASES_SPREAD)
         covered |= rotate_phases(own, delay[lane]);
     end
     for (int step = 0; step < 33; step++) begin
@@ -5349,15 +5365,23 @@ module ltm_top_tb;
     repeat (100) @(negedge core_clk);
     covered = all_phases();
     progress($sformatf("lanes fire on %0d of 33 phases", $countones(covered)));
-    if (spread && $countones(covered) < 30)
+    if (arrangement == PHASES_SPREAD && $countones(covered) < 30)
       fail($sformatf("bench: lanes spread over only %0d of 33 phases", $countones(covered)));
-    if (!spread && $countones(covered) != 5)
+    if (arrangement == PHASES_IN_STEP && $countones(covered) != 5)
       fail($sformatf("bench: lanes in step fire on %0d phases, not 5", $countones(covered)));
+    if (arrangement == PHASES_STAGGERED) begin
+      covered = '0;
+      for (int lane = 0; lane < 6; lane++)
+        covered |= lane_phases(lane);
+      progress($sformatf("lanes A0 to B1 fire on %0d of 33 phases", $countones(covered)));
+      if ($countones(covered) != 30)
+        fail($sformatf("bench: staggered lanes A0 to B1 fire on %0d phases, not 30", $countones(covered)));
+    end
   endtask
 
   // Lock all lanes on hunt blocks, then comparator 0 of every lane on trigger output 0 through 'mask' and lane
   // records off. Gaps in the words during the hunt make the lock records fix the time base.
-  task automatic trigger_load_setup(bit spread, logic [31:0] mask);
+  task automatic trigger_load_setup(int arrangement, logic [31:0] mask);
     power_on(100, 200.0, 200.0);
     for (int lane = 0; lane < LANES; lane++) begin
       // The registers keep their reset values, so hunt blocks are control blocks and an empty mask hits them
@@ -5368,7 +5392,7 @@ module ltm_top_tb;
     end
     wait_locked(8'hFF, 20000);
     repeat (300) @(negedge core_clk);
-    set_lane_phases(spread);
+    set_lane_phases(arrangement);
     for (int lane = 0; lane < LANES; lane++)
       lane_write(lane, 1, 32'h0);
     for (int lane = 0; lane < LANES; lane++)
@@ -5399,7 +5423,7 @@ module ltm_top_tb;
     logic [31:0] drops;
     logic [31:0] count;
     watchdog_cycles = 40000;
-    trigger_load_setup(1'b1, 32'h11111111);
+    trigger_load_setup(PHASES_SPREAD, 32'h11111111);
     repeat (200) @(negedge core_clk);
     pulses_before = watch_pulses;
     repeat (window) @(negedge core_clk);
@@ -5464,7 +5488,7 @@ module ltm_top_tb;
     bit held;
     logic [31:0] drops;
     watchdog_cycles = 60000;
-    trigger_load_setup(1'b0, 32'h11111111);
+    trigger_load_setup(PHASES_IN_STEP, 32'h11111111);
     repeat (1500) @(negedge core_clk);
     if (watch_records == 0)
       fail("bench: no trigger record before the start");
@@ -5559,10 +5583,8 @@ module ltm_top_tb;
   // Either load offers one trigger record in about 6.6 cycles, well below the stream's one per cycle.
   task automatic run_trigger_aux();
     logic [7:0] no_reply [$];
-    logic [31:0] drops;
-    logic [31:0] count;
     watchdog_cycles = 150000;
-    trigger_load_setup(1'b0, 32'h00000001);
+    trigger_load_setup(PHASES_IN_STEP, 32'h00000001);
 
     progress("lane A0 alone on trigger 0, AUX A at 500 ns a bit");
     trigger_aux_play('{8'h90, 8'h01}, '{8'h00}, 500.0);
@@ -5574,6 +5596,13 @@ module ltm_top_tb;
 
     trigger_quiet();
     aux_send_report();
+    trigger_aux_checks();
+  endtask
+
+  // Trigger records and counters after a trigger load with AUX bytes pending
+  task automatic trigger_aux_checks();
+    logic [31:0] drops;
+    logic [31:0] count;
     reg_read('h1C, drops);
     reg_read('h18, count);
     progress($sformatf("%0d trig_out[0] pulses, %0d trigger records, %0d loss records, TRIG_DROPS %0d, TRIG_COUNT %0d",
@@ -5613,6 +5642,96 @@ module ltm_top_tb;
     if (drops_after != drops_before)
       fail($sformatf("%0d trigger records lost while AUX A bytes at %0.0f ns a bit were pending",
                      drops_after - drops_before, bit_ns));
+  endtask
+
+  // AUX bytes pending under a full load
+
+  localparam int RATE_WINDOW = 1000;
+  localparam int RATE_FLOOR = 990;
+
+  // Eight lanes in per-block mode offer about 1.2 records per cycle with the sink always ready, so their FIFOs
+  // fill during the preamble of a read request on AUX A at 500 ns a bit. The records that wait in the FIFOs
+  // were stamped long before each byte's line event, so they must keep leaving at one per cycle while the byte
+  // waits for its last-byte flag.
+  task automatic run_merge_aux();
+    longint taken [$];
+    longint worst;
+    int worst_start;
+    watchdog_cycles = 80000;
+    power_on(100, 200.0, 200.0);
+    lossy_run = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      phy_start(lane, 0);
+    configure_lanes(8'hFF, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write(lane, 1, 32'h7);
+      start_data(lane, 0);
+    end
+    wait_data(8'hFF, 20000);
+
+    progress("AUX A: native read request of four bytes at 500 ns a bit");
+    fork
+      aux_send(0, '{8'h90, 8'h01, 8'h00, 8'h0F}, 500.0, 16, -1, 0);
+    join_none
+    aux_after_byte(0, 0, 0, -real'(RATE_WINDOW) * period_ns);
+
+    // Count the records once a cycle, a tenth of a period after the falling edge, once the bench has taken
+    // the record of the coming edge
+    progress("stream windows open one window before the first byte's line event");
+    while (aux_line_busy[0] || taken.size() < RATE_WINDOW) begin
+      @(negedge core_clk);
+      #(period_ns / 10.0);
+      taken.push_back(records_total);
+    end
+    repeat (RATE_WINDOW) begin
+      @(negedge core_clk);
+      #(period_ns / 10.0);
+      taken.push_back(records_total);
+    end
+
+    // find the window of fewest records
+    worst = RATE_WINDOW + 1;
+    worst_start = -1;
+    for (int i = 0; i + RATE_WINDOW < taken.size(); i++)
+      if (taken[i + RATE_WINDOW] - taken[i] < worst) begin
+        worst = taken[i + RATE_WINDOW] - taken[i];
+        worst_start = cyc - taken.size() + i + 2;
+      end
+    progress($sformatf("%0d windows of %0d cycles, the fewest records %0d, from cycle %0d",
+                       taken.size() - RATE_WINDOW, RATE_WINDOW, worst, worst_start));
+    if (worst < RATE_FLOOR)
+      fail($sformatf("%0d records in the %0d cycles from cycle %0d with AUX A bytes pending, expected at least %0d",
+                     worst, RATE_WINDOW, worst_start, RATE_FLOOR));
+    aux_send_report();
+    for (int lane = 0; lane < LANES; lane++)
+      if (sb_losses[lane] == 0)
+        fail($sformatf("bench: lane %0d never filled its FIFO", lane));
+  endtask
+
+  // Comparator 0 of lanes A0 to B1 hits every block, and the lanes are staggered so that their blocks end
+  // in six consecutive cycles. Trigger 0 then fires in 30 of 33 cycles, 0.909 records per cycle, while AUX A
+  // plays a native write of one byte near the decoder's longest half bit. The records stamped before each
+  // pending byte leave while it waits, so the queue must not fill.
+  task automatic run_merge_aux_trigger();
+    logic [7:0] no_reply [$];
+    int start;
+    longint pulses;
+    watchdog_cycles = 150000;
+    trigger_load_setup(PHASES_STAGGERED, 32'h00111111);
+    repeat (200) @(negedge core_clk);
+
+    progress("lanes A0 to B1 staggered on trigger 0, AUX A at 1250 ns a bit");
+    start = cyc;
+    pulses = watch_pulses;
+    trigger_aux_play('{8'h80, 8'h01, 8'h03, 8'h00, 8'h00}, no_reply, 1250.0);
+    progress($sformatf("trig_out[0] fired in %0d of %0d cycles, at most %0d trigger records fired but not delivered",
+                       watch_pulses - pulses, cyc - start, watch_backlog_peak));
+    if ((watch_pulses - pulses) * 100 < (cyc - start) * 90)
+      fail("bench: the load fired in fewer than 90 of 100 cycles");
+
+    trigger_quiet();
+    aux_send_report();
+    trigger_aux_checks();
   endtask
 
   // Length of an AUX transaction on the line
@@ -5916,6 +6035,7 @@ module ltm_top_tb;
     watch_pulses = 0;
     watch_records = 0;
     watch_losses = 0;
+    watch_backlog_peak = 0;
     watch_pulse_cycles.delete();
     watch_stamps.delete();
     watch_epochs.delete();
@@ -6111,6 +6231,8 @@ module ltm_top_tb;
         "corr_drop": run_corr_drop();
         "aux_rate": run_aux_rate();
         "aux_inverted": run_aux_inverted();
+        "merge_aux": run_merge_aux();
+        "merge_aux_trigger": run_merge_aux_trigger();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
