@@ -140,21 +140,10 @@ $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region $east_west [expr {round($spine_south * $dbu)}] [$core xMax] \
     [expr {round($spine_north * $dbu)}]
 set east_group [odb::dbGroup_create $east_region east_end]
-set east_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[$inst isBlock] || ![regexp {^(u_trigger|u_stream|g_column\[3\]\.g_east_node)[./]} $name -> unit]} continue
-    if {[string match u_trigger/u_queue/* $name] && ![string match u_trigger/u_queue/u_drops/* $name]} continue
-    $east_region addInst $inst
-    $east_group addInst $inst
-    dict incr east_cells $unit
+top_east_end_members
+if {[llength [$east_group getInsts]] < 5000} {
+    flow_fail "the east end group holds [llength [$east_group getInsts]] cells"
 }
-foreach unit {u_trigger u_stream g_column[3].g_east_node} {
-    if {![dict exists $east_cells $unit] || [dict get $east_cells $unit] < 100} {
-        flow_fail "the east end holds too few cells of $unit"
-    }
-}
-puts "FLOW east end group: [join [lmap {unit count} $east_cells {string cat "$unit $count"}] {, }] cells"
 
 # Place each PHY port straight across the margin from its partition pin
 foreach link {a b} {

@@ -111,6 +111,32 @@ if {[info commands detailed_placement] ne ""} {
     trace add execution detailed_placement enter top_drop_groups
 }
 
+# The east end group is named by pattern, since the scan stage replaces each
+# flop by a new instance that joins no group (1,150 of the group's cells in
+# top-place-6). Cells that match join it again before every database write.
+proc top_east_end_members {args} {
+    if {[catch {ord::get_db_block} block] || $block eq "NULL"} return
+    set group [$block findGroup east_end]
+    if {$group eq "NULL"} return
+    set region [$group getRegion]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [$inst getGroup] ne "NULL"} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^(u_trigger|u_stream|g_column\[3\]\.g_east_node)[./]} $name]} continue
+        if {[string match u_trigger/u_queue/* $name] && ![string match u_trigger/u_queue/u_drops/* $name]} continue
+        $region addInst $inst
+        $group addInst $inst
+        incr joined
+    }
+    if {$joined > 0} {
+        puts "FLOW east end group: $joined cells joined, [llength [$group getInsts]] in all"
+    }
+}
+if {[info commands write_db] ne ""} {
+    trace add execution write_db enter top_east_end_members
+}
+
 set place_density 0.60
 set place_padding 1
 set detail_padding 0
