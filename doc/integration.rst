@@ -1,8 +1,8 @@
 Colmar-LTM integration notes
 ============================
 
-You integrate Colmar-LTM as one hard block, ``ltm_top``, of 501.552 x
-243.540 um in ASAP7, with its eight lane partitions inside.
+You integrate Colmar-LTM as one hard block, ``ltm_top``, of 543.024 x
+241.380 um in ASAP7, with its eight lane partitions inside.
 It takes the words of eight receive PHYs, both AUX lines and an AXI4-Lite
 master, and it delivers one merged stream of records and four trigger
 outputs.
@@ -12,11 +12,12 @@ the floorplan, clocking and budgets in the specification.
 Release 1.2 is signed off: it gives SIGNOFF PASS at the partition and at
 the top (lane-release-3, top-release-3), and flat timing of the top with its
 eight partitions passes (flat-reports-9).
-The current design repairs eight RTL defects of release 1.2 and is laid out
-again in signoff-run-10, with a larger outline, and it is not signed off.
+The current design repairs the RTL defects of release 1.2, holds its
+trigger queue in eight SRAMs, and is laid out again in signoff-run-13 with a
+larger outline; it is not signed off.
 Every figure below names the run that gave it.
 The outline and the pin table come from the top's floorplan in
-signoff-run-10 (top-route-16).
+signoff-run-13 (top-route-18).
 The clock arrivals and the power figures come from the release 1.2 layouts
 (flat-reports-8, top-signoff-15, lane-signoff-14) and were not measured
 again on the repaired build.
@@ -25,12 +26,13 @@ Pins
 ----
 
 Column c of the block holds the partitions A(c) and B(c), from
-x = 6.048 + 124.416c to x = 122.256 + 124.416c um.
-Link A's row runs from y = 5.13 to 106.65 um, link B's from y = 136.89 to
-238.41 um, and the spine lies between them.
+x = 6.048 + 123.552c to x = 121.392 + 123.552c um.
+Link A's row runs from y = 5.13 to 105.57 um, link B's from y = 135.81 to
+236.25 um, and the spine lies between them.
+The trigger queue's eight SRAMs stand in two columns east of column 3.
 The exact pin positions are in the block's LEF.
 
-.. list-table:: Signal pins by edge (top-route-16)
+.. list-table:: Signal pins by edge (top-route-18)
    :header-rows: 1
    :widths: 12 60 12 16
 
@@ -40,25 +42,25 @@ The exact pin positions are in the block's LEF.
      - Layer, span
    * - south
      - ``phy_a0_*`` to ``phy_a3_*``, each lane's 22 pins within 24 um at
-       the middle of its column, and ``core_clk`` at x = 250.764 um
+       the middle of its column, and ``core_clk`` at x = 249.036 um
        between A1 and A2
      - 89
-     - M5, x 52.2 to 449.4 um
+     - M5, x 51.8 to 446.4 um
    * - north
      - ``phy_b0_*`` to ``phy_b3_*``, placed as on the south edge
      - 88
-     - M5, x 52.2 to 449.4 um
+     - M5, x 51.8 to 446.4 um
    * - west
      - ``s_axi_*``, ``axi_clk_out``, ``aux_a_rx``, ``aux_b_rx``,
        ``aux_clk``, ``core_rst_n``, ``axi_rst_n``, ``aux_rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in[9:0]``
      - 141
-     - M4, y 108.3 to 135.3 um
+     - M4, y 107.2 to 134.2 um
    * - east
      - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``, ``trig_out[3:0]``,
        ``scan_out[9:0]``
      - 80
-     - M4, y 114.1 to 129.4 um
+     - M4, y 113.1 to 128.4 um
 
 Place each PHY opposite its lane's pins, the AXI master and the AUX
 receivers at the west edge, and the record sink at the east edge.
