@@ -410,9 +410,10 @@ The trigger unit's record carries the capture count of its block.
 
 With no AUX traffic, a lane record waits on average 54 cycles from its stamp
 to the stream, most of it the chain lag of column 3.
-Lane records stamped after an AUX byte's line event are held for up to
-about 1,330 cycles, because the byte's record is made one bit period after
-its line event and goes first.
+Lane records stamped after an AUX byte's line event are held until the
+byte's record, which goes first: about 1,330 cycles at 1 us a bit, and
+about 1,650 at the slowest accepted bit period (half-bits of 63 samples),
+where a last byte's record comes 2.5 half-bits after its line event.
 
 Near zero and across the wrap (D3).
 A stamp or horizon of the form count less L is clamped at zero only until the
@@ -435,9 +436,13 @@ Sources in the spine
 The trigger unit queues up to 2,048 records in a trace FIFO of the lane's
 design, with four ``fakeram_256x64`` SRAMs in each of its two banks.
 Around an AUX byte every record stamped after the byte's line event is held
-for up to about 1,330 cycles (see Horizons), so at one trigger record per
-cycle the queue must hold
-about 1,330 records, and 40 more that wait for the column 3 chain horizon.
+for up to about 1,650 cycles (see Horizons), so at one trigger record per
+cycle the queue must hold about 1,650 records, and 40 more that wait for the
+column 3 chain horizon.
+Two holds in a row, an AUX B byte whose line event comes within one hold of
+an AUX A byte's, hold the later records for up to twice as long, and at more
+than about 0.6 trigger records per cycle the queue can then fill (design
+review R4-2).
 A record fired in cycle m carries the stamp m - 7 and, without AUX
 traffic, leaves the unit once that horizon (lag 47) has passed it, in
 cycle m + 41.

@@ -110,6 +110,21 @@ build.
 
 Closed:
 
+- A pending AUX byte held every record in the merge, also those stamped
+  before it. An input that was empty and not idle blocked every
+  selection, and the AUX input withholds its idle flag from a byte's line
+  event until the byte's record is in its FIFO, so each byte stopped the
+  stream for about a bit period. Each merge input now keeps a horizon: the
+  count less its lag while it is idle, else the stamp of each record that
+  it delivers, retired after 2^38 cycles without renewal (specification,
+  section Horizons). Two bench scenarios fail on the former RTL on every
+  seed run (1 to 3) and pass now: `merge_aux` (eight lanes with `CTRL` = 7,
+  AUX A bytes at 0.5 us: worst window of 1,000 cycles 499 to 503 records
+  before, 1,000 after) and `merge_aux_trigger` (0.909 trigger records per
+  cycle, AUX A bytes at 1.25 us: 889 of about 73,200 trigger records lost
+  before, none after). `make merge-unit` checks the rule at one node with
+  the count driven directly (a horizon 2^39 behind included), and the
+  protocol models check it (`make model`).
 - Two more RTL defects, each with a bench scenario that fails on the RTL
   before its repair and passes after it:
   - after an `SCR_POLY` write, a seed load during the table build left the
@@ -119,7 +134,8 @@ Closed:
     bits, so later blocks keep their place (`scr_poly_reload` in the
     partition's bench: 54 blocks wrong in six rounds before, none after);
   - trigger records were lost while an AUX byte was pending, which holds
-    every later record for up to about 1,330 cycles; the trigger unit now
+    every record stamped after the byte for up to about 1,650 cycles at
+    the slowest bit rate; the trigger unit now
     queues 2,048 records in a trace FIFO of eight SRAMs, with the FIFO's
     loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
     before, none after).
