@@ -24,8 +24,9 @@ A test is named by its bench run, its Murphi model (protocol models
 document) or its SBY proof, and a run by its name in the table of runs.
 The bench runs are ``workload``, ``lock``, ``classes``,
 ``compare_trigger``, ``merge_stall``, ``overflow``, ``aux_correlator``,
-``registers``, ``resets``, ``reset_min`` and ``ts_start``, and all of them
-pass on the RTL.
+``registers``, ``resets``, ``reset_min`` and ``ts_start``, with the
+scenarios chained behind them (``merge_aux`` and ``merge_aux_trigger``
+among them), and all of them pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +620,8 @@ pass on the RTL.
      - low
      - Bring these sections in line with the RTL and the die of
        signoff-run-12.
-     - open
+     - fixed in the documents; the trigger unit's comment still gives
+       1,330 cycles and changes with its next RTL change
      - specification, sections Selection, Horizons, Stalls, Size, Die and
        spine, Sources in the spine, and Power and IR drop, and the protocol
        models document
