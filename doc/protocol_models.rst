@@ -80,6 +80,11 @@ The merge message model also keeps a one-bit count, so that both the clamp
 of stamps and horizons after a start and the natural wrap of the count
 occur in the run.
 
+Neither merge model retires a horizon that has not been renewed for 2^38
+cycles.
+Renumbered ages do not record how long a horizon has been held, so the
+retirement is not modelled, and the merge node unit testbench covers it.
+
 Record merge, message model
 ---------------------------
 
@@ -111,8 +116,10 @@ A node compares each head with the other input's head or, while that input
 is empty, with its horizon.
 While the input is shown idle, the horizon is the count less the input's
 lag.
-When the busy flag arrives, the receiver keeps the horizon of that cycle,
-which then ages with the stamps until the input is shown idle again.
+When the busy flag arrives, the receiver keeps the horizon of that cycle.
+Each record that then arrives on the input renews the kept horizon with its
+own stamp, and between records the kept horizon ages with the stamps until
+the input is shown idle again.
 The kept horizon is cleared while the lagged count is held at zero after a
 start.
 
@@ -131,11 +138,13 @@ The run checks the following:
   takes the release back.
 * While records are held, the second node never goes more than three
   cycles in a row without a record that it may release.
+  A limit of two fails.
 
 The clear of a kept horizon after a start never acts.
 The count clears only when every input is idle, so each input shows a
-clamped horizon before it can leave idle.
-The run visits the same 11,382,579 states without the clear, so a fault
+clamped horizon before it can leave idle, and every record that renews it
+in the clamp is stamped zero.
+The run visits the same 11,235,947 states without the clear, so a fault
 that leaves it out cannot be caught, and none is planted.
 
 What the model leaves out:
@@ -164,7 +173,9 @@ buffer held at most one record after the previous cycle.
 The receiver keeps a two-entry skid buffer, registers the idle flag and
 keeps a horizon register.
 The horizon register loads the input's horizon at every edge at which the
-idle flop loads a high idle flag, and holds otherwise.
+idle flop loads a high idle flag.
+At any other edge at which a record enters the skid buffer, it loads that
+record's stamp, and otherwise it holds.
 The node selects between the two skid buffer heads, comparing a head with
 the other input's horizon register while that input is empty, and loads
 its output register when the sink is ready or the register is empty.
@@ -173,8 +184,12 @@ The sink is ready or not in every cycle at random.
 The first input carries records that are already old, as a chain input
 does, and the second stamps its records three cycles before it offers
 them, as a lane does.
-Its horizon lag is its own latency plus one for the idle flop at the
-receiver.
+The horizon lag of each input is its own latency plus one for the idle flop
+at the receiver.
+The first input can also repeat the stamp of the latest record that its
+sender still holds, as a chain input does when records of several sources
+share a stamp.
+Its sender is busy whenever it repeats a stamp, so its lag stays the same.
 
 The run checks the following:
 
@@ -196,7 +211,7 @@ The run checks the following:
   After eight cycles a record must leave in every cycle.
 
 What the model leaves out: the timestamp start, the clamp after it, equal
-stamps from one source, and more than one record queued behind each
+stamps from the second input, and more than one record queued behind each
 sender.
 
 Lane trace FIFO, cycle by cycle
@@ -283,24 +298,28 @@ Peak memory was measured in a separate run of each verifier.
      - Peak memory (MB)
      - Result
    * - ``merge_messages``
-     - 11,382,579
-     - 169
-     - 1,005
+     - 11,235,947
+     - 174
+     - 994
      - no violation
    * - ``merge_link_cycle``
-     - 1,860,348
-     - 103
-     - 127
+     - 1,676,464
+     - 113
+     - 126
      - no violation
    * - ``trace_fifo_cycle``
      - 8,520,264
-     - 73
+     - 65
      - 529
      - no violation
 
 The kept horizons raised the message model from 6,563,364 states and the
 link model from 211,220.
-The 21 runs of ``run.sh --fault`` take about five and a half minutes
+Their renewal by delivered stamps then took the message model from
+11,382,579 states to 11,235,947.
+In the link model it took the count from 1,860,348 states to 550,164, and
+the repeated stamps of the first input raised it to 1,676,464.
+The 23 runs of ``run.sh --fault`` take about five and a half minutes
 together.
 
 Planted faults
@@ -311,8 +330,8 @@ Each one is also a case for the testbench, given in the last column.
 A horizon that is too new is caught where a record arrives earlier than
 it.
 With the two checks on horizons and releases taken out, messages faults 2,
-3, 4 and 7 still fail on the tie order, and messages 8 and link faults 3
-and 6 on the timestamp order.
+3, 4, 7 and 10 and link fault 8 still fail on the tie order, and messages 8
+and link faults 3 and 6 on the timestamp order.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +382,12 @@ and 6 on the timestamp order.
        before the kept horizon)
      - eligible head held back again
      - lane records stamped before a pending AUX byte keep leaving
+   * - messages 10
+     - a delivered record renews the kept horizon with its stamp plus one
+     - record earlier than the horizon of its input
+     - an AUX loss record and the record it precedes, of one stamp, reach
+       the first node while a lane A record of that stamp waits; the AUX
+       record leaves first
    * - link 1
      - ready high only when the skid buffer is empty
      - stream below one record per cycle
@@ -396,6 +421,12 @@ and 6 on the timestamp order.
      - eligible head held back again
      - a head released during a sink stall while the other input leaves
        idle goes out in the first ready cycle
+   * - link 8
+     - a record entering the skid buffer loads its stamp plus one into the
+       horizon register
+     - record earlier than the horizon of its input
+     - merge node unit testbench, case 2: a lane B record with the stamp
+       that busy lane A last delivered waits for lane A
    * - FIFO 1
      - loss record written as soon as one entry is free
      - loss records with no record between them
@@ -422,6 +453,8 @@ AUX input (``test_merge_pending_input_keeps_its_horizon``) covers messages
 7 and 9.
 Lane records at stamps 990 and 999 leave while the AUX input is pending,
 and the lane record at 1000 waits for the AUX record of the same stamp.
+A copy of the merge node with the renewal of link fault 8 fails cases 1, 2
+and 5 of the merge node unit testbench (``make merge-unit``).
 Messages 8 and link faults 6 and 7 are not yet covered by a test.
 
 Rules fixed by the models
@@ -433,11 +466,17 @@ the RTL.
 * An input whose head stamp equals the horizon of an empty input is
   eligible only if it precedes that input in the tie order.
 * An input that is empty and not idle bounds selection by the horizon that
-  it showed when it was last seen idle.
+  it showed when it was last seen idle, or by the stamp of the last record
+  that it delivered since then.
   The horizon register loads from the idle flag that enters the
   receiver's idle flop, at the same edge as that flop.
   Loaded from the flop's output instead, it is one cycle too new, and a
   record of the input can arrive earlier than it.
+* The renewal takes exactly the stamp of the record that enters the skid
+  buffer, and the idle load wins when both happen at one edge.
+  One stamp later is too new, because an input can deliver several records
+  of one stamp, and a record of that stamp on an input later in the tie
+  order then leaves ahead of them.
 * The kept horizon is cleared at reset and while the lagged count is held
   at zero after a start, never at a wrap of the count.
 * A lane's idle flag is high only when its output register, output queue,
@@ -472,8 +511,8 @@ the RTL.
   A stamp kept from the first drop could lie before a timestamp start.
   An AUX source with drops counted but no record held is idle.
 * A head that is eligible stays eligible until it is selected, because a
-  busy flag keeps the horizon that released it and no later record of
-  that input is earlier.
+  busy flag keeps the horizon that released it, a renewal only moves the
+  horizon later, and no later record of that input is earlier.
   Under the former rule, in which an empty input that was not idle
   blocked every selection, a busy flag from upstream could take a release
   back during a sink stall.
@@ -483,6 +522,7 @@ the RTL.
   message model) and five ready cycles without a transfer (the link
   model).
   Under the former rule the message model needed four.
+  The renewal by delivered stamps leaves both bounds as they were.
 
 The start sequence has one more rule that the models do not check: the top
 may judge that every source, node and the output stage are empty and idle

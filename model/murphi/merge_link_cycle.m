@@ -396,10 +396,23 @@ begin
   return youngest - 1;
 end;
 
-function offer_allowed(k: input_t; offer: 0..1; sink_ready: boolean): boolean;
+-- Stamp of the latest record that the sender still holds, which a record
+-- of the first input may repeat, as a chain input does.
+function repeated_age(): age_t;
+begin
+  if queued[0] > 0 then
+    return queue[0][queued[0] - 1].age;
+  end;
+  return out_data[0].age;
+end;
+
+function offer_allowed(k: input_t; offer: 0..2; sink_ready: boolean): boolean;
 var room: boolean;
 begin
   room := queued[k] < QUEUE | (queued[k] > 0 & (sender_ready(k) | !out_valid[k]));
+  if offer = 2 then
+    return k = 0 & mode = NORMAL & room & (queued[0] > 0 | out_valid[0]);
+  end;
   if mode = NORMAL then
     return offer = 0 | room;
   end;
@@ -412,7 +425,7 @@ begin
   return (offer = 0) != room;
 end;
 
-ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
+ruleset offer_0: 0..2; offer_1: 0..1; sink: 0..1 do
   rule "cycle"
     offer_allowed(0, offer_0, sink = 1) & offer_allowed(1, offer_1, sink = 1)
   ==>
@@ -423,11 +436,19 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
       moved: array [input_t] of boolean;
       load: array [input_t] of boolean;
       load_horizon: array [input_t] of boolean;
+      renew: array [input_t] of boolean;
+      renew_age: array [input_t] of age_t;
       was_released: array [input_t] of boolean;
       inputs_idle: boolean;
+      repeat: age_t;
       r: record_t;
   begin
     -- decide from the current flops
+    if offer_0 = 2 then
+      repeat := repeated_age();
+    else
+      undefine repeat;
+    end;
     for k: input_t do
       was_released[k] := eligible(k);
     end;
@@ -499,6 +520,8 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
     -- receivers
     for k: input_t do
       load_horizon[k] := FAULT = 6 ? view_idle[k] : out_idle[k];
+      renew[k] := moved[k];
+      undefine renew_age[k];
       if moved[k] then
         if held[k] = SKID then
           error "record into a full skid buffer";
@@ -508,6 +531,7 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
         end;
         skid[k][held[k]] := out_data[k];
         held[k] := held[k] + 1;
+        renew_age[k] := out_data[k].age;
       end;
       if FAULT = 2 then
         late_ready[k] := ready[k];
@@ -533,7 +557,11 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
         end;
       end;
       if (k = 0 ? offer_0 : offer_1) > 0 then
-        r.age := offered_age(k);
+        if k = 0 & offer_0 = 2 then
+          r.age := repeat;
+        else
+          r.age := offered_age(k);
+        end;
         r.source := k;
         r.parity := next_parity[k];
         next_parity[k] := !next_parity[k];
@@ -549,8 +577,15 @@ ruleset offer_0: 0..1; offer_1: 0..1; sink: 0..1 do
 
     -- next cycle
     shift_ages(true, 0);
+    -- The idle load wins over a renewal. A renewed horizon is one cycle
+    -- older by the next cycle, and the fault takes the stamp one later.
     for k: input_t do
-      if load_horizon[k] then horizon[k] := lag(k); end;
+      if load_horizon[k] then
+        horizon[k] := lag(k);
+      elsif renew[k] then
+        cover "horizon renewed to a later stamp" renew_age[k] + 1 < horizon[k];
+        horizon[k] := FAULT = 8 ? renew_age[k] : renew_age[k] + 1;
+      end;
     end;
     if node_idle then
       have_promise := true;
@@ -575,6 +610,8 @@ cover "both skid buffers full"
   held[0] = SKID & held[1] = SKID;
 cover "equal stamps at both heads"
   held[0] > 0 & held[1] > 0 & skid[0][0].age = skid[1][0].age;
+cover "equal stamps in the first input's skid buffer"
+  held[0] = SKID & skid[0][0].age = skid[0][1].age;
 cover "first input head equal to the second input's horizon"
   held[1] = 0 & view_idle[1] & held[0] > 0 & skid[0][0].age = LAG_SECOND;
 cover "first input head equal to the second input's kept horizon"

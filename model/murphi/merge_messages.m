@@ -127,6 +127,15 @@ begin
   return h;
 end;
 
+-- horizon renewed by a delivered record
+function renewed(age: age_t): age_t;
+begin
+  if FAULT = 10 & age > 0 then
+    return age - 1;
+  end;
+  return age;
+end;
+
 -- a ahead of b, equal stamps go to the first input
 function before(a: age_t; b: age_t; first: boolean): boolean;
 begin
@@ -831,6 +840,8 @@ ruleset k: link_t do
       end;
       link[k].skid[link[k].held] := message.data;
       link[k].held := link[k].held + 1;
+      cover "kept horizon renewed to a later stamp" message.data.age < link[k].kept;
+      link[k].kept := renewed(message.data.age);
     elsif message.kind = m_idle then
       if link[k].view_idle then
         error "idle on an input already idle";

@@ -33,6 +33,7 @@ planted=(
   "merge_messages 7 record earlier than the horizon of its input"
   "merge_messages 8 record earlier than the horizon of its input"
   "merge_messages 9 eligible head held back again"
+  "merge_messages 10 record earlier than the horizon of its input"
   "merge_link_cycle 1 stream below one record per cycle"
   "merge_link_cycle 2 record into a full skid buffer"
   "merge_link_cycle 3 record earlier than the horizon of its input"
@@ -40,6 +41,7 @@ planted=(
   "merge_link_cycle 5 valid and idle never together at a sender"
   "merge_link_cycle 6 record earlier than the horizon of its input"
   "merge_link_cycle 7 eligible head held back again"
+  "merge_link_cycle 8 record earlier than the horizon of its input"
   "trace_fifo_cycle 1 loss records with no record between them"
   "trace_fifo_cycle 2 record lost, repeated or out of order"
   "trace_fifo_cycle 3 output queue overflow"
@@ -170,7 +172,7 @@ else
       verdict=MISSED
       failed=1
     fi
-    line=$(printf '%-18s fault %d %-7s %10s states  %s' "$model" "$fault" "$verdict" "$states" "${violation:-$result}")
+    line=$(printf '%-18s fault %-2d %-7s %10s states  %s' "$model" "$fault" "$verdict" "$states" "${violation:-$result}")
     echo "$line"
     summary_lines+=("$line")
   done
