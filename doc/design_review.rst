@@ -531,9 +531,10 @@ among them), and all of them pass on the RTL.
      - Add the kept horizon to both models, cut the message model down to
        five minutes, and replace the rule in the document's list.
        The document must say that the ages leave out the 2^39 limit.
-     - open
-     - ``merge_messages`` and ``merge_link_cycle`` with kept horizons, not
-       yet written
+     - fixed: both models keep and renew the horizon as the RTL does (the
+       retirement after 2^38 cycles left out), in 174 s and 113 s
+     - ``merge_messages``, ``merge_link_cycle`` and their faults 7 to 10
+       and 6 to 8 (protocol models document)
    * - R4-4
      - The outline goal has less margin than one partition step.
        The goal of 131,180 um2 leaves 105 um2 over the die of 543.024 x
