@@ -152,6 +152,6 @@ lane-bench-desc-1,2026-12-30,5f4f9fe,ltm_lane,partition bench (scr_poly_reload),
 top-place-4,2027-01-01,1e85bc7,ltm_top,detailed placement (signoff-run-13; partition early views of lane-route-15),41627,6133.6,-0.151,-30.726,0.012,,,"die 543.024 x 241.380 um (131,075 um2); spine units spread out of order: trigger drop counter at x = 28 um and trigger flops at 83 um, 450 um west of the queue SRAMs; u_stream 160 um from rec_ready; at placement (ideal clock) drops -110.6 ps, rec_ready into stream_count -127.3 ps, column 0 merge node -107.7 ps; worst overall the PHY inputs against an ideal clock"
 top-trigger-region-1,2027-01-01,9a8c9e2,ltm_top,trial: trigger unit fenced east of column 3 and in the SRAM aisle,,,,,,,,"global placement kept the group in its region and put the spine's units in order, but detailed placement stopped (DPL-0036) on 2,418 cells: the column 3 merge node and repair buffers that joined no group had no room outside the region"
 top-place-5,2027-01-01,8312334,ltm_top,detailed placement with the east end group (trigger unit, column 3 node and stream output in the spine east of column 3 and in the aisle),46026,6719.9,-0.211,-54.062,0.040,,,"drops -58.1 ps and rec_ready into stream_count +15.0 ps, but the aisle drew the column 3 merge node's cells to a mean 20 um below the spine and u_stream to 80 um below it: head to head in that node -211.3 ps"
-lane-route-15,2027-01-01,1e85bc7,ltm_lane,routed (signoff-run-13; partition inputs as lane-route-14),31810,6921.2,0.023,0.000,0.027,0,0,"built from an empty folder in 1 h 27 min at 7 threads (detailed routing 50 min): die 115.344 x 100.440 um as lane-route-14; global routing +20 ps; final stage setup +22.9 ps, hold +27.3 ps at SS and +10.9 ps at FF"
+lane-route-15,2027-01-01,fc0826e,ltm_lane,routed (signoff-run-13; partition inputs as lane-route-14),31810,6921.2,0.023,0.000,0.027,0,0,"built from an empty folder in 1 h 27 min at 7 threads (detailed routing 50 min): die 115.344 x 100.440 um as lane-route-14; global routing +20 ps; final stage setup +22.9 ps, hold +27.3 ps at SS and +10.9 ps at FF"
 top-place-6,2027-01-01,4c2c212,ltm_top,detailed placement with the east end group in the spine only,47702,6936.2,-0.855,-228.446,0.012,,,"the scan stage had replaced the group's 1,150 flops by new instances outside the group, so global placement held only their logic: trigger flops in the aisle at y = 177 um, the column 2 node drawn 60 um east and into the aisle; -855 ps in the column 2 node, -344 ps into the hub's read data, -239 ps to the drop counter"
 top-place-7,2027-01-01,8e1ceb0,ltm_top,detailed placement with the east end group rejoined after scan (8,191 cells),45801,6655.0,-0.151,-38.418,0.014,,,"at placement (ideal clock): drop counter +36.3 ps, rec_ready into stream_count +129.9 ps, hub read data +26.0 ps, slips +48.5 ps; the column 2 merge node, kept out of the east end, sits partly in the SRAM aisle (mean y 80 um) and reads -125.6 ps head to head; worst overall the PHY inputs against an ideal clock, as in every top placement"

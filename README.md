@@ -17,36 +17,20 @@ SRAMs for the trigger queue at its east end.
 The top's picture is made by `make picture` (`scripts/gds_picture.py`)
 from the GDS of run top-route-17 (signoff-run-11), on the RTL before the
 trigger queue moved into SRAMs. `doc/images/ltm_lane_routed.png` shows
-the partition of lane-route-14 (signoff-run-12).
+the partition of lane-route-14 (signoff-run-12), whose layout
+lane-route-15 repeats.
 
 The current commit is **not signed off**. It carries the RTL repairs of
 release 1.2's defects, each with a bench scenario that fails on the old
-RTL and passes on the new one. Since signoff-run-11 two more were mended:
-a seed load during the descrambler's table build left the key behind for
-every later data block, and trigger records were lost while an AUX byte
-was pending. The descrambler now builds its tables in four cycles and
-owes the key steps of blocks that took an unfilled key, and the trigger
-unit queues 2,048 records in eight SRAMs. The top's RTL also keeps bits
-that synthesis merged or held constant out of its registers, after the
-rtl check of top-signoff-16. Every top bench run passes on this RTL
-(bench-5, 71 s of runs against the 40 s guidance).
+RTL and passes on the new one, the trigger queue of 2,048 records in eight
+SRAMs, and the merge repair of this build: a pending AUX byte no longer
+holds the records stamped before it (bench scenarios `merge_aux` and
+`merge_aux_trigger`).
 
-The partition was rebuilt from an empty folder in signoff-run-12
-(`runs/signoff-run-12.rst`). Every check of its sign-off passed
-(lane-signoff-17), the outline goal among them at 11,585 um2 against the
-locked 11,870 um2; the run ended FAIL only because the pending row of the
-old outline no longer had a failure under it. The row is removed, and
-`--only size,placement,goals` passes on that build; a full run without it
-was not made.
-
-The top has not been built on this RTL. Its floorplan with the trigger
-queue's SRAMs reached global routing on the partition views of
-signoff-run-11, which stopped on congestion (top-sram-groute-1). The
-SRAMs widen the die to 546.480 x 243.540 um, 133,090 um2 against the
-outline goal of 122,240 um2, which stands in `signoff/pending` with that
-cause. The rest of the pending list is the top's misses of
-top-signoff-16 (rtl, two slips, five clock pins, one M3 rule), each now
-met by a change in the RTL or flow that no routed top has measured yet.
+Both levels were built from an empty folder in signoff-run-13
+(`runs/signoff-run-13.rst`, commits fc0826e for the partition and
+8e1ceb0 for the top, whose layout inputs the current commit keeps).
+TOP_STATUS
 
 Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
 release, on the RTL before the repairs. Figures in the table below name
