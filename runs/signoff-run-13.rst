@@ -1,0 +1,85 @@
+signoff-run-13
+==============
+
+Both levels were built from an empty ``/var/cache`` build folder: the
+partition from fc0826e (``make views-early-ltm_lane``, then
+``make gds-ltm_lane views-ltm_lane FLOW_THREADS=7``), and the top from
+8e1ceb0 with the repaired merge node, after four placement runs
+(``make place-ltm_top``, then ``make gds-ltm_top FLOW_THREADS=10``).
+The partition was signed off at 3cbae41 with the new bench scenarios
+(``signoff run signoff/ltm_lane.toml -j 3 --record``). No layout input of
+either level differs between those commits and the current one.
+
+Partition (lane-route-15, lane-signoff-18)
+------------------------------------------
+
+The partition's inputs are those of lane-route-14, and the build repeats
+it: 31,810 synthesized cells (6,921 um2), die 115.344 x 100.440 um, 1 h 27
+min to its views at seven threads (detailed routing 50 min, no violations).
+The flow's own summaries: after global routing +20 ps of setup and +27 ps
+of hold at SS, +12 ps at FF; final stage +22.9 ps of setup, +27.3 ps of
+hold at SS and +10.9 ps at FF.
+
+LANE_SIGNOFF
+
+Top placement
+-------------
+
+The die is 543.024 x 241.380 um (131,075 um2), inside the outline goal
+of 131,180 um2. The slips keep their port buffers, which sign-off's
+electrical check requires, and each slip's port buffer and ``scan_en``
+gate is SLVT.
+
+The first placement (top-place-4) spread the spine's units along the spine
+out of order. The trigger unit's flops sat at x = 83 um and its drop
+counter at x = 28 um, while its queue's SRAMs stand at x = 496 to 542 um, so
+a trigger crossed the die twice on its way through the queue's full flag
+to the drop counter. The stream output sat 160 um from ``rec_ready``.
+Figures at placement, with
+ideal clocks and placement parasitics, from the same probe for each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - top-place-4
+     - top-place-5
+     - top-place-6
+     - top-place-7
+   * - trigger to drop counter
+     - -110.6 ps
+     - -58.1 ps
+     - -238.8 ps
+     - +36.3 ps
+   * - ``rec_ready`` into ``stream_count``
+     - -127.3 ps
+     - +15.0 ps
+     - -77.3 ps
+     - +129.9 ps
+   * - worst merge node, head to head
+     - -107.7 ps (column 0)
+     - -211.3 ps (column 3)
+     - -855.2 ps (column 2)
+     - -125.6 ps (column 2)
+   * - hub read data
+     - +213.9 ps
+     - +59.7 ps
+     - -343.9 ps
+     - +26.0 ps
+
+A trial that fenced the trigger unit east of column 3 and in the SRAM
+aisle (top-trigger-region-1) put the spine's units in order in global
+placement, but the detailed placer stopped (DPL-0036) on 2,418 cells that
+had no room outside the fence. The flow therefore keeps a group of the
+east end of the record path (the trigger unit's logic outside its queue,
+the column 3 merge node and the stream output) in global placement only,
+and drops it, like the PHY margins' group, before detailed placement.
+With the SRAM aisle in the group's region (top-place-5) the merge node and
+the stream output were drawn into the aisle. With the spine alone
+(top-place-6) the group lost its flops, since the scan stage replaces each
+flop by a new instance outside any group; its cells now join it again
+before every database write (top-place-7). In top-place-7 the column 2
+merge node, kept out of the east end, sits partly in the aisle; it is the
+worst internal path at placement.
+
+TOP_BUILD
