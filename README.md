@@ -257,61 +257,49 @@ Closed:
 
 Open:
 
-- The top on the current RTL: not built. With the trigger queue's eight
-  SRAMs, the flow's global routing stopped on 2 overflows at the spine
-  pins of A2 and A3 (top-sram-groute-1, 1 h 44 min), not near the SRAMs;
-  a scratch rerun of the stage with fewer iterations routed with none
-  (-5.9 ps setup, +13 ps hold at FF). Its die, 133,090 um2, exceeds the
-  outline goal of 122,240 um2 (in `signoff/pending`).
-- Without their port buffers the slip ports are driven by an AND gate,
-  which sign-off's electrical check of port buffers will fail; a NAND2
-  with an inverter at the port is the candidate (1.5 to 2.6 ps at global
-  routing).
-- The partition's sign-off on the current build has no SIGNOFF PASS line:
-  every check passed in lane-signoff-17, and the run failed only on the
-  stale pending outline row, since removed; it was not run again.
-- The slips from the pin: -1.5 ps at a0 and -0.9 ps at a1 at SS on
-  top-route-17 (top-signoff-16, in `signoff/pending`), the other six met.
-  The flow now removes the eight slip port buffers right after
-  `buffer_ports` (+13.6 ps in top-slip-probe-1 on the routed top); no
-  routed top has measured it yet.
-- Five clock pins of `u_correlator/rec_fields` read 65.7 ps of slew at
-  TT against 60 ps (top-signoff-16, in `signoff/pending`). Their net also
-  carried a dummy load of the tree builder, so the shared leaf repair
-  skipped it. The top's clock stage now splits such nets (top-leaf-probe-1:
-  worst register clock pin 51.8 ps at SS on estimated wires, 54.3 ps on
-  that net before); no routed top has measured it yet.
-- One M3 corner-spacing violation on the top after its routed ECO
-  (top-signoff-16, in `signoff/pending`); not addressed.
-- The top's rtl check (top-signoff-16, in `signoff/pending`): 1 output
-  (`s_axi_awready`) and 242 registers' next states differed from the RTL.
-  The points follow registers that synthesis merged (equal code bits, the
-  top bits of the AUX FIFO's binary and Gray pointers, `s_axi_awready`
-  with `s_axi_wready`) or dropped as constant (the correlator's zero
-  record bits and window count bits), whose fan-out then did not pair.
-  The RTL now keeps those bits once or as constants; the check has not
-  been rerun on a layout of it.
-- The rest of signoff-run-11: the top's DRC, flat timing,
-  the Liberty check and the target checks had not ended when these
-  figures were taken, and the port budgets were not derived again.
-- The top's global routing takes 47 minutes for about 390 overflows at
-  the partitions' spine pins, which fall in routing cells wholly inside
-  the partitions (signoff-run-10); moving the partitions by one row was
-  not tried.
-- No bench run now fills the trigger unit's 2,048-record queue, so its
-  loss records are not exercised at the top. The bench's checker of
+TOP_OPEN
+- Two AUX holds in a row can still overflow the trigger queue (design
+  review R4-2): when an AUX B byte's line event comes within one hold of an
+  AUX A byte's, the west node stays busy until B's record, so the chain
+  inputs downstream keep a horizon from before A's byte, and trigger
+  records wait up to about 3,300 cycles at the slowest bit rate. A
+  simulation of the merge chain lost 269 trigger records at 0.7 records
+  per cycle. The interface's promise of no trigger loss below one record
+  per cycle with AUX bytes pending therefore holds for one AUX line at a
+  time. A node that passes a bound downstream while busy, or a queue of
+  4,096 records, would mend it; neither is built, and no bench run covers
+  it.
+- The outline goal leaves 105 um2 over the die (design review R4-4): a
+  partition that grows by about 23 um2 of cells widens the die by a
+  0.432 um step per partition and puts it over 131,180 um2.
+- The merge bench scenarios have limits: `merge_aux_trigger` runs at
+  1,250 ns a bit, just inside the decoder's slowest accepted rate
+  (half-bits of 63 samples, about 1,260 ns); the lane records that
+  `merge_aux` waits on are thousands of cycles older than the pending byte,
+  so a rule that held records a few hundred cycles too long would pass it;
+  and only AUX A carries traffic in either.
+- The horizon's retirement after 2^38 cycles is checked only by the merge
+  node's unit bench (`make merge-unit`); the protocol models leave it out,
+  since their ages cannot count that long.
+- The partition's floorplan bad case (`tests/cases/floorplan_bad.py`)
+  turns the ring SRAM and, because it keeps the box that the turn moves,
+  also shifts it 16.72 um east, so it tests a move together with the
+  turn.
+- No bench run fills the trigger unit's 2,048-record queue (the busiest,
+  `merge_aux_trigger`, has at most about 1,470 trigger records fired and
+  not yet delivered), so its loss records are not exercised at the top,
+  and the trace FIFO's proof (`formal/lane_trace_fifo.sby`) covers the
+  partition's bank size, not the queue's 10-bit banks. The bench's checker of
   trigger loss records follows the trace FIFO's rule that the interface
   now gives; it was tried only against a scratch trigger unit with a
   128-entry queue.
-- The trigger queue's FIFO registers the constant source field and the
-  trigger and loss codes with it, which synthesis may merge or drop as it
-  did the bits that failed the top's rtl check.
 - The partition's descrambler, after an `SCR_POLY` write with the reset
   code 3 cycles later, gives the first two data blocks keys of neither
   taps' sequence before it catches up, which the interface allows before
   38 cycles after the write.
-- The top bench's runs take 71 s in all (bench-5), against the sign-off
-  command's guidance of 40 s (a note, not a failure).
+- The top bench's runs take 78 s in all with the two merge scenarios,
+  against the sign-off command's guidance of 40 s (a note, not a
+  failure).
 - Records that the correlator has read and that an AUX reset then empties
   from the stream's path can still give correlator records; only drops in
   the AUX FIFOs and during a timestamp start are carried to it.
