@@ -123,17 +123,19 @@ foreach bank {0 1} {
 }
 
 # Keep the east end of the record path beside the trigger queue, in the
-# spine from column 3 to the east edge: the trigger unit's logic outside its
-# queue, the column 3 merge node and the stream output. Left free, global
+# spine from the middle of column 3 to the east edge: the trigger unit's
+# logic outside its queue, the column 3 merge node and the stream output. Left free, global
 # placement spread the spine's units along it out of order: the trigger
 # unit's flops and drop counter 450 um west of its queue, so that a trigger
 # crossed the die twice on its way to the drop counter, and the stream
 # output 160 um from rec_ready (top-place-4). The queue's own logic is left
 # free to sit in the aisle at its SRAMs' pins, and the aisle stays out of the
 # region, where it drew the merge node's cells 100 um from the spine
-# (top-place-5). The group holds only in global placement (see the level's
+# (top-place-5). The region starts at the middle of column 3, since from
+# column 3's west edge it pushed the column 2 node into the aisle
+# (top-place-7). The group holds only in global placement (see the level's
 # setup).
-set east_west [expr {round(($side + 3 * $pitch) * $dbu)}]
+set east_west [expr {round([grid_up [expr {$side + 3 * $pitch + $lane_width / 2}] 0.432] * $dbu)}]
 set core [$block getCoreArea]
 set east_region [odb::dbRegion_create $block east_end]
 $east_region setRegionType INCLUSIVE
