@@ -46,26 +46,31 @@ ideal clocks and placement parasitics, from the same probe for each run:
      - top-place-5
      - top-place-6
      - top-place-7
+     - top-place-8
    * - trigger to drop counter
      - -110.6 ps
      - -58.1 ps
      - -238.8 ps
      - +36.3 ps
-   * - ``rec_ready`` into ``stream_count``
+     - +17.9 ps
+   * - ``stream_count`` and its clear
      - -127.3 ps
      - +15.0 ps
      - -77.3 ps
      - +129.9 ps
-   * - worst merge node, head to head
+     - +56.3 ps
+   * - worst merge node path
      - -107.7 ps (column 0)
      - -211.3 ps (column 3)
      - -855.2 ps (column 2)
      - -125.6 ps (column 2)
+     - +6.3 ps (column 0)
    * - hub read data
      - +213.9 ps
      - +59.7 ps
      - -343.9 ps
      - +26.0 ps
+     - +3.5 ps
 
 A trial that fenced the trigger unit east of column 3 and in the SRAM
 aisle (top-trigger-region-1) put the spine's units in order in global
@@ -80,6 +85,15 @@ the stream output were drawn into the aisle. With the spine alone
 flop by a new instance outside any group; its cells now join it again
 before every database write (top-place-7). In top-place-7 the column 2
 merge node, kept out of the east end, sits partly in the aisle; it is the
-worst internal path at placement.
+worst internal path at placement. With the region from the middle of
+column 3 (top-place-8, a trial build beside the main one) every spine unit
+sits in the spine in the order of the record path, and every internal path
+meets timing at placement; the worst paths left are the PHY inputs, which
+read -151 ps against an ideal clock in every top placement and are set by
+the tree.
+
+The main build went on from top-place-7, whose flow is that of 8e1ceb0.
+top-place-8 is the flow of the current commit; its build was started from
+its placement beside the main build.
 
 TOP_BUILD
