@@ -94,6 +94,8 @@ the tree.
 
 The main build went on from top-place-7, whose flow is that of 8e1ceb0.
 top-place-8 is the flow of the current commit; its build was started from
-its placement beside the main build.
+its placement beside the main build. The comments of the floorplan script
+changed after that placement, so its floorplan stage's input hash was
+written again by hand rather than placing again; no command changed.
 
 TOP_BUILD
