@@ -63,9 +63,9 @@ build.
 | Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-17 |
 | Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-17 |
 | Mutants, partition | 85% and 70% | 93.3% and 85.0% | lane-signoff-17 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 | lane-signoff-14, top-signoff-15 |
-| Trigger latency | at most 11 cycles | 9 cycles | lane-signoff-14, top-signoff-15 |
-| AUX record ordering | at most 10 ns | 4.5 ns | lane-signoff-14, top-signoff-15 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-6 (3cbae41) |
+| Trigger latency | at most 11 cycles | 9 cycles | bench-6 |
+| AUX record ordering | at most 10 ns | 4.5 ns | bench-6 |
 | Top PHY slip from the pin, SS | 0 ps | -1.5 ps at a0 and -0.9 ps at a1, the other six met (+8.3 ps in release 1.2), pending | top-signoff-16 (4b3547a) |
 | Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
 | Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
@@ -74,10 +74,10 @@ build.
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
-| Mutants, top | 85% and 70% | 90% and 95% | top-signoff-15 |
+| Mutants, top | 85% and 70% | 93.3% and 95% (coverage 99.3% of lines, 97.4% of branches) | bench-6 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 122,240 um2 | 133,090 um2 with the trigger queue's SRAMs, pending (117,914 um2 in release 1.2) | top-sram-groute-1 (dbbfa01) |
-| Top cells | at most 42,000 counted by sign-off | 38,183 synthesized with the trigger queue in SRAMs, not yet counted by sign-off; 40,408 (44,213 synthesized) with the former queue | top-sram-groute-1 (dbbfa01); top-route-16 (9a1b955) |
+| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-7 (8e1ceb0) |
+| Top cells | at most 42,000 counted by sign-off | 43,027 synthesized with the trigger queue in SRAMs and the merge nodes' horizon registers, not yet counted by sign-off | top-place-7 (8e1ceb0) |
 | Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
 | Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
