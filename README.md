@@ -41,9 +41,14 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-Rows that name a run of signoff-run-11 measure the repaired build (the
-partition of lane-route-13 and the top of top-route-17, both built from
-commit 4b3547a). Every other row gives release 1.2, built in signoff-run-8
+Rows that name a run of signoff-run-13 (lane-signoff-18, bench-6,
+top-place-7) measure the current RTL: the partition of lane-route-15
+(commit fc0826e, the same layout inputs as lane-route-14 of
+signoff-run-12), the top's bench, coverage and mutants at 3cbae41, and
+the top's floorplan at 8e1ceb0. Rows that name a run of signoff-run-11
+measure the top of top-route-17 (commit 4b3547a), the last top layout that
+finished, on the RTL before the trigger queue moved into SRAMs. Every
+other row gives release 1.2, built in signoff-run-8
 (`runs/signoff-run-8.rst`): the partition of lane-route-11 (commit
 ad4be05), signed off in lane-signoff-14, and the top of top-route-15
 (commit 4c59f69), signed off as top-route-14 in top-signoff-15 and timed
