@@ -17,7 +17,7 @@ trigger queue in eight SRAMs, and is laid out again in signoff-run-13 with a
 larger outline; it is not signed off.
 Every figure below names the run that gave it.
 The outline and the pin table come from the top's floorplan in
-signoff-run-13 (top-route-18).
+signoff-run-13 (top-place-7; the pins do not move with the placement).
 The clock arrivals and the power figures come from the release 1.2 layouts
 (flat-reports-8, top-signoff-15, lane-signoff-14) and were not measured
 again on the repaired build.
@@ -32,7 +32,7 @@ Link A's row runs from y = 5.13 to 105.57 um, link B's from y = 135.81 to
 The trigger queue's eight SRAMs stand in two columns east of column 3.
 The exact pin positions are in the block's LEF.
 
-.. list-table:: Signal pins by edge (top-route-18)
+.. list-table:: Signal pins by edge (top-place-7)
    :header-rows: 1
    :widths: 12 60 12 16
 

@@ -157,3 +157,4 @@ top-place-6,2027-01-01,4c2c212,ltm_top,detailed placement with the east end grou
 top-place-7,2027-01-01,8e1ceb0,ltm_top,detailed placement with the east end group rejoined after scan (8,191 cells),45801,6655.0,-0.151,-38.418,0.014,,,"at placement (ideal clock): drop counter +36.3 ps, rec_ready into stream_count +129.9 ps, hub read data +26.0 ps, slips +48.5 ps; the column 2 merge node, kept out of the east end, sits partly in the SRAM aisle (mean y 80 um) and reads -125.6 ps head to head; worst overall the PHY inputs against an ideal clock, as in every top placement"
 top-place-8,2027-01-01,cdf1694,ltm_top,trial placement with the east end region from the middle of column 3 (x = 434.376 um),44046,6416.0,-0.151,-22.028,0.014,,,"every spine unit in the spine and in order; at placement (ideal clock) drop counter +17.9 ps, stream and hub clear +56.3 ps, hub read data +3.5 ps, slips +154.0 ps, worst merge path +6.3 ps (count into a column 0 horizon); the worst paths left are the PHY inputs against an ideal clock"
 bench-6,2027-01-01,3cbae41,ltm_top,"signoff --only lock,design,bench,coverage,mutants (-j 2)",,,,,,,,"bench 16 of 16 with merge_aux and merge_aux_trigger (runs 65 s in all); stream 1,000 records per 1,000 cycles, trigger latency 9, AUX order 4.5 ns; coverage 99.27% of lines and 97.45% of branches; mutants 93.3% (28 of 30) and control 95%"
+top-route-18,2027-01-01,8e1ceb0,ltm_top,build on top-place-7 (signoff-run-13),,,-0.213,-16.984,-0.089,,,"after the tree and its repair -213 ps of setup at SS (TNS -17 ns), all in the column 2 merge node that the east end region had pushed into the SRAM aisle; -219 ps into the global routing stage; stopped by hand after 1 h 33 min of global routing without a result, since top-place-8 had met those paths"
