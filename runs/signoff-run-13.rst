@@ -98,4 +98,35 @@ its placement beside the main build. The comments of the floorplan script
 changed after that placement, so its floorplan stage's input hash was
 written again by hand rather than placing again; no command changed.
 
-TOP_BUILD
+Top build (top-route-18, top-route-19)
+--------------------------------------
+
+The main build went on from top-place-7 at ten threads. The flow's own
+summaries::
+
+    FLOW tree slow corner: worst setup slack -0.459 ns, TNS -65.160 ns
+    FLOW 5_cts slow corner: worst setup slack -0.213 ns, TNS -16.984 ns, worst hold slack -0.089 ns; fast corner hold -0.064 ns
+    FLOW hold slow func after: worst setup slack -0.219 ns, worst hold slack 0.017 ns
+
+Every path below -50 ps at that point (read with the flow's hold session
+settings, one corner, estimated wires) starts and ends in the column 2
+merge node: its heads and horizons to the clock-gate enables of its head
+registers (-219 ps), to its heads (-148 ps) and to its output register
+(-139 ps). The slips read -29 to -34 ps there on estimated wires. Global
+routing ran for 1 h 33 min without a result and was stopped, since
+top-place-8 had met these paths.
+
+The trial build from top-place-8 (top-route-19, four threads) read::
+
+    FLOW tree slow corner: worst setup slack -0.330 ns, TNS -12.080 ns
+    FLOW 5_cts slow corner: worst setup slack -0.043 ns, TNS -0.279 ns, worst hold slack 0.014 ns; fast corner hold -0.035 ns
+
+TOP19_RESULT
+
+Not run
+-------
+
+The top's sign-off on a layout, flat timing, the Liberty check, the
+target checks, the port budgets, gate-level simulation of the top, the
+views and the layout picture. The top's bench, coverage and mutants were
+run on their own (bench-6).

@@ -30,7 +30,21 @@ holds the records stamped before it (bench scenarios `merge_aux` and
 Both levels were built from an empty folder in signoff-run-13
 (`runs/signoff-run-13.rst`, commits fc0826e for the partition and
 8e1ceb0 for the top, whose layout inputs the current commit keeps).
-TOP_STATUS
+The partition's sign-off: LANE_STATUS
+
+The top on this RTL has no finished layout. Its die with the trigger
+queue's SRAMs is 543.024 x 241.380 um (131,075 um2, inside the outline
+goal of 131,180 um2). Its first build (top-route-18, flow of 8e1ceb0) read
+-213 ps of setup after the clock tree, all in the column 2 merge node that
+the placement group of the record path's east end had pushed into the
+SRAM aisle, and it was stopped in global routing. The current flow starts
+that group at the middle of column 3 (top-place-8: every internal path met
+at placement, -43 ps after the tree), and its build (top-route-19) had
+reached TOP19_STAGE at this commit. The last top layout that finished is
+top-route-17 (commit 4b3547a, signoff-run-11), on the RTL before the
+trigger queue moved into SRAMs; its sign-off failures (top-signoff-16)
+stay in `signoff/pending`, each with a change in the RTL or flow that no
+routed top has measured yet.
 
 Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
 release, on the RTL before the repairs. Figures in the table below name
@@ -262,7 +276,15 @@ Closed:
 
 Open:
 
-TOP_OPEN
+- The top on the current RTL is not laid out to the end and not signed
+  off (see above): no routed top has the trigger queue's SRAMs, the merge
+  repair, the SLVT slip port buffers and gates, or the RTL changes for the
+  rtl check of top-signoff-16. The pending rows of top-signoff-16 (the rtl
+  check's `s_axi_awready` and 242 registers, the slips of a0 and a1, five
+  correlator clock pins at 65.7 ps, one M3 corner spacing) and the outline
+  row wait for it. Flat timing, the Liberty check, the target checks, the
+  port budgets, gate-level simulation and the layout picture of the top
+  were not run on this RTL.
 - Two AUX holds in a row can still overflow the trigger queue (design
   review R4-2): when an AUX B byte's line event comes within one hold of an
   AUX A byte's, the west node stays busy until B's record, so the chain
