@@ -30,7 +30,13 @@ holds the records stamped before it (bench scenarios `merge_aux` and
 Both levels were built from an empty folder in signoff-run-13
 (`runs/signoff-run-13.rst`, commits fc0826e for the partition and
 8e1ceb0 for the top, whose layout inputs the current commit keeps).
-The partition's sign-off: LANE_STATUS
+The partition was built again (lane-route-15), with the same layout
+inputs and figures as lane-route-14. Its sign-off at 3cbae41
+(lane-signoff-18) had passed every check that had ended at this commit
+(lock, size, structure, design, equivalence, LVS, crossings, routing,
+placement, parasitics, electrical, slack with 36 of 36 items, corners) and
+was still running its DRC windows, bench, gate-level simulation and the
+checks after them, so the partition has no SIGNOFF PASS line yet.
 
 The top on this RTL has no finished layout. Its die with the trigger
 queue's SRAMs is 543.024 x 241.380 um (131,075 um2, inside the outline
@@ -143,7 +149,8 @@ Closed:
     loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
     before, none after).
 - The partition on the current RTL (signoff-run-12): every check of
-  lane-signoff-17 passed, the outline goal at 11,585 um2 among them.
+  lane-signoff-17 passed, the outline goal at 11,585 um2 among them; the
+  layout was built again in signoff-run-13 with the same figures.
 
 - The partition's slip flop clock-pin slew (91.2 ps at TT in
   lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
