@@ -457,7 +457,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of fa37af6 with an empty HOME: 8 of 8, on a machine loaded by signoff-run-11; not run on the current commit) |
-| `make ci` | lint, model tests, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | lint, model tests, the merge node's unit bench, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
 | `make eco-ltm_top` | the top's hold ECO on its routed layout, one corner and one mode a session, which the top's final stage reads |
@@ -466,9 +466,14 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
 | `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
 | `make model` | the Murphi models, outside CI |
+| `make merge-unit` | the merge node's unit bench of its horizon rule (also in `make ci`) |
 | `make picture` | the layout pictures of both routed levels |
 
 Make redoes a stage when the content of its inputs changes, not their dates.
+In signoff-run-13, on a machine shared by both levels' runs, the partition
+took 1 h 27 min to its views at 7 threads, and the top's placement about
+25 minutes at 5 to 6 threads; the top's global routing had not ended after
+1 h 33 min on the placement of top-place-7.
 Build results go to `build/`, which can be a link to a cache folder.
 In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
 uninterrupted, 2 h 59 min in all) the partition took 765 s to its clock
