@@ -20,7 +20,12 @@ The flow's own summaries: after global routing +20 ps of setup and +27 ps
 of hold at SS, +12 ps at FF; final stage +22.9 ps of setup, +27.3 ps of
 hold at SS and +10.9 ps at FF.
 
-LANE_SIGNOFF
+Its sign-off (lane-signoff-18, three threads, at 3cbae41) had passed lock,
+size, structure, design, equivalence, LVS, crossings, routing, placement,
+parasitics, electrical, slack (36 of 36 items), corners and grid when this
+record was written, and was still running its DRC windows, bench and the
+checks after them. On a machine shared with two top builds and CI, its
+routing and placement checks alone took 76 and 33 minutes.
 
 Top placement
 -------------
@@ -121,7 +126,9 @@ The trial build from top-place-8 (top-route-19, four threads) read::
     FLOW tree slow corner: worst setup slack -0.330 ns, TNS -12.080 ns
     FLOW 5_cts slow corner: worst setup slack -0.043 ns, TNS -0.279 ns, worst hold slack 0.014 ns; fast corner hold -0.035 ns
 
-TOP19_RESULT
+It had reached global routing when this record was written, and the
+partition's sign-off (lane-signoff-18) was still running its DRC windows
+and bench; both go on in the build folder of this run.
 
 Not run
 -------

@@ -46,7 +46,7 @@ the placement group of the record path's east end had pushed into the
 SRAM aisle, and it was stopped in global routing. The current flow starts
 that group at the middle of column 3 (top-place-8: every internal path met
 at placement, -43 ps after the tree), and its build (top-route-19) had
-reached TOP19_STAGE at this commit. The last top layout that finished is
+reached global routing at this commit. The last top layout that finished is
 top-route-17 (commit 4b3547a, signoff-run-11), on the RTL before the
 trigger queue moved into SRAMs; its sign-off failures (top-signoff-16)
 stay in `signoff/pending`, each with a change in the RTL or flow that no
