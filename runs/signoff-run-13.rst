@@ -24,8 +24,8 @@ Its sign-off (lane-signoff-18, three threads, at 3cbae41) had passed lock,
 size, structure, design, equivalence, LVS, crossings, routing, placement,
 parasitics, electrical, slack (36 of 36 items), corners and grid when this
 record was written, and was still running its DRC windows, bench and the
-checks after them. On a machine shared with two top builds and CI, its
-routing and placement checks alone took 76 and 33 minutes.
+checks after them.
+It ran on a machine shared with two top builds and CI.
 
 Top placement
 -------------
