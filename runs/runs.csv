@@ -160,3 +160,4 @@ bench-6,2027-01-01,3cbae41,ltm_top,"signoff --only lock,design,bench,coverage,mu
 top-route-18,2027-01-01,8e1ceb0,ltm_top,build on top-place-7 (signoff-run-13),,,-0.213,-16.984,-0.089,,,"after the tree and its repair -213 ps of setup at SS (TNS -17 ns), all in the column 2 merge node that the east end region had pushed into the SRAM aisle; -219 ps into the global routing stage; stopped by hand after 1 h 33 min of global routing without a result, since top-place-8 had met those paths"
 lane-signoff-18,2027-01-01,3cbae41,ltm_lane,signoff run (signoff-run-13; -j 3 on lane-route-15),,,,,,,,"unfinished when recorded: lock, size, structure, design, equiv, lvs, crossings, routing, placement, parasitics, electrical, slack (36 of 36), corners and grid passed; DRC windows, bench and the checks after them still running on a machine shared with the top's builds and CI"
 ci-check-cdf1694,2027-01-01,cdf1694,both,.ci/run from a clean clone (HOME empty),,,,,,,,"unfinished when recorded: the flow group passed 3 of 3 (ci-flow, synth-ltm_top, early); lint, model-test, merge-unit, formal and bench passed; mutants still running, on a machine shared with both levels' runs (bench 4,184 s)"
+top-route-19,2027-01-01,c00afb1,ltm_top,build on top-place-8 (signoff-run-13),,,-0.043,-0.279,0.014,,,"after the tree and its repair -43 ps of setup at SS (TNS -0.28 ns), hold +14 ps at SS and -35 ps at FF before the hold stages; in global routing when recorded"

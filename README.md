@@ -27,9 +27,10 @@ SRAMs, and the merge repair of this build: a pending AUX byte no longer
 holds the records stamped before it (bench scenarios `merge_aux` and
 `merge_aux_trigger`).
 
-Both levels were built from an empty folder in signoff-run-13
-(`runs/signoff-run-13.rst`, commits fc0826e for the partition and
-8e1ceb0 for the top, whose layout inputs the current commit keeps).
+Both levels' builds started from an empty folder in signoff-run-13
+(`runs/signoff-run-13.rst`): the partition from fc0826e, whose layout
+inputs the current commit keeps, the top's first build from 8e1ceb0 and
+its second from c00afb1, whose layout inputs the current commit keeps.
 The partition was built again (lane-route-15), with the same layout
 inputs and figures as lane-route-14. Its sign-off at 3cbae41
 (lane-signoff-18) had passed every check that had ended at this commit
