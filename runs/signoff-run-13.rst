@@ -20,12 +20,18 @@ The flow's own summaries: after global routing +20 ps of setup and +27 ps
 of hold at SS, +12 ps at FF; final stage +22.9 ps of setup, +27.3 ps of
 hold at SS and +10.9 ps at FF.
 
-Its sign-off (lane-signoff-18, three threads, at 3cbae41) had passed lock,
-size, structure, design, equivalence, LVS, crossings, routing, placement,
-parasitics, electrical, slack (36 of 36 items), corners and grid when this
-record was written, and was still running its DRC windows, bench and the
-checks after them.
-It ran on a machine shared with two top builds and CI.
+Its sign-off (lane-signoff-18, three threads, at 3cbae41, 4 h 19 min on a
+machine shared with the top's builds and CI)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       slew/func/TT 38.363 ps (at most 60); port skew 0.013254 ns at SS
+    PASS  drc          3 of 3 items passed (the deck on 36 of the die's 132 windows)
+    PASS  mutants      100 % all, 90 % control (93.3 % and 85.0 % by the bench alone)
+    PASS  goals        die_area_um2 11585 (at most 11870)
+    SIGNOFF PASS ltm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +22.9 ps at SS and hold +10.6 ps at FF, IR drop 0.39%, workload
+power 30.8 mW, coverage 98.8% of lines and 96.9% of branches.
 
 Top placement
 -------------

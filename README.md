@@ -32,12 +32,9 @@ Both levels' builds started from an empty folder in signoff-run-13
 inputs the current commit keeps, the top's first build from 8e1ceb0 and
 its second from c00afb1, whose layout inputs the current commit keeps.
 The partition was built again (lane-route-15), with the same layout
-inputs and figures as lane-route-14. Its sign-off at 3cbae41
-(lane-signoff-18) had passed every check that had ended at this commit
-(lock, size, structure, design, equivalence, LVS, crossings, routing,
-placement, parasitics, electrical, slack with 36 of 36 items, corners) and
-was still running its DRC windows, bench, gate-level simulation and the
-checks after them, so the partition has no SIGNOFF PASS line yet.
+inputs and figures as lane-route-14, and is signed off: its sign-off at
+3cbae41 (lane-signoff-18) gives SIGNOFF PASS with 28 checks passed, the
+outline goal at 11,585 um2 among them.
 
 The top on this RTL has no finished layout. Its die with the trigger
 queue's SRAMs is 543.024 x 241.380 um (131,075 um2, inside the outline
@@ -65,7 +62,7 @@ from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
 Rows that name a run of signoff-run-13 (lane-signoff-18, bench-6,
 top-place-7) measure the current RTL: the partition of lane-route-15
 (commit fc0826e, the same layout inputs as lane-route-14 of
-signoff-run-12), the top's bench, coverage and mutants at 3cbae41, and
+signoff-run-12) signed off at 3cbae41, the top's bench, coverage and mutants at 3cbae41, and
 the top's floorplan at 8e1ceb0. Rows that name a run of signoff-run-11
 measure the top of top-route-17 (commit 4b3547a), the last top layout that
 finished, on the RTL before the trigger queue moved into SRAMs. Every
@@ -78,17 +75,17 @@ build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +22.9 ps worst | lane-signoff-17 (80ca510) |
-| Partition hold slack | 0 ps | +10.6 ps worst, at FF | lane-signoff-17 |
-| Partition port skew, core_clk, SS | 50 ps | 20.9 ps (PHY flops listed as clocked apart) | lane-signoff-14 |
-| Partition clock-pin slew | 60 ps at TT | passes; 41.8 ps worst and 8.1 ps at the slip flop in lane-signoff-16 | lane-signoff-17 |
+| Partition setup slack, SS | 0 ps | +22.9 ps worst | lane-signoff-18 (3cbae41) |
+| Partition hold slack | 0 ps | +10.6 ps worst, at FF | lane-signoff-18 |
+| Partition port skew, core_clk, SS | 50 ps | 13.3 ps (PHY flops listed as clocked apart) | lane-signoff-18 |
+| Partition clock-pin slew | 60 ps at TT | 38.4 ps worst | lane-signoff-18 |
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
-| Partition static IR drop | 1.0% | 0.33% VDD, 0.34% VSS | lane-signoff-14 |
-| Partition power, workload | | 30.8 mW | lane-signoff-17 |
-| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-route-14 (5df823f) |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-17 |
-| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-17 |
-| Mutants, partition | 85% and 70% | 93.3% and 85.0% | lane-signoff-17 |
+| Partition static IR drop | 1.0% | 0.39% worst | lane-signoff-18 |
+| Partition power, workload | | 30.8 mW | lane-signoff-18 |
+| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-signoff-18 (lane-route-15) |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-18 |
+| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-18 |
+| Mutants, partition | 85% and 70% | 100% and 90% with the sign-off command's own proofs, 93.3% and 85.0% by the bench alone; coverage 98.8% of lines, 96.9% of branches | lane-signoff-18 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-6 (3cbae41) |
 | Trigger latency | at most 11 cycles | 9 cycles | bench-6 |
 | AUX record ordering | at most 10 ns | 4.5 ns | bench-6 |
