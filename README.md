@@ -146,9 +146,9 @@ Closed:
     queues 2,048 records in a trace FIFO of eight SRAMs, with the FIFO's
     loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
     before, none after).
-- The partition on the current RTL (signoff-run-12): every check of
-  lane-signoff-17 passed, the outline goal at 11,585 um2 among them; the
-  layout was built again in signoff-run-13 with the same figures.
+- The partition on the current RTL is signed off: lane-signoff-18 gives
+  SIGNOFF PASS (28 passed) on lane-route-15, built again from an empty
+  folder in signoff-run-13 with the figures of lane-route-14.
 
 - The partition's slip flop clock-pin slew (91.2 ps at TT in
   lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
