@@ -132,9 +132,9 @@ The trial build from top-place-8 (top-route-19, four threads) read::
     FLOW tree slow corner: worst setup slack -0.330 ns, TNS -12.080 ns
     FLOW 5_cts slow corner: worst setup slack -0.043 ns, TNS -0.279 ns, worst hold slack 0.014 ns; fast corner hold -0.035 ns
 
-It had reached global routing when this record was written, and the
-partition's sign-off (lane-signoff-18) was still running its DRC windows
-and bench; both go on in the build folder of this run.
+Its global routing was still in its congestion iterations after 1 h 35
+min, when this record was written (the router had dropped the non-default
+rule of the clock net ``clock_east_2`` to ease congestion, GRT-0273).
 
 Not run
 -------

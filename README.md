@@ -290,6 +290,14 @@ Open:
   row wait for it. Flat timing, the Liberty check, the target checks, the
   port budgets, gate-level simulation and the layout picture of the top
   were not run on this RTL.
+- Global routing of the top with the trigger queue's SRAMs has not ended
+  in the flow: top-sram-groute-1 stopped on 2 overflows at the spine pins
+  of A2 and A3 after 1 h 44 min, and top-route-18 and top-route-19 were
+  still in their congestion iterations after about 1 h 35 min (the router
+  had dropped the non-default rule of a clock net to ease congestion,
+  GRT-0273). The settings of the scratch rerun of top-sram-groute-1 that
+  routed with no overflow (30 iterations, congestion allowed) are not in
+  the flow.
 - Two AUX holds in a row can still overflow the trigger queue (design
   review R4-2): when an AUX B byte's line event comes within one hold of an
   AUX A byte's, the west node stays busy until B's record, so the chain
