@@ -159,5 +159,5 @@ top-place-8,2027-01-01,cdf1694,ltm_top,trial placement with the east end region 
 bench-6,2027-01-01,3cbae41,ltm_top,"signoff --only lock,design,bench,coverage,mutants (-j 2)",,,,,,,,"bench 16 of 16 with merge_aux and merge_aux_trigger (runs 65 s in all); stream 1,000 records per 1,000 cycles, trigger latency 9, AUX order 4.5 ns; coverage 99.27% of lines and 97.45% of branches; mutants 93.3% (28 of 30) and control 95%"
 top-route-18,2027-01-01,8e1ceb0,ltm_top,build on top-place-7 (signoff-run-13),,,-0.213,-16.984,-0.089,,,"after the tree and its repair -213 ps of setup at SS (TNS -17 ns), all in the column 2 merge node that the east end region had pushed into the SRAM aisle; -219 ps into the global routing stage; stopped by hand after 1 h 33 min of global routing without a result, since top-place-8 had met those paths"
 lane-signoff-18,2027-01-01,3cbae41,ltm_lane,signoff run (signoff-run-13; -j 3 on lane-route-15),31807,,0.023,0.000,0.011,,0,"SIGNOFF PASS: 28 passed; setup +22.9 ps at SS, hold +10.6 ps at FF; clock-pin slew 38.4 ps at TT, port skew 13.3 ps; IR 0.39%; power 30.8 mW; DRC 0 on 36 of 132 windows; coverage 98.8% and 96.9%; mutants 100% and 90% (93.3% and 85.0% by the bench alone); 4 h 19 min on a machine shared with the top builds and CI"
-ci-check-cdf1694,2027-01-01,cdf1694,both,.ci/run from a clean clone (HOME empty),,,,,,,,"unfinished when recorded: the flow group passed 3 of 3 (ci-flow, synth-ltm_top, early); lint, model-test, merge-unit, formal and bench passed; mutants still running, on a machine shared with both levels' runs (bench 4,184 s)"
+ci-check-cdf1694,2027-01-01,cdf1694,both,.ci/run from a clean clone (HOME empty),,,,,,,,"9 passed, 0 failed (flow group 3: ci-flow, synth-ltm_top, early; function group 6: lint, model-test, merge-unit, formal, bench, mutants) in about 2 h 47 min on a machine shared with both levels' builds and sign-off (bench 4,184 s, mutants 5,677 s)"
 top-route-19,2027-01-01,c00afb1,ltm_top,build on top-place-8 (signoff-run-13),,,-0.043,-0.279,0.014,,,"after the tree and its repair -43 ps of setup at SS (TNS -0.28 ns), hold +14 ps at SS and -35 ps at FF before the hold stages; in global routing when recorded"

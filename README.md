@@ -462,7 +462,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of fa37af6 with an empty HOME: 8 of 8; from a clean clone of cdf1694, whose checks the current commit keeps, every step had passed when this commit was made but the mutants, which were still running: ci-check-cdf1694) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of cdf1694, whose checks the current commit keeps, with an empty HOME: 9 passed, 0 failed, on a machine shared with both levels' builds: ci-check-cdf1694) |
 | `make ci` | lint, model tests, the merge node's unit bench, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
