@@ -229,6 +229,8 @@ module ltm_top (
   logic [4:0]            node_valid;
   logic [4:0][63:0]      node_data;
   logic [4:0]            node_idle;
+  logic [4:0][39:0]      node_bound;
+  logic [4:0]            node_bound_live;
   logic [4:0]            node_ready;
   logic [1:0]            aux_rec_valid;
   logic [1:0][63:0]      aux_rec_data;
@@ -519,10 +521,14 @@ module ltm_top (
     .in_ready      (west_ready),
     .count_early   (ts_count),
     .since_early   (ts_since),
+    .in_bound      ('0),
+    .in_bound_live (1'b0),
     .out_valid     (node_valid[0]),
     .out_data      (node_data[0]),
     .out_idle      (node_idle[0]),
-    .out_ready     (node_ready[0])
+    .out_ready     (node_ready[0]),
+    .out_bound     (node_bound[0]),
+    .out_bound_live(node_bound_live[0])
   );
 
   // Spine columns with their partitions and merge nodes
@@ -582,7 +588,8 @@ module ltm_top (
         .INPUTS    (3),
         .GROUPS    (2),
         .GROUP_OF  (6'b01_01_00),
-        .GROUP_LAG ({13'(LANE_HORIZON_LAG), 13'(CHAIN_HORIZON_LAG)})
+        .GROUP_LAG ({13'(LANE_HORIZON_LAG), 13'(CHAIN_HORIZON_LAG)}),
+        .CHAIN     (1'b1)
       ) u_merge (
         .clk           (core_clk),
         .reset         (core_reset),
@@ -592,17 +599,22 @@ module ltm_top (
         .in_ready      (column_ready[c]),
         .count_early   (ts_count),
         .since_early   (ts_since),
+        .in_bound      (node_bound[c]),
+        .in_bound_live (node_bound_live[c]),
         .out_valid     (node_valid[c + 1]),
         .out_data      (node_data[c + 1]),
         .out_idle      (node_idle[c + 1]),
-        .out_ready     (node_ready[c + 1])
+        .out_ready     (node_ready[c + 1]),
+        .out_bound     (node_bound[c + 1]),
+        .out_bound_live(node_bound_live[c + 1])
       );
     end else begin : g_east_node
       merge_node #(
         .INPUTS    (4),
         .GROUPS    (3),
         .GROUP_OF  (8'b10_01_01_00),
-        .GROUP_LAG ({13'(TRIGGER_HORIZON_LAG), 13'(LANE_HORIZON_LAG), 13'(CHAIN_HORIZON_LAG)})
+        .GROUP_LAG ({13'(TRIGGER_HORIZON_LAG), 13'(LANE_HORIZON_LAG), 13'(CHAIN_HORIZON_LAG)}),
+        .CHAIN     (1'b1)
       ) u_merge (
         .clk           (core_clk),
         .reset         (core_reset),
@@ -612,10 +624,14 @@ module ltm_top (
         .in_ready      ({trig_rec_ready, column_ready[c]}),
         .count_early   (ts_count),
         .since_early   (ts_since),
+        .in_bound      (node_bound[c]),
+        .in_bound_live (node_bound_live[c]),
         .out_valid     (node_valid[c + 1]),
         .out_data      (node_data[c + 1]),
         .out_idle      (node_idle[c + 1]),
-        .out_ready     (node_ready[c + 1])
+        .out_ready     (node_ready[c + 1]),
+        .out_bound     (node_bound[c + 1]),
+        .out_bound_live(node_bound_live[c + 1])
       );
     end
 

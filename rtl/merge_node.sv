@@ -6,7 +6,9 @@ module merge_node #(
   // horizon group of each input in two bits, input 0 lowest; inputs are in tie order
   parameter logic [2*INPUTS-1:0] GROUP_OF = 6'b01_01_00,
   // lag of each group in 13 bits, group 0 lowest
-  parameter logic [13*GROUPS-1:0] GROUP_LAG = {13'd17, 13'd2}
+  parameter logic [13*GROUPS-1:0] GROUP_LAG = {13'd17, 13'd2},
+  // input 0 takes its horizon from the previous node's bound
+  parameter bit CHAIN = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -17,11 +19,15 @@ module merge_node #(
   output logic [INPUTS-1:0]        in_ready,
   input  logic [39:0]              count_early,
   input  logic [12:0]              since_early,
+  input  logic [39:0]              in_bound,
+  input  logic                     in_bound_live,
 
   output logic                     out_valid,
   output logic [63:0]              out_data,
   output logic                     out_idle,
-  input  logic                     out_ready
+  input  logic                     out_ready,
+  output logic [39:0]              out_bound,
+  output logic                     out_bound_live
 );
 
   logic [INPUTS-1:0][63:0] head;
@@ -47,6 +53,16 @@ module merge_node #(
   logic [INPUTS-1:0][63:0] offered;
   logic [63:0]             selected;
   logic                    local_reset;
+  logic                    chain_live;
+  logic [7:0][39:0]        candidate;
+  logic [7:0]              candidate_valid;
+  logic [3:0][39:0]        pair_least;
+  logic [3:0]              pair_valid;
+  logic [1:0][39:0]        quad_least;
+  logic [1:0]              quad_valid;
+  logic [1:0]              half_order;
+  logic [39:0]             least;
+  logic                    bound_live_next;
 
   // Register the reset next to the logic it resets, to keep its fanout local
   always_ff @(posedge clk) begin
@@ -99,17 +115,28 @@ module merge_node #(
   // count passes the lag. Either value bounds every later stamp of the input, because
   // the lag covers the longest delay from an idle flag to a following stamp and each
   // input's records come in stamp order. The count arrives one cycle late, so one less
-  // is taken off.
+  // is taken off. A chain input takes the previous node's bound instead, which covers
+  // the records still inside that node as well as those it can still receive.
   for (genvar i = 0; i < INPUTS; i++) begin : g_horizon
     localparam logic [12:0] LAG = GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13];
 
-    always_ff @(posedge clk) begin
-      if (local_reset || since_early < LAG - 13'd1) begin
-        horizon[i] <= '0;
-      end else if (in_idle[i]) begin
-        horizon[i] <= count_early - 40'(LAG - 13'd1);
-      end else if (push[i]) begin
-        horizon[i] <= in_data[i][63:24];
+    if (CHAIN && i == 0) begin : g_chain
+      always_ff @(posedge clk) begin
+        if (local_reset || since_early < LAG - 13'd1) begin
+          horizon[i] <= '0;
+        end else begin
+          horizon[i] <= in_bound;
+        end
+      end
+    end else begin : g_source
+      always_ff @(posedge clk) begin
+        if (local_reset || since_early < LAG - 13'd1) begin
+          horizon[i] <= '0;
+        end else if (in_idle[i]) begin
+          horizon[i] <= count_early - 40'(LAG - 13'd1);
+        end else if (push[i]) begin
+          horizon[i] <= in_data[i][63:24];
+        end
       end
     end
   end
@@ -122,16 +149,29 @@ module merge_node #(
   end
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_age
-    always_ff @(posedge clk) begin
-      if (local_reset || since_early < GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13] - 13'd1 ||
-          in_idle[i] || push[i]) begin
-        horizon_age[i] <= '0;
-      end else if (count_early[37] != epoch_seen && horizon_age[i] != 2'd3) begin
-        horizon_age[i] <= horizon_age[i] + 2'd1;
+    if (CHAIN && i == 0) begin : g_chain
+      assign horizon_age[i] = '0;
+      assign horizon_live[i] = chain_live;
+    end else begin : g_source
+      always_ff @(posedge clk) begin
+        if (local_reset || since_early < GROUP_LAG[13 * GROUP_OF[2 * i +: 2] +: 13] - 13'd1 ||
+            in_idle[i] || push[i]) begin
+          horizon_age[i] <= '0;
+        end else if (count_early[37] != epoch_seen && horizon_age[i] != 2'd3) begin
+          horizon_age[i] <= horizon_age[i] + 2'd1;
+        end
       end
-    end
 
-    assign horizon_live[i] = horizon_age[i] != 2'd3;
+      assign horizon_live[i] = horizon_age[i] != 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      chain_live <= 1'b0;
+    end else begin
+      chain_live <= in_bound_live;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -243,6 +283,61 @@ module merge_node #(
   always_ff @(posedge clk) begin
     if (any_select) begin
       out_data <= selected;
+    end
+  end
+
+  // Gather the bound candidates: each input's head, or its horizon while it is empty,
+  // and the output register while it holds a record
+  always_comb begin
+    candidate = '0;
+    candidate_valid = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
+      candidate_valid[i] = 1'b1;
+    end
+    candidate[INPUTS] = out_data[63:24];
+    candidate_valid[INPUTS] = out_valid;
+  end
+
+  // Take the least candidate in a tree of pairs
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    logic [1:0] pair;
+    logic       first;
+    assign pair = order(candidate[2 * p], candidate[2 * p + 1]);
+    assign first = candidate_valid[2 * p] && (!candidate_valid[2 * p + 1] || pair[1] || pair[0]);
+    assign pair_least[p] = first ? candidate[2 * p] : candidate[2 * p + 1];
+    assign pair_valid[p] = candidate_valid[2 * p] || candidate_valid[2 * p + 1];
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_quad
+    logic [1:0] pair;
+    logic       first;
+    assign pair = order(pair_least[2 * q], pair_least[2 * q + 1]);
+    assign first = pair_valid[2 * q] && (!pair_valid[2 * q + 1] || pair[1] || pair[0]);
+    assign quad_least[q] = first ? pair_least[2 * q] : pair_least[2 * q + 1];
+    assign quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
+  end
+
+  assign half_order = order(quad_least[0], quad_least[1]);
+  assign least = (!quad_valid[1] || half_order[1] || half_order[0]) ? quad_least[0] : quad_least[1];
+
+  // Register the bound, live while every empty input's horizon is live
+  always_comb begin
+    bound_live_next = 1'b1;
+    for (int i = 0; i < INPUTS; i++) begin
+      if (!has_head[i] && !horizon_live[i]) begin
+        bound_live_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      out_bound <= '0;
+      out_bound_live <= 1'b0;
+    end else begin
+      out_bound <= least;
+      out_bound_live <= bound_live_next;
     end
   end
 

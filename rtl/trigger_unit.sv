@@ -108,9 +108,10 @@ module trigger_unit (
   end
 
   // Queue one record per cycle with a trigger, none while a timestamp start is busy.
-  // While an AUX byte is pending every later record is held for up to about 1,330
-  // cycles, so the queue takes 2,048 records in eight SRAMs. Idle follows the records
-  // written, not the triggers, because triggers keep firing through a timestamp start.
+  // While an AUX byte is pending every later record is held for up to about 1,650
+  // cycles at the slowest AUX bit period, so the queue takes 2,048 records in eight
+  // SRAMs. Idle follows the records written, not the triggers, because triggers keep
+  // firing through a timestamp start.
   assign record = |fired && !busy_seen;
 
   lane_trace_fifo #(
