@@ -614,7 +614,8 @@ module ltm_top (
         .GROUPS    (3),
         .GROUP_OF  (8'b10_01_01_00),
         .GROUP_LAG ({13'(TRIGGER_HORIZON_LAG), 13'(LANE_HORIZON_LAG), 13'(CHAIN_HORIZON_LAG)}),
-        .CHAIN     (1'b1)
+        .CHAIN     (1'b1),
+        .BOUND     (1'b0)
       ) u_merge (
         .clk           (core_clk),
         .reset         (core_reset),

@@ -8,7 +8,9 @@ module merge_node #(
   // lag of each group in 13 bits, group 0 lowest
   parameter logic [13*GROUPS-1:0] GROUP_LAG = {13'd17, 13'd2},
   // input 0 takes its horizon from the previous node's bound
-  parameter bit CHAIN = 1'b0
+  parameter bit CHAIN = 1'b0,
+  // the node registers a bound for the next node
+  parameter bit BOUND = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -286,59 +288,64 @@ module merge_node #(
     end
   end
 
-  // Gather the bound candidates: each input's head, or its horizon while it is empty,
-  // and the output register while it holds a record
-  always_comb begin
-    candidate = '0;
-    candidate_valid = '0;
-    for (int i = 0; i < INPUTS; i++) begin
-      candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
-      candidate_valid[i] = 1'b1;
+  if (BOUND) begin : g_bound
+    // Gather the bound candidates: each input's head, or its horizon while it is empty,
+    // and the output register while it holds a record
+    always_comb begin
+      candidate = '0;
+      candidate_valid = '0;
+      for (int i = 0; i < INPUTS; i++) begin
+        candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
+        candidate_valid[i] = 1'b1;
+      end
+      candidate[INPUTS] = out_data[63:24];
+      candidate_valid[INPUTS] = out_valid;
     end
-    candidate[INPUTS] = out_data[63:24];
-    candidate_valid[INPUTS] = out_valid;
-  end
 
-  // Take the least candidate in a tree of pairs
-  for (genvar p = 0; p < 4; p++) begin : g_pair
-    logic [1:0] pair;
-    logic       first;
-    assign pair = order(candidate[2 * p], candidate[2 * p + 1]);
-    assign first = candidate_valid[2 * p] && (!candidate_valid[2 * p + 1] || pair[1] || pair[0]);
-    assign pair_least[p] = first ? candidate[2 * p] : candidate[2 * p + 1];
-    assign pair_valid[p] = candidate_valid[2 * p] || candidate_valid[2 * p + 1];
-  end
+    // Take the least candidate in a tree of pairs
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      logic [1:0] pair;
+      logic       first;
+      assign pair = order(candidate[2 * p], candidate[2 * p + 1]);
+      assign first = candidate_valid[2 * p] && (!candidate_valid[2 * p + 1] || pair[1] || pair[0]);
+      assign pair_least[p] = first ? candidate[2 * p] : candidate[2 * p + 1];
+      assign pair_valid[p] = candidate_valid[2 * p] || candidate_valid[2 * p + 1];
+    end
 
-  for (genvar q = 0; q < 2; q++) begin : g_quad
-    logic [1:0] pair;
-    logic       first;
-    assign pair = order(pair_least[2 * q], pair_least[2 * q + 1]);
-    assign first = pair_valid[2 * q] && (!pair_valid[2 * q + 1] || pair[1] || pair[0]);
-    assign quad_least[q] = first ? pair_least[2 * q] : pair_least[2 * q + 1];
-    assign quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
-  end
+    for (genvar q = 0; q < 2; q++) begin : g_quad
+      logic [1:0] pair;
+      logic       first;
+      assign pair = order(pair_least[2 * q], pair_least[2 * q + 1]);
+      assign first = pair_valid[2 * q] && (!pair_valid[2 * q + 1] || pair[1] || pair[0]);
+      assign quad_least[q] = first ? pair_least[2 * q] : pair_least[2 * q + 1];
+      assign quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
+    end
 
-  assign half_order = order(quad_least[0], quad_least[1]);
-  assign least = (!quad_valid[1] || half_order[1] || half_order[0]) ? quad_least[0] : quad_least[1];
+    assign half_order = order(quad_least[0], quad_least[1]);
+    assign least = (!quad_valid[1] || half_order[1] || half_order[0]) ? quad_least[0] : quad_least[1];
 
-  // Register the bound, live while every empty input's horizon is live
-  always_comb begin
-    bound_live_next = 1'b1;
-    for (int i = 0; i < INPUTS; i++) begin
-      if (!has_head[i] && !horizon_live[i]) begin
-        bound_live_next = 1'b0;
+    // Register the bound, live while every empty input's horizon is live
+    always_comb begin
+      bound_live_next = 1'b1;
+      for (int i = 0; i < INPUTS; i++) begin
+        if (!has_head[i] && !horizon_live[i]) begin
+          bound_live_next = 1'b0;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (local_reset) begin
-      out_bound <= '0;
-      out_bound_live <= 1'b0;
-    end else begin
-      out_bound <= least;
-      out_bound_live <= bound_live_next;
+    always_ff @(posedge clk) begin
+      if (local_reset) begin
+        out_bound <= '0;
+        out_bound_live <= 1'b0;
+      end else begin
+        out_bound <= least;
+        out_bound_live <= bound_live_next;
+      end
     end
+  end else begin : g_no_bound
+    assign out_bound = '0;
+    assign out_bound_live = 1'b0;
   end
 
 endmodule
