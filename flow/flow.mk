@@ -16,7 +16,7 @@ level_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 .PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane views-early-ltm_lane \
 	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top eco-ltm_top \
 	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-floorplan-top-bad check-flow-bad \
-	check-scan-ltm_lane check-scan-ltm_top check-scan-bad FORCE
+	check-scan-ltm_lane check-scan-ltm_top check-scan-bad check-groute-bad FORCE
 FORCE:
 
 # Rewrite a stage's input hash only when it changes, so that make redoes a
@@ -123,7 +123,7 @@ endef
 LANE_VIEWS_EARLY := $(addprefix $(FLOW_BUILD)/ltm_lane/views_early/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib)
 LANE_VIEWS := $(addprefix $(FLOW_BUILD)/ltm_lane/views/,ltm_lane.lef ltm_lane_slow.lib ltm_lane_fast.lib ltm_lane_typical.lib)
 $(eval $(call flow_level,ltm_lane,,,,6_2_route,))
-$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_7_vt_swap,flow/ltm_top/eco.tcl flow/ltm_top/vt_swap.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
+$(eval $(call flow_level,ltm_top,$(LANE_VIEWS_EARLY),$(LANE_VIEWS),$(FLOW_BUILD)/ltm_lane/6_final.gds,6_7_vt_swap,flow/ltm_top/eco.tcl flow/ltm_top/vt_swap.tcl,5_5_hold_slow_shift,ltm_top/global_route,flow/global_route.tcl flow/ltm_top/hold_repair.tcl flow/ltm_top/groute_overflow.tcl,ltm_top/clock_repair,flow/clock_repair.tcl flow/ltm_top/hold_repair.tcl))
 
 # The top's hold repair before global routing, one corner and one mode a
 # session, since with both corners loaded the divided AXI clock mixes their
@@ -267,7 +267,16 @@ check-flow-bad: $(FLOW_BUILD)/ltm_lane/2_floorplan.odb
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The top's global routing overflow check on a choked copy of the partition
+check-groute-bad: $(FLOW_BUILD)/ltm_lane/3_scan.odb
+	@mkdir -p $(FLOW_BUILD)/ltm_lane/checks
+	FLOW_LEVEL=ltm_lane $(OPENROAD) -no_init -exit tests/cases/groute_overflow_bad.tcl \
+		> $(FLOW_BUILD)/ltm_lane/checks/groute_bad.log 2>&1 || true
+	@grep "^check-groute-bad" $(FLOW_BUILD)/ltm_lane/checks/groute_bad.log
+	@grep -q "^check-groute-bad: stopped: global routing ended with an overflow of [1-9]" \
+		$(FLOW_BUILD)/ltm_lane/checks/groute_bad.log
+
 # Synthesis, floorplan and global placement of the partition, with every check
 ci-flow: FLOW_THREADS = 4
 ci-flow: $(FLOW_BUILD)/ltm_lane/3_scan.odb check-floorplan-ltm_lane check-floorplan-bad check-flow-bad \
-	check-scan-ltm_lane check-scan-bad
+	check-scan-ltm_lane check-scan-bad check-groute-bad

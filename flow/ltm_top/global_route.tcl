@@ -39,4 +39,5 @@ if {[info commands top_set_routing_layers_kit] eq ""} {
         top_set_routing_layers_kit {*}$args
     }
 }
+source flow/ltm_top/groute_overflow.tcl
 source flow/global_route.tcl
