@@ -375,6 +375,8 @@ Records stamped after an AUX byte's line event are held back for up to
 about one AUX bit period, until the byte's own record can go first, while
 earlier records keep the stream at one record per cycle (specification,
 section Merge).
+When both AUX lines hold a byte, only the records stamped after the later
+byte's line event wait for that byte, so the two holds do not add up.
 
 Timestamps are 40 bits wide and wrap every 2^40 cycles, about 1,100 s.
 The stream is in timestamp order, so a record whose stamp is smaller than

@@ -306,6 +306,8 @@ Valid, data and idle leave the sender's output register and enter the skid
 buffer.
 A link therefore carries one record per cycle, and no combinational path
 crosses a port.
+Between two nodes the link also carries the sending node's bound and its
+live flag, each from a flop of the sender (see Horizons).
 A second flop on ready would halve the rate unless the buffer held four
 entries.
 
@@ -346,6 +348,8 @@ Horizons
 ~~~~~~~~
 
 Each input keeps its horizon in a 40-bit register.
+A source input (an AUX line, the correlator, a lane or the trigger unit)
+loads it as follows.
 While the input's idle flag is seen, the register takes the top's count less
 the input's lag.
 When the input is not idle, the register takes the stamp of each record that
@@ -355,26 +359,53 @@ longest delay from an idle flag to a following stamp and every input's
 records arrive in stamp order.
 An input that is empty and not idle therefore holds back only the records
 stamped at or after its horizon.
-The register is cleared at reset and in every cycle in which the count less
-the lag is held at zero after a timestamp start (see below).
 
-A horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles (two to three
-steps of count bit 37) is retired, and the input then blocks every selection
-until it is idle or delivers a record.
+A chain input takes its horizon from the previous node.
+In every cycle each node registers a bound, the least of these stamps:
+
+* the stamp in its output register, while that register holds a record,
+* the head stamp of each input that holds one,
+* the horizon of each empty input.
+
+The bound is live while the horizon of every empty input is live.
+Every record that the node can still deliver is in its output register, in
+a skid buffer behind a head of the same input, or still to arrive on an
+input behind that input's horizon, so none precedes the bound.
+The next node's chain input loads the bound into its horizon register in
+every cycle, and its live flag through one flop.
+A bound that arrives late is still a bound, so these two registers cost
+only latency.
+A busy node therefore passes its inputs' bounds on.
+While an AUX byte is pending at the west node, for example, the chain
+horizons of the column nodes follow the pending AUX input's kept horizon,
+not the stamp of the last record that the west node delivered.
+The idle flags between nodes serve only the timestamp start and
+``drained``.
+
+Every horizon register is cleared at reset and in every cycle in which the
+count less the input's lag is held at zero after a timestamp start (see
+below).
+
+A source input's horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles
+(two to three steps of count bit 37) is retired, and the input then blocks
+every selection until it is idle or delivers a record.
 The modulo compare holds only while the two stamps lie within 2^39 cycles, so
 an older horizon would let a head pass it that the input could still precede.
+A retired horizon makes its node's bound not live, and the next node's
+chain input then blocks as an empty input with a retired horizon does.
+A chain input's own horizon is renewed in every cycle.
 
-The lag of an input is the largest difference, over everything upstream,
-between the count when an idle flag arrives at this skid buffer and the
-stamp of a record that follows it.
-
-* A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
-  flop, plus one per spine register on its link.
-* A chain input's lag is the largest lag among the previous node's inputs,
-  plus one for that node's output register, plus one for the receiver's
-  idle flop, plus one per spine register between them.
-
-Both sums are exact, because one cycle less lets a record pass a later one.
+The lag of a source input is the largest difference, over everything
+upstream, between the count when an idle flag arrives at this skid buffer
+and the stamp of a record that follows it.
+A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
+flop, plus one per spine register on its link.
+The sum is exact, because one cycle less lets a record pass a later one.
+A chain input's lag is the largest lag among the previous node's inputs plus
+two, for the bound register and the horizon register.
+With every source idle, the chain horizon trails the count by exactly that
+lag, and the lag sets how long the chain horizon stays at zero after a
+timestamp start.
 
 .. list-table:: Horizon lags as built (``core_clk`` cycles)
    :header-rows: 1
@@ -390,7 +421,7 @@ Both sums are exact, because one cycle less lets a record pass a later one.
      - 17
    * - trigger unit, at the column 3 node
      - 8
-   * - chain input of columns 0, 1, 2 and 3
+   * - chain input of columns 0, 1, 2 and 3 (previous node's bound)
      - 41, 43, 45, 47
 
 The AUX lag is ``AUX_EVENT_LAG`` plus 2.
@@ -440,9 +471,10 @@ for up to about 1,650 cycles (see Horizons), so at one trigger record per
 cycle the queue must hold about 1,650 records, and 40 more that wait for the
 column 3 chain horizon.
 Two holds in a row, an AUX B byte whose line event comes within one hold of
-an AUX A byte's, hold the later records for up to twice as long, and at more
-than about 0.6 trigger records per cycle the queue can then fill (design
-review R4-2).
+an AUX A byte's, need no more room.
+While B's byte is pending, the chain horizons follow B's kept horizon, so
+the trigger records stamped before B's line event leave right after A's
+record, and only those stamped after it wait for B's record.
 A record fired in cycle m carries the stamp m - 7 and, without AUX
 traffic, leaves the unit once that horizon (lag 47) has passed it, in
 cycle m + 41.
