@@ -291,15 +291,17 @@ module merge_node #(
   if (BOUND) begin : g_bound
     // Gather the bound candidates: each input's head, or its horizon while it is empty,
     // and the output register while it holds a record
-    always_comb begin
-      candidate = '0;
-      candidate_valid = '0;
-      for (int i = 0; i < INPUTS; i++) begin
-        candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
-        candidate_valid[i] = 1'b1;
+    for (genvar i = 0; i < 8; i++) begin : g_candidate
+      if (i < INPUTS) begin : g_input
+        assign candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
+        assign candidate_valid[i] = 1'b1;
+      end else if (i == INPUTS) begin : g_output
+        assign candidate[i] = out_data[63:24];
+        assign candidate_valid[i] = out_valid;
+      end else begin : g_unused
+        assign candidate[i] = '0;
+        assign candidate_valid[i] = 1'b0;
       end
-      candidate[INPUTS] = out_data[63:24];
-      candidate_valid[INPUTS] = out_valid;
     end
 
     // Take the least candidate in a tree of pairs
