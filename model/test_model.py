@@ -15,9 +15,9 @@ from lane_model import (BLOCK_BITS, CODE_BLOCK, CODE_CLASS, CODE_ERRORS, CODE_HI
                         stamp_difference, unpack_record)
 from top_model import (CODE_AUX_ERROR, CODE_CLASS_MISMATCH, CODE_LOCK_MISMATCH, CODE_REPLY, CODE_REQUEST,
                        CODE_TPS_WRITE, SOURCE_AUX_A, SOURCE_AUX_B, SOURCE_CORRELATOR, SOURCE_TRIGGER,
-                       AuxChannelModel, CorrelatorModel, MergeInput, RecordQueue, TriggerUnitModel, address_window,
-                       aux_idle_level, aux_stamp_error_ns, eligible_input, in_stream_order,
-                       manchester_decode, manchester_encode, merge_streams, sample_line, wrap_ordered)
+                       AuxChannelModel, CorrelatorModel, MergeInput, MergeNode, RecordQueue, TriggerUnitModel,
+                       address_window, aux_idle_level, aux_stamp_error_ns, eligible_input, in_stream_order,
+                       manchester_decode, manchester_encode, merge_streams, node_bound, sample_line, wrap_ordered)
 import gen_vectors
 
 HUNT_HEADER = 0xC
@@ -486,6 +486,191 @@ def test_merge_pending_input_keeps_its_horizon():
     aux.restart()
     lane.queue = [pack_record(3, 0, 6, 0)]
     assert eligible_input([lane, aux]) is None  # after a timestamp start nothing passes a pending input
+
+
+def test_merge_bound_is_the_least_candidate():
+    aux_a = MergeInput(SOURCE_AUX_A)
+    aux_b = MergeInput(SOURCE_AUX_B)
+    corr = MergeInput(SOURCE_CORRELATOR)
+    aux_a.show(True, 500)
+    aux_b.show(True, 480)
+    corr.show(True, 520)
+    assert node_bound([aux_a, aux_b, corr]) == (480, True)
+    # a head counts, not the later horizon that the input's last record left
+    aux_b.show(False)
+    aux_b.push(pack_record(490, SOURCE_AUX_B, 6, 0))
+    aux_b.push(pack_record(495, SOURCE_AUX_B, 6, 0))
+    assert aux_b.horizon == 495
+    assert node_bound([aux_a, aux_b, corr]) == (490, True)
+    # the output register counts while it holds a record
+    assert node_bound([aux_a, aux_b, corr], pack_record(470, SOURCE_AUX_A, 6, 0)) == (470, True)
+    # the least is taken modulo 2^40
+    aux_a.show(True, MASK40 - 2)
+    aux_b.queue = []
+    aux_b.show(True, 3)
+    corr.show(True, 5)
+    assert node_bound([aux_a, aux_b, corr]) == (MASK40 - 2, True)
+
+
+def test_merge_bound_live_only_with_live_empty_inputs():
+    aux_a = MergeInput(SOURCE_AUX_A)
+    aux_b = MergeInput(SOURCE_AUX_B)
+    aux_a.show(True, 100)
+    aux_b.show(True, 200)
+    aux_b.show(False)
+    aux_b.retire()
+    assert node_bound([aux_a, aux_b]) == (100, False)
+    lane = MergeInput(0)
+    lane.queue = [pack_record(150, 0, 6, 0)]
+    assert eligible_input([lane, aux_b]) is None    # a retired horizon blocks every head
+    aux_b.queue = [pack_record(300, SOURCE_AUX_B, 6, 0)]
+    assert node_bound([aux_a, aux_b]) == (100, True)  # an input with a head needs no horizon
+    chain = MergeInput(6, chain=True)
+    chain.follow(90, False)
+    assert node_bound([chain, aux_a]) == (90, False)
+
+
+def test_merge_chain_input_takes_the_bound():
+    # the chain input of column 3 ranks as lane B of column 2, the last source before it
+    chain = MergeInput(6, chain=True)
+    trigger = MergeInput(SOURCE_TRIGGER)
+    trigger.queue = [pack_record(1200, SOURCE_TRIGGER, 0x60, 0)]
+    chain.follow(5000, False)
+    assert eligible_input([chain, trigger]) is None  # a bound that is not live holds every head
+    chain.follow(1100, True)
+    assert eligible_input([chain, trigger]) is None
+    chain.follow(1200, True)
+    assert eligible_input([chain, trigger]) is None  # the chain input wins the tie
+    chain.follow(1201, True)
+    assert eligible_input([chain, trigger]) == 1
+    # records and idle flags leave a chain input's horizon alone
+    chain.show(True, 9000)
+    chain.push(pack_record(1300, SOURCE_AUX_A, 0x20, 0))
+    assert chain.horizon == 1201 and chain.live
+
+
+def run_chain(west_inputs, column_inputs, chain, cycles, stale=None, dead=None, feed=None):
+    """Run the west node into column 3 by cycles; the chain input follows the west bound.
+
+    The bound reaches the chain input some cycles late where 'stale' says so, and
+    not live with a later value where 'dead' says so. Returns the column's records
+    and checks that no record of either node leaves after a live bound of that
+    node that is later than it.
+    """
+    west = MergeNode(west_inputs)
+    column = MergeNode(column_inputs)
+    history = []
+    latest = [None, None]
+    stream = []
+    for cycle in range(cycles):
+        if feed is not None:
+            feed(cycle)
+        registered = (west.bound, west.bound_live)
+        history.insert(0, registered)
+        del history[5:]
+        moved = west.cycle()
+        out = column.cycle()
+        if moved is not None:
+            chain.push(moved)
+        if dead is not None and dead(cycle):
+            chain.follow((registered[0] + 500) & MASK40, False)
+        elif stale is not None:
+            chain.follow(*history[min(stale(cycle), len(history) - 1)])
+        else:
+            chain.follow(*registered)
+        for slot, (node, record) in enumerate(((west, moved), (column, out))):
+            if node.bound_live and (latest[slot] is None or stamp_difference(node.bound, latest[slot]) > 0):
+                latest[slot] = node.bound
+            if record is not None and latest[slot] is not None:
+                stamp = unpack_record(record)[0]
+                assert stamp_difference(stamp, latest[slot]) >= 0, (cycle, hex(record), latest[slot])
+        if out is not None:
+            stream.append(out)
+    return stream
+
+
+def test_merge_chain_passes_trigger_records_during_an_aux_byte():
+    aux_a = MergeInput(SOURCE_AUX_A)
+    aux_b = MergeInput(SOURCE_AUX_B)
+    corr = MergeInput(SOURCE_CORRELATOR)
+    chain = MergeInput(6, chain=True)
+    lane_a = MergeInput(3)
+    lane_b = MergeInput(7)
+    trigger = MergeInput(SOURCE_TRIGGER)
+    # AUX B's byte is pending at its kept horizon 1500 and AUX A has delivered its byte at 1000
+    aux_b.show(True, 1500)
+    aux_b.show(False)
+    aux_a.show(False)
+    aux_a.push(pack_record(1000, SOURCE_AUX_A, 0x20, 0))
+    aux_a.show(True, 2100)
+    corr.show(True, 2200)
+    for merge_input in (lane_a, lane_b):
+        merge_input.show(True, 2200)
+    trigger.show(False)
+    for stamp in (1100, 1200, 1499):
+        trigger.push(pack_record(stamp, SOURCE_TRIGGER, 0x60, 0))
+    stream = run_chain([aux_a, aux_b, corr], [chain, lane_a, lane_b, trigger], chain, 12)
+    assert [unpack_record(w)[0] for w in stream] == [1000, 1100, 1200, 1499]
+    # the former rule kept the last stamp that the chain delivered while the west node was busy
+    former = MergeInput(6)
+    former.show(False)
+    former.push(pack_record(1000, SOURCE_AUX_A, 0x20, 0))
+    former.queue = []
+    trigger.queue = [pack_record(1100, SOURCE_TRIGGER, 0x60, 0)]
+    assert eligible_input([former, lane_a, lane_b, trigger]) is None
+
+
+def test_merge_chain_random_traffic():
+    rng = random.Random(7)
+    lags = {SOURCE_AUX_A: 39, SOURCE_AUX_B: 39, SOURCE_CORRELATOR: 2, 3: 17, 7: 17, SOURCE_TRIGGER: 8}
+    sources = {source: MergeInput(source) for source in lags}
+    chain = MergeInput(6, chain=True)
+    floor = {source: 0 for source in lags}
+    busy = {source: False for source in lags}
+    sent = []
+    start = MASK40 - 3000
+    for source, merge_input in sources.items():
+        floor[source] = (start - lags[source]) & MASK40
+        merge_input.show(True, floor[source])
+
+    def feed(cycle):
+        count = (start + cycle) & MASK40
+        for source, merge_input in sources.items():
+            horizon = (count - lags[source] + 1) & MASK40
+            if cycle >= 4000:
+                busy[source] = False
+            elif rng.randrange(80 if busy[source] else 50) == 0:
+                busy[source] = not busy[source]
+            if cycle < 4000 and rng.randrange(6) == 0:
+                # a busy source may deliver a record as old as its kept horizon, as a pending AUX byte does
+                lowest = floor[source]
+                reach = lags[source]
+                if busy[source]:
+                    reach += 200
+                elif stamp_difference(horizon, lowest) > 0:
+                    lowest = horizon
+                stamp = (count - rng.randrange(reach + 1)) & MASK40
+                if stamp_difference(stamp, lowest) < 0:
+                    stamp = lowest
+                floor[source] = stamp
+                merge_input.show(False)
+                word = pack_record(stamp, source, 6, len(sent) & 0xFFF)
+                merge_input.push(word)
+                sent.append(word)
+            elif not busy[source]:
+                merge_input.show(True, horizon)
+                if stamp_difference(horizon, floor[source]) > 0:
+                    floor[source] = horizon
+            else:
+                merge_input.show(False)
+
+    west_inputs = [sources[SOURCE_AUX_A], sources[SOURCE_AUX_B], sources[SOURCE_CORRELATOR]]
+    column_inputs = [chain, sources[3], sources[7], sources[SOURCE_TRIGGER]]
+    stream = run_chain(west_inputs, column_inputs, chain, 4400, stale=lambda cycle: rng.choice([0, 0, 0, 1, 3]),
+                       dead=lambda cycle: cycle % 500 < 20, feed=feed)
+    assert len(stream) == len(sent) > 3000
+    assert sorted(stream) == sorted(sent)
+    assert all(in_stream_order(a, b) for a, b in zip(stream, stream[1:]))
 
 
 # AUX line

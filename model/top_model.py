@@ -94,23 +94,36 @@ def merge_streams(per_source):
 
 
 class MergeInput:
-    def __init__(self, source):
+    def __init__(self, source, chain=False):
         self.source = source
+        self.chain = chain
         self.queue = []
         self.idle = True
         self.horizon = 0
+        self.live = not chain
 
     def show(self, idle, horizon=None):
         """Take the input's idle flag; an idle input shows its horizon, which it keeps when it leaves idle."""
         self.idle = idle
-        if idle:
+        if idle and not self.chain:
             self.horizon = horizon
+            self.live = True
 
     def push(self, word):
-        """Take a record; its stamp bounds every later stamp of the input."""
+        """Take a record; its stamp bounds every later stamp of a source input."""
         self.queue.append(word)
-        if not self.idle:
+        if not self.idle and not self.chain:
             self.horizon = unpack_record(word)[0]
+            self.live = True
+
+    def follow(self, bound, live):
+        """Take the previous node's registered bound as the horizon of a chain input."""
+        self.horizon = bound
+        self.live = live
+
+    def retire(self):
+        """Mark a horizon not renewed for two to three steps of count bit 37."""
+        self.live = False
 
     def restart(self):
         """Clear the kept horizon, as a timestamp start does."""
@@ -131,6 +144,9 @@ def eligible_input(inputs):
             other_rank = SOURCE_RANK[other.source]
             if other.queue:
                 other_stamp = unpack_record(other.queue[0])[0]
+            elif not other.live:
+                ok = False
+                break
             else:
                 other_stamp = other.horizon
             diff = stamp_difference(stamp, other_stamp)
@@ -140,6 +156,53 @@ def eligible_input(inputs):
         if ok:
             return i
     return None
+
+
+def node_bound(inputs, held=None):
+    """Least stamp that a node can still deliver, and whether it is live.
+
+    The candidates are the record in the output register ('held'), each input's
+    head, and the horizon of each empty input. The bound is live while every
+    empty input's horizon is live.
+    """
+    candidates = [unpack_record(held)[0]] if held is not None else []
+    live = True
+    for merge_input in inputs:
+        if merge_input.queue:
+            candidates.append(unpack_record(merge_input.queue[0])[0])
+        else:
+            candidates.append(merge_input.horizon)
+            live = live and merge_input.live
+    least = candidates[0]
+    for stamp in candidates[1:]:
+        if stamp_difference(stamp, least) < 0:
+            least = stamp
+    return least, live
+
+
+class MergeNode:
+    """One merge node by cycles: an output register and the bound registered from the cycle before."""
+
+    def __init__(self, inputs):
+        self.inputs = inputs
+        self.held = None
+        self.bound = 0
+        self.bound_live = False
+
+    def cycle(self, ready=True):
+        """Deliver the output register if ready, load an eligible head, and register the bound."""
+        bound, live = node_bound(self.inputs, self.held)
+        delivered = None
+        if self.held is not None and ready:
+            delivered = self.held
+            self.held = None
+        if self.held is None:
+            index = eligible_input(self.inputs)
+            if index is not None:
+                self.held = self.inputs[index].queue.pop(0)
+        self.bound = bound
+        self.bound_live = live
+        return delivered
 
 
 # AUX Manchester line
