@@ -31,17 +31,14 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # merge node unit testbench (outside the flow) on the column 3 node, then on the west
-# node; MERGE_UNIT_RTL takes another copy of the node. Icarus cannot elaborate the node's
-# bound candidates (a part select of a variable-indexed packed array in always_comb), so
-# the bench runs on Verilator, built without optimization to keep the build short.
+# node; MERGE_UNIT_RTL takes another copy of the node
 MERGE_UNIT_RTL ?= rtl/merge_node.sv
 MERGE_UNIT_DIR ?= build/merge_unit
 merge-unit:
 	@mkdir -p $(MERGE_UNIT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) -CFLAGS -O0 \
-	  -Mdir $(MERGE_UNIT_DIR)/obj --top-module merge_node_tb -o merge_node_tb tb/merge_node_tb.sv $(MERGE_UNIT_RTL)
-	$(MERGE_UNIT_DIR)/obj/merge_node_tb
-	$(MERGE_UNIT_DIR)/obj/merge_node_tb +west
+	iverilog -g2012 -o $(MERGE_UNIT_DIR)/merge_node_tb.vvp tb/merge_node_tb.sv $(MERGE_UNIT_RTL)
+	vvp -n $(MERGE_UNIT_DIR)/merge_node_tb.vvp
+	vvp -n $(MERGE_UNIT_DIR)/merge_node_tb.vvp +west
 
 # testbench on RTL at both levels
 bench:
