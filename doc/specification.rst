@@ -721,34 +721,34 @@ Flops are counted before the scan stage turns them into scan flops.
      - Cells
      - Flops
    * - ``merge_node`` x5 (west node, columns 0 to 2, column 3)
-     - 16,101 (2,971, 2,883, 2,858, 2,770 and 4,619)
-     - 2,887
-   * - ``trigger_unit``
-     - 9,615
-     - 2,721
+     - 23,529 (4,659, 4,535, 4,501, 4,401 and 5,433)
+     - 3,284
+   * - ``trigger_unit``, with 8 SRAMs
+     - 3,782
+     - 513
    * - ``aux_cdc_fifo`` x2
-     - 7,140 (3,570 each)
+     - 7,228 (3,614 each)
      - 1,684
    * - ``reg_hub``
      - 2,676
      - 592
    * - ``aux_decoder`` x2
-     - 2,649 (1,331 and 1,318)
+     - 2,539 (1,276 and 1,263)
      - 244
    * - ``dpcd_correlator``
-     - 2,548
+     - 2,530
      - 479
    * - ``spine_column`` x4
      - 1,356 (339 each)
      - 432
    * - ``top_timestamp``
-     - 846
+     - 836
      - 155
    * - ``stream_out``
      - 685
      - 231
    * - ``axi_lite_slave``
-     - 428
+     - 415
      - 95
    * - ``top_clocks``
      - 77
@@ -757,11 +757,11 @@ Flops are counted before the scan stage turns them into scan flops.
      - 65
      - 26
    * - ``ltm_top`` itself
-     - 27
+     - 19
      - 0
    * - Total
-     - 44,213 cells and the 8 partitions
-     - 9,569
+     - 45,737 cells, 8 SRAMs and the 8 partitions
+     - 7,758
 
 The register slave is the largest unit of the partition, at 27% of its
 cells, because it holds the lane's whole configuration in 1,134 flops.
@@ -804,18 +804,17 @@ Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
 
 At the top the five merge nodes are the largest units.
-The trigger unit's queue is in SRAMs, so the top synthesizes to 38,183
-cells (top-sram-groute-1) instead of the 44,213 of its former 48-entry
-queue of flops.
-Of a three-input node's 583 flops, 384 are its skid buffers, two 64-bit
+Of a three-input node's 630 flops, 384 are its skid buffers, two 64-bit
 entries per input as section Merge requires of every link, 64 are its
-output register and 120 the 40-bit horizons of its inputs.
+output register, 120 the 40-bit horizons of its inputs and 41 its bound
+with the live flag.
 In one cycle it compares the three heads pair by pair and each head with
 the horizons of the other two inputs, which are nine comparisons of 40-bit
-stamps modulo 2^40, and it loads each 64-bit head from its input or from
-the second entry.
-The node of column 3 has a fourth input for the trigger unit's records, so
-it holds 755 flops and makes 18 comparisons.
+stamps modulo 2^40, and three more for the bound, and it loads each 64-bit
+head from its input or from the second entry.
+The node of column 3 has a fourth input for the trigger unit's records and
+no bound, since no node follows it, so it holds 763 flops and makes 18
+comparisons.
 Each AUX crossing FIFO keeps eight 27-bit entries with a 40-bit arrival
 stamp for each, which makes it the next largest unit.
 
