@@ -161,3 +161,4 @@ top-route-18,2027-01-01,8e1ceb0,ltm_top,build on top-place-7 (signoff-run-13),,,
 lane-signoff-18,2027-01-01,3cbae41,ltm_lane,signoff run (signoff-run-13; -j 3 on lane-route-15),31807,,0.023,0.000,0.011,,0,"SIGNOFF PASS: 28 passed; setup +22.9 ps at SS, hold +10.6 ps at FF; clock-pin slew 38.4 ps at TT, port skew 13.3 ps; IR 0.39%; power 30.8 mW; DRC 0 on 36 of 132 windows; coverage 98.8% and 96.9%; mutants 100% and 90% (93.3% and 85.0% by the bench alone); 4 h 19 min on a machine shared with the top builds and CI"
 ci-check-cdf1694,2027-01-01,cdf1694,both,.ci/run from a clean clone (HOME empty),,,,,,,,"9 passed, 0 failed (flow group 3: ci-flow, synth-ltm_top, early; function group 6: lint, model-test, merge-unit, formal, bench, mutants) in about 2 h 47 min on a machine shared with both levels' builds and sign-off (bench 4,184 s, mutants 5,677 s)"
 top-route-19,2027-01-01,c00afb1,ltm_top,build on top-place-8 (signoff-run-13),,,-0.043,-0.279,0.014,,,"after the tree and its repair -43 ps of setup at SS (TNS -0.28 ns), hold +14 ps at SS and -35 ps at FF before the hold stages; in global routing when recorded"
+top-place-9,2027-01-01,3c58c60,ltm_top,detailed placement on the RTL with the merge nodes' bounds (signoff-run-14),51513,7245.4,-0.303,-135.672,0.020,,,"synthesized 45,753 cells (41,257 without buffers and ties); die 543.024 x 241.380 um as top-place-8; the chain of merge nodes drawn east by about a column (west node at mean x 223 um, column 2 node at mean x 480 um and spread over the SRAM aisle from y = 8 to 172 um); -303 ps in the column 2 node, from its occupancy to its bound (31 levels) and head to head (30 levels)"

@@ -142,9 +142,35 @@ $east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region $east_west [expr {round($spine_south * $dbu)}] [$core xMax] \
     [expr {round($spine_north * $dbu)}]
 set east_group [odb::dbGroup_create $east_region east_end]
-top_east_end_members
+
+# Keep the merge nodes of columns 0 to 2 in the spine over their own
+# columns, the column 2 node up to the east end's region. Left free on the
+# RTL with the nodes' bounds, global placement drew the chain east by about
+# a column, and the column 2 node spread over the SRAM aisle (y from 8 to
+# 172 um, mean x 480 um), with -303 ps of setup inside it at placement
+# (top-place-9).
+foreach column {0 1 2} {
+    set west [expr {round([grid_up [expr {$side + $column * $pitch}] 0.432] * $dbu)}]
+    if {$column < 2} {
+        set east [expr {round([grid_up [expr {$side + ($column + 1) * $pitch}] 0.432] * $dbu)}]
+    } else {
+        set east $east_west
+    }
+    set region [odb::dbRegion_create $block node_$column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west [expr {round($spine_south * $dbu)}] $east [expr {round($spine_north * $dbu)}]
+    odb::dbGroup_create $region node_$column
+}
+
+top_group_members
 if {[llength [$east_group getInsts]] < 5000} {
     flow_fail "the east end group holds [llength [$east_group getInsts]] cells"
+}
+foreach column {0 1 2} {
+    set count [llength [[$block findGroup node_$column] getInsts]]
+    if {$count < 3000} {
+        flow_fail "the group of the column $column merge node holds $count cells"
+    }
 }
 
 # Place each PHY port straight across the margin from its partition pin

@@ -101,7 +101,7 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 # only locally from where global placement put it.
 proc top_drop_groups {args} {
     foreach group [[ord::get_db_block] getGroups] {
-        if {[$group getName] in {phy_margins east_end}} {
+        if {[$group getName] in {phy_margins east_end node_0 node_1 node_2}} {
             puts "FLOW placement group [$group getName] dropped before detailed placement"
             odb::dbGroup_destroy $group
         }
@@ -111,30 +111,39 @@ if {[info commands detailed_placement] ne ""} {
     trace add execution detailed_placement enter top_drop_groups
 }
 
-# The east end group is named by pattern, since the scan stage replaces each
-# flop by a new instance that joins no group (1,150 of the group's cells in
-# top-place-6). Cells that match join it again before every database write.
-proc top_east_end_members {args} {
+# The placement groups are named by pattern, since the scan stage replaces
+# each flop by a new instance that joins no group (1,150 of the east end
+# group's cells in top-place-6). Cells that match join their group again
+# before every database write.
+set top_group_patterns {
+    east_end {^(u_trigger|u_stream|g_column\[3\]\.g_east_node)[./]}
+    node_0 {^g_column\[0\]\.g_node[./]}
+    node_1 {^g_column\[1\]\.g_node[./]}
+    node_2 {^g_column\[2\]\.g_node[./]}
+}
+proc top_group_members {args} {
     if {[catch {ord::get_db_block} block] || $block eq "NULL"} return
-    set group [$block findGroup east_end]
-    if {$group eq "NULL"} return
-    set region [$group getRegion]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst isBlock] || [$inst getGroup] ne "NULL"} continue
-        set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^(u_trigger|u_stream|g_column\[3\]\.g_east_node)[./]} $name]} continue
-        if {[string match u_trigger/u_queue/* $name] && ![string match u_trigger/u_queue/u_drops/* $name]} continue
-        $region addInst $inst
-        $group addInst $inst
-        incr joined
-    }
-    if {$joined > 0} {
-        puts "FLOW east end group: $joined cells joined, [llength [$group getInsts]] in all"
+    foreach {name pattern} $::top_group_patterns {
+        set group [$block findGroup $name]
+        if {$group eq "NULL"} continue
+        set region [$group getRegion]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst isBlock] || [$inst getGroup] ne "NULL"} continue
+            set inst_name [string map {\\ {}} [$inst getName]]
+            if {![regexp $pattern $inst_name]} continue
+            if {[string match u_trigger/u_queue/* $inst_name] && ![string match u_trigger/u_queue/u_drops/* $inst_name]} continue
+            $region addInst $inst
+            $group addInst $inst
+            incr joined
+        }
+        if {$joined > 0} {
+            puts "FLOW $name group: $joined cells joined, [llength [$group getInsts]] in all"
+        }
     }
 }
 if {[info commands write_db] ne ""} {
-    trace add execution write_db enter top_east_end_members
+    trace add execution write_db enter top_group_members
 }
 
 set place_density 0.60
