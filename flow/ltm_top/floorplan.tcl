@@ -143,19 +143,19 @@ odb::dbBox_create $east_region $east_west [expr {round($spine_south * $dbu)}] [$
     [expr {round($spine_north * $dbu)}]
 set east_group [odb::dbGroup_create $east_region east_end]
 
-# Keep the merge nodes of columns 0 to 2 in the spine over their own
-# columns, the column 2 node up to the east end's region. Left free on the
-# RTL with the nodes' bounds, global placement drew the chain east by about
-# a column, and the column 2 node spread over the SRAM aisle (y from 8 to
-# 172 um, mean x 480 um), with -303 ps of setup inside it at placement
-# (top-place-9).
+# Keep the merge nodes of columns 0 to 2 in the spine, each in a window of
+# 60 um about the middle of its column. Left free on the RTL with the nodes'
+# bounds, global placement drew the chain east by about a column, and the
+# column 2 node spread over the SRAM aisle (y from 8 to 172 um, mean x
+# 480 um), with -303 ps of setup inside it at placement (top-place-9).
+# Global placement counts every region as taken for the cells outside it,
+# so regions over the whole spine left the other spine units no room
+# (GPL-0301 at 175%, top-place-10).
+set node_window 60.0
 foreach column {0 1 2} {
-    set west [expr {round([grid_up [expr {$side + $column * $pitch}] 0.432] * $dbu)}]
-    if {$column < 2} {
-        set east [expr {round([grid_up [expr {$side + ($column + 1) * $pitch}] 0.432] * $dbu)}]
-    } else {
-        set east $east_west
-    }
+    set middle [expr {$side + ($column + 0.5) * $pitch}]
+    set west [expr {round([grid_up [expr {$middle - $node_window / 2}] 0.432] * $dbu)}]
+    set east [expr {round([grid_up [expr {$middle + $node_window / 2}] 0.432] * $dbu)}]
     set region [odb::dbRegion_create $block node_$column]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $west [expr {round($spine_south * $dbu)}] $east [expr {round($spine_north * $dbu)}]
