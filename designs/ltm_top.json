@@ -77,7 +77,7 @@
       "+test=classes",
       "+test=compare_trigger +then=trigger_load,trigger_ts_start,trigger_aux",
       "+test=merge_stall +then=aux_rate",
-      "+test=overflow +then=merge_aux,merge_aux_trigger",
+      "+test=overflow +then=merge_aux,merge_aux_trigger,merge_aux_pair",
       "+test=aux_correlator",
       "+test=registers +then=aux_inverted",
       "+test=resets +then=aux_low_end",

@@ -5247,6 +5247,8 @@ module ltm_top_tb;
   longint watch_records;
   longint watch_losses;
   longint watch_backlog_peak;
+  longint watch_hold_worst;
+  longint watch_aux_hold_worst;
   int watch_pulse_cycles [$];
   logic [39:0] watch_stamps [$];
   int watch_epochs [$];
@@ -5259,6 +5261,8 @@ module ltm_top_tb;
     watch_records = 0;
     watch_losses = 0;
     watch_backlog_peak = 0;
+    watch_hold_worst = 0;
+    watch_aux_hold_worst = 0;
     watch_pulse_cycles.delete();
     watch_stamps.delete();
     watch_epochs.delete();
@@ -5274,8 +5278,20 @@ module ltm_top_tb;
           watch_records++;
           watch_stamps.push_back(rec_data[63:24]);
           watch_epochs.push_back(rec_ep);
-        end else
+        end else begin
           watch_losses++;
+          progress($sformatf("trigger unit loss record %016h counts %0d lost", rec_data, rec_data[11:0]));
+        end
+      end
+
+      // hold from the stamp's edge to the transfer at the coming edge, once the time base is known
+      if (rec_valid === 1'b1 && rec_ready === 1'b1 && ep_t0[rec_ep] > -1000000) begin
+        longint hold;
+        hold = longint'(cyc) + 1 - longint'(ep_t0[rec_ep]) - longint'(rec_data[63:24]);
+        if (rec_data[23:20] == 4'hF && rec_data[19:12] == 8'h60 && hold > watch_hold_worst)
+          watch_hold_worst = hold;
+        if ((rec_data[23:20] == 4'h8 || rec_data[23:20] == 4'h9) && hold > watch_aux_hold_worst)
+          watch_aux_hold_worst = hold;
       end
       if (watch_pulses - watch_records > watch_backlog_peak)
         watch_backlog_peak = watch_pulses - watch_records;
@@ -5734,6 +5750,71 @@ module ltm_top_tb;
     trigger_aux_checks();
   endtask
 
+  // The load of merge_aux_trigger with a request on each AUX line near the decoder's longest half bit, line B
+  // 0.9 bit period behind line A. Each B byte's line event then comes before A's byte has its record, so
+  // B's byte is still pending when A's record leaves. The trigger records stamped between the two line
+  // events must follow A's record at once, and none may wait for B's record as well.
+  localparam real PAIR_BIT_NS = 1253.0;
+  localparam real PAIR_OFFSET_NS = 1128.0;
+  localparam int TRIGGER_QUEUE = 2048;
+
+  task automatic run_merge_aux_pair();
+    logic [7:0] request_a [$];
+    logic [7:0] request_b [$];
+    logic [31:0] drops;
+    int start;
+    longint pulses;
+    int hold_limit;
+    watchdog_cycles = 150000;
+    trigger_load_setup(PHASES_STAGGERED, 32'h00111111);
+    top_write('h40, 32'h50);
+    repeat (200) @(negedge core_clk);
+
+    // two bytes each, so that a byte inside the transaction and a last byte are both held
+    request_a = '{8'h80, 8'h01};
+    request_b = '{8'h90, 8'h02};
+    progress($sformatf("lanes A0 to B1 staggered on trigger 0, AUX A and AUX B at %0.0f ns a bit, B %0.0f ns behind",
+                       PAIR_BIT_NS, PAIR_OFFSET_NS));
+    start = cyc;
+    pulses = watch_pulses;
+    fork
+      aux_send(0, request_a, PAIR_BIT_NS, 16, -1, 0);
+      begin
+        #(PAIR_OFFSET_NS);
+        aux_send(1, request_b, PAIR_BIT_NS, 16, -1, 0);
+      end
+    join
+    repeat (300) @(negedge core_clk);
+    progress($sformatf("trig_out[0] fired in %0d of %0d cycles", watch_pulses - pulses, cyc - start));
+    if ((watch_pulses - pulses) * 100 < longint'(cyc - start) * 90)
+      fail("bench: the load fired in fewer than 90 of 100 cycles");
+
+    trigger_quiet();
+    aux_send_report();
+    trigger_aux_checks();
+
+    // A last byte has its record 2.5 half bits after its line event. Allow 100 cycles more for the crossing
+    // and the merge chain, about twice what they take. Waiting for the other line's byte too adds about 1,100.
+    hold_limit = int'(1.25 * PAIR_BIT_NS / period_ns) + 100;
+
+    // report the trigger queue and the holds
+    reg_read('h1C, drops);
+    progress($sformatf("trigger records offered %0d, delivered %0d, lost %0d (%0d loss records)", watch_pulses,
+                       watch_records, drops, watch_losses));
+    progress($sformatf("at most %0d trigger records fired but not delivered, queue of %0d", watch_backlog_peak,
+                       TRIGGER_QUEUE));
+    progress($sformatf("worst hold from stamp to stream: trigger record %0d cycles, AUX record %0d, limit %0d",
+                       watch_hold_worst, watch_aux_hold_worst, hold_limit));
+    if (watch_backlog_peak >= TRIGGER_QUEUE)
+      fail($sformatf("%0d trigger records fired but not delivered, more than the queue holds", watch_backlog_peak));
+    if (watch_aux_hold_worst == 0 || watch_hold_worst == 0)
+      fail("bench: no hold measured, the time base is not fixed");
+    if (watch_hold_worst > hold_limit)
+      fail($sformatf("a trigger record was held %0d cycles, more than one AUX byte's hold", watch_hold_worst));
+    if (watch_aux_hold_worst > hold_limit)
+      fail($sformatf("an AUX record was held %0d cycles, more than its own byte's hold", watch_aux_hold_worst));
+  endtask
+
   // Length of an AUX transaction on the line
   function automatic real aux_length(int txn);
     int line;
@@ -6036,6 +6117,8 @@ module ltm_top_tb;
     watch_records = 0;
     watch_losses = 0;
     watch_backlog_peak = 0;
+    watch_hold_worst = 0;
+    watch_aux_hold_worst = 0;
     watch_pulse_cycles.delete();
     watch_stamps.delete();
     watch_epochs.delete();
@@ -6233,6 +6316,7 @@ module ltm_top_tb;
         "aux_inverted": run_aux_inverted();
         "merge_aux": run_merge_aux();
         "merge_aux_trigger": run_merge_aux_trigger();
+        "merge_aux_pair": run_merge_aux_pair();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
