@@ -25,8 +25,8 @@ document) or its SBY proof, and a run by its name in the table of runs.
 The bench runs are ``workload``, ``lock``, ``classes``,
 ``compare_trigger``, ``merge_stall``, ``overflow``, ``aux_correlator``,
 ``registers``, ``resets``, ``reset_min`` and ``ts_start``, with the
-scenarios chained behind them (``merge_aux`` and ``merge_aux_trigger``
-among them), and all of them pass on the RTL.
+scenarios chained behind them (``merge_aux``, ``merge_aux_trigger`` and
+``merge_aux_pair`` among them), and all of them pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +480,13 @@ among them), and all of them pass on the RTL.
        record stamped 8 cycles earlier, which the node of the former rule
        held back.
      - high
-     - An input's horizon also takes the stamp of each record that the
-       input delivers, so a chain input behind a busy node stays current.
-       A horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles (a
-       two-bit age stepped by count bit 37) is retired, and the empty input
-       then blocks as before.
+     - A source input's horizon also takes the stamp of each record that
+       the input delivers, and a chain input's horizon takes the previous
+       node's bound in every cycle (R4-2), so both stay current behind a
+       busy source or node.
+       A source horizon that is not renewed for 2^38 to 1.5 x 2^38 cycles
+       (a two-bit age stepped by count bit 37) is retired, and the empty
+       input then blocks as before.
      - fixed
      - ``make merge-unit`` (unit bench of the node with the count jumped:
        renewal, retirement, a horizon 2^39 behind; mutants without the
@@ -506,16 +508,19 @@ among them), and all of them pass on the RTL.
        At 1 us a bit, with the events 1,300 cycles apart, 8 of 10 lost 105.
        One hold alone peaked at 1,491 records at 9 of 10.
      - high
-     - Let a busy node pass a bound downstream, the least of its heads and
-       of its inputs' horizons less its own latency, so that a kept chain
-       horizon follows the pending byte and not the last idle chain.
-       This also retires R4-1.
-       Otherwise size the queue for two holds (about 3,350 records, so 4,096
-       in 16 SRAMs), or limit the interface's promise to 0.6 trigger records
-       per cycle while both AUX lines are active.
-     - open
-     - none, since ``trigger_aux`` offers one trigger record per block (0.15
-       a cycle) and its queue peaks near 250 of the 2,048 records
+     - Every node registers a bound, the least of its output register's
+       stamp, its heads and its empty inputs' horizons, live while those
+       horizons are live, and the next node's chain input takes it as its
+       horizon in every cycle.
+       A busy node then passes its inputs' bounds on, so the chain horizons
+       follow B's kept horizon while B's byte is pending.
+     - fixed
+     - bench scenario ``merge_aux_pair`` (two-byte requests on both AUX
+       lines at 1,253 ns a bit, B 1,128 ns behind A, 0.909 trigger records
+       a cycle: 689 to 698 trigger records lost on the former merge on
+       seeds 1 to 3, none now, at most 1,469 queued); ``make merge-unit``
+       (column 3 and west nodes, bound checked in every cycle); the merge
+       protocol models with the bound
    * - R4-3
      - The merge models check the former rule.
        Both still make an empty input that is not idle block its node, and
