@@ -361,19 +361,22 @@ An input that is empty and not idle therefore holds back only the records
 stamped at or after its horizon.
 
 A chain input takes its horizon from the previous node.
-In every cycle each node registers a bound, the least of these stamps:
+Each node computes a bound in every cycle, the least of these stamps:
 
 * the stamp in its output register, while that register holds a record,
 * the head stamp of each input that holds one,
 * the horizon of each empty input.
 
 The bound is live while the horizon of every empty input is live.
+The least is taken in a tree of pairs with a register after the first level,
+so the bound and its live flag leave the node two cycles after the stamps
+that they are taken from.
 Every record that the node can still deliver is in its output register, in
 a skid buffer behind a head of the same input, or still to arrive on an
 input behind that input's horizon, so none precedes the bound.
 The next node's chain input loads the bound into its horizon register in
 every cycle, and its live flag through one flop.
-A bound that arrives late is still a bound, so these two registers cost
+A bound that arrives late is still a bound, so these three registers cost
 only latency.
 A busy node therefore passes its inputs' bounds on.
 While an AUX byte is pending at the west node, for example, the chain
@@ -402,7 +405,7 @@ A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
 flop, plus one per spine register on its link.
 The sum is exact, because one cycle less lets a record pass a later one.
 A chain input's lag is the largest lag among the previous node's inputs plus
-two, for the bound register and the horizon register.
+three, for the two bound registers and the horizon register.
 With every source idle, the chain horizon trails the count by exactly that
 lag, and the lag sets how long the chain horizon stays at zero after a
 timestamp start.
@@ -422,7 +425,7 @@ timestamp start.
    * - trigger unit, at the column 3 node
      - 8
    * - chain input of columns 0, 1, 2 and 3 (previous node's bound)
-     - 41, 43, 45, 47
+     - 42, 45, 48, 51
 
 The AUX lag is ``AUX_EVENT_LAG`` plus 2.
 A completed AUX byte is held in the decoder until the next bit period shows
@@ -439,8 +442,8 @@ The correlator stamps a record when it is queued, after its idle flag has
 reached the node.
 The trigger unit's record carries the capture count of its block.
 
-With no AUX traffic, a lane record waits on average 54 cycles from its stamp
-to the stream, most of it the chain lag of column 3.
+With no AUX traffic, a lane record waits for most of the chain lag of
+column 3 (51 cycles) from its stamp to the stream.
 Lane records stamped after an AUX byte's line event are held until the
 byte's record, which goes first: about 1,330 cycles at 1 us a bit, and
 about 1,650 at the slowest accepted bit period (half-bits of 63 samples),
@@ -468,17 +471,17 @@ The trigger unit queues up to 2,048 records in a trace FIFO of the lane's
 design, with four ``fakeram_256x64`` SRAMs in each of its two banks.
 Around an AUX byte every record stamped after the byte's line event is held
 for up to about 1,650 cycles (see Horizons), so at one trigger record per
-cycle the queue must hold about 1,650 records, and 40 more that wait for the
-column 3 chain horizon.
+cycle the queue must hold about 1,650 records, and about 45 more that wait
+for the column 3 chain horizon.
 Two holds in a row, an AUX B byte whose line event comes within one hold of
 an AUX A byte's, need no more room.
 While B's byte is pending, the chain horizons follow B's kept horizon, so
 the trigger records stamped before B's line event leave right after A's
 record, and only those stamped after it wait for B's record.
 A record fired in cycle m carries the stamp m - 7 and, without AUX
-traffic, leaves the unit once that horizon (lag 47) has passed it, in
-cycle m + 41.
-After a timestamp start the horizon stays at zero for 47 cycles while the
+traffic, leaves the unit once that horizon (lag 51) has passed it, in
+cycle m + 45.
+After a timestamp start the horizon stays at zero for 51 cycles while the
 first stamps are clamped at zero.
 The FIFO sends a record around its SRAMs while they are empty, so that the
 unit's idle flag and its horizon lag of 8 cycles stay as they were with a

@@ -94,8 +94,9 @@ module ltm_top (
   // one aux_clk period after busy, which leaves about nine cycles to spare.
   //
   // The other horizons follow from the links: a lane's idle flag bounds its later
-  // stamps by 16 cycles and reaches the node one cycle later; a node's output idle
-  // adds two cycles to the largest lag of its inputs; the trigger unit's edge 8
+  // stamps by 16 cycles and reaches the node one cycle later; a node's bound adds
+  // three cycles (its two bound registers and the chain horizon register) to the
+  // largest lag of its inputs; the trigger unit's edge 8
   // register is seven cycles after capture and its idle flag reaches the node two
   // cycles later; a correlator record is stamped when it is queued, after its idle
   // flag has reached the node.
@@ -109,9 +110,9 @@ module ltm_top (
   // Lag of the chain input of column c's node
   function automatic int chain_lag(input int column);
     int lag;
-    lag = ((AUX_HORIZON_LAG > CORRELATOR_HORIZON_LAG) ? AUX_HORIZON_LAG : CORRELATOR_HORIZON_LAG) + 2;
+    lag = ((AUX_HORIZON_LAG > CORRELATOR_HORIZON_LAG) ? AUX_HORIZON_LAG : CORRELATOR_HORIZON_LAG) + 3;
     for (int k = 0; k < column; k++) begin
-      lag = ((lag > LANE_HORIZON_LAG) ? lag : LANE_HORIZON_LAG) + 2;
+      lag = ((lag > LANE_HORIZON_LAG) ? lag : LANE_HORIZON_LAG) + 3;
     end
     return lag;
   endfunction

@@ -60,6 +60,9 @@ module merge_node #(
   logic [7:0]              candidate_valid;
   logic [3:0][39:0]        pair_least;
   logic [3:0]              pair_valid;
+  logic [3:0][39:0]        pair_held;
+  logic [3:0]              pair_held_valid;
+  logic                    live_held;
   logic [1:0][39:0]        quad_least;
   logic [1:0]              quad_valid;
   logic [1:0]              half_order;
@@ -314,13 +317,21 @@ module merge_node #(
       assign pair_valid[p] = candidate_valid[2 * p] || candidate_valid[2 * p + 1];
     end
 
+    // Register the pairs, so the bound takes two cycles. A late bound is still a
+    // bound, and the whole tree in one cycle missed setup by 138 ps at placement
+    // (top-place-11).
+    always_ff @(posedge clk) begin
+      pair_held <= pair_least;
+      pair_held_valid <= pair_valid;
+    end
+
     for (genvar q = 0; q < 2; q++) begin : g_quad
       logic [1:0] pair;
       logic       first;
-      assign pair = order(pair_least[2 * q], pair_least[2 * q + 1]);
-      assign first = pair_valid[2 * q] && (!pair_valid[2 * q + 1] || pair[1] || pair[0]);
-      assign quad_least[q] = first ? pair_least[2 * q] : pair_least[2 * q + 1];
-      assign quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
+      assign pair = order(pair_held[2 * q], pair_held[2 * q + 1]);
+      assign first = pair_held_valid[2 * q] && (!pair_held_valid[2 * q + 1] || pair[1] || pair[0]);
+      assign quad_least[q] = first ? pair_held[2 * q] : pair_held[2 * q + 1];
+      assign quad_valid[q] = pair_held_valid[2 * q] || pair_held_valid[2 * q + 1];
     end
 
     assign half_order = order(quad_least[0], quad_least[1]);
@@ -338,11 +349,13 @@ module merge_node #(
 
     always_ff @(posedge clk) begin
       if (local_reset) begin
+        live_held <= 1'b0;
         out_bound <= '0;
         out_bound_live <= 1'b0;
       end else begin
+        live_held <= bound_live_next;
         out_bound <= least;
-        out_bound_live <= bound_live_next;
+        out_bound_live <= live_held;
       end
     end
   end else begin : g_no_bound

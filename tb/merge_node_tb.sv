@@ -30,7 +30,7 @@ module merge_node_tb;
       lag = (index == 2) ? 2 : 39;
     end else begin
       case (index)
-        0: lag = 47;
+        0: lag = 51;
         3: lag = 8;
         default: lag = 17;
       endcase
@@ -72,7 +72,7 @@ module merge_node_tb;
     .INPUTS    (4),
     .GROUPS    (3),
     .GROUP_OF  (8'b10_01_01_00),
-    .GROUP_LAG ({13'd8, 13'd17, 13'd47}),
+    .GROUP_LAG ({13'd8, 13'd17, 13'd51}),
     .CHAIN     (1'b1)
   ) column (
     .clk            (clk),
@@ -211,12 +211,16 @@ module merge_node_tb;
   int          sink_stalls;
   int          link_stalls;
 
-  // Bound model: the least candidate of the last cycle and its live flag, strict
+  // Bound model: the least candidate of two cycles before and its live flag, strict
   // while a retirement may still be a cycle away
   logic [39:0] bound_expected;
   logic        bound_strict;
   logic        bound_loose;
   logic        bound_known;
+  logic [39:0] bound_stage;
+  logic        bound_stage_strict;
+  logic        bound_stage_loose;
+  logic        bound_stage_known;
   int          bound_wait;
   int          bound_checks;
   int          bound_by_output;
@@ -252,6 +256,10 @@ module merge_node_tb;
     logic        allowed;
     logic [39:0] stamp;
     logic [39:0] candidate;
+    logic [39:0] held_expected;
+    logic        held_strict;
+    logic        held_loose;
+    logic        held_known;
     int          source;
     int          index;
 
@@ -273,6 +281,7 @@ module merge_node_tb;
       out_taken_last = 1'b0;
       bit37_last = count_early[37];
       bound_known = 1'b0;
+      bound_stage_known = 1'b0;
       bound_wait = 3;
       safety_valid = 1'b0;
       delivered_valid = 1'b0;
@@ -399,7 +408,13 @@ module merge_node_tb;
       out_taken_last = out_valid && out_ready;
       out_data_last = out_data;
 
-      // Take the least of this cycle's candidates for the next edge's bound
+      // Pass last cycle's least on to the next edge's check
+      held_expected = bound_stage;
+      held_strict = bound_stage_strict;
+      held_loose = bound_stage_loose;
+      held_known = bound_stage_known;
+
+      // Take the least of this cycle's candidates for the bound two edges on
       bound_known = 1'b1;
       bound_strict = 1'b1;
       bound_loose = 1'b1;
@@ -433,6 +448,14 @@ module merge_node_tb;
           bound_dead++;
         end
       end
+      bound_stage = bound_expected;
+      bound_stage_strict = bound_strict;
+      bound_stage_loose = bound_loose;
+      bound_stage_known = bound_known;
+      bound_expected = held_expected;
+      bound_strict = held_strict;
+      bound_loose = held_loose;
+      bound_known = held_known;
 
       // Take this edge's records and horizons
       changed = count_early[37] != bit37_last;
