@@ -361,19 +361,24 @@ An input that is empty and not idle therefore holds back only the records
 stamped at or after its horizon.
 
 A chain input takes its horizon from the previous node.
-Each node computes a bound in every cycle, the least of these stamps:
+Each node computes a bound in every cycle.
+While its output register holds a record, the bound is that record's stamp,
+because the record went before every head and every empty input's horizon
+when it was selected, and so before every record that the node can still
+deliver.
+Otherwise the bound is the least of these stamps:
 
-* the stamp in its output register, while that register holds a record,
 * the head stamp of each input that holds one,
 * the horizon of each empty input.
 
+Every record that the node can still deliver is then in a skid buffer
+behind a head of the same input, or still to arrive on an input behind that
+input's horizon, so none precedes the bound.
 The bound is live while the horizon of every empty input is live.
 The least is taken in a tree of pairs with a register after the first level,
-so the bound and its live flag leave the node two cycles after the stamps
-that they are taken from.
-Every record that the node can still deliver is in its output register, in
-a skid buffer behind a head of the same input, or still to arrive on an
-input behind that input's horizon, so none precedes the bound.
+so it leaves the node two cycles after the stamps that it is taken from,
+and the output register's stamp one cycle after.
+The live flag leaves two cycles after the horizons that it is taken from.
 The next node's chain input loads the bound into its horizon register in
 every cycle, and its live flag through one flop.
 A bound that arrives late is still a bound, so these three registers cost
@@ -724,8 +729,8 @@ Flops are counted before the scan stage turns them into scan flops.
      - Cells
      - Flops
    * - ``merge_node`` x5 (west node, columns 0 to 2, column 3)
-     - 23,529 (4,659, 4,535, 4,501, 4,401 and 5,433)
-     - 3,284
+     - 23,695 (4,846, 4,249, 4,564, 4,613 and 5,423)
+     - 3,608
    * - ``trigger_unit``, with 8 SRAMs
      - 3,782
      - 513
@@ -736,7 +741,7 @@ Flops are counted before the scan stage turns them into scan flops.
      - 2,676
      - 592
    * - ``aux_decoder`` x2
-     - 2,539 (1,276 and 1,263)
+     - 2,549 (1,286 and 1,263)
      - 244
    * - ``dpcd_correlator``
      - 2,530
@@ -745,7 +750,7 @@ Flops are counted before the scan stage turns them into scan flops.
      - 1,356 (339 each)
      - 432
    * - ``top_timestamp``
-     - 836
+     - 844
      - 155
    * - ``stream_out``
      - 685
@@ -763,8 +768,8 @@ Flops are counted before the scan stage turns them into scan flops.
      - 19
      - 0
    * - Total
-     - 45,737 cells, 8 SRAMs and the 8 partitions
-     - 7,758
+     - 45,921 cells, 8 SRAMs and the 8 partitions
+     - 8,082
 
 The register slave is the largest unit of the partition, at 27% of its
 cells, because it holds the lane's whole configuration in 1,134 flops.
@@ -807,13 +812,13 @@ Every cycle it computes 55 dot products of 23 bits, for 32 key bits and the
 next state, and it holds the 128-bit key and the 128-bit payload.
 
 At the top the five merge nodes are the largest units.
-Of a three-input node's 630 flops, 384 are its skid buffers, two 64-bit
+Of a three-input node's 711 flops, 384 are its skid buffers, two 64-bit
 entries per input as section Merge requires of every link, 64 are its
-output register, 120 the 40-bit horizons of its inputs and 41 its bound
-with the live flag.
+output register, 120 the 40-bit horizons of its inputs and 122 its bound
+in two stages with the live flag.
 In one cycle it compares the three heads pair by pair and each head with
 the horizons of the other two inputs, which are nine comparisons of 40-bit
-stamps modulo 2^40, and three more for the bound, and it loads each 64-bit
+stamps modulo 2^40, and two more for the bound, and it loads each 64-bit
 head from its input or from the second entry.
 The node of column 3 has a fourth input for the trigger unit's records and
 no bound, since no node follows it, so it holds 763 flops and makes 18

@@ -292,15 +292,11 @@ module merge_node #(
   end
 
   if (BOUND) begin : g_bound
-    // Gather the bound candidates: each input's head, or its horizon while it is empty,
-    // and the output register while it holds a record
+    // Gather the bound candidates: each input's head, or its horizon while it is empty
     for (genvar i = 0; i < 8; i++) begin : g_candidate
       if (i < INPUTS) begin : g_input
         assign candidate[i] = has_head[i] ? head[i][63:24] : horizon[i];
         assign candidate_valid[i] = 1'b1;
-      end else if (i == INPUTS) begin : g_output
-        assign candidate[i] = out_data[63:24];
-        assign candidate_valid[i] = out_valid;
       end else begin : g_unused
         assign candidate[i] = '0;
         assign candidate_valid[i] = 1'b0;
@@ -337,7 +333,9 @@ module merge_node #(
     assign half_order = order(quad_least[0], quad_least[1]);
     assign least = (!quad_valid[1] || half_order[1] || half_order[0]) ? quad_least[0] : quad_least[1];
 
-    // Register the bound, live while every empty input's horizon is live
+    // Register the bound, live while every empty input's horizon is live. A record in
+    // the output register bounds every later record by itself, since it went before
+    // every head and every empty input's horizon when it was selected.
     always_comb begin
       bound_live_next = 1'b1;
       for (int i = 0; i < INPUTS; i++) begin
@@ -354,7 +352,7 @@ module merge_node #(
         out_bound_live <= 1'b0;
       end else begin
         live_held <= bound_live_next;
-        out_bound <= least;
+        out_bound <= out_valid ? out_data[63:24] : least;
         out_bound_live <= live_held;
       end
     end

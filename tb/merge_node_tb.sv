@@ -211,8 +211,9 @@ module merge_node_tb;
   int          sink_stalls;
   int          link_stalls;
 
-  // Bound model: the least candidate of two cycles before and its live flag, strict
-  // while a retirement may still be a cycle away
+  // Bound model: the output register's stamp of the cycle before while it holds a
+  // record, else the least input candidate of two cycles before, and the live flag
+  // of two cycles before, strict while a retirement may still be a cycle away
   logic [39:0] bound_expected;
   logic        bound_strict;
   logic        bound_loose;
@@ -221,6 +222,7 @@ module merge_node_tb;
   logic        bound_stage_strict;
   logic        bound_stage_loose;
   logic        bound_stage_known;
+  int          bound_stage_source;
   int          bound_wait;
   int          bound_checks;
   int          bound_by_output;
@@ -408,18 +410,29 @@ module merge_node_tb;
       out_taken_last = out_valid && out_ready;
       out_data_last = out_data;
 
-      // Pass last cycle's least on to the next edge's check
-      held_expected = bound_stage;
+      // Pass on the output register's stamp while it holds a record, else last
+      // cycle's least, to the next edge's check
+      held_expected = out_valid ? stamp_of(out_data) : bound_stage;
       held_strict = bound_stage_strict;
       held_loose = bound_stage_loose;
       held_known = bound_stage_known;
+      if (bound_wait == 0 && held_known) begin
+        case (out_valid ? 0 : bound_stage_source)
+          0: bound_by_output++;
+          1: bound_by_head++;
+          default: bound_by_horizon++;
+        endcase
+        if (!held_loose) begin
+          bound_dead++;
+        end
+      end
 
-      // Take the least of this cycle's candidates for the bound two edges on
+      // Take the least of this cycle's inputs for the bound two edges on
       bound_known = 1'b1;
       bound_strict = 1'b1;
       bound_loose = 1'b1;
-      bound_expected = stamp_of(out_data);
-      source = 0;
+      bound_expected = '0;
+      source = 1;
       for (int i = 0; i < inputs; i++) begin
         if (queue_head[i] != queue_tail[i]) begin
           candidate = stamp_of(queue_data[i * DEPTH + queue_head[i] % DEPTH]);
@@ -433,22 +446,13 @@ module merge_node_tb;
             bound_loose &= horizon_steps[i] < 3 || retire_wait[i] > 0;
           end
         end
-        if ((i == 0 && !out_valid) || precedes(candidate, bound_expected)) begin
+        if (i == 0 || precedes(candidate, bound_expected)) begin
           bound_expected = candidate;
           source = (queue_head[i] != queue_tail[i]) ? 1 : 2;
         end
       end
-      if (bound_wait == 0) begin
-        case (source)
-          0: bound_by_output++;
-          1: bound_by_head++;
-          default: bound_by_horizon++;
-        endcase
-        if (!bound_loose) begin
-          bound_dead++;
-        end
-      end
       bound_stage = bound_expected;
+      bound_stage_source = source;
       bound_stage_strict = bound_strict;
       bound_stage_loose = bound_loose;
       bound_stage_known = bound_known;
