@@ -166,3 +166,5 @@ top-place-10,2027-01-01,634f3c3,ltm_top,global placement with a region over each
 top-place-11,2027-01-01,ec69c34,ltm_top,detailed placement with each column node in a 60 um window about its column's middle (signoff-run-14),51971,7322.5,-0.156,-71.899,0.031,,,"nodes in order (mean x 65, 198, 319 and 475 um) and inside the spine; the worst paths are the PHY inputs against an ideal clock (-156 ps); inside the spine at SS on estimated wires: column 0 node occupancy to bound -138 ps, column 2 head to head -129 ps, west node head to output -127 ps, correlator -126 ps, hub -116 ps, count to horizons -90 ps; about 960 correlator cells and 900 hub cells outside the spine, in the rows south and north of the SRAM columns and in their aisle"
 top-place-12,2027-01-01,dbe1e03,ltm_top,detailed placement with the bound in two register stages and the column node windows (signoff-run-14),49819,7180.5,-0.151,-22.786,0.032,,,"46,785 synthesized cells (42,233 without buffers and ties, over the size limit of 42,000, so the RTL was changed again); inside the spine at SS on estimated wires every merge path met (+4.2 ps worst, west node head to output), the bound +6.0 ps; only the hub's read data failed (-105.4 ps, address_seen to rdata through about 500 ps of wire buffers: the hub between the AXI slave at the west end and the east end)"
 lane-route-16,2027-01-01,5582065,ltm_lane,routed (signoff-run-14; partition inputs as lane-route-15),31810,6921.2,0.023,0.000,0.028,0,0,"built from an empty folder in 1 h 24 min at 8 threads (detailed routing 48 min, 0 violations): die 115.344 x 100.440 um; global routing +20 ps; final stage setup +23 ps, hold +28 ps at SS and +10 ps at FF, the figures of lane-route-15"
+top-place-13,2027-01-01,e5727fc,ltm_top,detailed placement with the column node windows (signoff-run-14),49300,7112.3,-0.173,-23.228,0.030,,,"45,921 synthesized cells (41,710 without buffers and ties); inside the spine at SS on estimated wires every merge path met (+2.4 ps worst, column 1 occupancy to the bound's first register), only the hub's read data failed (-173.4 ps, address_seen to rdata); the top's build top-route-21 starts here"
+top-place-14,2027-01-01,e5727fc,ltm_top,trial: detailed placement without the column node windows,48364,7001.8,-0.204,-49.789,0.041,,,"the hub met (+10.2 ps) but the column 2 merge node failed again, head to output -203.6 ps and head to head -173.8 ps, as in top-place-9"
