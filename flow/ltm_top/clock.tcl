@@ -331,7 +331,7 @@ estimate_parasitics -placement
 
 # Find the root net above a clock net, through buffers and clock gates
 proc top_clock_root {net roots} {
-    while {[lsearch -exact $roots [$net getName]] < 0} {
+    while {$net ne "NULL" && [lsearch -exact $roots [$net getName]] < 0} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return ""
@@ -345,6 +345,9 @@ proc top_clock_root {net roots} {
         } else {
             return ""
         }
+    }
+    if {$net eq "NULL"} {
+        return ""
     }
     return [$net getName]
 }
@@ -366,6 +369,9 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set root [top_clock_root [[$inst findITerm CLK] getNet] $roots]
     set leaves [top_clock_leaves [[$inst findITerm GCLK] getNet]]
+    if {$root eq "" && [llength $leaves]} {
+        puts "FLOW clock gate [$inst getName] with [llength $leaves] registers reaches no column root"
+    }
     if {$root ne "" && [llength $leaves]} {
         dict lappend groups $root [list [$inst findITerm GCLK] $leaves [$inst getName]]
     }
