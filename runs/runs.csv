@@ -168,3 +168,5 @@ top-place-12,2027-01-01,dbe1e03,ltm_top,detailed placement with the bound in two
 lane-route-16,2027-01-01,5582065,ltm_lane,routed (signoff-run-14; partition inputs as lane-route-15),31810,6921.2,0.023,0.000,0.028,0,0,"built from an empty folder in 1 h 24 min at 8 threads (detailed routing 48 min, 0 violations): die 115.344 x 100.440 um; global routing +20 ps; final stage setup +23 ps, hold +28 ps at SS and +10 ps at FF, the figures of lane-route-15"
 top-place-13,2027-01-01,e5727fc,ltm_top,detailed placement with the column node windows (signoff-run-14),49300,7112.3,-0.173,-23.228,0.030,,,"45,921 synthesized cells (41,710 without buffers and ties); inside the spine at SS on estimated wires every merge path met (+2.4 ps worst, column 1 occupancy to the bound's first register), only the hub's read data failed (-173.4 ps, address_seen to rdata); the top's build top-route-21 starts here"
 top-place-14,2027-01-01,e5727fc,ltm_top,trial: detailed placement without the column node windows,48364,7001.8,-0.204,-49.789,0.041,,,"the hub met (+10.2 ps) but the column 2 merge node failed again, head to output -203.6 ps and head to head -173.8 ps, as in top-place-9"
+top-route-21,2027-01-01,89c0957,ltm_top,build on top-place-13 (signoff-run-14),,,-0.351,-7.713,-0.183,,,"the clock stage first stopped in its group balancing (invalid command name NULL, mended in 89c0957); on the second try the tree builder's clones of five clock gates in the hub and the correlator (175 registers) had no clock net after the tree, so the build was stopped after the tree (-351 ps after the tree at SS, before its repair)"
+top-place-15,2027-01-01,5d72a2d,ltm_top,detailed placement with a window for the column 2 merge node only (signoff-run-14),50032,7212.4,-0.151,-22.081,0.012,,,"worst paths the PHY inputs against an ideal clock (-151 ps); inside the spine at SS on estimated wires: AUX B FIFO arrival pointer to arrival_lost -16.2 ps, hub read data -10.9 ps, count into the column 0 horizon -1.6 ps, every other path met; the top's build top-route-22 starts here"
