@@ -520,7 +520,7 @@ scenarios chained behind them (``merge_aux``, ``merge_aux_trigger`` and
        a cycle: 689 to 698 trigger records lost on the former merge on
        seeds 1 to 3, none now, at most 1,469 queued); ``make merge-unit``
        (column 3 and west nodes, bound checked in every cycle); the merge
-       protocol models with the bound
+       protocol models do not yet model the bound
    * - R4-3
      - The merge models check the former rule.
        Both still make an empty input that is not idle block its node, and

@@ -488,7 +488,7 @@ def test_merge_pending_input_keeps_its_horizon():
     assert eligible_input([lane, aux]) is None  # after a timestamp start nothing passes a pending input
 
 
-def test_merge_bound_is_the_least_candidate():
+def test_merge_bound_is_the_output_or_the_least_input():
     aux_a = MergeInput(SOURCE_AUX_A)
     aux_b = MergeInput(SOURCE_AUX_B)
     corr = MergeInput(SOURCE_CORRELATOR)
@@ -502,8 +502,9 @@ def test_merge_bound_is_the_least_candidate():
     aux_b.push(pack_record(495, SOURCE_AUX_B, 6, 0))
     assert aux_b.horizon == 495
     assert node_bound([aux_a, aux_b, corr]) == (490, True)
-    # the output register counts while it holds a record
+    # the output register's stamp is the bound while it holds a record
     assert node_bound([aux_a, aux_b, corr], pack_record(470, SOURCE_AUX_A, 6, 0)) == (470, True)
+    assert node_bound([aux_a, aux_b, corr], pack_record(495, SOURCE_AUX_A, 6, 0)) == (495, True)
     # the least is taken modulo 2^40
     aux_a.show(True, MASK40 - 2)
     aux_b.queue = []

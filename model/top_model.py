@@ -159,13 +159,14 @@ def eligible_input(inputs):
 
 
 def node_bound(inputs, held=None):
-    """Least stamp that a node can still deliver, and whether it is live.
+    """Bound on the stamps that a node can still deliver, and whether it is live.
 
-    The candidates are the record in the output register ('held'), each input's
-    head, and the horizon of each empty input. The bound is live while every
-    empty input's horizon is live.
+    A record in the output register ('held') went before every head and every
+    empty input's horizon when it was selected, so its stamp is the bound.
+    Otherwise the bound is the least of each input's head and the horizon of
+    each empty input. The bound is live while every empty input's horizon is live.
     """
-    candidates = [unpack_record(held)[0]] if held is not None else []
+    candidates = []
     live = True
     for merge_input in inputs:
         if merge_input.queue:
@@ -173,6 +174,8 @@ def node_bound(inputs, held=None):
         else:
             candidates.append(merge_input.horizon)
             live = live and merge_input.live
+    if held is not None:
+        return unpack_record(held)[0], live
     least = candidates[0]
     for stamp in candidates[1:]:
         if stamp_difference(stamp, least) < 0:

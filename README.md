@@ -15,40 +15,35 @@ SRAMs for the trigger queue at its east end.
 <img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
 
 The top's picture is made by `make picture` (`scripts/gds_picture.py`)
-from the GDS of run top-route-17 (signoff-run-11), on the RTL before the
-trigger queue moved into SRAMs. `doc/images/ltm_lane_routed.png` shows
-the partition of lane-route-14 (signoff-run-12), whose layout
-lane-route-15 repeats.
+from the GDS of run top-route-17 (signoff-run-11), the last top layout that
+finished, on the RTL before the trigger queue moved into SRAMs.
+`doc/images/ltm_lane_routed.png` shows the partition of lane-route-14
+(signoff-run-12), whose layout lane-route-15 and lane-route-16 repeat.
 
-The current commit is **not signed off**. It carries the RTL repairs of
-release 1.2's defects, each with a bench scenario that fails on the old
-RTL and passes on the new one, the trigger queue of 2,048 records in eight
-SRAMs, and the merge repair of this build: a pending AUX byte no longer
-holds the records stamped before it (bench scenarios `merge_aux` and
-`merge_aux_trigger`).
+The current commit is **not signed off**. Its RTL carries the repairs of
+release 1.2's defects, each with a bench scenario that fails on the old RTL
+and passes on the new one, the trigger queue of 2,048 records in eight
+SRAMs, and the merge nodes' bound: every node passes the next node a bound
+on the stamps that it can still deliver, so that a busy node no longer
+hides its inputs' bounds and two AUX lines with bytes pending at once no
+longer overflow the trigger queue (bench scenario `merge_aux_pair`).
 
-Both levels' builds started from an empty folder in signoff-run-13
-(`runs/signoff-run-13.rst`): the partition from fc0826e, whose layout
-inputs the current commit keeps, the top's first build from 8e1ceb0 and
-its second from c00afb1, whose layout inputs the current commit keeps.
-The partition was built again (lane-route-15), with the same layout
-inputs and figures as lane-route-14, and is signed off: its sign-off at
-3cbae41 (lane-signoff-18) gives SIGNOFF PASS with 28 checks passed, the
-outline goal at 11,585 um2 among them.
+The partition is unchanged. Its build folder was emptied, and it was
+built again from 5582065 (lane-route-16) with the figures of lane-route-15
+and lane-route-14. @@LANESIGNOFF@@
 
-The top on this RTL has no finished layout. Its die with the trigger
-queue's SRAMs is 543.024 x 241.380 um (131,075 um2, inside the outline
-goal of 131,180 um2). Its first build (top-route-18, flow of 8e1ceb0) read
--213 ps of setup after the clock tree, all in the column 2 merge node that
-the placement group of the record path's east end had pushed into the
-SRAM aisle, and it was stopped in global routing. The current flow starts
-that group at the middle of column 3 (top-place-8: every internal path met
-at placement, -43 ps after the tree), and its build (top-route-19) had
-reached global routing at this commit. The last top layout that finished is
-top-route-17 (commit 4b3547a, signoff-run-11), on the RTL before the
-trigger queue moved into SRAMs; its sign-off failures (top-signoff-16)
-stay in `signoff/pending`, each with a change in the RTL or flow that no
-routed top has measured yet.
+The top on this RTL has no finished layout. Its die stays 543.024 x
+241.380 um (131,075 um2, inside the outline goal of 131,180 um2), and its
+placement top-place-15 (commit 5d72a2d, the RTL of e5727fc) meets every
+path inside the spine at placement but two, by -16 ps and -11 ps. Its
+build top-route-22 was in its clock stages at this commit. Global routing
+of the top has not ended on any build with the trigger queue's SRAMs: the
+build of the bound's first version (top-route-20) stopped after 65 minutes
+on a router error at the spine pins of partition A0 (GRT-0228), with the
+stage's new settings of 30 congestion iterations and congestion allowed.
+The last top layout that finished is top-route-17 (commit 4b3547a,
+signoff-run-11), on the RTL before the trigger queue moved into SRAMs; its
+sign-off failures (top-signoff-16) stay in `signoff/pending`.
 
 Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
 release, on the RTL before the repairs. Figures in the table below name
@@ -117,21 +112,24 @@ build.
 
 Closed:
 
-- A pending AUX byte held every record in the merge, also those stamped
-  before it. An input that was empty and not idle blocked every
-  selection, and the AUX input withholds its idle flag from a byte's line
-  event until the byte's record is in its FIFO, so each byte stopped the
-  stream for about a bit period. Each merge input now keeps a horizon: the
-  count less its lag while it is idle, else the stamp of each record that
-  it delivers, retired after 2^38 cycles without renewal (specification,
-  section Horizons). Two bench scenarios fail on the former RTL on every
-  seed run (1 to 3) and pass now: `merge_aux` (eight lanes with `CTRL` = 7,
-  AUX A bytes at 0.5 us: worst window of 1,000 cycles 499 to 503 records
-  before, 1,000 after) and `merge_aux_trigger` (0.909 trigger records per
-  cycle, AUX A bytes at 1.25 us: 889 of about 73,200 trigger records lost
-  before, none after). `make merge-unit` checks the rule at one node with
-  the count driven directly (a horizon 2^39 behind included), and the
-  protocol models check it (`make model`).
+- The merge holds a record back only while some source could still deliver
+  an earlier one. Each source input keeps a horizon: the count less its lag
+  while it is idle, else the stamp of each record that it delivers, retired
+  after 2^38 cycles without renewal. Each node passes the next node a
+  bound in two register stages: the stamp in its output register while that
+  holds a record, else the least of its heads and its empty inputs'
+  horizons; the next node's chain input takes it as its horizon
+  (specification, section Horizons). Bench scenarios that fail on the
+  former RTL on every seed run (1 to 3) and pass now: `merge_aux` (eight
+  lanes with `CTRL` = 7, AUX A bytes at 0.5 us: worst window of 1,000
+  cycles 499 to 503 records before, 1,000 after), `merge_aux_trigger`
+  (0.909 trigger records per cycle, AUX A bytes at 1.25 us: 889 of about
+  73,200 trigger records lost before, none after) and `merge_aux_pair`
+  (the same load with two-byte requests on both AUX lines at 1,253 ns a
+  bit, B 1,128 ns behind A: 689 to 698 of about 47,070 trigger records
+  lost on de1a85c, none on 5582065, at most 1,469 fired and not yet
+  delivered). `make merge-unit` checks the rule at a column node and at
+  the west node in every cycle, the bound included.
 - Two more RTL defects, each with a bench scenario that fails on the RTL
   before its repair and passes after it:
   - after an `SCR_POLY` write, a seed load during the table build left the
@@ -282,33 +280,40 @@ Closed:
 Open:
 
 - The top on the current RTL is not laid out to the end and not signed
-  off (see above): no routed top has the trigger queue's SRAMs, the merge
-  repair, the SLVT slip port buffers and gates, or the RTL changes for the
-  rtl check of top-signoff-16. The pending rows of top-signoff-16 (the rtl
-  check's `s_axi_awready` and 242 registers, the slips of a0 and a1, five
-  correlator clock pins at 65.7 ps, one M3 corner spacing) and the outline
-  row wait for it. Flat timing, the Liberty check, the target checks, the
-  port budgets, gate-level simulation and the layout picture of the top
-  were not run on this RTL.
+  off (see above). No routed top has the trigger queue's SRAMs, the merge
+  nodes' bound, the SLVT slip port buffers and gates, or the RTL changes
+  for the rtl check of top-signoff-16. The pending rows of top-signoff-16
+  (the rtl check's `s_axi_awready` and 242 registers, the slips of a0 and
+  a1, five correlator clock pins at 65.7 ps, one M3 corner spacing) and
+  the outline row wait for it. Flat timing, the Liberty check, the target
+  checks, the port budgets, gate-level simulation and the layout picture of
+  the top were not run on this RTL.
 - Global routing of the top with the trigger queue's SRAMs has not ended
-  in the flow: top-sram-groute-1 stopped on 2 overflows at the spine pins
-  of A2 and A3 after 1 h 44 min, and top-route-18 and top-route-19 were
-  still in their congestion iterations after about 1 h 35 min (the router
-  had dropped the non-default rule of a clock net to ease congestion,
-  GRT-0273). The settings of the scratch rerun of top-sram-groute-1 that
-  routed with no overflow (30 iterations, congestion allowed) are not in
-  the flow.
-- Two AUX holds in a row can still overflow the trigger queue (design
-  review R4-2): when an AUX B byte's line event comes within one hold of an
-  AUX A byte's, the west node stays busy until B's record, so the chain
-  inputs downstream keep a horizon from before A's byte, and trigger
-  records wait up to about 3,300 cycles at the slowest bit rate. A
-  simulation of the merge chain lost 269 trigger records at 0.7 records
-  per cycle. The interface's promise of no trigger loss below one record
-  per cycle with AUX bytes pending therefore holds for one AUX line at a
-  time. A node that passes a bound downstream while busy, or a queue of
-  4,096 records, would mend it; neither is built, and no bench run covers
-  it.
+  in the flow. With 100 iterations and no congestion allowed it stopped on
+  2 overflows at the spine pins of A2 and A3 (top-sram-groute-1) or ran
+  past 1 h 35 min (top-route-18, top-route-19). The stage now runs 30
+  iterations with congestion allowed and fails on any overflow left
+  (`flow/ltm_top/groute_overflow.tcl`, seen failing on a choked partition
+  by `make check-groute-bad`), as in the scratch rerun of
+  top-sram-groute-1 that routed with none; on top-place-11 it stopped
+  after 65 minutes on a router error, GRT-0228, at the spine pins of A0
+  (top-route-20). The global router's other engine (`-use_cugr`) routed
+  that placement in 113 s but left 44,507 nets with overflow, its
+  bottleneck on M4 in the spine (a probe, not in the flow).
+- The column 2 merge node needs a placement window, and each window takes
+  spine rows from the other units: with windows for columns 0 to 2 the
+  hub's read data missed by 173 ps at placement (top-place-13), with
+  none the column 2 node spread over the SRAM aisle (top-place-14). With
+  the column 2 window alone (top-place-15) the AUX B FIFO's
+  `arrival_lost` and the hub's read data still miss by 16 ps and 11 ps at
+  placement.
+- The tree builder's clones of five clock gates in the hub and the
+  correlator had no clock net after the tree in one build (top-route-21,
+  on top-place-13), which was stopped; the build on top-place-15 had none.
+  The flow does not check for an unclocked clock gate.
+- The top's size has 290 cells to spare: 41,710 cells without buffers and
+  ties against the limit of 42,000 (45,921 synthesized at e5727fc); the
+  bound's first two-stage form gave 42,233 and failed it.
 - The outline goal leaves 105 um2 over the die (design review R4-4): a
   partition that grows by about 23 um2 of cells widens the die by a
   0.432 um step per partition and puts it over 131,180 um2.
@@ -317,7 +322,15 @@ Open:
   (half-bits of 63 samples, about 1,260 ns); the lane records that
   `merge_aux` waits on are thousands of cycles older than the pending byte,
   so a rule that held records a few hundred cycles too long would pass it;
-  and only AUX A carries traffic in either.
+  `merge_aux_pair` plays line B after line A at one offset only, and its
+  limit on a record's hold (1,666 cycles, 2.5 half-bits and 100 cycles for
+  the crossing and the chain) is derived by its bench, not given by the
+  specification.
+- The Murphi merge models (`make model`) still model the chain input's
+  former horizon, the stamp of the last record that the previous node
+  delivered or the count less its lag while that node is idle, and not the
+  nodes' bound. The bound is checked by the merge node's unit bench, the
+  reference model's tests and the top's bench only.
 - The horizon's retirement after 2^38 cycles is checked only by the merge
   node's unit bench (`make merge-unit`); the protocol models leave it out,
   since their ages cannot count that long.
@@ -325,19 +338,17 @@ Open:
   turns the ring SRAM and, because it keeps the box that the turn moves,
   also shifts it 16.72 um east, so it tests a move together with the
   turn.
-- No bench run fills the trigger unit's 2,048-record queue (the busiest,
-  `merge_aux_trigger`, has at most about 1,470 trigger records fired and
-  not yet delivered), so its loss records are not exercised at the top,
-  and the trace FIFO's proof (`formal/lane_trace_fifo.sby`) covers the
-  partition's bank size, not the queue's 10-bit banks. The bench's checker of
-  trigger loss records follows the trace FIFO's rule that the interface
-  now gives; it was tried only against a scratch trigger unit with a
-  128-entry queue.
+- No bench run fills the trigger unit's 2,048-record queue on the current
+  RTL (`merge_aux_pair` has at most 1,469 trigger records fired and not yet
+  delivered; it filled the queue on the former merge), so its loss records
+  are not exercised at the top on this RTL, and the trace FIFO's proof
+  (`formal/lane_trace_fifo.sby`) covers the partition's bank size, not the
+  queue's 10-bit banks.
 - The partition's descrambler, after an `SCR_POLY` write with the reset
   code 3 cycles later, gives the first two data blocks keys of neither
   taps' sequence before it catches up, which the interface allows before
   38 cycles after the write.
-- The top bench's runs take 78 s in all with the two merge scenarios,
+- The top bench's runs take 80 s in all with the three merge scenarios,
   against the sign-off command's guidance of 40 s (a note, not a
   failure).
 - Records that the correlator has read and that an AUX reset then empties
@@ -472,14 +483,15 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
 | `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
 | `make model` | the Murphi models, outside CI |
-| `make merge-unit` | the merge node's unit bench of its horizon rule (also in `make ci`) |
+| `make merge-unit` | the merge node's unit bench of its horizon and bound rules, at a column node and at the west node (also in `make ci`) |
 | `make picture` | the layout pictures of both routed levels |
 
 Make redoes a stage when the content of its inputs changes, not their dates.
-In signoff-run-13, on a machine shared by both levels' runs, the partition
-took 1 h 27 min to its views at 7 threads, and the top's placement about
-25 minutes at 5 to 6 threads; the top's global routing had not ended after
-1 h 33 min on the placement of top-place-7.
+In signoff-run-14, on a machine shared by both levels' runs, the partition
+took 1 h 24 min to its views at 8 threads, the top's placement 25 to 45
+minutes at 4 to 8 threads, and the top's clock stages about 1 h 40 min
+at 8 threads (top-route-20); the top's global routing stopped on a router
+error after 65 minutes.
 Build results go to `build/`, which can be a link to a cache folder.
 In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
 uninterrupted, 2 h 59 min in all) the partition took 765 s to its clock
