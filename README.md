@@ -30,7 +30,12 @@ longer overflow the trigger queue (bench scenario `merge_aux_pair`).
 
 The partition is unchanged. Its build folder was emptied, and it was
 built again from 5582065 (lane-route-16) with the figures of lane-route-15
-and lane-route-14. @@LANESIGNOFF@@
+and lane-route-14. Its sign-off on that layout (lane-signoff-19,
+started at ec69c34, whose partition RTL and layout inputs the current commit
+keeps; its bench used the merge node of 32d3a82) had passed 14 checks and
+failed none when this commit was made, the rest still running. The last
+finished sign-off of the partition, lane-signoff-18 at 3cbae41 on
+lane-route-15, gives SIGNOFF PASS with 28 checks passed.
 
 The top on this RTL has no finished layout. Its die stays 543.024 x
 241.380 um (131,075 um2, inside the outline goal of 131,180 um2), and its
@@ -54,19 +59,19 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-Rows that name a run of signoff-run-13 (lane-signoff-18, bench-6,
-top-place-7) measure the current RTL: the partition of lane-route-15
-(commit fc0826e, the same layout inputs as lane-route-14 of
-signoff-run-12) signed off at 3cbae41, the top's bench, coverage and mutants at 3cbae41, and
-the top's floorplan at 8e1ceb0. Rows that name a run of signoff-run-11
-measure the top of top-route-17 (commit 4b3547a), the last top layout that
-finished, on the RTL before the trigger queue moved into SRAMs. Every
-other row gives release 1.2, built in signoff-run-8
-(`runs/signoff-run-8.rst`): the partition of lane-route-11 (commit
-ad4be05), signed off in lane-signoff-14, and the top of top-route-15
-(commit 4c59f69), signed off as top-route-14 in top-signoff-15 and timed
-flat in flat-reports-8. Those rows were not measured again on the repaired
-build.
+Rows that name a run of signoff-run-14 measure the current RTL (the top's
+size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-18
+measure the partition of lane-route-15 (commit fc0826e), whose layout
+inputs and RTL the current commit keeps, signed off at 3cbae41; bench-6
+measured the top's bench, coverage and mutants at 3cbae41, before the
+merge nodes' bound. Rows that name a run of signoff-run-11 measure the top
+of top-route-17 (commit 4b3547a), the last top layout that finished, on
+the RTL before the trigger queue moved into SRAMs. Every other row gives
+release 1.2, built in signoff-run-8 (`runs/signoff-run-8.rst`): the
+partition of lane-route-11 (commit ad4be05), signed off in
+lane-signoff-14, and the top of top-route-15 (commit 4c59f69), signed off
+as top-route-14 in top-signoff-15 and timed flat in flat-reports-8. Those
+rows were not measured again on the repaired build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -94,8 +99,8 @@ build.
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
 | Mutants, top | 85% and 70% | 93.3% and 95% (coverage 99.3% of lines, 97.4% of branches) | bench-6 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-7 (8e1ceb0) |
-| Top cells | at most 42,000 counted by sign-off | 43,027 synthesized with the trigger queue in SRAMs and the merge nodes' horizon registers, not yet counted by sign-off | top-place-7 (8e1ceb0) |
+| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-15 (5d72a2d) |
+| Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
 | Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
 | Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
