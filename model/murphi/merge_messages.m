@@ -22,10 +22,10 @@ const
   AUX_FIFO: 2;
   SKID: 1;
   CHAN: 4;
-  DROP_MAX: 2;
+  DROP_MAX: 1;
   BALANCE_MAX: 15;
   POPULATION_MAX: 5;
-  WAIT_MAX: 3;
+  WAIT_MAX: 2;
 
   -- sources in tie order
   AUX: 0;
@@ -83,6 +83,8 @@ type
     fifo: array [0..AUX_FIFO-1] of record_t;
     used: 0..AUX_FIFO;
     drops: drops_t;
+    pending: boolean;
+    event: age_t;
   end;
 
 var
@@ -95,6 +97,12 @@ var
   link: array [link_t] of channel_t;
   lane: array [lane_t] of lane_state_t;
   aux: aux_state_t;
+
+  -- bound of the first node and the chain horizon of the second
+  bound_age: age_t;
+  bound_live: boolean;
+  chain_age: age_t;
+  chain_live: boolean;
 
   -- checker
   balance: array [source_t] of 0..BALANCE_MAX;
@@ -147,22 +155,37 @@ begin
   if k = LINK_AUX then
     return LAG_AUX;
   elsif k = LINK_CHAIN then
-    return FAULT = 3 ? LAG_CHAIN - 1 : LAG_CHAIN;
+    return LAG_CHAIN;
   end;
   return LAG_LANE;
+end;
+
+-- the chain input takes its horizon from the first node's bound
+function chained(k: link_t): boolean;
+begin
+  return k = LINK_CHAIN & FAULT != 11;
+end;
+
+-- a horizon register that holds a kept value
+function has_kept(k: link_t): boolean;
+begin
+  return !chained(k) & !link[k].view_idle;
 end;
 
 -- clear kept horizons while the lagged count is held at zero
 procedure clear_kept();
 begin
   for k: link_t do
-    if !link[k].view_idle then
+    if has_kept(k) then
       if FAULT = 8 then
         if count < link_lag(k) then link[k].kept := count; end;
       elsif since < link_lag(k) then
         link[k].kept := since;
       end;
     end;
+  end;
+  if since < LAG_CHAIN then
+    chain_age := since;
   end;
 end;
 
@@ -197,7 +220,7 @@ end;
 function sender_idle(k: link_t): boolean;
 begin
   if k = LINK_AUX then
-    return aux.used = 0;
+    return aux.used = 0 & !aux.pending;
   elsif k = LINK_CHAIN then
     return first_node_idle();
   end;
@@ -223,13 +246,22 @@ begin
   return link[k].held + in_flight(k) < SKID & link[k].count <= CHAN - 2;
 end;
 
--- horizon of an empty input, live while it is idle and kept while it is not
+-- horizon of an empty input: the count less the lag while it is idle, the
+-- kept value while it is not, and the first node's bound at the chain input
 function bound(k: link_t): age_t;
 begin
+  if chained(k) then
+    return chain_age;
+  end;
   if link[k].view_idle | FAULT = 2 then
     return horizon(link_lag(k));
   end;
   return link[k].kept;
+end;
+
+function live(k: link_t): boolean;
+begin
+  return !chained(k) | chain_live;
 end;
 
 function eligible(k: link_t; other: link_t; first: boolean): boolean;
@@ -243,7 +275,43 @@ begin
   if FAULT = 9 & !link[other].view_idle then
     return false;
   end;
+  if !live(other) then
+    return false;
+  end;
   return before(link[k].skid[0].age, bound(other), first);
+end;
+
+-- Least stamp of the first node: each input's head, or its horizon while it
+-- is empty. It is taken between cycles, when no record is on its way to the
+-- chain skid buffer.
+function first_bound(): age_t;
+var found: boolean;
+    candidate: age_t;
+    use: boolean;
+    least: age_t;
+begin
+  found := false;
+  least := 0;
+  for k := LINK_AUX to LINK_A do
+    use := true;
+    undefine candidate;
+    if link[k].held > 0 & FAULT != 12 & FAULT != 13 then
+      candidate := link[k].skid[0].age;
+    elsif link[k].held > 0 & FAULT = 12 then
+      use := false;
+    elsif FAULT = 3 & !link[k].view_idle then
+      use := false;
+    else
+      candidate := bound(k);
+    end;
+    if use then
+      if !found | candidate > least then
+        least := candidate;
+      end;
+      found := true;
+    end;
+  end;
+  return least;
 end;
 
 -- eligibility of a link's head at its own node
@@ -330,11 +398,11 @@ begin
 end;
 
 -- AUX record, dropped while a start is busy or the FIFO is full
-procedure aux_record();
+procedure aux_record(age: age_t);
 var r: record_t;
     loss: record_t;
 begin
-  make_record(r, AUX, lagged(P_AUX));
+  make_record(r, AUX, age);
   if busy | aux.used = AUX_FIFO | (aux.drops > 0 & aux.used > AUX_FIFO - 2) then
     if aux.drops < DROP_MAX then
       aux.drops := aux.drops + 1;
@@ -384,6 +452,20 @@ begin
       end;
     end;
   end;
+  if aux.pending then
+    if grow then
+      aux.event := aux.event + 1;
+    elsif aux.event > x then
+      aux.event := aux.event - 1;
+    end;
+  end;
+  if grow then
+    bound_age := bound_age + 1;
+    chain_age := chain_age + 1;
+  else
+    if bound_age > x then bound_age := bound_age - 1; end;
+    if chain_age > x then chain_age := chain_age - 1; end;
+  end;
   for k: link_t do
     for i := 0 to CHAN - 1 do
       if i < link[k].count then
@@ -405,7 +487,7 @@ begin
         end;
       end;
     end;
-    if !link[k].view_idle then
+    if has_kept(k) then
       if grow then
         link[k].kept := link[k].kept + 1;
       elsif link[k].kept > x then
@@ -447,6 +529,10 @@ begin
       above := above | aux.fifo[i].age > x;
     end;
   end;
+  if aux.pending then
+    equal := equal | aux.event = x;
+    above := above | aux.event > x;
+  end;
   for k: link_t do
     for i := 0 to CHAN - 1 do
       if i < link[k].count then
@@ -466,7 +552,7 @@ begin
   return (equal ? 1 : 0) + (above ? 2 : 0);
 end;
 
--- kept horizons against x: 1 if one equals x, plus 2 if one is above x
+-- horizons against x: 1 if one equals x, plus 2 if one is above x
 function kept_test(x: age_t): 0..3;
 var equal: boolean;
     above: boolean;
@@ -474,11 +560,13 @@ begin
   equal := false;
   above := false;
   for k: link_t do
-    if !link[k].view_idle then
+    if has_kept(k) then
       equal := equal | link[k].kept = x;
       above := above | link[k].kept > x;
     end;
   end;
+  equal := equal | bound_age = x | chain_age = x;
+  above := above | bound_age > x | chain_age > x;
   return (equal ? 1 : 0) + (above ? 2 : 0);
 end;
 
@@ -526,16 +614,20 @@ begin
       if aux.fifo[i].age > y then y := aux.fifo[i].age; end;
     end;
   end;
+  if aux.pending then
+    if aux.event > y then y := aux.event; end;
+  end;
   return y;
 end;
 
--- oldest record that can still meet the kept horizon of link k at its node
+-- Oldest record that can still meet the kept horizon of link k, at its node
+-- or through the first node's bound
 function rival_oldest(k: link_t): age_t;
 begin
   if k = LINK_AUX then
-    return lane_oldest(LANE_A, OLD);
+    return lane_oldest(LANE_B, lane_oldest(LANE_A, OLD));
   elsif k = LINK_A then
-    return aux_oldest(OLD);
+    return lane_oldest(LANE_B, aux_oldest(OLD));
   elsif k = LINK_CHAIN then
     return lane_oldest(LANE_B, OLD);
   end;
@@ -545,24 +637,29 @@ end;
 -- Renumber the ages above every live horizon densely, because there only
 -- their order matters, and forget the last delivered stamp once every stored
 -- record is younger. A kept horizon is compared only with the heads of the
--- other input of its node, and every record still to be made is younger
--- than OLD, so a kept horizon older than all of those records is moved
--- above every stored record.
+-- other input of its node and, through the bound, with lane B, and every
+-- record still to be made is younger than OLD, so a kept horizon older than
+-- all of those records is moved above every stored record. So are the bound
+-- and the chain horizon once they are older than every lane B record.
 procedure compress();
 var x: age_t;
     test: 0..3;
     horizons: 0..3;
     top: age_t;
+    rival: age_t;
 begin
   top := OLD;
   while age_test(top) >= 2 do
     top := top + 1;
   end;
   for k: link_t do
-    if !link[k].view_idle then
+    if has_kept(k) then
       if link[k].kept > rival_oldest(k) then link[k].kept := top + 1; end;
     end;
   end;
+  rival := lane_oldest(LANE_B, OLD);
+  if bound_age > rival then bound_age := top + 1; end;
+  if chain_age > rival then chain_age := top + 1; end;
 
   x := OLD;
   test := age_test(x);
@@ -651,14 +748,87 @@ begin
   return true;
 end;
 
--- records held anywhere in the model
+-- records held anywhere in the model, and a pending AUX byte
 function population(): 0..BALANCE_MAX;
 var n: 0..BALANCE_MAX;
 begin
-  n := aux.used;
+  n := aux.used + (aux.pending ? 1 : 0);
   for l: lane_t do n := n + lane[l].used; end;
   for k: link_t do n := n + link[k].held + in_flight(k); end;
   return n;
+end;
+
+-- a ahead of b in the merged stream
+function ahead(a: age_t; a_source: source_t; b: age_t; b_source: source_t): boolean;
+begin
+  return a > b | (a = b & a_source < b_source);
+end;
+
+procedure consider(age: age_t; source: source_t;
+                   var found: boolean; var first: age_t; var first_source: source_t);
+begin
+  if !found | ahead(age, source, first, first_source) then
+    first := age;
+    first_source := source;
+  end;
+  found := true;
+end;
+
+-- link of a source to its node
+function source_link(s: source_t): link_t;
+begin
+  if s = AUX then
+    return LINK_AUX;
+  end;
+  return lane_link(s);
+end;
+
+-- The first record in the model is due when every other source whose input
+-- is empty shows a horizon there that lets it pass. The horizons stand for
+-- every record that has not reached its node, so no bound can do better.
+function due(): boolean;
+var found: boolean;
+    first: age_t;
+    first_source: source_t;
+    k: link_t;
+begin
+  found := false;
+  undefine first;
+  undefine first_source;
+  for l: lane_t do
+    for i := 0 to LANE_FIFO - 1 do
+      if i < lane[l].used then consider(lane[l].fifo[i].age, l, found, first, first_source); end;
+    end;
+  end;
+  for i := 0 to AUX_FIFO - 1 do
+    if i < aux.used then consider(aux.fifo[i].age, AUX, found, first, first_source); end;
+  end;
+  for j: link_t do
+    for i := 0 to CHAN - 1 do
+      if i < link[j].count then
+        if link[j].queue[i].kind = m_record then
+          consider(link[j].queue[i].data.age, link[j].queue[i].data.source, found, first, first_source);
+        end;
+      end;
+    end;
+    for i := 0 to SKID - 1 do
+      if i < link[j].held then
+        consider(link[j].skid[i].age, link[j].skid[i].source, found, first, first_source);
+      end;
+    end;
+  end;
+  if !found then
+    return false;
+  end;
+  for s: source_t do
+    if link[source_link(s)].held = 0 & s != first_source then
+      k := source_link(s);
+      if !before(first, bound(k), first_source < s) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 startstate "reset"
@@ -683,6 +853,11 @@ begin
   undefine aux;
   aux.used := 0;
   aux.drops := 0;
+  aux.pending := false;
+  bound_age := 0;
+  bound_live := false;
+  chain_age := 0;
+  chain_live := false;
   for s: source_t do balance[s] := 0; end;
   have_last := false;
   undefine last_age;
@@ -698,8 +873,10 @@ begin
   if !balanced() then
     error "record lost or repeated";
   end;
-  if population() = 0
-     | eligible(LINK_CHAIN, LINK_B, FAULT != 1) | eligible(LINK_B, LINK_CHAIN, FAULT = 1) then
+
+  -- count cycles in which the first record is due and the last node has
+  -- none to release
+  if !due() | eligible(LINK_CHAIN, LINK_B, FAULT != 1) | eligible(LINK_B, LINK_CHAIN, FAULT = 1) then
     waiting := 0;
   elsif waiting = WAIT_MAX then
     error "stream stuck with records waiting";
@@ -709,11 +886,20 @@ begin
   for k: link_t do
     was_released[k] := released(k);
   end;
+
+  -- Register the first node's bound, and pass the previous one on. No
+  -- horizon retires in this model, so the bound is live once out of reset.
+  chain_age := bound_age;
+  chain_live := bound_live;
+  bound_age := first_bound();
+  bound_live := true;
+
   count := (count + 1) % M;
   if since < LAG_CHAIN then since := since + 1; end;
   shift_ages(true, 0);
   clear_kept();
   compress();
+
   for k: link_t do
     if was_released[k] & !released(k) then
       error "eligible head held back again";
@@ -722,15 +908,27 @@ begin
   offer_due := true;
 end;
 
--- record offered in the cycle: none, AUX, or a lane with latency 0 or 1
-ruleset offer: 0..5 do
+-- Offer in the cycle: none, an AUX record, a lane record with latency 0 or
+-- 1, or the line event of an AUX byte. A pending byte keeps the AUX source
+-- busy, and the next AUX offer writes its record with the event's stamp.
+ruleset offer: 0..6 do
   rule "offer"
-    offer_due & (offer = 0 | population() < POPULATION_MAX)
+    offer_due & (offer = 0 | population() < POPULATION_MAX) & !(offer = 6 & aux.pending)
   ==>
   begin
     offer_due := false;
     if offer = 1 then
-      aux_record();
+      if aux.pending then
+        aux.pending := false;
+        aux_record(aux.event);
+        undefine aux.event;
+      else
+        aux_record(lagged(P_AUX));
+      end;
+    elsif offer = 6 then
+      aux.pending := true;
+      aux.event := lagged(P_AUX);
+      announce(LINK_AUX);
     elsif offer >= 2 & !busy then
       lane_record(offer <= 3 ? LANE_A : LANE_B, (offer - 2) % 2);
     end;
@@ -754,6 +952,7 @@ begin
   end;
   count := 0;
   since := 0;
+  bound_age := 0;
   clear_kept();
   busy := false;
   have_last := false;
@@ -835,13 +1034,15 @@ ruleset k: link_t do
       if link[k].held = SKID then
         error "record into a full skid buffer";
       end;
-      if message.data.age > bound(k) then
+      if live(k) & message.data.age > bound(k) then
         error "record earlier than the horizon of its input";
       end;
       link[k].skid[link[k].held] := message.data;
       link[k].held := link[k].held + 1;
-      cover "kept horizon renewed to a later stamp" message.data.age < link[k].kept;
-      link[k].kept := renewed(message.data.age);
+      if !chained(k) then
+        cover "kept horizon renewed to a later stamp" message.data.age < link[k].kept;
+        link[k].kept := renewed(message.data.age);
+      end;
     elsif message.kind = m_idle then
       if link[k].view_idle then
         error "idle on an input already idle";
@@ -853,7 +1054,9 @@ ruleset k: link_t do
         error "busy on an input already busy";
       end;
       link[k].view_idle := false;
-      link[k].kept := shown(link_lag(k));
+      if !chained(k) then
+        link[k].kept := shown(link_lag(k));
+      end;
     end;
     if was_released & !released(partner) then
       error "eligible head held back again";
@@ -951,14 +1154,19 @@ cover "equal stamps at the last node"
   link[LINK_CHAIN].held > 0 & link[LINK_B].held > 0
   & link[LINK_CHAIN].skid[0].age = link[LINK_B].skid[0].age;
 cover "lane B head equal to the chain horizon"
-  link[LINK_CHAIN].held = 0 & link[LINK_CHAIN].view_idle & link[LINK_B].held > 0
-  & link[LINK_B].skid[0].age = horizon(LAG_CHAIN) & since = LAG_CHAIN;
-cover "lane B released on the kept horizon of a busy, empty chain"
+  link[LINK_CHAIN].held = 0 & chain_live & link[LINK_B].held > 0
+  & link[LINK_B].skid[0].age = chain_age & since = LAG_CHAIN;
+cover "lane B released on the bound of a busy, empty chain"
   link[LINK_CHAIN].held = 0 & !link[LINK_CHAIN].view_idle
   & eligible(LINK_B, LINK_CHAIN, false);
-cover "lane B held by the kept horizon of a busy, empty chain"
+cover "lane B held by the bound of a busy, empty chain"
   link[LINK_CHAIN].held = 0 & !link[LINK_CHAIN].view_idle & link[LINK_B].held > 0
   & !eligible(LINK_B, LINK_CHAIN, false);
+cover "lane B released while the first node holds a record"
+  link[LINK_CHAIN].held = 0 & (link[LINK_AUX].held > 0 | link[LINK_A].held > 0)
+  & eligible(LINK_B, LINK_CHAIN, false);
+cover "lane B released while an AUX byte is pending"
+  aux.pending & link[LINK_CHAIN].held = 0 & eligible(LINK_B, LINK_CHAIN, false);
 cover "chain head equal to the kept horizon of a busy, empty lane B"
   link[LINK_B].held = 0 & !link[LINK_B].view_idle & link[LINK_CHAIN].held > 0
   & link[LINK_CHAIN].skid[0].age = link[LINK_B].kept;
