@@ -1,13 +1,14 @@
 Protocol models
 ===============
 
-The record merge and the lane trace FIFO are checked in three Murphi models
-before their RTL is written.
+The record merge and the lane trace FIFO are checked in three Murphi models.
 Each model holds the rules of the specification for its block at the
 smallest size at which requests collide, and the Rumur model checker
 explores every reachable state.
 A run either visits all states without a violation or stops with the
 shortest trace that leads to one.
+The merge models follow the rule as built in ``merge_node`` and
+``ltm_top``, with the bound that each node passes down the chain.
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +18,49 @@ shortest trace that leads to one.
      - Covers
    * - ``merge_messages.m``
      - messages
-     - AUX, lanes A and B, two chained merge nodes, the sink, lane overflow,
-       the timestamp start
+     - AUX with pending bytes, lanes A and B, two chained merge nodes and the
+       bound between them, the sink, lane overflow, the timestamp start
    * - ``merge_link_cycle.m``
      - cycle by cycle
-     - two links into one merge node, its horizon registers, its output
-       register and the sink
+     - three sources, two chained merge nodes with their links, skid buffers,
+       horizon registers, output registers, the bound and its live flag, a
+       retired horizon, and the sink
    * - ``trace_fifo_cycle.m``
      - cycle by cycle
      - the trace FIFO of one lane, from the push to ``rec_valid``
+
+Merge rule as built
+-------------------
+
+Every merge input keeps a horizon register and a live flag.
+The horizon of a source input (every input except a column node's chain
+input) takes the count less the input's lag while the input is seen idle,
+and the stamp of each record that the input pushes while it is not.
+It holds its value between records, and it is retired (live low) after two
+to three steps of count bit 37 without a load.
+Every horizon is cleared at reset and while the lagged count is held at
+zero after a start.
+
+Every node registers a bound in every cycle.
+The bound is the least stamp among the output register, while it holds a
+record, and each input's head or, for an empty input, its horizon.
+It is live when every empty input has a live horizon.
+The least is taken by a tree of the same modulo compares that selection
+uses.
+The chain input of a column node loads the bound of the node before it into
+its horizon register in every cycle, and the bound's live flag through a
+flop of its own, so that horizon and flag describe the same cycle.
+The chain horizon is never retired.
+The idle flags of the nodes still serve the timestamp start and
+``drained``, but no longer load a horizon.
+
+Everything that a node can deliver after a cycle is in its output register,
+in a skid buffer behind an input's head, or still to arrive on an input no
+earlier than that input's horizon.
+The bound is therefore no later than any of it, and a bound that arrives
+some cycles late is still a bound.
+A busy node then passes the bounds of its inputs downstream, where the
+former rule passed only the stamp of the last record that it had delivered.
 
 Running the models
 ------------------
@@ -48,13 +83,14 @@ run stops with the violation listed for it below.
 The script exits with 0 only if every fault is caught.
 
 Every idle field is set undefined with Murphi's ``undefine`` statement:
-empty FIFO entries, skid buffer slots, empty registers, and the drop state
-outside a drop episode.
+empty FIFO entries, skid buffer slots, empty registers, a retired horizon,
+and the drop state outside a drop episode.
 An empty slot then has one value only, which keeps the state count down.
 Rumur stops with an error when a model reads an undefined value, so a read
 of an empty slot is also caught.
 Each model lists ``cover`` cases that the run must reach (a full SRAM part,
-a tie at a horizon, a loss record in the merge and so on).
+a tie at a horizon, a lane record released on the bound while the node
+before still holds a record, and so on).
 A case that is never reached fails the run.
 
 Time in the models
@@ -67,23 +103,27 @@ limit on sink stalls is assumed and not checked.
 Ages past the largest horizon are renumbered densely at each step, because
 there only their order matters.
 Sink stalls of any length then keep the state space finite.
-A kept horizon, or a horizon register in the link model, is compared only
-with the heads of the other input of its node.
-Once it is older than every record of that input, stored or still to be
-made, it holds all of them back alike, so it is moved above every stored
-record.
-Without this step the message model did not finish within 300 s on two
-threads.
+A horizon, a bound or a pending AUX stamp is renumbered with the records.
+A horizon is compared with the heads of the other inputs of its node and,
+through the bound, with the records of the inputs downstream.
+Once it is older than every record that it can still meet, stored or still
+to be made, it holds all of them back alike, so it is moved above every
+stored record.
+The same holds for the bound and the chain horizon against the records of
+the lane at the second node.
 The check of an arriving record against the horizon of its own input
 (see below) then applies only to horizons that can still release a record.
 The merge message model also keeps a one-bit count, so that both the clamp
 of stamps and horizons after a start and the natural wrap of the count
 occur in the run.
 
-Neither merge model retires a horizon that has not been renewed for 2^38
-cycles.
-Renumbered ages do not record how long a horizon has been held, so the
-retirement is not modelled, and the merge node unit testbench covers it.
+Renumbered ages do not record how long a horizon has been held.
+The link model therefore lets the horizon of its first source retire in any
+cycle in which that source holds back a stamped record and its input is
+empty and loads nothing.
+From then on the horizon compares later than every stamp, as a horizon past
+the modulo range does, until the input is seen idle or pushes a record.
+The message model retires no horizon.
 
 Record merge, message model
 ---------------------------
@@ -107,6 +147,10 @@ Lane A has one entry and writes its loss record as soon as that entry is
 free.
 Lane records are stamped zero or one cycle before they are offered, AUX
 records one cycle before.
+The line event of an AUX byte can also come on its own while the AUX
+source holds nothing.
+It makes the source busy and fixes the stamp of the byte's record, which
+the source writes in any later cycle.
 AUX records are dropped and counted while a start is busy, and while the
 AUX FIFO is full.
 A start stops lane records, waits until the second node is idle, then
@@ -114,14 +158,17 @@ clears the count.
 
 A node compares each head with the other input's head or, while that input
 is empty, with its horizon.
-While the input is shown idle, the horizon is the count less the input's
-lag.
-When the busy flag arrives, the receiver keeps the horizon of that cycle.
-Each record that then arrives on the input renews the kept horizon with its
-own stamp, and between records the kept horizon ages with the stamps until
-the input is shown idle again.
-The kept horizon is cleared while the lagged count is held at zero after a
-start.
+The horizons of AUX, lane A and lane B follow the source rule above.
+While an input is shown idle, its horizon is the count less its lag.
+When the busy flag arrives, the receiver keeps the horizon of that cycle,
+and each record that then arrives renews it with its own stamp.
+The first node's bound is taken between cycles, when no record is on a
+link, and reaches the chain horizon at the end of the next cycle, as it
+does through the two flops of the RTL.
+Records can cross both nodes inside one cycle in this model, so the bound
+lags the records by more than it does in the RTL.
+The kept horizons and the chain horizon are cleared while the lagged count
+is held at zero after a start.
 
 The run checks the following:
 
@@ -130,89 +177,131 @@ The run checks the following:
   drop counter, so a loss record must account for exactly its drops.
 * No record is still held when the count clears.
 * A record that arrives on an input is not earlier than the horizon that
-  its node applies to that input, live or kept.
+  its node applies to that input, kept, idle or, at the chain input, the
+  bound.
   A record equal to the horizon is allowed, because the tie order then
   decides.
 * A head that is eligible stays eligible until it is selected.
-  Neither a busy flag, a record on the other input nor the next cycle
-  takes the release back.
-* While records are held, the second node never goes more than three
-  cycles in a row without a record that it may release.
-  A limit of two fails.
+  Neither a busy flag, a record on the other input, a new bound nor the
+  next cycle takes the release back.
+* The first record in the model is due when every other source whose
+  input at its node is empty shows a horizon there that the record
+  precedes.
+  While a record is due, the second node never goes more than two cycles
+  in a row without a record that it may release.
+  A limit of one fails, since the bound reaches the chain horizon through
+  two flops.
 
 The clear of a kept horizon after a start never acts.
 The count clears only when every input is idle, so each input shows a
 clamped horizon before it can leave idle, and every record that renews it
 in the clamp is stamped zero.
-The run visits the same 11,235,947 states without the clear, so a fault
-that leaves it out cannot be caught, and none is planted.
+The run visits the same 8,266,717 states without the clear.
+The clear of the chain horizon does act (the run without it visits 334
+more states), but no check fails without it.
+A bound taken before the clear is an age here and looks older than the
+new stamps, whereas in the RTL its stamp lies near the old count and can
+compare later than them.
+Neither clear has a planted fault, and the RTL's clamp of the chain
+horizon is left to the testbench.
 
 What the model leaves out:
 
-* At most one source offers a record per cycle, and no source offers while
-  five records are held anywhere in the model.
+* At most one source offers a record or an AUX line event per cycle, and
+  no source offers while five records, a pending AUX byte included, are
+  held anywhere in the model.
 * Skid buffers hold one record and links deliver within the cycle, so the
-  timing of ready and of the registered idle flags is left to the link
-  model.
-* Drop counts saturate at 2.
+  timing of ready, of the registered idle flags and of the bound is left to
+  the link model.
+  For the same reason the bound has no output register term here.
+* Drop counts saturate at 1, so every loss record carries a count of one.
+  Counts above one are left to the trace FIFO model.
+* No horizon retires, so the live flags are low only after reset.
 * Sources see ``ts_start`` and the top sees the idle flags in the same
   cycle, so the delay of ``ts_start`` through the spine and of the idle
   flags back to the top is not covered.
 * The correlator, the trigger unit and the columns beyond the second node
   are not modelled.
 
-Merge link and node, cycle by cycle
------------------------------------
+Merge links and two nodes, cycle by cycle
+-----------------------------------------
 
 Each step of this model is one clock cycle.
-Each of two sources feeds a sender whose output register holds valid, data
-and idle.
-The sender loads its register when ready is high or the register is empty.
+Sources 0 and 1 feed the first node, and its output register and source 2
+feed the second node, in that tie order.
+Each source has a one-record queue ahead of a sender whose output register
+holds valid, data and idle, and the first node's output register is the
+sender of the chain.
+A sender loads its register when ready is high or the register is empty.
 Ready leaves a flop at the receiver and is high in a cycle when the skid
 buffer held at most one record after the previous cycle.
-The receiver keeps a two-entry skid buffer, registers the idle flag and
+Every receiver keeps a two-entry skid buffer, registers the idle flag and
 keeps a horizon register.
-The horizon register loads the input's horizon at every edge at which the
-idle flop loads a high idle flag.
+A source input's horizon register loads the input's horizon at every edge
+at which the idle flop loads a high idle flag.
 At any other edge at which a record enters the skid buffer, it loads that
 record's stamp, and otherwise it holds.
-The node selects between the two skid buffer heads, comparing a head with
-the other input's horizon register while that input is empty, and loads
-its output register when the sink is ready or the register is empty.
+The first node registers its bound and live flag at every edge, and the
+chain input loads them into its horizon register and live flop at the
+next.
+Each node selects between its two skid buffer heads, comparing a head with
+the other input's horizon while that input is empty, and loads its output
+register when the register downstream can take it.
 The sink is ready or not in every cycle at random.
 
-The first input carries records that are already old, as a chain input
-does, and the second stamps its records three cycles before it offers
-them, as a lane does.
-The horizon lag of each input is its own latency plus one for the idle flop
+Sources 0, 1 and 2 stamp their records 0, 1 and 2 cycles before they offer
+them, and the lag of each input is that latency plus one for the idle flop
 at the receiver.
-The first input can also repeat the stamp of the latest record that its
-sender still holds, as a chain input does when records of several sources
-share a stamp.
-Its sender is busy whenever it repeats a stamp, so its lag stays the same.
+Source 0 behaves as an AUX input.
+While it holds nothing, it can stamp a record and hold it back for any
+number of cycles, busy all the while, and it can repeat the stamp of the
+latest record that its sender still holds, as an AUX loss record and its
+record do.
+The second node's bound is not modelled, since the east node's is not used.
 
 The run checks the following:
 
 * Records leave in timestamp order, and equal stamps in the tie order.
-* Every record of an input leaves exactly once and in its order.
+* Every record of a source leaves exactly once and in its order.
 * A sender never shows valid and idle together.
-* Once the node's output idle flag is high, no record older than the
-  largest input lag plus one leaves the node.
+* Once the second node's output idle flag is high, no record older than
+  the largest input lag plus one leaves the node.
 * A record that enters a skid buffer is not earlier than the horizon
-  register of its input in that cycle.
+  register of its input in that cycle, the chain input included, while
+  that horizon is live.
 * A head that is eligible and not selected is still eligible in the next
-  cycle.
-* With the sink ready, the node never spends more than five cycles without
-  a transfer while it holds records.
-  A limit of four fails when a record of the first input waits for a record
-  of the second that was offered later but stamped earlier.
+  cycle, unless the horizon of source 0 retired.
+* The first record in the model is due when every other source whose
+  input at its node is empty shows a horizon there that the record
+  precedes.
+  A due record at the head of a second-node input is not passed over in
+  more than two cycles in a row in which that node's output register can
+  load.
+  Two cycles are the delay of the bound, since a renewal upstream can make
+  a record due before the bound shows it.
+  In this run no due head is ever passed over, and a limit of zero passes
+  as well.
+  With the sink ready, the stream never goes more than five cycles without
+  a transfer while a record is due.
+  A limit of four fails, when a record that source 0 held back is written
+  and crosses both nodes with nothing ahead of it.
 * In three further start states the sink is always ready and the sources
-  drain a backlog (both sources, the first only, or the second only).
-  After eight cycles a record must leave in every cycle.
+  drain a backlog (all three, source 1 only, or source 2 only).
+  After six cycles a record must leave in every cycle.
 
-What the model leaves out: the timestamp start, the clamp after it, equal
-stamps from the second input, and more than one record queued behind each
-sender.
+Both progress checks pause while the horizon of source 0 is retired and for
+the two cycles that its live flag takes to reach the chain input.
+
+What the model leaves out:
+
+* The timestamp start and the clamp after it.
+* The retirement of any horizon but that of source 0, and its retirement
+  while the source holds no stamped record.
+* Two records of one stamp from source 1 or from source 2, and more than
+  one record queued behind each sender.
+* No source offers a record while four records, a held-back one included,
+  are held anywhere in the model.
+* Spine registers on a chain link, of which the design has none.
 
 Lane trace FIFO, cycle by cycle
 -------------------------------
@@ -298,29 +387,36 @@ Peak memory was measured in a separate run of each verifier.
      - Peak memory (MB)
      - Result
    * - ``merge_messages``
-     - 11,235,947
-     - 174
-     - 994
+     - 8,266,717
+     - 142
+     - 784
      - no violation
    * - ``merge_link_cycle``
-     - 1,676,464
-     - 113
-     - 126
+     - 2,177,132
+     - 181
+     - 178
      - no violation
    * - ``trace_fifo_cycle``
      - 8,520,264
-     - 65
-     - 529
+     - 69
+     - 542
      - no violation
 
-The kept horizons raised the message model from 6,563,364 states and the
-link model from 211,220.
-Their renewal by delivered stamps then took the message model from
-11,382,579 states to 11,235,947.
-In the link model it took the count from 1,860,348 states to 550,164, and
-the repeated stamps of the first input raised it to 1,676,464.
-The 23 runs of ``run.sh --fault`` take about five and a half minutes
-together.
+The message model with the kept chain horizon had 11,235,947 states.
+The AUX line event, the bound and a retirement at both first-node inputs
+took it to 50,667,367 states and 883 s.
+Without the retirement it had 22,305,130 states, and drop counts that
+saturate at 1 in place of 2 brought it to 8,266,717.
+The link model with two nodes, a line event at any time and a retirement
+in any cycle had 3,326,932 states without repeated stamps.
+Line events only from an empty source 0 and a retirement only while it
+holds a stamped record took it to 1,536,948, and the repeated stamps of
+source 0 raised it to 2,177,132.
+Without those two limits, repeated stamps included, the model passes as
+well, in 4,547,348 states and 326 s on five threads, so the limits serve
+the run time alone.
+The 32 runs of ``run.sh --fault`` took 1,031 s together, much of it in
+translating and compiling the models.
 
 Planted faults
 --------------
@@ -330,8 +426,23 @@ Each one is also a case for the testbench, given in the last column.
 A horizon that is too new is caught where a record arrives earlier than
 it.
 With the two checks on horizons and releases taken out, messages faults 2,
-3, 4, 7 and 10 and link fault 8 still fail on the tie order, and messages 8
-and link faults 3 and 6 on the timestamp order.
+3, 4, 7 and 10 and link faults 6 and 8 still fail on the tie order, and
+messages 8 on the timestamp order.
+Link fault 3 then fails on no check, because no record of the first node
+reaches the second as new as the idle horizon of source 2.
+With only the check of arrivals at the chain input taken out, messages
+faults 3, 12 and 13 and link faults 12 and 13 still fail, because a head
+that was released is held back again.
+Link faults 9, 10 and 11 then fail on no check, in full runs of 1,946,796,
+2,230,932 and 2,211,868 states.
+The bound reaches the chain horizon through two flops, just as long as a
+selected head takes to reach the chain skid buffer of the next node.
+By the cycle in which a bound is used, a record that it left out has
+therefore reached that skid buffer, or the skid buffer holds a record ahead
+of it, so the output register and head terms never change a selection
+downstream.
+They keep the chain horizon a bound of every record that arrives, and a
+register on a chain link would make them needed for the order as well.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +461,11 @@ and link faults 3 and 6 on the timestamp order.
      - a record held upstream while the other input of the next node has
        a record of the same stamp
    * - messages 3
-     - chain horizon one cycle short of its slowest source
+     - the first node's bound leaves out the kept horizons of its busy,
+       empty inputs
      - record earlier than the horizon of its input
-     - AUX record arriving after a lane record of the same stamp, with the
-       chain idle
+     - an AUX byte pending at the west node with a correlator record held
+       behind it, and a column 0 lane record stamped between them
    * - messages 4
      - horizon clamped at zero at every wrap of the count
      - record earlier than the horizon of its input
@@ -388,6 +500,23 @@ and link faults 3 and 6 on the timestamp order.
      - an AUX loss record and the record it precedes, of one stamp, reach
        the first node while a lane A record of that stamp waits; the AUX
        record leaves first
+   * - messages 11
+     - the chain horizon of the former rule: the count less the chain lag
+       while the chain is seen idle, else the stamp of the last record it
+       delivered
+     - stream stuck with records waiting
+     - two busy inputs in a row at the west node: a correlator record held
+       behind a pending AUX byte, and a column lane record stamped before
+       the byte leaves while the byte is still pending
+   * - messages 12
+     - the first node's bound leaves out the heads of its inputs
+     - record earlier than the horizon of its input
+     - a sink stall with a chain head waiting and an AUX record behind it
+       at the west node; SVA at every chain input, as for link 9
+   * - messages 13
+     - the first node's bound takes an input's horizon in place of its head
+     - record earlier than the horizon of its input
+     - as messages 12
    * - link 1
      - ready high only when the skid buffer is empty
      - stream below one record per cycle
@@ -427,6 +556,37 @@ and link faults 3 and 6 on the timestamp order.
      - record earlier than the horizon of its input
      - merge node unit testbench, case 2: a lane B record with the stamp
        that busy lane A last delivered waits for lane A
+   * - link 9
+     - the bound leaves out the output register
+     - record earlier than the horizon of its input
+     - SVA at every chain input: a record that enters the skid buffer is
+       not earlier than the live horizon, under sink stalls that fill the
+       chain skid buffer
+   * - link 10
+     - the bound leaves out the heads
+     - record earlier than the horizon of its input
+     - as link 9, with a record waiting at the head of the node before
+   * - link 11
+     - the bound takes an input's horizon in place of its head
+     - record earlier than the horizon of its input
+     - as link 10
+   * - link 12
+     - the bound is live with a retired horizon
+     - record earlier than the horizon of its input
+     - two chained merge nodes in a unit testbench, with the count stepped
+       through bit 37 twice while a busy input of the first stays empty:
+       the second holds its lane records until that input delivers
+   * - link 13
+     - the chain input takes the live flag without its flop, a cycle ahead
+       of the horizon
+     - record earlier than the horizon of its input
+     - as link 12, up to the cycle after the input's record arrives
+   * - link 14
+     - the chain horizon of the former rule (as messages 11)
+     - due head held at the second node
+     - an AUX byte pending at the west node, and a column 0 lane record
+       stamped before its line event: the lane record leaves while the byte
+       is pending
    * - FIFO 1
      - loss record written as soon as one entry is free
      - loss records with no record between them
@@ -456,18 +616,22 @@ and the lane record at 1000 waits for the AUX record of the same stamp.
 A copy of the merge node with the renewal of link fault 8 fails cases 1, 2
 and 5 of the merge node unit testbench (``make merge-unit``).
 Messages 8 and link faults 6 and 7 are not yet covered by a test.
+No case for the bound (messages 3 and 11 to 13, link 9 to 14) is covered
+by a test yet.
+The merge node unit testbench builds a node without a chain input, and the
+reference model has no bound.
 
 Rules fixed by the models
 -------------------------
 
-The models needed the following rules, which the specification states for
-the RTL.
+The models needed the following rules of the RTL.
+The specification does not yet state those of the bound.
 
 * An input whose head stamp equals the horizon of an empty input is
   eligible only if it precedes that input in the tie order.
-* An input that is empty and not idle bounds selection by the horizon that
-  it showed when it was last seen idle, or by the stamp of the last record
-  that it delivered since then.
+* A source input that is empty and not idle bounds selection by the
+  horizon that it showed when it was last seen idle, or by the stamp of the
+  last record that it delivered since then.
   The horizon register loads from the idle flag that enters the
   receiver's idle flop, at the same edge as that flop.
   Loaded from the flop's output instead, it is one cycle too new, and a
@@ -483,12 +647,43 @@ the RTL.
   read in flight and SRAM part are empty and no drop episode is open, and
   it leaves the same register as valid.
 * The output idle flag of a node must include its own output register.
-  The lag of a chain input is then the largest lag among the upstream
-  node's inputs plus one for that node's output register, plus one for the
-  receiver's idle flop, plus one per spine register between them.
   A lane input's lag is ``LANE_IDLE_LAG`` plus one for the receiver's idle
-  flop plus its spine registers.
-  Both are exact, since one cycle less fails.
+  flop plus its spine registers, and one cycle less fails.
+  The lag of a chain input no longer sets its horizon.
+  It still times the clamp of the chain horizon after a start, and the
+  models do not check it.
+* The bound of a node counts a busy, empty input by its kept horizon, and
+  it is not live while an empty input's horizon is retired.
+  A bound that leaves out the kept horizons lets a lane record pass an AUX
+  byte that is pending upstream (messages fault 3), and a live bound taken
+  over a retired horizon lets it pass the record that the retired input
+  still delivers (link fault 12).
+* The chain input takes the bound's live flag through a flop of its own.
+  Taken from the node before without that flop, the flag rises a cycle
+  before the horizon leaves a bound taken while a horizon was retired
+  (link fault 13).
+* The bound's output register and head terms never change a selection
+  downstream at the timing as built, but without them the chain horizon is
+  not a bound of every record that arrives (link faults 9 to 11).
+* A head that is eligible stays eligible until it is selected, because a
+  busy flag keeps the horizon that released it, a renewal only moves the
+  horizon later, no later record of that input is earlier, and the bound
+  of the node before never falls.
+  Only a horizon that retires takes its releases back, at its own node
+  and, two cycles later, at the next.
+  Under the rule before the kept horizon, in which an empty input that was
+  not idle blocked every selection, a busy flag from upstream could take a
+  release back during a sink stall.
+* A record stamped after a pending AUX byte waits for the byte's record
+  however long that takes.
+  Once a record is due, the bound lets it pass within its own delay of two
+  cycles.
+  The bench must allow two cycles without a releasable record at a column
+  node (the message model) and five ready cycles without a transfer (the
+  link model).
+  Under the former chain horizon, a due lane record waited for as long as
+  an input of the node before stayed busy (messages fault 11, link fault
+  14).
 * The trace FIFO is full when its SRAM part holds all entries at the start
   of the cycle.
   A read in the same cycle does not make room, because the write would go
@@ -510,19 +705,6 @@ the RTL.
   written only together with it.
   A stamp kept from the first drop could lie before a timestamp start.
   An AUX source with drops counted but no record held is idle.
-* A head that is eligible stays eligible until it is selected, because a
-  busy flag keeps the horizon that released it, a renewal only moves the
-  horizon later, and no later record of that input is earlier.
-  Under the former rule, in which an empty input that was not idle
-  blocked every selection, a busy flag from upstream could take a release
-  back during a sink stall.
-* While records are held, the stream can still pause for a few cycles
-  while a record waits for an earlier one still on its way.
-  The bench must allow up to three cycles without a releasable record (the
-  message model) and five ready cycles without a transfer (the link
-  model).
-  Under the former rule the message model needed four.
-  The renewal by delivered stamps leaves both bounds as they were.
 
 The start sequence has one more rule that the models do not check: the top
 may judge that every source, node and the output stage are empty and idle

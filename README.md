@@ -318,9 +318,10 @@ Open:
   `merge_aux` waits on are thousands of cycles older than the pending byte,
   so a rule that held records a few hundred cycles too long would pass it;
   and only AUX A carries traffic in either.
-- The horizon's retirement after 2^38 cycles is checked only by the merge
-  node's unit bench (`make merge-unit`); the protocol models leave it out,
-  since their ages cannot count that long.
+- The horizon's retirement after 2^38 cycles is timed only by the merge
+  node's unit bench (`make merge-unit`); the link protocol model, whose ages
+  cannot count that long, lets one horizon retire in any cycle and checks
+  what the bound and the next node then do.
 - The partition's floorplan bad case (`tests/cases/floorplan_bad.py`)
   turns the ring SRAM and, because it keeps the box that the turn moves,
   also shifts it 16.72 um east, so it tests a move together with the
