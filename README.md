@@ -331,14 +331,19 @@ Open:
   limit on a record's hold (1,666 cycles, 2.5 half-bits and 100 cycles for
   the crossing and the chain) is derived by its bench, not given by the
   specification.
-- The Murphi merge models (`make model`) still model the chain input's
-  former horizon, the stamp of the last record that the previous node
-  delivered or the count less its lag while that node is idle, and not the
-  nodes' bound. The bound is checked by the merge node's unit bench, the
-  reference model's tests and the top's bench only.
-- The horizon's retirement after 2^38 cycles is checked only by the merge
-  node's unit bench (`make merge-unit`); the protocol models leave it out,
-  since their ages cannot count that long.
+- The Murphi merge models (`make model`) model the bound of 5582065: one
+  register, with the output register's stamp among the candidates of the
+  least. The RTL passes the bound through two registers and takes the
+  output register's stamp alone while it holds a record; neither change is
+  in the models, so they do not check the rule as built, and their stall
+  bounds (2 cycles without a releasable record, 5 ready cycles without a
+  transfer) may be a cycle short for it. The bound as built is checked by
+  the merge node's unit bench, the reference model's tests and the top's
+  bench.
+- The horizon's retirement after 2^38 cycles is timed only by the merge
+  node's unit bench (`make merge-unit`); the link protocol model, whose ages
+  cannot count that long, lets one horizon retire in any cycle and checks
+  what the bound and the next node then do.
 - The partition's floorplan bad case (`tests/cases/floorplan_bad.py`)
   turns the ring SRAM and, because it keeps the box that the turn moves,
   also shifts it 16.72 um east, so it tests a move together with the
