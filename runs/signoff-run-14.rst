@@ -60,6 +60,24 @@ records a cycle. Run alone (Verilator, seeds 1 to 3):
 On the final RTL (e5727fc), the scenario is run by the top's bench
 (bench-7, below).
 
+The merge node's unit bench (``make merge-unit``) now runs the column 3
+node and the west node and checks the bound in every cycle against the
+rule as built. Copies of the node that fail it: the bound without the
+output register, the bound from horizons only, the live flag ignoring a
+retired horizon, the chain input ignoring its live flag or keeping its
+former horizon (run on Verilator at 5582065, against the one-register
+bound), and, against the final bench, the one-register node of 32d3a82,
+the all-candidate two-stage node of dbe1e03, a live flag that skips the
+new register (case 4) and a node that never takes the output register's
+stamp (case 5).
+
+The Murphi merge models (``make model``) chain two nodes with the bound of
+5582065 between them: one register, the output register among the
+candidates. They pass (messages 8,266,717 states in 142 s, link 2,177,132
+states in 181 s, trace FIFO 8,520,264 states in 69 s, four threads), and
+their 32 planted faults are caught. They do not model the two-stage bound
+or the output register's stamp alone.
+
 Partition (lane-route-16, lane-signoff-19)
 ------------------------------------------
 
