@@ -483,7 +483,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (passed from a clean clone of cdf1694, whose checks the current commit keeps, with an empty HOME: 9 passed, 0 failed, on a machine shared with both levels' builds: ci-check-cdf1694) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (last run here from a clean clone of cdf1694 with an empty HOME: 9 passed, 0 failed, ci-check-cdf1694; not run from a clean clone of the current commit, whose merge unit bench, reference model tests and flow checks, `make check-groute-bad` among them, have changed since) |
 | `make ci` | lint, model tests, the merge node's unit bench, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
