@@ -62,9 +62,11 @@ from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
 Rows that name a run of signoff-run-14 measure the current RTL (the top's
 size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-18
 measure the partition of lane-route-15 (commit fc0826e), whose layout
-inputs and RTL the current commit keeps, signed off at 3cbae41; bench-6
-measured the top's bench, coverage and mutants at 3cbae41, before the
-merge nodes' bound. Rows that name a run of signoff-run-11 measure the top
+inputs and RTL the current commit keeps, signed off at 3cbae41. bench-7
+measured the top's bench and coverage at e5727fc, whose RTL and bench the
+current commit keeps; its mutants were still running at this commit, so
+the top's mutant row gives bench-6 at 3cbae41, before the merge nodes'
+bound. Rows that name a run of signoff-run-11 measure the top
 of top-route-17 (commit 4b3547a), the last top layout that finished, on
 the RTL before the trigger queue moved into SRAMs. Every other row gives
 release 1.2, built in signoff-run-8 (`runs/signoff-run-8.rst`): the
@@ -86,9 +88,9 @@ rows were not measured again on the repaired build.
 | Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-18 |
 | Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-18 |
 | Mutants, partition | 85% and 70% | 100% and 90% with the sign-off command's own proofs, 93.3% and 85.0% by the bench alone; coverage 98.8% of lines, 96.9% of branches | lane-signoff-18 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-6 (3cbae41) |
-| Trigger latency | at most 11 cycles | 9 cycles | bench-6 |
-| AUX record ordering | at most 10 ns | 4.5 ns | bench-6 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-7 (e5727fc) |
+| Trigger latency | at most 11 cycles | 9 cycles | bench-7 |
+| AUX record ordering | at most 10 ns | 4.5 ns | bench-7 |
 | Top PHY slip from the pin, SS | 0 ps | -1.5 ps at a0 and -0.9 ps at a1, the other six met (+8.3 ps in release 1.2), pending | top-signoff-16 (4b3547a) |
 | Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
 | Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
@@ -97,7 +99,7 @@ rows were not measured again on the repaired build.
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
-| Mutants, top | 85% and 70% | 93.3% and 95% (coverage 99.3% of lines, 97.4% of branches) | bench-6 |
+| Mutants, top | 85% and 70% | 93.3% and 95% (coverage 99.3% of lines, 97.4% of branches); on the current RTL coverage passes and the mutants were still running | bench-6 (3cbae41); bench-7 |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
 | Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-15 (5d72a2d) |
 | Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
