@@ -134,8 +134,8 @@ Closed:
   73,200 trigger records lost before, none after) and `merge_aux_pair`
   (the same load with two-byte requests on both AUX lines at 1,253 ns a
   bit, B 1,128 ns behind A: 689 to 698 of about 47,070 trigger records
-  lost on de1a85c, none on 5582065, at most 1,469 fired and not yet
-  delivered). `make merge-unit` checks the rule at a column node and at
+  lost on de1a85c, none on 5582065 and on e5727fc (bench-7), at most
+  1,469 fired and not yet delivered). `make merge-unit` checks the rule at a column node and at
   the west node in every cycle, the bound included.
 - Two more RTL defects, each with a bench scenario that fails on the RTL
   before its repair and passes after it:
@@ -360,8 +360,8 @@ Open:
   code 3 cycles later, gives the first two data blocks keys of neither
   taps' sequence before it catches up, which the interface allows before
   38 cycles after the write.
-- The top bench's runs take 80 s in all with the three merge scenarios,
-  against the sign-off command's guidance of 40 s (a note, not a
+- The top bench's runs take 53 s in all with the three merge scenarios
+  (bench-7), against the sign-off command's guidance of 40 s (a note, not a
   failure).
 - Records that the correlator has read and that an AUX reset then empties
   from the stream's path can still give correlator records; only drops in
