@@ -153,8 +153,12 @@ Top builds
        had no clock net after the tree, and the build was stopped
    * - top-route-22
      - top-place-15
-     - -462 ps after the tree (TNS -12.7 ns), before its repair; in its
-       clock stages when this record was written
+     - -462 ps after the tree (TNS -12.7 ns), -454 ps after its repair
+       (TNS -1.9 ns); read alone at SS, AUX B FIFO ``head_entry`` to
+       ``rec_fields`` -187 ps, the timestamp's ``busy`` into the
+       correlator -67 ps, the count into the horizons -44 to -47 ps; in
+       global routing (21st of 30 extra iterations after 40 min) when
+       this record was written
 
 Global routing now runs 30 congestion iterations with congestion allowed
 and reads the total overflow from the router's final report

@@ -41,7 +41,9 @@ The top on this RTL has no finished layout. Its die stays 543.024 x
 241.380 um (131,075 um2, inside the outline goal of 131,180 um2), and its
 placement top-place-15 (commit 5d72a2d, the RTL of e5727fc) meets every
 path inside the spine at placement but two, by -16 ps and -11 ps. Its
-build top-route-22 was in its clock stages at this commit. Global routing
+build top-route-22 read -454 ps of setup at SS after the tree's repair
+(TNS -1.9 ns; the worst paths in the AUX B FIFO) and was in global routing
+at this commit, in the 21st of 30 extra iterations after 40 minutes. Global routing
 of the top has not ended on any build with the trigger queue's SRAMs: the
 build of the bound's first version (top-route-20) stopped after 65 minutes
 on a router error at the spine pins of partition A0 (GRT-0228), with the
