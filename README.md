@@ -32,7 +32,7 @@ The partition is unchanged. Its build folder was emptied, and it was
 built again from 5582065 (lane-route-16) with the figures of lane-route-15
 and lane-route-14. Its sign-off on that layout (lane-signoff-19,
 started at ec69c34, whose partition RTL and layout inputs the current commit
-keeps; its bench used the merge node of 32d3a82) had passed 14 checks and
+keeps; its bench used the merge node of 32d3a82) had passed 19 checks and
 failed none when this commit was made, the rest still running. The last
 finished sign-off of the partition, lane-signoff-18 at 3cbae41 on
 lane-route-15, gives SIGNOFF PASS with 28 checks passed.
