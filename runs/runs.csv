@@ -172,5 +172,5 @@ top-route-21,2027-01-01,89c0957,ltm_top,build on top-place-13 (signoff-run-14),,
 top-place-15,2027-01-01,5d72a2d,ltm_top,detailed placement with a window for the column 2 merge node only (signoff-run-14),50032,7212.4,-0.151,-22.081,0.012,,,"worst paths the PHY inputs against an ideal clock (-151 ps); inside the spine at SS on estimated wires: AUX B FIFO arrival pointer to arrival_lost -16.2 ps, hub read data -10.9 ps, count into the column 0 horizon -1.6 ps, every other path met; the top's build top-route-22 starts here"
 top-route-20,2027-01-01,3c58c60,ltm_top,build on top-place-11 (RTL of 32d3a82; signoff-run-14),,,-0.166,-16.286,0.014,failed,,"after the tree -393 ps (TNS -104 ns), after its repair -166 ps (TNS -16 ns) at SS, hold +14 ps at SS; global routing with 30 congestion iterations and congestion allowed stopped after 65 min in the 20th extra iteration on a router error, GRT-0228 (horizontal edge usage 65,439 against a limit of 3,300 at routing cell (184, 192), x = 104.9 um, y = 109.4 um: the spine pins at the north edge of partition A0)"
 model-1,2027-01-01,b14c501,both,make model (four threads),,,,,,,,"merge_messages 8,266,717 states 132 s, merge_link_cycle 2,177,132 states 199 s, trace_fifo_cycle 8,520,264 states 64 s: all pass; the merge models carry the bound of 5582065 (one register, the output register among the candidates), not the two-stage form as built"
-bench-7,2027-01-01,e5727fc,ltm_top,"signoff --only lock,design,bench,coverage,mutants (-j 2)",,,,,,,,"bench 16 of 16 with merge_aux_pair (47,070 trigger records offered and delivered, none lost, worst hold 1,625 cycles against 1,666), runs 53 s in all; stream 1,000 records per 1,000 cycles, trigger latency 9, AUX order 4.5 ns; coverage passes; mutants still running when recorded (2 h 16 min to this point on a machine shared with both levels' runs)"
+bench-7,2027-01-01,e5727fc,ltm_top,"signoff --only lock,design,bench,coverage,mutants (-j 2)",,,,,,,,"bench 16 of 16 with merge_aux_pair (47,070 trigger records offered and delivered, none lost, worst hold 1,625 cycles against 1,666), runs 53 s in all; stream 1,000 records per 1,000 cycles, trigger latency 9, AUX order 4.5 ns; coverage passes; mutants pass, 28 of 30 (all) and 19 of 20 (control) caught or hung with 3 equivalent left out, survivors in lane_block_lock (a reset constant), lane_sat_counter (the overflow value) and top_clocks (release_count bit 2); 2 h 41 min in all on a machine shared with both levels' runs"
 top-route-22,2027-01-01,5d72a2d,ltm_top,build on top-place-15 (signoff-run-14),,,-0.454,-1.886,0.012,,,"after the tree -462 ps (TNS -12.7 ns), after its repair -454 ps (TNS -1.9 ns) at SS, hold +12 ps at SS and -30 ps at FF before the hold stages; worst paths read alone at SS in the AUX B FIFO (head_entry to rec_fields -187 ps); the tree builder's cloned clock gates all had their clock; in global routing when recorded (21st of 30 extra iterations after 40 min)"

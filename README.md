@@ -65,10 +65,8 @@ Rows that name a run of signoff-run-14 measure the current RTL (the top's
 size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-18
 measure the partition of lane-route-15 (commit fc0826e), whose layout
 inputs and RTL the current commit keeps, signed off at 3cbae41. bench-7
-measured the top's bench and coverage at e5727fc, whose RTL and bench the
-current commit keeps; its mutants were still running at this commit, so
-the top's mutant row gives bench-6 at 3cbae41, before the merge nodes'
-bound. Rows that name a run of signoff-run-11 measure the top
+measured the top's bench, coverage and mutants at e5727fc, whose RTL and
+bench the current commit keeps. Rows that name a run of signoff-run-11 measure the top
 of top-route-17 (commit 4b3547a), the last top layout that finished, on
 the RTL before the trigger queue moved into SRAMs. Every other row gives
 release 1.2, built in signoff-run-8 (`runs/signoff-run-8.rst`): the
@@ -101,7 +99,7 @@ rows were not measured again on the repaired build.
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
-| Mutants, top | 85% and 70% | 93.3% and 95% (coverage 99.3% of lines, 97.4% of branches); on the current RTL coverage passes and the mutants were still running | bench-6 (3cbae41); bench-7 |
+| Mutants, top | 85% and 70% | 28 of 30 and 19 of 20 caught or hung (3 equivalent left out), the check passes; survivors: a lock constant of `lane_block_lock`, a saturating counter's overflow value, the reset release count in `top_clocks`; coverage passes | bench-7 (e5727fc) |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
 | Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-15 (5d72a2d) |
 | Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
