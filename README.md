@@ -342,6 +342,11 @@ Open:
   transfer) may be a cycle short for it. The bound as built is checked by
   the merge node's unit bench, the reference model's tests and the top's
   bench.
+- Three mutants survive the top's bench in bench-7, and no test was added
+  for them in this run: bit 0 of a constant in the reset branch of
+  `lane_block_lock` (line 54, `lock_acquired` of lane B0), the value that
+  `lane_sat_counter` takes on overflow (line 43, an error counter of lane
+  B1's classifier), and bit 2 of `release_count` in `top_clocks` (line 81).
 - The horizon's retirement after 2^38 cycles is timed only by the merge
   node's unit bench (`make merge-unit`); the link protocol model, whose ages
   cannot count that long, lets one horizon retire in any cycle and checks
