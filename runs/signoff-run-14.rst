@@ -89,6 +89,19 @@ um. The flow's summaries repeat lane-route-15: +20 ps of setup after
 global routing, and +23 ps of setup, +28 ps of hold at SS and +10 ps at FF
 in the final stage.
 
+Its sign-off (lane-signoff-19, four threads, started at ec69c34; the
+bench ran through the top with the merge node of 32d3a82) gives::
+
+    PASS  clocks       slew/func/TT 43.367 ps (at most 60); port skew 0.013913 ns at SS
+    PASS  ir           VDD 0.38471 %, VSS 0.39086 % (at most 1)
+    PASS  mutants      all 93.3 %, control 85.0 % by the design's own bench alone
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS ltm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +22.6 ps at SS and hold +9.7 ps at FF, power 30.8 mW; lane-signoff-18
+read +22.9 ps and +10.6 ps on lane-route-15, whose wires differ slightly
+(193,821 um against 193,778 um).
+
 Top placement
 -------------
 

@@ -7,13 +7,13 @@ ltm_lane,core_area_um2,11123.7
 ltm_lane,die_area_um2,11585.2
 ltm_lane,excepted_endpoints,2
 ltm_lane,exceptions,2
-ltm_lane,hold_slack_ns,0.010593
+ltm_lane,hold_slack_ns,0.00971
 ltm_lane,period_ns,1
-ltm_lane,power_mw,30.8003
-ltm_lane,setup_slack_ns,0.022887
+ltm_lane,power_mw,30.8017
+ltm_lane,setup_slack_ns,0.022601
 ltm_lane,synth_cells,31807
 ltm_lane,timed_endpoints,20744
-ltm_lane,wire_length_um,193778
+ltm_lane,wire_length_um,193821
 ltm_top,bench_aux_order_error_ns,4.5
 ltm_top,bench_stream_records_per_kcycle,1000
 ltm_top,bench_trigger_latency_cycles,9

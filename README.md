@@ -30,12 +30,10 @@ longer overflow the trigger queue (bench scenario `merge_aux_pair`).
 
 The partition is unchanged. Its build folder was emptied, and it was
 built again from 5582065 (lane-route-16) with the figures of lane-route-15
-and lane-route-14. Its sign-off on that layout (lane-signoff-19,
-started at ec69c34, whose partition RTL and layout inputs the current commit
-keeps; its bench used the merge node of 32d3a82) had passed 19 checks and
-failed none when this commit was made, the rest still running. The last
-finished sign-off of the partition, lane-signoff-18 at 3cbae41 on
-lane-route-15, gives SIGNOFF PASS with 28 checks passed.
+and lane-route-14. Its sign-off on that layout, lane-signoff-19 at ec69c34
+(whose partition RTL and layout inputs the current commit keeps; its bench
+ran through the top with the merge node of 32d3a82), gives SIGNOFF PASS
+with 28 checks passed.
 
 The top on this RTL has no finished layout. Its die stays 543.024 x
 241.380 um (131,075 um2, inside the outline goal of 131,180 um2), and its
@@ -62,9 +60,9 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
 Rows that name a run of signoff-run-14 measure the current RTL (the top's
-size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-18
-measure the partition of lane-route-15 (commit fc0826e), whose layout
-inputs and RTL the current commit keeps, signed off at 3cbae41. bench-7
+size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-19
+measure the partition of lane-route-16 (commit 5582065), whose layout
+inputs and RTL the current commit keeps, signed off at ec69c34. bench-7
 measured the top's bench, coverage and mutants at e5727fc, whose RTL and
 bench the current commit keeps. Rows that name a run of signoff-run-11 measure the top
 of top-route-17 (commit 4b3547a), the last top layout that finished, on
@@ -77,17 +75,17 @@ rows were not measured again on the repaired build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +22.9 ps worst | lane-signoff-18 (3cbae41) |
-| Partition hold slack | 0 ps | +10.6 ps worst, at FF | lane-signoff-18 |
-| Partition port skew, core_clk, SS | 50 ps | 13.3 ps (PHY flops listed as clocked apart) | lane-signoff-18 |
-| Partition clock-pin slew | 60 ps at TT | 38.4 ps worst | lane-signoff-18 |
+| Partition setup slack, SS | 0 ps | +22.6 ps worst | lane-signoff-19 (ec69c34, lane-route-16) |
+| Partition hold slack | 0 ps | +9.7 ps worst, at FF | lane-signoff-19 |
+| Partition port skew, core_clk, SS | 50 ps | 13.9 ps (PHY flops listed as clocked apart) | lane-signoff-19 |
+| Partition clock-pin slew | 60 ps at TT | 43.4 ps worst | lane-signoff-19 |
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
-| Partition static IR drop | 1.0% | 0.39% worst | lane-signoff-18 |
-| Partition power, workload | | 30.8 mW | lane-signoff-18 |
-| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-signoff-18 (lane-route-15) |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-18 |
-| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-18 |
-| Mutants, partition | 85% and 70% | 100% and 90% with the sign-off command's own proofs, 93.3% and 85.0% by the bench alone; coverage 98.8% of lines, 96.9% of branches | lane-signoff-18 |
+| Partition static IR drop | 1.0% | 0.39% worst | lane-signoff-19 |
+| Partition power, workload | | 30.8 mW | lane-signoff-19 |
+| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-signoff-19 (lane-route-16) |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-19 |
+| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-19 |
+| Mutants, partition | 85% and 70% | 93.3% and 85.0% by the bench alone, the check passes; coverage 98.8% of lines, 96.5% of branches | lane-signoff-19 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-7 (e5727fc) |
 | Trigger latency | at most 11 cycles | 9 cycles | bench-7 |
 | AUX record ordering | at most 10 ns | 4.5 ns | bench-7 |
@@ -151,9 +149,9 @@ Closed:
     queues 2,048 records in a trace FIFO of eight SRAMs, with the FIFO's
     loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
     before, none after).
-- The partition on the current RTL is signed off: lane-signoff-18 gives
-  SIGNOFF PASS (28 passed) on lane-route-15, built again from an empty
-  folder in signoff-run-13 with the figures of lane-route-14.
+- The partition on the current RTL is signed off: lane-signoff-19 gives
+  SIGNOFF PASS (28 passed) on lane-route-16, built again from an empty
+  folder in signoff-run-14, as lane-signoff-18 did on lane-route-15.
 
 - The partition's slip flop clock-pin slew (91.2 ps at TT in
   lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
