@@ -169,9 +169,10 @@ Top builds
      - -462 ps after the tree (TNS -12.7 ns), -454 ps after its repair
        (TNS -1.9 ns); read alone at SS, AUX B FIFO ``head_entry`` to
        ``rec_fields`` -187 ps, the timestamp's ``busy`` into the
-       correlator -67 ps, the count into the horizons -44 to -47 ps; in
-       global routing (21st of 30 extra iterations after 40 min) when
-       this record was written
+       correlator -67 ps, the count into the horizons -44 to -47 ps;
+       global routing ran 29 extra iterations in about 85 min, then
+       disabled the non-default rule of the trunk net ``clock_east_2``
+       (GRT-0273) and began 30 more, and was stopped after 95 min
 
 Global routing now runs 30 congestion iterations with congestion allowed
 and reads the total overflow from the router's final report
@@ -190,6 +191,12 @@ rather than a measure of demand. A probe with the router's other engine
 (``global_route -use_cugr``) on the same database routed in 113 s with
 44,507 nets overflowing (total wire overflow 106,733, bottleneck on M4 in
 the spine); it is not in the flow.
+
+On top-place-15 (top-route-22) the 30 iterations did not bound the stage
+either: after the 29th the router dropped the non-default rule of the
+trunk net ``clock_east_2`` and started its iterations again, as it had in
+top-route-19 with 100 iterations. The congestion at the east end's trunk is
+therefore part of what keeps the stage from ending, beside the spine pins.
 
 ``make check-groute-bad`` routes the placed partition with 95% of its
 tracks taken away and expects the overflow check to stop it: it stopped

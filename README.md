@@ -40,8 +40,10 @@ The top on this RTL has no finished layout. Its die stays 543.024 x
 placement top-place-15 (commit 5d72a2d, the RTL of e5727fc) meets every
 path inside the spine at placement but two, by -16 ps and -11 ps. Its
 build top-route-22 read -454 ps of setup at SS after the tree's repair
-(TNS -1.9 ns; the worst paths in the AUX B FIFO) and was in global routing
-at this commit, in the 21st of 30 extra iterations after 40 minutes. Global routing
+(TNS -1.9 ns; the worst paths in the AUX B FIFO), and its global routing
+was stopped after 95 minutes: after 29 iterations the router dropped the
+non-default rule of the trunk net `clock_east_2` and began its iterations
+again. Global routing
 of the top has not ended on any build with the trigger queue's SRAMs: the
 build of the bound's first version (top-route-20) stopped after 65 minutes
 on a router error at the spine pins of partition A0 (GRT-0228), with the
@@ -302,7 +304,10 @@ Open:
   by `make check-groute-bad`), as in the scratch rerun of
   top-sram-groute-1 that routed with none; on top-place-11 it stopped
   after 65 minutes on a router error, GRT-0228, at the spine pins of A0
-  (top-route-20). The global router's other engine (`-use_cugr`) routed
+  (top-route-20), and on top-place-15 it dropped the non-default rule of
+  the trunk net `clock_east_2` after 29 iterations and began again, so the
+  iteration count does not bound the stage (top-route-22, stopped after 95
+  minutes). The global router's other engine (`-use_cugr`) routed
   that placement in 113 s but left 44,507 nets with overflow, its
   bottleneck on M4 in the spine (a probe, not in the flow).
 - The column 2 merge node needs a placement window, and each window takes
