@@ -7,8 +7,12 @@
 # overflows at the spine pins of A2 and A3, whose routing cells have no
 # capacity (top-sram-groute-1), or was still iterating after 1 h 35 min
 # (top-route-18, top-route-19). A scratch rerun of top-sram-groute-1 with
-# these settings ended with no overflow in 49 min. The overflow is read from
-# the router's final congestion report, whose total line must be found.
+# these settings ended with no overflow in 49 min. On the later placements
+# they did not end either: a router error, GRT-0228, at the spine pins of
+# A0 (top-route-20), and a new round of iterations once the router dropped
+# the rule of the trunk net clock_east_2 (top-route-22). The overflow is
+# read from the router's final congestion report, whose total line must be
+# found.
 set top_groute_iterations 30
 if {[info commands top_global_route_kit] eq ""} {
     rename global_route top_global_route_kit
