@@ -12,7 +12,7 @@ const
   LAG_0: LATENCY_0 + 1;
   LAG_1: LATENCY_1 + 1;
   LAG_2: LATENCY_2 + 1;
-  LAG_CHAIN: (LAG_0 > LAG_1 ? LAG_0 : LAG_1) + 2;
+  LAG_CHAIN: (LAG_0 > LAG_1 ? LAG_0 : LAG_1) + 3;
   PROMISE: (LAG_CHAIN > LAG_2 ? LAG_CHAIN : LAG_2) + 1;
   OLD: PROMISE + 1;
   AGE_TOP: OLD + 20;
@@ -20,7 +20,7 @@ const
   -- sizes
   QUEUE: 1;
   SKID: 2;
-  POPULATION_MAX: 4;
+  POPULATION_MAX: 3;
   WAIT_MAX: 5;
   HOLD_MAX: 2;
   WARM: 6;
@@ -78,15 +78,18 @@ var
   horizon: array [link_t] of age_t;
   retired: boolean;
 
-  -- the first node's bound, and the live flop at the chain input
+  -- the first node's least candidate and bound registers, and the live flop
+  -- at the chain input
+  stage_age: age_t;
+  stage_live: boolean;
   bound_age: age_t;
   bound_live: boolean;
   chain_live: boolean;
+  stale_age: age_t;
 
   -- the second node's output register
   out_valid: boolean;
   out_data: record_t;
-  out_idle: boolean;
 
   -- checker
   next_parity: array [source_t] of boolean;
@@ -189,9 +192,8 @@ begin
   return FAULT = 2 ? late_ready[l] : ready[l];
 end;
 
--- Least stamp of the first node: its output register, each input's head,
--- or the horizon of an empty input. Live while every empty input's horizon
--- is live.
+-- Least candidate of the first node: each input's head, or the horizon of
+-- an empty input. Live while every empty input's horizon is live.
 procedure first_bound(var least: age_t; var alive: boolean);
 var found: boolean;
     candidate: age_t;
@@ -200,10 +202,6 @@ begin
   found := false;
   alive := true;
   least := 0;
-  if send_valid[LINK_CHAIN] & FAULT != 9 then
-    least := send_data[LINK_CHAIN].age;
-    found := true;
-  end;
   for l := LINK_0 to LINK_1 do
     use := true;
     undefine candidate;
@@ -375,14 +373,20 @@ begin
     for i := 0 to SKID - 1 do
       if i < held[l] then step(skid[l][i].age, grow, table); end;
     end;
-    if l != LINK_0 | !retired then
+    if !isundefined(horizon[l]) then
       step(horizon[l], grow, table);
     end;
   end;
   if out_valid then
     step(out_data.age, grow, table);
   end;
+  if !isundefined(stage_age) then
+    step(stage_age, grow, table);
+  end;
   step(bound_age, grow, table);
+  if FAULT = 16 then
+    step(stale_age, grow, table);
+  end;
   if have_last then
     step(last_age, grow, table);
   end;
@@ -409,14 +413,20 @@ begin
     for i := 0 to SKID - 1 do
       if i < held[l] then used[skid[l][i].age] := 1; end;
     end;
-    if l != LINK_0 | !retired then
+    if !isundefined(horizon[l]) then
       used[horizon[l]] := 1;
     end;
   end;
   if out_valid then
     used[out_data.age] := 1;
   end;
+  if !isundefined(stage_age) then
+    used[stage_age] := 1;
+  end;
   used[bound_age] := 1;
+  if FAULT = 16 then
+    used[stale_age] := 1;
+  end;
   if have_last then
     used[last_age] := 1;
   end;
@@ -476,7 +486,8 @@ end;
 -- against them. A horizon that is older than every record that it can still
 -- be compared with, stored or still to be made, is moved above every stored
 -- record. The first node's horizons are compared with the other sources
--- through the bound, and the bound and the chain horizon with source 2 alone.
+-- through the bound, and both bound registers and the chain horizon with
+-- source 2 alone.
 procedure compress();
 var top: age_t;
     oldest: sources_ages_t;
@@ -488,8 +499,16 @@ begin
     if horizon[LINK_0] > larger(oldest[1], oldest[2]) then horizon[LINK_0] := top + 1; end;
   end;
   if horizon[LINK_1] > larger(oldest[0], oldest[2]) then horizon[LINK_1] := top + 1; end;
-  if horizon[LINK_CHAIN] > oldest[2] then horizon[LINK_CHAIN] := top + 1; end;
+  if !isundefined(horizon[LINK_CHAIN]) then
+    if horizon[LINK_CHAIN] > oldest[2] then horizon[LINK_CHAIN] := top + 1; end;
+  end;
+  if !isundefined(stage_age) then
+    if stage_age > oldest[2] then stage_age := top + 1; end;
+  end;
   if bound_age > oldest[2] then bound_age := top + 1; end;
+  if FAULT = 16 then
+    if stale_age > oldest[2] then stale_age := top + 1; end;
+  end;
   if horizon[LINK_2] > larger(oldest[0], oldest[1]) then horizon[LINK_2] := top + 1; end;
 
   renumber(used);
@@ -560,15 +579,21 @@ begin
     horizon[l] := lag(l);
   end;
   retired := false;
+  stage_age := LAG_CHAIN - 2;
+  stage_live := true;
   bound_age := LAG_CHAIN - 1;
   bound_live := true;
   chain_live := true;
+  if FAULT = 16 then
+    stale_age := LAG_CHAIN - 1;
+  else
+    undefine stale_age;
+  end;
   if FAULT != 14 then
     horizon[LINK_CHAIN] := LAG_CHAIN;
   end;
   out_valid := false;
   undefine out_data;
-  out_idle := true;
   have_last := false;
   undefine last_age;
   undefine last_source;
@@ -705,12 +730,17 @@ ruleset offer_0: 0..3; offer_1: 0..1; offer_2: 0..1; sink: 0..1; retire: 0..1 do
       was_released: array [link_t] of boolean;
       first_idle: boolean;
       second_idle: boolean;
+      out_idle: boolean;
       was_due: boolean;
       due_here: boolean;
       least: age_t;
       alive: boolean;
+      old_stage: age_t;
+      old_stage_live: boolean;
       old_bound: age_t;
       old_live: boolean;
+      chain_sent: boolean;
+      chain_sent_age: age_t;
       chain_record: record_t;
       offer: 0..3;
       repeat: age_t;
@@ -728,6 +758,14 @@ ruleset offer_0: 0..3; offer_1: 0..1; offer_2: 0..1; sink: 0..1; retire: 0..1 do
     end;
     due(was_due, due_here);
     first_bound(least, alive);
+    chain_sent := send_valid[LINK_CHAIN];
+    if chain_sent then
+      chain_sent_age := send_data[LINK_CHAIN].age;
+    elsif FAULT = 16 then
+      chain_sent_age := stale_age;
+    else
+      undefine chain_sent_age;
+    end;
     take_out := out_valid & sink = 1;
     load_second := !out_valid | sink = 1;
     load_first := !send_valid[LINK_CHAIN] | sender_ready(LINK_CHAIN);
@@ -918,8 +956,18 @@ ruleset offer_0: 0..3; offer_1: 0..1; offer_2: 0..1; sink: 0..1; retire: 0..1 do
     end;
 
     -- next cycle
+    if isundefined(stage_age) then
+      undefine old_stage;
+    else
+      old_stage := stage_age;
+    end;
+    undefine stage_age;
+    old_stage_live := stage_live;
     old_bound := bound_age;
     old_live := bound_live;
+    if FAULT = 16 & send_valid[LINK_CHAIN] then
+      stale_age := send_data[LINK_CHAIN].age;
+    end;
     for a: age_t do used[a] := a; end;
     shift_ages(true, used);
 
@@ -945,10 +993,34 @@ ruleset offer_0: 0..3; offer_1: 0..1; offer_2: 0..1; sink: 0..1; retire: 0..1 do
     end;
     if FAULT != 14 then
       horizon[LINK_CHAIN] := old_bound + 1;
-      chain_live := FAULT = 13 ? alive : old_live;
+      chain_live := FAULT = 13 ? old_stage_live : old_live;
+
+      -- Drop the chain horizon while the chain skid buffer holds a head and
+      -- no record is on its way, since it is reloaded before it can be read.
+      if held[LINK_CHAIN] > 0 & !send_valid[LINK_CHAIN] then
+        undefine horizon[LINK_CHAIN];
+      end;
     end;
-    bound_age := least + 1;
-    bound_live := alive;
+
+    -- Register the bound: the stamp in the chain sender while it holds a
+    -- record, else the least candidate of the cycle before.
+    if (chain_sent | FAULT = 16) & FAULT != 9 then
+      bound_age := chain_sent_age + 1;
+    elsif FAULT = 15 then
+      bound_age := least + 1;
+    else
+      bound_age := old_stage + 1;
+    end;
+    bound_live := old_stage_live;
+    stage_live := alive;
+
+    -- The bound does not read the least candidate while the chain sender
+    -- holds a record, so drop it then to keep the state count down.
+    if send_valid[LINK_CHAIN] & FAULT != 9 then
+      undefine stage_age;
+    else
+      stage_age := least + 1;
+    end;
 
     if out_idle then
       have_promise := true;

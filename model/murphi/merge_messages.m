@@ -25,7 +25,7 @@ const
   DROP_MAX: 1;
   BALANCE_MAX: 15;
   POPULATION_MAX: 5;
-  WAIT_MAX: 2;
+  WAIT_MAX: 3;
 
   -- sources in tie order
   AUX: 0;
@@ -98,7 +98,10 @@ var
   lane: array [lane_t] of lane_state_t;
   aux: aux_state_t;
 
-  -- bound of the first node and the chain horizon of the second
+  -- bound of the first node in its two registers, and the chain horizon of
+  -- the second
+  stage_age: age_t;
+  stage_live: boolean;
   bound_age: age_t;
   bound_live: boolean;
   chain_age: age_t;
@@ -460,9 +463,11 @@ begin
     end;
   end;
   if grow then
+    stage_age := stage_age + 1;
     bound_age := bound_age + 1;
     chain_age := chain_age + 1;
   else
+    if stage_age > x then stage_age := stage_age - 1; end;
     if bound_age > x then bound_age := bound_age - 1; end;
     if chain_age > x then chain_age := chain_age - 1; end;
   end;
@@ -565,8 +570,8 @@ begin
       above := above | link[k].kept > x;
     end;
   end;
-  equal := equal | bound_age = x | chain_age = x;
-  above := above | bound_age > x | chain_age > x;
+  equal := equal | stage_age = x | bound_age = x | chain_age = x;
+  above := above | stage_age > x | bound_age > x | chain_age > x;
   return (equal ? 1 : 0) + (above ? 2 : 0);
 end;
 
@@ -639,7 +644,7 @@ end;
 -- record is younger. A kept horizon is compared only with the heads of the
 -- other input of its node and, through the bound, with lane B, and every
 -- record still to be made is younger than OLD, so a kept horizon older than
--- all of those records is moved above every stored record. So are the bound
+-- all of those records is moved above every stored record. So are both bound
 -- and the chain horizon once they are older than every lane B record.
 procedure compress();
 var x: age_t;
@@ -658,6 +663,7 @@ begin
     end;
   end;
   rival := lane_oldest(LANE_B, OLD);
+  if stage_age > rival then stage_age := top + 1; end;
   if bound_age > rival then bound_age := top + 1; end;
   if chain_age > rival then chain_age := top + 1; end;
 
@@ -854,6 +860,8 @@ begin
   aux.used := 0;
   aux.drops := 0;
   aux.pending := false;
+  stage_age := 0;
+  stage_live := false;
   bound_age := 0;
   bound_live := false;
   chain_age := 0;
@@ -887,12 +895,16 @@ begin
     was_released[k] := released(k);
   end;
 
-  -- Register the first node's bound, and pass the previous one on. No
-  -- horizon retires in this model, so the bound is live once out of reset.
+  -- Register the first node's least candidate, and pass both registers on.
+  -- The first node's output register is empty between cycles here, so the
+  -- bound takes the least. No horizon retires in this model, so the bound is
+  -- live once out of reset.
   chain_age := bound_age;
   chain_live := bound_live;
-  bound_age := first_bound();
-  bound_live := true;
+  bound_age := stage_age;
+  bound_live := stage_live;
+  stage_age := first_bound();
+  stage_live := true;
 
   count := (count + 1) % M;
   if since < LAG_CHAIN then since := since + 1; end;
@@ -952,6 +964,7 @@ begin
   end;
   count := 0;
   since := 0;
+  stage_age := 0;
   bound_age := 0;
   clear_kept();
   busy := false;

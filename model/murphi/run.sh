@@ -51,6 +51,8 @@ planted=(
   "merge_link_cycle 12 record earlier than the horizon of its input"
   "merge_link_cycle 13 record earlier than the horizon of its input"
   "merge_link_cycle 14 due head held at the second node"
+  "merge_link_cycle 15 equal stamps out of tie order"
+  "merge_link_cycle 16 due head held at the second node"
   "trace_fifo_cycle 1 loss records with no record between them"
   "trace_fifo_cycle 2 record lost, repeated or out of order"
   "trace_fifo_cycle 3 output queue overflow"
