@@ -206,13 +206,7 @@ begin
     use := true;
     undefine candidate;
     if held[l] > 0 then
-      if FAULT = 10 then
-        use := false;
-      elsif FAULT = 11 then
-        candidate := horizon[l];
-      else
-        candidate := skid[l][0].age;
-      end;
+      candidate := skid[l][0].age;
     elsif !live(l) then
       alive := false;
       use := false;

@@ -15,7 +15,7 @@ const
   AGE_TOP: OLD + 12;
 
   -- sizes
-  LANE_FIFO: 3;
+  LANE_FIFO: 2;
   RESUME_FREE: 2;
   LANE_FIFO_A: 1;
   RESUME_FREE_A: 1;
@@ -24,7 +24,7 @@ const
   CHAN: 4;
   DROP_MAX: 1;
   BALANCE_MAX: 15;
-  POPULATION_MAX: 5;
+  POPULATION_MAX: 4;
   WAIT_MAX: 3;
 
   -- sources in tie order

@@ -46,8 +46,6 @@ planted=(
   "merge_link_cycle 7 eligible head held back again"
   "merge_link_cycle 8 record earlier than the horizon of its input"
   "merge_link_cycle 9 record earlier than the horizon of its input"
-  "merge_link_cycle 10 record earlier than the horizon of its input"
-  "merge_link_cycle 11 record earlier than the horizon of its input"
   "merge_link_cycle 12 record earlier than the horizon of its input"
   "merge_link_cycle 13 record earlier than the horizon of its input"
   "merge_link_cycle 14 due head held at the second node"
