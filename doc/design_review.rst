@@ -520,8 +520,8 @@ scenarios chained behind them (``merge_aux``, ``merge_aux_trigger`` and
        a cycle: 689 to 698 trigger records lost on the former merge on
        seeds 1 to 3, none now, at most 1,469 queued); ``make merge-unit``
        (column 3 and west nodes, bound checked in every cycle); the merge
-       protocol models with the bound's first form (one register, the output
-       register among the candidates)
+       protocol models with the bound as built (the least in a first
+       register, the output register's stamp in the second)
    * - R4-3
      - The merge models check the former rule.
        Both still make an empty input that is not idle block its node, and
@@ -538,8 +538,8 @@ scenarios chained behind them (``merge_aux``, ``merge_aux_trigger`` and
        five minutes, and replace the rule in the document's list.
        The document must say that the ages leave out the 2^39 limit.
      - fixed: both models keep and renew a source input's horizon as the
-       RTL does and carry the bound of 5582065 between two nodes, in 142 s
-       and 181 s
+       RTL does and carry the bound as built between two nodes, in 45 s
+       and 37 s
      - ``merge_messages``, ``merge_link_cycle`` and their faults 7 to 10
        and 6 to 8 (protocol models document)
    * - R4-4

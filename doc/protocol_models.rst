@@ -7,10 +7,8 @@ smallest size at which requests collide, and the Rumur model checker
 explores every reachable state.
 A run either visits all states without a violation or stops with the
 shortest trace that leads to one.
-The merge models follow the merge rule of commit 5582065, the first form of
-the bound that each node passes down the chain (see Merge rule modelled).
-The RTL has since changed the bound in two ways that the models do not
-follow, so they do not check the rule as built.
+The merge models follow the merge rule as built, with the bound that each
+node passes down the chain in two register stages (see Merge rule modelled).
 
 .. list-table::
    :header-rows: 1
@@ -43,34 +41,33 @@ to three steps of count bit 37 without a load.
 Every horizon is cleared at reset and while the lagged count is held at
 zero after a start.
 
-Every node registers a bound in every cycle.
-The bound is the least stamp among the output register, while it holds a
-record, and each input's head or, for an empty input, its horizon.
-It is live when every empty input has a live horizon.
+Every node but the last computes a bound in two register stages.
+The first stage registers the least candidate of the inputs, which is each
+input's head or, for an empty input, its horizon.
 The least is taken by a tree of the same modulo compares that selection
 uses.
+The live flag, high when every empty input has a live horizon, is
+registered alongside.
+The second stage registers the bound itself.
+While the output register holds a record, the bound is that record's stamp,
+and otherwise it is the least held in the first stage.
+The bound's live flag is the first stage's flag.
 The chain input of a column node loads the bound of the node before it into
 its horizon register in every cycle, and the bound's live flag through a
 flop of its own, so that horizon and flag describe the same cycle.
+A stamp therefore passes three flops (first stage, bound, chain horizon)
+before the next node compares with it.
 The chain horizon is never retired.
 The idle flags of the nodes still serve the timestamp start and
 ``drained``, but no longer load a horizon.
 
-The RTL as built differs from this in two ways.
-It takes the least in two register stages, so its bound reaches the next
-node's chain horizon one cycle later than in the models, and while the
-output register holds a record the bound is that record's stamp alone
-(specification, section Horizons).
-Both keep the bound a bound, since a late bound is still one and the
-record in the output register went before every head and every live empty
-horizon when it was selected, but the models check neither, and the stall
-figures below may be a cycle short for the RTL.
-
-Everything that a node can deliver after a cycle is in its output register,
-in a skid buffer behind an input's head, or still to arrive on an input no
-earlier than that input's horizon.
-The bound is therefore no later than any of it, and a bound that arrives
-some cycles late is still a bound.
+Everything that a node can still deliver is in a skid buffer behind an
+input's head, or still to arrive on an input no earlier than that input's
+horizon, so the least candidate is no later than any of it.
+A record in the output register went before every head and every live
+empty horizon when it was selected, so its stamp bounds everything behind
+it as well.
+A bound that arrives some cycles late is still a bound.
 A busy node then passes the bounds of its inputs downstream, where the
 former rule passed only the stamp of the last record that it had delivered.
 
@@ -97,6 +94,10 @@ The script exits with 0 only if every fault is caught.
 Every idle field is set undefined with Murphi's ``undefine`` statement:
 empty FIFO entries, skid buffer slots, empty registers, a retired horizon,
 and the drop state outside a drop episode.
+The link model also drops two values that are reloaded before they can be
+read: the first node's registered least while the chain sender holds a
+record, and the chain horizon while the chain skid buffer holds a head and
+the chain sender is empty.
 An empty slot then has one value only, which keeps the state count down.
 Rumur stops with an error when a model reads an undefined value, so a read
 of an empty slot is also caught.
@@ -121,8 +122,8 @@ through the bound, with the records of the inputs downstream.
 Once it is older than every record that it can still meet, stored or still
 to be made, it holds all of them back alike, so it is moved above every
 stored record.
-The same holds for the bound and the chain horizon against the records of
-the lane at the second node.
+The same holds for both bound registers and the chain horizon against the
+records of the lane at the second node.
 The check of an arriving record against the horizon of its own input
 (see below) then applies only to horizons that can still release a record.
 The merge message model also keeps a one-bit count, so that both the clamp
@@ -153,7 +154,7 @@ its way.
 Everything that must happen in a cycle has happened before the next cycle
 starts, except the sink, which may stall for any number of cycles.
 
-Lane B has three FIFO entries and resumes after an overflow when two are
+Lane B has two FIFO entries and resumes after an overflow when both are
 free.
 Lane A has one entry and writes its loss record as soon as that entry is
 free.
@@ -174,13 +175,18 @@ The horizons of AUX, lane A and lane B follow the source rule above.
 While an input is shown idle, its horizon is the count less its lag.
 When the busy flag arrives, the receiver keeps the horizon of that cycle,
 and each record that then arrives renews it with its own stamp.
-The first node's bound is taken between cycles, when no record is on a
-link, and reaches the chain horizon at the end of the next cycle, as it
-does through the two flops of the RTL.
+The first node's least candidate is taken between cycles, when no record
+is on a link, and passes the bound register to reach the chain horizon two
+cycles later, as it does through the three flops of the RTL.
+The chain link stands for the first node's output register and is empty
+between cycles, so the bound always takes the least.
 Records can cross both nodes inside one cycle in this model, so the bound
 lags the records by more than it does in the RTL.
 The kept horizons and the chain horizon are cleared while the lagged count
 is held at zero after a start.
+Both bound registers are cleared with the count.
+They stand in for the RTL's longer clamp of the chain horizon, which lasts
+until both registers hold values taken after the clear.
 
 The run checks the following:
 
@@ -199,17 +205,17 @@ The run checks the following:
 * The first record in the model is due when every other source whose
   input at its node is empty shows a horizon there that the record
   precedes.
-  While a record is due, the second node never goes more than two cycles
-  in a row without a record that it may release.
-  A limit of one fails, since the bound reaches the chain horizon through
-  two flops.
+  While a record is due, the second node never goes more than three
+  cycles in a row without a record that it may release.
+  A limit of two fails, since the least candidate reaches the chain horizon
+  through three flops.
 
 The clear of a kept horizon after a start never acts.
 The count clears only when every input is idle, so each input shows a
 clamped horizon before it can leave idle, and every record that renews it
 in the clamp is stamped zero.
-The run visits the same 8,266,717 states without the clear.
-The clear of the chain horizon does act (the run without it visits 334
+The run visits the same 2,915,744 states without the clear.
+The clear of the chain horizon does act (the run without it visits 512
 more states), but no check fails without it.
 A bound taken before the clear is an age here and looks older than the
 new stamps, whereas in the RTL its stamp lies near the old count and can
@@ -220,14 +226,17 @@ horizon is left to the testbench.
 What the model leaves out:
 
 * At most one source offers a record or an AUX line event per cycle, and
-  no source offers while five records, a pending AUX byte included, are
+  no source offers while four records, a pending AUX byte included, are
   held anywhere in the model.
 * Skid buffers hold one record and links deliver within the cycle, so the
   timing of ready, of the registered idle flags and of the bound is left to
   the link model.
-  For the same reason the bound has no output register term here.
+  For the same reason the bound's output register term is never taken
+  here.
 * Drop counts saturate at 1, so every loss record carries a count of one.
   Counts above one are left to the trace FIFO model.
+* Lane B resumes only from an empty FIFO, so a resume level below the FIFO
+  size is left to the trace FIFO model as well.
 * No horizon retires, so the live flags are low only after reset.
 * Sources see ``ts_start`` and the top sees the idle flags in the same
   cycle, so the delay of ``ts_start`` through the spine and of the idle
@@ -253,9 +262,12 @@ A source input's horizon register loads the input's horizon at every edge
 at which the idle flop loads a high idle flag.
 At any other edge at which a record enters the skid buffer, it loads that
 record's stamp, and otherwise it holds.
-The first node registers its bound and live flag at every edge, and the
-chain input loads them into its horizon register and live flop at the
-next.
+The first node registers its least candidate and live flag at every edge.
+At the next edge it registers the bound, which is the stamp in the chain
+sender while that holds a record and the registered least otherwise, with
+the registered live flag.
+The chain input loads bound and flag into its horizon register and live
+flop at the edge after that.
 Each node selects between its two skid buffer heads, comparing a head with
 the other input's horizon while that input is empty, and loads its output
 register when the register downstream can take it.
@@ -269,7 +281,7 @@ While it holds nothing, it can stamp a record and hold it back for any
 number of cycles, busy all the while, and it can repeat the stamp of the
 latest record that its sender still holds, as an AUX loss record and its
 record do.
-The second node's bound is not modelled, since the east node's is not used.
+The second node computes no bound, as the east node computes none.
 
 The run checks the following:
 
@@ -289,10 +301,11 @@ The run checks the following:
   A due record at the head of a second-node input is not passed over in
   more than two cycles in a row in which that node's output register can
   load.
-  Two cycles are the delay of the bound, since a renewal upstream can make
-  a record due before the bound shows it.
-  In this run no due head is ever passed over, and a limit of zero passes
-  as well.
+  The limit allows for a renewal upstream, which can make a record due
+  before the bound shows it.
+  A limit of one passes as well, and zero fails in the full rate run with
+  all three sources, where a due head of source 2 waits a cycle for the
+  chain horizon.
   With the sink ready, the stream never goes more than five cycles without
   a transfer while a record is due.
   A limit of four fails, when a record that source 0 held back is written
@@ -302,7 +315,7 @@ The run checks the following:
   After six cycles a record must leave in every cycle.
 
 Both progress checks pause while the horizon of source 0 is retired and for
-the two cycles that its live flag takes to reach the chain input.
+the three cycles that its live flag takes to reach the chain input.
 
 What the model leaves out:
 
@@ -311,8 +324,8 @@ What the model leaves out:
   while the source holds no stamped record.
 * Two records of one stamp from source 1 or from source 2, and more than
   one record queued behind each sender.
-* No source offers a record while four records, a held-back one included,
-  are held anywhere in the model.
+* No source offers a record while three records, a held-back one
+  included, are held anywhere in the model.
 * Spine registers on a chain link, of which the design has none.
 
 Lane trace FIFO, cycle by cycle
@@ -388,7 +401,8 @@ Results
 
 These are the figures of the last run of ``make model``, on four threads.
 The times vary by up to 25% from run to run on a shared machine.
-Peak memory was measured in a separate run of each verifier.
+Peak memory was measured in a separate run of each verifier, that of the
+trace FIFO model in an earlier run, since that model has not changed.
 
 .. list-table::
    :header-rows: 1
@@ -399,35 +413,45 @@ Peak memory was measured in a separate run of each verifier.
      - Peak memory (MB)
      - Result
    * - ``merge_messages``
-     - 8,266,717
-     - 142
-     - 784
+     - 2,915,744
+     - 45
+     - 259
      - no violation
    * - ``merge_link_cycle``
-     - 2,177,132
-     - 181
-     - 178
+     - 539,029
+     - 37
+     - 43
      - no violation
    * - ``trace_fifo_cycle``
      - 8,520,264
-     - 69
+     - 61
      - 542
      - no violation
 
-The message model with the kept chain horizon had 11,235,947 states.
+On the bound of one register, the message model with the kept chain
+horizon had 11,235,947 states.
 The AUX line event, the bound and a retirement at both first-node inputs
 took it to 50,667,367 states and 883 s.
 Without the retirement it had 22,305,130 states, and drop counts that
 saturate at 1 in place of 2 brought it to 8,266,717.
+The first register of the bound as built took it to 14,679,232 states and
+244 s, and two entries in lane B's FIFO in place of three, with new records
+stopped at four held records in place of five, brought it to 2,915,744.
 The link model with two nodes, a line event at any time and a retirement
-in any cycle had 3,326,932 states without repeated stamps.
+in any cycle had 3,326,932 states without repeated stamps on the bound of
+one register.
 Line events only from an empty source 0 and a retirement only while it
 holds a stamped record took it to 1,536,948, and the repeated stamps of
 source 0 raised it to 2,177,132.
-Without those two limits, repeated stamps included, the model passes as
+Without those two limits, repeated stamps included, that model passed as
 well, in 4,547,348 states and 326 s on five threads, so the limits serve
 the run time alone.
-The 32 runs of ``run.sh --fault`` took 1,031 s together, much of it in
+The bound as built, with the unread least dropped, took the link model to
+3,443,981 states.
+Dropping the unread chain horizon as well brought it to 3,337,533, which
+took about 300 s on four threads on the loaded machine, and a stop of new
+records at three held records in place of four brought it to 539,029.
+The 32 runs of ``run.sh --fault`` took 678 s together, much of it in
 translating and compiling the models.
 
 Planted faults
@@ -437,24 +461,11 @@ Each fault below was caught by ``run.sh --fault`` with the violation shown.
 Each one is also a case for the testbench, given in the last column.
 A horizon that is too new is caught where a record arrives earlier than
 it.
-With the two checks on horizons and releases taken out, messages faults 2,
-3, 4, 7 and 10 and link faults 6 and 8 still fail on the tie order, and
-messages 8 on the timestamp order.
-Link fault 3 then fails on no check, because no record of the first node
-reaches the second as new as the idle horizon of source 2.
-With only the check of arrivals at the chain input taken out, messages
-faults 3, 12 and 13 and link faults 12 and 13 still fail, because a head
-that was released is held back again.
-Link faults 9, 10 and 11 then fail on no check, in full runs of 1,946,796,
-2,230,932 and 2,211,868 states.
-The bound reaches the chain horizon through two flops, just as long as a
-selected head takes to reach the chain skid buffer of the next node.
-By the cycle in which a bound is used, a record that it left out has
-therefore reached that skid buffer, or the skid buffer holds a record ahead
-of it, so the output register and head terms never change a selection
-downstream.
-They keep the chain horizon a bound of every record that arrives, and a
-register on a chain link would make them needed for the order as well.
+Which other checks would still catch each fault, with the check that
+catches it taken out, was not measured for the bound as built.
+Link numbers 10 and 11 are not used, because the link model passes with
+those two changes of the bound at the timing as built (see Rules fixed by
+the models).
 
 .. list-table::
    :header-rows: 1
@@ -569,19 +580,12 @@ register on a chain link would make them needed for the order as well.
      - merge node unit testbench, case 2: a lane B record with the stamp
        that busy lane A last delivered waits for lane A
    * - link 9
-     - the bound leaves out the output register
+     - the bound never takes the output register's stamp, only the
+       registered least
      - record earlier than the horizon of its input
      - SVA at every chain input: a record that enters the skid buffer is
        not earlier than the live horizon, under sink stalls that fill the
        chain skid buffer
-   * - link 10
-     - the bound leaves out the heads
-     - record earlier than the horizon of its input
-     - as link 9, with a record waiting at the head of the node before
-   * - link 11
-     - the bound takes an input's horizon in place of its head
-     - record earlier than the horizon of its input
-     - as link 10
    * - link 12
      - the bound is live with a retired horizon
      - record earlier than the horizon of its input
@@ -599,6 +603,19 @@ register on a chain link would make them needed for the order as well.
      - an AUX byte pending at the west node, and a column 0 lane record
        stamped before its line event: the lane record leaves while the byte
        is pending
+   * - link 15
+     - the bound skips the first register and takes the least of its own
+       cycle, while the live flag still passes both registers
+     - equal stamps out of tie order
+     - as link 12, with the retired input's record and a lane record of
+       the same stamp at the second node: the retired input's record
+       leaves first
+   * - link 16
+     - the bound takes the output register's stamp while the register is
+       empty
+     - due head held at the second node
+     - one record through the west node, then column 0 lane records with
+       the west node idle: they leave within the chain lag
    * - FIFO 1
      - loss record written as soon as one entry is free
      - loss records with no record between them
@@ -628,16 +645,16 @@ and the lane record at 1000 waits for the AUX record of the same stamp.
 A copy of the merge node with the renewal of link fault 8 fails cases 1, 2
 and 5 of the merge node unit testbench (``make merge-unit``).
 Messages 8 and link faults 6 and 7 are not yet covered by a test.
-No case for the bound (messages 3 and 11 to 13, link 9 to 14) is covered
-by a test yet.
-The merge node unit testbench builds a node without a chain input, and the
-reference model has no bound.
+The merge node unit testbench checks each node's bound, and the reference
+model's tests cover the bound and the chain input
+(``test_merge_bound_is_the_output_or_the_least_input`` and the tests after
+it), but which faults of the bound (messages 3 and 11 to 13, link 9 and
+12 to 16) they catch has not been measured.
 
 Rules fixed by the models
 -------------------------
 
 The models needed the following rules of the RTL.
-The specification does not yet state those of the bound.
 
 * An input whose head stamp equals the horizon of an empty input is
   eligible only if it precedes that input in the tie order.
@@ -674,23 +691,39 @@ The specification does not yet state those of the bound.
   Taken from the node before without that flop, the flag rises a cycle
   before the horizon leaves a bound taken while a horizon was retired
   (link fault 13).
-* The bound's output register and head terms never change a selection
-  downstream at the timing as built, but without them the chain horizon is
-  not a bound of every record that arrives (link faults 9 to 11).
+* The bound takes the output register's stamp while that register holds a
+  record, and the least of the inputs' candidates otherwise.
+  Without the output register's stamp, the chain horizon is not a bound of
+  every record that arrives (link fault 9).
+  An empty output register's stamp is stale, and the next node then waits
+  for a record that the node before does not have (link fault 16).
+* The heads need not be candidates of the least at this timing.
+  The bound takes the least only when the output register stayed empty
+  although it could load, and then no head was eligible, so the least was
+  the horizon of an empty input and no later than every head.
+  The link model passes with the heads left out of the least (the same
+  539,029 states) and with each input's horizon in place of its head
+  (542,037 states), so these two changes are not planted faults.
+  The message model never takes the output register's term, and there
+  both changes fail (messages faults 12 and 13).
+* The least passes the first register before it reaches the bound, as its
+  live flag does.
+  Taken a cycle early while the flag is not, a least taken over a retired
+  horizon reaches the next node with a live flag (link fault 15).
 * A head that is eligible stays eligible until it is selected, because a
   busy flag keeps the horizon that released it, a renewal only moves the
   horizon later, no later record of that input is earlier, and the bound
   of the node before never falls.
   Only a horizon that retires takes its releases back, at its own node
-  and, two cycles later, at the next.
+  and, three cycles later, at the next.
   Under the rule before the kept horizon, in which an empty input that was
   not idle blocked every selection, a busy flag from upstream could take a
   release back during a sink stall.
 * A record stamped after a pending AUX byte waits for the byte's record
   however long that takes.
-  Once a record is due, the bound lets it pass within its own delay of two
-  cycles.
-  The bench must allow two cycles without a releasable record at a column
+  Once a record is due, the bound lets it pass within its own delay of
+  three cycles.
+  The bench must allow three cycles without a releasable record at a column
   node (the message model) and five ready cycles without a transfer (the
   link model).
   Under the former chain horizon, a due lane record waited for as long as

@@ -507,11 +507,9 @@ A record that is eligible stays eligible until it is selected, because an
 input's horizon never falls while the count runs.
 After a sink stall the stream can still pause for a few cycles, while a record
 waits for an earlier one of another input that is still on its way.
-The protocol models, whose bound reaches the next node one cycle sooner than
-the RTL's, bound this at 2 cycles without a releasable record and 5 ready
-cycles without a transfer.
-The RTL's second bound register can add a cycle to each, and a check of the
-stream's progress must allow that delay.
+The protocol models, which follow the bound as built, bound this at 3 cycles
+without a releasable record at a column node and 5 ready cycles without a
+transfer, and a check of the stream's progress must allow that delay.
 
 Timestamp start
 ~~~~~~~~~~~~~~~

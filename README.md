@@ -335,15 +335,14 @@ Open:
   limit on a record's hold (1,666 cycles, 2.5 half-bits and 100 cycles for
   the crossing and the chain) is derived by its bench, not given by the
   specification.
-- The Murphi merge models (`make model`) model the bound of 5582065: one
-  register, with the output register's stamp among the candidates of the
-  least. The RTL passes the bound through two registers and takes the
-  output register's stamp alone while it holds a record; neither change is
-  in the models, so they do not check the rule as built, and their stall
-  bounds (2 cycles without a releasable record, 5 ready cycles without a
-  transfer) may be a cycle short for it. The bound as built is checked by
-  the merge node's unit bench, the reference model's tests and the top's
-  bench.
+- The Murphi merge models (`make model`) check the bound as built (two
+  registers, the output register's stamp while it holds a record) on two
+  chained nodes only, at small sizes: the message model never takes the
+  output register's stamp, because its links deliver within the cycle, and
+  stops new records at four held records; the link model stops them at
+  three. Their stall figures (3 cycles without a releasable record, 5
+  ready cycles without a transfer) are exact at those sizes; the chain of
+  five nodes is not modelled.
 - The horizon's retirement after 2^38 cycles is timed only by the merge
   node's unit bench (`make merge-unit`); the link protocol model, whose ages
   cannot count that long, lets one horizon retire in any cycle and checks
