@@ -71,12 +71,20 @@ the all-candidate two-stage node of dbe1e03, a live flag that skips the
 new register (case 4) and a node that never takes the output register's
 stamp (case 5).
 
-The Murphi merge models (``make model``) chain two nodes with the bound of
-5582065 between them: one register, the output register among the
-candidates. They pass (messages 8,266,717 states in 142 s, link 2,177,132
-states in 181 s, trace FIFO 8,520,264 states in 69 s, four threads), and
-their 32 planted faults are caught. They do not model the two-stage bound
-or the output register's stamp alone.
+The Murphi merge models (``make model``) first chained two nodes with the
+bound of 5582065 (model-1: messages 8,266,717 states in 132 s, link
+2,177,132 states in 199 s), and then with the bound as built: the least of
+the input candidates in a first register, the output register's stamp or
+that least in the second, the chain horizon as the third flop (model-2:
+messages 2,915,744 states in 45 s, link 539,029 states in 37 s, trace FIFO
+8,520,264 states in 61 s; 32 planted faults caught). Both merge models were
+cut down to stay under five minutes (the protocol models document gives the
+sizes). Two link faults of the first form, the least without the heads and
+the horizon in place of a head, pass the link model as built, since the
+least is used only when the output register stayed empty although it could
+load, and then no head was eligible; they were taken out of its list. The
+stall figures as built are 3 cycles without a releasable record (2 fails)
+and 5 ready cycles without a transfer (4 fails).
 
 Partition (lane-route-16, lane-signoff-19)
 ------------------------------------------
