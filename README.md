@@ -135,8 +135,10 @@ Closed:
   (the same load with two-byte requests on both AUX lines at 1,253 ns a
   bit, B 1,128 ns behind A: 689 to 698 of about 47,070 trigger records
   lost on de1a85c, none on 5582065 and on e5727fc (bench-7), at most
-  1,469 fired and not yet delivered). `make merge-unit` checks the rule at a column node and at
-  the west node in every cycle, the bound included.
+  1,469 fired and not yet delivered). `make merge-unit` checks the rule
+  at a column node and at the west node in every cycle, the bound
+  included, and the Murphi merge models check it on two chained nodes
+  (`make model`).
 - Two more RTL defects, each with a bench scenario that fails on the RTL
   before its repair and passes after it:
   - after an `SCR_POLY` write, a seed load during the table build left the
