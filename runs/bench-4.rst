@@ -55,8 +55,8 @@ a9c8531 before one comment of the bench was reworded::
             note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
     SIGNOFF PARTIAL ltm_top (not signed off): 2 passed; not applicable: lock
 
-The lock check found no ``../shared/lock`` beside the working copy and
-compared nothing. The 55 s were taken on a machine with a load of about 8.
+The lock check found no reference copy of the locked limits beside the
+working copy and compared nothing. The 55 s were taken on a machine with a load of about 8.
 
 Scratch copy of the RTL with one change in ``aux_decoder``, which takes
 every transaction as a request while ``invert`` is set::
