@@ -43,11 +43,11 @@ build top-route-22 read -454 ps of setup at SS after the tree's repair
 (TNS -1.9 ns; the worst paths in the AUX B FIFO), and its global routing
 was stopped after 95 minutes: after 29 iterations the router dropped the
 non-default rule of the trunk net `clock_east_2` and began its iterations
-again. Global routing
-of the top has not ended on any build with the trigger queue's SRAMs: the
-build of the bound's first version (top-route-20) stopped after 65 minutes
-on a router error at the spine pins of partition A0 (GRT-0228), with the
-stage's new settings of 30 congestion iterations and congestion allowed.
+again. Global routing of the top has not ended on any build with the
+trigger queue's SRAMs: the build of the bound's first version
+(top-route-20) stopped after 65 minutes on a router error at the spine pins
+of partition A0 (GRT-0228), with the stage's new settings of 30 congestion
+iterations and congestion allowed.
 The last top layout that finished is top-route-17 (commit 4b3547a,
 signoff-run-11), on the RTL before the trigger queue moved into SRAMs; its
 sign-off failures (top-signoff-16) stay in `signoff/pending`.
