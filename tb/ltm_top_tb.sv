@@ -5315,12 +5315,16 @@ module ltm_top_tb;
     return phases;
   endfunction
 
+  // The phases of a lane's firing cycles, a variable rather than a parameter: Verilator unrolls a loop with a
+  // constant bound, and unrolled at every call, these loops made the bench's C++ about four times larger.
+  int phase_count = 33;
+
   function automatic logic [32:0] rotate_phases(logic [32:0] phases, int shift);
     logic [32:0] rotated;
     rotated = '0;
-    for (int i = 0; i < 33; i++)
+    for (int i = 0; i < phase_count; i++)
       if (phases[i])
-        rotated[(i + shift) % 33] = 1'b1;
+        rotated[(i + shift) % phase_count] = 1'b1;
     return rotated;
   endfunction
 
@@ -5355,7 +5359,7 @@ module ltm_top_tb;
       own = lane_phases(lane);
       best = -1;
       delay[lane] = 0;
-      for (int shift = 0; shift < 33; shift++) begin
+      for (int shift = 0; shift < phase_count; shift++) begin
         logic [32:0] moved;
         int score;
         moved = rotate_phases(own, shift);
@@ -6264,6 +6268,44 @@ module ltm_top_tb;
       $display("BENCH FAIL: %0d failures in %s", chain_failures, failed);
   endfunction
 
+  // Each run is a process of its own, which the dispatcher below starts through run_active and which hands
+  // back by clearing it. Verilator inlines every task into the process that calls it and compiles each
+  // process into one C++ function; with every run called from the dispatcher, that function grew past 100 MB
+  // and took the C++ compiler over two hours beside other jobs.
+  int run_active = -1;
+
+`define LTM_RUN_PROCESS(INDEX, NAME) \
+  initial forever begin \
+    wait (run_active == INDEX); \
+    run_``NAME(); \
+    run_active = -1; \
+  end
+
+  `LTM_RUN_PROCESS(0, workload)
+  `LTM_RUN_PROCESS(1, lock)
+  `LTM_RUN_PROCESS(2, classes)
+  `LTM_RUN_PROCESS(3, compare_trigger)
+  `LTM_RUN_PROCESS(4, merge_stall)
+  `LTM_RUN_PROCESS(5, overflow)
+  `LTM_RUN_PROCESS(6, aux_correlator)
+  `LTM_RUN_PROCESS(7, registers)
+  `LTM_RUN_PROCESS(8, resets)
+  `LTM_RUN_PROCESS(9, reset_min)
+  `LTM_RUN_PROCESS(10, reset_cross)
+  `LTM_RUN_PROCESS(11, ts_start)
+  `LTM_RUN_PROCESS(12, trigger_load)
+  `LTM_RUN_PROCESS(13, trigger_ts_start)
+  `LTM_RUN_PROCESS(14, trigger_aux)
+  `LTM_RUN_PROCESS(15, corr_ts_start)
+  `LTM_RUN_PROCESS(16, aux_low_end)
+  `LTM_RUN_PROCESS(17, corr_drop)
+  `LTM_RUN_PROCESS(18, aux_rate)
+  `LTM_RUN_PROCESS(19, aux_inverted)
+  `LTM_RUN_PROCESS(20, merge_aux)
+  `LTM_RUN_PROCESS(21, merge_aux_trigger)
+  `LTM_RUN_PROCESS(22, merge_aux_pair)
+`undef LTM_RUN_PROCESS
+
   initial begin
     init_state();
     if (!$value$plusargs("test=%s", test_name))
@@ -6294,31 +6336,32 @@ module ltm_top_tb;
       progress($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
       started = 1'b1;
       case (test_name)
-        "workload": run_workload();
-        "lock": run_lock();
-        "classes": run_classes();
-        "compare_trigger": run_compare_trigger();
-        "merge_stall": run_merge_stall();
-        "overflow": run_overflow();
-        "aux_correlator": run_aux_correlator();
-        "registers": run_registers();
-        "resets": run_resets();
-        "reset_min": run_reset_min();
-        "reset_cross": run_reset_cross();
-        "ts_start": run_ts_start();
-        "trigger_load": run_trigger_load();
-        "trigger_ts_start": run_trigger_ts_start();
-        "trigger_aux": run_trigger_aux();
-        "corr_ts_start": run_corr_ts_start();
-        "aux_low_end": run_aux_low_end();
-        "corr_drop": run_corr_drop();
-        "aux_rate": run_aux_rate();
-        "aux_inverted": run_aux_inverted();
-        "merge_aux": run_merge_aux();
-        "merge_aux_trigger": run_merge_aux_trigger();
-        "merge_aux_pair": run_merge_aux_pair();
+        "workload": run_active = 0;
+        "lock": run_active = 1;
+        "classes": run_active = 2;
+        "compare_trigger": run_active = 3;
+        "merge_stall": run_active = 4;
+        "overflow": run_active = 5;
+        "aux_correlator": run_active = 6;
+        "registers": run_active = 7;
+        "resets": run_active = 8;
+        "reset_min": run_active = 9;
+        "reset_cross": run_active = 10;
+        "ts_start": run_active = 11;
+        "trigger_load": run_active = 12;
+        "trigger_ts_start": run_active = 13;
+        "trigger_aux": run_active = 14;
+        "corr_ts_start": run_active = 15;
+        "aux_low_end": run_active = 16;
+        "corr_drop": run_active = 17;
+        "aux_rate": run_active = 18;
+        "aux_inverted": run_active = 19;
+        "merge_aux": run_active = 20;
+        "merge_aux_trigger": run_active = 21;
+        "merge_aux_pair": run_active = 22;
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+      wait (run_active < 0);
       finish_run();
     end
     if (chain.size() > 1) begin
