@@ -143,16 +143,19 @@ odb::dbBox_create $east_region $east_west [expr {round($spine_south * $dbu)}] [$
     [expr {round($spine_north * $dbu)}]
 set east_group [odb::dbGroup_create $east_region east_end]
 
-# Keep the column 2 merge node in the spine, in a window of 60 um about
-# the middle of its column. Left free, global placement spread it over the
-# SRAM aisle and drew it east (y from 8 to 172 um, mean x 480 um in
-# top-place-9), with -204 ps inside it (top-place-14). Windows for all three
-# column nodes held them but pushed the hub out of the spine, -173 ps on its
-# read data (top-place-13), since global placement counts every region as
-# taken for the cells outside it (regions over the whole spine stopped it
-# at 175%, top-place-10).
+# Keep the column 1 and 2 merge nodes in the spine, each in a window of
+# 60 um about the middle of its column. Left free, global placement spread
+# the column 2 node over the SRAM aisle and drew it east (y from 8 to 172
+# um, mean x 480 um in top-place-9), with -204 ps inside it (top-place-14).
+# With a window for column 2 alone, the column 1 node was drawn 90 um east
+# of its column onto the column 2 node (top-place-15), and 1,289 nets
+# crossed the spine at x = 312 um, more than its horizontal tracks. Windows
+# for all three column nodes pushed the hub out of the spine, -173 ps on
+# its read data (top-place-13), since global placement counts every region
+# as taken for the cells outside it (regions over the whole spine stopped
+# it at 175%, top-place-10).
 set node_window 60.0
-foreach column {2} {
+foreach column {1 2} {
     set middle [expr {$side + ($column + 0.5) * $pitch}]
     set west [expr {round([grid_up [expr {$middle - $node_window / 2}] 0.432] * $dbu)}]
     set east [expr {round([grid_up [expr {$middle + $node_window / 2}] 0.432] * $dbu)}]
@@ -166,7 +169,7 @@ top_group_members
 if {[llength [$east_group getInsts]] < 5000} {
     flow_fail "the east end group holds [llength [$east_group getInsts]] cells"
 }
-foreach column {2} {
+foreach column {1 2} {
     set count [llength [[$block findGroup node_$column] getInsts]]
     if {$count < 3000} {
         flow_fail "the group of the column $column merge node holds $count cells"

@@ -29,12 +29,15 @@ set flow_views [list [dict create \
 set check_setup_waived {}
 
 # floorplan
+# The PHY margins hold only the PHY port buffers and slip gates (108 um2 in
+# both, top-route-22), which three rows outside the halo take. The spine gets
+# the rest of the height for its horizontal tracks.
 set floorplan_margin 1.08
 set floorplan_halo 2.0
-set floorplan_phy_margin 5.0
+set floorplan_phy_margin 3.9
 set floorplan_side_margin 6.0
 set floorplan_channel 8.0
-set floorplan_spine 30.0
+set floorplan_spine 32.3
 
 # trigger queue SRAMs
 # Two columns of four stand east of column 3, two SRAMs above the spine and
