@@ -16,7 +16,7 @@ level_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 .PHONY: flow-kit synth-ltm_lane place-ltm_lane route-ltm_lane gds-ltm_lane views-ltm_lane views-early-ltm_lane \
 	synth-ltm_top place-ltm_top route-ltm_top gds-ltm_top eco-ltm_top \
 	ci-flow check-floorplan-ltm_lane check-floorplan-ltm_top check-floorplan-bad check-floorplan-top-bad check-flow-bad \
-	check-scan-ltm_lane check-scan-ltm_top check-scan-bad check-groute-bad FORCE
+	check-scan-ltm_lane check-scan-ltm_top check-scan-bad check-groute-bad check-clock-pins-bad FORCE
 FORCE:
 
 # Rewrite a stage's input hash only when it changes, so that make redoes a
@@ -95,7 +95,7 @@ $(call flow_step,$(1),2_floorplan,2_3_tapcell,pdn,$(2),FLOW_VIEWS=views_early)
 $(call flow_step,$(1),3_place,2_floorplan,global_place,$(2),FLOW_VIEWS=views_early)
 $(call flow_step,$(1),3_scan,3_place,scan_chain,$(2),FLOW_VIEWS=views_early)
 $(call flow_step,$(1),4_detail,3_scan,detail_place,$(2),FLOW_VIEWS=views_early)
-$(call flow_step,$(1),5_1_tree,4_detail,clock_tree,flow/$(1)/clock.tcl $(3),)
+$(call flow_step,$(1),5_1_tree,4_detail,clock_tree,flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_pins.tcl) $(3),)
 $(call flow_step,$(1),5_cts,5_1_tree,$(or $(10),clock_repair),$(3) $(11),)
 $(call flow_step,$(1),6_1_groute,$(or $(7),5_cts),$(or $(8),global_route),$(3) $(9),FLOW_ROUTE_INPUT=$(or $(7),5_cts))
 $(call flow_step,$(1),6_2_route,6_1_groute,detail_route,$(3),)
@@ -275,6 +275,15 @@ check-groute-bad: $(FLOW_BUILD)/ltm_lane/3_scan.odb
 	@grep "^check-groute-bad" $(FLOW_BUILD)/ltm_lane/checks/groute_bad.log
 	@grep -q "^check-groute-bad: stopped: global routing ended with an overflow of [1-9]" \
 		$(FLOW_BUILD)/ltm_lane/checks/groute_bad.log
+
+# The top's clock pin check on a clock gate taken off its clock
+check-clock-pins-bad: $(FLOW_BUILD)/ltm_top/5_1_tree.odb
+	@mkdir -p $(FLOW_BUILD)/ltm_top/checks
+	FLOW_LEVEL=ltm_top $(OPENROAD) -no_init -exit tests/cases/clock_pins_bad.tcl \
+		> $(FLOW_BUILD)/ltm_top/checks/clock_pins_bad.log 2>&1 || true
+	@grep "^check-clock-pins-bad\|FLOW ERROR" $(FLOW_BUILD)/ltm_top/checks/clock_pins_bad.log
+	@grep -q "FLOW ERROR: 1 clock pins have no driven clock net after the planted fault" \
+		$(FLOW_BUILD)/ltm_top/checks/clock_pins_bad.log
 
 # Synthesis, floorplan and global placement of the partition, with every check
 ci-flow: FLOW_THREADS = 4

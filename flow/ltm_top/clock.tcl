@@ -496,3 +496,7 @@ proc flow_clock_leaf_loads {net} {
     return $loads
 }
 flow_clock_leaf_repair $clock_slew_limit $clock_leaf_span
+
+# Check the clock pins
+source flow/ltm_top/clock_pins.tcl
+top_check_clock_pins "the tree"
