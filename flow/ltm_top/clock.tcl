@@ -197,6 +197,24 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
+# Hang each clock gate that the tree builder cloned without a clock on its
+# original's clock net. The builder's clones of gates in the hub and the AXI
+# slave came out with no driven clock (top-route-21, top-route-23).
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net ne "NULL" && ([$net getFirstOutput] ne "NULL" || [llength [$net getBTerms]])} continue
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original] || [set source [$block findInst $original]] eq "NULL"} {
+        flow_fail "clock gate [$inst getName] has no clock and is no clone"
+    }
+    if {$net ne "NULL"} {
+        $pin disconnect
+    }
+    $pin connect [[$source findITerm CLK] getNet]
+    puts "FLOW clock gate [$inst getName] hung on the clock net of $original"
+}
+
 # Name the column whose net a clock net hangs on through buffers alone, or
 # nothing for a net behind a clock gate
 proc top_ungated_column {net} {
