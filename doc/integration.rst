@@ -27,8 +27,8 @@ Pins
 
 Column c of the block holds the partitions A(c) and B(c), from
 x = 6.048 + 123.552c to x = 121.392 + 123.552c um.
-Link A's row runs from y = 5.13 to 105.57 um, link B's from y = 135.81 to
-236.25 um, and the spine lies between them.
+Link A's row runs from y = 4.05 to 104.49 um, link B's from y = 136.89 to
+237.33 um, and the spine lies between them.
 The trigger queue's eight SRAMs stand in two columns east of column 3.
 The exact pin positions are in the block's LEF.
 

@@ -910,11 +910,11 @@ Vertical sizes are on the 0.27 um row grid.
      - 6.048 + 4 x 115.344 + 3 x 8.208 + 4.32 + 2 x 16.72 + 12.136 + 1.08
      - 543.024
    * - die height
-     - 2 x 5.13 + 2 x 100.44 + 30.24
+     - 2 x 4.05 + 2 x 100.44 + 32.40
      - 241.380
    * - PHY margins, south and north
-     - port buffers and the slips' scan_en gates only
-     - 5.130
+     - three rows of port buffers and the slips' scan_en gates, and a 2 um halo
+     - 4.050
    * - west end margin
      -
      - 6.048
@@ -923,7 +923,7 @@ Vertical sizes are on the 0.27 um row grid.
      - 8.208
    * - spine
      - see below
-     - 30.240
+     - 32.400
    * - partitions to the SRAM columns
      - two 2 um halos, on the 0.432 um grid
      - 4.320
@@ -950,16 +950,23 @@ the spine, and the other channels carry only the top's straps.
 Rows narrower than 5 um are dropped, so the channels and the side margins
 beside the partitions hold no cells.
 
-The spine height follows from its east-west routing.
-At the busiest cut, between the west end and column 0, about 260 signals
-pass: the record link (67), the register request with a line per partition
-(53), the read data and acknowledge (33), the lanes' status (48, since bits
-7:6 are zero), the count for the horizons (40), ``ts_start``, ``freeze`` and
-reset (3), and the scan paths (about 16).
-The spine has 630 tracks on M4 and 472 on M6, about 1,000 after the straps,
-so the through-routes take about a quarter of them and leave the rest to the
-local nets of the merge nodes and the spine columns.
-The top's cells fill about 39% of the 12,650 um2 of rows between the
+The spine height follows from its east-west routing, and the die height is
+fixed by the partitions and the outline goal, so the PHY margins keep only
+what their cells need (108 um2 in both) and the spine takes the rest.
+The through-routes are the smaller part of that routing.
+At the busiest cut of them, between the west end and column 0, about 260
+signals pass: the record link (67), the register request with a line per
+partition (53), the read data and acknowledge (33), the lanes' status (48,
+since bits 7:6 are zero), the count for the horizons (40), ``ts_start``,
+``freeze`` and reset (3), and the scan paths (about 16).
+The local nets of the merge nodes add far more where a node sits.
+With the column 1 node drawn onto the column 2 node, 1,218 nets crossed the
+spine at x = 312 um (top-place-15).
+With a 60 um window about the middle of each of columns 1 and 2, no cut
+carries more than 926 (x = 190 um, top-place-16).
+The spine has 675 tracks on M4 and 506 on M6, about 1,070 after the straps,
+and M2 adds about a third of its 830 tracks beside the cells' pins.
+The top's cells fill about 36% of the 13,690 um2 of rows between the
 partitions' halos, so area does not set the spine's height.
 
 Trigger queue SRAMs
