@@ -119,6 +119,13 @@ rows were not measured again on the repaired build.
 
 Closed:
 
+- CI's run time: the top bench's C++ had grown into one function of
+  134 MB (every run inlined into the process that dispatches them, and the
+  lane phase search's loops unrolled at each call), which the C++ compiler
+  took over two hours to build, so that CI ran past its three hours. Each
+  run is now a process of its own and those loops stay rolled: 35 MB of
+  C++ in all, and CI passes from a clean clone in 26.5 minutes
+  (ci-check-f436f83; bench 275 s, mutants 1,278 s).
 - The merge holds a record back only while some source could still deliver
   an earlier one. Each source input keeps a horizon: the count less its lag
   while it is idle, else the stamp of each record that it delivers, retired
@@ -494,7 +501,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (last run here from a clean clone of cdf1694 with an empty HOME: 9 passed, 0 failed, ci-check-cdf1694; not run from a clean clone of the current commit, whose merge unit bench, reference model tests and flow checks, `make check-groute-bad` among them, have changed since) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of f436f83 with an empty HOME: 9 passed, 0 failed in 26.5 minutes, ci-check-f436f83) |
 | `make ci` | lint, model tests, the merge node's unit bench, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
