@@ -11,7 +11,7 @@ LEVELS := ltm_lane ltm_top
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/kit_cells.sv
 
-.PHONY: all lint model model-test merge-unit formal bench mutants early ci signoff flat check-targets \
+.PHONY: all lint model model-test merge-unit counter-unit formal bench mutants early ci signoff flat check-targets \
 	check-targets-bad gate-sim gate-sim-bad bump-sources picture clean
 
 all: gds-ltm_lane views-ltm_lane gds-ltm_top
@@ -39,6 +39,17 @@ merge-unit:
 	iverilog -g2012 -o $(MERGE_UNIT_DIR)/merge_node_tb.vvp tb/merge_node_tb.sv $(MERGE_UNIT_RTL)
 	vvp -n $(MERGE_UNIT_DIR)/merge_node_tb.vvp
 	vvp -n $(MERGE_UNIT_DIR)/merge_node_tb.vvp +west
+
+# saturating counters through their top, in Verilator for the 2^32 count;
+# COUNTER_UNIT_RTL takes another copy of the counter
+COUNTER_UNIT_RTL ?= rtl/lane_sat_counter.sv
+COUNTER_UNIT_DIR ?= build/counter_unit
+counter-unit:
+	@mkdir -p $(COUNTER_UNIT_DIR)
+	verilator --binary --timing -O3 -Wno-fatal --Mdir $(COUNTER_UNIT_DIR) --top-module lane_sat_counter_tb \
+		-o counter_tb tb/lane_sat_counter_tb.sv $(COUNTER_UNIT_RTL) > $(COUNTER_UNIT_DIR)/build.log 2>&1 \
+		|| { tail -20 $(COUNTER_UNIT_DIR)/build.log; exit 1; }
+	$(COUNTER_UNIT_DIR)/counter_tb
 
 # testbench on RTL at both levels
 bench:

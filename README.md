@@ -353,11 +353,18 @@ Open:
   three. Their stall figures (3 cycles without a releasable record, 5
   ready cycles without a transfer) are exact at those sizes; the chain of
   five nodes is not modelled.
-- Three mutants survive the top's bench in bench-7, and no test was added
-  for them in this run: bit 0 of a constant in the reset branch of
-  `lane_block_lock` (line 54, `lock_acquired` of lane B0), the value that
-  `lane_sat_counter` takes on overflow (line 43, an error counter of lane
-  B1's classifier), and bit 2 of `release_count` in `top_clocks` (line 81).
+- Three mutants survive the top's bench (bench-7, function-3), and the
+  top's bench has no check for them. Bit 2 of `release_count` in
+  `top_clocks` (line 81) is equivalent at the ports (a miter proved it).
+  The reset value of `lock_acquired` in `lane_block_lock` (line 54, lane
+  B0) changes a data block's key only within 38 cycles of an `SCR_POLY`
+  write, where the interface leaves the key free. The value that
+  `lane_sat_counter` keeps on overflow (line 43, an error counter of lane
+  B1) is a real fault that a run reaches only after 2^32 bit errors, about
+  221 million cycles; `make counter-unit` (in CI) now runs the counters
+  through their top against a model and fails on that mutant and on its
+  variant that clears the flag, but the sign-off count still holds it as
+  a survivor. `runs/function-3.rst` gives the traces.
 - The horizon's retirement after 2^38 cycles is timed only by the merge
   node's unit bench (`make merge-unit`); the link protocol model, whose ages
   cannot count that long, lets one horizon retire in any cycle and checks
@@ -502,7 +509,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of f436f83 with an empty HOME: 9 passed, 0 failed in 26.5 minutes, ci-check-f436f83) |
-| `make ci` | lint, model tests, the merge node's unit bench, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | lint, model tests, the merge node's and the counters' unit benches, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
 | `make eco-ltm_top` | the top's hold ECO on its routed layout, one corner and one mode a session, which the top's final stage reads |
@@ -512,6 +519,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
 | `make model` | the Murphi models, outside CI |
 | `make merge-unit` | the merge node's unit bench of its horizon and bound rules, at a column node and at the west node (also in `make ci`) |
+| `make counter-unit` | the saturating counters of the partition run through their top against a model in Verilator (also in `make ci`) |
 | `make picture` | the layout pictures of both routed levels |
 
 Make redoes a stage when the content of its inputs changes, not their dates.
