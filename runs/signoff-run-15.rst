@@ -125,6 +125,50 @@ The timestamp unit sits at the east end (median x = 499 um), and its
 count reaches the west node and the column 0 node 450 um away in one
 cycle.
 
+Global routing
+--------------
+
+Global routing of top-route-23 did not end. After 29 congestion
+iterations (about 50 minutes) the router took the non-default rule off
+the trunk net ``clock_centre_west`` (GRT-0273) and began its iterations
+again, after 59 it did the same for ``clock_trunk``, and the stage was
+stopped after two hours in its third round. So the stage's iteration
+count bounds a round, not the stage, as in top-route-22.
+
+A probe routed the same database with the rules of all 15 trunk nets
+taken off beforehand, with the stage's layers, adjustments and 30
+iterations (top-groute-nondr-1). It ended after 27 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2
+     - 38.5%
+     - 2
+   * - M3
+     - 33.0%
+     - 0
+   * - M4
+     - 42.0%
+     - 3
+   * - M5
+     - 22.5%
+     - 0
+   * - M6
+     - 32.5%
+     - 1,934
+   * - M7
+     - 7.6%
+     - 675
+
+The overflow left is on M6 and M7, the layers to which the stage holds
+the clock nets that drive no register, with the trunk, and the signal
+layers are nearly clear. Where on M6 and M7 it lies was not read: the
+congestion report names only five gcells of overflow 1 in the spine.
+
 Counter and mutants
 -------------------
 
