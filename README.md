@@ -36,18 +36,21 @@ ran through the top with the merge node of 32d3a82), gives SIGNOFF PASS
 with 28 checks passed.
 
 The top on this RTL has no finished layout. Its die stays 543.024 x
-241.380 um (131,075 um2, inside the outline goal of 131,180 um2), and its
-placement top-place-15 (commit 5d72a2d, the RTL of e5727fc) meets every
-path inside the spine at placement but two, by -16 ps and -11 ps. Its
-build top-route-22 read -454 ps of setup at SS after the tree's repair
-(TNS -1.9 ns; the worst paths in the AUX B FIFO), and its global routing
-was stopped after 95 minutes: after 29 iterations the router dropped the
-non-default rule of the trunk net `clock_east_2` and began its iterations
-again. Global routing of the top has not ended on any build with the
-trigger queue's SRAMs: the build of the bound's first version
-(top-route-20) stopped after 65 minutes on a router error at the spine pins
-of partition A0 (GRT-0228), with the stage's new settings of 30 congestion
-iterations and congestion allowed.
+241.380 um (131,075 um2, inside the outline goal of 131,180 um2); the spine
+is now 32.40 um high, taken from the PHY margins, and the column 1 and 2
+merge nodes each keep a window (top-place-16, commit 4e5e7e8, the RTL of
+e5727fc). At placement every path inside the spine meets but the hub's
+read data (-76.7 ps). Its build top-route-23 (commit 9db43a6) read -94 ps
+of setup at SS after the tree's repair (TNS -4.6 ns; the worst paths from
+the timestamp count to the west nodes' horizons and in the hub), against
+-454 ps on the placement before. Its global routing did not end: after
+each round of 29 iterations the router took the non-default rule off one
+trunk net and began again, and the stage was stopped after two hours. With
+the trunk's rules taken off beforehand the router ended after 27 minutes
+with an overflow of 2,614, all but 5 of it on M6 and M7, the layers that
+hold the clock nets that drive no register (top-groute-nondr-1, a probe).
+Global routing of the top has not ended on any build with the trigger
+queue's SRAMs.
 The last top layout that finished is top-route-17 (commit 4b3547a,
 signoff-run-11), on the RTL before the trigger queue moved into SRAMs; its
 sign-off failures (top-signoff-16) stay in `signoff/pending`.
@@ -61,8 +64,8 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-Rows that name a run of signoff-run-14 measure the current RTL (the top's
-size and floorplan at e5727fc and 5d72a2d). Rows that name lane-signoff-19
+Rows that name a run of signoff-run-14 or signoff-run-15 measure the
+current RTL (the top's size at e5727fc and its floorplan at 4e5e7e8). Rows that name lane-signoff-19
 measure the partition of lane-route-16 (commit 5582065), whose layout
 inputs and RTL the current commit keeps, signed off at ec69c34. bench-7
 measured the top's bench, coverage and mutants at e5727fc, whose RTL and
@@ -101,7 +104,7 @@ rows were not measured again on the repaired build.
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
 | Mutants, top | 85% and 70% | 28 of 30 and 19 of 20 caught or hung (3 equivalent left out), the check passes; survivors: a lock constant of `lane_block_lock`, a saturating counter's overflow value, the reset release count in `top_clocks`; coverage passes | bench-7 (e5727fc) |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-15 (5d72a2d) |
+| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-16 (4e5e7e8) |
 | Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
 | Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
 | Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
@@ -119,6 +122,11 @@ rows were not measured again on the repaired build.
 
 Closed:
 
+- A register or clock gate left without a clock by the tree builder: the
+  top's tree stage now stops on any clock pin without a driven clock net
+  (`make check-clock-pins-bad` plants one and sees it stop), and a clone
+  that the builder leaves without a clock takes its original's clock net
+  (top-route-23).
 - CI's run time: the top bench's C++ had grown into one function of
   134 MB (every run inlined into the process that dispatches them, and the
   lane phase search's loops unrolled at each call), which the C++ compiler
@@ -305,31 +313,38 @@ Open:
   checks, the port budgets, gate-level simulation and the layout picture of
   the top were not run on this RTL.
 - Global routing of the top with the trigger queue's SRAMs has not ended
-  in the flow. With 100 iterations and no congestion allowed it stopped on
-  2 overflows at the spine pins of A2 and A3 (top-sram-groute-1) or ran
-  past 1 h 35 min (top-route-18, top-route-19). The stage now runs 30
-  iterations with congestion allowed and fails on any overflow left
-  (`flow/ltm_top/groute_overflow.tcl`, seen failing on a choked partition
-  by `make check-groute-bad`), as in the scratch rerun of
-  top-sram-groute-1 that routed with none; on top-place-11 it stopped
-  after 65 minutes on a router error, GRT-0228, at the spine pins of A0
-  (top-route-20), and on top-place-15 it dropped the non-default rule of
-  the trunk net `clock_east_2` after 29 iterations and began again, so the
-  iteration count does not bound the stage (top-route-22, stopped after 95
-  minutes). The global router's other engine (`-use_cugr`) routed
-  that placement in 113 s but left 44,507 nets with overflow, its
-  bottleneck on M4 in the spine (a probe, not in the flow).
-- The column 2 merge node needs a placement window, and each window takes
-  spine rows from the other units: with windows for columns 0 to 2 the
-  hub's read data missed by 173 ps at placement (top-place-13), with
-  none the column 2 node spread over the SRAM aisle (top-place-14). With
-  the column 2 window alone (top-place-15) the AUX B FIFO's
-  `arrival_lost` and the hub's read data still miss by 16 ps and 11 ps at
-  placement.
-- The tree builder's clones of five clock gates in the hub and the
-  correlator had no clock net after the tree in one build (top-route-21,
-  on top-place-13), which was stopped; the build on top-place-15 had none.
-  The flow does not check for an unclocked clock gate.
+  in the flow. The stage runs 30 iterations with congestion allowed and
+  fails on any overflow left (`flow/ltm_top/groute_overflow.tcl`, seen
+  failing on a choked partition by `make check-groute-bad`). On earlier
+  placements it stopped on a router error, GRT-0228, at the spine pins of
+  A0 (top-route-20) or ran past 95 minutes (top-route-22). On top-place-16
+  (top-route-23) it took the non-default rule off `clock_centre_west`
+  after 29 iterations and off `clock_trunk` after 59, each time beginning
+  again, so the iteration count bounds a round, not the stage; it was
+  stopped after two hours. A probe with the 15 trunk nets' rules taken off
+  ended in 27 minutes with an overflow of 2,614 (M6 1,934, M7 675, M2 to
+  M4 5), so the signal layers are nearly clear and the clock nets held on
+  M6 and M7, with the M6 and M7 straps, are what is left; where on those
+  layers it lies was not read (top-groute-nondr-1).
+- The spine's placement: the column 1 and 2 merge nodes keep windows, and
+  each window takes spine rows from the other units, which global
+  placement then spreads. On top-place-16 the hub spread from x = 256 to
+  511 um and its read data missed by 76.7 ps at placement, and the AUX B
+  FIFO and the correlator each spread over more than 350 um. A trial with a
+  window for the hub as well (top-place-17, not kept) met the hub but
+  crossed the spine with 1,272 nets at x = 312 um again and read -418 ps
+  after the tree's repair (top-route-24).
+- The timestamp unit sits at the east end, and its count reaches the west
+  node and the column 0 node, 450 um away, in one cycle: -133 ps after the
+  hold stages of top-route-23 (a probe with placement parasitics).
+- The tree builder clones clock gates whose registers lie far apart. Its
+  clones of two gates had no clock (top-route-21, top-route-23); each now
+  takes its original's clock net right after the builder, and the tree
+  stage stops on any register or gate without a driven clock net. The
+  clones' outputs get no tree of their own: one drives 38 registers over
+  154 um at an estimated 259 ps, and 45 leaf nets stay over 52 ps at SS
+  after the leaf repair (top-route-23), against the sign-off limit of
+  60 ps at TT.
 - The top's size has 290 cells to spare: 41,710 cells without buffers and
   ties against the limit of 42,000 (45,921 synthesized at e5727fc); the
   bound's first two-stage form gave 42,233 and failed it.
