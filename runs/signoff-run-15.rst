@@ -32,7 +32,8 @@ search at every call. One function of the generated C++ was 134 MB.
      - 2 min 42 s
    * - CI from a clean clone
      - 2 h 47 min (cdf1694)
-     - 26.5 min (ci-check-f436f83)
+     - 26.5 min (ci-check-f436f83), 23.8 min with the counter unit bench
+       (ci-check-f41cb46)
 
 Each run is now a process of its own, and the phase loops have a
 variable bound. The twelve bench simulations give the same output as
@@ -168,6 +169,13 @@ The overflow left is on M6 and M7, the layers to which the stage holds
 the clock nets that drive no register, with the trunk, and the signal
 layers are nearly clear. Where on M6 and M7 it lies was not read: the
 congestion report names only five gcells of overflow 1 in the spine.
+
+A second probe also let those clock nets use M4 to M7
+(top-groute-nondr-2). It ended after 26 minutes with an overflow of 234
+(M4 134, M6 86, M5 13, M2 1), in gcells of overflow 1 along the spine.
+The stage holds them on M6 and M7 because the trunk on M4 had cost the
+slips 65.8 ps (trial trunk-layers-1), so the next step is to hold only the
+trunk there and let the other clock nets take M4 and M5.
 
 Counter and mutants
 -------------------

@@ -133,7 +133,8 @@ Closed:
   took over two hours to build, so that CI ran past its three hours. Each
   run is now a process of its own and those loops stay rolled: 35 MB of
   C++ in all, and CI passes from a clean clone in 26.5 minutes
-  (ci-check-f436f83; bench 275 s, mutants 1,278 s).
+  (ci-check-f436f83; bench 275 s, mutants 1,278 s), and in 23.8 minutes
+  with the counter unit bench (ci-check-f41cb46).
 - The merge holds a record back only while some source could still deliver
   an earlier one. Each source input keeps a horizon: the count less its lag
   while it is idle, else the stamp of each record that it delivers, retired
@@ -324,8 +325,10 @@ Open:
   stopped after two hours. A probe with the 15 trunk nets' rules taken off
   ended in 27 minutes with an overflow of 2,614 (M6 1,934, M7 675, M2 to
   M4 5), so the signal layers are nearly clear and the clock nets held on
-  M6 and M7, with the M6 and M7 straps, are what is left; where on those
-  layers it lies was not read (top-groute-nondr-1).
+  M6 and M7, with the M6 and M7 straps, are what is left
+  (top-groute-nondr-1). Letting those nets use M4 to M7 as well left 234,
+  in gcells of overflow 1 along the spine (top-groute-nondr-2); the stage
+  holds them on M6 and M7 for the slips' sake (trial trunk-layers-1).
 - The spine's placement: the column 1 and 2 merge nodes keep windows, and
   each window takes spine rows from the other units, which global
   placement then spreads. On top-place-16 the hub spread from x = 256 to
@@ -523,7 +526,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of f436f83 with an empty HOME: 9 passed, 0 failed in 26.5 minutes, ci-check-f436f83) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of f41cb46 with an empty HOME: 10 passed, 0 failed in 23.8 minutes, ci-check-f41cb46; the commits after it change documents and run records only) |
 | `make ci` | lint, model tests, the merge node's and the counters' unit benches, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
@@ -543,6 +546,10 @@ took 1 h 24 min to its views at 8 threads, the top's placement 25 to 45
 minutes at 4 to 8 threads, and the top's clock stages about 1 h 40 min
 at 8 threads (top-route-20); the top's global routing stopped on a router
 error after 65 minutes.
+In signoff-run-15 the top took 28 minutes to detailed placement at 6
+threads beside CI, and 34 minutes from there through the tree, its repair
+and the hold stages at 8 threads (top-route-23), whose global routing was
+stopped after two hours.
 Build results go to `build/`, which can be a link to a cache folder.
 In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
 uninterrupted, 2 h 59 min in all) the partition took 765 s to its clock
