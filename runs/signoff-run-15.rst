@@ -173,8 +173,9 @@ congestion report names only five gcells of overflow 1 in the spine.
 A second probe also let those clock nets use M4 to M7
 (top-groute-nondr-2). It ended after 26 minutes with an overflow of 234
 (M4 134, M6 86, M5 13, M2 1), in gcells of overflow 1 along the spine.
-The stage holds them on M6 and M7 because the trunk on M4 had cost the
-slips 65.8 ps (trial trunk-layers-1), so the next step is to hold only the
+The stage holds them on M6 and M7 because with M4 to M7 the router laid
+the trunk on M4 and M5 and the slips missed by 65.8 ps (top-route-7), so
+the next step is to hold only the
 trunk there and let the other clock nets take M4 and M5.
 
 Counter and mutants

@@ -328,7 +328,8 @@ Open:
   M6 and M7, with the M6 and M7 straps, are what is left
   (top-groute-nondr-1). Letting those nets use M4 to M7 as well left 234,
   in gcells of overflow 1 along the spine (top-groute-nondr-2); the stage
-  holds them on M6 and M7 for the slips' sake (trial trunk-layers-1).
+  holds them on M6 and M7 since the trunk on M4 and M5 had made the slips
+  miss by 65.8 ps (top-route-7).
 - The spine's placement: the column 1 and 2 merge nodes keep windows, and
   each window takes spine rows from the other units, which global
   placement then spreads. On top-place-16 the hub spread from x = 256 to
