@@ -125,9 +125,10 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $flow_out/reports
 # Keep the global router's state, so that every net that a repair touches
 # is marked for routing again. Without it the repairs stopped in the
 # router's dirty-net bookkeeping (top-route-4).
-# The clock nets above the leaves keep the global routing stage's M6 and M7.
-set_routing_layers -signal $route_signal_layers -clock M6-M7
-foreach {layers adjustment} $route_adjustments {
+# The clock nets above the leaves keep the global routing stage's layers
+# and adjustments.
+set_routing_layers -signal $route_signal_layers -clock M4-M7
+foreach {layers adjustment} {M2 0.65 M3 0.5 M4-M7 0.15} {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental

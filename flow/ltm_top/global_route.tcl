@@ -21,13 +21,20 @@ if {[info commands top_repair_timing_kit] eq ""} {
     }
 }
 
-# Clock nets that drive no register, the trunk among them, on M6 and M7.
-# With the level's range of M4 to M7 the global router laid the trunk on
-# M4 and M5 (clock_centre 250 um on M4 in top-route-7), and the slips
-# missed by 65.8 ps; on M6 and M7 the trunk's guides left M4, and the
-# slips read -23 to -31 ps at global routing against -83 to -91 ps (trial
-# trunk-layers-1). Leaf clock nets keep the signal layers.
-set top_trunk_layers M6-M7
+# Clock nets that drive no register, the trunk among them, on M4 to M7.
+# Held on M6 and M7, they left an overflow of 2,614 there after 30
+# iterations with the trunk's rules taken off, and with the rules the router
+# took them off one trunk net a round and began again (top-route-23); on M4
+# to M7 the overflow fell to 231 with the rules kept (top-groute-ndr-4).
+# The slips need the trunk high: with M4 to M7 the router once laid it on
+# M4 and M5 and the slips missed by 65.8 ps (top-route-7), so read them
+# again on a build with this range. Leaf clock nets keep the signal layers.
+set top_trunk_layers M4-M7
+
+# A fifth of M4 to M7 held back left the last 231 overflows in single
+# gcells along the spine; with 15%, and the trunk's rules off, none were
+# left (top-groute-nondr-3).
+set route_adjustments {M2 0.65 M3 0.5 M4-M7 0.15}
 if {[info commands top_set_routing_layers_kit] eq ""} {
     rename set_routing_layers top_set_routing_layers_kit
     proc set_routing_layers {args} {
