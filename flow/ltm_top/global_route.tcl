@@ -33,8 +33,9 @@ set top_trunk_layers M4-M7
 
 # A fifth of M4 to M7 held back left the last 231 overflows in single
 # gcells along the spine; with 15%, and the trunk's rules off, none were
-# left (top-groute-nondr-3).
-set route_adjustments {M2 0.65 M3 0.5 M4-M7 0.15}
+# left (top-groute-nondr-3). The level's setup is read after this file, so
+# the value is set where the layers are.
+set top_route_adjustments {M2 0.65 M3 0.5 M4-M7 0.15}
 if {[info commands top_set_routing_layers_kit] eq ""} {
     rename set_routing_layers top_set_routing_layers_kit
     proc set_routing_layers {args} {
@@ -42,6 +43,8 @@ if {[info commands top_set_routing_layers_kit] eq ""} {
         if {$i >= 0} {
             lset args [expr {$i + 1}] $::top_trunk_layers
         }
+        set ::route_adjustments $::top_route_adjustments
+        puts "FLOW global routing adjustments $::route_adjustments"
         puts "FLOW global routing layers $args"
         top_set_routing_layers_kit {*}$args
     }
