@@ -173,10 +173,56 @@ congestion report names only five gcells of overflow 1 in the spine.
 A second probe also let those clock nets use M4 to M7
 (top-groute-nondr-2). It ended after 26 minutes with an overflow of 234
 (M4 134, M6 86, M5 13, M2 1), in gcells of overflow 1 along the spine.
-The stage holds them on M6 and M7 because with M4 to M7 the router laid
-the trunk on M4 and M5 and the slips missed by 65.8 ps (top-route-7), so
-the next step is to hold only the
-trunk there and let the other clock nets take M4 and M5.
+The stage held them on M6 and M7 because with M4 to M7 the router once
+laid the trunk on M4 and M5 and the slips missed by 65.8 ps (top-route-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk's rules
+     - Clock nets that drive no register
+     - Held back on M4 to M7
+     - Overflow at the end
+   * - top-route-23
+     - kept
+     - M6, M7
+     - 20%
+     - none reached (rules dropped one a round)
+   * - top-groute-nondr-1
+     - off
+     - M6, M7
+     - 20%
+     - 2,614 (M6 1,934, M7 675)
+   * - top-groute-nondr-2
+     - off
+     - M4 to M7
+     - 20%
+     - 234
+   * - top-groute-ndr-4
+     - kept
+     - M4 to M7
+     - 20%
+     - 231
+   * - top-groute-nondr-3
+     - off
+     - M4 to M7
+     - 15%
+     - 0 (825 s)
+   * - top-route-25
+     - kept
+     - M4 to M7
+     - 15%
+     - 0 after 17 iterations
+
+The stage and the routed ECO now give those nets M4 to M7 and hold back
+15% there, and the trunk keeps its rules. top-route-25 is the first build
+with the trigger queue's SRAMs whose global routing ended: setup -161 ps
+at SS (TNS -16.6 ns) and hold -213 ps before the stage's repairs.
+Its setup repair read -363 ps on the global routes (TNS -34.2 ns over 653
+endpoints, the worst the hub's read data) and was still in its first pass
+after 27 minutes when the run was stopped at the end of this round, so
+detailed routing was not reached.
 
 Counter and mutants
 -------------------

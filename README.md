@@ -45,12 +45,16 @@ of setup at SS after the tree's repair (TNS -4.6 ns; the worst paths from
 the timestamp count to the west nodes' horizons and in the hub), against
 -454 ps on the placement before. Its global routing did not end: after
 each round of 29 iterations the router took the non-default rule off one
-trunk net and began again, and the stage was stopped after two hours. With
-the trunk's rules taken off beforehand the router ended after 27 minutes
-with an overflow of 2,614, all but 5 of it on M6 and M7, the layers that
-hold the clock nets that drive no register (top-groute-nondr-1, a probe).
-Global routing of the top has not ended on any build with the trigger
-queue's SRAMs.
+trunk net and began again, and the stage was stopped after two hours; the
+overflow lay on M6 and M7, to which the stage held the clock nets that
+drive no register (top-groute-nondr-1, a probe). With those nets on M4 to
+M7 and 15% of those layers held back instead of 20%, global routing of the
+same database ended with no overflow after 17 iterations, the first time
+with the trigger queue's SRAMs (top-route-25, commit ed565cc): setup
+-161 ps at SS (TNS -16.6 ns) before the stage's repairs. The stage's setup repair, which read -363 ps
+on the global routes (the hub's read data) over 653 endpoints, was still
+in its first pass after 27 minutes when the run was stopped, so detailed
+routing was not reached.
 The last top layout that finished is top-route-17 (commit 4b3547a,
 signoff-run-11), on the RTL before the trigger queue moved into SRAMs; its
 sign-off failures (top-signoff-16) stay in `signoff/pending`.
@@ -313,23 +317,17 @@ Open:
   the outline row wait for it. Flat timing, the Liberty check, the target
   checks, the port budgets, gate-level simulation and the layout picture of
   the top were not run on this RTL.
-- Global routing of the top with the trigger queue's SRAMs has not ended
-  in the flow. The stage runs 30 iterations with congestion allowed and
-  fails on any overflow left (`flow/ltm_top/groute_overflow.tcl`, seen
-  failing on a choked partition by `make check-groute-bad`). On earlier
-  placements it stopped on a router error, GRT-0228, at the spine pins of
-  A0 (top-route-20) or ran past 95 minutes (top-route-22). On top-place-16
-  (top-route-23) it took the non-default rule off `clock_centre_west`
-  after 29 iterations and off `clock_trunk` after 59, each time beginning
-  again, so the iteration count bounds a round, not the stage; it was
-  stopped after two hours. A probe with the 15 trunk nets' rules taken off
-  ended in 27 minutes with an overflow of 2,614 (M6 1,934, M7 675, M2 to
-  M4 5), so the signal layers are nearly clear and the clock nets held on
-  M6 and M7, with the M6 and M7 straps, are what is left
-  (top-groute-nondr-1). Letting those nets use M4 to M7 as well left 234,
-  in gcells of overflow 1 along the spine (top-groute-nondr-2); the stage
-  holds them on M6 and M7 since the trunk on M4 and M5 had made the slips
-  miss by 65.8 ps (top-route-7).
+- Global routing of the top with the trigger queue's SRAMs ends with no
+  overflow since the clock nets that drive no register may take M4 to M7
+  and 15% of M4 to M7 is held back (top-route-25). Held on M6 and M7 they
+  overflowed there (2,614 with the trunk's rules off, top-groute-nondr-1),
+  and with the rules the router took one trunk net's rule off after each
+  round of 29 iterations and began again (top-route-22, top-route-23), so
+  the stage's iteration count bounds a round, not the stage. The stage
+  held those nets on M6 and M7 because with M4 to M7 the router once laid
+  the trunk on M4 and M5 and the slips missed by 65.8 ps (top-route-7); the
+  trunk keeps its rule of four times the spacing on M2 to M5, but the
+  slips of a build with the new range have not been read.
 - The spine's placement: the column 1 and 2 merge nodes keep windows, and
   each window takes spine rows from the other units, which global
   placement then spreads. On top-place-16 the hub spread from x = 256 to
@@ -527,7 +525,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of f41cb46 with an empty HOME: 10 passed, 0 failed in 23.8 minutes, ci-check-f41cb46; the commits after it change documents and run records only) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of ed565cc with an empty HOME: 10 passed, 0 failed in 22.5 minutes, ci-check-ed565cc; the commits after it change documents and run records only) |
 | `make ci` | lint, model tests, the merge node's and the counters' unit benches, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
