@@ -2483,6 +2483,13 @@ Coverage of the reset cases
        their reset values beforehand and are read back at their reset values
        afterwards. Every lane reports ``STATUS`` hunting.
      - pass
+   * - ``core_rst_n`` alone while records wait behind a stalled sink
+     - ``reset_cross``: with ``rec_ready`` held low, two training writes on
+       each AUX line fill the merge chain and then the correlator's queue, and
+       the core reset comes while the sink still stalls. None of these records
+       is delivered, and a timestamp start soon after the reset finishes,
+       which it cannot while a record of the old time base waits in the merge.
+     - pass
    * - ``axi_rst_n`` alone in mid-traffic
      - ``resets``: during a read of lane B3, and once a write has reached
        lane B1 (the write stands, its answer is lost).

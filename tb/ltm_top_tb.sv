@@ -2045,8 +2045,33 @@ module ltm_top_tb;
     end
   endfunction
 
+  function automatic void corr_forget(int j);
+    cx_code.delete(j);
+    cx_data.delete(j);
+    cx_mask.delete(j);
+    cx_lo.delete(j);
+    cx_hi.delete(j);
+    cx_opt.delete(j);
+  endfunction
+
+  // A record made in a sink stall, before a core reset that comes while the sink still stalls, is inside the
+  // design when the reset clears it, because the sink has taken nothing since the stall began. Such a record
+  // is never delivered.
+  function automatic bit corr_cleared(int j);
+    foreach (dz_core_lo[i])
+      foreach (dz_stall_lo[k])
+        if (dz_core_lo[i] >= dz_stall_lo[k] && dz_core_lo[i] <= dz_stall_hi[k] && cx_lo[j] >= dz_stall_lo[k] &&
+            cx_hi[j] <= dz_core_lo[i])
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void corr_final_check();
     longint missing_allowed;
+    // neither require nor accept what a core reset cleared behind a stall
+    for (int j = cx_code.size() - 1; j >= 0; j--)
+      if (corr_cleared(j))
+        corr_forget(j);
     foreach (cd_rec[i]) begin
       logic [63:0] rec;
       int ep;
@@ -2062,14 +2087,8 @@ module ltm_top_tb;
           found = j;
       if (found < 0)
         fail($sformatf("correlator record %016h (%0.1f ns) not expected", rec, t));
-      else begin
-        cx_code.delete(found);
-        cx_data.delete(found);
-        cx_mask.delete(found);
-        cx_lo.delete(found);
-        cx_hi.delete(found);
-        cx_opt.delete(found);
-      end
+      else
+        corr_forget(found);
     end
     // records lost in the correlator's queue excuse as many missing ones
     missing_allowed = corr_lost_sum;
@@ -4862,6 +4881,45 @@ module ltm_top_tb;
     repeat (3000) @(negedge core_clk);
     if (ax_lost_sum[1] < 1)
       fail("bench: line B counted no record lost to the last core reset, so the sweep missed the write side");
+
+    // Core reset while correlator records wait behind a sink stall. Two training writes on each line, the
+    // first with the four lane settings as well, fill the merge chain, the west node's links and then the
+    // correlator's queue, and the reset must empty the queue. A record of the old time base left there would
+    // hold the timestamp start after the reset until the count passes its stamp, and the final check allows
+    // none of them to leave.
+    progress("core reset with correlator records queued behind a sink stall");
+    // reply timeout of 1 us, so that writes 1.6 us apart are both requests
+    top_write('h40, 32'h10);
+    stall_begin();
+    fork
+      begin
+        aux_send(0, '{8'h80, 8'h01, 8'h02, 8'h04, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, 401.0, 8, -1, 0);
+        #1600;
+        aux_send(0, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h10}, 401.0, 8, -1, 0);
+      end
+      begin
+        aux_send(1, '{8'h80, 8'h01, 8'h02, 8'h04, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00}, 401.0, 8, -1, 0);
+        #1600;
+        aux_send(1, '{8'h80, 8'h01, 8'h02, 8'h00, 8'h18}, 401.0, 8, -1, 0);
+      end
+    join
+    // wait out the 3 us that the bench allows for a write's record, so that every record is made before the reset
+    #3100;
+    core_reset_pulse(64);
+    stall_end();
+
+    // Line A's byte leaves before the timestamp start. Line B starts 4 us after it, so that its byte arrives
+    // about 2 us after the start has finished, stamped well below line A's byte.
+    fork
+      begin
+        #4000;
+        aux_send(1, '{8'hA5}, 401.0, 8, -1, 0);
+      end
+      begin
+        aux_send(0, '{8'h5A}, 401.0, 8, -1, 0);
+        timestamp_start(0);
+      end
+    join
   endtask
 
   // Watch the read data channel at the axi_clk edge that follows
