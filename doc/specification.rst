@@ -2442,7 +2442,8 @@ The top-level testbench's runs ``resets``, ``reset_min`` and ``reset_cross``
 check every reset case that this section specifies. The partition's own
 bench (``ltm_lane_tb``) checks the partition's ``rst_n`` as the top drives it.
 The table gives the run, selected by its ``+test=`` plusarg, and the result
-of the last run (the top's bench check at commit 09ca416).
+of the last run (the top's bench check bench-8 at commit 7fc06c9, and the
+partition's bench in lane-signoff-19).
 
 Checks made in every cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

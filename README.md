@@ -71,8 +71,8 @@ from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
 Rows that name a run of signoff-run-14 or signoff-run-15 measure the
 current RTL (the top's size at e5727fc and its floorplan at 4e5e7e8). Rows that name lane-signoff-19
 measure the partition of lane-route-16 (commit 5582065), whose layout
-inputs and RTL the current commit keeps, signed off at ec69c34. bench-7
-measured the top's bench, coverage and mutants at e5727fc, whose RTL and
+inputs and RTL the current commit keeps, signed off at ec69c34. bench-8
+measured the top's bench, coverage and mutants at 7fc06c9, whose RTL and
 bench the current commit keeps. Rows that name a run of signoff-run-11 measure the top
 of top-route-17 (commit 4b3547a), the last top layout that finished, on
 the RTL before the trigger queue moved into SRAMs. Every other row gives
@@ -95,9 +95,9 @@ rows were not measured again on the repaired build.
 | Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-19 |
 | Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-19 |
 | Mutants, partition | 85% and 70% | 93.3% and 85.0% by the bench alone, the check passes; coverage 98.8% of lines, 96.5% of branches | lane-signoff-19 |
-| Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-7 (e5727fc) |
-| Trigger latency | at most 11 cycles | 9 cycles | bench-7 |
-| AUX record ordering | at most 10 ns | 4.5 ns | bench-7 |
+| Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-8 (7fc06c9) |
+| Trigger latency | at most 11 cycles | 9 cycles | bench-8 |
+| AUX record ordering | at most 10 ns | 4.5 ns | bench-8 |
 | Top PHY slip from the pin, SS | 0 ps | -1.5 ps at a0 and -0.9 ps at a1, the other six met (+8.3 ps in release 1.2), pending | top-signoff-16 (4b3547a) |
 | Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
 | Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
@@ -106,7 +106,7 @@ rows were not measured again on the repaired build.
 | Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
 | Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
 | Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
-| Mutants, top | 85% and 70% | 28 of 30 and 19 of 20 caught or hung (3 equivalent left out), the check passes; survivors: a lock constant of `lane_block_lock`, a saturating counter's overflow value, the reset release count in `top_clocks`; coverage passes | bench-7 (e5727fc) |
+| Mutants, top | 85% and 70% | 28 of 30 and 19 of 20 caught or hung (3 equivalent left out), the check passes; survivors: a lock constant of `lane_block_lock`, a saturating counter's overflow value, the reset release count in `top_clocks`; coverage passes (99.3% of lines, 97.4% of branches) | bench-8 (7fc06c9) |
 | Top power, workload | | 263.4 mW | top-signoff-15 |
 | Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-16 (4e5e7e8) |
 | Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
@@ -126,6 +126,17 @@ rows were not measured again on the repaired build.
 
 Closed:
 
+- A core reset that came while the correlator's record queue held a
+  record: no bench run did this, so a correlator that kept its queue count
+  through the reset, and sent the stale entries after it, passed every
+  test. `reset_cross` now ends with a sink stall in which two training
+  writes on each AUX line fill the merge chain, the west node's input and
+  the correlator's output register and leave one record in its queue,
+  with a core reset in the stall. A timestamp start must then finish, and
+  no record of the stall may be delivered. With the queue count's reset
+  removed, the run fails with `TS_CTRL busy never fell` at cycle 245,332
+  (a scratch build of that one change, bench-8); the bench passes on the
+  RTL. The mutant is not in the sign-off command's draw.
 - A register or clock gate left without a clock by the tree builder: the
   top's tree stage now stops on any clock pin without a driven clock net
   (`make check-clock-pins-bad` plants one and sees it stop), and a clone
@@ -370,7 +381,7 @@ Open:
   three. Their stall figures (3 cycles without a releasable record, 5
   ready cycles without a transfer) are exact at those sizes; the chain of
   five nodes is not modelled.
-- Three mutants survive the top's bench (bench-7, function-3), and the
+- Three mutants survive the top's bench (bench-7 and bench-8, function-3), and the
   top's bench has no check for them. Bit 2 of `release_count` in
   `top_clocks` (line 81) is equivalent at the ports (a miter proved it).
   The reset value of `lock_acquired` in `lane_block_lock` (line 54, lane
@@ -400,9 +411,15 @@ Open:
   code 3 cycles later, gives the first two data blocks keys of neither
   taps' sequence before it catches up, which the interface allows before
   38 cycles after the write.
-- The top bench's runs take 53 s in all with the three merge scenarios
-  (bench-7), against the sign-off command's guidance of 40 s (a note, not a
+- The top bench's runs take 46 s in all (bench-8; 53 s in bench-7, on a
+  machine shared with both levels' layout runs), against the sign-off command's guidance of 40 s (a note, not a
   failure).
+- The `reset_cross` scenario of a core reset behind a sink stall puts one
+  record, not two, in the correlator's two-entry queue, because more
+  writes overflow the AUX FIFOs and the correlator then ignores the cut
+  transactions. It relies on the merge chain and the west node holding the
+  records ahead of it; the bench cannot see the queue, so with deeper
+  buffers the queue would stay empty and the run would still pass.
 - Records that the correlator has read and that an AUX reset then empties
   from the stream's path can still give correlator records; only drops in
   the AUX FIFOs and during a timestamp start are carried to it.
