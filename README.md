@@ -542,7 +542,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of ed565cc with an empty HOME: 10 passed, 0 failed in 22.5 minutes, ci-check-ed565cc; the commits after it change documents and run records only) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of d44772b with an empty HOME: 10 passed, 0 failed in 16.9 minutes, ci-check-d44772b; the commits after it change documents and run records only) |
 | `make ci` | lint, model tests, the merge node's and the counters' unit benches, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
