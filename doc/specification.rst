@@ -2486,8 +2486,9 @@ Coverage of the reset cases
      - pass
    * - ``core_rst_n`` alone while records wait behind a stalled sink
      - ``reset_cross``: with ``rec_ready`` held low, two training writes on
-       each AUX line fill the merge chain and then the correlator's queue, and
-       the core reset comes while the sink still stalls. None of these records
+       each AUX line fill the merge chain and leave a record in the
+       correlator's queue, and the core reset comes while the sink still
+       stalls. None of these records
        is delivered, and a timestamp start soon after the reset finishes,
        which it cannot while a record of the old time base waits in the merge.
      - pass
