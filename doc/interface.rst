@@ -269,7 +269,8 @@ All ports are on ``core_clk``.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, already synchronized by the top
+     - synchronous reset, active low, already synchronized by the top; low
+       for at least 2 ``core_clk`` cycles
    * - ``phy_data``, ``phy_valid``
      - in
      - 20, 1

@@ -2379,6 +2379,20 @@ The partitions see the reset for as long as the pin is low, only later.
    * - required, against 64 specified
      - 41
 
+Partition reset.
+The partition registers ``rst_n`` once, so its units see the reset for as
+many cycles as the port is low, one edge later.
+The registers with a reset take their reset values at the first edge of
+the registered reset, but the descrambler starts its table build in each reset cycle from
+the ``SCR_POLY`` value of that cycle, which is the reset taps only from the
+second reset cycle on.
+After a single reset cycle the table set installed at the next lock is
+built partly from the taps written before the reset, and every data block
+is descrambled wrongly until the next ``SCR_POLY`` write or a longer reset.
+The partition's ``rst_n`` must therefore be low for at least 2 ``core_clk``
+cycles (interface, section Lane partition ports); the top holds it low for
+the whole core reset, at least 64 cycles.
+
 AXI reset.
 Because the slave waits for the hub's busy and acknowledge, the AXI reset
 need not cover an access in the hub.
