@@ -11,7 +11,7 @@ LEVELS := ltm_lane ltm_top
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/kit_cells.sv
 
-.PHONY: all lint model model-test merge-unit counter-unit formal bench mutants early ci signoff flat check-targets \
+.PHONY: all lint model model-test merge-unit counter-unit formal formal-bad bench mutants early ci signoff flat check-targets \
 	check-targets-bad gate-sim gate-sim-bad bump-sources picture clean
 
 all: gds-ltm_lane views-ltm_lane gds-ltm_top
@@ -66,6 +66,20 @@ formal:
 	cd formal && sby -f -d ../build/formal/lane_timestamp lane_timestamp.sby
 	cd formal && sby -f -d ../build/formal/top_timestamp top_timestamp.sby
 	cd formal && sby -f -d ../build/formal/lane_trace_fifo lane_trace_fifo.sby
+	cd formal && sby -f -d ../build/formal/reg_hub_access reg_hub_access.sby
+
+# show that the hub's two-cycle proof fails on a hub that answers in DECODE
+HUB_BAD := build/formal/reg_hub_bad
+formal-bad:
+	@mkdir -p $(HUB_BAD)/rtl $(HUB_BAD)/formal
+	sed 's/end else if (state == TOP_ACCESS) begin/end else if (state == DECODE) begin/' rtl/reg_hub.sv > $(HUB_BAD)/rtl/reg_hub.sv
+	@cmp -s rtl/reg_hub.sv $(HUB_BAD)/rtl/reg_hub.sv && { echo "formal-bad: the planted change did not apply"; exit 1; } || true
+	cp formal/reg_hub_access.sby $(HUB_BAD)/formal/
+	@if cd $(HUB_BAD)/formal && sby -f -d run reg_hub_access.sby > ../sby.log 2>&1; then \
+		echo "formal-bad: the hub that answers in DECODE passed"; exit 1; fi
+	@grep -q "Assert failed in reg_hub_access_check" $(HUB_BAD)/sby.log \
+		|| { echo "formal-bad: the proof stopped without a failed assertion"; tail -5 $(HUB_BAD)/sby.log; exit 1; }
+	@echo "formal-bad: the hub that answers in DECODE was caught"
 
 # constraints and taps before routing
 early: build/ltm_lane/3_scan.odb build/ltm_top/1_synth.v

@@ -161,6 +161,33 @@ if {$mode eq "func"} {
     set_multicycle_path -setup -start 2 -from $output_enable -to $axi_handshake
     set_multicycle_path -hold -start 1 -from $output_enable -to $axi_handshake
 
+    # register hub, from an access's sampled fields to what the access loads
+    # The hub samples the address, write flag and data of an access only in
+    # IDLE, and loads its answer, the top registers and the partition
+    # broadcast only in LANE_ISSUE, LANE_WAIT or TOP_ACCESS, which come at
+    # least two states later, so these paths have two core_clk cycles. The
+    # proof is formal/reg_hub_access.sby.
+    set hub_access {}
+    set hub_loads {}
+    foreach cell [get_cells {u_hub/address_seen* u_hub/write_seen* u_hub/wdata_seen*}] {
+        if {[get_full_name $cell] in $registers} {
+            lappend hub_access $cell
+        }
+    }
+    foreach cell [get_cells {u_hub/rdata* u_hub/ts_high* u_hub/trig_enable* u_hub/trig_freeze* u_hub/trig_mask*
+            u_hub/aux_invert* u_hub/aux_timeout* u_hub/corr_write_cmd* u_hub/corr_read_cmd* u_hub/corr_lock_bit*
+            u_hub/corr_tps_addr* u_hub/corr_status_addr* u_hub/corr_class_map* u_hub/corr_window*
+            u_hub/reg_we* u_hub/reg_addr* u_hub/reg_wdata*}] {
+        if {[get_full_name $cell] in $registers} {
+            lappend hub_loads $cell
+        }
+    }
+    if {[llength $hub_access] != 51 || [llength $hub_loads] != 389} {
+        error "ltm_top.sdc: [llength $hub_access] hub access registers and [llength $hub_loads] loads"
+    }
+    set_multicycle_path -setup 2 -from $hub_access -to $hub_loads
+    set_multicycle_path -hold 1 -from $hub_access -to $hub_loads
+
     # scan ports, which carry no functional data
     # A scan input is read only while scan_en is high, which never happens in
     # functional operation: the testbench asserts scan_en low in every

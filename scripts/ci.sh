@@ -8,7 +8,7 @@ bash scripts/run_steps.sh ci-flow synth-ltm_top early > build/ci/flow_group.log 
 flow_pid=$!
 
 # run the function group here
-THREADS=8 bash scripts/run_steps.sh lint model-test merge-unit counter-unit formal bench mutants > build/ci/function_group.log 2>&1
+THREADS=8 bash scripts/run_steps.sh lint model-test merge-unit counter-unit formal formal-bad bench mutants > build/ci/function_group.log 2>&1
 function_status=$?
 cat build/ci/function_group.log | grep -v -E "^[0-9]+ passed, [0-9]+ failed$"
 
