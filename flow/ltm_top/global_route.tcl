@@ -4,9 +4,18 @@
 # margin again (570 hold buffers ending at u_lane_b1/phy_data[1] in the
 # first try of top-route-7, 816 in top-route-6).
 source flow/ltm_top/hold_repair.tcl
+
+# Bound the setup repair on the global routes. Unbounded, it was still in
+# its first pass over 653 endpoints after 27 minutes (top-route-25), and
+# paths that the clock's latency decides gain nothing from more moves.
+set top_groute_setup_iterations 500
 if {[info commands top_repair_timing_kit] eq ""} {
     rename repair_timing top_repair_timing_kit
     proc repair_timing {args} {
+        if {"-setup" in $args} {
+            puts "FLOW setup repair on the global routes, at most $::top_groute_setup_iterations iterations"
+            return [top_repair_timing_kit {*}$args -max_iterations $::top_groute_setup_iterations]
+        }
         if {"-hold" ni $args || [info exists ::top_in_hold_repair]} {
             return [top_repair_timing_kit {*}$args]
         }
