@@ -9,7 +9,7 @@ ltm_lane,excepted_endpoints,2
 ltm_lane,exceptions,2
 ltm_lane,hold_slack_ns,0.00971
 ltm_lane,period_ns,1
-ltm_lane,power_mw,30.8017
+ltm_lane,power_mw,30.8014
 ltm_lane,setup_slack_ns,0.022601
 ltm_lane,synth_cells,31807
 ltm_lane,timed_endpoints,20744
