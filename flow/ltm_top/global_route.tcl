@@ -43,9 +43,11 @@ set top_trunk_layers M4-M7
 # A fifth of M4 to M7 held back left the last 231 overflows in single
 # gcells along the spine, and 15% left 85 (58 on M4) in single gcells east
 # of the column 1 to 2 channel, where the hub, both AUX FIFOs and the
-# correlator meet (top-route-26), so 10% is held back. The level's setup is
-# read after this file, so the value is set where the layers are.
-set top_route_adjustments {M2 0.65 M3 0.5 M4-M7 0.10}
+# correlator meet (top-route-26). With 10% the first routing ended with no
+# overflow, but the routing after the repairs left 17 (M4 8, M6 8, M2 1,
+# top-route-29), so 8% is held back. The level's setup is read after this
+# file, so the value is set where the layers are.
+set top_route_adjustments {M2 0.65 M3 0.5 M4-M7 0.08}
 if {[info commands top_set_routing_layers_kit] eq ""} {
     rename set_routing_layers top_set_routing_layers_kit
     proc set_routing_layers {args} {
