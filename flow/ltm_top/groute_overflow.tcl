@@ -13,27 +13,10 @@
 # the rule of the trunk net clock_east_2 (top-route-22). The overflow is
 # read from the router's final congestion report, whose total line must be
 # found.
-#
-# The repairs after the first routing are not routed incrementally: after
-# 531 repair, 119 setup and 1,182 hold buffers, the incremental routing of
-# top-route-27 ran 25 minutes, dropped the rule of the trunk net
-# clock_east_2 and began again, where the first routing had ended with no
-# overflow in 5 minutes. The repairs time the nets that they do not touch
-# on the first routes, and the stage routes the whole layout again after
-# them, with the same iterations and the same overflow check.
 set top_groute_iterations 30
 if {[info commands top_global_route_kit] eq ""} {
     rename global_route top_global_route_kit
     proc global_route {args} {
-        if {"-start_incremental" in $args} {
-            puts "FLOW repairs timed on the global routes, without incremental routing"
-            return
-        }
-        if {"-end_incremental" in $args} {
-            set i [lsearch -exact $args -congestion_report_file]
-            return [global_route -congestion_iterations $::top_groute_iterations -congestion_report_file \
-                [lindex $args [expr {$i + 1}]]]
-        }
         set i [lsearch -exact $args -congestion_iterations]
         if {$i < 0} {
             return [top_global_route_kit {*}$args]
