@@ -12,13 +12,13 @@ partitions (`ltm_lane`, 24 SRAMs in all) and a top level (`ltm_top`) whose
 shared logic forms a spine between the two partition rows, with eight more
 SRAMs for the trigger queue at its east end.
 
-<img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the M8 and M9 power mesh over everything" width="640">
+<img src="doc/images/ltm_top_routed.png" alt="ltm_top routed: link A's partitions along the south edge, link B's mirrored along the north edge, the spine between them, the trigger queue's SRAMs at the east end, the M8 and M9 power mesh over everything" width="640">
 
 The top's picture is made by `make picture` (`scripts/gds_picture.py`)
-from the GDS of run top-route-17 (signoff-run-11), the last top layout that
-finished, on the RTL before the trigger queue moved into SRAMs.
-`doc/images/ltm_lane_routed.png` shows the partition of lane-route-14
-(signoff-run-12), whose layout lane-route-15 and lane-route-16 repeat.
+from the GDS of run top-route-31 (signoff-run-16), with the trigger
+queue's eight SRAMs in two columns at the east end.
+`doc/images/ltm_lane_routed.png` shows the partition of lane-route-17
+(signoff-run-16).
 
 The current commit is **not signed off**. Its RTL carries the repairs of
 release 1.2's defects, each with a bench scenario that fails on the old RTL
@@ -28,36 +28,20 @@ on the stamps that it can still deliver, so that a busy node no longer
 hides its inputs' bounds and two AUX lines with bytes pending at once no
 longer overflow the trigger queue (bench scenario `merge_aux_pair`).
 
-The partition is unchanged. Its build folder was emptied, and it was
-built again from 5582065 (lane-route-16) with the figures of lane-route-15
-and lane-route-14. Its sign-off on that layout, lane-signoff-19 at ec69c34
-(whose partition RTL and layout inputs the current commit keeps; its bench
-ran through the top with the merge node of 32d3a82), gives SIGNOFF PASS
-with 28 checks passed.
-
-The top on this RTL has no finished layout. Its die stays 543.024 x
-241.380 um (131,075 um2, inside the outline goal of 131,180 um2); the spine
-is now 32.40 um high, taken from the PHY margins, and the column 1 and 2
-merge nodes each keep a window (top-place-16, commit 4e5e7e8, the RTL of
-e5727fc). At placement every path inside the spine meets but the hub's
-read data (-76.7 ps). Its build top-route-23 (commit 9db43a6) read -94 ps
-of setup at SS after the tree's repair (TNS -4.6 ns; the worst paths from
-the timestamp count to the west nodes' horizons and in the hub), against
--454 ps on the placement before. Its global routing did not end: after
-each round of 29 iterations the router took the non-default rule off one
-trunk net and began again, and the stage was stopped after two hours; the
-overflow lay on M6 and M7, to which the stage held the clock nets that
-drive no register (top-groute-nondr-1, a probe). With those nets on M4 to
-M7 and 15% of those layers held back instead of 20%, global routing of the
-same database ended with no overflow after 17 iterations, the first time
-with the trigger queue's SRAMs (top-route-25, commit ed565cc): setup
--161 ps at SS (TNS -16.6 ns) before the stage's repairs. The stage's setup repair, which read -363 ps
-on the global routes (the hub's read data) over 653 endpoints, was still
-in its first pass after 27 minutes when the run was stopped, so detailed
-routing was not reached.
-The last top layout that finished is top-route-17 (commit 4b3547a,
-signoff-run-11), on the RTL before the trigger queue moved into SRAMs; its
-sign-off failures (top-signoff-16) stay in `signoff/pending`.
+Both levels were built again on this RTL from an empty build folder in
+signoff-run-16 (`runs/signoff-run-16.rst`). The partition (lane-route-17,
+the layout inputs of lane-route-16) gives SIGNOFF PASS in lane-signoff-20
+with 28 checks passed. The top was laid out to the end for the first time
+with the trigger queue's SRAMs: top-route-31, routed with no violations and
+taken through the routed hold ECO, the threshold-voltage swap and its GDS
+(commit 91e7529). Its die is 543.024 x 241.380 um (131,075 um2, inside the
+outline goal of 131,180 um2). Its sign-off, top-signoff-17, gives SIGNOFF
+FAIL: setup at SS misses by 117.7 ps at the AUX line inputs and by 41.9 ps
+at the slips, hold at FF by 7.8 ps (12.6 ps in shift mode), the aux_clk
+tree's upper net reaches 0.62 ns of slew, port skew at FF is 51.2 ps, and
+the static IR drop is 3.50%. Each is a row of `signoff/pending` with its
+cause, and the table below gives the figures. The rtl and routing items
+that top-signoff-16 failed on pass, and their rows were removed.
 
 Release 1.2 (tag `v1.2`, commit 29134c2) remains the last signed-off
 release, on the RTL before the repairs. Figures in the table below name
@@ -68,51 +52,52 @@ their run; those marked 1.2 were measured on the release 1.2 layouts
 
 Each figure names the run that measured it and the commit it was built
 from; `runs/runs.csv` lists every run, and `runs/` holds a record of each.
-Rows that name a run of signoff-run-14 or signoff-run-15 measure the
-current RTL (the top's size at e5727fc and its floorplan at 4e5e7e8). Rows that name lane-signoff-19
-measure the partition of lane-route-16 (commit 5582065), whose layout
-inputs and RTL the current commit keeps, signed off at ec69c34. bench-8
+Rows that name top-signoff-17 measure the top of top-route-31 (commit
+91e7529), built on the current RTL in signoff-run-16; rows that name
+lane-signoff-20 measure the partition of lane-route-17 (commit 131a902,
+the partition RTL and layout inputs of the current commit). bench-8
 measured the top's bench, coverage and mutants at 7fc06c9, whose RTL and
-bench the current commit keeps. Rows that name a run of signoff-run-11 measure the top
-of top-route-17 (commit 4b3547a), the last top layout that finished, on
-the RTL before the trigger queue moved into SRAMs. Every other row gives
-release 1.2, built in signoff-run-8 (`runs/signoff-run-8.rst`): the
-partition of lane-route-11 (commit ad4be05), signed off in
-lane-signoff-14, and the top of top-route-15 (commit 4c59f69), signed off
-as top-route-14 in top-signoff-15 and timed flat in flat-reports-8. Those
-rows were not measured again on the repaired build.
+bench the current commit keeps. Rows that name a run of signoff-run-11
+measure the top of top-route-17 (commit 4b3547a), on the RTL before the
+trigger queue moved into SRAMs. Every other row gives release 1.2, built in
+signoff-run-8 (`runs/signoff-run-8.rst`): the partition of lane-route-11
+(commit ad4be05), signed off in lane-signoff-14, and the top of top-route-15
+(commit 4c59f69), signed off as top-route-14 in top-signoff-15 and timed
+flat in flat-reports-8. Those rows were not measured again on the repaired
+build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup slack, SS | 0 ps | +22.6 ps worst | lane-signoff-19 (ec69c34, lane-route-16) |
-| Partition hold slack | 0 ps | +9.7 ps worst, at FF | lane-signoff-19 |
-| Partition port skew, core_clk, SS | 50 ps | 13.9 ps (PHY flops listed as clocked apart) | lane-signoff-19 |
-| Partition clock-pin slew | 60 ps at TT | 43.4 ps worst | lane-signoff-19 |
+| Partition setup slack, SS | 0 ps | +22.6 ps worst | lane-signoff-20 (131a902, lane-route-17) |
+| Partition hold slack | 0 ps | +9.7 ps worst, at FF | lane-signoff-20 |
+| Partition port skew, core_clk, SS | 50 ps | 13.9 ps (PHY flops listed as clocked apart) | lane-signoff-20 |
+| Partition clock-pin slew | 60 ps at TT | 43.4 ps worst | lane-signoff-20 |
 | Partition clock latency, mean at SS | | 228.0 ps | lane-signoff-14 |
-| Partition static IR drop | 1.0% | 0.39% worst | lane-signoff-19 |
-| Partition power, workload | | 30.8 mW | lane-signoff-19 |
-| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-signoff-19 (lane-route-16) |
-| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-19 |
-| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-19 |
-| Mutants, partition | 85% and 70% | 93.3% and 85.0% by the bench alone, the check passes; coverage 98.8% of lines, 96.5% of branches | lane-signoff-19 |
+| Partition static IR drop | 1.0% | 0.39% worst | lane-signoff-20 |
+| Partition power, workload | | 30.8 mW | lane-signoff-20 |
+| Partition outline | at most 11,870 um2 | 11,585 um2 at 53% | lane-signoff-20 (lane-route-17) |
+| Partition DRC, LVS, equivalence, rtl, crossings, gate-level simulation | clean | pass (DRC on 36 of 132 windows) | lane-signoff-20 |
+| Partition cells | planned about 31,500 | 31,807 synthesized | lane-signoff-20 |
+| Mutants, partition | 85% and 70% | 93.3% and 85.0% by the bench alone, the check passes; coverage 98.8% of lines, 96.5% of branches | lane-signoff-20 |
 | Merged stream | at least 990 records per 1,000 cycles | 1,000 in every window, also across AUX bytes with every lane loaded (`merge_aux`) | bench-8 (7fc06c9) |
 | Trigger latency | at most 11 cycles | 9 cycles | bench-8 |
 | AUX record ordering | at most 10 ns | 4.5 ns | bench-8 |
-| Top PHY slip from the pin, SS | 0 ps | -1.5 ps at a0 and -0.9 ps at a1, the other six met (+8.3 ps in release 1.2), pending | top-signoff-16 (4b3547a) |
-| Top other setup, SS | 0 ps | +12.9 ps worst, on `rec_ready` into `u_stream` (+2.9 ps on top-route-14 before the swap); every other path met in both modes at SS, TT and FF | top-release-3 (4c59f69); top-signoff-15 |
-| Top data slew, SS | 320 ps | 268 ps worst | top-release-3 |
-| Top hold | 0 ps | +2.3 ps at FF (a PHY input) in func, +8.2 ps in shift | top-signoff-15 |
-| Top clock-pin slew | 60 ps at TT | 65.7 ps at five correlator flops, pending (49.3 ps in release 1.2) | top-signoff-16 |
-| Top static IR drop | 2.0% | 1.85% VDD, 1.73% VSS, each partition drawing its 31.6 mW | top-signoff-15 |
-| Top DRC | clean | pass on 240 of 1,200 windows, 258 rules | top-signoff-15 |
-| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, electrical, levels | clean | pass | top-signoff-15 |
+| Top PHY slip from the pin, SS | 0 ps | -41.9 ps worst, all eight slips miss (-1.5 ps on top-route-17, +8.3 ps in release 1.2), pending | top-signoff-17 (91e7529, top-route-31) |
+| Top other setup, SS | 0 ps | -117.7 ps at the AUX line inputs and -109.1 ps at the correlator's drop counter, 49 endpoints in all (2.07 ns), pending; shift mode and TT and FF met | top-signoff-17 |
+| Top data slew, SS | 320 ps | 622 ps at 20 pins of the aux_clk tree, pending (268 ps in release 1.2) | top-signoff-17 |
+| Top hold | 0 ps | -7.8 ps at FF in func (12 endpoints), -12.6 ps in shift (31 endpoints, the AXI write data), pending | top-signoff-17 |
+| Top clock-pin slew | 60 ps at TT | 614 ps at `u_aux_decoder_b/busy`, 162 of 8,047 pins over, pending (49.3 ps in release 1.2) | top-signoff-17 |
+| Top port skew, core_clk | 50 ps | 51.2 ps at FF at `u_stream/rec_data`, pending | top-signoff-17 |
+| Top static IR drop | 2.0% | 3.50% VDD, 3.28% VSS, at the PHY inputs' hold buffers in the margins, pending (1.85% in release 1.2) | top-signoff-17 |
+| Top DRC | clean | pass on 275 of 1,375 windows | top-signoff-17 |
+| Top routing, parasitics, constraints, exceptions, placement, bench, LVS, equivalence, rtl, crossings, gate-level simulation, power, levels | clean | pass; routing and rtl fail only on the three stale rows of top-signoff-16, since removed | top-signoff-17 |
 | Mutants, top | 85% and 70% | 28 of 30 and 19 of 20 caught or hung (3 equivalent left out), the check passes; survivors: a lock constant of `lane_block_lock`, a saturating counter's overflow value, the reset release count in `top_clocks`; coverage passes (99.3% of lines, 97.4% of branches) | bench-8 (7fc06c9) |
-| Top power, workload | | 263.4 mW | top-signoff-15 |
-| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um) at the floorplan; no routed layout judged yet, pending | top-place-16 (4e5e7e8) |
-| Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | signoff --only size at 89c0957 (RTL of e5727fc) |
-| Top detailed routing | | 0 violations; sign-off's routing check finds one M3 corner spacing after the routed ECO, pending | top-route-17, top-signoff-16 |
-| Flat timing, func, PHY from the pin | 0 ps | setup +3.1 ps at SS on the slips (-4.3 ps on `rec_ready` in flat-reports-8, +5.6 ps now), +96 ps at FF; hold +19 ps at SS and +2 ps at FF | flat-reports-9 (top-route-15) |
-| Flat timing, shift | 0 ps | setup +756 ps at SS and +879 ps at FF; hold +35 ps at SS and +11 ps at FF | flat-reports-9 |
+| Top power, workload | | 321.5 mW | top-signoff-17 |
+| Top outline | at most 131,180 um2 | 131,075 um2 (543.024 x 241.380 um), the goal passes on the routed layout | top-signoff-17 |
+| Top cells | at most 42,000 counted by sign-off | 41,710 without buffers and ties (45,921 synthesized); the size check passes | top-signoff-17 |
+| Top detailed routing | | 0 violations after detailed routing and after the routed ECO's full routing, 709,384 um of wire | top-route-31 |
+| Flat timing, func, PHY from the pin | 0 ps | setup -118 ps at SS (37 endpoints; the slips -47 ps, the PHY inputs -5 ps, partitions a1 and b1 -4 and -5 ps inside), +44 ps at FF; hold +16 ps at SS and -8 ps at FF (35 endpoints; the PHY inputs +3 ps), pending with the sign-off's rows | flat-reports-10 (top-route-31) |
+| Flat timing, shift | 0 ps | setup +538 ps at SS and +732 ps at FF; hold +37 ps at SS and +3 ps at FF | flat-reports-10 |
 | Insertion to any core_clk flop, SS | 595 ps | 420.8 ps | flat-reports-8 (`make check-targets`) |
 | Insertion through the divider, SS | 714 ps | 445.7 ps | flat-reports-8 |
 | Skew across partitions, SS | 100 ps | 65.4 ps | flat-reports-8 |
@@ -126,6 +111,23 @@ rows were not measured again on the repaired build.
 
 Closed:
 
+- The top on the current RTL laid out to its GDS (top-route-31): detailed
+  routing with no violations, the routed hold ECO and the
+  threshold-voltage swap, on a die of 131,075 um2, inside the outline goal.
+  Its global routing ends with no overflow with 8% of M4 to M7 held back,
+  and its repairs are routed incrementally; routed again from scratch after
+  them, the PHY input hold repair stopped after one buffer and fast-corner
+  hold read -19 ps after the stage (top-route-29, top-route-30).
+- The hub's read data (-76.7 ps at placement on top-place-16, -363 ps on
+  the global routes of top-route-25): the hub samples an access only in
+  `IDLE` and loads its answer, registers and broadcast at least two states
+  later, so those paths have two cycles in the constraints, with an SBY
+  proof by induction (`formal/reg_hub_access.sby`, in `make ci`) that
+  `make formal-bad` sees fail on a hub that answers in `DECODE`.
+- The partition's `rst_n` has a minimum low time of 2 cycles in the
+  interface: a one-cycle reset left the descrambler's tables built partly
+  from the taps written before it (specification, section Minimum reset
+  lengths).
 - A core reset that came while the correlator's record queue held a
   record: no bench run did this, so a correlator that kept its queue count
   through the reset, and sent the stale entries after it, passed every
@@ -184,9 +186,9 @@ Closed:
     queues 2,048 records in a trace FIFO of eight SRAMs, with the FIFO's
     loss rule (`trigger_aux` in the top's bench: 481 of 13,184 lost
     before, none after).
-- The partition on the current RTL is signed off: lane-signoff-19 gives
-  SIGNOFF PASS (28 passed) on lane-route-16, built again from an empty
-  folder in signoff-run-14, as lane-signoff-18 did on lane-route-15.
+- The partition on the current RTL is signed off: lane-signoff-20 gives
+  SIGNOFF PASS (28 passed) on lane-route-17, built again from an empty
+  folder in signoff-run-16, as lane-signoff-19 did on lane-route-16.
 
 - The partition's slip flop clock-pin slew (91.2 ps at TT in
   lane-signoff-15, 8.1 ps in lane-signoff-16): with the flop's clock pin
@@ -319,45 +321,58 @@ Closed:
 
 Open:
 
-- The top on the current RTL is not laid out to the end and not signed
-  off (see above). No routed top has the trigger queue's SRAMs, the merge
-  nodes' bound, the SLVT slip port buffers and gates, or the RTL changes
-  for the rtl check of top-signoff-16. The pending rows of top-signoff-16
-  (the rtl check's `s_axi_awready` and 242 registers, the slips of a0 and
-  a1, five correlator clock pins at 65.7 ps, one M3 corner spacing) and
-  the outline row wait for it. Flat timing, the Liberty check, the target
-  checks, the port budgets, gate-level simulation and the layout picture of
-  the top were not run on this RTL.
-- Global routing of the top with the trigger queue's SRAMs ends with no
-  overflow since the clock nets that drive no register may take M4 to M7
-  and 15% of M4 to M7 is held back (top-route-25). Held on M6 and M7 they
-  overflowed there (2,614 with the trunk's rules off, top-groute-nondr-1),
-  and with the rules the router took one trunk net's rule off after each
-  round of 29 iterations and began again (top-route-22, top-route-23), so
-  the stage's iteration count bounds a round, not the stage. The stage
-  held those nets on M6 and M7 because with M4 to M7 the router once laid
-  the trunk on M4 and M5 and the slips missed by 65.8 ps (top-route-7); the
-  trunk keeps its rule of four times the spacing on M2 to M5, but the
-  slips of a build with the new range have not been read.
-- The spine's placement: the column 1 and 2 merge nodes keep windows, and
-  each window takes spine rows from the other units, which global
-  placement then spreads. On top-place-16 the hub spread from x = 256 to
-  511 um and its read data missed by 76.7 ps at placement, and the AUX B
-  FIFO and the correlator each spread over more than 350 um. A trial with a
-  window for the hub as well (top-place-17, not kept) met the hub but
-  crossed the spine with 1,272 nets at x = 312 um again and read -418 ps
-  after the tree's repair (top-route-24).
+- The top on the current RTL is laid out (top-route-31) but not signed
+  off: top-signoff-17 fails on the items above, each a row of
+  `signoff/pending` with its cause. The stale rows of top-signoff-16 (the
+  rtl check's two rows and the M3 corner spacing) fail as rows that
+  nothing fails under and were removed; the sign-off was not run again
+  after that. FLATSTATUS
+- The AUX decoders lie east of x = 300 um on top-place-20, far from their
+  pins on the west edge. The aux_clk pin has no buffer and drives its
+  tree's root buffers 260 um away (217 ps at the pin's net), the AUX
+  registers' mean clock arrival is about 600 ps, and the AUX line inputs,
+  whose budget counts from that arrival, miss by 117.7 ps. One upper net of
+  that tree reaches `u_aux_decoder_b/busy` in the south PHY margin at
+  0.62 ns of slew. A window for the decoders at the west end
+  (top-place-21) met those inputs after the tree, but its global routing
+  dropped a trunk rule after 30 iterations and began again (top-route-28),
+  so it was stopped.
+- Global routing of the top ends with no overflow with 8% of M4 to M7
+  held back and the clock nets that drive no register on M4 to M7
+  (top-route-31): 15% left 85 overflows and 10% left 17 after the repairs.
+  With the trunk's rules kept, a routing that does not converge drops one
+  trunk net's rule after each round of 30 iterations and begins again
+  (top-route-22, top-route-23, top-route-27, top-route-28), so the stage's
+  iteration count bounds a round, not the stage. The setup repair at this
+  stage stops after 500 iterations. With M4 to M7 for those nets the slips
+  miss the pin window by 41.9 ps at SS (top-signoff-17), as they did by
+  65.8 ps when the router laid the trunk on M4 and M5 (top-route-7); the
+  trunk's layers on top-route-31 were not read.
+- The spine's placement spreads units along it: on top-place-20 the
+  correlator's drop counter misses by 66.4 ps at placement and by 109.1 ps
+  at sign-off. The hub's read and write paths are two-cycle paths with a
+  proof (`formal/reg_hub_access.sby`), so the hub's spread (x = 256 to
+  511 um on top-place-16, -76.7 ps) no longer decides them. A window for
+  the timestamp unit (top-place-19) spread the AUX A FIFO to -545 ps, and
+  one for the hub (top-place-17) crossed the spine with 1,272 nets at
+  x = 312 um.
 - The timestamp unit sits at the east end, and its count reaches the west
   node and the column 0 node, 450 um away, in one cycle: -133 ps after the
-  hold stages of top-route-23 (a probe with placement parasitics).
+  hold stages of top-route-23, -19.9 ps after the tree's repair of
+  top-route-26 (probes with placement parasitics); top-signoff-17 does not
+  list it among its worst paths.
 - The tree builder clones clock gates whose registers lie far apart. Its
   clones of two gates had no clock (top-route-21, top-route-23); each now
   takes its original's clock net right after the builder, and the tree
   stage stops on any register or gate without a driven clock net. The
-  clones' outputs get no tree of their own: one drives 38 registers over
-  154 um at an estimated 259 ps, and 45 leaf nets stay over 52 ps at SS
-  after the leaf repair (top-route-23), against the sign-off limit of
-  60 ps at TT.
+  clones' outputs get no tree of their own, and 52 leaf nets stayed over
+  52 ps at SS after the leaf repair of top-route-26; top-signoff-17 finds
+  162 clock pins over 60 ps at TT.
+- Hold at FF misses by 7.8 ps at 12 endpoints in functional mode and by
+  12.6 ps at 31 in shift mode (the AXI write data inputs), port skew at FF
+  is 51.2 ps against 50 ps at `u_stream/rec_data`, and the static IR drop
+  is 3.50% on VDD and 3.28% on VSS against 2%, at hold buffers of the PHY
+  inputs in the margins below and above the partitions (top-signoff-17).
 - The top's size has 290 cells to spare: 41,710 cells without buffers and
   ties against the limit of 42,000 (45,921 synthesized at e5727fc); the
   bound's first two-stage form gave 42,233 and failed it.
@@ -542,7 +557,7 @@ Debian's `rumur` is installed by `make model` when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of d44772b with an empty HOME: 10 passed, 0 failed in 16.9 minutes, ci-check-d44772b; the commits after it change documents and run records only) |
+| `bash .ci/run` | the test command: `make ci` after installing what it needs (run here from a clean clone of bb64c81 with an empty HOME: 11 passed, 0 failed in 14.9 minutes, ci-check-bb64c81; the commits after it change the top's global routing stage, which CI does not run, documents and run records) |
 | `make ci` | lint, model tests, the merge node's and the counters' unit benches, SBY proofs, bench, coverage and mutants at both levels, the partition's flow through scan stitching with its checks, the top's synthesis, and `signoff run --early` at both levels |
 | `make gds-ltm_lane views-ltm_lane gds-ltm_top` | both levels to GDS, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, flat timing, the target checks and the gate-level simulations, each reported |
@@ -551,6 +566,7 @@ Debian's `rumur` is installed by `make model` when missing.
 | `make liberty-check`, `make liberty-check-bad` | the partition's Liberty against flat timing, and its planted failures |
 | `make flat`, `make check-targets` | flat timing of the top with its eight partitions, and the targets that sign-off does not measure |
 | `make gate-sim`, `make gate-sim-bad` | scan shift and four-state reset simulations of the final netlists, and their planted failures |
+| `make formal-bad` | the hub's two-cycle proof on a planted hub that answers one state early, which must fail (also in `make ci`) |
 | `make model` | the Murphi models, outside CI |
 | `make merge-unit` | the merge node's unit bench of its horizon and bound rules, at a column node and at the west node (also in `make ci`) |
 | `make counter-unit` | the saturating counters of the partition run through their top against a model in Verilator (also in `make ci`) |
@@ -597,7 +613,7 @@ swap, added after that run, takes about two minutes.
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated vectors and planted bad inputs |
 | `tests/gate/` | gate-level scan and reset testbenches |
 | `model/murphi/` | protocol models |
-| `formal/` | SBY proofs of the timestamp warm-up and wrap rule, and of the trace FIFO's level flags and pair reads |
+| `formal/` | SBY proofs of the timestamp warm-up and wrap rule, of the trace FIFO's level flags and pair reads, and of the hub's two-cycle paths |
 | `constraints/`, `flow/` | SDC by mode and the Tcl flow with its per-level setup, floorplan, clock and ECO files |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs, sign-off figures and a record of each run that decided something |
