@@ -98,12 +98,12 @@ build.
 | Top detailed routing | | 0 violations after detailed routing and after the routed ECO's full routing, 709,384 um of wire | top-route-31 |
 | Flat timing, func, PHY from the pin | 0 ps | setup -118 ps at SS (37 endpoints; the slips -47 ps, the PHY inputs -5 ps, partitions a1 and b1 -4 and -5 ps inside), +44 ps at FF; hold +16 ps at SS and -8 ps at FF (35 endpoints; the PHY inputs +3 ps), pending with the sign-off's rows | flat-reports-10 (top-route-31) |
 | Flat timing, shift | 0 ps | setup +538 ps at SS and +732 ps at FF; hold +37 ps at SS and +3 ps at FF | flat-reports-10 |
-| Insertion to any core_clk flop, SS | 595 ps | 420.8 ps | flat-reports-8 (`make check-targets`) |
-| Insertion through the divider, SS | 714 ps | 445.7 ps | flat-reports-8 |
-| Skew across partitions, SS | 100 ps | 65.4 ps | flat-reports-8 |
-| PHY flops from the top's clock pin, SS | 250 ps in the target check | 231.8 ps | flat-reports-8 |
-| Liberty of the partition against flat timing | within 15 ps | passes at SS and FF (largest difference 10.0 ps) | flat-reports-9 (`make liberty-check`) |
-| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.3% flat, 52.6% | flat-reports-8 |
+| Insertion to any core_clk flop, SS | 595 ps | 585.4 ps | flat-reports-10 (`make check-targets`) |
+| Insertion through the divider, SS | 714 ps | 752.8 ps, a miss (445.7 ps in release 1.2) | flat-reports-10 |
+| Skew across partitions, SS | 100 ps | 206.2 ps, a miss (65.4 ps in release 1.2) | flat-reports-10 |
+| PHY flops from the top's clock pin, SS | 250 ps in the target check | 278.9 ps, a miss (231.8 ps in release 1.2) | flat-reports-10 |
+| Liberty of the partition against flat timing | within 15 ps | passes at SS and FF, 352 figures each (largest difference 10.6 ps) | flat-reports-10 (`make liberty-check`) |
+| Channels, SRAMs, SLVT share, utilization | 12 um, 24, 32%, 53% | 8.21 um, 24, 0.9% flat, 52.9% | flat-reports-10 |
 | Scan chains | every chain shifts | 10 of 10 at the top, 2 of 2 in the partition | release-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
 | Four-state reset from power-on | no control output unknown | passes from power-on and 16 cycles after it on the final netlists | release-3 (`make gate-sim`, planted failures caught by `make gate-sim-bad`) |
 
@@ -324,9 +324,15 @@ Open:
 - The top on the current RTL is laid out (top-route-31) but not signed
   off: top-signoff-17 fails on the items above, each a row of
   `signoff/pending` with its cause. The stale rows of top-signoff-16 (the
-  rtl check's two rows and the M3 corner spacing) fail as rows that
-  nothing fails under and were removed; the sign-off was not run again
-  after that. FLATSTATUS
+  rtl check's two rows, the M3 corner spacing and the outline goal, which
+  the routed die passes) fail as rows that nothing fails under and were
+  removed; the sign-off was not run again after that. Flat timing misses
+  as the sign-off does (flat-reports-10), and the target checks miss three
+  targets: the insertion through the clock divider (752.8 ps against
+  714 ps), the skew across partitions (206.2 ps against 100 ps) and the PHY
+  flops' clock from the pin (278.9 ps against 250 ps). The Liberty check,
+  the views and the gate-level simulations pass. The port budgets and the
+  integration notes' clock arrivals were not derived again on this build.
 - The AUX decoders lie east of x = 300 um on top-place-20, far from their
   pins on the west edge. The aux_clk pin has no buffer and drives its
   tree's root buffers 260 um away (217 ps at the pin's net), the AUX
@@ -621,8 +627,7 @@ swap, added after that run, takes about two minutes.
 
 ## Hand-off views
 
-`make views` (run views-13: lane-route-11 and top-route-15, in the clone of
-signoff-run-8 after the top's threshold-voltage swap)
+`make views` (run views-14: lane-route-17 and top-route-31, in signoff-run-16)
 writes the views of both levels from their final routed
 databases (`build/<level>/6_final.*`) into `build/views/<level>/`, and
 `make signoff` builds them beside the top's sign-off.
@@ -636,13 +641,13 @@ timed by their own Liberty, for the chip that instantiates it.
 
 | View | Files in `build/views/<level>/` | How it is made | Built by |
 |---|---|---|---|
-| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-13 |
-| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-13 |
-| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-13 |
-| Early timing, partition only, **estimate** | `ltm_lane_slow_early.lib`, `ltm_lane_typical_early.lib`, `ltm_lane_fast_early.lib` | the corner's view with each clock-to-output table lowered by the late minus the early arrival of its output, read as the minimum view | views-13 |
-| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-13 |
-| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-13 |
-| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-13 |
+| Layout | `<level>.gds` | the final stage's GDS; the SRAMs have no layout in the kit and stay empty cells | views-14 |
+| Abstract | `<level>.lef` | `write_abstract_lef -bloat_occupied_layers` on the routed database | views-14 |
+| Timing, **estimate** | `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | `write_timing_model` in functional mode, from the SDC without the port driver, over the corner's own parasitics | views-14 |
+| Early timing, partition only, **estimate** | `ltm_lane_slow_early.lib`, `ltm_lane_typical_early.lib`, `ltm_lane_fast_early.lib` | the corner's view with each clock-to-output table lowered by the late minus the early arrival of its output, read as the minimum view | views-14 |
+| Netlist | `<level>.v` | the final stage's netlist, without fillers and tap cells | views-14 |
+| Parasitics | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | OpenROAD extraction in each corner's session; ASAP7 has one set of extraction rules, so the three files hold the same values, which are those that sign-off extracts | views-14 |
+| Constraints | `<level>_func.sdc`, `<level>_shift.sdc` | `write_sdc` after the level's SDC is read over the slow corner's parasitics, with every value and reference pin resolved, in ps and fF | views-14 |
 
 Every Liberty view is an estimate, because the SRAMs inside the partition
 have a typical view only, which is derated by 10% at every corner.
