@@ -637,6 +637,12 @@ Register access
 The AXI slave raises a request to the hub only while the hub's busy and
 acknowledge are both low, so an answer is never paired with the wrong
 request.
+The hub samples an access's address, write flag and data only in its idle
+state, and loads its answer, the top registers and the partition broadcast
+no earlier than two states later.
+Those paths therefore have two ``core_clk`` cycles in the constraints, and
+``formal/reg_hub_access.sby`` proves that no load follows a sample by one
+cycle.
 
 .. list-table:: Register access as built (``core_clk`` cycles after the AXI handshake)
    :header-rows: 1
