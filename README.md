@@ -588,6 +588,13 @@ In signoff-run-15 the top took 28 minutes to detailed placement at 6
 threads beside CI, and 34 minutes from there through the tree, its repair
 and the hold stages at 8 threads (top-route-23), whose global routing was
 stopped after two hours.
+In signoff-run-16, from an empty build folder, the partition took 26
+minutes to its GDS and 31 to its views at 8 threads and its sign-off 25
+minutes at 4; the top took 10 minutes to detailed placement at 4 threads,
+12 through the tree and its repair and 9 through the hold stages at 8,
+about 20 for global routing and its repairs at 4, 32 for detailed routing,
+40 for the routed ECO and 10 for the swap, the final stage and the GDS at
+8, and its sign-off 41 minutes at 9 threads.
 Build results go to `build/`, which can be a link to a cache folder.
 In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
 uninterrupted, 2 h 59 min in all) the partition took 765 s to its clock
