@@ -593,7 +593,7 @@ minutes to its GDS and 31 to its views at 8 threads and its sign-off 25
 minutes at 4; the top took 10 minutes to detailed placement at 4 threads,
 12 through the tree and its repair and 9 through the hold stages at 8,
 about 20 for global routing and its repairs at 4, 32 for detailed routing,
-40 for the routed ECO and 10 for the swap, the final stage and the GDS at
+40 for the routed ECO and 3 for the swap, the final stage and the GDS at
 8, and its sign-off 41 minutes at 9 threads.
 Build results go to `build/`, which can be a link to a cache folder.
 In signoff-run-3 (`make signoff` from a clean checkout of commit bb969b7,
