@@ -174,7 +174,12 @@ nothing fails any more (the rtl check's ``s_axi_awready`` and registers,
 the M3 corner spacing, the outline goal, which the routed die passes at
 131,075 um2). Those rows were removed from ``signoff/pending``, and every
 failing item has a row of its own with its cause; the sign-off was not run
-again after that. Power is 321.5 mW (263.4 mW in release 1.2), the size
+again in full after that. A run of the affected checks with the new list
+(``--only lock,rtl,routing,goals,parasitics,electrical,slack,clocks``)
+passes rtl and routing and shows slack, clocks and electrical as open,
+every failure under a row; its goals check stops with an error because
+an ``--only`` run measures no bench or die figure, and ir was not run
+again. Power is 321.5 mW (263.4 mW in release 1.2), the size
 check passes, and the bench, coverage and mutants pass as in bench-8.
 ``--record`` wrote the figures into ``runs/signoff.csv``; that change was
 not kept, so the file still holds the figures of the last signed-off

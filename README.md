@@ -326,7 +326,9 @@ Open:
   `signoff/pending` with its cause. The stale rows of top-signoff-16 (the
   rtl check's two rows, the M3 corner spacing and the outline goal, which
   the routed die passes) fail as rows that nothing fails under and were
-  removed; the sign-off was not run again after that. Flat timing misses
+  removed. A run of the affected checks with the new list passes rtl and
+  routing and shows slack, clocks and electrical as open
+  (top-signoff-17-rows); the full sign-off was not run again. Flat timing misses
   as the sign-off does (flat-reports-10), and the target checks miss three
   targets: the insertion through the clock divider (752.8 ps against
   714 ps), the skew across partitions (206.2 ps against 100 ps) and the PHY
