@@ -134,6 +134,12 @@ stopped (top-route-28).
 Top layout (top-route-31)
 -------------------------
 
+The global routing stage of top-route-31 ran at four threads outside make,
+in a second checkout at 91e7529, and its database was taken into the build
+with the stage's input hash written for it; every other top stage ran under
+make at the thread count given. A rebuild at eight threads throughout may
+differ in detail.
+
 From the database of top-route-31's global routing, ``make gds-ltm_top
 FLOW_THREADS=8`` ran detailed routing in 32 minutes to no violations
 (17,502 after the first pass), the routed ECO's four sessions (4, 0, 67 and
